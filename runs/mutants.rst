@@ -167,3 +167,94 @@ floor of 128, whose change lies in ``ahb_regs`` and does not reach the FIFO, so 
 
 The lines and branches left are in ``cb_ctrl.sv``: the default arm of the binding state machine, which no state code
 reaches, and a descriptor popped in the same cycle as its setup finishes (line 319).
+
+Draw of seed 5 on release 1.0
+-----------------------------
+
+The check was run again on the tree of release 1.0 (commit ba13020) with the draw's seed set to 5 in place of the
+default. It caught 28 of the 30 mutants drawn over all modules and all 20 in control logic, and left two survivors:
+
+.. list-table:: Survivors of the draw of seed 5
+   :header-rows: 1
+   :widths: 6 34 40 20
+
+   * - mutant
+     - change
+     - effect
+     - answer
+   * - 1
+     - ``cb_ctrl.sv:436``, bit 2 of ``run_len[1]`` inverted in ``run_len[1] != 14'd0`` (``next_run[0]``)
+     - with run 1 empty a stream leaving run 0 jumps past Ncb, and with run 1 four positions long it skips them and
+       wraps
+     - ``+test=modes``
+   * - 21
+     - ``gather_buf.sv:329``, ``mask[3]`` of slot 0 of stream 4 stuck at 1
+     - lane 3 of the slot's words is marked written
+     - none can see it
+
+Run 0 handing over (1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+``next_run[0]`` tells a stream where to go after the last position of run 0, the positions below the filler span:
+into run 1 when run 1 has positions, and back to the start of run 0 when the filler reaches Ncb. The mutant compares
+the length of run 1 with 4 instead of 0, so it changes only those two lengths. With run 1 empty, a stream that wraps
+jumps to position Ncb instead, so its later LLRs land at decoder indices from 2Zc + Ncb on, which never reach the
+output, and the positions from 0 on miss them. With run 1 four positions long, the filler skip goes back to position
+0, and the four positions of run 1 are missed. The mutant survived because no codeblock of the testbench had a stream
+leave run 0 with run 1 empty or four positions long. The one vector with the filler reaching Ncb (QPSK, E = 400,
+filler 480 + 20, k0 inside the filler) starts its streams at position 0, so none of them wraps.
+
+Two reference vectors were added at the end of ``modes.hex``, both at Zc = 10, Ncb = 500 and k0 = 300. The first is
+QPSK with E = 400 and filler 480 + 20, so stream 0 wraps from position 479 to position 0. The second is 16-QAM with
+E = 400 and filler 460 + 36, so stream 1 skips from position 459 to 496, takes the four positions of run 1 and then
+wraps. The generator draws the values of the earlier vectors first, so those stay as they were.
+
+The testbench reads the vectors at run time, so we ran the mutant check's own build of the mutated design (all
+mutants in one build, one selected per run) with the new file. The modes run failed for the mutant with seeds 1 to 7
+and passed with no mutant selected, each time on the first new vector::
+
+    mutant 1: BENCH FAIL modes: codeblock 17 word 1 lane 4 (decoder index 20): 0, expected 106
+
+Each vector catches it on its own as well, run alone from a copy of the file::
+
+    run 1 empty:        BENCH FAIL modes: codeblock 0 word 1 lane 4 (decoder index 20): 0, expected 106
+    run 1 of four:      BENCH FAIL modes: codeblock 0 word 1 lane 4 (decoder index 20): 41, expected -109
+
+Slot mask of stream 4 (21)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot's mask is read in two places, the crossbar and the choice of a direct write, and neither can tell the stuck
+bit from the true one:
+
+* The crossbar clears the lanes outside the mask, but the slot's data is zero there already. A slot that takes a new
+  word clears the data and the mask of all 16 lanes, and after that a lane's data changes only when the lane is
+  written, which sets its mask bit as well. Lane 3 therefore passes a zero where the true mask would have cleared it.
+* A word goes to the bank as a direct write when its mask, with the writes of the cycle, holds all 16 lanes and the
+  codeblock has no repetition. The lanes of one slot always form one contiguous range, because inside a word the
+  stream's index rises by one for each LLR, every wrap and filler skip closes the word, and a closed slot is never
+  written again. A range without lane 3 lies within lanes 0 to 2 or 4 to 15, so adding lane 3 gives at most lanes
+  0 to 3 or 3 to 15 and never all 16. The word stays a read-add-write, as it should.
+
+Apart from these two, the bit feeds only its own next value, and the argument holds for every slot and stream. It needs lane 3 to lie inside
+the word, because a stuck lane 0 or 15 would complete the mask of a word that starts in lane 1 or ends in lane 14.
+The check's proof did not finish within its time limit on this mutant.
+
+To test the two facts that the argument rests on, we added two assertions to every gather buffer in a copy of the
+RTL outside the project: no used slot holds data outside its mask, and every used slot's mask is one contiguous
+range. All eleven bench runs passed on that copy with assertions on. The same copy with the second assertion
+replaced by "no slot is ever full" failed in the modes run, which shows that the assertions were evaluated.
+
+With the new vectors in place, the check of seed 5 was run again on the working tree and caught mutant 1 with the
+modes run, leaving 21 as the only survivor. The testbench and the check with the default draw also ran again and
+passed. All eleven runs passed and together took about 4.2 s of run time, of which the modes run took 0.26 s (its simulated time
+rose from 10 to 11 us). The default draw caught 27 of 30 and 19 of 20, with the same survivors as the third check
+(4, 7, 17 and 94). Coverage and the gate-level runs were not repeated for this change.
+
+.. table:: Results of the draw of seed 5
+
+   ==========================  ==================  ==================
+   item                        before (ba13020)    with the vectors
+   ==========================  ==================  ==================
+   mutants, all modules        28 of 30            29 of 30
+   mutants, control logic      20 of 20            20 of 20
+   ==========================  ==================  ==================

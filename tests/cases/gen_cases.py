@@ -106,6 +106,10 @@ def modes_cases(generator):
     d = desc(8, 8 * 40, 5, 400, 9)
     cases.append(vector(generator, d, sent=7))
     cases.append(vector(generator, desc(2, 128, 0, 128, 2)))
+
+    # Filler reaching Ncb with stream 0 wrapping, then four positions past the filler that stream 1 skips into
+    cases.append(vector(generator, desc(2, 2 * 200, 300, 500, 10, 480, 20)))
+    cases.append(vector(generator, desc(4, 4 * 100, 300, 500, 10, 460, 36)))
     return cases
 
 
