@@ -11,7 +11,9 @@ The figures below were read from the views of the layout of run route-10 (RTL co
 final DEF sha256 69a286df), as ``make handoff`` wrote them for that run, and from ``make clock-report`` on the same
 layout. Figures of the static drop and the power come from the whole sign-off run release-04 of this layout, since no view
 carries them. The release run release-1.0 rebuilt the same final DEF and the same views from a clean checkout, and
-read the same drop and power.
+read the same drop and power. The Liberty views and the LEF abstract were then written again from that layout by the
+changed view scripts of the reading views-1.1 (section Views read for these notes), and their figures are that
+reading's.
 
 Views
 =====
@@ -27,11 +29,12 @@ Every view is built from a clean checkout by ``make``, and ``make handoff`` buil
    GDS                 ``make gds``           final layout, with the bank and FIFO macros as empty cells because
                                               the kit's ``fakeram_256x128`` and ``fakeregfile_128x64`` have no
                                               layout
-   LEF abstract        ``make lef``           outline, signal pins, the M9 supply straps, and M1 to M9 blocked
-                                              over the whole outline
+   LEF abstract        ``make lef``           outline, signal and clock pins, the M9 supply straps, and M1 to M9
+                                              blocked over the whole outline
    Liberty             ``make lib``           one view per corner, ``slow`` (SS) and ``fast`` (FF), each written
                                               in a session of its own from the functional constraints, with
-                                              their derates in every arc
+                                              their derates in every arc and a margin of 1.5 ps on every setup
+                                              and hold check
    netlist             ``make netlist``       Verilog of the final layout, scan chains and clock tree included,
                                               without the physical-only cells
    SPEF                ``make spef``          parasitics of the final layout, one file per corner (the kit has
@@ -69,7 +72,8 @@ Each pin is a 0.024 um wide shape that reaches 0.084 um into the die from its ed
 block must therefore be placed on the parent's track grid (``place_macro`` snaps it there). In a trial parent the
 router reached pins on all three edges without a violation at x = 25.008 um, but found no access to the M5 pins at
 x = 25.000 um. Signals use M1 to M7 inside the block, and the abstract blocks M1 to M9 over the whole outline, so the
-parent routes no signal over the block. The clock pins are declared as signal pins in the abstract.
+parent routes no signal over the block. The abstract declares ``core_clk`` and ``fab_clk`` as clock pins
+(``USE CLOCK``) and every other pin as a signal pin.
 
 Clocks
 ======
@@ -231,15 +235,56 @@ the block that reads the same in both sessions.
 The Liberty views carry the block's timing from its pins, with the derates of the constraints already in every arc (at
 SS the 5% OCV with 4% aging on top and 10% on the macros, at FF the 5% OCV). The parent must therefore time the
 block's cell at a derate of 1.0, for example ``set_timing_derate -cell_delay -late 1.0`` and ``-early 1.0`` on
-``[get_lib_cells pusch_drm_slow/pusch_drm]``, or it counts them twice. We timed each view as the only cell of a
-wrapper with the budgets and 8 fF on every output, and compared it with a session of the block at the same corner.
-The slow view gives that session's arrivals at the outputs and its setup slacks at the inputs within 0.5 ps. Its
-hold checks agree as closely except at two inputs. ``llr_out_ready`` reads 4.4 ps less hold slack in the view, and
-``llr_in_valid`` 0.9 ps more (1.1 ps more in the fast view), which is small against the 21.2 ps of hold that the
-``llr_in_*`` inputs keep at FF. The views are written without port drivers, so the parent's own drivers and loads
-apply. They time the ``func`` mode, so ``scan_en`` has no arc (it is held at 0), and neither have the inputs that the
-block does not read (``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[31:30]``) or the outputs tied low
-(``ahb_hrdata[31:30]``).
+``[get_lib_cells pusch_drm_slow/pusch_drm]``, or it counts them twice. The views are written without port drivers, so
+the parent's own drivers and loads apply. They time the ``func`` mode, so ``scan_en`` has no arc (it is held at 0),
+and neither have the inputs that the block does not read (``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
+``ahb_hwdata[31:30]``) or the outputs tied low (``ahb_hrdata[31:30]``).
+
+A view must never read better than the block. Every setup and hold table of both views therefore carries a margin of
+1.5 ps, and none starts looser than the block's own timing. The timing model that the router writes leaves out paths
+that pass an arc from one output pin of a cell to another. The kit's full adder has such an arc, from its carry
+output ``CON`` to its sum output ``SN``, and the tightest hold path from a rising ``llr_in_valid`` to
+``u_llr_in_fifo.held[1]`` passes it (``CI`` falls, ``CON`` rises and ``SN`` falls). The model took the path through
+the direct arc from ``CI`` to ``SN`` instead, so the release 1.0 views read 2.28 ps (SS) and 1.62 ps (FF) too much
+hold slack for that edge of ``llr_in_valid``, and at SS also of ``llr_in_first``, whose hold path meets the same adder.
+Taken over both edges of the port, this was the 0.9 ps (SS) and 1.1 ps (FF) seen at ``llr_in_valid`` before.
+The view script now times the setup and hold of every input edge in its own session and raises each check table
+whose first entry, with ideal edges at the pin and at the clock port, is looser than that, by the difference.
+The margin covers what remains. A parent reads the tables between their slew points, and its driver's delay into
+the pin's lumped capacitance comes out longer than into the block's own wire. With the constraints' BUFx4 drivers
+this left the release 1.0 views up to 1.13 ps optimistic for hold (``llr_in_data[7]`` at SS), and with ideal 15 ps
+edges at every port up to 1.06 ps for setup.
+
+``make view-check`` compares both views with the block port by port. It times each view as the only cell of a
+wrapper with the constraints' port delays, drivers and loads, each delay resolved to a number against the clock
+tree at that corner, and the view's cell at a derate of 1.0. It compares the setup and hold slack of every input
+edge and the early and late arrival of every output edge with a session of the block at the same corner on its
+extracted parasitics, and fails where a view reads more than 0.1 ps better than the block, or where a figure is
+missing on either side. ``VIEW_LAYOUT`` names the folder of the layout and its views (``build/flow/final`` by
+default). A gap below is how much better the view reads than the block, in slack at an input and in an earlier late
+arrival or a later early arrival at an output, so a positive gap is optimistic.
+
+.. table:: Largest gaps of the views against the block, reading views-1.1
+
+   ====  ============  ===============  =====================================  =====================================
+   view  figure        release 1.0      views-1.1                              views-1.1
+                       most optimistic  most optimistic                        most pessimistic
+   ====  ============  ===============  =====================================  =====================================
+   slow  input setup   +0.15 ps         -1.35 ps (``scan_in[3]`` rise)         -2.96 ps (``llr_in_data[7]`` fall)
+   slow  input hold    +2.15 ps         -0.37 ps (``llr_in_data[7]`` fall)     -7.56 ps (``ahb_hready`` rise)
+   slow  output late   -0.32 ps         -0.32 ps (``llr_out_data[103]`` rise)  -0.60 ps (``llr_out_data[50]`` rise)
+   slow  output early  +0.04 ps         +0.04 ps (``llr_out_data[50]`` fall)   -0.28 ps (``llr_out_data[103]`` fall)
+   fast  input setup   +0.10 ps         -1.40 ps (``scan_in[4]`` rise)         -2.63 ps (``llr_in_data[7]`` fall)
+   fast  input hold    +1.52 ps         -0.56 ps (``llr_in_data[7]`` fall)     -4.27 ps (``ahb_hready`` rise)
+   fast  output late   -0.16 ps         -0.16 ps (``llr_out_data[50]`` fall)   -0.36 ps (``llr_in_ready`` rise)
+   fast  output early  +0.04 ps         +0.04 ps (``llr_out_data[56]`` rise)   -0.14 ps (``llr_in_ready`` fall)
+   ====  ============  ===============  =====================================  =====================================
+
+The release 1.0 views failed this check at 387 input edges, all but two of them by 0.1 to 1.13 ps, and the views of
+views-1.1 pass it. The hold checks at ``llr_out_ready`` (4.4 ps at SS before the margin) and ``ahb_hready`` (6.1 ps)
+are stricter than the block for a reason that was not looked into beyond the hold exceptions between the clocks,
+which the model leaves out but which do not touch these paths. A parent therefore gives up at most 7.6 ps of hold at
+an input against the block's own timing, and 3.0 ps of setup.
 
 Scan
 ====
@@ -311,9 +356,11 @@ reset pins act on that instance alone.
 Views read for these notes
 ==========================
 
-We read every view of route-10's layout once as the parent will read it. The scripts that write the views have not
+We read every view of route-10's layout once as the parent will read it. The scripts that write the views had not
 changed since route-09's layout was read, so this reading compared the views with the notes and with route-09's
-views.
+views. The reading views-1.1 then wrote the Liberty views and the LEF abstract again from the same final layout
+(route-10 and release-1.0, final DEF sha256 69a286df) with the changed view scripts, and checked them as the rows
+below say. The other views are release 1.0's.
 
 .. list-table:: What was read and checked in each view
    :header-rows: 1
@@ -332,16 +379,22 @@ views.
        4.7 ns.
    * - LEF abstract
      - Pin sides, layers and places against the pin table, the supply pins and the blocked layers. The trial parent
-       was routed again at x = 25.008 um and given its Pad grid again with this abstract.
-     - As described, and the same file as the abstract of route-09's layout. The trial routed without a
-       violation and placed 322 V9 arrays onto the straps.
+       was routed again at x = 25.008 um and given its Pad grid again with release 1.0's abstract. In views-1.1 the
+       abstract was compared with release 1.0's and read back into OpenROAD.
+     - As described. Release 1.0's abstract was the same file as route-09's, and the trial routed without a
+       violation and placed 322 V9 arrays onto the straps. The abstract of views-1.1 differs from it only in
+       ``USE CLOCK`` on ``core_clk`` and ``fab_clk``, which OpenROAD reads as clock pins.
    * - Liberty, SS and FF
-     - The libraries read in each session, the view's SDC without drivers, and every port's arcs against the
-       arrivals and slacks of a session of the same corner, with the view timed as the only cell of a wrapper.
-     - Output arcs and setup checks agree with the session within 0.5 ps at SS and 0.2 ps at FF. The hold check
-       at ``llr_out_ready`` is 4.4 ps stricter than the session at SS (0.6 ps at FF), and at ``llr_in_valid``
-       0.9 ps looser (1.1 ps at FF). Route-09's views agreed within 0.5 ps at every port in the same wrapper. Only
-       the ports named under Port timing have no arc.
+     - The libraries read in each session, and ``make view-check`` (section Port timing) on release 1.0's views and
+       on those of views-1.1. The views of views-1.1 were also compared without port drivers, with BUFx2 and
+       BUFx12f drivers in place of BUFx4, and with ideal 15 ps edges at every port, in copies of the constraints.
+       A copy of the slow view with one hold table lowered by 3 ps was checked to see the check fail.
+     - Release 1.0's views were optimistic at 387 input edges, by up to 2.15 ps for hold at ``llr_in_valid``.
+       Without drivers, as the first reading of route-10's views timed them, only the hold of a rising
+       ``llr_in_valid`` (2.28 ps at SS, 1.62 ps at FF) and ``llr_in_first`` (2.28 ps at SS) was optimistic. The
+       views of views-1.1 read no figure more than 0.04 ps better than the block with BUFx4 drivers, 0.07 ps with
+       the other drivers and 0.01 ps with 15 ps edges, and none better without drivers. The lowered copy failed at
+       ``llr_in_first`` rising (1.36 ps optimistic). Only the ports named under Port timing have no arc.
    * - GDS
      - Read with KLayout: the top cell, the cell and via instances against the DEF, the macro cells and their
        places, and the pin labels.
@@ -360,5 +413,5 @@ views.
 Not read or not checked: the views at TT, the netlist's function (equivalence and gate-level simulation are the
 sign-off's), the parasitics against another extractor, DRC and LVS of the GDS (the sign-off's), the static drop and
 the workload's power of this layout (the release sign-off's), the pin access at x = 25.000 um (not tried again, since
-the abstract is unchanged), the Liberty views in a parent's own timing beyond the wrapper above, and a whole parent
-flow beyond the routing and grid trials above.
+the pin shapes are unchanged), the trial parent with the abstract of views-1.1, the Liberty views in a parent's own
+timing beyond the wrapper of ``make view-check``, and a whole parent flow beyond the routing and grid trials above.

@@ -54,9 +54,46 @@ proc delay_tables {file} {
     return $found
 }
 
+# Setup and hold that this session times at each input, as {port clock check edge} -> ps in
+# the terms of the model's check tables: from an ideal edge at the clock port, without the
+# uncertainties, which the parent applies itself. Called once the model is written, since it
+# takes the uncertainties off.
+proc input_checks {} {
+    set_clock_uncertainty -setup 0 [all_clocks]
+    set_clock_uncertainty -hold 0 [all_clocks]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set found {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] in $clock_ports} continue
+        foreach {check side} {setup max hold min} {
+            foreach edge {rise fall} {
+                foreach path [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1 \
+                        -endpoint_path_count 1] {
+                    set clock [get_property $path endpoint_clock]
+                    if {$clock eq "" || [get_name $clock] ne [get_name [get_property $path startpoint_clock]]} continue
+                    set arrival [get_property [lindex [get_property $path points] 0] arrival]
+                    set slack [get_property $path slack]
+                    if {$check eq "hold"} {
+                        set need [expr {$arrival - $slack}]
+                    } else {
+                        set need [expr {[get_property $clock period] - $arrival - $slack}]
+                    }
+                    set key [list [get_full_name $port] [get_name $clock] $check $edge]
+                    if {![dict exists $found $key] || $need > [dict get $found $key]} { dict set found $key $need }
+                }
+            }
+        }
+    }
+    return $found
+}
+
 set library $build/final/$design.$corners.lib
 set derated [arrivals]
 write_timing_model -library_name ${design}_$corners $library.underated
+set checks [input_checks]
 unset_timing_derate
 set plain [arrivals]
 write_timing_model -library_name ${design}_$corners $library.plain
@@ -80,34 +117,62 @@ proc ratio {port side edge} {
     expr {$derated / $plain}
 }
 
-proc scale_values {line factor} {
+proc scale_values {line factor {offset 0}} {
     set result ""
     while {[regexp -indices -- {-?[0-9]+(\.[0-9]+)?([eE][-+]?[0-9]+)?} $line match]} {
         lassign $match first last
         append result [string range $line 0 $first-1]
-        append result [format %.2f [expr {[string range $line $first $last] * $factor}]]
+        append result [format %.2f [expr {[string range $line $first $last] * $factor + $offset}]]
         set line [string range $line $last+1 end]
     }
     return $result$line
 }
 
+# The model's setup and hold tables miss paths that pass an arc from one output pin of a cell
+# to another, such as CON to SN of the kit's full adders: at llr_in_valid the hold path
+# through CON was 2.3 ps tighter at SS than the table's. Each check table therefore starts
+# from this session's own check where that is the tighter one, and the whole table moves by
+# the difference.
+#
+# A parent reads the tables between their slew points, and its driver's delay into the pin's
+# lumped capacitance comes out longer than into the block's own wire. That left the views up
+# to 1.13 ps optimistic for hold with the constraints' BUFx4 drivers, and up to 1.06 ps for
+# setup with ideal 15 ps edges at every port, so every check table also carries a margin.
+set margin {setup 1.5 hold 1.5}
 set source [open $library.underated]
 set lines [split [read $source] \n]
 close $source
+set template ""
+set starts {}
+foreach line $lines {
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} continue
+    if {$template ne "" && [regexp {^\s*index_[12]\("\s*([-0-9.eE+]+)} $line -> first]} {
+        dict lappend starts $template $first
+    }
+    if {[regexp {^\s*\}} $line]} { set template "" }
+}
+
 set copy [open $library w]
 set pin ""
 set kind ""
+set related ""
 set factor ""
+set offset ""
 set scaled 0
+set raised {}
 foreach line $lines {
     if {[regexp {^\s*comment : ""} $line]} {
         set derates [expr {$::SIGNOFF_ROLE eq "slow" ? "aging and OCV" : "OCV"}]
-        set line "  comment : \"$design at $::SIGNOFF_CORNER, every arc with the $derates derates of the functional constraints\";"
+        set line "  comment : \"$design at $::SIGNOFF_CORNER, every arc with the $derates derates of the functional constraints,\
+            setup and hold with margins of [dict get $margin setup] and [dict get $margin hold] ps\";"
     } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set kind ""
     } elseif {[regexp {^\s*timing\(\)} $line]} {
         set side max
         set kind ""
+        set related ""
+    } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+        # the clock of the checks below
     } elseif {[regexp {sdf_cond} $line]} {
         set side min
     } elseif {[regexp {timing_type : (\w+)} $line -> kind]} {
@@ -120,13 +185,35 @@ foreach line $lines {
             set factor [ratio $pin $side $edge]
         }
         incr scaled
+    } elseif {[regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge template]
+              && $kind in {setup_rising hold_rising}} {
+        set check [lindex [split $kind _] 0]
+        set key [list $pin $related $check $edge]
+        if {![dict exists $checks $key]} { error "no $check path from $pin ($edge) to $related in this session" }
+        if {[dict get $starts $template] ne {0 0}} { error "the table of $key does not start at zero slews" }
+        set offset [dict get $margin $check]
+        set first_row 1
     }
     if {$factor ne "" && [regexp {^\s*(values\()?"} $line]} {
         set line [scale_values $line $factor]
         if {[string match *)* $line]} { set factor "" }
+    }
+    if {$offset ne "" && [regexp {^\s*(values\()?"([-0-9.eE+]+)} $line -> head first]} {
+        if {$first_row} {
+            set gap [expr {[dict get $checks $key] - $first}]
+            if {$gap > 0.01} {
+                set offset [expr {$offset + $gap}]
+                lappend raised [format "%s %s %s %.2f" $check $pin $edge $gap]
+            }
+            set first_row 0
+        }
+        if {$offset != 0} { set line [scale_values $line 1 $offset] }
+        if {[string match *)* $line]} { set offset "" }
     }
     puts $copy $line
 }
 close $copy
 file delete $library.underated
 puts "view: $scaled delay tables scaled to the derated arrivals"
+puts "view: [llength $raised] check tables raised to this session's own checks"
+foreach entry $raised { puts "view: raised $entry ps" }

@@ -15,7 +15,7 @@ NETLIST := $(or $(wildcard $(BUILD)/final/$(DESIGN).v),$(lastword $(sort $(wildc
 endif
 STITCH_LOG ?= $(BUILD)/3_2_scan_stitch.log
 
-REPORT_TARGETS := clock-report slew-report vt-report scan-sim xreset-sim
+REPORT_TARGETS := clock-report slew-report vt-report scan-sim xreset-sim view-check
 .PHONY: reports $(REPORT_TARGETS)
 
 # Every report runs, and the target fails if any of them failed
@@ -70,6 +70,32 @@ scan-sim:
 	@python3 scripts/scan_sim.py $(NETLIST) --stitch-log $(STITCH_LOG) --kit-models $(PLATFORM_DIR)/verilog/stdcell \
 	    --models scripts/scan_cells.v $(MACRO_MODELS) scripts/scan_shift_tb.sv \
 	    --work $(REPORTS)/scan --threads $(REPORT_THREADS) -o $(REPORTS)/scan.txt
+
+# Liberty views of a layout against the block's own timing at each corner, with the view as the
+# only cell of a wrapper. VIEW_LAYOUT is the folder with the layout, its SPEF and its views.
+VIEW_LAYOUT ?= $(BUILD)/final
+VIEW_WORK := $(REPORTS)/views
+grade_slow := SS
+grade_fast := FF
+define view_session
+VIEW_CHECK_ROLE=$(1) VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_CHECK_WORK=$(VIEW_WORK) CORNERS=$(2) SIGNOFF_ROLE=$(2) \
+    SIGNOFF_CORNER=$(grade_$(2)) $(call layout,scripts/view_check.tcl) > $(VIEW_WORK)/$(1)_$(2).log 2>&1 \
+    || (tail -20 $(VIEW_WORK)/$(1)_$(2).log; echo "view check: the $(1) session at $(2) failed"; exit 1)
+endef
+.PHONY: view-check
+view-check: THREADS := $(REPORT_THREADS)
+view-check:
+	@for corner in slow fast; do for file in $(DESIGN).odb $(DESIGN).$$corner.spef $(DESIGN).$$corner.lib; do \
+	    test -f $(VIEW_LAYOUT)/$$file || { echo "view check: no $(VIEW_LAYOUT)/$$file"; exit 1; }; done; done
+	@rm -rf $(VIEW_WORK) && mkdir -p $(VIEW_WORK)
+	@python3 scripts/view_check.py wrapper $(VIEW_LAYOUT)/$(DESIGN).slow.lib -o $(VIEW_WORK)/wrapper_slow.v
+	@$(call view_session,block,slow)
+	@$(call view_session,view,slow)
+	@python3 scripts/view_check.py wrapper $(VIEW_LAYOUT)/$(DESIGN).fast.lib -o $(VIEW_WORK)/wrapper_fast.v
+	@$(call view_session,block,fast)
+	@$(call view_session,view,fast)
+	@python3 scripts/view_check.py compare $(foreach corner,slow fast,--pair $(VIEW_WORK)/block_$(corner).txt \
+	    $(VIEW_WORK)/view_$(corner).txt) --layout $(VIEW_LAYOUT) -o $(REPORTS)/views.txt
 
 # Both resets from X, on the RTL and on the netlist. The RTL's clock gates are the kit's cell,
 # whose model needs the primitives in the buffer models' file.
