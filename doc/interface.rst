@@ -82,8 +82,14 @@ Beats are handled in the order in which they were accepted:
   specification (section Tags). While the queue is empty it waits, and every later beat waits behind it.
 * The following beats of a bound codeblock fill it. Once it has its ceil(E/Qm/2) beats it is complete.
 * A first beat that arrives while the current codeblock is not complete closes it short (CB_SHORT).
-* A beat without ``llr_in_first`` that finds no open codeblock is taken and discarded without an event. This covers
-  the beats of a dropped codeblock, beats after a core reset and beats past a complete codeblock.
+* A beat without ``llr_in_first`` that finds no open codeblock is taken and discarded.
+* The first such beat after a complete codeblock and before the next first beat sets CB_LONG for that codeblock, once.
+  Its output is unchanged. Beats of a dropped codeblock, beats after a core reset before a first beat and beats
+  with no bound codeblock at all raise nothing.
+
+For example, a descriptor with E = 1,024 at Qm = 8 asks for 64 beats. If the demapper sends 80, the codeblock is
+complete at beat 64 and drained as usual, beat 65 sets CB_LONG with its tag, and beats 66 to 80 are discarded
+without a further event. CB_LONG came with release 1.1, and release 1.0 discards the extra beats silently.
 
 Decoder output
 ==============
@@ -142,7 +148,8 @@ fabric domain once the fabric domain sees it.
    0x24    EVENTS        RW1C    [3] DESC_DROPPED                  0        cleared       kept
    0x24    EVENTS        RW1C    [4] CB_SHORT                      0        cleared       kept
    0x24    EVENTS        RW1C    [5] FLUSHED                       1        kept          set
-   0x28    IRQ_ENABLE    RW      [5:0] as EVENTS                   0        cleared       kept
+   0x24    EVENTS        RW1C    [6] CB_LONG                       0        cleared       kept
+   0x28    IRQ_ENABLE    RW      [6:0] as EVENTS                   0        cleared       kept
    0x2C    ERROR_TAG     RO      [7:0] codeblock tag               0        cleared       kept
    0x2C    ERROR_TAG     RO      [15:8] descriptor tag             0        cleared       kept
    0x30    CB_COUNT      RO      [15:0] drained codeblocks         0        cleared       cleared
@@ -170,12 +177,15 @@ Events
    DESC_DROPPED  the head descriptor is older than a first beat         ERROR_TAG[15:8], the descriptor's tag
    CB_SHORT      a first beat closes the current codeblock short        ERROR_TAG[7:0], the short codeblock's tag
    FLUSHED       the fabric domain sees the core in reset               none
+   CB_LONG       a beat without ``llr_in_first`` follows a complete     ERROR_TAG[7:0], the long codeblock's tag
+                 codeblock before the next first beat
    ============  =====================================================  ==============================================
 
 CB_DONE is set in EVENTS, and CB_COUNT counts it, within 8 ``fab_clk`` cycles after the handshake of the codeblock's
-last word. CB_DROPPED, DESC_DROPPED and CB_SHORT are set no later than the CB_DONE of the codeblock bound after them,
-and within 128 ``core_clk`` cycles plus 8 ``fab_clk`` cycles after the causing first beat is accepted when no other
-beat waits in the FIFO and the queue is not empty. ERROR_TAG holds the tag of the last such event of its kind in the
+last word. CB_DROPPED, DESC_DROPPED, CB_SHORT and CB_LONG are set no later than the CB_DONE of the codeblock bound
+after them, and within 128 ``core_clk`` cycles plus 8 ``fab_clk`` cycles after the causing beat is accepted when no
+other beat waits in the FIFO and the queue is not empty. The causing beat is the first beat for the first three and
+the first extra beat for CB_LONG. ERROR_TAG holds the tag of the last such event of its kind in the
 order in which the core met them. DESC_REFUSED is set when the ERROR response of the push completes. Once the
 fabric domain has reported every event, CB_COUNT equals the number of CB_DONE events since the later of the last core
 reset and the last fabric reset, modulo 2\ :sup:`16`.
@@ -249,7 +259,11 @@ Requests that meet
    is still seen in reset
    a read of EVENTS, STATUS, ERROR_TAG or      the read returns the value before or after the event, which is
    CB_COUNT in the cycle of an event or pop    never lost
-   CB_SHORT and CB_DROPPED in quick            ERROR_TAG[7:0] ends with the tag of the later one in core order
+   beats past a complete codeblock             discarded, CB_LONG once for that codeblock, whose output is
+                                               unchanged
+   a first beat right after extra beats        CB_LONG for the long codeblock, then the tag rule for the first
+                                               beat
+   CB_SHORT, CB_DROPPED and CB_LONG in quick   ERROR_TAG[7:0] ends with the tag of the later one in core order
    succession
    ==========================================  ===================================================================
 
@@ -275,7 +289,8 @@ Core reset
                               high again in the 257th cycle after edge E
    beat taken at edge R       lost
    beats in the FIFO          lost
-   first beats after E        beats are discarded until one with ``llr_in_first``, which is bound by the tag rule
+   first beats after E        beats are discarded until one with ``llr_in_first``, which is bound by the tag rule,
+                              and raise no CB_LONG, even for a codeblock that was complete before edge R
    ``llr_out_valid``          low from the cycle after edge R until the sweep ends, and a word on offer is withdrawn
    codeblocks in the core     lost (the one accumulating, any waiting for a drain and the rest of the one draining,
                               which ends without ``llr_out_last``), and the first word after the reset carries

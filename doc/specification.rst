@@ -232,7 +232,10 @@ first beat reaches ``cb_ctrl`` and meets the head descriptor, d = (beat tag - de
 With the queue empty the first beat waits in the FIFO. A first beat that arrives before the current codeblock has
 its E LLRs closes that codeblock short. Its missing positions read 0, CB_SHORT records its tag, it is drained as
 usual, and the new first beat is then bound as above. Beats without ``llr_in_first`` that find no open codeblock
-(after a drop, after a core reset or after a complete codeblock) are taken and discarded.
+(after a drop, after a core reset or after a complete codeblock) are taken and discarded. The first of them after a
+complete codeblock, before the next first beat, reports CB_LONG with that codeblock's tag, because a longer stream
+than the descriptor asks for means that E or Qm differs between the demapper and software. Its output is not
+changed.
 
 The rule loses only what is missing. Suppose codeblock 5's first beat is lost in a core reset and software pushes
 descriptors 5, 6 and 7 again. Codeblock 6 arrives first, d = 1 discards descriptor 5, and codeblocks 6 and 7 bind to
@@ -261,9 +264,9 @@ the interface description, section Registers.
    0x18    PUSH          WO      a write pushes the staged descriptor
    0x20    STATUS        RO      [3:0] queue level 0 to 8, [4] queue full, [5] core ready, [6] busy
    0x24    EVENTS        RW1C    [0] CB_DONE, [1] DESC_REFUSED, [2] CB_DROPPED, [3] DESC_DROPPED,
-                                 [4] CB_SHORT, [5] FLUSHED
+                                 [4] CB_SHORT, [5] FLUSHED, [6] CB_LONG
    0x28    IRQ_ENABLE    RW      same bit positions as EVENTS
-   0x2C    ERROR_TAG     RO      [7:0] last dropped or short codeblock, [15:8] last dropped descriptor
+   0x2C    ERROR_TAG     RO      [7:0] last dropped, short or long codeblock, [15:8] last dropped descriptor
    0x30    CB_COUNT      RO      [15:0] codeblocks drained since the last core reset, wrapping
    ======  ============  ======  ===========================================================================
 
@@ -271,7 +274,7 @@ Unmapped offsets read 0 and ignore writes with an OKAY response, and so do write
 ``sts_irq`` is high when any bit is set in both EVENTS and IRQ_ENABLE, and ``sts_busy`` is high while the queue is not empty or a codeblock
 is accumulating or draining.
 
-The core reports CB_DONE, CB_DROPPED, DESC_DROPPED and CB_SHORT as one-cycle pulses with a tag, and its state as the
+The core reports CB_DONE, CB_DROPPED, DESC_DROPPED, CB_SHORT and CB_LONG as one-cycle pulses with a tag, and its state as the
 levels ``core_busy`` and ``core_ready``. How they reach these registers is given in section Clock-domain crossings.
 
 Resets
@@ -362,9 +365,9 @@ synchronized count or pointer qualifies. All of them sit in ``event_sync`` and `
                                                     ``sync_2ff`` a bit. The fabric side sets CB_DONE when the count
                                                     moves, and CB_COUNT reads the count less its value at the last
                                                     fabric reset.
-   CB_DROPPED, CB_SHORT             core to fabric  an eight-entry buffer of tag and kind in core flip-flops, with a
-                                                    3-bit Gray write count through one ``sync_2ff`` a bit (qualified
-                                                    crossing)
+   CB_DROPPED, CB_SHORT, CB_LONG    core to fabric  an eight-entry buffer of tag and 2-bit kind (01 dropped, 10 short,
+                                                    11 long) in core flip-flops, with a 3-bit Gray write count
+                                                    through one ``sync_2ff`` a bit (qualified crossing)
    DESC_DROPPED                     core to fabric  a second eight-entry buffer of tags with its own 3-bit Gray count
                                                     (qualified crossing)
    descriptors                      fabric to core  eight 94-bit entries in ``fab_clk`` flip-flops, 4-bit Gray write
@@ -382,7 +385,8 @@ event.
 
 The core keeps two rules for its events. It reports at most one tagged event in a cycle, because the four share one
 tag bus, and a CB_DONE waits for a cycle without an error event. Two events that move one count (two CB_DONE, two
-DESC_DROPPED, or any two of CB_DROPPED and CB_SHORT) are at least four core cycles apart. Four cycles (3.6 ns) are
+DESC_DROPPED, or any two of CB_DROPPED, CB_SHORT and CB_LONG) are at least four core cycles apart. After an error
+event the next first beat therefore waits two cycles before its tag is compared. Four cycles (3.6 ns) are
 longer than one ``fab_clk`` period, so each Gray count changes at most once between two fabric edges and the
 synchronized value is always one that the count really held.
 
@@ -674,6 +678,64 @@ area to it. A later change to the RTL needs a reason from a report, a review or 
 
 One change came after the freeze: the push floor on Ncb and Ncb' rose from 16 to 128 (commit 34ac759, review row S4
 and section Short buffers and the push floor). It changes two comparisons in ``ahb_regs``, and the outline stays.
+
+Changes after release 1.0
+-------------------------
+
+Release 1.0 is frozen with its RTL, scripts and layout, and ``make`` still rebuilds it. Later changes are ECOs on its
+final database. Each keeps its RTL, model and testbench changes as patches that the build applies to a copy of the
+sources, and has a sign-off configuration of its own.
+
+.. table:: Change record
+
+   =====  ===========  =====================================================================================
+   ECO    release      change and reason
+   =====  ===========  =====================================================================================
+   1      1.1          CB_LONG (EVENTS bit 6, IRQ_ENABLE bit 6). A codeblock whose stream is longer than its
+                       descriptor says was cut to E with no trace, so a wrong E or Qm on one side went
+                       unseen, while the opposite mismatch raised CB_SHORT. ``cb_ctrl`` arms a flag when a
+                       codeblock completes and clears it at the next first beat, at a core reset or when the
+                       first extra beat reports CB_LONG with the codeblock's tag. ``event_sync`` codes the
+                       kind of its codeblock events in two bits, so the entries keep their width, and
+                       ``ahb_regs`` takes the new bit.
+   =====  ===========  =====================================================================================
+
+ECO 1 adds five flip-flops (``long_armed`` and ``ev_cb_long`` in ``cb_ctrl``, ``fab_cb_long`` in ``event_sync``,
+``events[5]`` and ``irq_enable[6]`` in ``ahb_regs``). It changes the next state of 111 others and read data bit 6.
+Eighty of them are the ten bits of the eight codeblock event entries, whose write enable now includes the new
+event. The rest are the event count and its Gray copy, the event tag, the hold-off and the CB_DONE sequencing
+in ``cb_ctrl``, ERROR_TAG[7:0], the interrupt and the fabric side's event flags.
+
+ECO 1
+-----
+
+The change is joined to the final database of release 1.0 in four steps under make (``make eco1``), each rerun
+only when the content of its inputs changes.
+
+#. The patches are applied to a copy of the sources, and the copy is synthesized by the frozen script. This gives
+   52,825 cells with 12,425 registers, against 52,419 and 12,420 for release 1.0.
+#. ``flow/eco_patch.py`` compares the new netlist with the netlist of the routed layout. Both are simulated over
+   32,768 random patterns, with the registers, macro outputs and ports as common inputs, so every net gets a
+   pattern of values. A register input, macro input or output port whose pattern differs has changed. A
+   structural comparison does not work here, because the timing-driven resynthesis rebuilt 10,691 of the 12,420
+   register inputs from other gates although their functions stayed the same. For each changed input the script
+   keeps the layout's driving gate where it has the new gate's function and serves that input alone, and moves
+   only the gate's differing inputs. Elsewhere it copies the new netlist's cone and stops at any layout net that
+   carries the same pattern. Gates of the layout that are then left without a load are removed.
+#. ``flow/eco1.tcl`` applies the patch to the routed database with every start cell held. New gates start at the
+   mean place of the cells that they connect to and are made legal around the start cells. Each new flip-flop
+   hangs on the nearest leaf net of its clock (both clocks reach them without a clock gate) and enters the scan
+   chain just ahead of the nearest scan flip-flop of that clock. Every net whose pins changed loses its wires and
+   is routed again incrementally.
+#. ``flow/eco1_repair.tcl`` times the patched layout on its extracted parasitics. The copied cones come straight
+   from synthesis, and a few also reach far to the nets that they reuse, so they miss setup and the slew limit.
+   Repair runs with every start cell and every untouched net held, so it can only size the patch's gates and
+   buffer the touched nets. The slew and load limits keep a 5% margin because the repaired nets are routed
+   afterwards. Every net of a gate that the repair moved or resized is routed again.
+
+A function that differs from the layout's on fewer than one pattern in 32,768 could be taken as unchanged. The
+sign-off's equiv check proves the ECO's netlist against the resynthesized one, so such a case cannot pass
+unseen.
 
 Floorplan
 ---------
