@@ -269,3 +269,50 @@ the second the plan with a floor of 128.
      - The workload run names them (the case itself, the case before it in the set, and four short codeblocks
        without repetition of 2 to 5 beats).
      - closed
+
+Review of ECO 1 (CB_LONG)
+-------------------------
+
+The change was reviewed from the requirements, the changed interface description and specification and the RTL
+patch, with the job of breaking it by concrete cases. The review ran a bounded proof of ``cb_ctrl`` alone (free
+inputs under the handshake rules, the sweep cut to 4 cycles, no counterexample in 35 cycles from reset, stopped by
+its time limit in the 36th), a random simulation of the same checks over 13 million core cycles with core resets,
+and directed simulations of ``event_sync`` with ``ahb_regs`` and of the whole block. It found no fault in the RTL:
+CB_LONG fired exactly for the first extra beat after a complete codeblock, with its tag, never for dropped, short or
+unbound codeblocks or after a core reset, and codeblock events stayed four cycles apart (exactly four after CB_LONG).
+Its findings were in the documents.
+
+.. list-table:: Findings on ECO 1
+   :header-rows: 1
+   :widths: 4 40 7 41 8
+
+   * - id
+     - failing case
+     - severity
+     - answer
+     - status
+   * - E1
+     - The order of CB_LONG and the same codeblock's CB_DONE was not stated. Extra beats sent after the drain gave
+       CB_DONE first and CB_LONG some 300 cycles later, so software could take a CB_DONE to mean that the
+       codeblock was not long.
+     - medium
+     - The interface description (section Requests that meet) now says that the order is free.
+     - closed
+   * - E2
+     - The specification counted 117 registers with a changed next state, where the patch and the RTL give 111,
+       and said that four events share the tag bus, where there are five.
+     - low
+     - Corrected.
+     - closed
+   * - E3
+     - The core reset of ``long_armed`` cannot be seen at the ports, because after a core reset beats are discarded
+       until a first beat, which clears the flag anyway. A mutant that drops that reset would survive.
+     - low
+     - Kept, since the register must have a defined state. The argument stands ready for a mutant draw.
+     - noted
+   * - E4
+     - The register that holds EVENTS bit 6 is ``events[5]`` in ``ahb_regs``, which is easy to misread next to
+       FLUSHED in bit 5.
+     - low
+     - Kept, because the ECO's register names are fixed with its layout. The RTL comment says where the bit goes.
+     - noted

@@ -263,6 +263,9 @@ Requests that meet
                                                unchanged
    a first beat right after extra beats        CB_LONG for the long codeblock, then the tag rule for the first
                                                beat
+   CB_LONG and the same codeblock's CB_DONE    the order is free: CB_LONG follows the first extra beat whenever
+                                               it arrives, before or after the drain, so a CB_DONE does not mean
+                                               that the codeblock was not long
    CB_SHORT, CB_DROPPED and CB_LONG in quick   ERROR_TAG[7:0] ends with the tag of the later one in core order
    succession
    ==========================================  ===================================================================

@@ -383,7 +383,7 @@ ERROR_TAG. An entry is rewritten only after eight more events of its buffer, lon
 While the fabric domain sees the core in reset it ignores the counts, so their return to zero is never taken for an
 event.
 
-The core keeps two rules for its events. It reports at most one tagged event in a cycle, because the four share one
+The core keeps two rules for its events. It reports at most one tagged event in a cycle, because all five share one
 tag bus, and a CB_DONE waits for a cycle without an error event. Two events that move one count (two CB_DONE, two
 DESC_DROPPED, or any two of CB_DROPPED, CB_SHORT and CB_LONG) are at least four core cycles apart. After an error
 event the next first beat therefore waits two cycles before its tag is compared. Four cycles (3.6 ns) are
