@@ -63,7 +63,7 @@ if {[llength $found]} {
     global_route -start_incremental
     # The repairs see extracted wires but are routed afterwards, so slew and load keep some margin
     repair_design -slew_margin 5 -cap_margin 5
-    repair_timing -setup
+    repair_timing -setup -setup_margin 20
     repair_timing -hold -hold_margin 5
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
