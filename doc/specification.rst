@@ -737,6 +737,25 @@ A function that differs from the layout's on fewer than one pattern in 32,768 co
 sign-off's equiv check proves the ECO's netlist against the resynthesized one, so such a case cannot pass
 unseen.
 
+.. table:: ECO 1 against the release 1.0 database (build eco1-05)
+
+   ===========================================  =======
+   figure                                       cells
+   ===========================================  =======
+   changed inputs (111 registers' next states,  122
+   5 new registers' data and clock, 1 port)
+   gates of the patch                           195
+   new flip-flops                               5
+   layout gates kept with inputs moved          50
+   layout gates removed, left without a load    184
+   buffers of the repair (slew, load, hold)     156
+   cells added (patch and repair)               356
+   start cells moved or resized                 0
+   ===========================================  =======
+
+The ECO's sign-off configuration holds the frozen check's figures to these: ``cells_moved`` at most 0, and
+``cells_added`` at most 356, the patch's 200 cells and the 156 buffers that its repair needed.
+
 Floorplan
 ---------
 
