@@ -258,3 +258,37 @@ rose from 10 to 11 us). The default draw caught 27 of 30 and 19 of 20, with the 
    mutants, all modules        28 of 30            29 of 30
    mutants, control logic      20 of 20            20 of 20
    ==========================  ==================  ==================
+
+Draw of ECO 1's configuration
+-----------------------------
+
+The mutant check of ``signoff/pusch_drm_eco1.toml`` draws over the patched copy of the sources, so some mutants fall
+in the new logic. In the whole sign-off run release-05 it caught 26 of 30 mutants over all modules and 19 of 20 in
+control logic. Three survivors are release 1.0's 4, 7 and 17 above (the same lines, drawn again). The other two are
+in the new logic and change nothing that the ports can show.
+
+.. list-table:: Survivors in ECO 1's new logic
+   :header-rows: 1
+   :widths: 6 34 40 20
+
+   * - mutant
+     - change
+     - effect
+     - answer
+   * - 27
+     - ``cb_ctrl.sv:188``, ``state == IDLE`` stuck at 1 in ``long_beat``
+     - none: ``long_armed`` is set only at a codeblock's last beat, where the state goes from RUN to IDLE, and the
+       state leaves IDLE only on a first beat, which clears ``long_armed`` at the same edge. While ``long_armed`` is
+       set the state is therefore IDLE.
+     - none can see it
+   * - 105
+     - ``event_sync.sv:187``, the short-kind compare of a second fresh entry stuck at 1 (``cb_any_short``)
+     - CB_SHORT would be set with any event that arrives as the second of two fresh entries in one fabric cycle.
+       Codeblock events are at least four core cycles (3.6 ns) apart and the fabric period is 2.5 ns, so the
+       synchronized count moves by at most one between two fabric edges, and the count's return to zero at a core
+       reset is masked by the fabric side's copy of the reset.
+     - none can see it
+
+The cb_long run fails on the RTL of release 1.0 (CB_LONG missing, IRQ_ENABLE reading 0x3f), and the fault
+``cb_long_on_dropped``, which arms CB_LONG on a dropped codeblock, fails the tags, fab_reset, resets and cb_long
+runs.
