@@ -12,8 +12,8 @@ CB_LONG event (specification, sections Changes after release 1.0 and ECO 1) and 
 behaviour as it was. The figures below were read from the views of ECO build eco1-05 (final DEF sha256 34b09e52),
 which ``make eco1-handoff`` wrote on the final database of release 1.0 (runs route-10 and release-1.0, final DEF
 sha256 69a286df), and from the project's own reports on the same layout. The static drop and the power are in no
-view. They will come from the whole sign-off run release-1.1 of this layout, and until then the figures of drop and
-power below are release 1.0's, from the whole sign-off run release-04.
+view, and come from the release run release-1.1, which rebuilt the same final DEF and views from a clean checkout
+and read them in its whole sign-off of each release.
 
 Views
 =====
@@ -175,8 +175,8 @@ generator placed 322 V9 arrays onto the block's straps.
 The static drop limit of 3% per rail is shared between the levels, since their drops add. The whole sign-off run
 release-04 on release 1.0's layout fed every M9 strap as an ideal supply over its whole length and read the block's
 drop at 0.7 V with the workload's power. The parent's share is the rest. ECO 1 left the grid as it was and added 172
-cells to release 1.0's 85,413. The drop of release 1.1 will come from the whole sign-off run release-1.1, and until
-then the parent works to release 1.0's share.
+cells to release 1.0's 85,413. The release run release-1.1 read release 1.1's drop the same way, equal to release
+1.0's to 0.1 mV, so the parent's share stays as it was.
 
 .. table:: The parent's share of the static drop, for each instance
 
@@ -185,13 +185,14 @@ then the parent works to release 1.0's share.
    ===========  ======  ===============================  ===============================
    1.0          VDD     1.86% (13.0 mV), release-04      1.14% (8.0 mV)
    1.0          VSS     2.10% (14.7 mV), release-04      0.90% (6.3 mV)
-   1.1          VDD     (figure from run release-1.1)    (figure from run release-1.1)
-   1.1          VSS     (figure from run release-1.1)    (figure from run release-1.1)
+   1.1          VDD     1.86% (13.0 mV), release-1.1     1.14% (8.0 mV)
+   1.1          VSS     2.10% (14.7 mV), release-1.1     0.90% (6.3 mV)
    ===========  ======  ===============================  ===============================
 
 The parent's drop is measured from its bumps to every point of each instance's M9 straps, with all six instances
 drawing at once, about 134 mA each (0.80 A for six) at the 93.9 mW that the whole sign-off run release-04 read for
-the workload on release 1.0's layout. The workload's power on release 1.1's layout is (figure from run release-1.1).
+the workload on release 1.0's layout. The release run release-1.1 read 93.9 mW for the workload on release 1.1's layout
+too (93.91 against 93.90 mW).
 The drop along the block's own straps between the parent's feed points counts into the parent's share, because the
 block was judged with the whole strap held at the supply. The block's figures are estimates, since the SRAM powers
 are the stated 3.5 and 1.5 mW and not the macros' own.
@@ -475,7 +476,7 @@ threshold reports, the scan shift, the reset from X and the view check.
 
 Not read or not checked: the views at TT, the netlist's function (equivalence and gate-level simulation are the
 sign-off's), the parasitics against another extractor, DRC and LVS of the GDS (the sign-off's), the static drop and
-the workload's power of release 1.1 (run release-1.1's), the pin access and the trial parent with the abstract of
+the workload's power (the release run's), the pin access and the trial parent with the abstract of
 release 1.1 (the same file as release 1.0's, whose pin shapes were tried), the Liberty views of release 1.1 with
 other drivers or with ideal edges at the ports (tried only on release 1.0's views of the same scripts), the Liberty
 views in a parent's own timing beyond the wrapper of ``make view-check``, and a whole parent flow beyond the routing
