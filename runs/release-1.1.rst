@@ -114,6 +114,8 @@ clock tree unchanged but for the 184 removed gates and the five added flip-flops
 
 Not checked, as in earlier runs: DRC beyond the windows that the sign-off samples on a die of this size, timing,
 power and drop through the SRAMs beyond their typical-only views (estimates), and the project's own equivalence
-check on either routed netlist, which the clock gates' per-tap copies leave inconclusive. That step rests on the
-sign-off's equiv and rtl checks, which passed for both. This record and the documents that cite it were committed
+check on either routed netlist, which the clock gates' per-tap copies leave inconclusive. It was tried once after
+this run on the ECO's routed netlist against the patched RTL (``make equiv`` with the ECO's build folder, netlist and
+RTL, 13.5 minutes), and ended INCONCLUSIVE with 8,539 registers without a partner, as on release 1.0's routed
+netlist. That step rests on the sign-off's equiv and rtl checks, which passed for both. This record and the documents that cite it were committed
 after the run, and only documents and records changed between commit a937f3c and the commit that lands them.

@@ -51,8 +51,9 @@ release 1.1's.
 - The sign-off's DRC deck ran on 84 of the die's 420 windows, and the SRAMs have typical views only, so timing
   through them, power and the drop are estimates.
 - The project's own equivalence check (`make equiv`) proves release 1.0's placed netlist. On routed netlists it is
-  inconclusive at the clock gates' copies, so the routed netlist of each release, and ECO 1's netlist against the
-  changed RTL, rest on the sign-off's equiv and rtl checks, which passed.
+  inconclusive at the clock gates' copies (tried on ECO 1's routed netlist too, run release-1.1's record), so the
+  routed netlist of each release, and ECO 1's netlist against the changed RTL, rest on the sign-off's equiv and rtl
+  checks, which passed.
 - ECO 1's patch is found by comparing value patterns of random simulation, which could miss a change seen in fewer
   than one pattern in 32,768. The sign-off's equiv check proves the result against the resynthesized RTL.
 - The block holds circular buffers of up to 12,672 positions, as the requirements set them. Some codeblocks of the
