@@ -35,7 +35,8 @@ module pusch_drm_tb;
   localparam int DESC_DROPPED = 3;
   localparam int CB_SHORT = 4;
   localparam int FLUSHED = 5;
-  localparam logic [5:0] CORE_EVENTS = 6'b011101;
+  localparam int CB_LONG = 6;
+  localparam logic [6:0] CORE_EVENTS = 7'b1011101;
 
   // LLR distributions
   localparam int DIST_UNIFORM = 0;
@@ -204,14 +205,14 @@ module pusch_drm_tb;
   int other_wait_max;
 
   // Register view expected at the next quiet check
-  logic [5:0] events_expect;
-  logic [5:0] events_unknown;
+  logic [6:0] events_expect;
+  logic [6:0] events_unknown;
   logic [7:0] error_cb_tag;
   logic [7:0] error_desc_tag;
   bit error_cb_unknown;
   bit error_desc_unknown;
   int unsigned cb_count;
-  logic [5:0] irq_enable;
+  logic [6:0] irq_enable;
   realtime core_reset_time;
 
   // Tag-rule model of the core, fed in the order in which the core sees pushes and beats
@@ -232,6 +233,10 @@ module pusch_drm_tb;
   int model_beats_needed;
   int model_beats_taken;
   int model_cursor[8];
+  bit model_long_armed;
+  logic [7:0] model_long_tag;
+  int unsigned long_events;
+  realtime long_accept_time;
   int sum_positive[NCB_MAX];
   int sum_negative[NCB_MAX];
 
@@ -397,6 +402,9 @@ module pusch_drm_tb;
         events_expect[CB_SHORT] = 1'b1;
         error_cb_tag = d.tag[7:0];
         error_cb_unknown = 0;
+      end else begin
+        model_long_armed = 1;
+        model_long_tag = d.tag[7:0];
       end
       for (int k = 0; k < words; k++) begin
         expect_t x;
@@ -458,11 +466,14 @@ module pusch_drm_tb;
           end
         end else if (!b.first) begin
           void'(model_beats.pop_front());
+          if (model_long_armed) model_long();
         end else if (model_queue.size() == 0) begin
+          model_long_armed = 0;
           return;
         end else begin
           desc_t head = model_queue[0];
           int distance = (int'(b.tag) - head.tag) & 255;
+          model_long_armed = 0;
           if (distance == 0) begin
             void'(model_queue.pop_front());
             void'(model_beats.pop_front());
@@ -490,6 +501,16 @@ module pusch_drm_tb;
       end
     endfunction
 
+    // First beat without llr_in_first after a complete codeblock
+    static function void model_long();
+      events_expect[CB_LONG] = 1'b1;
+      error_cb_tag = model_long_tag;
+      error_cb_unknown = 0;
+      model_long_armed = 0;
+      long_events++;
+      long_accept_time = $realtime;
+    endfunction
+
     static function void model_push(desc_t d);
       model_queue.push_back(d);
       model_advance();
@@ -504,6 +525,7 @@ module pusch_drm_tb;
       model_queue.delete();
       model_beats.delete();
       model_state = DISCARD;
+      model_long_armed = 0;
       expect_words.delete();
       cb_count = 0;
       core_reset_time = $realtime;
@@ -659,8 +681,8 @@ module pusch_drm_tb;
     endfunction
 
     static function void fabric_reset_begin();
-      events_expect = events_expect & (6'b1 << FLUSHED);
-      events_unknown = events_unknown & (6'b1 << FLUSHED);
+      events_expect = events_expect & (7'b1 << FLUSHED);
+      events_unknown = events_unknown & (7'b1 << FLUSHED);
       error_cb_tag = 0;
       error_desc_tag = 0;
       error_cb_unknown = 0;
@@ -972,7 +994,7 @@ module pusch_drm_tb;
     // Settled registers once the block has gone quiet
     static task check_quiet(string what);
       logic [31:0] value;
-      logic [5:0] known;
+      logic [6:0] known;
       int level;
       bit busy;
       wait_drained(what);
@@ -986,7 +1008,7 @@ module pusch_drm_tb;
       end
       reg_read(EVENTS, value);
       known = ~events_unknown;
-      if ((value[5:0] & known) !== (events_expect & known) || value[31:6] !== 0) begin
+      if ((value[6:0] & known) !== (events_expect & known) || value[31:7] !== 0) begin
         fail($sformatf("%s: EVENTS %h, expected %h (bits %h not judged)", what, value, events_expect,
                        events_unknown));
       end
@@ -1004,7 +1026,7 @@ module pusch_drm_tb;
     endtask
 
     static task clear_events();
-      reg_write(EVENTS, 32'h3f);
+      reg_write(EVENTS, 32'h7f);
       events_expect = 0;
       events_unknown = 0;
     endtask
@@ -1159,6 +1181,8 @@ module pusch_drm_tb;
     out_streak = 0;
     wait_states = 0;
     model_state = DISCARD;
+    model_long_armed = 0;
+    long_events = 0;
     case_checked = 0;
     test = "workload";
     seed = 1;
@@ -1183,6 +1207,7 @@ module pusch_drm_tb;
       "resets": steps::run_resets();
       "small": steps::run_small();
       "idle": steps::run_idle();
+      "cb_long": steps::run_cb_long();
       "sweep": steps::run_sweep();
       default: fail($sformatf("unknown test %s", test));
     endcase
