@@ -107,12 +107,9 @@ $(BUILD)/%.slow.spef $(BUILD)/%.fast.spef: $(BUILD)/%.odb flow/extract.tcl
 FINAL := $(BUILD)/final/$(DESIGN)
 $(STAMPS)/eco: $(BUILD)/5_3_finish.odb $(BUILD)/5_3_finish.slow.spef flow/eco.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
-# An ECO's views are made by this Makefile with ECO_LAYOUT set, and its final database by its own stage
-ifndef ECO_LAYOUT
 $(FINAL).odb: $(STAMPS)/eco
 	@mkdir -p $(BUILD)/final
 	$(call layout,flow/eco.tcl) > $(BUILD)/6_1_eco.log 2>&1 || (tail -20 $(BUILD)/6_1_eco.log; exit 1)
-endif
 $(FINAL).odb: private export CORNERS := slow fast
 $(FINAL).def $(FINAL).v: $(FINAL).odb ;
 
@@ -192,19 +189,17 @@ equiv: $(BUILD)/equiv/equivalent
 # and the project's own reports; the target fails where either fails
 -include scripts/reports.mk
 include tests/sweep/sweep.mk
-# Release 1.0 first, then ECO 1 on its final database, each with its own configuration and reports.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
-signoff: handoff final-report eco1-handoff
+# One layout, judged against the limits of both grades. SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/signoff.csv
+signoff: handoff final-report
 	@status=0; \
+	signoff run signoff/$(DESIGN)_1200mhz.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
-	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco1-reports || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)
 
 # Landing checks
-include eco/eco1.mk
 include ci.mk

@@ -11,14 +11,12 @@ ci:
 	    if "$$@" > $(CI_OUT)/$$name.log 2>&1; then passed=$$((passed + 1)); echo "PASS $$name"; \
 	    else failed=$$((failed + 1)); echo "FAIL $$name"; tail -40 $(CI_OUT)/$$name.log; fi; }; \
 	step model python3 -m model.selftest; \
-	step function signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --only $(CI_ONLY) --out $(CI_OUT)/function; \
-	step eco1-function sh -c '$(MAKE) --no-print-directory eco1-src && \
-	    signoff run signoff/$(DESIGN)_eco1.toml -j $(CI_JOBS) --only $(CI_ONLY) --out $(CI_OUT)/eco1-function'; \
-	step eco1-model sh -c 'cd $(ECO1_SRC) && python3 -m model.selftest'; \
+	step function signoff run signoff/$(DESIGN)_1200mhz.toml -j $(CI_JOBS) --only $(CI_ONLY) --out $(CI_OUT)/function; \
+	step function-1100mhz signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/function-1100mhz; \
 	step placement $(MAKE) --no-print-directory checks; \
 	step equivalence $(MAKE) --no-print-directory equiv; \
 	step early sh -c '$(MAKE) --no-print-directory early-def && \
-	    signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --early $(BUILD)/placed.def --out $(CI_OUT)/early'; \
-	grep -h "^SIGNOFF" $(CI_OUT)/function.log $(CI_OUT)/eco1-function.log $(CI_OUT)/early.log 2>/dev/null; \
+	    signoff run signoff/$(DESIGN)_1200mhz.toml -j $(CI_JOBS) --early $(BUILD)/placed.def --out $(CI_OUT)/early'; \
+	grep -h "^SIGNOFF" $(CI_OUT)/function.log $(CI_OUT)/function-1100mhz.log $(CI_OUT)/early.log 2>/dev/null; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

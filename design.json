@@ -23,7 +23,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "core_clk", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": true},
@@ -36,7 +36,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=modes", "+test=repeat", "+test=backpressure", "+test=desc_errors",
-                 "+test=tags", "+test=core_reset", "+test=fab_reset", "+test=resets", "+test=small", "+test=idle"]
+                 "+test=tags", "+test=core_reset", "+test=fab_reset", "+test=resets", "+test=small", "+test=idle",
+                 "+test=cb_long"]
   },
   "spec": "doc/specification.rst",
   "model": "model/drm.py",

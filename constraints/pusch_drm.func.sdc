@@ -13,8 +13,9 @@ set macros [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay [expr {1.10 * $aging}] $macros
 
-# Clocks
-set core_period 909
+# Clocks. The layout is built for the 1.2 GHz grade (833 ps); the 1.1 GHz grade times the
+# same layout at 909 ps, which its sign-off configuration passes as CORE_PERIOD.
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 833}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

@@ -29,7 +29,9 @@ EVENT_BITS = {
     "DESC_DROPPED": 3,
     "CB_SHORT": 4,
     "FLUSHED": 5,
+    "CB_LONG": 6,
 }
+EVENT_MASK = 0x7F
 
 # Register offsets
 DESC_TAG_QM = 0x00
@@ -98,6 +100,7 @@ class Block:
         self.pending: deque[Beat] = deque()
         self.waiting: Beat | None = None
         self.current: _Codeblock | None = None
+        self.long_tag: int | None = None
         self.core_ready = True
         self.outputs: list[Output] = []
         self.events: list[Event] = []
@@ -146,6 +149,7 @@ class Block:
         self.pending.clear()
         self.waiting = None
         self.current = None
+        self.long_tag = None
         self.cb_count = 0
         self._event("FLUSHED", None)
         self.core_ready = not hold
@@ -196,9 +200,9 @@ class Block:
             if self.push(self.staged_descriptor()) is not None:
                 return "ERROR"
         elif offset == EVENTS:
-            self.event_bits &= ~value & 0x3F
+            self.event_bits &= ~value & EVENT_MASK
         elif offset == IRQ_ENABLE:
-            self.irq_enable = value & 0x3F
+            self.irq_enable = value & EVENT_MASK
         return "OKAY"
 
     def read(self, offset: int, size: int = 2) -> tuple[str, int]:
@@ -234,7 +238,7 @@ class Block:
     def _event(self, kind: str, tag: int | None) -> None:
         self.events.append(Event(kind, tag))
         self.event_bits |= 1 << EVENT_BITS[kind]
-        if kind in ("CB_DROPPED", "CB_SHORT"):
+        if kind in ("CB_DROPPED", "CB_SHORT", "CB_LONG"):
             self.error_tag = (self.error_tag & 0xFF00) | tag
         elif kind == "DESC_DROPPED":
             self.error_tag = (self.error_tag & 0x00FF) | tag << 8
@@ -252,6 +256,7 @@ class Block:
                 return
             beat = self.pending.popleft()
             if beat.first:
+                self.long_tag = None
                 self._close_short()
                 if not self._bind(beat):
                     self.waiting = beat
@@ -278,8 +283,12 @@ class Block:
         return False
 
     def _accumulate(self, beat: Beat) -> None:
-        # Beats with no open codeblock (after a drop, a reset or a complete codeblock) are discarded
+        # Beats with no open codeblock (after a drop, a reset or a complete codeblock) are discarded, and the first
+        # of them after a complete codeblock reports it long
         if self.current is None or self.current.complete:
+            if self.long_tag is not None:
+                self._event("CB_LONG", self.long_tag)
+                self.long_tag = None
             return
         self.current.beats.append(beat.data)
         if self.current.complete:
@@ -297,6 +306,8 @@ class Block:
         self.outputs.append(Output(desc.tag, tuple(expected_words(desc, llrs)), short))
         self._event("CB_DONE", desc.tag)
         self.current = None
+        if not short:
+            self.long_tag = desc.tag
 
 
 @dataclass

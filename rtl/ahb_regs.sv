@@ -41,6 +41,7 @@ module ahb_regs
   input  logic        fab_cb_dropped,
   input  logic        fab_desc_dropped,
   input  logic        fab_cb_short,
+  input  logic        fab_cb_long,
   input  logic [7:0]  fab_cb_tag,
   input  logic [7:0]  fab_desc_tag,
   input  logic [15:0] fab_cb_count
@@ -115,7 +116,8 @@ module ahb_regs
   // Status and events
   logic [4:0] events;
   logic flushed;
-  logic [5:0] irq_enable;
+  logic cb_long_event;
+  logic [6:0] irq_enable;
   logic [7:0] error_cb_tag;
   logic [7:0] error_desc_tag;
   logic [15:0] count_base;
@@ -123,7 +125,7 @@ module ahb_regs
   logic busy_q;
   logic core_ready;
   logic [31:0] status_word;
-  logic [5:0] events_word;
+  logic [6:0] events_word;
 
   // Bus capture
   assign address_phase = ahb_hsel & ahb_htrans[1];
@@ -325,6 +327,7 @@ module ahb_regs
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
       events <= '0;
+      cb_long_event <= 1'b0;
     end
     else begin
       events[0] <= fab_cb_done | (events[0] & ~(write_events & ahb_hwdata[0]));
@@ -332,6 +335,7 @@ module ahb_regs
       events[2] <= fab_cb_dropped | (events[2] & ~(write_events & ahb_hwdata[2]));
       events[3] <= fab_desc_dropped | (events[3] & ~(write_events & ahb_hwdata[3]));
       events[4] <= fab_cb_short | (events[4] & ~(write_events & ahb_hwdata[4]));
+      cb_long_event <= fab_cb_long | (cb_long_event & ~(write_events & ahb_hwdata[6]));
     end
   end
 
@@ -341,7 +345,8 @@ module ahb_regs
     flushed <= fab_core_reset | (flushed & ~(write_events & ahb_hwdata[5]));
   end
 
-  assign events_word = {flushed, events};
+  // CB_LONG came after FLUSHED and takes the next free bit
+  assign events_word = {cb_long_event, flushed, events};
 
   // Status outputs, held low from the first cycle of a fabric reset
   assign sts_irq = irq_q & ~fab_rst;
@@ -369,9 +374,9 @@ module ahb_regs
     end
     else begin
       if (write_irq_enable) begin
-        irq_enable <= ahb_hwdata[5:0];
+        irq_enable <= ahb_hwdata[6:0];
       end
-      if (fab_cb_dropped || fab_cb_short) begin
+      if (fab_cb_dropped || fab_cb_short || fab_cb_long) begin
         error_cb_tag <= fab_cb_tag;
       end
       if (fab_desc_dropped) begin
@@ -396,8 +401,8 @@ module ahb_regs
         DESC_FILLER: ahb_hrdata = {2'd0, stage_filler_len, 2'd0, stage_filler_start};
         DESC_ZC: ahb_hrdata = {23'd0, stage_zc};
         STATUS: ahb_hrdata = status_word;
-        EVENTS: ahb_hrdata = {26'd0, events_word};
-        IRQ_ENABLE: ahb_hrdata = {26'd0, irq_enable};
+        EVENTS: ahb_hrdata = {25'd0, events_word};
+        IRQ_ENABLE: ahb_hrdata = {25'd0, irq_enable};
         ERROR_TAG: ahb_hrdata = {16'd0, error_desc_tag, error_cb_tag};
         CB_COUNT: ahb_hrdata = {16'd0, fab_cb_count - count_base};
         default: ahb_hrdata = '0;

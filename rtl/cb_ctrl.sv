@@ -3,7 +3,8 @@
 // A first beat is held at the input until its tag has been compared with the head descriptor, and a mismatch drops
 // whichever side is older. A match pops the descriptor, loads the address generators in five cycles and then takes
 // one beat a cycle while every gather buffer has room. The two sets take turns, and a set is drained once no word of
-// it is left in the gather buffers or on the bank side. After a core reset we sweep zero into both sets first.
+// it is left in the gather buffers or on the bank side. After a core reset we sweep zero into both sets first. Beats
+// that follow a complete codeblock before the next first beat are discarded, and the first of them reports CB_LONG.
 module cb_ctrl (
   input  logic        clk,
   input  logic        rst,
@@ -86,6 +87,7 @@ module cb_ctrl (
   output logic        ev_cb_dropped,
   output logic        ev_desc_dropped,
   output logic        ev_cb_short,
+  output logic        ev_cb_long,
   output logic [7:0]  ev_tag,
   output logic        core_busy,
   output logic        core_ready
@@ -132,6 +134,8 @@ module cb_ctrl (
   logic         first_waiting;
   logic         binding;
   logic         short_close;
+  logic         long_armed;
+  logic         long_beat;
   logic         codeblock_end;
   logic         started;
   logic         loading;
@@ -181,6 +185,7 @@ module cb_ctrl (
   assign binding = (state == CHECK) && match && (setup_state == SETUP_DONE) && (set_state[!acc_set] == SET_FREE);
   assign short_close = (state == RUN) && started && beat_valid && beat_first;
   assign codeblock_end = take && last_beat;
+  assign long_beat = core_ready && (state == IDLE) && long_armed && beat_valid && !beat_first;
 
   // Input handshake
   always_comb begin
@@ -226,6 +231,9 @@ module cb_ctrl (
             match <= tag_match;
             drop_desc <= desc_older;
             drop_cb <= !tag_match && !desc_older;
+          end
+          if (long_beat) begin
+            holdoff <= 2'd2;
           end
         end
         CHECK: begin
@@ -278,6 +286,19 @@ module cb_ctrl (
     end
     else if (take) begin
       started <= 1'b1;
+    end
+  end
+
+  // A complete codeblock stays open to CB_LONG until the next first beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      long_armed <= 1'b0;
+    end
+    else if (codeblock_end) begin
+      long_armed <= 1'b1;
+    end
+    else if (long_beat || (beat_valid && beat_first)) begin
+      long_armed <= 1'b0;
     end
   end
 
@@ -594,6 +615,7 @@ module cb_ctrl (
       ev_cb_dropped <= 1'b0;
       ev_desc_dropped <= 1'b0;
       ev_cb_short <= 1'b0;
+      ev_cb_long <= 1'b0;
       ev_tag <= '0;
       done_pending <= 1'b0;
       done_tag <= '0;
@@ -604,6 +626,7 @@ module cb_ctrl (
       ev_cb_dropped <= (state == CHECK) && drop_cb;
       ev_desc_dropped <= (state == CHECK) && drop_desc;
       ev_cb_short <= short_close;
+      ev_cb_long <= long_beat;
       if (done_spacing != 2'd0) begin
         done_spacing <= done_spacing - 2'd1;
       end
@@ -617,7 +640,7 @@ module cb_ctrl (
       else if ((state == CHECK) && drop_desc) begin
         ev_tag <= desc_tag;
       end
-      else if (short_close) begin
+      else if (short_close || long_beat) begin
         ev_tag <= set_tag[acc_set];
       end
       else if (done_pending) begin

@@ -3,7 +3,7 @@
 // Codeblocks done are counted in the core and the count crosses as a 16-bit
 // Gray code, so the fabric side sees the exact count however close together
 // completions come. Events with a tag go into one of two eight-entry core
-// buffers, one for dropped and short codeblocks and one for dropped
+// buffers, one for dropped, short and long codeblocks and one for dropped
 // descriptors, whose 3-bit Gray write counts cross through sync_2ff. The
 // fabric side reads the entries that a count change uncovers, which were
 // written before the count moved and are not written again for eight more
@@ -15,6 +15,7 @@ module event_sync (
   input  logic        ev_cb_dropped,
   input  logic        ev_desc_dropped,
   input  logic        ev_cb_short,
+  input  logic        ev_cb_long,
   input  logic [7:0]  ev_tag,
   input  logic        core_busy,
   input  logic        core_ready,
@@ -27,6 +28,7 @@ module event_sync (
   output logic        fab_cb_dropped,
   output logic        fab_desc_dropped,
   output logic        fab_cb_short,
+  output logic        fab_cb_long,
   output logic [7:0]  fab_cb_tag,
   output logic [7:0]  fab_desc_tag,
   output logic [15:0] fab_cb_count
@@ -59,6 +61,7 @@ module event_sync (
   logic [2:0] cb_fresh;
   logic cb_any_dropped;
   logic cb_any_short;
+  logic cb_any_long;
   logic [2:0] desc_gray_fab;
   logic [2:0] desc_count_fab;
   logic [2:0] desc_count_last;
@@ -119,7 +122,7 @@ module event_sync (
   end
 
   // Event buffers
-  assign cb_event = ev_cb_dropped | ev_cb_short;
+  assign cb_event = ev_cb_dropped | ev_cb_short | ev_cb_long;
   assign cb_count_next = cb_count + 3'd1;
   assign desc_count_next = desc_count + 3'd1;
 
@@ -143,8 +146,9 @@ module event_sync (
   end
 
   always_ff @(posedge core_clk) begin
+    // Kind in bits 9:8: dropped 01, short 10, long 11
     if (cb_event) begin
-      cb_entries[cb_count] <= {ev_cb_short, ev_cb_dropped, ev_tag};
+      cb_entries[cb_count] <= {ev_cb_short | ev_cb_long, ev_cb_dropped | ev_cb_long, ev_tag};
     end
     if (ev_desc_dropped) begin
       desc_entries[desc_count] <= ev_tag;
@@ -176,10 +180,12 @@ module event_sync (
   always_comb begin
     cb_any_dropped = 1'b0;
     cb_any_short = 1'b0;
+    cb_any_long = 1'b0;
     for (int i = 0; i < 8; i++) begin
       if (3'(i) < cb_fresh) begin
-        cb_any_dropped = cb_any_dropped | cb_entries[3'(cb_count_last + 3'(i))][8];
-        cb_any_short = cb_any_short | cb_entries[3'(cb_count_last + 3'(i))][9];
+        cb_any_dropped = cb_any_dropped | (cb_entries[3'(cb_count_last + 3'(i))][9:8] == 2'b01);
+        cb_any_short = cb_any_short | (cb_entries[3'(cb_count_last + 3'(i))][9:8] == 2'b10);
+        cb_any_long = cb_any_long | (cb_entries[3'(cb_count_last + 3'(i))][9:8] == 2'b11);
       end
     end
   end
@@ -195,6 +201,7 @@ module event_sync (
     desc_count_last <= desc_count_fab;
     fab_cb_dropped <= cb_any_dropped & ~fab_core_reset;
     fab_cb_short <= cb_any_short & ~fab_core_reset;
+    fab_cb_long <= cb_any_long & ~fab_core_reset;
     fab_desc_dropped <= (desc_count_fab != desc_count_last) & ~fab_core_reset;
   end
 

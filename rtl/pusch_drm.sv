@@ -166,6 +166,7 @@ module pusch_drm
   logic         ev_cb_dropped;
   logic         ev_desc_dropped;
   logic         ev_cb_short;
+  logic         ev_cb_long;
   logic [7:0]   ev_tag;
   logic         core_busy;
   logic         core_ready;
@@ -305,6 +306,7 @@ module pusch_drm
     .ev_cb_dropped      (ev_cb_dropped),
     .ev_desc_dropped    (ev_desc_dropped),
     .ev_cb_short        (ev_cb_short),
+    .ev_cb_long         (ev_cb_long),
     .ev_tag             (ev_tag),
     .core_busy          (core_busy),
     .core_ready         (core_ready)
@@ -523,6 +525,7 @@ module pusch_drm
   logic         fab_cb_dropped;
   logic         fab_desc_dropped;
   logic         fab_cb_short;
+  logic         fab_cb_long;
   logic [7:0]   fab_cb_tag;
   logic [7:0]   fab_desc_tag;
   logic         fab_core_busy;
@@ -536,6 +539,7 @@ module pusch_drm
     .ev_cb_dropped    (ev_cb_dropped),
     .ev_desc_dropped  (ev_desc_dropped),
     .ev_cb_short      (ev_cb_short),
+    .ev_cb_long       (ev_cb_long),
     .ev_tag           (ev_tag),
     .core_busy        (core_busy),
     .core_ready       (core_ready),
@@ -547,6 +551,7 @@ module pusch_drm
     .fab_cb_dropped   (fab_cb_dropped),
     .fab_desc_dropped (fab_desc_dropped),
     .fab_cb_short     (fab_cb_short),
+    .fab_cb_long      (fab_cb_long),
     .fab_cb_tag       (fab_cb_tag),
     .fab_desc_tag     (fab_desc_tag),
     .fab_cb_count     (fab_cb_count)
@@ -578,6 +583,7 @@ module pusch_drm
     .fab_cb_dropped   (fab_cb_dropped),
     .fab_desc_dropped (fab_desc_dropped),
     .fab_cb_short     (fab_cb_short),
+    .fab_cb_long      (fab_cb_long),
     .fab_cb_tag       (fab_cb_tag),
     .fab_desc_tag     (fab_desc_tag),
     .fab_cb_count     (fab_cb_count)

@@ -1,6 +1,7 @@
-# Sign-off configuration of pusch_drm: the implementation's part
+# Sign-off configuration of pusch_drm, 1.1 GHz grade: the implementation's part. The layout is the
+# 1.2 GHz grade's, timed and simulated here at 909 ps.
 include = "signoff/pusch_drm.limits.toml"
-design = "design.json"
+design = "design_1100mhz.json"
 patience = 3
 
 # Where the layout is read from; a copy of a finished layout can be judged with -D layout=FOLDER
@@ -17,6 +18,7 @@ gds = "$layout/pusch_drm.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/pusch_drm.func.sdc"]
+vars = { CORE_PERIOD = "909" }
 
 [[mode]]
 name = "shift"
@@ -103,6 +105,10 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/flushed_fabric_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cb_long_on_dropped.patch"
 fails = "bench"
 
 # Layout faults: a copy of a built file is damaged and the own script reads it directly
