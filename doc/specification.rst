@@ -682,9 +682,11 @@ and section Short buffers and the push floor). It changes two comparisons in ``a
 Changes after release 1.0
 -------------------------
 
-Release 1.0 is frozen with its RTL, scripts and layout, and ``make`` still rebuilds it. Later changes are ECOs on its
-final database. Each keeps its RTL, model and testbench changes as patches that the build applies to a copy of the
-sources, and has a sign-off configuration of its own.
+Release 1.0 was frozen with its RTL, scripts and layout, and release 1.1 was an ECO on its final database, whose RTL,
+model and testbench changes were patches that the build applied to a copy of the sources, with a sign-off
+configuration of its own. Both releases rebuild from commit ac73a43, which holds that flow and its own copy of the
+limits of the time. From release 2.0 on the change is part of the sources, because the 1.2 GHz grade is a new layout
+(section The 1.2 GHz grade).
 
 .. table:: Change record
 
@@ -702,6 +704,8 @@ sources, and has a sign-off configuration of its own.
 
 ECO 1 adds five flip-flops (``long_armed`` and ``ev_cb_long`` in ``cb_ctrl``, ``fab_cb_long`` in ``event_sync``,
 ``events[5]`` and ``irq_enable[6]`` in ``ahb_regs``). It changes the next state of 111 others and read data bit 6.
+In release 2.0 the register of EVENTS bit 6 is ``cb_long_event``, since no layout holds the register names any
+more.
 Eighty of them are the ten bits of the eight codeblock event entries, whose write enable now includes the new
 event. The rest are the event count and its Gray copy, the event tag, the hold-off and the CB_DONE sequencing
 in ``cb_ctrl``, ERROR_TAG[7:0], the interrupt and the fabric side's event flags.
@@ -709,8 +713,8 @@ in ``cb_ctrl``, ERROR_TAG[7:0], the interrupt and the fabric side's event flags.
 ECO 1
 -----
 
-The change is joined to the final database of release 1.0 in four steps under make (``make eco1``), each rerun
-only when the content of its inputs changes.
+Release 1.1 joined the change to the final database of release 1.0 in four steps under make (``make eco1`` at
+commit ac73a43), each rerun only when the content of its inputs changed.
 
 #. The patches are applied to a copy of the sources, and the copy is synthesized by the frozen script. This gives
    52,825 cells with 12,425 registers, against 52,419 and 12,420 for release 1.0.
