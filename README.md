@@ -67,16 +67,19 @@ make.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (run by `.ci/run`): model self-test, `signoff run --only lock,design,bench,coverage,mutants` on both configurations (ECO 1's on its patched copy of the sources, with its model's self-test), synthesis to detailed placement with the plan and placed-design checks, equivalence of the placed netlist, and the early sign-off run on the placed DEF |
+| `make ci` | the landing checks (run by `.ci/run`): model self-test, `signoff run --only lock,design,bench,coverage,mutants` on the 1.2 GHz grade's configuration and the locked bench at 0.909 ns in the 1.1 GHz one, synthesis to detailed placement at 0.833 ns with the plan and placed-design checks, equivalence of the placed netlist, and the early sign-off run on the placed DEF |
 | `make place`, `make final` | the flow to detailed placement, or to the final routed database |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner and SDC per mode |
 | `make reports` | the project's own reports: clock tree, slew, thresholds, scan shift simulation, reset from X |
-| `make eco1`, `make eco1-handoff`, `make eco1-reports` | ECO 1 on release 1.0's final database, its views, and the own reports on it |
-| `make signoff` | rebuilds release 1.0 and ECO 1 from a clean checkout, runs the whole sign-off of both configurations and the own reports on both layouts |
+| `make signoff` | rebuilds the layout from a clean checkout, runs the whole sign-off of both grades' configurations on it and the own reports |
 | `make count-units` | the cell count of each unit at both gather depths |
 | `make rep-sweep`, `make rep-search` | the repetition throughput sweep from the push floor, and a local search for slower codeblocks |
 
 The test command is `make ci`.
+
+Releases 1.0 and 1.1 are rebuilt from commit ac73a43 (`git checkout ac73a43`, then `make signoff`), whose flow
+builds release 1.0 and joins ECO 1 to it, and whose own copy of the limits of that time is what their sign-off
+compares. The head builds the layout of release 2.0 only.
 
 ## Contents
 
@@ -90,7 +93,6 @@ The test command is `make ci`.
 | `flow/`, `Makefile` | the layout flow in Tcl stages under make, with Python for outline, macros and pins |
 | `scripts/` | the own checks and reports |
 | `tools/` | everything that names the tools, their versions and which tool runs each step |
-| `eco/` | ECO 1: patches of the RTL, the model and the testbench, which make applies to a copy, and its make rules |
-| `signoff/` | sign-off configurations of release 1.0 and ECO 1, locked limits and open items |
+| `signoff/` | sign-off configurations of the 1.2 GHz grade (`pusch_drm_1200mhz.toml`) and the 1.1 GHz grade (`pusch_drm.toml`, with `design_1100mhz.json`), locked limits and open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table and records of the runs that decided something |
