@@ -47,7 +47,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts global_route route final final-report gds lef lib netlist spef sdc handoff signoff final-picture report picture checks equiv early-def outline clean FORCE
+.PHONY: all synth floorplan place cts global_route route final final-report gds lef lib netlist spef sdc handoff signoff final-picture report picture checks equiv early-def outline release11-lef lef-compare clean FORCE
 all: place
 
 # Synthesis
@@ -142,6 +142,23 @@ netlist: $(FINAL).odb
 spef: $(FINAL).slow.spef $(FINAL).fast.spef
 sdc: $(FINAL).func.sdc $(FINAL).shift.sdc
 handoff: $(HANDOFF)
+
+# Release 1.1's abstract, rebuilt from its landing commit, where release 1.0 and ECO 1 are made
+# by its own rules. The head can no longer build ECO 1.
+RELEASE11_COMMIT := ac73a43
+RELEASE11 := build/release11
+RELEASE11_LEF := $(RELEASE11)/build/eco1/final/$(DESIGN).lef
+$(RELEASE11_LEF):
+	rm -rf $(RELEASE11) && mkdir -p $(RELEASE11)
+	git archive $(RELEASE11_COMMIT) | tar -x -C $(RELEASE11)
+	cd $(RELEASE11) && env -u MAKEFLAGS -u MFLAGS -u BUILD $(MAKE) THREADS=$(THREADS) eco1 > eco1.log 2>&1 || (tail -20 eco1.log; exit 1)
+	cd $(RELEASE11) && env -u MAKEFLAGS -u MFLAGS -u BUILD $(MAKE) THREADS=$(THREADS) BUILD=build/eco1 ECO_LAYOUT=1 \
+	    build/eco1/final/$(DESIGN).lef > lef.log 2>&1 || (tail -20 lef.log; exit 1)
+release11-lef: $(RELEASE11_LEF)
+
+# The block's abstract against release 1.1's: outline and every pin must be the same
+lef-compare: $(FINAL).lef $(RELEASE11_LEF)
+	python3 scripts/lef_compare.py $(RELEASE11_LEF) $(FINAL).lef
 
 floorplan: $(BUILD)/2_6_scan_swap.odb
 place: $(BUILD)/3_5_detail.odb
