@@ -133,14 +133,18 @@ $(FINAL).fast.lib: $(FINAL).fast.spef flow/timing_view.tcl $(SDC_FUNC)
 	CORNERS=fast SIGNOFF_ROLE=fast SIGNOFF_CORNER=FF $(call layout,flow/timing_view.tcl) > $(BUILD)/final/view_fast.log 2>&1 || (tail -20 $(BUILD)/final/view_fast.log; exit 1)
 $(FINAL).%.sdc: $(FINAL).slow.spef flow/write_sdc.tcl constraints/$(DESIGN).%.sdc
 	MODE=$* $(call layout,flow/write_sdc.tcl) > $(BUILD)/final/sdc_$*.log 2>&1 || (tail -20 $(BUILD)/final/sdc_$*.log; exit 1)
+# The 1.1 GHz grade's functional constraints on the same layout
+$(FINAL).func_1100mhz.sdc: $(FINAL).slow.spef flow/write_sdc.tcl constraints/$(DESIGN).func.sdc
+	MODE=func SDC_NAME=func_1100mhz CORE_PERIOD=909 $(call layout,flow/write_sdc.tcl) > $(BUILD)/final/sdc_func_1100mhz.log 2>&1 \
+	    || (tail -20 $(BUILD)/final/sdc_func_1100mhz.log; exit 1)
 HANDOFF := $(FINAL).gds $(FINAL).lef $(FINAL).slow.lib $(FINAL).fast.lib $(FINAL).v \
-    $(FINAL).slow.spef $(FINAL).fast.spef $(FINAL).func.sdc $(FINAL).shift.sdc
+    $(FINAL).slow.spef $(FINAL).fast.spef $(FINAL).func.sdc $(FINAL).func_1100mhz.sdc $(FINAL).shift.sdc
 gds: $(FINAL).gds
 lef: $(FINAL).lef
 lib: $(FINAL).slow.lib $(FINAL).fast.lib
 netlist: $(FINAL).odb
 spef: $(FINAL).slow.spef $(FINAL).fast.spef
-sdc: $(FINAL).func.sdc $(FINAL).shift.sdc
+sdc: $(FINAL).func.sdc $(FINAL).func_1100mhz.sdc $(FINAL).shift.sdc
 handoff: $(HANDOFF)
 
 # Release 1.1's abstract, rebuilt from its landing commit, where release 1.0 and ECO 1 are made

@@ -6,7 +6,8 @@ read_db $build/final/$design.odb
 read_spef $build/final/$design.slow.spef
 read_sdc constraints/$design.$mode.sdc
 
-set written $build/final/$design.$mode.sdc
+set name [expr {[info exists ::env(SDC_NAME)] ? $::env(SDC_NAME) : $mode}]
+set written $build/final/$design.$name.sdc
 write_sdc -digits 4 $written.reference
 
 # The constraints count port delays from a register near the mean clock arrival, which
@@ -32,7 +33,8 @@ set lines [split [read $source] \n]
 close $source
 set pattern {^(set_(input|output)_delay) (\S+) (-clock \[get_clocks \{[^\}]+\}\]) -(min|max) (-add_delay )?-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
 set copy [open $written w]
-puts $copy "# $design, $mode mode, on the final layout at SS with aging and OCV (ps, fF)"
+set period [get_property [get_clocks core_clk] period]
+puts $copy [format "# %s, %s mode, core_clk at %.0f ps, on the final layout at SS with aging and OCV (ps, fF)" $design $mode $period]
 puts $copy "# Port delays count from the clock port, resolved against the clock tree:"
 foreach line $header { puts $copy $line }
 foreach line $lines {
