@@ -1,7 +1,7 @@
 // Both resets from an unknown state: every control output is known once they have acted
 `timescale 1ns/1ps
 module xreset_tb;
-    localparam real CORE_HALF = 0.4545;
+    localparam real CORE_HALF = 0.4165;
     localparam real FAB_HALF = 1.25;
     localparam int RESET_FAB_CYCLES = 16;
     localparam int CORE_CYCLES_AFTER = 600;
