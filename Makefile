@@ -189,6 +189,7 @@ equiv: $(BUILD)/equiv/equivalent
 # and the project's own reports; the target fails where either fails
 -include scripts/reports.mk
 include tests/sweep/sweep.mk
+include tests/bench/bench.mk
 # One layout, judged against the limits of both grades. SIGNOFF_FLAGS=--record writes the run's
 # figures to runs/signoff.csv
 signoff: handoff final-report

@@ -45,6 +45,16 @@ reason = "flip-flops are swapped for scan flops after the floorplan and stitched
 mode = "func"
 workload = "test=workload"
 
+# Exact port figures and both resets at their minimum length, at this configuration's core period
+[[extra_bench]]
+top = "pusch_drm_grade_tb"
+files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeregfile_128x64.sv", "tests/bench/pusch_drm_grade_tb.sv"]
+inc = ["tests/bench"]
+timescale = "1ns/1ps"
+plusargs = ["+test=figures", "+test=core_reset +seed=1", "+test=fab_reset +seed=2", "+test=both +seed=3",
+            "+test=push_cross", "+test=event_done", "+test=event_tag", "+test=random +seed=11",
+            "+test=random +seed=12", "+test=random +seed=13"]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
