@@ -196,6 +196,7 @@ signoff: handoff final-report
 	@status=0; \
 	signoff run signoff/$(DESIGN)_1200mhz.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-bench || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	exit $$status
 

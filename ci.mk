@@ -12,6 +12,7 @@ ci:
 	    else failed=$$((failed + 1)); echo "FAIL $$name"; tail -40 $(CI_OUT)/$$name.log; fi; }; \
 	step model python3 -m model.selftest; \
 	step function signoff run signoff/$(DESIGN)_1200mhz.toml -j $(CI_JOBS) --only $(CI_ONLY) --out $(CI_OUT)/function; \
+	step grade-bench $(MAKE) --no-print-directory grade-bench; \
 	step function-1100mhz signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/function-1100mhz; \
 	step placement $(MAKE) --no-print-directory checks; \
 	step equivalence $(MAKE) --no-print-directory equiv; \
