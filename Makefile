@@ -210,12 +210,14 @@ equiv: $(BUILD)/equiv/equivalent
 # and the project's own reports; the target fails where either fails
 -include scripts/reports.mk
 include tests/sweep/sweep.mk
+include tests/bench/bench.mk
 # One layout, judged against the limits of both grades. SIGNOFF_FLAGS=--record writes the run's
 # figures to runs/signoff.csv
 signoff: handoff final-report
 	@status=0; \
 	signoff run signoff/$(DESIGN)_1200mhz.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-bench || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	exit $$status
 
