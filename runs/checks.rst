@@ -168,3 +168,16 @@ buffers are still waited for, the assertion ``drain_needs_idle_set`` alone fails
 every run passes and ``drained_set_quiet`` in ``bank_slice`` never fires, so in these runs no word reached a set
 that was being drained. Started from random register values (``+verilator+rand+reset+2``), the core reset fault is
 missed at power-up but caught by the mid-traffic resets (core cycle 1641 of test=core_reset, 417 of test=resets).
+
+LEF comparison
+--------------
+
+``scripts/lef_compare.py`` compares the outline and every pin of two abstracts. Run on
+``tests/cases/lef_pins.lef`` (five pins of release 1.1's abstract) against ``tests/cases/bad/lef_pin_moved.lef``,
+where ``llr_in_data[0]`` lies 0.144 um further north, it failed with exit 1::
+
+    FAIL pin llr_in_data[0] lost M4 RECT 0 44.496 0.084 44.52
+    FAIL pin llr_in_data[0] gained M4 RECT 0 44.64 0.084 44.664
+    lef compare: failed, 2 differences (tests/cases/lef_pins.lef against tests/cases/bad/lef_pin_moved.lef)
+
+The same file against itself passed.

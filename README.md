@@ -69,7 +69,8 @@ make.
 |---|---|
 | `make ci` | the landing checks (run by `.ci/run`): model self-test, `signoff run --only lock,design,bench,coverage,mutants` on the 1.2 GHz grade's configuration and the locked bench at 0.909 ns in the 1.1 GHz one, synthesis to detailed placement at 0.833 ns with the plan and placed-design checks, equivalence of the placed netlist, and the early sign-off run on the placed DEF |
 | `make place`, `make final` | the flow to detailed placement, or to the final routed database |
-| `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner and SDC per mode |
+| `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode (`func` at 833 ps and at 909 ps as `func_1100mhz`, `shift`) |
+| `make lef-compare` | the final LEF abstract against release 1.1's (outline and every pin), which `make release11-lef` rebuilds from commit ac73a43 |
 | `make reports` | the project's own reports: clock tree, slew, thresholds, scan shift simulation, reset from X |
 | `make signoff` | rebuilds the layout from a clean checkout, runs the whole sign-off of both grades' configurations on it and the own reports |
 | `make count-units` | the cell count of each unit at both gather depths |
