@@ -2,9 +2,12 @@
 # corner (aging, OCV and uncertainty as the functional constraints set them), with its start
 # point and slack, one line each, for scripts/stage_timing.py to group.
 # Environment: STAGE_ODB, STAGE_OUT, CORE_PERIOD (ps), and STAGE_SPEF (slow corner) on a routed
-# layout; without it, placement parasitics are estimated.
+# layout; without it, placement parasitics are estimated. STAGE_TREE=1 times a clock-tree stage
+# with propagated clocks.
 source flow/setup.tcl
-set ::clock_tree_built 1
+
+# Propagated clocks once the tree is built; a placed layout is timed with ideal clocks
+set ::clock_tree_built [expr {[info exists ::env(STAGE_TREE)] ? $::env(STAGE_TREE) : [info exists ::env(STAGE_SPEF)]}]
 read_db $::env(STAGE_ODB)
 read_constraints
 if {[info exists ::env(STAGE_SPEF)]} {
