@@ -8,7 +8,8 @@ decoder at 16 LLRs a cycle. Two sets of four single-port banks take turns. One s
 received while the other is drained to the decoder and cleared behind the drain. Descriptors arrive over a 32-bit
 AHB-Lite port into an eight-deep queue. The processor carries six instances, one per PUSCH pipeline.
 
-The block is one flat level (top module ``pusch_drm``) in ASAP7. The core runs at 1.1 GHz (``core_clk``, 0.909 ns) and
+The block is one flat level (top module ``pusch_drm``) in ASAP7. The core runs at 1.2 GHz (``core_clk``, 0.833 ns) in the
+1.2 GHz grade and at 1.1 GHz (0.909 ns) in the 1.1 GHz grade, both from one layout (section The 1.2 GHz grade), and
 the bus side at 400 MHz (``fab_clk``, 2.5 ns), asynchronous to each other. The modes are ``func`` and ``shift``. What
 is seen at the ports and registers, cycle by cycle, is given in the interface description, and what the processor must
 provide around the block in the integration notes. The Python package ``model`` is the bit-exact reference of both
@@ -328,7 +329,8 @@ registers are at their reset values. At power-up both resets are applied.
 Minimum length
 --------------
 
-Either reset must be held for at least 16 ``fab_clk`` cycles (40 ns, 44 ``core_clk`` cycles). The longest chain that
+Either reset must be held for at least 16 ``fab_clk`` cycles (40 ns, 48 ``core_clk`` cycles at 1.2 GHz and 44 at
+1.1 GHz). The longest chain that
 a core reset must clear crosses the domains twice. Its copy reaches the fabric domain within three ``fab_clk`` cycles
 (7.5 ns), the cleared write pointer of the queue returns to the core within three ``core_clk`` cycles (2.7 ns), and
 the cleared read pointer reaches the fabric side within another three ``fab_clk`` cycles (7.5 ns). Both sides of the
@@ -344,7 +346,7 @@ Reset sweep
 ``cb_ctrl`` drives ``sweep_active`` and ``sweep_addr`` for 256 cycles after every core reset, and the bank side writes
 zero at that address in all eight banks in each of them. The macros power up with unknown content and the core reset
 may cut a codeblock in the middle of its accumulation or drain, so the sweep is the only way to make both sets zero
-again. The sweep takes 256 x 0.909 ns = 233 ns.
+again. The sweep takes 256 x 0.833 ns = 213 ns at 1.2 GHz and 233 ns at 1.1 GHz.
 
 Clock-domain crossings
 ======================
@@ -844,8 +846,8 @@ of its interface.
    ===============  ==========  ===============  =============  ================================================
    interface        period      external budget  uncertainty    left for the internal register and wire
    ===============  ==========  ===============  =============  ================================================
-   ``llr_in_*``     909 ps      365 ps           27 ps          517 ps
-   ``llr_out_*``    909 ps      455 ps           27 ps          427 ps
+   ``llr_in_*``     833 ps      365 ps           27 ps          441 ps (517 ps at 909 ps)
+   ``llr_out_*``    833 ps      455 ps           27 ps          351 ps (427 ps at 909 ps)
    ``ahb_*``        2,500 ps    1,250 ps         75 ps          1,175 ps
    ``sts_*``        2,500 ps    1,250 ps         75 ps          1,175 ps
    other ports      own clock   50% of period    own clock      rest of the period
@@ -854,8 +856,135 @@ of its interface.
 
 The banks' access time of 218 ps is registered at the macro. The read data goes into flip-flops in the slice channel
 next to the macro pins, so the path is the access time with 10% OCV and 4% aging (about 250 ps), a short wire and the
-setup time, against 882 ps. This and every other figure that rests on the macros' typical-only timing model is an
+setup time, against 806 ps at 833 ps. This and every other figure that rests on the macros' typical-only timing model is an
 estimate. The add stage that follows was planned as the critical stage of the core.
+
+The 1.2 GHz grade
+=================
+
+Release 2.0 is one layout for two grades. A faster processor clocks ``core_clk`` at 1.2 GHz (833 ps), and the
+existing one stays at 1.1 GHz (909 ps). The block keeps release 1.1's outline, pins, pin order, macros, regions,
+trunk plan, grid and 16 scan chains, so it drops into the slot that the parent already has. We build and repair the
+layout at 833 ps and sign it off twice, against the grade's limits and against the unchanged 1.1 GHz ones.
+
+Clock and limits
+----------------
+
+Only three things change with the grade.
+
+.. table:: What the grade changes
+
+   ==================================  ===============  ===============  ==========================================
+   item                                1.1 GHz          1.2 GHz          reason
+   ==================================  ===============  ===============  ==========================================
+   ``core_clk`` period in ``func``     909 ps           833 ps           the grade
+   crossings' ``set_max_delay``        909 ps           833 ps           one core period, as before
+   macro power for the drop analysis   3.5 and 1.5 mW   3.82 and 1.64 mW dynamic power in proportion to the clock
+   ==================================  ===============  ===============  ==========================================
+
+The constraints take the core period from ``CORE_PERIOD`` and default to 833 ps, and the 1.1 GHz configuration sets
+909. Everything else stands, because no target of the requirements is relaxed by a faster parent: the LLR port
+budgets of 365 ps (inputs and ``llr_in_ready``) and 455 ps (decoder outputs and ``llr_out_ready``), ``fab_clk`` and
+the AHB-Lite and status budgets, ``shift`` at 10 ns, the uncertainties, OCV, aging, the transition limits, the clock
+tree limits, the SLVT share, the 3% drop and the throughput goals in LLRs a cycle. Scaling the LLR budgets with the
+period (335 and 417 ps) would break a parent path that uses its 365 ps, since 365 ps outside plus 498 ps inside is
+863 ps. With the budgets kept, every LLR port path loses the full 76 ps, so every LLR pin sits directly on a
+flip-flop in both directions (section Port register slices).
+
+Four core cycles are 3.33 ns, still longer than a ``fab_clk`` period, so the event spacing rule of the crossings
+holds. The reset minimum of 40 ns is 48 core cycles at 1.2 GHz.
+
+Timing plan
+-----------
+
+We timed release 1.1's routed layout at 833 ps before changing anything (run grade-01). Every path lost 76 ps, 181
+endpoints failed and the worst was -46.7 ps. Each stage that came close got a change at its cause in the RTL, as the
+table shows. A layout synthesized and repaired at 833 ps already closes on the unchanged RTL (run grade-02, +36.6 ps
+at sign-off), because synthesis and repair then work to the shorter period. The changes are still made, because the
+ports need their registers to meet the kept budgets with margin at the parent, and because each removes a cause
+rather than leaving it to repair.
+
+.. table:: Stages at 833 ps (SS, aging, OCV, uncertainty)
+
+   =========================  ====================  ===============================================================
+   stage                      release 1.1 at 833    change
+   =========================  ====================  ===============================================================
+   LLR inputs                 -41.9 ps, 44 fail     register slice at the pins, ``llr_in_ready`` from a flip-flop
+   decoder outputs            -17.1 ps, 12 fail     outputs from flip-flops behind a skid buffer, ready registered
+   input FIFO                 -0.5 ps, 1 fail       free count from the slice (with the inputs)
+   stream setup               -18.4 ps, 3 fail      k0 minus the filler length a cycle early; decoder index and
+                                                    run of each start handed to the generators
+   address generators         -25.8 ps, 7 fail      load a plain index, no start-offset adder
+   gather buffers             -14.2 ps, 2 fail      data and mask presented the cycle after the grant
+   arbiter and crossbar       -18.1 ps, 11 fail     one-hot grant registered, data selected in the next cycle
+   read-add-write             -43.6 ps, 81 fail     forward taken at the read data register; saturation as
+                                                    compares on the sum
+   drain                      -35.0 ps, 7 fail      set-up sums split over two cycles, filler edges compared a
+                                                    cycle ahead
+   ``cb_ctrl``                -46.7 ps, 13 fail     filler start taken as 0 without filler, so the span end and run
+                                                    lengths come straight from their sums
+   crossings, fabric side     above +30 ps          none
+   =========================  ====================  ===============================================================
+
+``cb_ctrl``'s event tag (-46.7 ps) was ECO 1's patch, built apart from the timing-driven synthesis of the rest. It
+is above +150 ps in every build of the folded sources, so it needs no change.
+
+RTL changes
+-----------
+
+Cells and registers are those of the flow's synthesis, each change counted against the one before. Counts move by
+a few hundred cells from run to run of the timing-driven synthesis, so a small difference means little. The
+unchanged sources give 54,823 cells and 12,425 registers.
+
+.. table:: RTL changes of the grade
+
+   =============================================  ============  ==========  ===================================
+   change                                         cells         registers   latency
+   =============================================  ============  ==========  ===================================
+   LLR input register slice, registered ready     about +10     -7          none (pin to macro as before)
+   decoder output skid buffer, drain set-up       about +470    +150        one core cycle at a codeblock's
+   in two cycles                                                            start and at CB_DONE
+   add stage forward at the read data register    -115          -4          none, turnaround four cycles
+   add stage saturation as compares               -497          0           none
+   crossbar grant registered, data a cycle later  -2,758        -480        none (a word reaches its slice in
+                                                                            G + 2)
+   stream setup hands index and run to the        -486          +51         none (``done`` as before)
+   generators, k0 less filler a cycle early
+   ``cb_ctrl`` filler start 0 without filler      +652          -1          none
+   =============================================  ============  ==========  ===================================
+
+The crossbar's change is the largest. The grant used to drive the 128-bit data multiplexer in the cycle in which it
+was decided, and the 512 flip-flops of that stage held the selected data. Now the 32 flip-flops of the one-hot grants
+are registered, and in the next cycle they select the data straight into the slice's mouth register from the slot
+behind each stream's head, which no beat can write in that cycle.
+
+Add stage turnaround
+--------------------
+
+The add stage keeps its fixed four cycles from grant to write (read in G + 2, read data in G + 3, add in G + 4,
+write in G + 5) and the forward of a back-to-back hit. Only the word granted two cycles earlier can still owe its sum
+to the same address, and that sum is now found in the read cycle and registered in place of the stale read data, so
+the add starts from flip-flops alone and the hit no longer fans out into 128 bits of the adder. A fifth cycle would
+need a second forward from the write stage and a longer reservation at the arbiter, which lowers the bank's rate
+under repetition, for a stage that had +43.6 ps in the routed layout of grade-02 without it.
+
+Port register slices
+--------------------
+
+Every LLR input pin goes straight into a flip-flop that takes the pin in every cycle, with no enable and no logic
+ahead of it. The macros and the first and tag arrays are written from those flip-flops, at the same number of cycles
+from pin to macro as before. ``llr_in_ready`` is a flip-flop. Its next state holds the reset pin, the registered
+reset and the end of the sweep, and the free count after the beats taken. The count is computed from registers for
+both cases, a beat taken in this cycle or none, and ``llr_in_valid`` picks one in a single multiplexer ahead of the
+flip-flop, which is the only logic behind an LLR input pin. An empty FIFO therefore still accepts exactly 131 beats
+before ``llr_in_ready`` falls, a cycle without a transfer costs nothing, and ``llr_in_ready`` is high again in the
+257th cycle after a core reset, as in release 1.1.
+
+The decoder outputs come straight from flip-flops. ``llr_out_ready`` goes only to the output and skid registers, so
+the drain's credits, pointers and busy run on flip-flops. A word offered while ``llr_out_ready`` is low stays, and
+the skid register holds the one that was on its way. ``llr_out_valid`` is cleared from the reset pin directly.
+Each codeblock's output starts one core cycle later than in release 1.1, and CB_DONE follows its last word one core
+cycle later (interface description, section Decoder output; integration notes, section Ports).
 
 Test
 ====
