@@ -21,7 +21,7 @@ The module header lists the ports in the order of the table.
    ==================  ===  =====  =========  =====================================================================
    port                dir  width  clock      meaning
    ==================  ===  =====  =========  =====================================================================
-   ``core_clk``        in   1                 core clock, 0.909 ns
+   ``core_clk``        in   1                 core clock, 0.833 ns (1.2 GHz grade) or 0.909 ns (1.1 GHz grade)
    ``fab_clk``         in   1                 fabric clock, 2.5 ns, asynchronous to ``core_clk``
    ``core_rst_n``      in   1      core       core reset, active low, synchronous
    ``fab_rst_n``       in   1      fab        fabric reset, active low, synchronous
@@ -117,7 +117,9 @@ never fall on one word), and ``llr_out_tag`` carries the descriptor tag on every
 Once ``llr_out_valid`` is high it stays high, and ``llr_out_data``, ``llr_out_first``, ``llr_out_last`` and
 ``llr_out_tag`` stay unchanged, until the word is taken. Only a core reset withdraws a word. ``llr_out_ready`` may
 change in any cycle. While it stays high the words of one codeblock leave in consecutive cycles. The latency from the
-last beat to the last word is bounded as the specification states (section Latency).
+last beat to the last word is bounded as the specification states (section Latency). The output flip-flops of
+release 2.0 add one core cycle against release 1.1: every word of a codeblock leaves one cycle later, and its CB_DONE
+is set one core cycle later, still within the bound below.
 
 Registers
 =========
