@@ -3,9 +3,9 @@
 // A direct write from the crossbar goes straight into its bank. A read-add-write reads its address, registers the
 // read data in the next cycle, adds with saturation in the cycle after that and writes the sum in the third cycle
 // after the read. Read-add-writes reach a slice at least two cycles apart, so only the word read two cycles
-// earlier can still owe its sum to the same address, and we then add to the sum register instead of the stale
-// read data. The drain reads the other set's bank and writes zero behind every read, and the reset sweep writes
-// zero into both banks.
+// earlier can still owe its sum to the same address, and we then register that sum instead of the stale read data.
+// The drain reads the other set's bank and writes zero behind every read, and the reset sweep writes zero into both
+// banks.
 module bank_slice (
   input  logic         clk,
   input  logic         rst,
@@ -66,7 +66,7 @@ module bank_slice (
   logic         read_q;
   logic         add_q;
   logic         write_q;
-  logic         hit_q;
+  logic         hit;
 
   logic         read_clk;
   logic [127:0] rdata_q;
@@ -120,7 +120,6 @@ module bank_slice (
       add_q <= read_q;
       write_q <= add_q;
     end
-    hit_q <= read_q && write_q && write_addr_q == add_addr_q && write_set_q == add_set_q;
   end
 
   // Word context, held for the two cycles up to the add
@@ -137,7 +136,9 @@ module bank_slice (
     add_set_q <= word_set;
   end
 
-  // Read data
+  // Read data, or the sum still in flight to the same word
+  assign hit = write_q && write_addr_q == add_addr_q && write_set_q == add_set_q;
+
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_q),
@@ -146,15 +147,17 @@ module bank_slice (
   );
 
   always_ff @(posedge read_clk) begin
-    rdata_q <= add_set_q ? rdata[1] : rdata[0];
+    rdata_q <= base;
   end
 
-  // Add with forwarding
-  assign base = hit_q ? sum_q : rdata_q;
+  // The forward is taken at the read data register, a cycle ahead of the add, so that the add stage starts from
+  // flops alone. The earlier sum is in sum_q from the cycle after its add until the next add.
+  assign base = hit ? sum_q : (add_set_q ? rdata[1] : rdata[0]);
 
+  // Add
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      sum[8*j +: 8] = add_lane(base[8*j +: 8], contrib_q[8*j +: 8]);
+      sum[8*j +: 8] = add_lane(rdata_q[8*j +: 8], contrib_q[8*j +: 8]);
     end
   end
 
