@@ -69,6 +69,7 @@ module stream_agen (
   logic        at_less_two;
   logic        at_less_three;
   logic [13:0] second_index;
+  logic        loading;
   logic        update;
   logic        gated_clk;
 
@@ -78,9 +79,29 @@ module stream_agen (
   assign at_less_two = (index == last_less_two[run]);
   assign at_less_three = (index == last_less_three[run]);
 
-  // Next state
+  // Next index, with the start offset chosen last because its sum is the latest input
+  assign loading = load_position || load_offset || load_flags;
+
   always_comb begin
-    index_next = index;
+    if (load_offset) begin
+      index_next = start_pos + {4'd0, zc2};
+    end
+    else if (loading) begin
+      index_next = index;
+    end
+    else if (left_one) begin
+      index_next = end1_index[run];
+    end
+    else if (left_two) begin
+      index_next = end2_index[run];
+    end
+    else begin
+      index_next = index + 14'd2;
+    end
+  end
+
+  // Next run and distance to the run end
+  always_comb begin
     run_next = run;
     left_one_next = left_one;
     left_two_next = left_two;
@@ -88,30 +109,27 @@ module stream_agen (
     if (load_position) begin
       run_next = (start_pos >= run0_len);
     end
-    else if (load_offset) begin
-      index_next = start_pos + {4'd0, zc2};
-    end
     else if (load_flags) begin
       left_one_next = at_last;
       left_two_next = at_less_one;
       same_next = !at_last && (index[3:0] != 4'd15);
     end
+    else if (loading) begin
+      run_next = run;
+    end
     else if (left_one) begin
-      index_next = end1_index[run];
       run_next = end1_run[run];
       left_one_next = end1_left_one[run];
       left_two_next = end1_left_two[run];
       same_next = end1_same[run];
     end
     else if (left_two) begin
-      index_next = end2_index[run];
       run_next = end2_run[run];
       left_one_next = end2_left_one[run];
       left_two_next = end2_left_two[run];
       same_next = end2_same[run];
     end
     else begin
-      index_next = index + 14'd2;
       left_one_next = at_less_two;
       left_two_next = at_less_three;
       same_next = !at_less_two && (index[3:0] != 4'd13);
@@ -119,7 +137,7 @@ module stream_agen (
   end
 
   // State registers
-  assign update = step || load_position || load_offset || load_flags;
+  assign update = step || loading;
 
   clock_gate u_gate (
     .clk         (clk),
