@@ -3,7 +3,8 @@
 // The buffer is a ring of DEPTH word slots that fill in the order of the stream's words, so only the newest one can
 // be open and the oldest closed one is at the head, where it is presented until gw_grant takes it. Slots are reserved
 // when cb_ctrl takes a beat, using the plan from stream_agen, and written one cycle later from the row router's beat
-// register. A word closes with the last LLR that the stream puts into it, which the plan knows in advance.
+// register. A word closes with the last LLR that the stream puts into it, which the plan knows in advance. The data
+// and mask of a granted word follow in the cycle after its grant, from the slot behind the head.
 module gather_buf #(
   parameter int DEPTH = 3
 ) (
@@ -114,6 +115,7 @@ module gather_buf #(
   logic [DEPTH-1:0]      slot_new;
   logic [DEPTH-1:0]      slot_freed;
   logic [DEPTH-1:0]      head_ahead;
+  logic [DEPTH-1:0]      head_back;
   logic                  stay_valid;
   logic [9:0]            stay_word;
   logic                  stay_set;
@@ -383,13 +385,16 @@ module gather_buf #(
   assign gw_set = granted ? ahead_set_q : stay_set_q;
   assign gw_rmw = granted ? ahead_rmw_q : stay_rmw_q;
 
-  // Head word data
+  // Data of the word granted in the last cycle. Its slot was freed by the grant, and the earliest beat that can
+  // reserve it again writes it a cycle later still.
+  assign head_back = {head[0], head[DEPTH-1:1]};
+
   always_comb begin
     gw_data = '0;
     gw_mask = '0;
     for (int k = 0; k < DEPTH; k++) begin
-      gw_data = gw_data | (head[k] ? slot_data[k] : '0);
-      gw_mask = gw_mask | (head[k] ? slot_mask[k] : '0);
+      gw_data = gw_data | (head_back[k] ? slot_data[k] : '0);
+      gw_mask = gw_mask | (head_back[k] ? slot_mask[k] : '0);
     end
   end
 

@@ -1,8 +1,9 @@
 // Crossbar from the eight gather streams to the four bank slices
 //
-// The arbiter's one-hot grant of each bank selects a stream's word into the bank's mux register, and the word
-// moves on into a second register at the mouth of the slice, so the long run from the gather region to the bank
-// row has a cycle of its own. Lanes outside the stream's mask are cleared in the mux. Both wide registers are
+// The arbiter's one-hot grant of each bank selects a stream's word address, set and mode into the bank's mux
+// register, and the grant itself is registered beside them. In the next cycle the registered grant selects the
+// word's data, which the gather buffer then presents, into a register at the mouth of the slice, so the late grant
+// never reaches the 128-bit multiplexer. Lanes outside the stream's mask are cleared in the mux. The registers are
 // clock gated and load only with a word.
 module word_xbar
   import drm_pkg::*;
@@ -32,6 +33,7 @@ module word_xbar
   output logic [1:0]         xbar_busy
 );
 
+  logic [STREAMS-1:0] data_grant [BANKS];
   logic [127:0]     mux_data [BANKS];
   logic [7:0]       mux_addr [BANKS];
   logic [BANKS-1:0] mux_set;
@@ -41,7 +43,7 @@ module word_xbar
   logic [BANKS-1:0] held_set;
   logic [BANKS-1:0] mouth_valid_q;
 
-  // Select per bank
+  // Select per bank, the data by the grant of the last cycle
   always_comb begin
     for (int k = 0; k < BANKS; k++) begin
       mux_data[k] = '0;
@@ -50,7 +52,7 @@ module word_xbar
       mux_rmw[k] = 1'b0;
       for (int s = 0; s < STREAMS; s++) begin
         for (int j = 0; j < LANES; j++) begin
-          mux_data[k][8*j +: 8] = mux_data[k][8*j +: 8] | ({8{bank_grant[k][s] & gw_mask[s][j]}} & gw_data[s][8*j +: 8]);
+          mux_data[k][8*j +: 8] = mux_data[k][8*j +: 8] | ({8{data_grant[k][s] & gw_mask[s][j]}} & gw_data[s][8*j +: 8]);
         end
         mux_addr[k] = mux_addr[k] | ({8{bank_grant[k][s]}} & gw_word[s][9:2]);
         mux_set[k] = mux_set[k] | (bank_grant[k][s] & gw_set[s]);
@@ -74,7 +76,7 @@ module word_xbar
   // Word registers
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     logic         mux_clk;
-    logic [127:0] mux_data_q;
+    logic [STREAMS-1:0] grant_q;
     logic [7:0]   mux_addr_q;
     logic         mux_set_q;
     logic         mux_rmw_q;
@@ -93,7 +95,7 @@ module word_xbar
     );
 
     always_ff @(posedge mux_clk) begin
-      mux_data_q <= mux_data[k];
+      grant_q <= bank_grant[k];
       mux_addr_q <= mux_addr[k];
       mux_set_q <= mux_set[k];
       mux_rmw_q <= mux_rmw[k];
@@ -107,12 +109,13 @@ module word_xbar
     );
 
     always_ff @(posedge mouth_clk) begin
-      mouth_data_q <= mux_data_q;
+      mouth_data_q <= mux_data[k];
       mouth_addr_q <= mux_addr_q;
       mouth_set_q <= mux_set_q;
       mouth_rmw_q <= mux_rmw_q;
     end
 
+    assign data_grant[k] = grant_q;
     assign held_set[k] = mux_set_q;
     assign slice_data[k] = mouth_data_q;
     assign slice_addr[k] = mouth_addr_q;
