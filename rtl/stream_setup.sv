@@ -147,6 +147,7 @@ module stream_setup
     case (state)
       PREPARE: begin
         span_end <= filler_start + filler_len;
+        first_index <= k0 - filler_len;
         remainder_three <= '0;
         remainder <= '0;
         case (qm)
@@ -157,12 +158,13 @@ module stream_setup
         endcase
       end
 
+      // The index past the span was taken in PREPARE, so that only the compares are left here
       LOCATE: begin
         if (k0 < filler_start) begin
           first_index <= k0;
         end
         else if (k0 >= span_end) begin
-          first_index <= k0 - filler_len;
+          first_index <= first_index;
         end
         else if (span_end == ncb) begin
           first_index <= '0;
