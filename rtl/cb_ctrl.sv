@@ -146,7 +146,6 @@ module cb_ctrl (
   logic [13:0]  filler_len;
   logic [13:0]  span_end;
   logic [13:0]  run1_len;
-  logic         no_filler;
   logic [13:0]  run_start [2];
   logic [13:0]  run_len [2];
   logic [13:0]  start_plus_one [2];
@@ -384,7 +383,7 @@ module cb_ctrl (
       end
       zc2 <= {desc_zc, 1'b0};
       ncb <= desc_ncb;
-      filler_start <= desc_filler_start;
+      filler_start <= (desc_filler_len == 14'd0) ? 14'd0 : desc_filler_start;
       filler_len <= desc_filler_len;
       set_tag[!acc_set] <= desc_tag;
       set_zc2[!acc_set] <= {desc_zc, 1'b0};
@@ -394,10 +393,10 @@ module cb_ctrl (
     end
   end
 
-  // Runs of the buffer, where a buffer without filler is all run 1
+  // Runs of the buffer. A buffer without filler is all run 1, because its filler start was taken as 0 at the bind,
+  // so the sums below need no choice after them.
   always_ff @(posedge clk) begin
     if (rst) begin
-      no_filler <= 1'b0;
       span_end <= '0;
       run1_len <= '0;
       run0_len <= '0;
@@ -405,16 +404,11 @@ module cb_ctrl (
       odd_llrs <= 1'b0;
     end
     else if (state == LOAD_FILLER) begin
-      no_filler <= (filler_len == 14'd0);
       span_end <= filler_start + filler_len;
       run1_len <= ncb_eff - filler_start;
+      run0_len <= filler_start;
       cb_repetition <= repetition;
       odd_llrs <= llrs_per_stream[0];
-    end
-    else if (state == LOAD_RUNS) begin
-      run0_len <= no_filler ? 14'd0 : filler_start;
-      run1_len <= no_filler ? ncb : run1_len;
-      span_end <= no_filler ? 14'd0 : span_end;
     end
   end
 
