@@ -38,8 +38,6 @@ module cb_ctrl (
   output logic        load_position,
   output logic        load_offset,
   output logic        load_flags,
-  output logic [9:0]  zc2,
-  output logic [13:0] run0_len,
   output logic [13:0] last_index [2],
   output logic [13:0] last_less_one [2],
   output logic [13:0] last_less_two [2],
@@ -141,10 +139,12 @@ module cb_ctrl (
   logic         loading;
 
   // Codeblock being loaded
+  logic [9:0]   zc2;
   logic [13:0]  ncb;
   logic [13:0]  filler_start;
   logic [13:0]  filler_len;
   logic [13:0]  span_end;
+  logic [13:0]  run0_len;
   logic [13:0]  run1_len;
   logic [13:0]  run_start [2];
   logic [13:0]  run_len [2];

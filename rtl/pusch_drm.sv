@@ -80,14 +80,13 @@ module pusch_drm
   logic [15:0]  llrs_per_stream;
   logic [13:0]  ncb_eff;
   logic         repetition;
-  logic [13:0]  start_pos [STREAMS];
+  logic [13:0]  start_index [STREAMS];
+  logic [STREAMS-1:0] start_run;
 
   // Address generator load and run constants
   logic         load_position;
   logic         load_offset;
   logic         load_flags;
-  logic [9:0]   zc2;
-  logic [13:0]  run0_len;
   logic [13:0]  last_index [2];
   logic [13:0]  last_less_one [2];
   logic [13:0]  last_less_two [2];
@@ -233,10 +232,8 @@ module pusch_drm
     .llrs_per_stream (llrs_per_stream),
     .ncb_eff         (ncb_eff),
     .repetition      (repetition),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .start_index     (),
-    /* verilator lint_on PINCONNECTEMPTY */
-    .start_pos       (start_pos)
+    .start_index     (start_index),
+    .start_run       (start_run)
   );
 
   // Codeblock control
@@ -265,8 +262,6 @@ module pusch_drm
     .load_position      (load_position),
     .load_offset        (load_offset),
     .load_flags         (load_flags),
-    .zc2                (zc2),
-    .run0_len           (run0_len),
     .last_index         (last_index),
     .last_less_one      (last_less_one),
     .last_less_two      (last_less_two),
@@ -321,9 +316,8 @@ module pusch_drm
       .load_position     (load_position),
       .load_offset       (load_offset),
       .load_flags        (load_flags),
-      .start_pos         (start_pos[s]),
-      .zc2               (zc2),
-      .run0_len          (run0_len),
+      .start_index       (start_index[s]),
+      .start_run         (start_run[s]),
       .last_index        (last_index),
       .last_less_one     (last_less_one),
       .last_less_two     (last_less_two),

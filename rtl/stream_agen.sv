@@ -15,9 +15,8 @@ module stream_agen (
   input  logic        load_position,
   input  logic        load_offset,
   input  logic        load_flags,
-  input  logic [13:0] start_pos,
-  input  logic [9:0]  zc2,
-  input  logic [13:0] run0_len,
+  input  logic [13:0] start_index,
+  input  logic        start_run,
 
   // Last index of each run and the three before it
   input  logic [13:0] last_index [2],
@@ -79,12 +78,12 @@ module stream_agen (
   assign at_less_two = (index == last_less_two[run]);
   assign at_less_three = (index == last_less_three[run]);
 
-  // Next index, with the start offset chosen last because its sum is the latest input
+  // Next index
   assign loading = load_position || load_offset || load_flags;
 
   always_comb begin
     if (load_offset) begin
-      index_next = start_pos + {4'd0, zc2};
+      index_next = start_index;
     end
     else if (loading) begin
       index_next = index;
@@ -107,7 +106,7 @@ module stream_agen (
     left_two_next = left_two;
     same_next = same;
     if (load_position) begin
-      run_next = (start_pos >= run0_len);
+      run_next = start_run;
     end
     else if (load_flags) begin
       left_one_next = at_last;

@@ -1,10 +1,11 @@
 // Per-codeblock stream setup
 //
-// From one descriptor we work out E/Qm, Ncb' and the first non-filler index
-// and buffer position of each of the eight row streams. E/6 is a restoring
-// division by 3 of E/2, then (E/Qm) mod Ncb' is a restoring division by Ncb',
-// one quotient bit a cycle. The starts follow by repeated modular addition,
-// one stream a cycle, for at most 44 cycles from start to done.
+// From one descriptor we work out E/Qm, Ncb' and, for each of the eight row
+// streams, the decoder index of its first LLR and the run that holds it. E/6 is
+// a restoring division by 3 of E/2, then (E/Qm) mod Ncb' is a restoring
+// division by Ncb', one quotient bit a cycle. The starts follow by repeated
+// modular addition of non-filler indices, one stream a cycle, for at most 44
+// cycles from start to done.
 module stream_setup
   import drm_pkg::*;
 (
@@ -20,7 +21,7 @@ module stream_setup
   output logic [13:0] ncb_eff,
   output logic        repetition,
   output logic [13:0] start_index [8],
-  output logic [13:0] start_pos [8]
+  output logic [7:0]  start_run
 );
 
   typedef enum logic [2:0] {
@@ -43,7 +44,9 @@ module stream_setup
   logic [13:0] ncb;
   logic [13:0] filler_start;
   logic [13:0] filler_len;
+  logic [9:0] zc2;
   logic [13:0] span_end;
+  logic [13:0] skip_offset;
 
   // Division registers
   logic [15:0] dividend;
@@ -59,7 +62,12 @@ module stream_setup
   logic [13:0] current;
   logic [14:0] current_minus_gap;
   logic [13:0] current_plus_step;
-  logic [13:0] current_pos;
+
+  // Start of one stream, placed a cycle after the walk reaches it
+  logic place;
+  logic [2:0] place_stream;
+  logic [13:0] place_index;
+  logic place_past_filler;
 
   assign busy = (state != IDLE);
 
@@ -68,10 +76,9 @@ module stream_setup
   assign trial = {remainder, dividend[15]};
   assign trial_diff = trial - {1'b0, ncb_eff};
 
-  // Next start index and this one's buffer position
+  // Next start index
   assign current_minus_gap = {1'b0, current} - {1'b0, gap};
   assign current_plus_step = current + remainder;
-  assign current_pos = (current >= filler_start) ? (current + filler_len) : current;
 
   // Sequencer
   always_ff @(posedge clk) begin
@@ -139,6 +146,7 @@ module stream_setup
       ncb <= desc.ncb;
       filler_start <= desc.filler_start;
       filler_len <= desc.filler_len;
+      zc2 <= {desc.zc, 1'b0};
     end
   end
 
@@ -147,6 +155,7 @@ module stream_setup
     case (state)
       PREPARE: begin
         span_end <= filler_start + filler_len;
+        skip_offset <= filler_len + {4'd0, zc2};
         first_index <= k0 - filler_len;
         remainder_three <= '0;
         remainder <= '0;
@@ -214,6 +223,26 @@ module stream_setup
     endcase
   end
 
+  // Decoder index and run of each start. The compare with the filler start
+  // and the add of the offset take a cycle each, so the last start is placed
+  // with done, at least four cycles before the address generators load it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      place <= 1'b0;
+    end
+    else begin
+      place <= (state == WALK);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == WALK) begin
+      place_stream <= step[2:0];
+      place_index <= current;
+      place_past_filler <= (current >= filler_start);
+    end
+  end
+
   // Results
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -222,8 +251,8 @@ module stream_setup
       repetition <= 1'b0;
       for (int i = 0; i < 8; i++) begin
         start_index[i] <= '0;
-        start_pos[i] <= '0;
       end
+      start_run <= '0;
     end
     else begin
       if (state == PREPARE) begin
@@ -235,9 +264,9 @@ module stream_setup
       if (state == REDUCE && step == 4'd0) begin
         llrs_per_stream <= dividend;
       end
-      if (state == WALK) begin
-        start_index[step[2:0]] <= current;
-        start_pos[step[2:0]] <= current_pos;
+      if (place) begin
+        start_index[place_stream] <= place_index + (place_past_filler ? skip_offset : {4'd0, zc2});
+        start_run[place_stream] <= place_past_filler || (filler_len == 14'd0);
       end
     end
   end
