@@ -69,12 +69,15 @@ Stream setup
 
 Once per descriptor ``stream_setup`` computes E/Qm, Ncb' = Ncb - filler length and the repetition flag (E > Ncb').
 It then finds n0, the non-filler index of k0, where a k0 inside the filler span counts as the span's end, and for
-each stream the non-filler index (n0 + i·E/Qm) mod Ncb' of its first LLR and the matching buffer position. A
-non-filler index n maps to position n below the filler start and to n + filler length from there on.
+each stream the non-filler index (n0 + i·E/Qm) mod Ncb' of its first LLR. A non-filler index n maps to position n
+below the filler start and to n + filler length from there on. Setup hands each address generator the decoder index
+2Zc + position of that LLR and the run that holds it (run 0 below the filler span, run 1 above it), so a generator
+loads its start without an add.
 
 Setup is sequential. ``done`` follows ``start`` by 28 cycles, of which 16 are a restoring division that gives
-(E/Qm) mod Ncb' one bit a cycle and 8 walk the starts of the eight streams, one a cycle. At Qm = 6 a restoring
-division of E/2 by three comes first and adds 16 cycles, 44 in all. ``cb_ctrl`` starts setup for the head descriptor
+(E/Qm) mod Ncb' one bit a cycle and 8 walk the starts of the eight streams, one a cycle. Each start is compared
+with the filler start in the cycle that the walk reaches it and offset in the next, so the last one is written with
+``done``. At Qm = 6 a restoring division of E/2 by three comes first and adds 16 cycles, 44 in all. ``cb_ctrl`` starts setup for the head descriptor
 while the previous codeblock still accumulates, so it costs nothing between long codeblocks.
 
 Address generation
@@ -103,9 +106,11 @@ Each stream owns GATHER_DEPTH word slots (default 3, and 2 must build). A slot h
 the word index, the set and the read-add-write flag. The open word collects the stream's LLRs until the stream
 moves past it (into the next word, by a wrap or by a filler skip), and it then becomes closed. On the codeblock's
 last beat every open word is closed as well, so the last codeblock before idle drains without further input. A
-stream presents its oldest closed word on ``gw_valid``, ``gw_data``, ``gw_mask``, ``gw_word``, ``gw_set`` and
-``gw_rmw`` from registers. A beat taken by ``cb_ctrl`` in cycle t is written into its slots in cycle t + 1, and a
-word that it closes is presented in cycle t + 2 if it is the stream's oldest closed word. ``cb_ctrl`` takes no beat
+stream presents its oldest closed word on ``gw_valid``, ``gw_word``, ``gw_set`` and ``gw_rmw`` from registers, and
+the data and lane mask of a word on ``gw_data`` and ``gw_mask`` in the cycle after its grant, from the slot that the
+grant has just freed. No beat can write that slot before the following cycle. A beat taken by ``cb_ctrl`` in cycle
+t is written into its slots in cycle t + 1, and a word that it closes is presented in cycle t + 2 if it is the
+stream's oldest closed word. ``cb_ctrl`` takes no beat
 while a stream that the beat feeds lacks the slots for it.
 
 A stream can need two words in one cycle (a stream that starts in lane 15, for example), which is why depth 1 is
@@ -119,19 +124,20 @@ Arbiter, crossbar and bank slices
 
 Each bank has a round-robin arbiter over the eight streams whose oldest closed word falls in that bank. It keeps a
 short shift register of the bank's write slots and grants ``gw_grant`` in the same cycle. The crossbar registers the
-granted word at its multiplexer (west end of the south strip) and again at the mouth of the slice channel, so a word
-granted in cycle G reaches its slice in cycle G + 2.
+granted word's address, set and mode together with the one-hot grant at its multiplexer (west end of the south
+strip). In cycle G + 1 the registered grant selects the word's data into a register at the mouth of the slice
+channel, so the late grant never drives the 128-bit multiplexer, and a word granted in cycle G reaches its slice in
+cycle G + 2.
 
 A direct write goes into the bank in cycle G + 2, and a bank accepts one a cycle. A read-add-write reads its address
 in G + 2, registers the read data in G + 3, adds with saturation in G + 4 and writes the sum in G + 5. When the
 arbiter grants such a word it reserves the write. The bank then takes no grant in G + 3, whose slot at the slice is
 the write, and no read-add-write in G + 1, so two read-add-writes reach a slice at least two cycles apart and a bank
 accepts one every second cycle at most. Only the word granted two cycles earlier can then still owe its sum to the
-same address when a word is added. The slice compares the addresses and adds to that word's sum in place of the stale
-read data. A back-to-back hit therefore never stalls and never loses a contribution. The add stage holds the forward
-multiplexer, the 8-bit add, the saturation and the write multiplexer in one cycle. It was planned as the tightest
-stage of the core, but on the layout of run route-05 the worst paths are the input FIFO's capture and the filler
-span's sum in ``cb_ctrl``.
+same address when a word is added. In G + 3, while that word's sum waits for its write, the slice compares the two
+addresses and registers the sum in place of the stale read data. A back-to-back hit therefore never stalls and never
+loses a contribution. The add stage holds the 8-bit add, the saturation and the write multiplexer in one cycle and
+starts from flip-flops alone.
 
 Sets, swap and drain
 --------------------
@@ -771,8 +777,8 @@ Floorplan
    banks           north edge, flush with the east   four slices, slice 0 to 3 from west to east
                    edge
    slice channels  between the two banks of a slice  read-add-write pipeline, drain port, the banks' hold buffers
-   south strip     below the banks, about 50 um      crossbar multiplexers at its west end, their second register
-                                                     stage at each channel's mouth, the drain's output stage at the
+   south strip     below the banks, about 50 um      crossbar grant registers at its west end, the data registers
+                                                     at each channel's mouth, the drain's output stage at the
                                                      east end, descriptor queue and AHB logic near the AHB pins
    output          east edge, below the bank row     output registers and pins
    ==============  ================================  ==============================================================
@@ -849,8 +855,8 @@ of its interface.
    ===============  ==========  ===============  =============  ================================================
 
 The banks' access time of 218 ps is registered at the macro. The read data goes into flip-flops in the slice channel
-next to the macro pins, so the path is the access time with 10% OCV and 4% aging (about 250 ps), a short wire and the
-setup time, against 882 ps. This and every other figure that rests on the macros' typical-only timing model is an
+next to the macro pins, so the path is the access time with 10% OCV and 4% aging (about 250 ps), a short wire, the
+forward multiplexer and the setup time, against 882 ps. This and every other figure that rests on the macros' typical-only timing model is an
 estimate. The add stage that follows was planned as the critical stage of the core.
 
 Test
