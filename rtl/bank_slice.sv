@@ -32,18 +32,15 @@ module bank_slice (
   output logic [1:0]   slice_busy
 );
 
-  // Saturating add of one lane, held to [-127, +127]
+  // Saturating add of one lane, held to [-127, +127]. The bounds are written as compares on the sum, so that
+  // synthesis builds them from the add's own carries.
   function automatic logic [7:0] add_lane(input logic [7:0] a, input logic [7:0] b);
-    logic [8:0] sum;
-    logic       high;
-    logic       low;
-    sum = {a[7], a} + {b[7], b};
-    high = !sum[8] && sum[7];
-    low = sum[8] && (!sum[7] || sum[6:0] == 7'd0);
-    if (high) begin
+    logic signed [8:0] sum;
+    sum = $signed({a[7], a}) + $signed({b[7], b});
+    if (sum > 9'sd127) begin
       return 8'h7f;
     end
-    if (low) begin
+    if (sum < -9'sd127) begin
       return 8'h81;
     end
     return sum[7:0];
