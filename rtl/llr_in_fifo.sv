@@ -1,15 +1,14 @@
-// Input register and 128-beat FIFO of the LLR input
+// Input register slice and 128-beat FIFO of the LLR input
 //
-// Beats are registered at the port, written into two 128x64 two-port macros
-// the next cycle, and read back into a three-entry output queue whose head is
-// the beat_* register. A read is issued only while the output queue and the
-// read in flight leave room, so the macros never depend on beat_ready and the
-// queue streams one beat a cycle. llr_in_ready comes from a credit count of
-// beats held, so a full FIFO still moves one beat a cycle in and out.
+// Every LLR pin is registered in the slice each cycle, and a beat that was transferred is written into two
+// 128x64 two-port macros the next cycle, then read back into a three-entry output queue whose head is the beat_*
+// register. A read is issued only while the output queue and the read in flight leave room, so the macros never
+// depend on beat_ready. llr_in_ready is a register, so its next state counts a beat in the slice for every cycle
+// in which ready was high, before the slice shows whether one came.
 module llr_in_fifo (
   input  logic         clk,
   input  logic         rst,
-  input  logic         core_hold,
+  input  logic         hold_next,
 
   input  logic         llr_in_valid,
   output logic         llr_in_ready,
@@ -26,23 +25,22 @@ module llr_in_fifo (
 
   localparam int DEPTH = 128;
 
-  // Port handshake
+  // Register slice
+  logic slice_valid;
+  logic slice_ready;
+  logic [127:0] slice_data;
+  logic slice_first;
+  logic [7:0] slice_tag;
   logic ready_q;
   logic accept;
   logic keep;
   logic discard;
 
-  // Input register
-  logic in_valid;
-  logic [127:0] in_data;
-  logic in_first;
-  logic [7:0] in_tag;
-
   // Storage
   logic [6:0] write_ptr;
   logic [6:0] read_ptr;
   logic [7:0] stored;
-  logic [7:0] held;
+  logic [7:0] stored_next;
   logic first_mem [DEPTH];
   logic [7:0] tag_mem [DEPTH];
 
@@ -61,48 +59,35 @@ module llr_in_fifo (
   logic queue_first [3];
   logic [7:0] queue_tag [3];
 
-  assign llr_in_ready = ready_q & ~core_hold;
-  assign accept = llr_in_valid & llr_in_ready;
-  assign keep = accept & (llr_in_first | ~discard);
-
-  // Ready for the next cycle, assuming no read is issued then
+  // Register slice, taken every cycle with the ready that the beat saw
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ready_q <= 1'b0;
-    end
-    else if (keep && !issue) begin
-      ready_q <= (held < 8'd127);
-    end
-    else begin
-      ready_q <= issue || (held < 8'd128);
-    end
+    slice_valid <= llr_in_valid;
+    slice_data <= llr_in_data;
+    slice_first <= llr_in_first;
+    slice_tag <= llr_in_tag;
+    slice_ready <= ready_q;
   end
+
+  assign accept = slice_valid & slice_ready;
+  assign keep = accept & (slice_first | ~discard);
+
+  // Ready for the next cycle. The slice may hold a beat whenever ready is high now, so
+  // that beat is counted as stored, and the room comes back a cycle later if none came.
+  assign stored_next = stored + {7'd0, keep} - {7'd0, issue};
+
+  always_ff @(posedge clk) begin
+    ready_q <= !hold_next && (stored_next + {7'd0, ready_q} < 8'd128);
+  end
+
+  assign llr_in_ready = ready_q;
 
   // Discard after a core reset until a first beat
   always_ff @(posedge clk) begin
     if (rst) begin
       discard <= 1'b1;
     end
-    else if (accept && llr_in_first) begin
+    else if (accept && slice_first) begin
       discard <= 1'b0;
-    end
-  end
-
-  // Input register
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      in_valid <= 1'b0;
-    end
-    else begin
-      in_valid <= keep;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (keep) begin
-      in_data <= llr_in_data;
-      in_first <= llr_in_first;
-      in_tag <= llr_in_tag;
     end
   end
 
@@ -111,27 +96,25 @@ module llr_in_fifo (
     if (rst) begin
       write_ptr <= '0;
     end
-    else if (in_valid) begin
+    else if (keep) begin
       write_ptr <= write_ptr + 7'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      first_mem[write_ptr] <= in_first;
-      tag_mem[write_ptr] <= in_tag;
+    if (keep) begin
+      first_mem[write_ptr] <= slice_first;
+      tag_mem[write_ptr] <= slice_tag;
     end
   end
 
-  // Occupancy: stored counts beats in the macros, held adds the input register
+  // Beats in the macros
   always_ff @(posedge clk) begin
     if (rst) begin
       stored <= '0;
-      held <= '0;
     end
     else begin
-      stored <= stored + {7'd0, in_valid} - {7'd0, issue};
-      held <= held + {7'd0, keep} - {7'd0, issue};
+      stored <= stored_next;
     end
   end
 
@@ -160,9 +143,9 @@ module llr_in_fifo (
 
   sram_2p_128x64 u_ram_low (
     .clk   (clk),
-    .wen   (in_valid),
+    .wen   (keep),
     .waddr (write_ptr),
-    .wdata (in_data[63:0]),
+    .wdata (slice_data[63:0]),
     .ren   (issue),
     .raddr (read_ptr),
     .rdata (read_data[63:0])
@@ -170,9 +153,9 @@ module llr_in_fifo (
 
   sram_2p_128x64 u_ram_high (
     .clk   (clk),
-    .wen   (in_valid),
+    .wen   (keep),
     .waddr (write_ptr),
-    .wdata (in_data[127:64]),
+    .wdata (slice_data[127:64]),
     .ren   (issue),
     .raddr (read_ptr),
     .rdata (read_data[127:64])

@@ -51,6 +51,7 @@ module pusch_drm
 
   // Resets
   logic core_rst_q;
+  logic core_hold_next;
   logic fab_rst_q;
   logic fab_core_reset;
 
@@ -182,11 +183,15 @@ module pusch_drm
 
   assign scan_out = '0;
 
-  // Input FIFO and row router
+  // Input FIFO and row router. llr_in_ready is a register, so it takes the reset and the end of
+  // the sweep a cycle ahead: low from the cycle after the reset pin is sampled low until the
+  // sweep has written its last address.
+  assign core_hold_next = !core_rst_n || core_rst_q || (sweep_active && sweep_addr != 8'hff);
+
   llr_in_fifo u_llr_in_fifo (
     .clk          (core_clk),
     .rst          (core_rst_q),
-    .core_hold    (core_rst_q || sweep_active),
+    .hold_next    (core_hold_next),
     .llr_in_valid (llr_in_valid),
     .llr_in_ready (llr_in_ready),
     .llr_in_data  (llr_in_data),
