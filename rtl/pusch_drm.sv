@@ -503,6 +503,7 @@ module pusch_drm
   drain u_drain (
     .clk                (core_clk),
     .rst                (core_rst_q),
+    .rst_next           (!core_rst_n),
     .scan_en            (scan_en),
     .sweep_active       (sweep_active),
     .drain_start        (drain_start),
