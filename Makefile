@@ -47,7 +47,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts global_route route final final-report gds lef lib netlist spef sdc handoff signoff final-picture report picture checks equiv early-def outline clean FORCE
+.PHONY: all synth floorplan place cts global_route route final final-report gds lef lib netlist spef sdc handoff signoff final-picture report picture checks equiv early-def outline release11-lef lef-compare clean FORCE
 all: place
 
 # Synthesis
@@ -133,15 +133,36 @@ $(FINAL).fast.lib: $(FINAL).fast.spef flow/timing_view.tcl $(SDC_FUNC)
 	CORNERS=fast SIGNOFF_ROLE=fast SIGNOFF_CORNER=FF $(call layout,flow/timing_view.tcl) > $(BUILD)/final/view_fast.log 2>&1 || (tail -20 $(BUILD)/final/view_fast.log; exit 1)
 $(FINAL).%.sdc: $(FINAL).slow.spef flow/write_sdc.tcl constraints/$(DESIGN).%.sdc
 	MODE=$* $(call layout,flow/write_sdc.tcl) > $(BUILD)/final/sdc_$*.log 2>&1 || (tail -20 $(BUILD)/final/sdc_$*.log; exit 1)
+# The 1.1 GHz grade's functional constraints on the same layout
+$(FINAL).func_1100mhz.sdc: $(FINAL).slow.spef flow/write_sdc.tcl constraints/$(DESIGN).func.sdc
+	MODE=func SDC_NAME=func_1100mhz CORE_PERIOD=909 $(call layout,flow/write_sdc.tcl) > $(BUILD)/final/sdc_func_1100mhz.log 2>&1 \
+	    || (tail -20 $(BUILD)/final/sdc_func_1100mhz.log; exit 1)
 HANDOFF := $(FINAL).gds $(FINAL).lef $(FINAL).slow.lib $(FINAL).fast.lib $(FINAL).v \
-    $(FINAL).slow.spef $(FINAL).fast.spef $(FINAL).func.sdc $(FINAL).shift.sdc
+    $(FINAL).slow.spef $(FINAL).fast.spef $(FINAL).func.sdc $(FINAL).func_1100mhz.sdc $(FINAL).shift.sdc
 gds: $(FINAL).gds
 lef: $(FINAL).lef
 lib: $(FINAL).slow.lib $(FINAL).fast.lib
 netlist: $(FINAL).odb
 spef: $(FINAL).slow.spef $(FINAL).fast.spef
-sdc: $(FINAL).func.sdc $(FINAL).shift.sdc
+sdc: $(FINAL).func.sdc $(FINAL).func_1100mhz.sdc $(FINAL).shift.sdc
 handoff: $(HANDOFF)
+
+# Release 1.1's abstract, rebuilt from its landing commit, where release 1.0 and ECO 1 are made
+# by its own rules. The head can no longer build ECO 1.
+RELEASE11_COMMIT := ac73a43
+RELEASE11 := build/release11
+RELEASE11_LEF := $(RELEASE11)/build/eco1/final/$(DESIGN).lef
+$(RELEASE11_LEF):
+	rm -rf $(RELEASE11) && mkdir -p $(RELEASE11)
+	git archive $(RELEASE11_COMMIT) | tar -x -C $(RELEASE11)
+	cd $(RELEASE11) && env -u MAKEFLAGS -u MFLAGS -u BUILD $(MAKE) THREADS=$(THREADS) eco1 > eco1.log 2>&1 || (tail -20 eco1.log; exit 1)
+	cd $(RELEASE11) && env -u MAKEFLAGS -u MFLAGS -u BUILD $(MAKE) THREADS=$(THREADS) BUILD=build/eco1 ECO_LAYOUT=1 \
+	    build/eco1/final/$(DESIGN).lef > lef.log 2>&1 || (tail -20 lef.log; exit 1)
+release11-lef: $(RELEASE11_LEF)
+
+# The block's abstract against release 1.1's: outline and every pin must be the same
+lef-compare: $(FINAL).lef $(RELEASE11_LEF)
+	python3 scripts/lef_compare.py $(RELEASE11_LEF) $(FINAL).lef
 
 floorplan: $(BUILD)/2_6_scan_swap.odb
 place: $(BUILD)/3_5_detail.odb
@@ -189,12 +210,14 @@ equiv: $(BUILD)/equiv/equivalent
 # and the project's own reports; the target fails where either fails
 -include scripts/reports.mk
 include tests/sweep/sweep.mk
+include tests/bench/bench.mk
 # One layout, judged against the limits of both grades. SIGNOFF_FLAGS=--record writes the run's
 # figures to runs/signoff.csv
 signoff: handoff final-report
 	@status=0; \
 	signoff run signoff/$(DESIGN)_1200mhz.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-bench || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	exit $$status
 
