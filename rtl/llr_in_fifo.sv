@@ -3,8 +3,8 @@
 // Every LLR pin is registered in the slice each cycle, and a beat that was transferred is written into two
 // 128x64 two-port macros the next cycle, then read back into a three-entry output queue whose head is the beat_*
 // register. A read is issued only while the output queue and the read in flight leave room, so the macros never
-// depend on beat_ready. llr_in_ready is a register, so its next state counts a beat in the slice for every cycle
-// in which ready was high, before the slice shows whether one came.
+// depend on beat_ready. llr_in_ready is a register whose next state is chosen by llr_in_valid between two
+// states worked out from registers, one for a beat taken in this cycle and one for none.
 module llr_in_fifo (
   input  logic         clk,
   input  logic         rst,
@@ -32,6 +32,8 @@ module llr_in_fifo (
   logic slice_first;
   logic [7:0] slice_tag;
   logic ready_q;
+  logic ready_taken;
+  logic ready_idle;
   logic accept;
   logic keep;
   logic discard;
@@ -71,12 +73,14 @@ module llr_in_fifo (
   assign accept = slice_valid & slice_ready;
   assign keep = accept & (slice_first | ~discard);
 
-  // Ready for the next cycle. The slice may hold a beat whenever ready is high now, so
-  // that beat is counted as stored, and the room comes back a cycle later if none came.
+  // Ready for the next cycle. A beat taken now sits in the slice next cycle and counts as stored.
+  // Both outcomes are worked out from registers, so llr_in_valid only drives the last multiplexer.
   assign stored_next = stored + {7'd0, keep} - {7'd0, issue};
+  assign ready_idle = (stored_next < 8'd128);
+  assign ready_taken = ready_q ? (stored_next < 8'd127) : ready_idle;
 
   always_ff @(posedge clk) begin
-    ready_q <= !hold_next && (stored_next + {7'd0, ready_q} < 8'd128);
+    ready_q <= !hold_next && (llr_in_valid ? ready_taken : ready_idle);
   end
 
   assign llr_in_ready = ready_q;
