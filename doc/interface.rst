@@ -117,9 +117,10 @@ never fall on one word), and ``llr_out_tag`` carries the descriptor tag on every
 Once ``llr_out_valid`` is high it stays high, and ``llr_out_data``, ``llr_out_first``, ``llr_out_last`` and
 ``llr_out_tag`` stay unchanged, until the word is taken. Only a core reset withdraws a word. ``llr_out_ready`` may
 change in any cycle. While it stays high the words of one codeblock leave in consecutive cycles. The latency from the
-last beat to the last word is bounded as the specification states (section Latency). The output flip-flops of
-release 2.0 add one core cycle against release 1.1: every word of a codeblock leaves one cycle later, and its CB_DONE
-is set one core cycle later, still within the bound below.
+last beat to the last word is bounded as the specification states (section Latency). Against release 1.1,
+release 2.0 offers every word of a codeblock one core cycle later, because the drain's set-up takes a cycle more,
+and sets its CB_DONE one core cycle later, because the drain's busy falls in the cycle after the last word's
+handshake. Both stay within the bounds given here and in the specification.
 
 Registers
 =========

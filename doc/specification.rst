@@ -157,8 +157,8 @@ and the next codeblock binds only to a free set, so its beats wait in the FIFO u
 
 The drain reads words 0 to W-1 of the draining set, W = ceil((2Zc + Ncb)/16), one word a cycle. Word k sits in bank
 k mod 4, so consecutive words fall into consecutive banks, and each bank sees a read and a zero write every fourth
-cycle on its draining-set macro. With ``drain_start`` in cycle S, word 0 is read in S + 3 and offered on
-``llr_out_*`` in S + 6. The drain then writes the output lanes as follows:
+cycle on its draining-set macro. With ``drain_start`` in cycle S, word 0 is read in S + 4 and offered on
+``llr_out_*`` in S + 7. The drain then writes the output lanes as follows:
 
 * q < 2Zc (punctured) reads 0.
 * Filler positions read +127, because the decoder knows them to be zero bits.
@@ -335,10 +335,11 @@ registers are at their reset values. At power-up both resets are applied.
 Minimum length
 --------------
 
-Either reset must be held for at least 16 ``fab_clk`` cycles (40 ns, 48 ``core_clk`` cycles at 1.2 GHz and 44 at
-1.1 GHz). The longest chain that
+Either reset must be held for at least 16 ``fab_clk`` cycles (40 ns, which is 48 ``core_clk`` cycles at exactly
+1.2 GHz and 44 at 1.1 GHz; at the constrained periods of 833 and 909 ps those counts fall 20 and 4 ps short, and
+the grade's testbench holds them so, which is the harder case). The longest chain that
 a core reset must clear crosses the domains twice. Its copy reaches the fabric domain within three ``fab_clk`` cycles
-(7.5 ns), the cleared write pointer of the queue returns to the core within three ``core_clk`` cycles (2.7 ns), and
+(7.5 ns), the cleared write pointer of the queue returns to the core within three ``core_clk`` cycles (2.5 ns at 1.2 GHz), and
 the cleared read pointer reaches the fabric side within another three ``fab_clk`` cycles (7.5 ns). Both sides of the
 queue are therefore still in reset when each sees the other's cleared pointer, after about 18 ns, and the event
 counts, which cross with the same latency as the reset copy, have settled as well. A pulse of 40 ns covers this
@@ -394,7 +395,7 @@ event.
 The core keeps two rules for its events. It reports at most one tagged event in a cycle, because all five share one
 tag bus, and a CB_DONE waits for a cycle without an error event. Two events that move one count (two CB_DONE, two
 DESC_DROPPED, or any two of CB_DROPPED, CB_SHORT and CB_LONG) are at least four core cycles apart. After an error
-event the next first beat therefore waits two cycles before its tag is compared. Four cycles (3.6 ns) are
+event the next first beat therefore waits two cycles before its tag is compared. Four cycles (3.33 ns at 1.2 GHz) are
 longer than one ``fab_clk`` period, so each Gray count changes at most once between two fabric edges and the
 synchronized value is always one that the count really held.
 
@@ -436,14 +437,16 @@ when the engine takes one, and a bubble-free engine gives exactly 16.0.
                                                   Zc = 384, with bank-aligned cases (E/Qm a multiple of 64), with
                                                   filler, and with the k0 of each redundancy version
    ``llr_rate_rep_worst``       >= 6    7.75      lowest over the alignment set under repetition given below
-   ``llr_rate_norep_stream``    none    14.87     back-to-back codeblocks without repetition, against the output bound
+   ``llr_rate_norep_stream``    none    14.84     back-to-back codeblocks without repetition, against the output bound
                                                   of 15.1
    ``llr_rate_rep_stream``      none    8.88      eight back-to-back codeblocks of the slowest short case of 2.5 laps,
                                                   timed like ``llr_rate_norep_stream``
    ===========================  ======  ========  ======================================================================
 
 Each is printed as a line ``FIGURE <name> <value>`` by the workload run, which is also the power workload. The
-measured column is that run (bench run test=workload) in the sign-off run release-04. The locked goals are
+measured column is that run (bench run test=workload) in the sign-off run release-04, except
+``llr_rate_norep_stream``, which is from the locked bench on the RTL of release 2.0 (one core cycle more at each
+codeblock's start); the other three figures did not move. The locked goals are
 ``bench_llr_rate_norep`` of at least 16 and ``bench_llr_rate_rep_worst`` of at least 6. The lowest
 ``llr_rate_rep_worst`` case is the search's slowest accepted short buffer (section Short buffers and the push floor)
 in a codeblock of 2.5 laps (E = 2,584), after itself. The same geometry at 16 laps gives 8.43. Before these cases
@@ -616,7 +619,8 @@ beat when no earlier beat waits in the FIFO. The testbench ensures that by holdi
 which is longer than the engine needs to empty a full FIFO at 6 LLRs a cycle (131 x 16 / 6, about 350 cycles). The
 64 cycles cover the router, the address generators, the flush of every open word, the bank pipeline, the set swap and
 the drain pipeline. The idle run on commit 34ac759 saw the last word W + 23 cycles after the last beat for its largest
-codeblocks (863 cycles at W = 840) and W + 25 for its smallest (W = 9, Ncb = 128).
+codeblocks (863 cycles at W = 840) and W + 25 for its smallest (W = 9, Ncb = 128). The drain's set-up in two cycles
+of release 2.0 adds one cycle to both.
 
 Sizes and margins
 =================
@@ -881,13 +885,13 @@ Only three things change with the grade.
 
 .. table:: What the grade changes
 
-   ==================================  ===============  ===============  ==========================================
-   item                                1.1 GHz          1.2 GHz          reason
-   ==================================  ===============  ===============  ==========================================
-   ``core_clk`` period in ``func``     909 ps           833 ps           the grade
-   crossings' ``set_max_delay``        909 ps           833 ps           one core period, as before
-   macro power for the drop analysis   3.5 and 1.5 mW   3.82 and 1.64 mW dynamic power in proportion to the clock
-   ==================================  ===============  ===============  ==========================================
+   ==================================  ===============  ================  ========================================
+   item                                1.1 GHz          1.2 GHz           reason
+   ==================================  ===============  ================  ========================================
+   ``core_clk`` period in ``func``     909 ps           833 ps            the grade
+   crossings' ``set_max_delay``        909 ps           833 ps            one core period, as before
+   macro power for the drop analysis   3.5 and 1.5 mW   3.82 and 1.64 mW  dynamic power in proportion to the clock
+   ==================================  ===============  ================  ========================================
 
 The constraints take the core period from ``CORE_PERIOD`` and default to 833 ps, and the 1.1 GHz configuration sets
 909. Everything else stands, because no target of the requirements is relaxed by a faster parent: the LLR port
@@ -896,10 +900,10 @@ the AHB-Lite and status budgets, ``shift`` at 10 ns, the uncertainties, OCV, agi
 tree limits, the SLVT share, the 3% drop and the throughput goals in LLRs a cycle. Scaling the LLR budgets with the
 period (335 and 417 ps) would break a parent path that uses its 365 ps, since 365 ps outside plus 498 ps inside is
 863 ps. With the budgets kept, every LLR port path loses the full 76 ps, so every LLR pin sits directly on a
-flip-flop in both directions (section Port register slices).
+flip-flop in both directions, with at most one gate between (section Port register slices).
 
 Four core cycles are 3.33 ns, still longer than a ``fab_clk`` period, so the event spacing rule of the crossings
-holds. The reset minimum of 40 ns is 48 core cycles at 1.2 GHz.
+holds. The reset minimum of 40 ns is 48 core cycles at exactly 1.2 GHz.
 
 Timing plan
 -----------
@@ -941,7 +945,8 @@ RTL changes
 
 Cells and registers are those of the flow's synthesis, each change counted against the one before. Counts move by
 a few hundred cells from run to run of the timing-driven synthesis, so a small difference means little. The
-unchanged sources give 54,823 cells and 12,425 registers.
+unchanged sources give 54,823 cells and 12,425 registers, and the sources of release 2.0 give 52,489 cells and
+12,134 registers (synthesis of the head before the release run).
 
 .. table:: RTL changes of the grade
 
@@ -957,7 +962,7 @@ unchanged sources give 54,823 cells and 12,425 registers.
                                                                             G + 2)
    stream setup hands index and run to the        -486          +51         none (``done`` as before)
    generators, k0 less filler a cycle early
-   ``cb_ctrl`` filler start 0 without filler      +652          -1          none
+   ``cb_ctrl`` filler start 0 without filler      about 0       -1          none
    =============================================  ============  ==========  ===================================
 
 The crossbar's change is the largest. The grant used to drive the 128-bit data multiplexer in the cycle in which it
@@ -987,11 +992,14 @@ flip-flop, which is the only logic behind an LLR input pin. An empty FIFO theref
 before ``llr_in_ready`` falls, a cycle without a transfer costs nothing, and ``llr_in_ready`` is high again in the
 257th cycle after a core reset, as in release 1.1.
 
-The decoder outputs come straight from flip-flops. ``llr_out_ready`` goes only to the output and skid registers, so
-the drain's credits, pointers and busy run on flip-flops. A word offered while ``llr_out_ready`` is low stays, and
+The decoder outputs come straight from flip-flops. ``llr_out_ready`` goes only to the output and skid registers,
+through one gate into their valid flags and into the enable of the output register's clock gate, so the drain's
+credits, pointers and busy run on flip-flops. The output registers must advance at the edge of the handshake itself,
+so the ready pin cannot be registered first without a third word of buffering. A word offered while ``llr_out_ready`` is low stays, and
 the skid register holds the one that was on its way. ``llr_out_valid`` is cleared from the reset pin directly.
-Each codeblock's output starts one core cycle later than in release 1.1, and CB_DONE follows its last word one core
-cycle later (interface description, section Decoder output; integration notes, section Ports).
+Each codeblock's output starts one core cycle later than in release 1.1, because the drain's set-up sums now take
+two cycles, and CB_DONE follows its last word one core cycle later, because busy falls on the cycle after the last
+handshake (interface description, section Decoder output; integration notes, section Port timing).
 
 Test
 ====
