@@ -1,0 +1,72 @@
+grade-03: port registers at their pins
+======================================
+
+The grade puts every LLR port directly on a flip-flop, and the layout must place the LLR input registers at the west
+pins and the decoder output registers at the east pins. Before the port register slices landed, we built the flow
+at 833 ps on the RTL of the branch that adds them (commit 460c67e, in a folder of its own under ``build/``) and
+measured where the placer puts the port registers. The distance is from each register to the pin of the same bit,
+in x plus y.
+
+=================================  ======================  =============================
+registers                          distance to pin         x (core from 2.2 to 277.0 um)
+=================================  ======================  =============================
+input slice, ``slice_data`` (128)  22 to 52 um, median 34  20.1 to 25.2 um
+input slice, ``slice_tag`` (8)     38 to 53 um             22.1 to 36.3 um
+output, ``out_data_q`` (128)       12 to 28 um, median 19  258.2 to 270.2 um
+output, ``tag_q`` (8)              207 to 215 um           68.5 to 73.4 um
+=================================  ======================  =============================
+
+The input registers stand right behind the two FIFO macros, which occupy x = 12.2 to 20.5 um and y = 37.3 to
+104.5 um in front of the input pins (y = 43.3 to 98.5 um). The macros' pins face east, so this is the nearest
+place to both the pins and the macros' write data, and no LLR input path came within 30 ps of failing. We gave
+the inputs no guidance.
+
+The decoder's tag register was left at x = 69 um. Its only loads are the pins and its own hold multiplexer, so the
+placer sees the same wire length wherever it lies between its source in the drain and the pins, and the 210 um of
+wire fell on the port's 455 ps budget. It was the worst LLR port path, +24.5 ps in the flow's final report.
+
+The fix is in the timing-driven placement (``flow/place.tcl``): every register whose output reaches an ``llr_out``
+pin through inverters and buffers alone, with no other load than its hold gate and its scan neighbour, is put at
+the east edge level with its pin together with those cells, and held there while the rest is placed. The next
+detailed placement makes them legal. ``llr_out_valid`` is read inside the drain and keeps its place.
+
+=====================================  ===================  ===================
+figure (the port slice RTL)            before               with the guidance
+=====================================  ===================  ===================
+output registers moved                 none                 137 of 139 outputs
+``tag_q`` to its pins                  207 to 215 um        4.4 to 5.2 um
+``out_data_q`` to its pins             12 to 28 um          3.9 to 10.3 um
+worst decoder output path              +24.5 ps (tag)       none below +60 ps
+setup WNS, SS (final report)           +1.8 ps              +29.8 ps
+hold WNS, FF (final report)            +4.2 ps              +10.4 ps
+core_clk skew (final report)           77.3 ps              80.1 ps
+=====================================  ===================  ===================
+
+The setup WNS of both builds lies in the gather buffers and the add stage, away from the ports. It moves by
+tens of ps between builds whose RTL or placement differ a little (+35.3 and +12.9 ps on the folded RTL without
+and with the guidance), so it is no measure of the guidance. The skew figure of the final report takes early
+against late arrivals. The project's clock report, the judge of the 80 ps limit, gave 36.5 ps on the folded RTL.
+
+On the folded RTL the guidance moves 136 output registers, the output data registers from up to 129 um to within
+7.6 um of their pins, and the decoder outputs end above +57 ps. The partial sign-off of that layout is below.
+
+======================================  ==================  ==================
+figure (folded RTL, sign-off at 833)    grade-02            with the guidance
+======================================  ==================  ==================
+setup WNS, SS                           +36.6 ps            +23.7 ps
+worst setup path                        ``llr_in_first``    ``llr_in_valid``
+                                        into the input      into the input
+                                        register            register
+hold WNS, FF                            +7.1 ps             +10.0 ps
+core_clk insertion, SS (own report)     316.3 ps            322.2 ps
+core_clk skew, SS (own report)          36.5 ps             49.4 ps
+trunk wire on M6 and M7, core_clk       95.4%               95.5%
+worst data pin slew, SS                 74.9 ps             71.8 ps
+SLVT share                              8.4%                9.1%
+placed cells                            84,284              85,590
+======================================  ==================  ==================
+
+That layout (final DEF sha256 75bbd3d7) passed the sign-off's placement, electrical and slack checks
+(``--only placement,slack,electrical,clocks``) and every own report, and its abstract equals release 1.1's
+(``make lef-compare``). Its worst setup path starts at an LLR input that the port slice RTL takes straight into a
+register. The worst hold is now a scan path between two neighbouring output registers.
