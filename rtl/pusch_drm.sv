@@ -51,6 +51,7 @@ module pusch_drm
 
   // Resets
   logic core_rst_q;
+  logic core_hold_next;
   logic fab_rst_q;
   logic fab_core_reset;
 
@@ -80,14 +81,13 @@ module pusch_drm
   logic [15:0]  llrs_per_stream;
   logic [13:0]  ncb_eff;
   logic         repetition;
-  logic [13:0]  start_pos [STREAMS];
+  logic [13:0]  start_index [STREAMS];
+  logic [STREAMS-1:0] start_run;
 
   // Address generator load and run constants
   logic         load_position;
   logic         load_offset;
   logic         load_flags;
-  logic [9:0]   zc2;
-  logic [13:0]  run0_len;
   logic [13:0]  last_index [2];
   logic [13:0]  last_less_one [2];
   logic [13:0]  last_less_two [2];
@@ -182,11 +182,15 @@ module pusch_drm
 
   assign scan_out = '0;
 
-  // Input FIFO and row router
+  // Input FIFO and row router. llr_in_ready is a register, so it takes the reset and the end of
+  // the sweep a cycle ahead: low from the cycle after the reset pin is sampled low until the
+  // sweep has written its last address.
+  assign core_hold_next = !core_rst_n || core_rst_q || (sweep_active && sweep_addr != 8'hff);
+
   llr_in_fifo u_llr_in_fifo (
     .clk          (core_clk),
     .rst          (core_rst_q),
-    .core_hold    (core_rst_q || sweep_active),
+    .hold_next    (core_hold_next),
     .llr_in_valid (llr_in_valid),
     .llr_in_ready (llr_in_ready),
     .llr_in_data  (llr_in_data),
@@ -233,10 +237,8 @@ module pusch_drm
     .llrs_per_stream (llrs_per_stream),
     .ncb_eff         (ncb_eff),
     .repetition      (repetition),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .start_index     (),
-    /* verilator lint_on PINCONNECTEMPTY */
-    .start_pos       (start_pos)
+    .start_index     (start_index),
+    .start_run       (start_run)
   );
 
   // Codeblock control
@@ -265,8 +267,6 @@ module pusch_drm
     .load_position      (load_position),
     .load_offset        (load_offset),
     .load_flags         (load_flags),
-    .zc2                (zc2),
-    .run0_len           (run0_len),
     .last_index         (last_index),
     .last_less_one      (last_less_one),
     .last_less_two      (last_less_two),
@@ -321,9 +321,8 @@ module pusch_drm
       .load_position     (load_position),
       .load_offset       (load_offset),
       .load_flags        (load_flags),
-      .start_pos         (start_pos[s]),
-      .zc2               (zc2),
-      .run0_len          (run0_len),
+      .start_index       (start_index[s]),
+      .start_run         (start_run[s]),
       .last_index        (last_index),
       .last_less_one     (last_less_one),
       .last_less_two     (last_less_two),
@@ -498,6 +497,7 @@ module pusch_drm
   drain u_drain (
     .clk                (core_clk),
     .rst                (core_rst_q),
+    .rst_next           (!core_rst_n),
     .scan_en            (scan_en),
     .sweep_active       (sweep_active),
     .drain_start        (drain_start),
