@@ -292,3 +292,117 @@ in the new logic and change nothing that the ports can show.
 The cb_long run fails on the RTL of release 1.0 (CB_LONG missing, IRQ_ENABLE reading 0x3f), and the fault
 ``cb_long_on_dropped``, which arms CB_LONG on a dropped codeblock, fails the tags, fab_reset, resets and cb_long
 runs.
+
+Draw of release 2.0
+-------------------
+
+The mutant check of the 1.2 GHz grade's configuration (``signoff/pusch_drm_1200mhz.toml``, run with ``--only
+coverage,mutants``) drew its own set on the RTL of commit 6cd194f, which the head still has. It caught 27 of the 30
+mutants drawn over all modules and 19 of the 20 in control logic, which passes both bars. Four further mutants were
+proved equivalent, and mutant 15 (the test enable of a clock gate, which changes scan mode only) was set aside by the
+check's rule and redrawn.
+
+.. table:: Results of the draw of release 2.0
+
+   ==========================  ==================
+   item                        6cd194f
+   ==========================  ==================
+   mutants, all modules        27 of 30 (90.0%)
+   mutants, control logic      19 of 20 (95.0%)
+   line coverage               99.8%
+   branch coverage             99.6%
+   ==========================  ==================
+
+All four survivors lie on lines that survived before, as 4 and 17 of the second check and as 27 and 105 of ECO 1's
+draw. Since those arguments were written, the grade has added a register slice on every LLR input pin with a
+registered ``llr_in_ready``, made stream setup hand the generators a decoder index and a run (the last start placed
+with ``done``), and added the drain's output skid buffer and the changes to the crossbar and the add stage. The core
+clock is now 833 ps. We read the changed code against each argument, and all four still hold, so no test was added.
+
+.. list-table:: Survivors of the draw of release 2.0
+   :header-rows: 1
+   :widths: 6 34 40 20
+
+   * - mutant
+     - change
+     - effect
+     - answer
+   * - 5
+     - ``cb_ctrl.sv:322``, ``loading`` stuck at 0
+     - stream setup can start for the next descriptor during the five load cycles of the current one, so the next
+       codeblock can bind up to five cycles sooner
+     - none can fail on it
+   * - 17
+     - ``sram_2p_128x64.sv:12``, ``wclk`` of ``u_llr_in_fifo.u_ram_high.u_macro`` inverted
+     - the upper half of every beat is written half a cycle early
+     - none can see it
+   * - 28
+     - ``cb_ctrl.sv:187``, ``state == IDLE`` stuck at 1 in ``long_beat``
+     - none, because ``long_armed`` is set only in IDLE
+     - none can see it
+   * - 106
+     - ``event_sync.sv:187``, the short-kind compare of the second fresh entry stuck at 1 (``cb_any_short``)
+     - CB_SHORT would be set with any event that arrives as the second of two fresh entries in one fabric cycle
+     - none can see it
+
+Load cycles (5)
+~~~~~~~~~~~~~~~
+
+What the codeblock being loaded takes from stream setup is now read in three load cycles. ``cb_ctrl`` reads E/Qm,
+Ncb' and the repetition flag in LOAD_FILLER, and the generators take the run in LOAD_POSITION and the decoder index in
+LOAD_OFFSET. With the mutant the next setup can start in LOAD_FILLER at the earliest. It then changes Ncb' at the end
+of LOAD_RUNS, the repetition flag and E/Qm later still, and places its first start at least 21 cycles after its own
+start, well after LOAD_FLAGS. Nothing else reads these outputs. The mutant therefore still changes only when the next
+codeblock binds. The specification fixes no cycle for a bind, and its latency bound counts from the last beat.
+
+With the mutation written into a copy of the RTL, the small run took 6,668 core cycles against 7,070 and checked the
+same 129 codeblocks and 1,573 words. The tags, cb_long and fab_reset runs, whose traffic follows the binds, changed
+their traffic and passed (the tags run sent 467 beats against 511). Every other run took the same cycles, and the
+workload's four figures did not change.
+
+FIFO write clock (17)
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice takes every pin each cycle, and a transferred beat is written into the macros in the next cycle. The write
+enable (the slice's valid and ready flags, its first flag and the discard flag), the address and the data all come
+from flip-flops on the rising edge, so the mutant still writes the same word half a cycle early, and only a read of the
+address being written could see it. A read needs a beat in the macros, so equal addresses mean 128 beats stored. The
+registered ready now counts the beat taken in its own cycle. After a transfer it stays high only while fewer than 127
+beats will be stored, and after a cycle without one only while fewer than 128 will. When the slice's beat is written,
+the macros therefore hold at most 127 beats, and the two addresses never meet.
+
+A copy of the RTL with a check of that bound passed every run of both benches. The most beats stored at a write
+were exactly 127, in 9 of the 12 runs of the locked bench and 2 of the 20 of the grade bench, over 120,983 cycles with
+a write and a read together. The same check with a bound of 126 failed 9 runs of the locked bench with 127 beats
+stored, which shows that it was evaluated.
+
+CB_LONG arming (28)
+~~~~~~~~~~~~~~~~~~~
+
+ECO 1's argument still holds. ``long_armed`` is set only at a codeblock's last beat, where the state goes from RUN to
+IDLE, and the state leaves IDLE only on a first beat, which clears ``long_armed`` at the same edge. The release changed
+``cb_ctrl`` only in the filler start taken at the bind and in the run sums, neither of which reaches the state or
+``long_armed``. The same copy checked that ``long_armed`` is never set outside IDLE over 282,757 armed cycles and 29
+extra beats, and passed.
+
+Second fresh event (106)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``event_sync.sv`` did not change, and neither did the two-cycle hold-off after an error event in ``cb_ctrl`` that keeps
+two events of one count at least four core cycles apart. At 833 ps four cycles are 3.33 ns against the 2.5 ns fabric
+period, so the synchronized count still moves by at most one between two fabric edges. Its return to zero at a core
+reset is masked by the fabric side's copy of the reset. The same copy checked that no fabric cycle outside a core
+reset uncovers more than one entry. It saw 192 fabric cycles with one fresh entry, and 109 with several during a core
+reset, all masked.
+
+Evidence runs
+~~~~~~~~~~~~~
+
+Each mutation was written into its own copy of the tree outside the project (mutant 17 through a parameter of the
+FIFO wrapper that inverts only the write clock of the upper macro). In every copy ``signoff run
+signoff/pusch_drm_1200mhz.toml -j 4 --only design,bench`` passed (design 14 of 14, bench 16 of 16, figures 16, 7.75,
+14.84 and 8.88), and ``make grade-bench`` passed 20 of 20 (ten runs at 0.833 and at 0.909 ns). For mutants 17, 28 and
+106 every run of the locked bench sent the same beats and took the same cycles as the unchanged RTL did in the check.
+The checks of 17, 28 and 106 were a fifth copy with one ``$fatal`` each and counters printed at the end. Its design
+check failed on those prints, which it refuses outside assertions, and both benches passed. Coverage, gate-level runs
+and the mutant check itself were not repeated.
