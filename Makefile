@@ -219,6 +219,7 @@ signoff: handoff final-report
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade-bench || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
+	$(MAKE) --no-print-directory lef-compare || status=1; \
 	exit $$status
 
 clean:
