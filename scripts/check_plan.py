@@ -262,7 +262,7 @@ class Plan:
                         found.append(("PIN", pin))
                 elif pin == "SI":
                     found.append((inst, pin))
-                elif pin == "A" and self.placed.components[inst][0].startswith(("BUF", "HB", "INV")):
+                elif pin == "A" and self.placed.components[inst][0].startswith(("BUF", "HB", "INV", "CKINV")):
                     queue.append(self.net_of(inst, "Y"))
         return found
 
