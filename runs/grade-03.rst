@@ -70,3 +70,38 @@ That layout (final DEF sha256 75bbd3d7) passed the sign-off's placement, electri
 (``--only placement,slack,electrical,clocks``) and every own report, and its abstract equals release 1.1's
 (``make lef-compare``). Its worst setup path starts at an LLR input that the port slice RTL takes straight into a
 register. The worst hold is now a scan path between two neighbouring output registers.
+
+On the landed RTL
+-----------------
+
+Once the port slices and the core path changes had landed, the branch took them in (commit f330f64) and the flow
+ran again at 833 ps with the guidance (``BUILD=build/flow2``). The guidance moved 137 output registers.
+
+=====================================  ===================================
+figure                                 flow at 833 ps, landed RTL
+=====================================  ===================================
+``slice_data`` to its pins             22 to 49 um, median 34 (x 20.7 to 25.7 um)
+``slice_tag`` to its pins              33 to 38 um (x 21.5 to 23.3 um)
+``out_data_q`` to its pins             4.2 to 10.3 um
+``tag_q`` to its pins                  4.5 to 5.6 um
+``out_valid_q``, ``ready_q``           at x = 215.5 and 39.8 um, both read inside the block
+setup WNS, SS (final report)           +27.5 ps, the add stage (``u_slice0.rdata_q`` to ``sum_q``)
+hold WNS, FF (final report)            +6.1 ps
+LLR port paths                         none below +80 ps
+core_clk insertion, skew (own report)  332.6 ps, 60.3 ps
+trunk wire on M6 and M7                92.6% core_clk, 95.9% fab_clk
+SLVT share, placed cells               7.4%, 83,765
+=====================================  ===================================
+
+The stage table (``STAGE_SLACK_MAX=80``) has no failing endpoint. Below +50 ps lie the add stage (4 endpoints,
++27.5 ps), the drain's buffer entries from ``set_q`` (20, +33.4 ps) and stream setup (2, +41.2 ps). The clock
+figures are nearer their limits than on the folded RTL: the latest tap of core_clk arrives at 328.6 ps before the
+balancing rounds (313.0 ps on the folded RTL), and 325 clock nets lie above the leaves (205), of which 7.4% of the
+wire is off M6 and M7. We did not look further into either.
+
+That layout passed the sign-off's placement, electrical and slack checks, with setup +37.2 ps (the add stage,
+``u_slice0.rdata_q[8]`` to ``sum_q[8]``) and hold +9.4 ps at FF (``ahb_hwdata`` into the AHB-Lite staging
+registers), and every own report. The plan check of the landing checks failed on it, and on the landed RTL without
+the guidance as well: repair had put a clock inverter (``CKINVDCx20``) on a scan path, which the check's chain
+trace did not follow, so six chains broke and 1,999 flops counted as in no chain. The trace now follows clock
+inverters like other inverters, and the check passes with 14 chains of 792 to 793 flops and 2 of 516 to 517.

@@ -23,3 +23,4 @@ release-05,2026-12-26,62a9c36,ECO 1 whole sign-off with record (working tree),33
 release-1.1,2026-12-26,a937f3c,release run of both configurations from a clean checkout (ECO 1 figures),33.4,0.0,11.2,n/a,0,23394.4,61.93
 grade-02,2026-12-26,b154c3c,whole sign-off of the 1.2 GHz grade on the flow at 833 ps,36.6,0.0,7.1,2,0,23261.6,61.58
 grade-03,2026-12-26,97eca38,decoder output registers at their pins; partial sign-off (placement; slack; electrical; clocks),23.7,0.0,10.0,n/a,0,23288.7,61.65
+grade-03b,2026-12-26,f330f64,landed port slice and core RTL with the output register guidance; partial sign-off (placement; slack; electrical),37.2,0.0,9.4,1,0,23130.5,61.23
