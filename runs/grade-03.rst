@@ -105,3 +105,13 @@ registers), and every own report. The plan check of the landing checks failed on
 the guidance as well: repair had put a clock inverter (``CKINVDCx20``) on a scan path, which the check's chain
 trace did not follow, so six chains broke and 1,999 flops counted as in no chain. The trace now follows clock
 inverters like other inverters, and the check passes with 14 chains of 792 to 793 flops and 2 of 516 to 517.
+
+Landing checks
+--------------
+
+``.ci/run`` in a clean clone with an empty home folder took 569 s and passed 7 of 7 steps on commit a843c7d
+(before the landed RTL). On commit f330f64 it failed at the plan check above (711 s). On commit 04a037f every step
+up to the equivalence check passed, and the early sign-off run stopped when the machine's disk filled up (``no space
+left on device``). That early run was repeated by hand on the same placed DEF of the landed RTL
+(``build/flow2/placed.def``) and passed its 5 checks in 215 s. A clean run of the whole landing checks on 04a037f
+has not yet been seen.
