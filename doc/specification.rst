@@ -999,7 +999,7 @@ so the ready pin cannot be registered first without a third word of buffering. A
 the skid register holds the one that was on its way. ``llr_out_valid`` is cleared from the reset pin directly.
 Each codeblock's output starts one core cycle later than in release 1.1, because the drain's set-up sums now take
 two cycles, and CB_DONE follows its last word one core cycle later, because busy falls on the cycle after the last
-handshake (interface description, section Decoder output; integration notes, section Port timing).
+handshake (interface description, section Decoder output; integration notes, section Ports against release 1.1).
 
 Test
 ====
