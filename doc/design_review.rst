@@ -314,5 +314,132 @@ Its findings were in the documents.
      - The register that holds EVENTS bit 6 is ``events[5]`` in ``ahb_regs``, which is easy to misread next to
        FLUSHED in bit 5.
      - low
-     - Kept, because the ECO's register names are fixed with its layout. The RTL comment says where the bit goes.
-     - noted
+     - Kept in release 1.1, because the ECO's register names were fixed with its layout. Release 2.0 names the
+       register ``cb_long_event``.
+     - closed
+
+Review of the 1.2 GHz grade plan
+--------------------------------
+
+The plan for the 1.2 GHz grade (release 2.0) was reviewed before any change, from the requirements and the new
+limits. Each finding names the test or run that covers it.
+
+.. list-table:: Findings on the grade's plan
+   :header-rows: 1
+   :widths: 4 40 7 41 8
+
+   * - id
+     - failing case
+     - severity
+     - answer
+     - status
+   * - G1
+     - Scaling the LLR port budgets with the period (335 and 417 ps) relaxes the requirements: a parent path that
+       uses its 365 ps meets a block path of 498 ps. With the budgets kept, release 1.1's port slacks each lose
+       76 ps (inputs near -45 ps, decoder outputs near -35 ps, ``llr_out_ready`` near -10 ps).
+     - high
+     - The budgets stay at 365 and 455 ps in the grade's limits. Every LLR input pin goes into a flip-flop,
+       ``llr_in_ready`` and the decoder outputs come from flip-flops, and the output registers are placed at their
+       pins (specification, section Port register slices; run grade-03). Covered by the sign-off's sdc and slack
+       checks at 833 ps in the release run release-2.0.
+     - closed
+   * - G2
+     - The worst core paths at 833 ps are not known in advance; the records name the event tag, the filler span
+       sum, an address generator's index and the add stage, all near -35 to -47 ps.
+     - medium
+     - Run grade-01 times release 1.1's layout at 833 ps by stage and is the reason for each RTL change
+       (specification, section Timing plan). Placed timing of the head is in run grade-04.
+     - closed
+   * - G3
+     - The block's drop rises about 9% with the clock, so the parent's share of the 3% falls from 0.90% to about
+       0.7% on VSS, and a parent built to the 1.1 GHz split would exceed 3%.
+     - medium
+     - The 3% limit stays. The integration notes (section Power) give the split for each grade from the release
+       run. The grid was not changed (see the notes for the drop map).
+     - closed
+   * - G4
+     - The lock holds files that the commits of releases 1.0 and 1.1 lack, and ECO 1's make rules would patch
+       sources that already hold the change.
+     - medium
+     - ECO 1's patches, rules and configuration left the head with the fold. The README says that releases 1.0 and
+       1.1 rebuild from commit ac73a43 with its own copy of the limits.
+     - closed
+   * - G5
+     - The locked testbench holds the core reset for 44 cycles (36.7 ns at 833 ps) and checks the port figures
+       loosely (at least 128 beats, ready by cycle 264).
+     - medium
+     - The grade's testbench (``make grade-bench``, an extra bench in both configurations) checks 131 beats, the
+       257th cycle and the other port figures exactly, and both resets at their minimum length alone and together,
+       in mid-traffic, from random states and over every cycle of the crossings, at 833 and 909 ps.
+     - closed
+
+Review of release 2.0's changes
+-------------------------------
+
+The changed RTL and documents were then reviewed with the job of breaking them by concrete cases, with directed
+simulations of the input FIFO (valid patterns, core resets around a beat in the slice), the skid buffer
+(``llr_out_ready`` toggling, core resets with the output stalled at 14 offsets), the add stage alone against a model
+(hits two cycles apart up to +127 and -127, 20,000 random cycles), stream setup alone against a reference (200,000
+descriptors with starts on the filler edges, all Qm) and the crossbar at both gather depths, at 833 and 909 ps. No
+fault was found in the RTL. The findings were in the documents.
+
+.. list-table:: Findings on release 2.0
+   :header-rows: 1
+   :widths: 4 40 7 41 8
+
+   * - id
+     - failing case
+     - severity
+     - answer
+     - status
+   * - R1
+     - The specification said that the drain reads word 0 in S + 3 and offers it in S + 6; the two-cycle set-up
+       moved these to S + 4 and S + 7.
+     - medium
+     - Corrected (section Sets, swap and drain).
+     - closed
+   * - R2
+     - The review table had no rows for the grade's plan.
+     - medium
+     - Rows G1 to G5 above.
+     - closed
+   * - R3
+     - The integration notes still described release 1.1, with no port differences and no drop split per grade.
+     - medium
+     - Rewritten for release 2.0.
+     - closed
+   * - R4
+     - The README described release 1.1 and named make targets that the head no longer has.
+     - medium
+     - Rewritten for release 2.0.
+     - closed
+   * - R5
+     - The interface description put the extra output cycle down to the output flip-flops, which release 1.1 had
+       too. The cause is the drain's set-up in two cycles, and for CB_DONE the busy flag falling a cycle later.
+     - low
+     - Corrected.
+     - closed
+   * - R6
+     - Crossing and reset times were still given in ns at 909 ps, and 48 and 44 core cycles fall 20 and 4 ps short
+       of 40 ns at the constrained periods.
+     - low
+     - Corrected, with the short counts stated; the grade's testbench holds them, which is the harder case.
+     - closed
+   * - R7
+     - The measured streaming rate (14.87) and the latency figures were release 1.x's; the head gives 14.84.
+     - low
+     - Corrected, with the run named.
+     - closed
+   * - R8
+     - ``llr_out_ready`` is not registered before use: it reaches the valid flags of the output and skid registers
+       and the output register's clock gate through one gate, and ``llr_in_valid`` reaches ``llr_in_ready``'s
+       register through one multiplexer.
+     - low
+     - The specification says so and why (the output registers advance at the handshake's edge). The paths are
+       timed by the sign-off at 833 ps (release-2.0).
+     - closed
+   * - R9
+     - The cell count of the ``cb_ctrl`` change (+652) lay beyond the stated run-to-run spread.
+     - low
+     - The row now says it lies within the spread, and the head's totals are given.
+     - closed
