@@ -355,7 +355,9 @@ limits. Each finding names the test or run that covers it.
        0.7% on VSS, and a parent built to the 1.1 GHz split would exceed 3%.
      - medium
      - The 3% limit stays. The integration notes (section Power) give the split for each grade from the release
-       run. The grid was not changed (see the notes for the drop map).
+       run. The drop map of run grade-04 shows one hot tile, at the lower FIFO macro (16.0 mV
+       against at most 11.2 mV elsewhere on VSS). A stronger grid there is the cheap gain; release 2.0 keeps
+       release 1.1's grid, and the README lists it as open.
      - closed
    * - G4
      - The lock holds files that the commits of releases 1.0 and 1.1 lack, and ECO 1's make rules would patch

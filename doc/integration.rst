@@ -207,8 +207,8 @@ parent's share is the rest, so it depends on the grade and shrinks at 1.2 GHz.
    =======  ====  ====================================  =======================
 
 The worst point of both rails lies at the lower FIFO macro on the west edge (``u_llr_in_fifo.u_ram_low``, at 16.4 um
-from the west edge of the die and 87.5 to 87.8 um from its south edge), as in release 1.1. The report names no other
-point, and the grid is release 1.1's. Release 1.1 left the parent 0.90% on VSS (release 1.1's drop was 2.10%), and a
+from the west edge of the die and 87.5 to 87.8 um from its south edge), as in release 1.1. The drop map of run grade-04
+(``scripts/drop_map.py``) shows that tile alone above 11.2 mV on VSS, and the grid is release 1.1's. Release 1.1 left the parent 0.90% on VSS (release 1.1's drop was 2.10%), and a
 parent built to that split comes to 3.19% with release 2.0 at 1.2 GHz. A parent that runs release 2.0 at 1.2 GHz must
 therefore keep its own drop within 0.71% on VSS and 0.98% on VDD.
 

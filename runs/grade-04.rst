@@ -101,3 +101,22 @@ The worst setup path is the add stage, which now starts from the read data regis
 the worst hold an AHB-Lite input into a staging register. The drop's worst point is the lower FIFO macro on the west
 edge in both grades, as in release 1.1; the grade's macro power of 3.82 and 1.64 mW raised it by 0.19 points on VSS,
 as the plan expected. The grid was not changed.
+
+Drop map
+--------
+
+``scripts/drop_map.py`` bins the 1.2 GHz sign-off's VSS voltage table (its ir check's node voltages) into 28 um
+tiles and prints the worst drop of each; a table with a wrong header makes it stop::
+
+    VSS worst drop in mV per 28 um tile, north row first, west column first
+      4.7   5.3   3.6  11.2     -  10.4   6.3   7.0   2.9   4.5
+     16.0   7.2   9.1   4.8   8.2   7.7   7.2   9.1   8.7   8.4
+      9.9   8.4   5.5   8.4     -   5.6   5.6   6.6   3.8   3.8
+      8.2   7.1   7.8   8.4   7.5   6.6   6.5   7.2   7.2   6.7
+      3.5   3.6   3.5   5.3   4.7   4.2   3.5   4.5   2.9   2.6
+
+The drop is highest in one tile, at the lower FIFO macro on the west edge (16.0 mV), and stays at or below 11.2 mV
+everywhere else. A stronger grid over the two FIFO macros (denser M5 straps there, for example) is therefore the
+cheap gain that the map shows. By the map alone it could bring the block's figure towards the next tile's 11 mV
+(about 1.6%); that is an estimate, not a run. We did not make the change in release 2.0, because it moves the grid of
+a layout that had passed both grades, and it stands as an open item.
