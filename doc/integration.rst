@@ -17,9 +17,9 @@ difference that a parent can see.
 The figures below were read from the working build of the head at 833 ps, which we call run grade-04 here (final DEF
 sha256 e5e49a14). They come from the views that ``make handoff`` wrote in ``build/flow/final``, the flow's final report,
 the project's own reports of the same layout (``make reports``), a few timing sessions of our own on it, and the whole
-sign-off of the 1.2 GHz grade on it. The static drop and the power are in no view and come from that sign-off run. The
-release run, release-2.0, will rebuild the layout from a clean checkout and run the sign-off of both grades, and its
-figures will replace these.
+sign-off of both grades on it. The static drop and the power are in no view and come from those sign-off runs. The
+release run release-2.0 rebuilt the same final DEF from a clean checkout of commit c0e8a16, and its sign-off of both
+grades read the same slack, drop and power.
 
 Views
 =====

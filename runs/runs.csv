@@ -25,3 +25,4 @@ grade-02,2026-12-26,b154c3c,whole sign-off of the 1.2 GHz grade on the flow at 8
 grade-03,2026-12-26,97eca38,decoder output registers at their pins; partial sign-off (placement; slack; electrical; clocks),23.7,0.0,10.0,n/a,0,23288.7,61.65
 grade-03b,2026-12-26,f330f64,landed port slice and core RTL with the output register guidance; partial sign-off (placement; slack; electrical),37.2,0.0,9.4,1,0,23130.5,61.23
 grade-04,2026-12-26,22bb720,whole sign-off of both grades on the head's layout at 833 ps (1.2 GHz figures),37.2,0.0,9.4,2,0,23130.5,61.23
+release-2.0,2026-12-26,c0e8a16,release run of both grades from a clean checkout (1.2 GHz figures; 909 ps setup +113.2),37.2,0.0,9.4,2,0,23130.5,61.23
