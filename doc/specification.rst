@@ -726,7 +726,7 @@ ECO 1
 -----
 
 Release 1.1 joined the change to the final database of release 1.0 in four steps under make (``make eco1`` at
-commit ac73a43), each rerun only when the content of its inputs changed.
+commit ac73a43, whose scripts are named below), each rerun only when the content of its inputs changed.
 
 #. The patches are applied to a copy of the sources, and the copy is synthesized by the frozen script. This gives
    52,825 cells with 12,425 registers, against 52,419 and 12,420 for release 1.0.
