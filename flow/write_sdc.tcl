@@ -14,8 +14,9 @@ write_sdc -digits 4 $written.reference
 # the parent cannot name. Each delay is written as a number from the clock port instead:
 # an input adds that register's late arrival to its -max delay and its early arrival to
 # its -min delay, and times exactly as before. An output subtracts them the other way
-# round, and gives up the common-path credit that the register's clock had, so it is a
-# few ps stricter than the reference.
+# round and gives up the common-path credit that the register's clock had, so it is
+# stricter than the reference by the share of the register's early-late spread that the
+# launching register's clock path has in common with it (make port-offset measures it).
 set header {}
 set arrival {}
 foreach clock [all_clocks] {

@@ -15,7 +15,7 @@ NETLIST := $(or $(wildcard $(BUILD)/final/$(DESIGN).v),$(lastword $(sort $(wildc
 endif
 STITCH_LOG ?= $(BUILD)/3_2_scan_stitch.log
 
-REPORT_TARGETS := clock-report slew-report vt-report scan-sim xreset-sim view-check
+REPORT_TARGETS := clock-report slew-report vt-report scan-sim xreset-sim view-check port-offset
 .PHONY: reports $(REPORT_TARGETS)
 
 # Every report runs, and the target fails if any of them failed
@@ -96,6 +96,27 @@ view-check:
 	@$(call view_session,view,fast)
 	@python3 scripts/view_check.py compare $(foreach corner,slow fast,--pair $(VIEW_WORK)/block_$(corner).txt \
 	    $(VIEW_WORK)/view_$(corner).txt) --layout $(VIEW_LAYOUT) -o $(REPORTS)/views.txt
+
+# Port slacks under the hand-off SDCs against the block's constraints, by interface
+OFFSET_WORK := $(REPORTS)/offset
+OFFSET_FINAL := $(BUILD)/final/$(DESIGN)
+OFFSET_MODES := func:func:833 func_1100mhz:func:909 shift:shift:833
+define offset_session
+OFFSET_SDC=$(1) OFFSET_OUT=$(2).txt CORE_PERIOD=$(3) $(call layout,scripts/port_offset.tcl) > $(2).log 2>&1 \
+    || (tail -20 $(2).log; echo "port offset: the session on $(1) failed"; exit 1)
+endef
+.PHONY: port-offset
+port-offset: THREADS := $(REPORT_THREADS)
+port-offset:
+	@for file in $(OFFSET_FINAL).odb $(OFFSET_FINAL).slow.spef $(foreach entry,$(OFFSET_MODES),$(OFFSET_FINAL).$(word 1,$(subst :, ,$(entry))).sdc); do \
+	    test -f $$file || { echo "port offset: no $$file"; exit 1; }; done
+	@rm -rf $(OFFSET_WORK) && mkdir -p $(OFFSET_WORK)
+	@$(foreach entry,$(OFFSET_MODES),$(call offset_session,constraints/$(DESIGN).$(word 2,$(subst :, ,$(entry))).sdc,$(OFFSET_WORK)/block_$(word 1,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry))));)
+	@$(foreach entry,$(OFFSET_MODES),$(call offset_session,$(OFFSET_FINAL).$(word 1,$(subst :, ,$(entry))).sdc,$(OFFSET_WORK)/handoff_$(word 1,$(subst :, ,$(entry))),$(word 3,$(subst :, ,$(entry))));)
+	@status=0; for entry in $(OFFSET_MODES); do name=$${entry%%:*}; \
+	    python3 scripts/port_offset.py $(OFFSET_WORK)/block_$$name.txt $(OFFSET_WORK)/handoff_$$name.txt \
+	        -o $(OFFSET_WORK)/$$name.txt || status=1; done; \
+	    cat $(OFFSET_WORK)/func.txt $(OFFSET_WORK)/func_1100mhz.txt $(OFFSET_WORK)/shift.txt > $(REPORTS)/port_offset.txt; exit $$status
 
 # Both resets from X, on the RTL and on the netlist. The RTL's clock gates are the kit's cell,
 # whose model needs the primitives in the buffer models' file.
