@@ -57,7 +57,7 @@ def mutate(desc, rng, low, high):
     return make(*fields, low, high)
 
 
-def measure(bench, descs, jobs, folder, name):
+def measure(bench, descs, jobs, folder, name, period):
     parts = [descs[i::jobs] for i in range(jobs) if descs[i::jobs]]
 
     def one(index):
@@ -66,7 +66,7 @@ def measure(bench, descs, jobs, folder, name):
         with open(list_path, "w") as f:
             f.write("".join(" ".join(map(str, d)) + "\n" for d in parts[index]))
         with open(log_path, "w") as log:
-            subprocess.run([bench, "+test=sweep", f"+sweep={list_path}", "+period_ns=0.909"], stdout=log,
+            subprocess.run([bench, "+test=sweep", f"+sweep={list_path}", f"+period_ns={period}"], stdout=log,
                            stderr=subprocess.STDOUT, timeout=1200)
         text = open(log_path).read()
         if "BENCH PASS" not in text:
@@ -87,6 +87,7 @@ def main():
     parser.add_argument("--high", type=int, required=True)
     parser.add_argument("--generations", type=int, default=20)
     parser.add_argument("--jobs", type=int, default=12)
+    parser.add_argument("--period", type=float, default=0.833, help="core period in ns")
     parser.add_argument("--parents", type=int, default=50)
     parser.add_argument("--children", type=int, default=40)
     parser.add_argument("--seed", type=int, default=1)
@@ -121,7 +122,7 @@ def main():
                 child = mutate(desc, rng, args.low, args.high)
                 if child not in seen and child not in children:
                     children.append(child)
-        for rate, desc in measure(args.bench, children, args.jobs, args.out, f"g{generation}"):
+        for rate, desc in measure(args.bench, children, args.jobs, args.out, f"g{generation}", args.period):
             seen[desc] = rate
         best = min((r, d) for d, r in seen.items())
         print(f"generation {generation}: {len(children)} codeblocks, slowest {best[0]:.2f} {' '.join(map(str, best[1]))}",

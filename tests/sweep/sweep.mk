@@ -4,6 +4,9 @@
 SWEEP_DIR := build/sweep
 SWEEP_JOBS ?= 12
 SWEEP_FLOOR ?= 128
+
+# The grade's core period: the counts are in core cycles, but the pushes arrive on fab_clk
+SWEEP_PERIOD ?= 0.833
 SWEEP_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 $(SWEEP_DIR)/obj_dir/Vtb: $(RTL_FILES) tb/pusch_drm_tb.sv tb/pusch_drm_tb_runs.svh $(wildcard tb/models/*.sv)
@@ -21,7 +24,7 @@ rep-sweep: $(SWEEP_DIR)/obj_dir/Vtb tests/sweep/gen_sweep.py tests/sweep/summari
 	python3 tests/sweep/gen_sweep.py limited $(SWEEP_DIR)/lists/limited.txt
 	cat $(SWEEP_DIR)/lists/*.txt | split -n r/$(SWEEP_JOBS) -d - $(SWEEP_DIR)/logs/part.
 	for part in $(SWEEP_DIR)/logs/part.*; do \
-	    $(SWEEP_DIR)/obj_dir/Vtb +test=sweep +sweep=$$part +period_ns=0.909 > $$part.log 2>&1 & \
+	    $(SWEEP_DIR)/obj_dir/Vtb +test=sweep +sweep=$$part +period_ns=$(SWEEP_PERIOD) > $$part.log 2>&1 & \
 	done; wait
 	python3 tests/sweep/summarize.py --lists $(SWEEP_DIR)/lists/*.txt --logs $(SWEEP_DIR)/logs/part.*.log \
 	    --table $(SWEEP_DIR)/table.txt
@@ -32,5 +35,5 @@ SEARCH_GENERATIONS ?= 20
 rep-search: $(SWEEP_DIR)/obj_dir/Vtb tests/sweep/search.py
 	rm -rf $(SWEEP_DIR)/search
 	python3 tests/sweep/search.py --bench $(SWEEP_DIR)/obj_dir/Vtb --low $(SWEEP_FLOOR) --high $$((2 * $(SWEEP_FLOOR))) \
-	    --generations $(SEARCH_GENERATIONS) --jobs $(SWEEP_JOBS) --out $(SWEEP_DIR)/search $(SWEEP_DIR)/logs/part.*.log
+	    --generations $(SEARCH_GENERATIONS) --period $(SWEEP_PERIOD) --jobs $(SWEEP_JOBS) --out $(SWEEP_DIR)/search $(SWEEP_DIR)/logs/part.*.log
 .PHONY: rep-search
