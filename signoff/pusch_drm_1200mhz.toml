@@ -51,7 +51,8 @@ inc = ["tests/bench"]
 timescale = "1ns/1ps"
 plusargs = ["+test=figures", "+test=core_reset +seed=1", "+test=fab_reset +seed=2", "+test=both +seed=3",
             "+test=push_cross", "+test=event_done", "+test=event_tag", "+test=random +seed=11",
-            "+test=random +seed=12", "+test=random +seed=13"]
+            "+test=random +seed=12", "+test=random +seed=13", "+test=busy_bind", "+test=count_reset",
+            "+test=done_reset_end", "+test=tag_reset_end"]
 
 # Clock-domain crossings
 [[crossing]]

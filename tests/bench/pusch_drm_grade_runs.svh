@@ -344,3 +344,387 @@
       end
     end
   endtask
+
+  // Phase sweeps of the crossings between the two views of one state
+
+  static task set_phase(int phase_ps);
+    fab_phase_ps = phase_ps;
+    fab_phase_request = 1;
+    wait (fab_phase_request == 0);
+  endtask
+
+  static task push_result(desc_t d, output result_t r);
+    post_stage(d);
+    wait_result(post(1, PUSH, 32'h1), r);
+    if (r.error) fail($sformatf("push of %s answered ERROR", text(d)));
+  endtask
+
+  // Reads of one register, back to back, until stop is set
+  static task read_stream(logic [7:0] addr, ref bit stop, ref result_t reads[$]);
+    while (!stop) begin
+      int ids[4];
+      foreach (ids[i]) ids[i] = post(0, addr, '0);
+      foreach (ids[i]) begin
+        result_t r;
+        wait_result(ids[i], r);
+        reads.push_back(r);
+      end
+    end
+  endtask
+
+  // Block idle again: every beat taken, every word seen and sts_busy low
+  static task wait_idle(string what);
+    int waited = 0;
+    wait_drained(what);
+    while (sts_busy !== 1'b0) begin
+      @(posedge fab_clk);
+      if (++waited > 64) fail({what, ": sts_busy high 64 fab_clk cycles after the last word"});
+    end
+    wait_fab(2);
+  endtask
+
+  // Busy over the bind: a codeblock on an idle block, its beats waiting in the FIFO (variant 0) or sent a
+  // number of core cycles after the push (1), or bound after a dropped descriptor (2)
+  static task busy_case(int phase, int variant, int delay, desc_t geometry);
+    string names[3] = '{"beats before the push", "beats after the push", "bind after a dropped descriptor"};
+    string what = $sformatf("%s, phase %0d ps", names[variant], phase);
+    desc_t stale = geometry;
+    desc_t d = geometry;
+    result_t r;
+    result_t reads[$];
+    bit stop;
+    int pushed;
+    int watch_from;
+    int status_low;
+
+    if (variant != 0) what = $sformatf("%s, first beat sent %0d core cycles after the push", what, delay);
+    wait_idle({what, ", before the push"});
+    set_phase(phase);
+    if (variant == 2) stale.tag = take_tag();
+    d.tag = take_tag();
+    if (variant == 0) begin
+      queue_beats(d);
+      while (in_queue.size() > 0 || in_offered) @(posedge core_clk);
+    end
+    push_result(variant == 2 ? stale : d, r);
+    pushed = r.done_cycle;
+    watch_from = pushed + BUSY_RISE_FAB_CYCLES + 1;
+    busy_watch_tag = d.tag;
+    busy_watch_end = 1.0e12;
+    busy_low_cycle = 0;
+    busy_watch_from = watch_from;
+    if (variant == 2) push_result(d, r);
+    if (variant != 0) begin
+      wait_core(delay);
+      queue_beats(d);
+    end
+
+    stop = 0;
+    fork
+      read_stream(STATUS, stop, reads);
+      begin
+        while (busy_watch_end > 1.0e11) @(posedge core_clk);
+        stop = 1;
+      end
+    join
+    busy_watch_from = 0;
+
+    if (busy_low_cycle > 0) begin
+      miss($sformatf("%s: sts_busy low in the %0dth fab_clk cycle after the push answered OKAY", what,
+                     busy_low_cycle - pushed));
+    end
+    status_low = 0;
+    foreach (reads[i]) begin
+      if (status_low == 0 && reads[i].done_cycle > watch_from && reads[i].done_time <= busy_watch_end &&
+          reads[i].rdata[6] !== 1'b1) begin
+        status_low = reads[i].done_cycle;
+      end
+    end
+    if (status_low > 0) begin
+      miss($sformatf("%s: STATUS read in the %0dth fab_clk cycle after the push shows busy 0", what,
+                     status_low - pushed));
+    end
+  endtask
+
+  // Every phase, and every core cycle of the first beat's arrival up to BIND_DELAY_CYCLES after the push
+  static task run_busy_bind();
+    desc_t example = make_desc(0, 8, 1024, 0, 1024, 0, 0, 8);
+    desc_t brief = make_desc(0, 8, 256, 3, 128, 0, 0, 2);
+    for (int phase = 0; phase < core_period_ps; phase += PHASE_STEP_PS) begin
+      busy_case(phase, 0, 0, example);
+      for (int variant = 1; variant <= 2; variant++) begin
+        for (int delay = 0; delay < BIND_DELAY_CYCLES; delay++) busy_case(phase, variant, delay, brief);
+      end
+      check_quiet($sformatf("after the binds at phase %0d ps", phase));
+    end
+    prove_working("busy over the bind");
+  endtask
+
+  static task small_codeblocks(int count, string what);
+    for (int i = 0; i < count; i++) begin
+      desc_t d = make_desc(take_tag(), 8, 256, 3, 128, 0, 0, 2);
+      push_expect(d, 1);
+      queue_beats(d);
+    end
+    check_quiet(what);
+  endtask
+
+  // CB_COUNT through a core reset that follows a fabric reset: three codeblocks, the fabric reset, two more,
+  // then the core reset at edge R offset core cycles after a fab_clk edge, with CB_COUNT read in every cycle
+  static task count_case(int phase, int offset);
+    string what = $sformatf("phase %0d ps, core reset %0d core cycles after the anchor", phase, offset);
+    result_t reads[$];
+    bit stop;
+    realtime anchor;
+    realtime after_edge;
+    bit seen_zero;
+    int value;
+
+    small_codeblocks(3, {what, ", three codeblocks"});
+    fab_reset_start();
+    wait_resets_over();
+    small_codeblocks(2, {what, ", two codeblocks after the fabric reset"});
+    if (cb_count_low != 2) fail($sformatf("%s: CB_COUNT %0d after two codeblocks", what, cb_count_low));
+
+    set_phase(phase);
+    stop = 0;
+    fork
+      read_stream(CB_COUNT, stop, reads);
+      begin
+        wait_fab(4);
+        #0.01;
+        anchor = $realtime - 0.01;
+        @(posedge core_clk);
+        #0.05;
+        core_reset_cycle = core_cycle + 2 + offset;
+        wait_resets_over();
+        wait_fab(8);
+        stop = 1;
+      end
+    join
+    after_edge = core_r_time - anchor;
+    while (after_edge >= FAB_PERIOD_NS) after_edge -= FAB_PERIOD_NS;
+    what = $sformatf("%s, edge R %0.3f ns after a fab_clk edge", what, after_edge);
+
+    seen_zero = 0;
+    foreach (reads[i]) begin
+      value = int'(reads[i].rdata);
+      if (reads[i].done_time < core_r_time && value != 2) begin
+        miss($sformatf("%s: CB_COUNT read %0d before edge R", what, value));
+        break;
+      end
+      if (value != 0 && value != 2) begin
+        miss($sformatf("%s: CB_COUNT read %0d between 2 and 0, %0.2f ns after edge R", what, value,
+                       reads[i].done_time - core_r_time));
+        break;
+      end
+      if (value == 2 && seen_zero) begin
+        miss($sformatf("%s: CB_COUNT read 2 again after 0", what));
+        break;
+      end
+      if (value != 0 && reads[i].done_time >= core_r_time + (COUNT_CLEAR_FAB_CYCLES + 1) * FAB_PERIOD_NS) begin
+        miss($sformatf("%s: CB_COUNT still %0d %0.2f ns after edge R", what, value, reads[i].done_time - core_r_time));
+        break;
+      end
+      if (value == 0) seen_zero = 1;
+    end
+  endtask
+
+  static task run_count_reset();
+    int offsets = (int'(FAB_PERIOD_NS * 1000.0) + core_period_ps - 1) / core_period_ps;
+    for (int phase = 0; phase < core_period_ps; phase += PHASE_STEP_PS) begin
+      for (int offset = 0; offset < offsets; offset++) count_case(phase, offset);
+    end
+    prove_working("CB_COUNT through a core reset");
+  endtask
+
+  // Resume just after the rising edge of core cycle count
+  static task wait_until_core(int count);
+    while (core_cycle < count) begin
+      @(posedge core_clk);
+      #0.05;
+    end
+  endtask
+
+  // Core events against the end of a fabric reset. Each case takes one codeblock's last word (CB_DONE) and,
+  // with both set, a stale first beat against a queued descriptor (CB_DROPPED) delta core cycles later. A case
+  // without a reset finds the fab_clk edge at which EVENTS takes one event, from sts_irq one cycle later; the
+  // cases with a reset put its edge E from 3 cycles before that edge to 2 after it.
+  static task reset_end_case(bit both, int phase, int offset, int delta, int end_shift, int calibrate_bit,
+                             inout int event_edge, inout realtime cause_after);
+    string what = $sformatf("phase %0d ps, last word %0d core cycles after the anchor, edge E %0d fab_clk cycles %s",
+                            phase, offset, end_shift, "from the event");
+    desc_t d;
+    desc_t next;
+    desc_t stale;
+    int dropped;
+    int anchor;
+    realtime anchor_time;
+    int start;
+    int done_cycle;
+    realtime done_time;
+    logic [31:0] events;
+    logic [31:0] count;
+    logic [31:0] tags;
+    bit done_set;
+    bit counted;
+    bit dropped_set;
+    int count_before;
+
+    if (both) what = $sformatf("%s, stale first beat taken %0d core cycles after it", what, delta);
+    check_quiet({what, ", before the crossing"});
+    count_before = cb_count_low;
+    clear_events();
+    if (calibrate_bit >= 0) write(IRQ_ENABLE, 32'(1) << calibrate_bit);
+    d = make_desc(take_tag(), 8, 256, 3, 128, 0, 0, 2);
+    out_ready_hold = 1;
+    llr_out_ready = 0;
+    push_expect(d, 1);
+    queue_beats(d);
+    while (!llr_out_valid || in_queue.size() > 0 || in_offered) @(posedge core_clk);
+    if (both) begin
+      dropped = take_tag();
+      if (dropped == 0) dropped = take_tag();
+      next = make_desc(take_tag(), 8, 256, 3, 128, 0, 0, 2);
+      push_expect(next, 1);
+      stale = next;
+      stale.tag = dropped;
+      in_hold = 1;
+      queue_beats(stale, 1);
+    end
+    wait_core(64);
+
+    // Anchor, then the causes a fixed number of core cycles later; the reset is planned from the anchor
+    set_phase(phase);
+    @(posedge fab_clk);
+    #0.01;
+    anchor = fab_cycle;
+    anchor_time = $realtime - 0.01;
+    sts_irq_rise = 0;
+    if (sts_irq !== 1'b0) fail($sformatf("%s: sts_irq high before the event", what));
+    if (calibrate_bit < 0) begin
+      if (event_edge + end_shift - FAB_RESET_CYCLES < 2) begin
+        fail($sformatf("bench: event %0d fab_clk cycles after the anchor, too early for the reset", event_edge));
+      end
+      fab_reset_cycle = anchor + event_edge + end_shift - FAB_RESET_CYCLES;
+    end
+    @(posedge core_clk);
+    #0.05;
+    start = core_cycle;
+    done_cycle = start + RESET_END_CAUSE_CYCLES + offset + words_of(d);
+    fork
+      begin
+        wait_until_core(start + RESET_END_CAUSE_CYCLES + offset);
+        @(negedge core_clk);
+        llr_out_ready = 1;
+        done_time = $realtime + (words_of(d) - 0.5) * period_ns;
+      end
+      if (both) begin
+        wait_until_core(done_cycle + delta - 1);
+        in_hold = 0;
+      end
+    join
+    if (calibrate_bit >= 0) begin
+      while (sts_irq_rise == 0) begin
+        @(posedge fab_clk);
+        if (fab_cycle - anchor > 200) fail($sformatf("%s: no sts_irq within 200 fab_clk cycles", what));
+      end
+      event_edge = sts_irq_rise - 2 - anchor;
+    end
+    if (cause_after < 0) cause_after = done_time - anchor_time;
+    if (done_time - anchor_time - cause_after > 0.0005 || cause_after - (done_time - anchor_time) > 0.0005) begin
+      fail($sformatf("bench: %s, last word %0.3f ns after the anchor, calibrated at %0.3f ns", what,
+                     done_time - anchor_time, cause_after));
+    end
+    while (expected.size() > 0 || in_queue.size() > 0 || in_offered) @(posedge core_clk);
+    if (last_word_cycle != done_cycle) fail("bench: last word not taken as planned");
+    if (both && last_accept_cycle != done_cycle + delta) fail("bench: stale first beat not taken as planned");
+    out_ready_hold = 0;
+    wait_resets_over();
+    wait_fab(3 * DONE_FAB_CYCLES);
+
+    // Kept or lost, alike for events seen in one fab_clk cycle, with CB_COUNT as the reference
+    read(EVENTS, events);
+    read(CB_COUNT, count);
+    read(ERROR_TAG, tags);
+    done_set = events[CB_DONE] === 1'b1;
+    dropped_set = events[CB_DROPPED] === 1'b1;
+    counted = count !== 0;
+    if (calibrate_bit >= 0) begin
+      if (!done_set || int'(count) != ((count_before + 1) % 65536) ||
+          (both && (!dropped_set || tags[7:0] !== 8'(dropped)))) begin
+        fail($sformatf("%s: EVENTS %h CB_COUNT %0d ERROR_TAG %h without a reset", what, events, count, tags));
+      end
+    end else begin
+      if (done_set && !counted) begin
+        miss($sformatf("%s: EVENTS.CB_DONE set with CB_COUNT 0", what));
+      end else if (count !== 32'(done_set)) begin
+        miss($sformatf("%s: CB_COUNT %0d with EVENTS.CB_DONE %0b", what, count, done_set));
+      end
+      if (end_shift >= 0 && (done_set || counted)) begin
+        miss($sformatf("%s: CB_DONE seen in the fabric reset is kept", what));
+      end
+      if (end_shift <= -3 && !(done_set && counted)) begin
+        miss($sformatf("%s: CB_DONE after the fabric reset lost", what));
+      end
+      if (both) begin
+        if (dropped_set ? tags[7:0] !== 8'(dropped) : tags[7:0] !== 8'h00) begin
+          miss($sformatf("%s: CB_DROPPED %0b with ERROR_TAG[7:0] %h, codeblock tag %h", what, dropped_set, tags[7:0],
+                         8'(dropped)));
+        end
+        if (dropped_set != counted) begin
+          miss($sformatf("%s: CB_DROPPED %0b while CB_COUNT %0d counts the CB_DONE of the same fab_clk cycle", what,
+                         dropped_set, count));
+        end
+      end
+    end
+
+    // Back in step with the block
+    events_unknown[CB_DONE] = 1'b1;
+    cb_count_low = int'(count[15:0]);
+    cb_count_high = cb_count_low;
+    if (both) begin
+      events_unknown[CB_DROPPED] = 1'b1;
+      error_cb_unknown = 1;
+      queue_beats(next);
+    end
+  endtask
+
+  // Every phase and every core cycle of the last word across one fab_clk period. With both events, the stale
+  // beat is moved until sts_irq shows CB_DROPPED taken at the same edge as CB_DONE.
+  static task run_reset_end(bit both);
+    int offsets = (int'(FAB_PERIOD_NS * 1000.0) + core_period_ps - 1) / core_period_ps;
+    int deltas[$] = '{0, 1, -1, 2, -2, 3, -3, 4, -4, 5, -5, 6};
+    for (int phase = 0; phase < core_period_ps; phase += PHASE_STEP_PS) begin
+      for (int offset = 0; offset < offsets; offset++) begin
+        int done_edge = 0;
+        int dropped_edge = 0;
+        int again = 0;
+        int delta = 0;
+        realtime cause_after = -1;
+        reset_end_case(both, phase, offset, 0, 0, CB_DONE, done_edge, cause_after);
+        if (both) begin
+          dropped_edge = -1;
+          foreach (deltas[i]) begin
+            if (dropped_edge != done_edge) begin
+              delta = deltas[i];
+              reset_end_case(both, phase, offset, delta, 0, CB_DROPPED, dropped_edge, cause_after);
+            end
+          end
+          if (dropped_edge != done_edge) begin
+            fail($sformatf("bench: no stale beat delay puts CB_DROPPED at the edge of CB_DONE, phase %0d ps", phase));
+          end
+        end
+        for (int end_shift = -3; end_shift <= 2; end_shift++) begin
+          reset_end_case(both, phase, offset, delta, end_shift, -1, done_edge, cause_after);
+        end
+        reset_end_case(both, phase, offset, delta, 0, CB_DONE, again, cause_after);
+        if (again != done_edge) fail($sformatf("bench: CB_DONE at edge %0d, then %0d", done_edge, again));
+        if (both) begin
+          reset_end_case(both, phase, offset, delta, 0, CB_DROPPED, again, cause_after);
+          if (again != done_edge) fail($sformatf("bench: CB_DROPPED at edge %0d, then %0d", done_edge, again));
+        end
+      end
+    end
+    prove_working("events against the end of a fabric reset");
+  endtask

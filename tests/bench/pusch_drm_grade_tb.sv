@@ -28,6 +28,17 @@ module pusch_drm_grade_tb;
   // Resets: either reset low for at least 16 fab_clk cycles (40 ns)
   localparam int FAB_RESET_CYCLES = 16;
   localparam real RESET_MIN_NS = 40.0;
+  // Events: sts_busy high within 4 fab_clk cycles after a push answered OKAY on an idle block, and then with no
+  // low cycle until the last codeblock's last word
+  localparam int BUSY_RISE_FAB_CYCLES = 4;
+  // Resets, Core reset: CB_COUNT reads 0 within 4 fab_clk cycles after edge R, with no value between
+  localparam int COUNT_CLEAR_FAB_CYCLES = 4;
+
+  // Sweeps of fab_clk against core_clk
+  localparam int PHASE_STEP_PS = 25;
+  localparam int BIND_DELAY_CYCLES = 48;
+  // The event under a fabric reset's end must come late enough for the reset to start after the anchor edge
+  localparam int RESET_END_CAUSE_CYCLES = 56;
 
   localparam real FAB_PERIOD_NS = 2.5;
   localparam int POSITIONS = 13440;
@@ -177,7 +188,10 @@ module pusch_drm_grade_tb;
   real period_ns;
   int core_reset_cycles;
   bit failed;
+  bit stopped;
+  int misses;
   bit trace;
+  real watchdog_us;
   int unsigned rng;
 
   // Core side
@@ -208,6 +222,19 @@ module pusch_drm_grade_tb;
   int words_checked;
   int codeblocks_checked;
   int full_ready_run;
+
+  // Fabric clock phase: time from a core_clk rising edge to the next fab_clk rising edge
+  int core_period_ps;
+  int core_first_rise_ps;
+  int fab_phase_ps;
+  bit fab_phase_request;
+
+  // sts_busy watch from a push until a codeblock's last word
+  int busy_watch_from;
+  int busy_watch_tag;
+  realtime busy_watch_end;
+  int busy_low_cycle;
+  int sts_irq_rise;
 
   // Fabric side
   int fab_cycle;
@@ -264,12 +291,21 @@ module pusch_drm_grade_tb;
   word_t expected[$];
 
   function automatic void fail(string message);
-    if (!failed) begin
+    if (!stopped) begin
       $display("BENCH FAIL %s: %s (core cycle %0d, fab cycle %0d, %0t)", test, message, core_cycle, fab_cycle,
                $realtime);
     end
     failed = 1;
+    stopped = 1;
     $finish;
+  endfunction
+
+  // A miss of a swept case is reported and the sweep goes on
+  function automatic void miss(string message);
+    $display("BENCH FAIL %s: %s (core cycle %0d, fab cycle %0d, %0t)", test, message, core_cycle, fab_cycle,
+             $realtime);
+    failed = 1;
+    misses++;
   endfunction
 
   // xorshift32, so that a seed gives the same run in every simulator
@@ -296,6 +332,8 @@ module pusch_drm_grade_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     high = $floor(period_ns * 500.0) / 1000.0;
     low = period_ns - high;
+    core_period_ps = int'(period_ns * 1000.0);
+    core_first_rise_ps = int'(low * 1000.0);
     core_clk = 1'b0;
     forever begin
       #(low) core_clk = 1'b1;
@@ -303,12 +341,25 @@ module pusch_drm_grade_tb;
     end
   end
 
+  // A phase request stretches one low phase, so that the next rising edge falls the asked time after a
+  // core_clk rising edge
   initial begin : fab_clock
+    longint rise;
+    longint target;
+    longint period;
     fab_clk = 1'b0;
     #0.41;
     forever begin
       #1.25 fab_clk = 1'b1;
       #1.25 fab_clk = 1'b0;
+      if (fab_phase_request) begin
+        rise = longint'($realtime * 1000.0) + 1250;
+        period = longint'(core_period_ps);
+        target = longint'(core_first_rise_ps) + longint'(fab_phase_ps);
+        if (target < rise) target += (rise - target + period - 1) / period * period;
+        #((target - rise) / 1000.0);
+        fab_phase_request = 0;
+      end
     end
   end
 
@@ -622,6 +673,7 @@ module pusch_drm_grade_tb;
         codeblocks_checked++;
         last_word_cycle = core_cycle;
         last_word_time = $realtime;
+        if (busy_watch_from > 0 && int'(w.tag) == busy_watch_tag) busy_watch_end = $realtime;
         note_event(CB_DONE);
         if (!fab_doubtful()) cb_count_low++;
         cb_count_high++;
@@ -807,6 +859,11 @@ module pusch_drm_grade_tb;
           sts_busy !== 1'b0) begin
         fail("sts_busy not low from edge R through the first cycle after edge E of a fabric reset");
       end
+      if (busy_watch_from > 0 && fab_cycle >= busy_watch_from && $realtime <= busy_watch_end &&
+          busy_low_cycle == 0 && sts_busy !== 1'b1) begin
+        busy_low_cycle = fab_cycle;
+      end
+      if (sts_irq_rise == 0 && sts_irq === 1'b1) sts_irq_rise = fab_cycle;
 
       if (data_valid) begin
         if (data_access.to_dut) begin
@@ -1139,14 +1196,17 @@ module pusch_drm_grade_tb;
 
   // Watchdog
   initial begin : watchdog
-    #(400000.0);
-    fail("watchdog: run still going after 400 us");
+    wait (watchdog_us > 0.0);
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: run still going after %0.0f us", watchdog_us));
   end
 
   initial begin : main
     scan_en = 0;
     scan_in = '0;
     failed = 0;
+    stopped = 0;
+    misses = 0;
     test = "figures";
     seed = 1;
     void'($value$plusargs("test=%s", test));
@@ -1160,8 +1220,11 @@ module pusch_drm_grade_tb;
     core_reset_cycles = int'($floor(RESET_MIN_NS / period_ns + 0.5));
     $display("period %0.3f ns: core reset %0d cycles (%0.2f ns), fabric reset %0d cycles (%0.1f ns)", period_ns,
              core_reset_cycles, core_reset_cycles * period_ns, FAB_RESET_CYCLES, FAB_RESET_CYCLES * FAB_PERIOD_NS);
+    watchdog_us = test inside {"busy_bind", "count_reset", "done_reset_end", "tag_reset_end"} ? 2000.0 : 400.0;
     core_cycle = 0;
     fab_cycle = 0;
+    fab_phase_request = 0;
+    busy_watch_from = 0;
     core_reset_cycle = -1;
     core_reset_time = -1;
     fab_reset_cycle = -1;
@@ -1184,12 +1247,21 @@ module pusch_drm_grade_tb;
       "push_cross": steps::run_push_cross();
       "event_done": steps::run_event_done();
       "event_tag": steps::run_event_tag();
+      "busy_bind": steps::run_busy_bind();
+      "count_reset": steps::run_count_reset();
+      "done_reset_end": steps::run_reset_end(0);
+      "tag_reset_end": steps::run_reset_end(1);
       default: fail($sformatf("unknown test %s", test));
     endcase
     steps::check_quiet("end of run");
     $display("%0d codeblocks and %0d words checked, %0d beats, %0d core resets, %0d fabric resets, %0d core cycles",
              codeblocks_checked, words_checked, beats_accepted, core_resets, fab_resets, core_cycle);
-    if (!failed) $display("BENCH PASS");
+    if (misses > 0) begin
+      $display("%0d misses", misses);
+      $display("BENCH FAIL");
+    end else if (!failed) begin
+      $display("BENCH PASS");
+    end
     $finish;
   end
 

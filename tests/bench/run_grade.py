@@ -35,6 +35,8 @@ def run(bench, plusargs, period, out):
     errors = [line for line in lines if "BENCH FAIL" in line or "%Error" in line or "Assertion failed" in line]
     passed = status == 0 and verdicts and verdicts[-1] == "BENCH PASS" and not errors
     detail = "BENCH PASS" if passed else (errors[0] if errors else f"no verdict, exit {status}")
+    if len(errors) > 2:
+        detail += f" (and {len(errors) - 2} more misses, see {log})"
     return name, passed, seconds, detail
 
 
