@@ -121,8 +121,11 @@ module ahb_regs
   logic [7:0] error_cb_tag;
   logic [7:0] error_desc_tag;
   logic [15:0] count_base;
+  logic events_hold;
+  logic events_clear;
   logic irq_q;
   logic busy_q;
+  logic queued_q;
   logic core_ready;
   logic [31:0] status_word;
   logic [6:0] events_word;
@@ -323,9 +326,18 @@ module ahb_regs
   // Core state as seen here
   assign core_ready = fab_core_ready & ~fab_core_reset;
 
+  // The core's events stay cleared for one cycle more after a fabric reset.
+  // fab_cb_done lags fab_cb_count by a register, so without the extra cycle a
+  // completion that count_base already holds would still set CB_DONE.
+  always_ff @(posedge fab_clk) begin
+    events_hold <= fab_rst;
+  end
+
+  assign events_clear = fab_rst | events_hold;
+
   // Events, set wins over a write-one-to-clear in the same cycle
   always_ff @(posedge fab_clk) begin
-    if (fab_rst) begin
+    if (events_clear) begin
       events <= '0;
       cb_long_event <= 1'b0;
     end
@@ -353,7 +365,9 @@ module ahb_regs
   assign sts_busy = busy_q & ~fab_rst;
 
   // CB_COUNT starts from zero after either reset, so the count that the
-  // fabric reset finds is kept as a base and subtracted.
+  // fabric reset finds is kept as a base and subtracted. While the core is
+  // seen in reset CB_COUNT reads 0, as the queue level does, because the base
+  // and the count do not return to zero in the same cycle.
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
       count_base <= fab_cb_count;
@@ -363,12 +377,34 @@ module ahb_regs
     end
   end
 
+  // Error tags
+  always_ff @(posedge fab_clk) begin
+    if (events_clear) begin
+      error_cb_tag <= '0;
+      error_desc_tag <= '0;
+    end
+    else begin
+      if (fab_cb_dropped || fab_cb_short || fab_cb_long) begin
+        error_cb_tag <= fab_cb_tag;
+      end
+      if (fab_desc_dropped) begin
+        error_desc_tag <= fab_desc_tag;
+      end
+    end
+  end
+
+  // The core's busy can show here up to one cycle after the pop that empties
+  // the queue, because it passes one core register more than the read pointer
+  // and each crossing may take a full core period. The queue therefore keeps
+  // busy high for one cycle after its level falls to zero.
+  always_ff @(posedge fab_clk) begin
+    queued_q <= (queue_level != 4'd0);
+  end
+
   // Control registers
   always_ff @(posedge fab_clk) begin
     if (fab_rst) begin
       irq_enable <= '0;
-      error_cb_tag <= '0;
-      error_desc_tag <= '0;
       irq_q <= 1'b0;
       busy_q <= 1'b0;
     end
@@ -376,14 +412,8 @@ module ahb_regs
       if (write_irq_enable) begin
         irq_enable <= ahb_hwdata[6:0];
       end
-      if (fab_cb_dropped || fab_cb_short || fab_cb_long) begin
-        error_cb_tag <= fab_cb_tag;
-      end
-      if (fab_desc_dropped) begin
-        error_desc_tag <= fab_desc_tag;
-      end
       irq_q <= |(events_word & irq_enable);
-      busy_q <= (queue_level != 4'd0) | fab_core_busy;
+      busy_q <= (queue_level != 4'd0) | queued_q | fab_core_busy;
     end
   end
 
@@ -404,7 +434,7 @@ module ahb_regs
         EVENTS: ahb_hrdata = {25'd0, events_word};
         IRQ_ENABLE: ahb_hrdata = {25'd0, irq_enable};
         ERROR_TAG: ahb_hrdata = {16'd0, error_desc_tag, error_cb_tag};
-        CB_COUNT: ahb_hrdata = {16'd0, fab_cb_count - count_base};
+        CB_COUNT: ahb_hrdata = fab_core_reset ? 32'd0 : {16'd0, fab_cb_count - count_base};
         default: ahb_hrdata = '0;
       endcase
     end

@@ -37,6 +37,7 @@ module event_sync (
   // Core side
   logic busy_q;
   logic ready_q;
+  logic count_rst;
   logic [15:0] done_count;
   logic [15:0] done_count_next;
   logic [15:0] done_gray;
@@ -97,15 +98,23 @@ module event_sync (
     .q   (fab_core_ready)
   );
 
+  // The counts stand still for a core cycle after the reset register rises and
+  // drop to zero a cycle later. A drop launched two core periods after the
+  // reset copy's source still reaches the fabric side no earlier than that copy,
+  // with each crossing at its full one-period bound and the clock skew limit.
+  always_ff @(posedge core_clk) begin
+    count_rst <= core_rst;
+  end
+
   // Done count, Gray coded across
   assign done_count_next = done_count + 16'd1;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (count_rst) begin
       done_count <= '0;
       done_gray <= '0;
     end
-    else if (ev_cb_done) begin
+    else if (ev_cb_done && !core_rst) begin
       done_count <= done_count_next;
       done_gray <= done_count_next ^ (done_count_next >> 1);
     end
@@ -127,13 +136,13 @@ module event_sync (
   assign desc_count_next = desc_count + 3'd1;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (count_rst) begin
       cb_count <= '0;
       cb_gray <= '0;
       desc_count <= '0;
       desc_gray <= '0;
     end
-    else begin
+    else if (!core_rst) begin
       if (cb_event) begin
         cb_count <= cb_count_next;
         cb_gray <= cb_count_next ^ (cb_count_next >> 1);
@@ -190,9 +199,8 @@ module event_sync (
     end
   end
 
-  // A core reset drops every count to zero one core cycle after the reset
-  // itself changes, so the reset copy is high by the time the drop shows and
-  // the drop is never taken for an event.
+  // The reset copy is high by the time a count's drop shows here, so the drop
+  // is never taken for an event.
   always_ff @(posedge fab_clk) begin
     fab_cb_count <= done_count_fab;
     done_count_last <= fab_cb_count;

@@ -120,6 +120,12 @@ fails = "bench"
 patch = "tests/faults/cb_long_on_dropped.patch"
 fails = "bench"
 
+# The grade testbench's busy runs catch this one, which the design's bench does not probe
+[[fault]]
+patch = "tests/faults/busy_hold_one_short.patch"
+command = "make --no-print-directory grade-bench"
+says = "BENCH FAIL busy_bind"
+
 # Layout faults: a copy of a built file is damaged and the own script reads it directly
 [[fault]]
 name = "trunk_low_layers"
