@@ -196,7 +196,16 @@ reset and the last fabric reset, modulo 2\ :sup:`16`.
 ``sts_irq`` is high while any bit is set in both EVENTS and IRQ_ENABLE, one ``fab_clk`` cycle after the registers
 show it. ``sts_busy`` equals STATUS bit 6. It is high while the queue is not empty or a codeblock is accumulating or
 draining, as seen in the fabric domain within four ``fab_clk`` cycles. Beats that wait in the FIFO for a descriptor
-do not make the block busy.
+do not make the block busy. On an idle block ``sts_busy`` is high from the ``fab_clk`` edge after the one that
+completes a PUSH, and from then on it stays high, without a low cycle, until the last word of the last queued codeblock has
+been taken, through every pop that binds a descriptor to a first beat and the bind after a dropped descriptor. It
+falls within six ``fab_clk`` cycles after the core's busy falls, which is five ``core_clk`` cycles after the last
+word's handshake, and one cycle later where a pop of a dropped descriptor emptied the queue. Resets excepted: a
+fabric reset holds it low as section Fabric reset says, and a core reset empties the queue.
+
+CB_COUNT counts a codeblock no later than EVENTS shows its CB_DONE. ``sts_busy`` can fall before CB_DONE shows in
+EVENTS, both within their bounds, so software that waits for a codeblock to finish waits for CB_DONE or for CB_COUNT
+to change, never for ``sts_busy`` to fall.
 
 AHB-Lite transfers
 ------------------
@@ -306,7 +315,9 @@ Core reset
                               bit 5 is high again, which happens within 4 ``fab_clk`` cycles after the sweep ends
    FLUSHED                    set within 4 ``fab_clk`` cycles after edge R, and again in every cycle until the fabric
                               domain sees the reset end
-   CB_COUNT                   cleared
+   CB_COUNT                   reads 0 from no later than 4 ``fab_clk`` cycles after edge R, and in every cycle in
+                              which the fabric domain sees the core in reset, with no value between the one before
+                              the reset and 0
    other registers            kept, and the AHB port keeps working
    events                     an event of the last 10 ns before edge R may be lost, and lost codeblocks report none
    =========================  ============================================================================================
@@ -334,7 +345,9 @@ Fabric reset
    ``sts_busy``                           low from the cycle after edge R through the first cycle after edge E
    descriptor queue                       kept, including a push answered OKAY at edge R
    LLR ports and the core                 unaffected, no beat or codeblock is lost
-   core events during the reset           lost, apart from FLUSHED
+   core events during the reset           lost, apart from FLUSHED, up to the first cycle after edge E: EVENTS
+                                          and ERROR_TAG stay cleared through edge E + 1, so an event shows
+                                          from edge E + 2, and CB_COUNT counts exactly the CB_DONE events shown
    =====================================  ==========================================================================
 
 An access executed after the reset sees the cleared registers. A PUSH held through the reset is therefore refused,

@@ -373,7 +373,7 @@ synchronized count or pointer qualifies. All of them sit in ``event_sync`` and `
    CB_DONE                          core to fabric  a 16-bit count of drained codeblocks in the core, Gray coded, one
                                                     ``sync_2ff`` a bit. The fabric side sets CB_DONE when the count
                                                     moves, and CB_COUNT reads the count less its value at the last
-                                                    fabric reset.
+                                                    fabric reset, or 0 while it sees the core in reset.
    CB_DROPPED, CB_SHORT, CB_LONG    core to fabric  an eight-entry buffer of tag and 2-bit kind (01 dropped, 10 short,
                                                     11 long) in core flip-flops, with a 3-bit Gray write count
                                                     through one ``sync_2ff`` a bit (qualified crossing)
@@ -389,8 +389,9 @@ In a qualified crossing the entry is written before its count or pointer moves a
 other side has read it, so the reading side never samples it while it changes. The fabric side reads the buffer
 entries that a change of the count uncovers, sets the event bits from their kinds and takes the newest tag into
 ERROR_TAG. An entry is rewritten only after eight more events of its buffer, long after the fabric side has read it.
-While the fabric domain sees the core in reset it ignores the counts, so their return to zero is never taken for an
-event.
+While the fabric domain sees the core in reset it ignores the counts. The counts return to zero two core cycles after
+the reset register rises, late enough that the reset copy is always seen first (section Release 2.1), so their
+return to zero is never taken for an event.
 
 The core keeps two rules for its events. It reports at most one tagged event in a cycle, because all five share one
 tag bus, and a CB_DONE waits for a cycle without an error event. Two events that move one count (two CB_DONE, two
@@ -1000,6 +1001,81 @@ the skid register holds the one that was on its way. ``llr_out_valid`` is cleare
 Each codeblock's output starts one core cycle later than in release 1.1, because the drain's set-up sums now take
 two cycles, and CB_DONE follows its last word one core cycle later, because busy falls on the cycle after the last
 handshake (interface description, section Decoder output; integration notes, section Ports against release 1.1).
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0's function with three faults at the clock-domain crossings fixed, in release 2.0's
+outline, pins, pin order, macros, regions, trunk plan and 16 chains, with spare cells in its base layers so that a
+later functional fix can be a metal-only ECO. It is signed off at both grades on one layout, as release 2.0 was.
+
+Crossing rules
+--------------
+
+Each of the three faults came from two separately synchronized views of one event that the fabric side read as if
+they arrived together. A directed simulation with ``fab_clk`` at several phases showed each of them, and the grade's
+testbench now sweeps every phase in 25 ps steps over a whole core period at both grades (runs ``busy_bind``,
+``count_reset``, ``done_reset_end`` and ``tag_reset_end``). The bounds below use the constraints of the crossings:
+each path between the clocks is at most one core period long (``T_max``), clock latency is ignored there, and each
+tree may add up to 80 ps of skew (``t_skew``) at launch and at capture. ``t_w`` is the setup and hold window of a
+synchronizer's first flip-flop, a few tens of ps.
+
+*Busy over the pop (P1).* The fabric side sees the queue level fall when the core's read pointer ``read_gray`` has
+crossed, and the core's busy when ``u_event_sync.busy_q`` has crossed. Both go through one ``sync_2ff``, but
+``busy_q`` is one core register behind the pointer, so on an idle block STATUS and ``sts_busy`` read 0 for one
+``fab_clk`` cycle while the first codeblock accumulated. The fabric side now keeps busy for H cycles after the level
+falls to zero (``queued_q`` in ``ahb_regs``, H = 1). The core's busy is then seen in time when
+
+    H x T_fab >= T_core + T_max + 2 t_skew + t_w
+
+which is 1,826 ps + t_w at 833 ps and 1,978 ps + t_w at 909 ps against 2,500 ps, a margin above 500 ps at both
+grades. Raising the core's busy one core cycle earlier instead would not do, because that lead is smaller than
+``T_max`` plus the skew and can be lost in the layout. The hold adds at most one ``fab_clk`` cycle to busy's fall,
+and only where a pop empties the queue with the core idle (a dropped descriptor that was the last one).
+
+*CB_COUNT at a core reset (P2).* CB_COUNT is the synchronized count of drained codeblocks less a base that the
+fabric reset takes. At a core reset both go to zero, but not in the same cycle, so a read between them returned a
+third value (2, then 5, then 0 after three codeblocks, a fabric reset and two more). CB_COUNT now reads 0 in every
+cycle in which the fabric side sees the core in reset, as the queue level already did. This relies on the counts
+dropping only after the reset copy is seen, which release 2.0 got from a lead of one core cycle:
+
+    L >= T_max + 2 t_skew + t_w
+
+With ``L`` one core period this fails at both grades (833 ps against 993 ps + t_w), and a count's drop could then
+reach the fabric side an edge before the reset copy and raise a false CB_DROPPED, CB_SHORT, CB_LONG or DESC_DROPPED
+with a stale tag. The three counts in ``event_sync`` are now cleared by ``count_rst``, the reset register delayed by
+one core cycle, and hold still while the reset is high, so ``L`` is two core periods (1,666 ps at 833 ps, a margin of
+673 ps - t_w).
+
+*Events at the end of a fabric reset (P3).* The fabric reset takes CB_COUNT's base from the count of its last cycle,
+while the CB_DONE flag follows the count through one more register. A codeblock whose count arrived in that last
+cycle was in the base and still set CB_DONE after the reset. EVENTS (every bit but FLUSHED) and ERROR_TAG now stay
+cleared for one ``fab_clk`` cycle after the reset (``events_hold``), so every event that the reset's base holds is
+lost, as the interface description says, and the first event that can show is one counted after the reset.
+
+*Busy and CB_DONE (P4).* ``sts_busy`` can fall before CB_DONE shows in EVENTS, because the core's busy falls at the
+last handshake and its count of drained codeblocks crosses through one more register. Both are within their
+bounds, and the interface description tells software to wait for CB_DONE or a change of CB_COUNT, never for busy
+falling. No RTL changes for it.
+
+.. table:: Cycle counts of the crossing fixes (zero-delay simulation, every phase in 25 ps steps, both grades)
+
+   ================================  ========================================================================
+   what                              cycles
+   ================================  ========================================================================
+   busy after a PUSH                 STATUS counts the descriptor from the ``fab_clk`` edge that completes
+                                     the PUSH (edge P), ``sts_busy`` is high from edge P + 1
+   busy over the pop                 no low cycle, at every phase
+   busy after the last word          the core's busy falls at the fifth core edge after the handshake,
+                                     ``sts_busy`` at the fourth to sixth ``fab_clk`` edge after that, as
+                                     in release 2.0, plus at most one cycle where a pop emptied the queue
+   CB_COUNT at a core reset          the counts drop at core edge R + 2, and CB_COUNT reads its old value,
+                                     then 0 from the second (at most the third) ``fab_clk`` edge after R
+   EVENTS after a fabric reset       cleared at edges R + 1 to E + 1, a core event can show from E + 2
+   ================================  ========================================================================
+
+The three fixes add three registers (``queued_q``, ``events_hold`` and ``count_rst``) and about ten cells, and no
+signal crosses between the clocks that did not before.
 
 Test
 ====
