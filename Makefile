@@ -47,7 +47,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts global_route route final final-report gds lef lib netlist spef sdc handoff signoff final-picture report picture checks equiv early-def outline release11-lef lef-compare clean FORCE
+.PHONY: all synth floorplan place cts global_route route final final-report gds lef lib netlist spef sdc handoff signoff final-picture report picture checks equiv early-def outline spare-grid release11-lef lef-compare clean FORCE
 all: place
 
 # Synthesis
@@ -71,6 +71,10 @@ outline: $(STAMPS)/sizing
 	python3 flow/size_outline.py $(BUILD)/synth/$(DESIGN).v --lef $(CELL_LEFS) $(MACRO_LEFS) --taps-per-um 0.035 \
 	    $(if $(RUN),--run $(RUN)) -o flow/outline.tcl
 
+# Spare cell groups: fixed with the floorplan in flow/spares.csv, which 'make spare-grid' writes
+spare-grid: $(BUILD)/2_4_taps.odb
+	python3 flow/spare_grid.py $(BUILD)/2_4_taps.def --outline $(OUTLINE) --lef $(CELL_LEFS) $(MACRO_LEFS) -o flow/spares.csv
+
 # Layout stages, each a session that reads the last stage's database
 LAYOUT_COMMON := flow/setup.tcl $(SDC_FUNC)
 define layout_stage
@@ -85,7 +89,8 @@ $(eval $(call layout_stage,2_3_pins,$(BUILD)/2_2_macros.odb $(BUILD)/pins.tcl,pi
 $(eval $(call layout_stage,2_4_taps,$(BUILD)/2_3_pins.odb,taps))
 $(eval $(call layout_stage,2_5_pdn,$(BUILD)/2_4_taps.odb,pdn))
 $(eval $(call layout_stage,2_6_scan_swap,$(BUILD)/2_5_pdn.odb,scan_swap))
-$(eval $(call layout_stage,3_1_place_first,$(BUILD)/2_6_scan_swap.odb,place_first))
+$(eval $(call layout_stage,2_7_spares,$(BUILD)/2_6_scan_swap.odb flow/spares.csv,spares))
+$(eval $(call layout_stage,3_1_place_first,$(BUILD)/2_7_spares.odb,place_first))
 $(eval $(call layout_stage,3_2_scan_stitch,$(BUILD)/3_1_place_first.odb,scan_stitch))
 $(eval $(call layout_stage,3_3_place,$(BUILD)/3_2_scan_stitch.odb,place))
 $(eval $(call layout_stage,3_4_repair,$(BUILD)/3_3_place.odb,repair))
@@ -164,7 +169,7 @@ release11-lef: $(RELEASE11_LEF)
 lef-compare: $(FINAL).lef $(RELEASE11_LEF)
 	python3 scripts/lef_compare.py $(RELEASE11_LEF) $(FINAL).lef
 
-floorplan: $(BUILD)/2_6_scan_swap.odb
+floorplan: $(BUILD)/2_7_spares.odb
 place: $(BUILD)/3_5_detail.odb
 cts: $(BUILD)/4_2_clock_repair.odb
 global_route: $(BUILD)/5_1_global_route.odb

@@ -1,6 +1,6 @@
 # First global placement, which gives the scan stitch its locations
 source flow/setup.tcl
-load_stage 2_6_scan_swap
+load_stage 2_7_spares
 
 global_placement -density 0.6
 

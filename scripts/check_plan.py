@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Hold the floorplan, the placed design and the flow's settings to the floorplan and scan plan."""
+"""Hold the floorplan, the placed design and the flow's settings to the floorplan, scan and spare cell plan."""
 import argparse
+import csv
+import math
 import re
 import sys
 from collections import defaultdict, deque
@@ -20,6 +22,11 @@ CHAINS = {"core_clk": range(0, 14), "fab_clk": range(14, 16)}
 TOP_SIGNAL_LAYER = 7
 BANK = "fakeram_256x128"
 FIFO = "fakeregfile_128x64"
+SPARE_REACH = 25.0            # from any placed logic cell to the middle of the nearest spare group, um
+SPARE_SHARE = (0.8, 1.3)      # spare cells in percent of the synthesized cells
+SPARE_MIX = {"flop": 2, "inv": 2, "buf": 1, "nand2": 1, "nor2": 1, "aoi22": 1, "oai22": 1, "xor2": 1, "tie": 1}
+SPARE_KINDS = [("SDFH", "flop"), ("INV", "inv"), ("BUF", "buf"), ("NAND2", "nand2"), ("NOR2", "nor2"),
+               ("AOI22", "aoi22"), ("OAI22", "oai22"), ("XOR2", "xor2"), ("TIELO", "tie"), ("ICG", "icg")]
 
 
 class Def:
@@ -32,12 +39,14 @@ class Def:
         die = [float(v) / self.unit for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
         self.die = tuple(die)
         self.components = {}
+        self.status = {}
         for statement in self.section(text, "COMPONENTS").split(";"):
             found = re.match(r"\s*- (\S+) (\S+)", statement)
-            placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (\S+) (\S+) \) (\S+)", statement)
+            placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (\S+) (\S+) \) (\S+)", statement)
             if found and placed:
-                x, y, orient = placed.groups()
+                status, x, y, orient = placed.groups()
                 self.components[found.group(1)] = (found.group(2), float(x) / self.unit, float(y) / self.unit, orient)
+                self.status[found.group(1)] = status
             elif found:
                 self.components[found.group(1)] = (found.group(2), None, None, None)
         self.pins = {}
@@ -83,13 +92,16 @@ def lef_cells(paths):
                 words = line.split()
                 if len(words) >= 2 and words[0] == "MACRO":
                     name, pin = words[1], None
-                    cells[name] = {"size": (0.0, 0.0), "outputs": set()}
+                    cells[name] = {"size": (0.0, 0.0), "outputs": set(), "pins": set()}
                 elif name and words[:1] == ["SIZE"]:
                     cells[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[:1] == ["PIN"]:
                     pin = words[1]
+                    cells[name]["pins"].add(pin)
                 elif name and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
                     cells[name]["outputs"].add(pin)
+                elif name and pin and words[:2] in (["USE", "POWER"], ["USE", "GROUND"]):
+                    cells[name]["pins"].discard(pin)
     return cells
 
 
@@ -108,6 +120,9 @@ class Plan:
         self.core = (figures["core_margin_x"], figures["core_margin_y"],
                      figures["core_margin_x"] + figures["core_width"], figures["core_margin_y"] + figures["core_height"])
         self.setup = open(args.setup).read()
+        with open(args.spares) as table:
+            self.spare_table = list(csv.DictReader(line for line in table if not line.startswith("#")))
+        self.pin_nets = {(inst, pin): net for net, pins in self.placed.nets.items() for inst, pin in pins}
 
     def fail(self, text):
         self.faults.append(text)
@@ -267,7 +282,6 @@ class Plan:
         return found
 
     def chains(self):
-        self.pin_nets = {(inst, pin): net for net, pins in self.placed.nets.items() for inst, pin in pins}
         flops = {n for n, c in self.placed.components.items() if c[0].startswith("SDF")}
         plain = [n for n, c in self.placed.components.items() if re.match(r"(DFF|DHL|DLL|ASYNC)", c[0])]
         if plain:
@@ -314,6 +328,90 @@ class Plan:
             return False
         return self.clock_root(self.net_of(source[0], "CLK")) != self.clock_root(self.net_of(inst, "CLK"))
 
+    def spares(self):
+        """Spare groups where the table puts them, fixed, with the plan's mix, ties and clocks, and within reach."""
+        table = {row["instance"]: row for row in self.spare_table}
+        groups = defaultdict(list)
+        for name in table:
+            groups[re.match(r"(spare_g\d+)_", name).group(1)].append(name)
+        placed = {n for n in self.placed.components if n.startswith("spare_")}
+        for name in sorted(placed - set(table)):
+            self.fail(f"{name} is not in the spare table")
+
+        centers = []
+        for group, names in sorted(groups.items()):
+            missing = [n for n in names if n not in self.placed.components]
+            if missing:
+                self.fail(f"spare group {group} is missing {len(missing)} of its {len(names)} cells, such as {missing[0]}")
+                continue
+            moved = []
+            for name in names:
+                master, x, y, orient = self.placed.components[name]
+                row = table[name]
+                if master != row["master"] or abs(x - float(row["x"])) > 0.0005 or abs(y - float(row["y"])) > 0.0005 \
+                        or orient != row["orient"] or self.placed.status[name] != "FIXED":
+                    moved.append(f"{name} is {self.placed.status[name]} {master} at ({x:.3f}, {y:.3f}) {orient}, the table has "
+                                 f"FIXED {row['master']} at ({float(row['x']):.3f}, {float(row['y']):.3f}) {row['orient']}")
+            if moved:
+                self.fail(f"spare group {group} moved: {moved[0]}")
+
+            # Mix, ties and clocks
+            kinds = defaultdict(int)
+            tie = None
+            for name in names:
+                master = self.placed.components[name][0]
+                kind = next((k for prefix, k in SPARE_KINDS if master.startswith(prefix)), master)
+                kinds[kind] += 1
+                if kind == "tie":
+                    tie = self.net_of(name, "L")
+            mix = {k: n for k, n in kinds.items() if k != "icg"}
+            if mix != SPARE_MIX or kinds["icg"] > 1:
+                self.fail(f"spare group {group} holds {dict(sorted(kinds.items()))}, the plan has {SPARE_MIX} and at most one clock gate")
+            for name in names:
+                master = self.placed.components[name][0]
+                cell = self.cells[master]
+                for pin in sorted(cell["pins"]):
+                    net = self.net_of(name, pin)
+                    if master.startswith("SDFH") and pin in ("SE", "CLK", "SI", "QN"):
+                        continue
+                    if pin in cell["outputs"]:
+                        if net and net != tie and len(self.placed.nets.get(net, [])) > 1:
+                            self.fail(f"{name}/{pin} of a spare drives {net}")
+                    elif net is None or net != tie:
+                        self.fail(f"{name}/{pin} of a spare is on {net}, not on its group's tie cell")
+                if master.startswith("SDFH"):
+                    if self.clock_root(self.net_of(name, "SE")) != "scan_en":
+                        self.fail(f"{name}/SE is not on the scan enable")
+                    clock = self.clock_root(self.net_of(name, "CLK"))
+                    if clock != table[name]["clock"]:
+                        self.fail(f"{name} is clocked by {clock}, the table has {table[name]['clock']}")
+            boxes = [self.box(name) for name in names]
+            centers.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                            (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+
+        # Share of the synthesized cells, and reach from every placed logic cell
+        synthesized = sum(1 for master, *_ in self.floorplan.components.values()
+                          if not master.startswith("TAPCELL") and self.cells[master]["size"][1] < 0.3)
+        share = 100 * len(placed) / synthesized
+        print(f"spare cells: {len(placed)} in {len(groups)} groups, {share:.2f}% of {synthesized} synthesized cells")
+        if not SPARE_SHARE[0] <= share <= SPARE_SHARE[1]:
+            self.fail(f"spare cells are {share:.2f}% of the synthesized cells, the plan has {SPARE_SHARE[0]} to {SPARE_SHARE[1]}%")
+        if not centers:
+            self.fail("no spare group is placed")
+            return
+        worst = (0.0, None)
+        for name, (master, x, y, _) in self.placed.components.items():
+            if name.startswith("spare_") or master.startswith("TAPCELL") or self.cells[master]["size"][1] > 0.3:
+                continue
+            width, height = self.cells[master]["size"]
+            cx, cy = x + width / 2, y + height / 2
+            nearest = min(math.hypot(cx - gx, cy - gy) for gx, gy in centers)
+            if nearest > worst[0]:
+                worst = (nearest, name, cx, cy)
+        print(f"farthest placed cell from a spare group: {worst[0]:.1f} um, {worst[1]} at ({worst[2]:.1f}, {worst[3]:.1f})")
+        if worst[0] > SPARE_REACH:
+            self.fail(f"{worst[1]} lies {worst[0]:.1f} um from the nearest spare group, the plan has at most {SPARE_REACH}")
+
     def layers(self):
         found = re.search(r"set_routing_layers -signal M(\d+)-M(\d+)", self.setup)
         if not found or int(found.group(2)) > TOP_SIGNAL_LAYER:
@@ -334,6 +432,7 @@ def main():
     parser.add_argument("--outline", required=True)
     parser.add_argument("--setup", required=True, help="the flow's common settings")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spares", default="flow/spares.csv", help="table of the spare cells")
     args = parser.parse_args()
 
     plan = Plan(args)
@@ -341,6 +440,7 @@ def main():
     plan.macros()
     plan.pin_sides()
     plan.chains()
+    plan.spares()
     plan.layers()
     for fault in plan.faults:
         print(f"FAIL {fault}")

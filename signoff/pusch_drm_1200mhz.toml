@@ -150,3 +150,11 @@ command = "make --no-print-directory -f Makefile -f tests/faults/layout_faults.m
 says = "u_slice2.u_bank0.u_macro is N, set 0 faces its channel as FN"
 needs = ["build/flow/2_4_taps.def", "build/flow/3_5_detail.def"]
 release = true
+
+[[fault]]
+name = "spare_group_moved"
+build = "python3 tests/faults/spare_group_moved.py"
+command = "make --no-print-directory -f Makefile -f tests/faults/layout_faults.mk plan-check"
+says = "spare group spare_g07 moved"
+needs = ["build/flow/2_4_taps.def", "build/flow/3_5_detail.def"]
+release = true
