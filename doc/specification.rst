@@ -1077,6 +1077,62 @@ falling. No RTL changes for it.
 The three fixes add three registers (``queued_q``, ``events_hold`` and ``count_rst``) and about ten cells, and no
 signal crosses between the clocks that did not before.
 
+Spare cells
+-----------
+
+A functional fix after the parent has frozen its base layers can only rewire metal, so release 2.1 carries spare
+cells in its base layers. There are 48 groups and 552 cells, 1.05% of the 52,479 synthesized cells (504 without the
+tie cells). Every group is two abutted rows of cells that start at the same site, about 4 x 0.54 um:
+
+.. table:: One spare group
+
+   ============================  =====  ===============================================================
+   cell                          count  connection
+   ============================  =====  ===============================================================
+   ``SDFHx1`` scan flip-flop     2      clocked like the registers around it, D tied low, scan enable on
+                                        ``scan_en``, stitched into the chains of its clock
+   ``INVx2``, ``INVx4``          2      inputs tied low, output open
+   ``BUFx4``                     1      input tied low, output open
+   ``NAND2x1``, ``NOR2x1``       2      inputs tied low, outputs open
+   ``AOI22x1``, ``OAI22x1``      2      inputs tied low, outputs open
+   ``XOR2x1``                    1      inputs tied low, output open
+   ``ICGx1`` clock gate          1      every second group, clock and enables tied low, output open
+   ``TIELOx1``                   1      drives the group's tie net ``spare_gNN_low``
+   ============================  =====  ===============================================================
+
+All are RVT, the flow's default flavour, and the names start with ``spare_`` (``spare_g07_nand2``, for example). The
+groups lie on a grid drawn from the floorplan's macros and moved to the nearest free pair of rows, denser where
+control logic is dense: 12 groups in the south strip west of the bank row (``cb_ctrl``, ``desc_queue``,
+``ahb_regs``, ``event_sync``), 10 in the gather region and over the FIFO macros, 5 under the bank row, 7 along the
+arbiter and crossbar channel, 6 at the drain and 2 in each slice channel. No row site lies more than 22.0 um from a
+group. ``flow/spare_grid.py`` writes the table ``flow/spares.csv`` from the floorplan, and the stage after the
+floorplan places it and marks every spare FIRM, so that global placement, repair and legalization work around
+them. The two middle columns of the south strip, where the fabric registers lie, take ``fab_clk`` (12 flops), and the
+rest ``core_clk``.
+
+A spare flip-flop with its clock tied would be an unclocked register pin, which the timing checks reject, so the 96
+spare flops are on the clock trees like any register and in the scan chains of their clock, where the stitch places
+them by location (0 to 14 in a ``core_clk`` chain, 12 and 0 in the two ``fab_clk`` chains). An ECO flip-flop is
+therefore already scannable. The chains stay balanced at 798 to 799 (``core_clk``) and 522 to 523 (``fab_clk``)
+flip-flops. A clock gate with its clock tied is reported by no check, so the spare gates are tied. The logic spares
+and tie nets are marked dont_touch in the database, so that repair leaves them, and an ECO clears that on the cells it
+uses. The plan check counts the groups, their cells and their reach, and fails on a missing or moved group.
+
+A later fix on release 2.1 is a metal-only ECO with its own sign-off configuration, whose frozen table keeps the base
+layers and the abstract and freezes only the supply mesh above the signal layers:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/flow/final/pusch_drm.def"
+   keep = ["base_layers", "pins", "pin_order", "outline"]
+   layers = ["V7", "M8", "V8", "M9"]
+   except = ["spare_g07_nand2", "spare_g07_low"]
+   reason = "the ECO rewires M1 to M7 and uses the spares that it names"
+
+``layers`` names layers that must not change, so it cannot name the signal metals, which a metal-only change
+rewires from M1 to M7. ``except`` lists the spares that the ECO uses, where a kept kind needs it.
+
 Test
 ====
 
