@@ -199,8 +199,9 @@ draining, as seen in the fabric domain within four ``fab_clk`` cycles. Beats tha
 do not make the block busy. On an idle block ``sts_busy`` is high from the ``fab_clk`` edge after the one that
 completes a PUSH, and from then on it stays high, without a low cycle, until the last word of the last queued codeblock has
 been taken, through every pop that binds a descriptor to a first beat and the bind after a dropped descriptor. It
-falls within six ``fab_clk`` cycles after the core's busy falls, which is five ``core_clk`` cycles after the last
-word's handshake, and one cycle later where a pop of a dropped descriptor emptied the queue. Resets excepted: a
+falls at the third ``fab_clk`` edge after the fifth ``core_clk`` edge that follows the last word's handshake (the
+fourth where the crossing takes its whole bound), and one edge later where a pop of a dropped descriptor emptied the
+queue. Resets excepted: a
 fabric reset holds it low as section Fabric reset says, and a core reset empties the queue.
 
 CB_COUNT counts a codeblock no later than EVENTS shows its CB_DONE. ``sts_busy`` can fall before CB_DONE shows in
@@ -315,6 +316,8 @@ Core reset
                               bit 5 is high again, which happens within 4 ``fab_clk`` cycles after the sweep ends
    FLUSHED                    set within 4 ``fab_clk`` cycles after edge R, and again in every cycle until the fabric
                               domain sees the reset end
+   ``sts_busy``               low from no later than 6 ``fab_clk`` cycles after edge R until a descriptor is pushed
+                              after STATUS bit 5 is high again
    CB_COUNT                   reads 0 from no later than 4 ``fab_clk`` cycles after edge R, and in every cycle in
                               which the fabric domain sees the core in reset, with no value between the one before
                               the reset and 0

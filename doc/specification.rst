@@ -1030,8 +1030,9 @@ falls to zero (``queued_q`` in ``ahb_regs``, H = 1). The core's busy is then see
 
 which is 1,826 ps + t_w at 833 ps and 1,978 ps + t_w at 909 ps against 2,500 ps, a margin above 500 ps at both
 grades. Raising the core's busy one core cycle earlier instead would not do, because that lead is smaller than
-``T_max`` plus the skew and can be lost in the layout. The hold adds at most one ``fab_clk`` cycle to busy's fall,
-and only where a pop empties the queue with the core idle (a dropped descriptor that was the last one).
+``T_max`` plus the skew and can be lost in the layout. The hold adds one ``fab_clk`` cycle to busy's fall wherever
+the level falls to zero with the core idle: a pop of a dropped descriptor that was the last one, and a core reset
+with descriptors queued, where the level is forced to zero while the fabric side sees the reset.
 
 *CB_COUNT at a core reset (P2).* CB_COUNT is the synchronized count of drained codeblocks less a base that the
 fabric reset takes. At a core reset both go to zero, but not in the same cycle, so a read between them returned a
@@ -1041,7 +1042,7 @@ dropping only after the reset copy is seen, which release 2.0 got from a lead of
 
     L >= T_max + 2 t_skew + t_w
 
-With ``L`` one core period this fails at both grades (833 ps against 993 ps + t_w), and a count's drop could then
+No zero-delay simulation can see this lead, so it rests on the inequality. With ``L`` one core period it fails at both grades (833 ps against 993 ps + t_w), and a count's drop could then
 reach the fabric side an edge before the reset copy and raise a false CB_DROPPED, CB_SHORT, CB_LONG or DESC_DROPPED
 with a stale tag. The three counts in ``event_sync`` are now cleared by ``count_rst``, the reset register delayed by
 one core cycle, and hold still while the reset is high, so ``L`` is two core periods (1,666 ps at 833 ps, a margin of
@@ -1053,8 +1054,8 @@ cycle was in the base and still set CB_DONE after the reset. EVENTS (every bit b
 cleared for one ``fab_clk`` cycle after the reset (``events_hold``), so every event that the reset's base holds is
 lost, as the interface description says, and the first event that can show is one counted after the reset.
 
-*Busy and CB_DONE (P4).* ``sts_busy`` can fall before CB_DONE shows in EVENTS, because the core's busy falls at the
-last handshake and its count of drained codeblocks crosses through one more register. Both are within their
+*Busy and CB_DONE (P4).* ``sts_busy`` can fall before CB_DONE shows in EVENTS, because the two cross separately and
+reach the registers by different paths. Both are within their
 bounds, and the interface description tells software to wait for CB_DONE or a change of CB_COUNT, never for busy
 falling. No RTL changes for it.
 
@@ -1066,9 +1067,11 @@ falling. No RTL changes for it.
    busy after a PUSH                 STATUS counts the descriptor from the ``fab_clk`` edge that completes
                                      the PUSH (edge P), ``sts_busy`` is high from edge P + 1
    busy over the pop                 no low cycle, at every phase
-   busy after the last word          the core's busy falls at the fifth core edge after the handshake,
-                                     ``sts_busy`` at the fourth to sixth ``fab_clk`` edge after that, as
-                                     in release 2.0, plus at most one cycle where a pop emptied the queue
+   busy after the last word          ``core_busy`` falls at the fourth core edge after the handshake and
+                                     ``u_event_sync.busy_q`` at the fifth, ``sts_busy`` at the third
+                                     ``fab_clk`` edge after ``busy_q`` (the fourth with the crossing at its
+                                     bound), as in release 2.0, and one edge later where a pop emptied the
+                                     queue
    CB_COUNT at a core reset          the counts drop at core edge R + 2, and CB_COUNT reads its old value,
                                      then 0 from the second (at most the third) ``fab_clk`` edge after R
    EVENTS after a fabric reset       cleared at edges R + 1 to E + 1, a core event can show from E + 2
