@@ -228,6 +228,7 @@ module pusch_drm_grade_tb;
   int core_first_rise_ps;
   int fab_phase_ps;
   bit fab_phase_request;
+  realtime core_rise_time;
 
   // sts_busy watch from a push until a codeblock's last word
   int busy_watch_from;
@@ -337,28 +338,48 @@ module pusch_drm_grade_tb;
     core_clk = 1'b0;
     forever begin
       #(low) core_clk = 1'b1;
+      core_rise_time = $realtime;
       #(high) core_clk = 1'b0;
     end
   end
 
   // A phase request stretches one low phase, so that the next rising edge falls the asked time after a
-  // core_clk rising edge
+  // core_clk rising edge. The edge times are counted here in ps and not taken from $realtime, because in a
+  // product with a real constant $realtime is truncated to whole ns by Verilator 5.046.
   initial begin : fab_clock
-    longint rise;
+    longint fall_ps;
     longint target;
     longint period;
+    bit check;
+    realtime now;
+    int seen_ps;
     fab_clk = 1'b0;
+    check = 0;
     #0.41;
+    fall_ps = 410;
     forever begin
       #1.25 fab_clk = 1'b1;
+
+      // Stretched edge against the simulator's time
+      if (check) begin
+        now = $realtime;
+        seen_ps = int'(longint'((now - core_rise_time) * 1000.0) % longint'(core_period_ps));
+        if (seen_ps != fab_phase_ps) begin
+          fail($sformatf("bench: fab_clk edge %0d ps after a core_clk edge, asked for %0d ps", seen_ps, fab_phase_ps));
+        end
+        check = 0;
+      end
+
       #1.25 fab_clk = 1'b0;
+      fall_ps += 2500;
       if (fab_phase_request) begin
-        rise = longint'($realtime * 1000.0) + 1250;
         period = longint'(core_period_ps);
         target = longint'(core_first_rise_ps) + longint'(fab_phase_ps);
-        if (target < rise) target += (rise - target + period - 1) / period * period;
-        #((target - rise) / 1000.0);
+        if (target < fall_ps + 1250) target += (fall_ps + 1250 - target + period - 1) / period * period;
+        #((target - fall_ps - 1250) / 1000.0);
+        fall_ps = target - 1250;
         fab_phase_request = 0;
+        check = 1;
       end
     end
   end
