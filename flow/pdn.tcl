@@ -24,15 +24,25 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# FIFO band: three M8 pairs half-way between the mesh's, so that three pairs in all cross
+# each FIFO macro (y 37.3 to 104.5 um). The upper macro lay under a single pair, and its
+# 8 mW ran up to 10 um along that strap to the nearest M9 pins, which made most of its
+# 16 mV drop. Grids are built in the order given, so keep this one after the core grid and
+# ahead of the macro grids. The core grid's M5 straps then never see these straps and get
+# no stacks across the band, while the FIFO grid's M5 straps do.
+define_pdn_grid -name fifo_band -voltage_domains CORE
+add_pdn_stripe -grid fifo_band -layer M8 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 54.0 -number_of_straps 3
+add_pdn_connect -grid fifo_band -layers {M8 M9} -cut_pitch 0.114
+
 # Banks: the M5 straps of the core grid cross their M4 supply pins
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x128 -halo 1.0
 add_pdn_connect -grid banks -layers {M4 M5}
 
 # FIFO macros: only 8.36 um wide, so the core grid crosses each with a single pair of M5
 # straps, and their static drop came to 4.6% against 3% (first whole sign-off on route-06).
-# Straps of their own at a fifth of the core pitch brought it to 3.2% (route-07), and most
-# of what is left lies between the M8 mesh and the macro pins, so the straps are three
-# times the core width less a track: wider straps also take more cuts in each stack from M8.
+# Straps of their own at a fifth of the core pitch brought it to 3.2% (route-07). They are
+# three times the core width less a track, because wider straps also take more cuts in
+# each stack from M8.
 define_pdn_grid -name fifo -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo 0.0
 add_pdn_stripe -grid fifo -layer M5 -width 0.312 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid fifo -layers {M4 M5}
