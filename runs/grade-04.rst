@@ -98,7 +98,7 @@ wire length                                591,874 um            572,095 um     
 =========================================  ====================  ====================  ====================
 
 The worst setup path is the add stage, which now starts from the read data register that takes the forward, and
-the worst hold an AHB-Lite input into a staging register. The drop's worst point is the lower FIFO macro on the west
+the worst hold an AHB-Lite input into a staging register. The drop's worst point is the upper FIFO macro on the west
 edge in both grades, as in release 1.1; the grade's macro power of 3.82 and 1.64 mW raised it by 0.19 points on VSS,
 as the plan expected. The grid was not changed.
 
@@ -115,7 +115,7 @@ tiles and prints the worst drop of each; a table with a wrong header makes it st
       8.2   7.1   7.8   8.4   7.5   6.6   6.5   7.2   7.2   6.7
       3.5   3.6   3.5   5.3   4.7   4.2   3.5   4.5   2.9   2.6
 
-The drop is highest in one tile, at the lower FIFO macro on the west edge (16.0 mV), and stays at or below 11.2 mV
+The drop is highest in one tile, at the upper FIFO macro on the west edge (16.0 mV), and stays at or below 11.2 mV
 everywhere else. A stronger grid over the two FIFO macros (denser M5 straps there, for example) is therefore the
 cheap gain that the map shows. By the map alone it could bring the block's figure towards the next tile's 11 mV
 (about 1.6%); that is an estimate, not a run. We did not make the change in release 2.0, because it moves the grid of
