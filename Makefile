@@ -223,6 +223,7 @@ signoff: handoff final-report
 	signoff run signoff/$(DESIGN)_1200mhz.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade-bench || status=1; \
+	$(MAKE) --no-print-directory grade-bench-delay || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	$(MAKE) --no-print-directory lef-compare || status=1; \
 	exit $$status

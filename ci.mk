@@ -13,6 +13,7 @@ ci:
 	step model python3 -m model.selftest; \
 	step function signoff run signoff/$(DESIGN)_1200mhz.toml -j $(CI_JOBS) --only $(CI_ONLY) --out $(CI_OUT)/function; \
 	step grade-bench $(MAKE) --no-print-directory grade-bench; \
+	step grade-bench-delay $(MAKE) --no-print-directory grade-bench-delay; \
 	step function-1100mhz signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/function-1100mhz; \
 	step placement $(MAKE) --no-print-directory checks; \
 	step equivalence $(MAKE) --no-print-directory equiv; \

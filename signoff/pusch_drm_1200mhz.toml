@@ -126,6 +126,23 @@ patch = "tests/faults/busy_hold_one_short.patch"
 command = "make --no-print-directory grade-bench"
 says = "BENCH FAIL busy_bind"
 
+[[fault]]
+patch = "tests/faults/busy_rise_one_late.patch"
+command = "make --no-print-directory grade-bench"
+says = "sts_busy rose at edge P + 2, expected P + 1"
+
+[[fault]]
+patch = "tests/faults/busy_fall_one_late.patch"
+command = "make --no-print-directory grade-bench"
+says = "sts_busy fell 1 fab_clk edge after the 3rd fab_clk edge"
+
+# Zero-delay simulation cannot see the counts' lead over the reset copy, so only the delayed variant of the grade
+# testbench catches this one
+[[fault]]
+patch = "tests/faults/count_clear_one_cycle_lead.patch"
+command = "make --no-print-directory grade-bench-delay"
+says = "after the core reset, expected FLUSHED alone"
+
 # Layout faults: a copy of a built file is damaged and the own script reads it directly
 [[fault]]
 name = "trunk_low_layers"

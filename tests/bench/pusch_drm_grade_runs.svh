@@ -359,16 +359,15 @@
     if (r.error) fail($sformatf("push of %s answered ERROR", text(d)));
   endtask
 
-  // Reads of one register, back to back, until stop is set
+  // Reads of one register in every fab_clk cycle, four posted ahead, until stop is set
   static task read_stream(logic [7:0] addr, ref bit stop, ref result_t reads[$]);
-    while (!stop) begin
-      int ids[4];
-      foreach (ids[i]) ids[i] = post(0, addr, '0);
-      foreach (ids[i]) begin
-        result_t r;
-        wait_result(ids[i], r);
-        reads.push_back(r);
-      end
+    int ids[$];
+    repeat (4) ids.push_back(post(0, addr, '0));
+    while (ids.size() > 0) begin
+      result_t r;
+      wait_result(ids.pop_front(), r);
+      reads.push_back(r);
+      if (!stop) ids.push_back(post(0, addr, '0));
     end
   endtask
 
@@ -383,10 +382,89 @@
     wait_fab(2);
   endtask
 
-  // Busy over the bind: a codeblock on an idle block, its beats waiting in the FIFO (variant 0) or sent a
-  // number of core cycles after the push (1), or bound after a dropped descriptor (2)
+  // Wording of the misses
+  static function string ordinal(int n);
+    string suffix = "th";
+    if (n % 100 < 11 || n % 100 > 13) begin
+      if (n % 10 == 1) suffix = "st";
+      else if (n % 10 == 2) suffix = "nd";
+      else if (n % 10 == 3) suffix = "rd";
+    end
+    return $sformatf("%0d%s", n, suffix);
+  endfunction
+
+  static function string edges(int n);
+    if (n == 1) return "1 fab_clk edge";
+    return $sformatf("%0d fab_clk edges", n);
+  endfunction
+
+  // sts_busy as sampled from the next fab_clk edge on
+  static function void busy_log_start();
+    busy_changes.delete();
+    busy_edge_times.delete();
+    busy_log_on = 1;
+  endfunction
+
+  // Sampled value in cycle n of the log, which sts_busy held from edge n - 1 to edge n
+  static function bit busy_seen(int cycle);
+    bit value = busy_log_first;
+    foreach (busy_changes[i]) begin
+      if (busy_changes[i] <= cycle) value = !value;
+    end
+    return value;
+  endfunction
+
+  // The nth fab_clk edge after a time, 0 while the log does not reach it. An edge at the very time of a change
+  // does not see it, so it is not counted.
+  static function int fab_edge_after(realtime after, int n);
+    foreach (busy_edge_times[i]) begin
+      if (busy_edge_times[i] > after + 0.0001) begin
+        n--;
+        if (n == 0) return busy_log_from + i;
+      end
+    end
+    return 0;
+  endfunction
+
+  // sts_busy low before edge rise, high from it through edge fall (or up to slack edges later) and low after
+  // that; edges are counted from edge P of the push
+  static function void check_busy_span(string what, int pushed, int rise, int fall, int slack, string rule);
+    int rose = 0;
+    int fell = 0;
+    int last = busy_log_from + busy_edge_times.size() - 1;
+    if (busy_seen(rise)) begin
+      miss($sformatf("%s: sts_busy already high before edge P + %0d", what, rise - pushed));
+      return;
+    end
+    for (int cycle = rise + 1; cycle <= last && rose == 0; cycle++) begin
+      if (busy_seen(cycle)) rose = cycle - 1;
+    end
+    if (rose != rise) begin
+      if (rose == 0) miss($sformatf("%s: sts_busy never rose after the push", what));
+      else miss($sformatf("%s: sts_busy rose at edge P + %0d, expected P + %0d", what, rose - pushed, rise - pushed));
+      return;
+    end
+    for (int cycle = rise + 2; cycle <= last && fell == 0; cycle++) begin
+      if (!busy_seen(cycle)) fell = cycle - 1;
+    end
+    if (fell == 0) begin
+      miss($sformatf("%s: sts_busy still high %s after %s", what, edges(last - fall), rule));
+    end else if (fell < fall && busy_seen(fall)) begin
+      miss($sformatf("%s: sts_busy low in the %s fab_clk cycle after the push answered OKAY", what,
+                     ordinal(fell + 1 - pushed)));
+    end else if (fell > fall + slack) begin
+      miss($sformatf("%s: sts_busy fell %s after %s", what, edges(fell - fall), rule));
+    end else if (fell < fall) begin
+      miss($sformatf("%s: sts_busy fell %s before %s", what, edges(fall - fell), rule));
+    end
+  endfunction
+
+  // Busy from the push to its fall: a codeblock on an idle block, its beats waiting in the FIFO (variant 0) or
+  // sent a number of core cycles after the push (1), or bound after a dropped descriptor (2). In variant 3 the
+  // first beat drops the only descriptor queued and waits, and the codeblock's own push follows busy's fall.
   static task busy_case(int phase, int variant, int delay, desc_t geometry);
-    string names[3] = '{"beats before the push", "beats after the push", "bind after a dropped descriptor"};
+    string names[4] = '{"beats before the push", "beats after the push", "bind after a dropped descriptor",
+                        "dropped descriptor empties the queue"};
     string what = $sformatf("%s, phase %0d ps", names[variant], phase);
     desc_t stale = geometry;
     desc_t d = geometry;
@@ -394,25 +472,29 @@
     result_t reads[$];
     bit stop;
     int pushed;
-    int watch_from;
-    int status_low;
+    int again;
+    int fall;
+    int level_fall;
+    int drop_fall;
+    int limit;
+    bit level_high;
+    string last_word_rule;
 
     if (variant != 0) what = $sformatf("%s, first beat sent %0d core cycles after the push", what, delay);
     wait_idle({what, ", before the push"});
     set_phase(phase);
-    if (variant == 2) stale.tag = take_tag();
+    if (variant >= 2) stale.tag = take_tag();
     d.tag = take_tag();
+    busy_watch_tag = d.tag;
+    busy_last_word = 0;
     if (variant == 0) begin
       queue_beats(d);
       while (in_queue.size() > 0 || in_offered) @(posedge core_clk);
     end
-    push_result(variant == 2 ? stale : d, r);
+    busy_log_start();
+    push_result(variant >= 2 ? stale : d, r);
     pushed = r.done_cycle;
-    watch_from = pushed + BUSY_RISE_FAB_CYCLES + 1;
-    busy_watch_tag = d.tag;
-    busy_watch_end = 1.0e12;
-    busy_low_cycle = 0;
-    busy_watch_from = watch_from;
+    again = 0;
     if (variant == 2) push_result(d, r);
     if (variant != 0) begin
       wait_core(delay);
@@ -423,26 +505,72 @@
     fork
       read_stream(STATUS, stop, reads);
       begin
-        while (busy_watch_end > 1.0e11) @(posedge core_clk);
+        if (variant == 3) begin
+          limit = fab_cycle + 200;
+          while ((!first_waiting() || sts_busy !== 1'b0) && fab_cycle < limit) @(posedge fab_clk);
+          wait_fab(4);
+          push_result(d, r);
+          again = r.done_cycle;
+        end
+        limit = core_cycle + 100000;
+        while (busy_last_word == 0 || core_cycle <= busy_last_word + BUSY_IDLE_CORE_EDGES) begin
+          @(posedge core_clk);
+          if (core_cycle > limit) fail($sformatf("%s: last word not seen", what));
+        end
+        fall = 0;
+        while (fall == 0) begin
+          @(posedge fab_clk);
+          fall = fab_edge_after(busy_idle_time + busy_late_ps / 1000.0, BUSY_FALL_EDGES);
+        end
+        while (fab_cycle < fall + 2 || (sts_busy !== 1'b0 && fab_cycle < fall + 64)) @(posedge fab_clk);
         stop = 1;
       end
     join
-    busy_watch_from = 0;
+    wait_fab(2);
+    busy_log_on = 0;
 
-    if (busy_low_cycle > 0) begin
-      miss($sformatf("%s: sts_busy low in the %0dth fab_clk cycle after the push answered OKAY", what,
-                     busy_low_cycle - pushed));
-    end
-    status_low = 0;
-    foreach (reads[i]) begin
-      if (status_low == 0 && reads[i].done_cycle > watch_from && reads[i].done_time <= busy_watch_end &&
-          reads[i].rdata[6] !== 1'b1) begin
-        status_low = reads[i].done_cycle;
+    last_word_rule = $sformatf("the %s fab_clk edge after the %s core_clk edge that follows the last word",
+                               ordinal(BUSY_FALL_EDGES), ordinal(BUSY_IDLE_CORE_EDGES));
+    if (busy_late_ps > 0) last_word_rule = $sformatf("%s and its %0d ps crossing", last_word_rule, busy_late_ps);
+    if (variant != 3) begin
+      check_busy_span(what, pushed, pushed + BUSY_RISE_EDGES, fall, 0, last_word_rule);
+    end else begin
+      // The level's fall, from STATUS reads in consecutive cycles
+      level_fall = 0;
+      level_high = 0;
+      foreach (reads[i]) begin
+        if (level_fall == 0 && reads[i].done_cycle > pushed && reads[i].done_cycle < again) begin
+          if (reads[i].rdata[3:0] != 0) begin
+            level_high = 1;
+          end else if (level_high) begin
+            if (i == 0 || reads[i - 1].done_cycle != reads[i].done_cycle - 1) begin
+              fail($sformatf("bench: %s, no STATUS read in the cycle before the level read 0", what));
+            end
+            level_fall = reads[i].done_cycle - 1;
+          end
+        end
+      end
+      if (level_fall == 0) begin
+        miss($sformatf("%s: STATUS never showed the queue level fall to 0 before the second push", what));
+      end else begin
+        // The core's busy in the cycle of the drop can cross after the hold ends when its crossing is late
+        drop_fall = level_fall + BUSY_AFTER_LEVEL_EDGES;
+        check_busy_span(what, pushed, pushed + BUSY_RISE_EDGES, drop_fall, busy_late_ps > 0 ? 1 : 0,
+                        $sformatf("the %s fab_clk edge after the one at which the queue level fell to 0",
+                                  ordinal(BUSY_AFTER_LEVEL_EDGES)));
+        check_busy_span({what, ", second push"}, again, again + BUSY_RISE_EDGES, fall, 0, last_word_rule);
       end
     end
-    if (status_low > 0) begin
-      miss($sformatf("%s: STATUS read in the %0dth fab_clk cycle after the push shows busy 0", what,
-                     status_low - pushed));
+
+    // STATUS bit 6 equals sts_busy
+    foreach (reads[i]) begin
+      int cycle = reads[i].done_cycle;
+      if (cycle >= busy_log_from && cycle < busy_log_from + busy_edge_times.size() &&
+          reads[i].rdata[6] !== busy_seen(cycle)) begin
+        miss($sformatf("%s: STATUS read in the %s fab_clk cycle after the push shows busy %b, sts_busy %b", what,
+                       ordinal(cycle - pushed), reads[i].rdata[6], busy_seen(cycle)));
+        break;
+      end
     end
   endtask
 
@@ -455,6 +583,7 @@
       for (int variant = 1; variant <= 2; variant++) begin
         for (int delay = 0; delay < BIND_DELAY_CYCLES; delay++) busy_case(phase, variant, delay, brief);
       end
+      for (int delay = 0; delay < 3; delay++) busy_case(phase, 3, delay, brief);
       check_quiet($sformatf("after the binds at phase %0d ps", phase));
     end
     prove_working("busy over the bind");
@@ -469,8 +598,27 @@
     check_quiet(what);
   endtask
 
-  // CB_COUNT through a core reset that follows a fabric reset: three codeblocks, the fabric reset, two more,
-  // then the core reset at edge R offset core cycles after a fab_clk edge, with CB_COUNT read in every cycle
+  // A descriptor dropped by the next codeblock's first beat, and a stale first beat dropped against the
+  // descriptor after that, so that both tagged event counts of the core stand at one
+  static task drop_both(string what);
+    desc_t skipped = make_desc(take_tag(), 8, 256, 3, 128, 0, 0, 2);
+    desc_t kept = make_desc(take_tag(), 8, 256, 3, 128, 0, 0, 2);
+    desc_t next = make_desc(take_tag(), 8, 256, 3, 128, 0, 0, 2);
+    desc_t stale = next;
+    stale.tag = kept.tag;
+    push_expect(skipped, 1);
+    push_expect(kept, 1);
+    queue_beats(kept);
+    push_expect(next, 1);
+    queue_beats(stale, 1);
+    queue_beats(next);
+    check_quiet(what);
+  endtask
+
+  // CB_COUNT through a core reset that follows a fabric reset: three codeblocks, a dropped descriptor and a
+  // dropped codeblock, the fabric reset, two more codeblocks, then the core reset at edge R offset core cycles
+  // after a fab_clk edge, with CB_COUNT read in every cycle. No event but FLUSHED may follow the reset, so the
+  // counts' return to zero must reach the fabric side after the reset copy.
   static task count_case(int phase, int offset);
     string what = $sformatf("phase %0d ps, core reset %0d core cycles after the anchor", phase, offset);
     result_t reads[$];
@@ -479,12 +627,15 @@
     realtime after_edge;
     bit seen_zero;
     int value;
+    logic [31:0] events;
 
     small_codeblocks(3, {what, ", three codeblocks"});
+    drop_both({what, ", dropped descriptor and codeblock"});
     fab_reset_start();
     wait_resets_over();
     small_codeblocks(2, {what, ", two codeblocks after the fabric reset"});
     if (cb_count_low != 2) fail($sformatf("%s: CB_COUNT %0d after two codeblocks", what, cb_count_low));
+    clear_events();
 
     set_phase(phase);
     stop = 0;
@@ -527,6 +678,14 @@
         break;
       end
       if (value == 0) seen_zero = 1;
+    end
+
+    read(EVENTS, events);
+    if (events !== 32'h20) begin
+      miss($sformatf("%s: EVENTS %h after the core reset, expected FLUSHED alone", what, events));
+      clear_events();
+      error_cb_unknown = 1;
+      error_desc_unknown = 1;
     end
   endtask
 

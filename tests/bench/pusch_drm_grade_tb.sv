@@ -28,9 +28,14 @@ module pusch_drm_grade_tb;
   // Resets: either reset low for at least 16 fab_clk cycles (40 ns)
   localparam int FAB_RESET_CYCLES = 16;
   localparam real RESET_MIN_NS = 40.0;
-  // Events: sts_busy high within 4 fab_clk cycles after a push answered OKAY on an idle block, and then with no
-  // low cycle until the last codeblock's last word
-  localparam int BUSY_RISE_FAB_CYCLES = 4;
+  // Events: on an idle block sts_busy rises at the fab_clk edge after edge P, which completes the PUSH, and falls at
+  // the third fab_clk edge after the fifth core_clk edge that follows the last word's handshake. Where a pop of a
+  // dropped descriptor empties the queue, the hold makes it fall one edge after the level's own register would,
+  // so at the second edge after the one at which the queue level in STATUS falls to 0.
+  localparam int BUSY_RISE_EDGES = 1;
+  localparam int BUSY_IDLE_CORE_EDGES = 5;
+  localparam int BUSY_FALL_EDGES = 3;
+  localparam int BUSY_AFTER_LEVEL_EDGES = 2;
   // Resets, Core reset: CB_COUNT reads 0 within 4 fab_clk cycles after edge R, with no value between
   localparam int COUNT_CLEAR_FAB_CYCLES = 4;
 
@@ -230,12 +235,24 @@ module pusch_drm_grade_tb;
   bit fab_phase_request;
   realtime core_rise_time;
 
-  // sts_busy watch from a push until a codeblock's last word
-  int busy_watch_from;
+  // sts_busy log: from fab_clk cycle busy_log_from, its first sampled value, the cycles in which the sampled
+  // value changed and the time of every edge
+  bit busy_log_on;
+  int busy_log_from;
+  bit busy_log_first;
+  bit busy_log_last;
+  int busy_changes[$];
+  realtime busy_edge_times[$];
+  // Last word of the watched codeblock and the fifth core_clk edge after it
   int busy_watch_tag;
-  realtime busy_watch_end;
-  int busy_low_cycle;
+  int busy_last_word;
+  realtime busy_idle_time;
   int sts_irq_rise;
+
+  // Crossings delayed by the bench's synchronizer model: their names and the delay
+  string late_crossings;
+  int late_ps;
+  int busy_late_ps;
 
   // Fabric side
   int fab_cycle;
@@ -456,6 +473,18 @@ module pusch_drm_grade_tb;
       d.fl = int'(staging[4][29:16]);
       d.zc = int'(staging[5][8:0]);
       return d;
+    endfunction
+
+    // Whether the synchronizer model delays a crossing, named as in +late (core_busy for u_sync_core_busy)
+    static function bit late_for(string name);
+      int start = 0;
+      for (int i = 0; i <= late_crossings.len(); i++) begin
+        if (i == late_crossings.len() || late_crossings[i] == ",") begin
+          if (late_crossings.substr(start, i - 1) == name) return 1;
+          start = i + 1;
+        end
+      end
+      return 0;
     endfunction
 
     // Model of the block at its ports
@@ -694,7 +723,10 @@ module pusch_drm_grade_tb;
         codeblocks_checked++;
         last_word_cycle = core_cycle;
         last_word_time = $realtime;
-        if (busy_watch_from > 0 && int'(w.tag) == busy_watch_tag) busy_watch_end = $realtime;
+        if (busy_watch_tag >= 0 && int'(w.tag) == busy_watch_tag) begin
+          busy_last_word = core_cycle;
+          busy_watch_tag = -1;
+        end
         note_event(CB_DONE);
         if (!fab_doubtful()) cb_count_low++;
         cb_count_high++;
@@ -710,6 +742,10 @@ module pusch_drm_grade_tb;
     // Core side: sample at the rising edge, drive at the falling edge
     static task core_sample();
       core_cycle++;
+      if (busy_last_word > 0 && core_cycle == busy_last_word + BUSY_IDLE_CORE_EDGES) begin
+        realtime now = $realtime;
+        busy_idle_time = now;
+      end
       if (core_quiet_window()) begin
         if (llr_in_ready !== 1'b0) fail($sformatf("llr_in_ready not low %0d cycles after edge R of a core reset",
                                                   core_cycle - core_edge_r));
@@ -880,9 +916,18 @@ module pusch_drm_grade_tb;
           sts_busy !== 1'b0) begin
         fail("sts_busy not low from edge R through the first cycle after edge E of a fabric reset");
       end
-      if (busy_watch_from > 0 && fab_cycle >= busy_watch_from && $realtime <= busy_watch_end &&
-          busy_low_cycle == 0 && sts_busy !== 1'b1) begin
-        busy_low_cycle = fab_cycle;
+      if (busy_log_on) begin
+        realtime now = $realtime;
+        bit busy = sts_busy === 1'b1;
+        if (sts_busy !== 1'b0 && sts_busy !== 1'b1) fail("sts_busy unknown");
+        if (busy_edge_times.size() == 0) begin
+          busy_log_from = fab_cycle;
+          busy_log_first = busy;
+        end else if (busy != busy_log_last) begin
+          busy_changes.push_back(fab_cycle);
+        end
+        busy_log_last = busy;
+        busy_edge_times.push_back(now);
       end
       if (sts_irq_rise == 0 && sts_irq === 1'b1) sts_irq_rise = fab_cycle;
 
@@ -1245,7 +1290,15 @@ module pusch_drm_grade_tb;
     core_cycle = 0;
     fab_cycle = 0;
     fab_phase_request = 0;
-    busy_watch_from = 0;
+    busy_log_on = 0;
+    busy_watch_tag = -1;
+    busy_last_word = 0;
+    late_crossings = "";
+    late_ps = 0;
+    void'($value$plusargs("late=%s", late_crossings));
+    void'($value$plusargs("late_ps=%d", late_ps));
+    busy_late_ps = steps::late_for("core_busy") ? late_ps : 0;
+    if (late_crossings != "") $display("crossings delayed by %0d ps: %s", late_ps, late_crossings);
     core_reset_cycle = -1;
     core_reset_time = -1;
     fab_reset_cycle = -1;

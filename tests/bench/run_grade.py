@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Runs the grade testbench at each core period with the plusargs of its sign-off entry, and fails on any miss."""
+"""Runs the grade testbench at each core period with the plusargs of its sign-off entry, and fails on any miss.
+With --late, the bench built with the delaying synchronizer model runs with the named crossings one core period
+plus a margin late."""
 
 import argparse
 import subprocess
@@ -19,7 +21,9 @@ def plusargs_of(config, top):
     sys.exit(f"{config}: no extra bench with top {top}")
 
 
-def run(bench, plusargs, period, out):
+def run(bench, plusargs, period, out, late, margin_ps):
+    if late:
+        plusargs += f" +late={late} +late_ps={round(float(period) * 1000) + margin_ps}"
     name = f"{plusargs.replace('+', '').replace(' ', ',')}@{period}"
     log = out / f"{name}.log"
     start = time.monotonic()
@@ -33,6 +37,11 @@ def run(bench, plusargs, period, out):
     lines = [line.rstrip() for line in log.read_text(errors="replace").splitlines() if line.strip()]
     verdicts = [line for line in lines if line.startswith("BENCH ")]
     errors = [line for line in lines if "BENCH FAIL" in line or "%Error" in line or "Assertion failed" in line]
+
+    # Every named crossing must have found its synchronizer
+    for crossing in late.split(",") if late else []:
+        if not any(line.startswith("crossing ") and f".u_sync_{crossing}." in line for line in lines):
+            errors.append(f"no synchronizer u_sync_{crossing} delayed")
     passed = status == 0 and verdicts and verdicts[-1] == "BENCH PASS" and not errors
     detail = "BENCH PASS" if passed else (errors[0] if errors else f"no verdict, exit {status}")
     if len(errors) > 2:
@@ -48,12 +57,22 @@ def main():
     parser.add_argument("--periods", nargs="+", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--tests", nargs="+", help="only the runs of these tests")
+    parser.add_argument("--late", help="crossings to delay, as core_busy,core_reset")
+    parser.add_argument("--late-margin-ps", type=int, default=0, help="delay over one core period")
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
-    jobs = [(plusargs, period) for period in args.periods for plusargs in plusargs_of(args.config, args.top)]
+    runs = plusargs_of(args.config, args.top)
+    if args.tests:
+        runs = [plusargs for plusargs in runs if any(f"+test={test}" in plusargs.split() for test in args.tests)]
+        missing = [test for test in args.tests if not any(f"+test={test}" in plusargs.split() for plusargs in runs)]
+        if missing:
+            sys.exit(f"{args.config}: no run of {', '.join(missing)}")
+    jobs = [(plusargs, period) for period in args.periods for plusargs in runs]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda job: run(args.bench, job[0], job[1], args.out), jobs))
+        results = list(pool.map(lambda job: run(args.bench, job[0], job[1], args.out, args.late, args.late_margin_ps),
+                                jobs))
     for name, passed, seconds, detail in results:
         print(f"{'PASS' if passed else 'FAIL'}  {name:32s} {seconds:6.2f} s  {detail}")
     failed = sum(not passed for _, passed, _, _ in results)
