@@ -21,7 +21,9 @@ set trunk_nets {}
 set tap_nets {}
 set gated_nets {}
 array set gate_copies {}
-array set tap_samples {}
+array set balance_samples {}
+array set balance_clock {}
+array set balance_lead {}
 set tap_places {}
 
 # A buffer placed at x y (um) on the input net, driving a new clock net named after it.
@@ -43,6 +45,11 @@ proc pin_xy {iterm} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} { lassign [[$iterm getInst] getLocation] x y }
     list [um $x] [um $y]
+}
+
+# An instance pin as the timer names it
+proc pin_name {iterm} {
+    string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 proc port_xy {bterm} {
@@ -160,10 +167,10 @@ proc add_tap {name x y input sinks} {
     dict set ::tap_places $net [list $x $y]
     set step [expr {max(1, [llength $sinks] / 24)}]
     for {set index 0} {$index < [llength $sinks]} {incr index $step} {
-        set iterm [lindex $sinks $index 0]
-        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        lappend ::tap_samples($name) [string map {[ \\[ ] \\]} $pin]
+        lappend ::balance_samples($name) [pin_name [lindex $sinks $index 0]]
     }
+    set ::balance_clock($name) [regsub {_tap_[0-9_]+$} $name {}]
+    set ::balance_lead($name) 0.0
     puts [format "tap %-24s at (%6.1f, %6.1f) %4d registers" $name $x $y [weight $sinks]]
 }
 
@@ -215,15 +222,17 @@ foreach {side branches} $halves {
 
     # M7 branches, each with taps along it at the weighted middle of its share of sinks.
     # A branch at least width runs too long for the slew limit, so the part above the
-    # bank row's south edge gets a repeater of its own there.
+    # bank row's south edge gets a repeater of its own there. The part below gets one
+    # at the feed, so that taps on both parts sit behind the same number of buffers.
     foreach x $branches {
         set feed [add_buffer core_clk_branch_$branch $trunk_cell $x $trunk_y $half]
         set north [add_buffer core_clk_branch_${branch}_north $trunk_cell $x $strip_north $feed]
+        set south [add_buffer core_clk_branch_${branch}_south $trunk_cell $x $trunk_y $feed]
         set count [expr {int(ceil([weight $branch_sinks($branch)] / double($tap_load)))}]
         set tap 0
         foreach group [split_sinks $branch_sinks($branch) $count 2] {
             set y [mean_of $group 2]
-            add_tap core_clk_tap_${branch}_$tap $x $y [expr {$y < $strip_north ? $feed : $north}] $group
+            add_tap core_clk_tap_${branch}_$tap $x $y [expr {$y < $strip_north ? $south : $north}] $group
             incr tap
         }
         incr branch
@@ -256,8 +265,12 @@ foreach inst $trunk_insts { $inst setPlacementStatus FIRM }
 clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] -buf_list $leaf_cells -apply_ndr none
 
 # The banks' and FIFO macros' clock pins hang on the register tree, each macro on a
-# buffer of its own from the nearest tap, so that no macro tree forms. The macros then
-# see the edge a little before their registers, which their 50 ps of hold needs.
+# buffer of its own, so that no macro tree forms. The buffer is fed from the branch net
+# that feeds the nearest tap, ahead of the tap, so that the macro's edge does not follow
+# that tap's leaf tree or the delay that the tap gets below. The balancing then puts
+# every macro macro_lead (ps) ahead of the latest tap's registers, which their 50 ps of
+# hold needs.
+set macro_lead 15.0
 foreach iterm $macro_pins { lappend macro_clock_pins([[$iterm getInst] getName]) $iterm }
 foreach name [lsort [array names macro_clock_pins]] {
     lassign [pin_xy [lindex $macro_clock_pins($name) 0]] x y
@@ -270,48 +283,81 @@ foreach name [lsort [array names macro_clock_pins]] {
             set best $distance
         }
     }
-    set net [add_buffer "$name.clock_buffer" $macro_cell $x $y $nearest]
-    foreach iterm $macro_clock_pins($name) { $iterm connect $net }
+    set feed [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+    set net [add_buffer "$name.clock_buffer" $macro_cell $x $y $feed]
+    foreach iterm $macro_clock_pins($name) {
+        $iterm connect $net
+        lappend balance_samples($name.clock_buffer) [pin_name $iterm]
+    }
+    set balance_clock($name.clock_buffer) core_clk
+    set balance_lead($name.clock_buffer) $macro_lead
 }
 global_connect
 detailed_placement
 foreach inst $trunk_insts { $inst setPlacementStatus FIRM }
 
-# Even out the taps. The leaf trees differ in depth with their registers and gates, so a
-# tap whose registers see the rising edge well before the latest tap of its clock gets a
-# buffer in front of it, for up to three rounds against the first round's latest.
+# Even out the taps and macros. The leaf trees differ in depth with their registers and
+# gates, and the taps' feeds in length, so a tap whose registers see the rising edge well
+# before the latest tap of its clock gets a chain of buffers in front of it: a small
+# buffer for each whole step of about 18 ps in the shortfall, and a larger, faster one
+# (about 11 ps) where the rest comes nearer to that than to nothing or a whole step. A
+# macro is held macro_lead ahead of that latest tap in the same way.
 set balance_cell BUFx2_ASAP7_75t_SL
-set balance_gap 10.0
-proc tap_arrival {tap} {
+set balance_step 18.0
+set trim_cell BUFx6f_ASAP7_75t_SL
+set trim_step 11.0
+set balance_rounds 4
+proc sample_arrival {item} {
     set sum 0.0
     set count 0
-    foreach pin $::tap_samples($tap) {
+    foreach pin $::balance_samples($item) {
         with_output_to_variable text [list report_arrival -digits 2 [get_pins $pin]]
         if {[regexp {_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
             set sum [expr {$sum + $late}]
             incr count
         }
     }
-    if {!$count} { error "no clock arrival at the registers of $tap" }
+    if {!$count} { error "no clock arrival at the sinks of $item" }
     expr {$sum / $count}
 }
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < $balance_rounds} {incr round} {
     estimate_parasitics -placement
     set added 0
     foreach clock {core_clk fab_clk} {
-        set arrivals {}
-        foreach tap [lsort [array names tap_samples $clock*]] { dict set arrivals $tap [tap_arrival $tap] }
-        if {$round == 0} { set latest($clock) [tcl::mathfunc::max {*}[dict values $arrivals]] }
-        puts [format "round %d %s: taps from %.1f to %.1f ps" $round $clock [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
-        dict for {tap arrival} $arrivals {
-            if {$latest($clock) - $arrival <= $balance_gap || $round == 3} continue
-            set tap_inst [$block findInst $tap]
-            set input [[$tap_inst findITerm A] getNet]
-            lassign [$tap_inst getLocation] x y
-            [$tap_inst findITerm A] disconnect
-            set net [add_buffer ${tap}_delay_$round $balance_cell [um $x] [um $y] $input]
-            [$tap_inst findITerm A] connect $net
-            incr added
+        set items [lsort [lmap item [array names balance_clock] { expr {$balance_clock($item) eq $clock ? $item : [continue]} }]]
+        set tap_arrivals {}
+        set macro_arrivals {}
+        foreach item $items {
+            set arrival($item) [sample_arrival $item]
+            if {$balance_lead($item) == 0} { lappend tap_arrivals $arrival($item) } else { lappend macro_arrivals $arrival($item) }
+        }
+        if {$round == 0} { set latest($clock) [tcl::mathfunc::max {*}$tap_arrivals] }
+        set line [format "round %d %s: taps from %.1f to %.1f ps" $round $clock [tcl::mathfunc::min {*}$tap_arrivals] [tcl::mathfunc::max {*}$tap_arrivals]]
+        if {[llength $macro_arrivals]} {
+            append line [format ", macros from %.1f to %.1f ps" [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+        }
+        puts $line
+        if {$round == $balance_rounds - 1} continue
+
+        foreach item $items {
+            set short [expr {$latest($clock) - $balance_lead($item) - $arrival($item)}]
+            set links [lrepeat [expr {max(0, int($short / $balance_step))}] $balance_cell]
+            set rest [expr {$short - [llength $links] * $balance_step}]
+            if {$rest > ($balance_step + $trim_step) / 2} {
+                lappend links $balance_cell
+            } elseif {$rest > $trim_step / 2} {
+                lappend links $trim_cell
+            }
+            if {![llength $links]} continue
+            set inst [$block findInst $item]
+            set input [[$inst findITerm A] getNet]
+            lassign [$inst getLocation] x y
+            [$inst findITerm A] disconnect
+            foreach cell $links {
+                set input [add_buffer ${item}_delay_${round}_$added $cell [um $x] [um $y] $input]
+                incr added
+            }
+            [$inst findITerm A] connect $input
         }
     }
     if {!$added} break

@@ -1,6 +1,16 @@
 # Clock insertion delay, skew and tree nets at the corner and mode of the session
 source scripts/layout_session.tcl
 
+# Before routing, the clock nets above the leaves are priced on M6 and M7, where the
+# router puts them, as the flow's own stages price them. The platform's single value for
+# clock wires has about four times M6's resistance and read a tree some 110 ps later than
+# the same tree routed.
+if {!$routed} {
+    set_routing_layers -signal M2-M7 -clock M6-M7
+    estimate_parasitics -placement
+    set parasitics "estimated from placement, clock trunks on M6 and M7 (no routed wires)"
+}
+
 set out [open $reports/clock_timing.txt w]
 puts $out "layout $::env(LAYOUT_NAME)"
 puts $out "session $session"
