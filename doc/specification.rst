@@ -816,7 +816,8 @@ Clock tree
 instead of a symmetric pattern. A trunk of placed buffers runs on M6 from the pin along the south strip to its middle
 and splits east and west. Length-matched M7 branches rise in every slice channel and in two columns of the gather
 region, and about 32 tap buffers sit on the branches, so that no tap serves more than about 350 sinks. The tree
-builder makes only the leaf level below the taps. The banks' clock pins hang on the register tree. Clock gates (the
+builder makes only the leaf level below the taps. Each macro's clock pin hangs on a buffer of its own, fed from the
+branch ahead of its nearest tap (section Clock tree and grid). Clock gates (the
 kit's ICG behind ``clock_gate``) sit at the leaf level with their test enable on ``scan_en``.
 
 Every clock net above the leaf nets, of both clocks, routes on M6 and M7 with a double-spacing rule, and at least 90%
@@ -1115,9 +1116,9 @@ rest ``core_clk``.
 
 A spare flip-flop with its clock tied would be an unclocked register pin, which the timing checks reject, so the 96
 spare flops are on the clock trees like any register and in the scan chains of their clock, where the stitch places
-them by location (0 to 14 in a ``core_clk`` chain, 12 and 0 in the two ``fab_clk`` chains). An ECO flip-flop is
-therefore already scannable. The chains stay balanced at 798 to 799 (``core_clk``) and 522 to 523 (``fab_clk``)
-flip-flops. A clock gate with its clock tied is reported by no check, so the spare gates are tied. The logic spares
+them by location, so the spares fall unevenly over the chains (in a trial build from none to 14 a ``core_clk``
+chain). An ECO flip-flop is therefore already scannable. The chains stay balanced at 799 (``core_clk``) and 523 to
+524 (``fab_clk``) flip-flops in run base-01. A clock gate with its clock tied is reported by no check, so the spare gates are tied. The logic spares
 and tie nets are marked dont_touch in the database, so that repair leaves them, and an ECO clears that on the cells it
 uses. The plan check counts the groups, their cells and their reach, and fails on a missing or moved group.
 
@@ -1135,6 +1136,26 @@ layers and the abstract and freezes only the supply mesh above the signal layers
 
 ``layers`` names layers that must not change, so it cannot name the signal metals, which a metal-only change
 rewires from M1 to M7. ``except`` lists the spares that the ECO uses, where a kept kind needs it.
+
+Clock tree and grid
+-------------------
+
+Release 2.0's ``core_clk`` skew (60.3 ps against release 1.1's 32.9 ps) came from two macros, not from registers,
+whose arrivals spanned only 27.4 ps. Each macro's clock buffer hung on its tap's output, behind the balance buffers
+that the tap was given but ahead of its leaf tree. A tap with a shallow leaf tree had been delayed to match the others,
+so its FIFO macro saw the edge last (332.6 ps), and a tap with a deep one had not, so slice 1's banks saw it first
+(272.3 ps). Each macro buffer now takes the branch net ahead of its nearest tap, and the balancing, which now adds a
+chain of buffers for the whole shortfall in steps of about 18 ps with an 11 ps trim, holds every macro 15 ps ahead of
+the latest taps, which the macros' 50 ps of hold needs. Every branch also feeds the taps below the bank row through a
+repeater of its own, as those above it, so that every tap sits behind the same number of buffers. On run base-01 the
+tree has 313.9 ps of insertion and 33.6 ps of skew, with 94.8% of the trunk on M6 and M7.
+
+Release 2.0's drop map showed one hot tile at the upper FIFO macro (16.0 mV on VSS against at most 11.2 mV elsewhere).
+Its drop lay in the single VSS M8 strap that crosses that macro, which carried the macro's current 5 to 10 um to the
+M9 straps (run grid-01). Three M8 pairs half-way between the mesh's pairs now cross the FIFO band, joined to M9 and
+stacked down only to the FIFO grid's M5 straps, so the gather region and the banks keep their M6 and M7 tracks and
+the supply pins stay as they were. Both FIFO macros now drop 5.6 mV on release 2.0's design, and the block's worst
+point moved to the north edge.
 
 Test
 ====

@@ -406,3 +406,21 @@ signoff/pusch_drm_1200mhz.toml -j 4 --only design,bench`` passed (design 14 of 1
 The checks of 17, 28 and 106 were a fifth copy with one ``$fatal`` each and counters printed at the end. Its design
 check failed on those prints, which it refuses outside assertions, and both benches passed. Coverage, gate-level runs
 and the mutant check itself were not repeated.
+
+Draw of release 2.1
+-------------------
+
+The whole sign-off of the 1.2 GHz grade on the working build of release 2.1 (run base-01, RTL with the crossing fixes)
+caught 27 of 30 mutants over all modules and 19 of 20 in control logic. The survivors are release 2.0's mutants under
+new numbers: 5, 17 and 28 as before, and 105, which is release 2.0's 106 (``event_sync.sv:196``, the short-kind compare
+of a second fresh entry stuck at 1), moved by the three lines of ``count_rst``. None of the new lines was drawn.
+
+The arguments above still hold. For 105 the crossing fix makes the masking stronger rather than weaker: the counts
+now return to zero two core cycles after the reset register rises, so the fabric side's copy of the reset is high
+before any count's drop can show, also with each crossing at its bound and the clock skew at its limit (specification,
+section Release 2.1), which ``make grade-bench-delay`` exercises with the reset copy delayed by one core period plus
+160 ps. Mutants of the new lines written by hand were caught by the grade's testbench: the busy hold removed
+(``busy_bind``), the CB_COUNT mask removed (``count_reset``) and the event hold-off removed (``done_reset_end``,
+``tag_reset_end``). The counts cleared with a one-cycle lead pass every zero-delay run and fail the delayed variant.
+The busy hold removed, busy rising or falling one cycle late and the one-cycle lead are faults of both
+configurations.
