@@ -445,3 +445,175 @@ fault was found in the RTL. The findings were in the documents.
      - low
      - The row now says it lies within the spread, and the head's totals are given.
      - closed
+
+Release 2.1
+-----------
+
+Release 2.0's layout and a functional probe of its RTL gave the findings below (U1 to U5 on the layout, P1 to P4 at
+the crossings), and the plan for release 2.1 was then reviewed from the requirements and the released project (V1
+to V5). Each row names the run or test that covers it. The bench runs are those of the grade's testbench
+(``make grade-bench``), which sweep every ``fab_clk`` phase in 25 ps steps over a whole core period at 833 and 909 ps
+and fail on release 2.0's RTL.
+
+.. list-table:: Findings on release 2.0 and the release 2.1 plan
+   :header-rows: 1
+   :widths: 4 40 7 41 8
+
+   * - id
+     - failing case
+     - severity
+     - answer
+     - status
+   * - P1
+     - A first beat on an idle block: the fabric side sees the queue level fall one ``fab_clk`` cycle before the
+       core's busy, which passes one register more, so STATUS and ``sts_busy`` read 0 for a cycle while the
+       codeblock accumulates.
+     - medium
+     - The fabric side holds busy one cycle after the level falls to zero, with the inequality in the
+       specification (section Release 2.1). Runs ``busy_bind`` (476 and 556 misses on release 2.0) and the fault
+       with the hold removed. The bind after a dropped descriptor showed no gap on release 2.0 in this RTL (the next
+       descriptor's set-up runs while the bind waits), and ``busy_bind`` checks it too.
+     - closed
+   * - P2
+     - Three codeblocks done, a fabric reset, two more, then a core reset one core cycle after a ``fab_clk`` edge:
+       CB_COUNT reads 2, then 5, then 0.
+     - medium
+     - CB_COUNT reads 0 while the fabric side sees the core in reset, and the counts drop two core cycles after
+       the reset register, since one cycle is less than the crossing bound plus the skew at both grades. Run
+       ``count_reset`` (67 and 47 misses on release 2.0).
+     - closed
+   * - P3
+     - A codeblock completing as a fabric reset ends: EVENTS.CB_DONE reads 1 after the reset while CB_COUNT
+       reads 0, and other core events of that cycle likewise.
+     - low
+     - EVENTS and ERROR_TAG stay cleared one cycle after the fabric reset. Runs ``done_reset_end`` and
+       ``tag_reset_end`` (136/111 and 272/222 misses on release 2.0).
+     - closed
+   * - P4
+     - ``sts_busy`` falls before CB_DONE shows in EVENTS, so a driver that waits for busy low misses the last
+       CB_DONE.
+     - low
+     - The interface description (section Events) and the integration notes tell software to wait for CB_DONE or
+       CB_COUNT. No RTL change.
+     - closed
+   * - V1
+     - A spare flip-flop with its clock tied low is an unclocked register pin, which the placed-design check and
+       the sign-off's constrained check reject.
+     - high
+     - Spare flip-flops are clocked like the registers of their region (specification, section Spare cells).
+       Covered by ``make checks`` and the constrained check of the release run.
+     - closed
+   * - V2
+     - The scan stitch takes every scan flip-flop, so spares outside the chains would be counted as flops in no
+       chain by the plan check and the scan shift simulation.
+     - high
+     - The 96 spare flip-flops are stitched into the chains of their clock. Covered by the plan check and
+       ``make scan-sim`` on the release layout.
+     - closed
+   * - V3
+     - Freezing "the signal metals and vias" in a metal-only ECO's configuration fails as soon as a spare is
+       wired, because ``layers`` names layers that must not change.
+     - medium
+     - The specification's frozen table keeps the base layers, pins, pin order and outline and names only V7, M8,
+       V8 and M9 as layers.
+     - closed
+   * - V4
+     - Judging the tree and grid changes at placement or global route reads ideal clocks and an estimate that
+       differed from sign-off by about 40 ps.
+     - medium
+     - The tree change was judged on the propagated-clock report after the tree's repair and both on the
+       sign-off's slack and drop at both grades.
+     - closed
+   * - V5
+     - Raising the core's busy one core cycle before the read pointer passes every zero-delay sweep, but the lead
+       can be lost to the crossing bound and 80 ps of skew at 833 ps.
+     - medium
+     - The fabric side holds busy instead, with the inequality H x T_fab >= T_core + T_max + 2 t_skew + t_w,
+       margins of 674 and 522 ps.
+     - closed
+   * - U1
+     - ``core_clk`` skew rose from 32.9 to 60.3 ps and insertion from 321.4 to 332.6 ps in release 2.0, with the
+       trunk share down from 94.8 to 92.6%, cause not found.
+     - medium
+     - The spread came from two macros, not registers (registers spanned 27.4 ps): each macro's clock buffer hung
+       behind its tap's balance delay but ahead of its leaf tree, so the upper FIFO macro, behind a delayed tap,
+       was latest (332.6 ps) and slice 1's banks, behind the deepest tap, earliest (272.3 ps). The output registers
+       at the east pins and the slice-mouth registers were not extremes. Macro buffers now hang on the branch ahead
+       of the tap and are balanced with the taps. Before and after on the propagated-clock report after the tree's
+       repair and on the final layout (run release-2.1).
+     - closed
+   * - U2
+     - One VSS tile at the west FIFO macros drops 16.0 mV against at most 11.2 mV elsewhere.
+     - medium
+     - The drop lay in the single VSS M8 strap over the upper FIFO macro (about 10.7 mV). Three M8 pairs between
+       the mesh's over the FIFO band, no new supply pin, the abstract unchanged. Run grid-01 and the release run's
+       drop maps.
+     - closed
+   * - U3
+     - The hand-off SDC's output delays were said to be a few ps stricter than the block's constraints, and about
+       50 ps by the reference register's spread.
+     - low
+     - Measured by ``make port-offset`` on every port (report in the release record): the written outputs are
+       stricter by the share of the reference register's spread that the launching register's clock path has in
+       common with it, not the whole spread. The flow's comment and the integration notes give the figure per
+       interface.
+     - closed
+   * - U4
+     - The fabric reset fault patch applied only with fuzz.
+     - low
+     - Regenerated. Every fault patch applies without fuzz to the head's sources.
+     - closed
+   * - U5
+     - Release 2.0 has no spare cells, so any fix after the parent freezes its base layers needs a new base.
+     - medium
+     - 552 spare cells in 48 groups in the base layers (specification, section Spare cells), covered by the plan
+       check, ``make scan-sim`` and the release run.
+     - closed
+
+The changed RTL, documents and testbench were then reviewed with the job of breaking them, with directed simulations
+at both clocks' phases, a bench copy of the synchronizer with a transport delay, and mutants of the new lines. No fault
+was found in the RTL. The findings were in the testbench and the documents.
+
+.. list-table:: Findings on release 2.1's changes
+   :header-rows: 1
+   :widths: 4 40 7 41 8
+
+   * - id
+     - failing case
+     - severity
+     - answer
+     - status
+   * - W1
+     - The busy run watched ``sts_busy`` only from five edges after the push and did not check its fall. A mutant
+       with busy rising at P + 4 and one holding it 8 cycles longer passed every run.
+     - medium
+     - The run now checks the rise at P + 1 and the fall at its stated edge, with a dropped descriptor that empties
+       the queue, and STATUS bit 6 in every read. Faults for busy rising one cycle late and falling one cycle late,
+       each caught.
+     - closed
+   * - W2
+     - The specification's busy fall figure counted from the wrong edge, and the P4 paragraph said the core's busy
+       falls at the last handshake.
+     - low
+     - Corrected: ``sts_busy`` falls at the third ``fab_clk`` edge after the core's registered busy (the fourth at
+       the crossing bound), which falls at the fifth core edge after the handshake.
+     - closed
+   * - W3
+     - The busy hold also delays ``sts_busy`` by a cycle at a core reset with descriptors queued, which the
+       documents did not say.
+     - low
+     - The specification says so, and the core reset table has a row for ``sts_busy``.
+     - closed
+   * - W4
+     - The two-cycle lead of the counts' drop over the reset copy is invisible to zero-delay simulation: reverting it
+       passed every run.
+     - low
+     - A delayed variant of the grade's testbench (``make grade-bench-delay``) delays the reset copy and the core's
+       busy by one core period plus 160 ps. It fails with the counts cleared at a one-cycle lead (a false
+       DESC_DROPPED after the core reset), which is a fault of both configurations.
+     - closed
+   * - W5
+     - The integration notes carried neither the software rule of P4 nor the changes at the ports since release 2.0.
+     - low
+     - Added (integration notes, section Ports and registers against release 2.0).
+     - closed

@@ -3,33 +3,33 @@ pusch_drm,bench_llr_rate_norep,16
 pusch_drm,bench_llr_rate_norep_stream,14.84
 pusch_drm,bench_llr_rate_rep_stream,8.88
 pusch_drm,bench_llr_rate_rep_worst,7.75
-pusch_drm,cell_area_um2,11192.6
+pusch_drm,cell_area_um2,11313.1
 pusch_drm,core_area_um2,37774
 pusch_drm,die_area_um2,39573.8
 pusch_drm,excepted_endpoints,584
 pusch_drm,exceptions,10
-pusch_drm,hold_slack_ns,0.009353
+pusch_drm,hold_slack_ns,0.008337
 pusch_drm,max_delays_ns,10.909
 pusch_drm,period_ns,0.909
-pusch_drm,power_mw,93.9417
-pusch_drm,setup_slack_ns,0.113209
-pusch_drm,synth_cells,52479
-pusch_drm,timed_endpoints,52228
-pusch_drm,wire_length_um,572095
+pusch_drm,power_mw,94.4665
+pusch_drm,setup_slack_ns,0.113757
+pusch_drm,synth_cells,52071
+pusch_drm,timed_endpoints,52474
+pusch_drm,wire_length_um,579709
 pusch_drm_1200mhz,bench_llr_rate_norep,16
 pusch_drm_1200mhz,bench_llr_rate_norep_stream,14.84
 pusch_drm_1200mhz,bench_llr_rate_rep_stream,8.88
 pusch_drm_1200mhz,bench_llr_rate_rep_worst,7.75
-pusch_drm_1200mhz,cell_area_um2,11192.6
+pusch_drm_1200mhz,cell_area_um2,11313.1
 pusch_drm_1200mhz,core_area_um2,37774
 pusch_drm_1200mhz,die_area_um2,39573.8
 pusch_drm_1200mhz,excepted_endpoints,584
 pusch_drm_1200mhz,exceptions,10
-pusch_drm_1200mhz,hold_slack_ns,0.009353
+pusch_drm_1200mhz,hold_slack_ns,0.008337
 pusch_drm_1200mhz,max_delays_ns,10.833
 pusch_drm_1200mhz,period_ns,0.833
-pusch_drm_1200mhz,power_mw,102.294
-pusch_drm_1200mhz,setup_slack_ns,0.037209
-pusch_drm_1200mhz,synth_cells,52479
-pusch_drm_1200mhz,timed_endpoints,52228
-pusch_drm_1200mhz,wire_length_um,572095
+pusch_drm_1200mhz,power_mw,102.892
+pusch_drm_1200mhz,setup_slack_ns,0.037757
+pusch_drm_1200mhz,synth_cells,52071
+pusch_drm_1200mhz,timed_endpoints,52474
+pusch_drm_1200mhz,wire_length_um,579709
