@@ -3,7 +3,7 @@ grid-01: the hot drop tile at the FIFO macros
 
 Release 2.0's drop map (run grade-04) showed one VSS tile at x 0 to 28 um, y 84 to 112 um dropping 16.0 mV against at
 most 11.2 mV elsewhere. The sign-off's ir check on release 2.0's final layout (commit 1335211's build) put the worst
-node at u_llr_in_fifo.u_ram_low.u_macro (16.4, 87.5), which is the upper FIFO macro (y 70.9 to 104.5 um); the
+node at ``u_llr_in_fifo.u_ram_low.u_macro`` (16.4, 87.5), which is the upper FIFO macro (y 70.9 to 104.5 um); the
 run record grade-04 called it the lower one.
 
 Each FIFO macro takes 8.26 mW in the check (Liberty's internal power plus the 1.64 mW of the configuration), about
@@ -43,13 +43,13 @@ change alone, built at commit 1335211 with the new grid script). Release 2.1's o
    power                         102.29 mW       102.01 mW       93.94 mW        93.66 mW
    ============================  ==============  ==============  ==============  ==============
 
-The block's worst VSS node is now u_slice0.u_bank0.u_macro.clock_buffer (90.9, 139.3) at 11.2 mV, the tile that
+The block's worst VSS node is now ``u_slice0.u_bank0.u_macro.clock_buffer`` (90.9, 139.3) at 11.2 mV, the tile that
 was already second in release 2.0 and that this change does not touch. The routing, grid and drc checks passed on the
 changed layout (the drc deck ran on 84 of the 420 windows, as in every run, and a clip of the upper FIFO's stacks
 showed only clip-edge markers), the abstract equalled release 2.0's, and global route ended with 3 gcell edges over
 the adjusted capacity by 3 tracks, all with free tracks (release 2.0: 2 on 2), in the south strip far from the FIFO.
 
-Drop maps, worst drop in 28 um tiles (scripts/drop_map.py), 1.2 GHz, before and after:
+Drop maps, worst drop in 28 um tiles (``scripts/drop_map.py``), 1.2 GHz, before and after:
 
 ::
 
