@@ -1085,8 +1085,8 @@ Spare cells
 -----------
 
 A functional fix after the parent has frozen its base layers can only rewire metal, so release 2.1 carries spare
-cells in its base layers. There are 48 groups and 552 cells, 1.05% of the 52,479 synthesized cells (504 without the
-tie cells). Every group is two abutted rows of cells that start at the same site, about 4 x 0.54 um:
+cells in its base layers. There are 48 groups and 552 cells, 1.06% of the 52,071 synthesized cells of run base-01 (504
+without the tie cells). Every group is two abutted rows of cells that start at the same site, about 4 x 0.54 um:
 
 .. table:: One spare group
 
@@ -1116,8 +1116,8 @@ rest ``core_clk``.
 
 A spare flip-flop with its clock tied would be an unclocked register pin, which the timing checks reject, so the 96
 spare flops are on the clock trees like any register and in the scan chains of their clock, where the stitch places
-them by location, so the spares fall unevenly over the chains (in a trial build from none to 14 a ``core_clk``
-chain). An ECO flip-flop is therefore already scannable. The chains stay balanced at 799 (``core_clk``) and 523 to
+them by location, so the spares fall unevenly over the chains (in run base-01 from none to 14 a ``core_clk``
+chain, and 12 and none in the two ``fab_clk`` chains). An ECO flip-flop is therefore already scannable. The chains stay balanced at 799 (``core_clk``) and 523 to
 524 (``fab_clk``) flip-flops in run base-01. A clock gate with its clock tied is reported by no check, so the spare gates are tied. The logic spares
 and tie nets are marked dont_touch in the database, so that repair leaves them, and an ECO clears that on the cells it
 uses. The plan check counts the groups, their cells and their reach, and fails on a missing or moved group.
