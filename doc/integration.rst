@@ -19,7 +19,9 @@ The figures below were read from the working build of the head at 833 ps, which 
 sha256 dd45b34e). They come from the views that ``make handoff`` wrote in ``build/flow/final``, the flow's final report,
 the project's own reports of the same layout (``make reports``), two timing sessions of our own on it, and the whole
 sign-off of both grades on it. The static drop and the power are in no view and come from those sign-off runs. Figures
-of release 2.0 come from its working build, run grade-04, whose final DEF the release run release-2.0 rebuilt.
+of release 2.0 come from its working build, run grade-04, whose final DEF the release run release-2.0 rebuilt. The
+release run release-2.1 rebuilt the same final DEF from a clean checkout of commit 1d88083, and its sign-off of both
+grades under the release bars read the same slack, drop and power.
 
 Views
 =====
@@ -702,7 +704,9 @@ caught. It ran without the release bars, which the release run applies. Its DRC 
 windows, and its LVS traced the GDS's metal and vias to the cells' pins, because the kit has no LVS deck. Its report
 gave the drop, the power and the sign-off slack quoted above. The whole sign-off of the 1.1 GHz grade
 (``signoff/pusch_drm.toml``) read the same final DEF and ended in SIGNOFF PASS in the same way, with 29 checks passed,
-none failed and its 11 faults caught.
+none failed and its 11 faults caught. The release run release-2.1 then rebuilt the same final DEF from a clean
+checkout and ran both sign-offs under the release bars, where each ended in SIGNOFF PASS with 30 checks, the record
+of run base-01 compared and all 15 faults caught, the four layout faults included.
 
 Not read or not checked by us: the GDS (the sign-off's DRC and LVS read it), the views at TT, the netlist's function
 (equivalence and gate-level simulation are the sign-off's), the parasitics against another extractor, the written SDC at
