@@ -1122,7 +1122,11 @@ chain, and 12 and none in the two ``fab_clk`` chains). An ECO flip-flop is there
 and tie nets are marked dont_touch in the database, so that repair leaves them, and an ECO clears that on the cells it
 uses. The plan check counts the groups, their cells and their reach, and fails on a missing or moved group.
 
-A later fix on release 2.1 is a metal-only ECO with its own sign-off configuration, whose frozen table keeps the base
+An ECO picks the nearest group that has the cells it needs, takes each input that it uses off the group's tie
+net and onto the nets of the fix, joins the outputs to their loads, and reroutes only those nets on M1 to M7. A
+spare flip-flop keeps its clock and scan connections and gets its D from the fix. A spare clock gate takes its clock
+from the tap net of its region. The cells stay where they are, so the base layers do not change. A later fix on
+release 2.1 is such an ECO with its own sign-off configuration, whose frozen table keeps the base
 layers and the abstract and freezes only the supply mesh above the signal layers:
 
 .. code-block:: toml
