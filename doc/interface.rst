@@ -195,18 +195,31 @@ reset and the last fabric reset, modulo 2\ :sup:`16`.
 
 ``sts_irq`` is high while any bit is set in both EVENTS and IRQ_ENABLE, one ``fab_clk`` cycle after the registers
 show it. ``sts_busy`` equals STATUS bit 6. It is high while the queue is not empty or a codeblock is accumulating or
-draining, as seen in the fabric domain within four ``fab_clk`` cycles. Beats that wait in the FIFO for a descriptor
-do not make the block busy. On an idle block ``sts_busy`` is high from the ``fab_clk`` edge after the one that
-completes a PUSH, and from then on it stays high, without a low cycle, until the last word of the last queued codeblock has
-been taken, through every pop that binds a descriptor to a first beat and the bind after a dropped descriptor. It
-falls at the third ``fab_clk`` edge after the fifth ``core_clk`` edge that follows the last word's handshake (the
-fourth where the crossing takes its whole bound), and one edge later where a pop of a dropped descriptor emptied the
-queue. Resets excepted: a
-fabric reset holds it low as section Fabric reset says, and a core reset empties the queue.
+draining, as seen in the fabric domain within four ``fab_clk`` cycles, and after that until the events of that work
+show. Beats that wait in the FIFO for a descriptor do not make the block busy. On an idle block ``sts_busy`` is high
+from the ``fab_clk`` edge after the one that completes a PUSH, and from then on it stays high, without a low cycle,
+until the last word of the last queued codeblock has been taken and its events show, through every pop that binds a
+descriptor to a first beat and the bind after a dropped descriptor. Resets excepted: a fabric reset holds it low as
+section Fabric reset says, and a core reset empties the queue.
 
-CB_COUNT counts a codeblock no later than EVENTS shows its CB_DONE. ``sts_busy`` can fall before CB_DONE shows in
-EVENTS, both within their bounds, so software that waits for a codeblock to finish waits for CB_DONE or for CB_COUNT
-to change, never for ``sts_busy`` to fall.
+These events of the work are covered: CB_DONE of every codeblock drained, CB_SHORT and CB_DROPPED, DESC_DROPPED of
+every descriptor that a first beat drops (also on an idle block), and CB_LONG where the extra beat is accepted before
+the codeblock's last word is taken at the output. ``sts_busy`` falls no earlier than the ``fab_clk`` edge after the
+one at which EVENTS shows the last covered event, which is the edge at which ``sts_irq`` rises for it, and no later
+than the fifth edge after it. A reader that samples ``sts_busy`` low therefore also sees ``sts_irq`` for any enabled
+covered event, and a read that follows sees the events in EVENTS and the codeblocks counted in CB_COUNT. After the
+last word, ``sts_busy`` falls at the seventh ``fab_clk`` edge after the fifth ``core_clk`` edge that follows the
+last word's handshake (the eighth where the crossing takes its whole bound), and one edge later where a pop of a
+dropped descriptor emptied the queue.
+
+An extra beat that comes after the drain has ended finds the block idle. It raises CB_LONG, which can come at any
+later time, and ``sts_busy`` stays low. Events of work lost to a core reset are not reported, and ``sts_busy`` then
+falls as section Core reset says.
+
+CB_COUNT counts a codeblock no later than EVENTS shows its CB_DONE. Software and a parent's sequencer may wait for
+``sts_busy`` or STATUS bit 6 to fall and then read EVENTS and CB_COUNT. Release 2.1 let ``sts_busy`` fall up to two
+``fab_clk`` cycles before CB_DONE showed, so software that must also run on release 2.1 waits for CB_DONE or for
+CB_COUNT to change instead.
 
 AHB-Lite transfers
 ------------------

@@ -274,12 +274,13 @@ the interface description, section Registers.
                                  [4] CB_SHORT, [5] FLUSHED, [6] CB_LONG
    0x28    IRQ_ENABLE    RW      same bit positions as EVENTS
    0x2C    ERROR_TAG     RO      [7:0] last dropped, short or long codeblock, [15:8] last dropped descriptor
-   0x30    CB_COUNT      RO      [15:0] codeblocks drained since the last core reset, wrapping
+   0x30    CB_COUNT      RO      [15:0] codeblocks drained since the last core or fabric reset, wrapping
    ======  ============  ======  ===========================================================================
 
 Unmapped offsets read 0 and ignore writes with an OKAY response, and so do writes to read-only registers.
 ``sts_irq`` is high when any bit is set in both EVENTS and IRQ_ENABLE, and ``sts_busy`` is high while the queue is not empty or a codeblock
-is accumulating or draining.
+is accumulating or draining. From release 2.2 on it stays high until the events of that work show (section Release
+2.2).
 
 The core reports CB_DONE, CB_DROPPED, DESC_DROPPED, CB_SHORT and CB_LONG as one-cycle pulses with a tag, and its state as the
 levels ``core_busy`` and ``core_ready``. How they reach these registers is given in section Clock-domain crossings.
@@ -1058,7 +1059,7 @@ lost, as the interface description says, and the first event that can show is on
 *Busy and CB_DONE (P4).* ``sts_busy`` can fall before CB_DONE shows in EVENTS, because the two cross separately and
 reach the registers by different paths. Both are within their
 bounds, and the interface description tells software to wait for CB_DONE or a change of CB_COUNT, never for busy
-falling. No RTL changes for it.
+falling. No RTL changes for it in release 2.1, and release 2.2 closes it in the hardware (section Release 2.2).
 
 .. table:: Cycle counts of the crossing fixes (zero-delay simulation, every phase in 25 ps steps, both grades)
 
@@ -1160,6 +1161,144 @@ M9 straps (run grid-01). Three M8 pairs half-way between the mesh's pairs now cr
 stacked down only to the FIFO grid's M5 straps, so the gather region and the banks keep their M6 and M7 tracks and
 the supply pins stay as they were. Both FIFO macros now drop 5.6 mV on release 2.0's design, and the block's worst
 point moved to the north edge.
+
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with P4 closed in the hardware: ``sts_busy`` and STATUS.busy now stay high until the
+events of the finished work show, so that a parent's sequencer can wait for busy to fall and then read CB_COUNT or
+sample ``sts_irq``. The parent may already hold release 2.1's base layers, so the change is a metal-only ECO on
+release 2.1's routed layout. It rewires spare cells of two groups on M1 to M7 and keeps every cell, the base
+layers, the pins, the abstract and the supply mesh of release 2.1. Both grades are signed off again on the ECO's
+layout.
+
+Busy over the last events
+-------------------------
+
+In release 2.1 busy could fall one or two ``fab_clk`` edges before EVENTS showed the last codeblock's CB_DONE. The
+core's busy crosses on one ``sync_2ff`` with one fabric register behind it, while a completion passes the Gray-coded
+count, ``fab_cb_count``, the event compare and the EVENTS register. Release 2.2 holds busy for four more ``fab_clk``
+cycles after its sources fall. The sources are those of release 2.1: the queue level, ``queued_q`` and the core's
+busy as the fabric sees it (``fab_core_busy``). The level has to be among them because a descriptor that a first
+beat drops on an idle block raises the core's busy for one core cycle only, which the fabric misses at about a third
+of the clock phases. ``sts_busy`` is held for these events of the work that made the block busy:
+
+.. table:: Events covered by busy
+
+   ==============  =================================================================================================
+   event           covered
+   ==============  =================================================================================================
+   CB_DONE         every codeblock drained, and CB_COUNT counts it when busy falls
+   CB_SHORT        every codeblock closed short by the next first beat (its CB_DONE follows after its drain)
+   CB_DROPPED      every stale first beat dropped against a queued descriptor
+   DESC_DROPPED    every descriptor that a first beat drops, also on an idle block
+   CB_LONG         only when the extra beat is taken before the codeblock's last word is handed over
+   ==============  =================================================================================================
+
+A beat after a complete codeblock can come at any later time. One that comes after the drain has ended finds the
+block idle, raises CB_LONG and leaves busy low, since no bounded hold could cover it (review finding X1).
+
+The hold is set from the slowest covered event, CB_DONE. The done count's Gray code changes at the core edge at
+which ``core_busy`` falls (edge C), and ``u_event_sync.busy_q`` follows it one core cycle later. Let F_c be the
+first ``fab_clk`` edge at which a synchronizer takes the count's change and F_b the first at which one takes the
+fall of ``busy_q``. The count reaches ``fab_cb_count`` at F_c + 2, sets ``fab_cb_done`` at F_c + 3 and EVENTS at
+F_c + 4, and ``sts_irq`` rises at F_c + 5. Busy reaches ``fab_core_busy`` at F_b + 1, so with a hold of H cycles
+``busy_q`` in ``ahb_regs`` falls at F_b + 2 + H. A reader that samples ``sts_busy`` low must also see ``sts_irq``
+(X4), so busy may fall no earlier than F_c + 5, the edge at which ``sts_irq`` rises, and
+
+    H >= 3 + (F_c - F_b)
+
+At zero delay the count is a core period ahead and F_c <= F_b. The crossings are bounded as in release 2.1: each path
+between the clocks is at most ``T_max`` long (one core period), and each clock tree may add ``t_skew`` = 80 ps at
+launch and at capture. The count can then reach its first synchronizer stage up to
+``T_max + 2 t_skew - T_core`` after busy does, and one edge later whenever that time and the window ``t_w`` fit in
+a ``fab_clk`` period:
+
+    H >= 3 + ceil((T_max + 2 t_skew + t_w - T_core) / T_fab)
+
+Because ``busy_q`` is exactly one core register behind the count, ``T_max - T_core`` is zero at both grades, and the
+right-hand side is 4 while 160 ps + t_w is less than 2,500 ps. H = 4 meets it with a margin of 2,340 ps - t_w at
+both grades (833 ps and 909 ps alike). With H = 3 busy falls one edge before ``sts_irq`` rises whenever the count
+arrives an edge after busy, which only a delayed crossing can give, so that fault passes every zero-delay run and
+fails the grade's delayed testbench, which delays the counts by T_core + 160 ps and leaves busy undelayed (X2).
+
+The other covered events take one edge less than CB_DONE from their synchronizer to EVENTS (no ``fab_cb_count``
+register), and their counts move no later than the done count relative to busy, so H = 4 covers them too. For a
+descriptor dropped on an idle block, the read pointer moves one core cycle before the descriptor count, the level
+keeps busy up to F_r + 2 + H + 1 (F_r the edge that takes the pointer, ``queued_q`` adding one), and DESC_DROPPED
+shows at F_d + 3. The count arrives at most 2 T_core + 2 t_skew + t_w after the pointer (1,826 ps + t_w at 833 ps and
+1,978 ps + t_w at 909 ps, both below 2,500 ps), so F_d <= F_r + 1 and busy falls two edges later than it must.
+
+.. table:: Where busy falls after the last covered event shows in EVENTS
+
+   ===================================  =======================  ==============================================
+   work ends in                         zero delay               crossings at their bounds
+   ===================================  =======================  ==============================================
+   CB_DONE                              2nd or 3rd edge after    1st to 3rd edge after
+   DESC_DROPPED on an idle block        3rd or 4th edge after    3rd to 5th edge after
+   ===================================  =======================  ==============================================
+
+So busy falls at the earliest at the edge at which ``sts_irq`` rises for the event, and at the latest five
+``fab_clk`` edges after EVENTS shows it. The rise is unchanged: a PUSH at edge P raises ``sts_busy`` from P + 1.
+
+*Resets.* The hold is fed from ``busy_next``, which is low during a fabric reset, so its four stages are clear by
+the fifth cycle of the reset, and a fabric reset lasts at least 16. ``busy_q`` may stay high for up to four cycles
+into the reset, but ``sts_busy`` and STATUS are low throughout the reset as before, and from edge E everything is as
+in release 2.1. While the fabric sees the core in reset the hold is ignored, so the fall after a core reset keeps
+its bound of 6 ``fab_clk`` cycles after edge R. The stages are again clear long before a core reset of at least
+40 ns ends.
+
+The RTL change is a patch of ``ahb_regs`` (``eco/busy_hold_rtl.patch``). It adds four flip-flops (``busy_hold1``,
+``busy_hold2_n``, ``busy_hold3``, ``busy_hold4_n``) and moves ``busy_q`` out of the reset branch, because its next
+state ``busy_next | busy_held`` already carries the reset. The stages alternate in polarity so that each takes the
+inverted output of the one before, which the spare flip-flops give without an inverter.
+
+The ECO
+-------
+
+The fix needs four flip-flops on ``fab_clk`` and six gates, so two spare groups of the fabric columns serve it.
+``spare_g06`` lies 4 um from ``busy_q`` and takes the gates around its D input, and ``spare_g07``, 22 um north in
+the same column, takes the other two stages and the two gates that combine their outputs. Both keep their clock and
+scan connections. The four groups g03, g04, g05 and g08 of the fabric columns stay untouched for a later fix.
+
+.. table:: Spare cells used by ECO 2
+
+   ===================  =========  ===========================  ===========================================
+   cell                 master     function                     inputs
+   ===================  =========  ===========================  ===========================================
+   ``spare_g06_flop0``  SDFHx1     ``busy_hold1``               D from ``busy_next`` (the old D of ``busy_q``)
+   ``spare_g06_flop1``  SDFHx1     ``busy_hold2_n``             D from ``spare_g06_flop0``/QN
+   ``spare_g07_flop0``  SDFHx1     ``busy_hold3``               D from ``spare_g06_flop1``/QN
+   ``spare_g07_flop1``  SDFHx1     ``busy_hold4_n``             D from ``spare_g07_flop0``/QN
+   ``spare_g07_nand2``  NAND2x1    hold1 or hold3               the QN of stages 1 and 3
+   ``spare_g07_nor2``   NOR2x1     not (hold2 or hold4)         the QN of stages 2 and 4
+   ``spare_g06_inv0``   INVx2      hold2 or hold4               ``spare_g07_nor2``
+   ``spare_g06_aoi22``  AOI22x1    not ``busy_held``            the core reset copy's QN with each of the two
+   ``spare_g06_inv1``   INVx4      not ``busy_next``            ``busy_next``
+   ``spare_g06_nand2``  NAND2x1    D of ``busy_q``              ``spare_g06_inv1`` and ``spare_g06_aoi22``
+   ===================  =========  ===========================  ===========================================
+
+``eco/busy_hold_spares.csv`` lists these connections pin by pin. The stage ``flow/eco2.tcl`` reads release 2.1's
+final database, takes each used input off its group's tie net and onto the nets of the table, clears dont_touch on
+the used cells only, and routes the touched nets incrementally on M2 to M7, the flow's signal layers. No cell is
+added, removed, moved or resized, fill included, and no buffer is inserted. The tie cells stay and keep driving the
+inputs of the unused spares.
+
+The ECO's sign-off configurations ``signoff/pusch_drm_eco2_1200mhz.toml`` and ``signoff/pusch_drm_eco2.toml``
+include the unchanged limits of each grade and judge the ECO's layout against release 2.1's:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/flow/final/pusch_drm.def"
+   keep = ["base_layers", "pins", "pin_order", "outline"]
+   layers = ["V7", "M8", "V8", "M9"]
+
+with goals holding cells_added, cells_removed, cells_moved and cells_resized at zero. ``make signoff`` builds
+release 2.1 from its unchanged sources and scripts, checks that the final DEF is release 2.1's (``make
+base-compare``), applies the patch to a copy of the sources in ``build/eco2/src`` and synthesizes it with the
+frozen script for the equivalence checks, runs the ECO stage and the hand-off views on the result (``make eco2``,
+``make eco2-handoff``), and signs off release 2.1's two configurations and the ECO's two.
 
 Test
 ====
