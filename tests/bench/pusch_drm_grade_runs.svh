@@ -520,7 +520,7 @@
         fall = 0;
         while (fall == 0) begin
           @(posedge fab_clk);
-          fall = fab_edge_after(busy_idle_time + busy_late_ps / 1000.0, BUSY_FALL_EDGES);
+          fall = fab_edge_after(busy_idle_time + busy_late_ps / 1000.0, BUSY_FALL_EDGES + BUSY_HOLD);
         end
         while (fab_cycle < fall + 2 || (sts_busy !== 1'b0 && fab_cycle < fall + 64)) @(posedge fab_clk);
         stop = 1;
@@ -530,7 +530,7 @@
     busy_log_on = 0;
 
     last_word_rule = $sformatf("the %s fab_clk edge after the %s core_clk edge that follows the last word",
-                               ordinal(BUSY_FALL_EDGES), ordinal(BUSY_IDLE_CORE_EDGES));
+                               ordinal(BUSY_FALL_EDGES + BUSY_HOLD), ordinal(BUSY_IDLE_CORE_EDGES));
     if (busy_late_ps > 0) last_word_rule = $sformatf("%s and its %0d ps crossing", last_word_rule, busy_late_ps);
     if (variant != 3) begin
       check_busy_span(what, pushed, pushed + BUSY_RISE_EDGES, fall, 0, last_word_rule);
@@ -554,10 +554,10 @@
         miss($sformatf("%s: STATUS never showed the queue level fall to 0 before the second push", what));
       end else begin
         // The core's busy in the cycle of the drop can cross after the hold ends when its crossing is late
-        drop_fall = level_fall + BUSY_AFTER_LEVEL_EDGES;
+        drop_fall = level_fall + BUSY_AFTER_LEVEL_EDGES + BUSY_HOLD;
         check_busy_span(what, pushed, pushed + BUSY_RISE_EDGES, drop_fall, busy_late_ps > 0 ? 1 : 0,
                         $sformatf("the %s fab_clk edge after the one at which the queue level fell to 0",
-                                  ordinal(BUSY_AFTER_LEVEL_EDGES)));
+                                  ordinal(BUSY_AFTER_LEVEL_EDGES + BUSY_HOLD)));
         check_busy_span({what, ", second push"}, again, again + BUSY_RISE_EDGES, fall, 0, last_word_rule);
       end
     end
@@ -886,4 +886,596 @@
       end
     end
     prove_working("events against the end of a fabric reset");
+  endtask
+
+  // Busy over the last events of the work (release 2.2). Each case puts its cause, the work's last word or the
+  // first beat that drops a descriptor, a planned number of core cycles after an anchor fab_clk edge, and logs
+  // every fab_clk edge from the start of the work: sts_busy, sts_irq, the event strobes that EVENTS takes, and the
+  // first stage of each synchronizer. E is the first edge after the anchor that samples sts_busy low, S the last
+  // edge at which EVENTS takes a covered event of the work.
+
+  static edge_t order_log[$];
+  static logic [15:0] source_seen[5];
+  static realtime source_changed[5];
+  static realtime core_edge_before;
+
+  // Per run: E - S, order of the two first stages of each pair, positions of the cause in a fab_clk period
+  static int gap_seen[int];
+  static int order_seen[2][3];
+  static int order_lead_ps[2];
+  static bit order_lead_known[2];
+  static bit position_seen[ORDER_POSITIONS];
+  static int cases_run;
+  static int core_busy_seen;
+
+  static function string group_name(int group);
+    string names[5] = '{"done count", "codeblock event count", "descriptor event count", "core busy",
+                        "read pointer"};
+    return names[group];
+  endfunction
+
+  // Crossing names as the synchronizer model takes them in +late
+  static function int group_late_ps(int group);
+    string names[5] = '{"done_count", "cb_count", "desc_count", "core_busy", "read_ptr"};
+    return late_for(names[group]) ? late_ps : 0;
+  endfunction
+
+  static function logic [15:0] group_stage(int group);
+    case (group)
+      DONE_SYNC: return done_stage;
+      CB_SYNC: return 16'(cb_stage);
+      DESC_SYNC: return 16'(desc_stage);
+      BUSY_SYNC: return 16'(busy_stage);
+      default: return 16'(pointer_stage);
+    endcase
+  endfunction
+
+  static function logic [15:0] group_source(int group);
+    case (group)
+      DONE_SYNC: return done_source;
+      CB_SYNC: return 16'(cb_source);
+      DESC_SYNC: return 16'(desc_source);
+      BUSY_SYNC: return 16'(busy_source);
+      default: return 16'(pointer_source);
+    endcase
+  endfunction
+
+  static function void order_log_start();
+    order_log.delete();
+    for (int group = 0; group < 5; group++) begin
+      source_seen[group] = group_source(group);
+      source_changed[group] = -1.0;
+    end
+    core_edge_before = -1.0;
+    order_log_on = 1;
+  endfunction
+
+  // A register seen changed at a core_clk edge took its value at the edge before; for core busy only falls count
+  static function void order_core_sample();
+    realtime now = $realtime;
+    for (int group = 0; group < 5; group++) begin
+      logic [15:0] value = group_source(group);
+      if (value !== source_seen[group] && core_edge_before >= 0.0 && (group != BUSY_SYNC || value == 0)) begin
+        source_changed[group] = core_edge_before;
+      end
+      source_seen[group] = value;
+    end
+    core_edge_before = now;
+  endfunction
+
+  static function void order_fab_sample();
+    edge_t sample;
+    if (sts_irq !== 1'b0 && sts_irq !== 1'b1) fail("sts_irq unknown");
+    if (sts_busy !== 1'b0 && sts_busy !== 1'b1) fail("sts_busy unknown");
+    sample.cycle = fab_cycle;
+    sample.at = $realtime;
+    sample.busy = sts_busy;
+    sample.irq = sts_irq;
+    sample.events = events_register;
+    sample.count = count_register;
+    sample.strobes = event_strobes;
+    for (int group = 0; group < 5; group++) sample.stages[group] = group_stage(group);
+    order_log.push_back(sample);
+  endfunction
+
+  static function int log_index(int cycle);
+    if (order_log.size() == 0) return -1;
+    if (cycle < order_log[0].cycle || cycle > order_log[order_log.size() - 1].cycle) return -1;
+    return cycle - order_log[0].cycle;
+  endfunction
+
+  // Edge at which a first stage last took a change (for core busy its last fall), 0 if none
+  static function int stage_take(int group);
+    int take = 0;
+    for (int i = 0; i + 1 < order_log.size(); i++) begin
+      logic [15:0] earlier = order_log[i].stages[group];
+      logic [15:0] later = order_log[i + 1].stages[group];
+      if (earlier !== later && (group != BUSY_SYNC || later == 0)) take = order_log[i].cycle;
+    end
+    return take;
+  endfunction
+
+  static function bit stage_ever_high(int group);
+    foreach (order_log[i]) if (order_log[i].stages[group] != 0) return 1;
+    return 0;
+  endfunction
+
+  // An edge n edges after another, in words
+  static function string relative(int n);
+    if (n == 0) return "at the edge at which";
+    if (n < 0) return {edges(-n), " before the edge at which"};
+    return {edges(n), " after the edge at which"};
+  endfunction
+
+  static function string event_names(logic [6:0] mask);
+    string names[7] = '{"CB_DONE", "DESC_REFUSED", "CB_DROPPED", "DESC_DROPPED", "CB_SHORT", "FLUSHED", "CB_LONG"};
+    string text = "";
+    for (int i = 0; i < 7; i++) begin
+      if (mask[i]) text = text == "" ? names[i] : {text, ", ", names[i]};
+    end
+    return text;
+  endfunction
+
+  // Order of a count's first stage against the one whose fall ends busy, and whether the log agrees with the
+  // arrival times of their inputs (core register change plus the model's delay)
+  static function void note_order(int pair, int count_group, int source_group, string what);
+    int count_take = stage_take(count_group);
+    int source_take = stage_take(source_group);
+    realtime count_arrival;
+    realtime source_arrival;
+    int lead;
+    if (count_take == 0 || source_take == 0 || source_changed[count_group] < 0.0 ||
+        source_changed[source_group] < 0.0) begin
+      fail($sformatf("bench: %s, no change of the %s or %s crossing in the log", what, group_name(count_group),
+                     group_name(source_group)));
+      return;
+    end
+    count_arrival = source_changed[count_group] + group_late_ps(count_group) / 1000.0;
+    source_arrival = source_changed[source_group] + group_late_ps(source_group) / 1000.0;
+    for (int k = 0; k < 2; k++) begin
+      int group = k == 0 ? count_group : source_group;
+      int take = k == 0 ? count_take : source_take;
+      realtime arrival = k == 0 ? count_arrival : source_arrival;
+      int index = log_index(take);
+      if (index < 1 || arrival > order_log[index].at + 0.0005 || arrival < order_log[index - 1].at - 0.0005) begin
+        fail($sformatf("bench: %s, the %s's first stage took its change at edge %0d, input at %0.3f ns", what,
+                       group_name(group), take, arrival));
+      end
+    end
+    lead = int'((source_arrival - count_arrival) * 1000.0);
+    if (order_lead_known[pair] && (lead > 0) != (order_lead_ps[pair] > 0)) begin
+      fail($sformatf("bench: %s, the %s leads the %s by %0d ps, by %0d ps in earlier cases", what,
+                     group_name(count_group), group_name(source_group), lead, order_lead_ps[pair]));
+    end
+    order_lead_ps[pair] = lead;
+    order_lead_known[pair] = 1;
+    if (count_take < source_take) order_seen[pair][0]++;
+    else if (count_take == source_take) order_seen[pair][1]++;
+    else order_seen[pair][2]++;
+  endfunction
+
+  // A parent that polls STATUS back to back until busy reads 0, then reads CB_COUNT and EVENTS
+  static task parent_poll(int from_cycle, ref result_t reads[$], output result_t count, output result_t events);
+    int ids[$];
+    int count_id = -1;
+    int events_id = -1;
+    repeat (2) ids.push_back(post(0, STATUS, '0));
+    while (ids.size() > 0) begin
+      result_t r;
+      wait_result(ids.pop_front(), r);
+      reads.push_back(r);
+      if (count_id < 0 && r.done_cycle > from_cycle && r.rdata[6] === 1'b0) begin
+        count_id = post(0, CB_COUNT, '0);
+        events_id = post(0, EVENTS, '0);
+      end else if (count_id < 0) begin
+        if (r.done_cycle > from_cycle + ORDER_WAIT_EDGES) fail("STATUS still reads busy 400 fab_clk cycles on");
+        ids.push_back(post(0, STATUS, '0));
+      end
+    end
+    wait_result(count_id, count);
+    wait_result(events_id, events);
+  endtask
+
+  static function string order_name(order_kind_t kind);
+    case (kind)
+      ORDER_DONE: return "busy_done";
+      ORDER_SHORT: return "busy_short";
+      ORDER_DROPPED: return "busy_dropped";
+      ORDER_LONG: return "busy_long";
+      default: return "busy_desc";
+    endcase
+  endfunction
+
+  // The one event of the work enabled in IRQ_ENABLE
+  static function int order_enabled(order_kind_t kind);
+    case (kind)
+      ORDER_DONE: return CB_DONE;
+      ORDER_SHORT: return CB_SHORT;
+      ORDER_DROPPED: return CB_DROPPED;
+      ORDER_LONG: return CB_LONG;
+      default: return DESC_DROPPED;
+    endcase
+  endfunction
+
+  // Work of one case up to its cause, with the cause placed offset core cycles after the anchor edge. Names come
+  // from functions and not from local arrays here, because with local arrays of names in these tasks the bench that
+  // plain Verilator 5.046 builds aborted (free(): invalid pointer) as run_busy_order returned.
+  static task order_case(order_kind_t kind, int phase, int offset);
+    string what = $sformatf("%s, phase %0d ps, cause %0d core cycles after the anchor", order_name(kind), phase,
+                            ORDER_CAUSE_CYCLES + offset);
+    desc_t d = make_desc(0, 8, 256, 3, 128, 0, 0, 2);
+    desc_t closed = d;
+    desc_t stale = d;
+    logic [6:0] covered;
+    int done_count;
+    int count_before;
+    logic [31:0] value;
+    int anchor;
+    realtime anchor_time;
+    int start;
+    int release_cycle;
+    int done_cycle;
+    realtime cause_time;
+    result_t reads[$];
+    result_t count_read;
+    result_t events_read;
+    int low_index;
+    int e_edge;
+    int s_edge;
+    logic [6:0] last_kind;
+    int index;
+    int gap;
+    int bound;
+    int position;
+    string message;
+
+    wait_idle({what, ", before the work"});
+    read(CB_COUNT, value);
+    count_before = int'(value[15:0]);
+    clear_events();
+    write(IRQ_ENABLE, 32'(1) << order_enabled(kind));
+    order_log_start();
+
+    // Work, held at the output (or at the input for a dropped descriptor) until the cause
+    covered = 7'(1) << order_enabled(kind);
+    done_count = 1;
+    if (kind == ORDER_DESC) begin
+      stale.tag = take_tag();
+      d.tag = take_tag();
+      push_expect(stale, 1);
+      in_hold = 1;
+      queue_beats(d, 1);
+      done_count = 0;
+    end else begin
+      out_ready_hold = 1;
+      llr_out_ready = 0;
+      if (kind == ORDER_SHORT) begin
+        closed.tag = take_tag();
+        push_expect(closed, 1);
+        queue_beats(closed, beats_of(closed) / 2);
+        done_count = 2;
+      end
+      if (kind == ORDER_DROPPED) begin
+        stale.tag = take_tag();
+        if (stale.tag == 0) stale.tag = take_tag();
+      end
+      d.tag = take_tag();
+      push_expect(d, 1);
+      if (kind == ORDER_DROPPED) queue_beats(stale, 1);
+      queue_beats(d);
+      covered = covered | (7'(1) << CB_DONE);
+      while (!llr_out_valid || in_queue.size() > 0 || in_offered) @(posedge core_clk);
+      if (kind == ORDER_LONG) begin
+        in_hold = 1;
+        queue_beats(d, 1, 0);
+      end
+    end
+    wait_core(64);
+
+    // Anchor and cause
+    set_phase(phase);
+    @(posedge fab_clk);
+    #0.01;
+    anchor = fab_cycle;
+    anchor_time = $realtime - 0.01;
+    @(posedge core_clk);
+    #0.05;
+    start = core_cycle;
+    release_cycle = start + ORDER_CAUSE_CYCLES + offset;
+    done_cycle = release_cycle + words_of(d);
+    fork
+      parent_poll(anchor, reads, count_read, events_read);
+      begin
+        if (kind == ORDER_DESC) begin
+          wait_until_core(release_cycle - 1);
+          in_hold = 0;
+          wait_until_core(release_cycle);
+          cause_time = $realtime - 0.05;
+          if (last_accept_cycle != release_cycle) fail($sformatf("bench: %s, first beat not taken as planned", what));
+        end else begin
+          fork
+            begin
+              wait_until_core(release_cycle);
+              @(negedge core_clk);
+              llr_out_ready = 1;
+            end
+            if (kind == ORDER_LONG) begin
+              wait_until_core(done_cycle - 2);
+              in_hold = 0;
+            end
+          join
+          while (expected.size() > 0 || in_queue.size() > 0 || in_offered) @(posedge core_clk);
+          cause_time = last_word_time;
+          if (kind != ORDER_SHORT && last_word_cycle != done_cycle) begin
+            fail($sformatf("bench: %s, last word taken in cycle %0d, planned %0d", what, last_word_cycle, done_cycle));
+          end
+          if (kind == ORDER_LONG && last_accept_cycle != done_cycle - 1) begin
+            fail($sformatf("bench: %s, extra beat not taken in the cycle before the last word", what));
+          end
+          out_ready_hold = 0;
+        end
+      end
+    join
+
+    // Log until busy has stayed low a while
+    low_index = -1;
+    while (low_index < 0 || order_log[order_log.size() - 1].cycle < order_log[low_index].cycle + ORDER_LOW_EDGES) begin
+      @(posedge fab_clk);
+      #0.01;
+      if (low_index < 0) begin
+        foreach (order_log[i]) begin
+          if (low_index < 0 && order_log[i].cycle > anchor && !order_log[i].busy) low_index = i;
+        end
+      end
+      if (fab_cycle > anchor + ORDER_WAIT_EDGES) fail($sformatf("%s: sts_busy still high 400 fab_clk cycles on", what));
+    end
+    order_log_on = 0;
+    e_edge = order_log[low_index].cycle;
+
+    // S: the last edge at which EVENTS took a covered event, from the probes
+    s_edge = 0;
+    gap = 0;
+    last_kind = '0;
+    bound = kind == ORDER_DESC ? BUSY_AFTER_DESC_MAX : BUSY_AFTER_DONE_MAX;
+    if (PROBES) begin
+      foreach (order_log[i]) begin
+        if ((order_log[i].strobes & covered) != 0) begin
+          s_edge = order_log[i].cycle;
+          last_kind = order_log[i].strobes & covered;
+        end
+      end
+      for (int bit_index = 0; bit_index < 7; bit_index++) begin
+        bit taken = 0;
+        foreach (order_log[i]) if (order_log[i].strobes[bit_index]) taken = 1;
+        if (covered[bit_index] && !taken) fail($sformatf("%s: EVENTS never took %s", what,
+                                                         event_names(7'(1) << bit_index)));
+      end
+      gap = e_edge - s_edge;
+      if (gap_seen.exists(gap)) gap_seen[gap]++;
+      else gap_seen[gap] = 1;
+    end
+
+    // The rule at edge E at the ports, then in EVENTS and CB_COUNT at that edge (probes), then as the parent read them
+    message = "";
+    index = log_index(anchor);
+    if (!order_log[index].busy) message = "sts_busy low at the anchor edge, before the cause";
+    for (int i = low_index; i < order_log.size(); i++) begin
+      if (order_log[i].busy && message == "") begin
+        message = $sformatf("sts_busy high again %s after edge E", edges(order_log[i].cycle - e_edge));
+      end
+    end
+    if (message == "" && !order_log[low_index].irq) begin
+      message = $sformatf("sts_irq low at the first fab_clk edge that samples sts_busy low (edge E), %s enabled",
+                          event_names(7'(1) << order_enabled(kind)));
+      if (PROBES) message = $sformatf("%s, E - S = %0d", message, gap);
+    end
+    if (message == "" && PROBES) begin
+      if ((order_log[low_index].events & covered) != covered) begin
+        message = $sformatf("EVENTS %h at edge E, %s not shown", order_log[low_index].events,
+                            event_names(covered & ~order_log[low_index].events));
+      end else if (int'(order_log[low_index].count) != count_before + done_count) begin
+        message = $sformatf("CB_COUNT %0d at edge E, expected %0d", order_log[low_index].count,
+                            count_before + done_count);
+      end else if (gap < BUSY_AFTER_EVENT_MIN) begin
+        message = $sformatf("sts_busy first sampled low %s EVENTS took %s, at least %0d edges after", relative(gap),
+                            event_names(last_kind), BUSY_AFTER_EVENT_MIN);
+      end else if (gap > bound) begin
+        message = $sformatf("sts_busy first sampled low %s EVENTS took %s, at most %0d edges after", relative(gap),
+                            event_names(last_kind), bound);
+      end
+    end
+    foreach (reads[i]) begin
+      int read_index = log_index(reads[i].done_cycle);
+      if (message == "" && read_index >= 0 && reads[i].rdata[6] !== order_log[read_index].busy) begin
+        message = $sformatf("STATUS read completed %0d fab_clk edges after edge E shows busy %b, sts_busy %b",
+                            reads[i].done_cycle - e_edge, reads[i].rdata[6], order_log[read_index].busy);
+      end
+    end
+    if (message == "" && int'(count_read.rdata) != count_before + done_count) begin
+      message = $sformatf("CB_COUNT read %0d after STATUS showed busy 0, expected %0d", count_read.rdata,
+                          count_before + done_count);
+    end
+    if (message == "" && (events_read.rdata[6:0] & covered) != covered) begin
+      message = $sformatf("EVENTS read %h after STATUS showed busy 0, %s not shown", events_read.rdata,
+                          event_names(covered & ~events_read.rdata[6:0]));
+    end
+    if (message != "") miss({what, ": ", message});
+
+    // Orders of the synchronizers and the cause's position
+    if (PROBES && kind == ORDER_DESC) begin
+      note_order(0, DESC_SYNC, POINTER_SYNC, what);
+      if (stage_ever_high(BUSY_SYNC)) core_busy_seen++;
+    end else if (PROBES) begin
+      note_order(0, DONE_SYNC, BUSY_SYNC, what);
+      if (kind == ORDER_LONG) note_order(1, CB_SYNC, BUSY_SYNC, what);
+    end
+    position = int'(longint'((cause_time - anchor_time) * 1000.0) % longint'(FAB_PERIOD_NS * 1000.0));
+    position_seen[position * ORDER_POSITIONS / int'(FAB_PERIOD_NS * 1000.0)] = 1;
+    cases_run++;
+    if (trace) $display("%0t %s: E - S = %0d", $realtime, what, gap);
+
+    // The dropped descriptor's codeblock follows
+    if (kind == ORDER_DESC) begin
+      push_expect(d, 1);
+      queue_beats(d, beats_of(d) - 1, 0);
+    end
+    wait_idle({what, ", after the work"});
+  endtask
+
+  static function void order_summary(string name, order_kind_t kind);
+    int counts[2] = '{DONE_SYNC, CB_SYNC};
+    int sources[2] = '{BUSY_SYNC, BUSY_SYNC};
+    int low = 1000;
+    int high = -1000;
+    int positions = 0;
+    string text = "";
+    foreach (position_seen[i]) positions += position_seen[i];
+    $display("SWEEP %s at %0.3f ns: %0d cases, the cause at %0d of %0d 25 ps positions of a fab_clk period", name,
+             period_ns, cases_run, positions, ORDER_POSITIONS);
+    if (positions != ORDER_POSITIONS) miss($sformatf("%s: the cause met %0d of %0d positions", name, positions,
+                                                     ORDER_POSITIONS));
+    if (!PROBES) begin
+      $display("SWEEP %s at %0.3f ns: probes not built, E - S and the orders of the synchronizers not measured", name,
+               period_ns);
+      return;
+    end
+    foreach (gap_seen[gap]) begin
+      if (gap < low) low = gap;
+      if (gap > high) high = gap;
+      if (text != "") text = {text, ", "};
+      text = {text, $sformatf("%0d at %0d", gap, gap_seen[gap])};
+    end
+    $display("SWEEP %s at %0.3f ns: E - S from %0d to %0d fab_clk edges (%s), bounds %0d and %0d", name, period_ns,
+             low, high, text, BUSY_AFTER_EVENT_MIN,
+             kind == ORDER_DESC ? BUSY_AFTER_DESC_MAX : BUSY_AFTER_DONE_MAX);
+    if (kind == ORDER_DESC) begin
+      counts[0] = DESC_SYNC;
+      sources[0] = POINTER_SYNC;
+    end
+    for (int pair = 0; pair < (kind == ORDER_LONG ? 2 : 1); pair++) begin
+      int lead = order_lead_ps[pair];
+      bit due[3];
+      string lead_text = $sformatf("leads by %0d ps", lead);
+      due[0] = lead > 0;
+      due[1] = lead > -int'(FAB_PERIOD_NS * 1000.0) && lead < int'(FAB_PERIOD_NS * 1000.0);
+      due[2] = lead < 0;
+      if (lead < 0) lead_text = $sformatf("lags by %0d ps", -lead);
+      text = $sformatf("SWEEP %s at %0.3f ns: the %s's first stage took its change at an earlier edge than the %s's",
+                       name, period_ns, group_name(counts[pair]), group_name(sources[pair]));
+      $display("%s in %0d cases, at the same edge in %0d, at a later edge in %0d (its input %s)", text,
+               order_seen[pair][0], order_seen[pair][1], order_seen[pair][2], lead_text);
+      for (int order = 0; order < 3; order++) begin
+        string orders[3] = '{"at an earlier edge than", "at the same edge as", "at a later edge than"};
+        if (due[order] && order_seen[pair][order] == 0) begin
+          miss($sformatf("%s: the %s's first stage never took its change %s the %s's", name, group_name(counts[pair]),
+                         orders[order], group_name(sources[pair])));
+        end
+      end
+    end
+    if (kind == ORDER_DESC) begin
+      $display("SWEEP %s at %0.3f ns: core busy seen by its first stage in %0d of %0d cases", name, period_ns,
+               core_busy_seen, cases_run);
+    end
+  endfunction
+
+  // Every phase in 25 ps steps at each of three consecutive core cycles of the cause
+  static task run_busy_order(order_kind_t kind);
+    gap_seen.delete();
+    for (int pair = 0; pair < 2; pair++) begin
+      order_lead_known[pair] = 0;
+      for (int order = 0; order < 3; order++) order_seen[pair][order] = 0;
+    end
+    foreach (position_seen[i]) position_seen[i] = 0;
+    cases_run = 0;
+    core_busy_seen = 0;
+    for (int phase = 0; phase < core_period_ps; phase += PHASE_STEP_PS) begin
+      for (int offset = 0; offset < ORDER_CORE_CYCLES; offset++) order_case(kind, phase, offset);
+      check_quiet($sformatf("%s at phase %0d ps", order_name(kind), phase));
+    end
+    order_summary(order_name(kind), kind);
+    prove_working(order_name(kind));
+  endtask
+
+  // CB_LONG from an extra beat taken just after edge E, the first edge that samples sts_busy low after the codeblock.
+  // The block is idle then, so busy must stay low at every edge until sts_irq shows CB_LONG and for a while after.
+  static task late_long_case(int phase, int offset);
+    string what = $sformatf("long_late, phase %0d ps, extra beat taken at the %s core_clk edge after edge E", phase,
+                            ordinal(offset + 3));
+    desc_t d = make_desc(take_tag(), 8, 256, 3, 128, 0, 0, 2);
+    result_t reads[$];
+    bit stop;
+    int e_edge;
+    int accept_cycle;
+    int shown;
+    logic [31:0] value;
+    string message;
+
+    wait_idle({what, ", before the codeblock"});
+    clear_events();
+    write(IRQ_ENABLE, 32'(1) << CB_LONG);
+    set_phase(phase);
+    push_expect(d, 1);
+    queue_beats(d);
+    while (in_queue.size() > 0 || in_offered) @(posedge core_clk);
+    in_hold = 1;
+    queue_beats(d, 1, 0);
+    order_log_start();
+
+    // Edge E, then the extra beat
+    e_edge = 0;
+    while (e_edge == 0) begin
+      @(posedge fab_clk);
+      #0.01;
+      if (expected.size() == 0 && !order_log[order_log.size() - 1].busy) e_edge = order_log[order_log.size() - 1].cycle;
+      if (order_log.size() > ORDER_WAIT_EDGES) fail($sformatf("%s: sts_busy still high 400 fab_clk cycles on", what));
+    end
+    @(posedge core_clk);
+    #0.05;
+    accept_cycle = core_cycle + offset + 2;
+    wait_until_core(accept_cycle - 1);
+    in_hold = 0;
+    stop = 0;
+    fork
+      read_stream(STATUS, stop, reads);
+      begin
+        shown = 0;
+        while (shown == 0 || fab_cycle < shown + ORDER_LOW_EDGES) begin
+          @(posedge fab_clk);
+          #0.01;
+          if (shown == 0 && order_log[order_log.size() - 1].irq) shown = fab_cycle;
+          if (fab_cycle > e_edge + ORDER_WAIT_EDGES) begin
+            fail($sformatf("%s: sts_irq for CB_LONG still low 400 fab_clk cycles on", what));
+          end
+        end
+        stop = 1;
+      end
+    join
+    order_log_on = 0;
+    if (last_accept_cycle != accept_cycle) fail($sformatf("bench: %s, extra beat not taken as planned", what));
+
+    message = "";
+    foreach (order_log[i]) begin
+      if (order_log[i].cycle >= e_edge && order_log[i].busy && message == "") begin
+        message = $sformatf("sts_busy high %s after edge E, sts_irq for CB_LONG high from edge E + %0d",
+                            edges(order_log[i].cycle - e_edge), shown - e_edge);
+      end
+    end
+    foreach (reads[i]) begin
+      if (reads[i].rdata[6] !== 1'b0 && message == "") begin
+        message = $sformatf("STATUS read at edge E + %0d shows busy", reads[i].done_cycle - e_edge);
+      end
+    end
+    read(EVENTS, value);
+    if (message == "" && (value[CB_LONG] !== 1'b1 || value[CB_DONE] !== 1'b1)) begin
+      message = $sformatf("EVENTS %h after the extra beat, CB_DONE and CB_LONG expected", value);
+    end
+    if (message != "") miss({what, ": ", message});
+  endtask
+
+  static task run_long_late();
+    for (int phase = 0; phase < core_period_ps; phase += PHASE_STEP_PS) begin
+      for (int offset = 0; offset < ORDER_CORE_CYCLES; offset++) late_long_case(phase, offset);
+      check_quiet($sformatf("long_late at phase %0d ps", phase));
+    end
+    prove_working("long_late");
   endtask

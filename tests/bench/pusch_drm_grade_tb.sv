@@ -1,4 +1,10 @@
 // Testbench of pusch_drm's exact port figures and of both resets at their minimum length
+
+// Cycles that sts_busy is held after its sources fall: 0 for release 2.1, 4 for release 2.2
+`ifndef BUSY_HOLD
+`define BUSY_HOLD 0
+`endif
+
 module pusch_drm_grade_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -36,6 +42,14 @@ module pusch_drm_grade_tb;
   localparam int BUSY_IDLE_CORE_EDGES = 5;
   localparam int BUSY_FALL_EDGES = 3;
   localparam int BUSY_AFTER_LEVEL_EDGES = 2;
+  // Release 2.2 moves that fall BUSY_HOLD fab_clk edges later, except at a core reset
+  localparam int BUSY_HOLD = `BUSY_HOLD;
+  // Events, release 2.2: with S the fab_clk edge at which EVENTS takes the last covered event of the work and E the
+  // first edge that samples sts_busy low after it, E - S is at least 2 (sts_irq high at E) and at most 4 after a
+  // CB_DONE, 6 after a DESC_DROPPED on an idle block
+  localparam int BUSY_AFTER_EVENT_MIN = 2;
+  localparam int BUSY_AFTER_DONE_MAX = 4;
+  localparam int BUSY_AFTER_DESC_MAX = 6;
   // Resets, Core reset: CB_COUNT reads 0 within 4 fab_clk cycles after edge R, with no value between
   localparam int COUNT_CLEAR_FAB_CYCLES = 4;
 
@@ -44,6 +58,14 @@ module pusch_drm_grade_tb;
   localparam int BIND_DELAY_CYCLES = 48;
   // The event under a fabric reset's end must come late enough for the reset to start after the anchor edge
   localparam int RESET_END_CAUSE_CYCLES = 56;
+  // Busy order runs: the cause at each of three consecutive core cycles after the anchor, so that with the phase
+  // sweep it meets every 25 ps position of a fab_clk period
+  localparam int ORDER_CAUSE_CYCLES = 8;
+  localparam int ORDER_CORE_CYCLES = 3;
+  localparam int ORDER_POSITIONS = 100;
+  // sts_busy is watched this many edges past E, and a case gives up after the longer count
+  localparam int ORDER_LOW_EDGES = 12;
+  localparam int ORDER_WAIT_EDGES = 400;
 
   localparam real FAB_PERIOD_NS = 2.5;
   localparam int POSITIONS = 13440;
@@ -114,6 +136,26 @@ module pusch_drm_grade_tb;
     int waits;
     realtime done_time;
   } result_t;
+
+  // One fab_clk edge of the busy order runs, every value as sampled at the edge
+  typedef struct {
+    int cycle;
+    realtime at;
+    bit busy;
+    bit irq;
+    logic [6:0] events;
+    logic [15:0] count;
+    logic [6:0] strobes;
+    logic [4:0][15:0] stages;
+  } edge_t;
+
+  typedef enum int {
+    ORDER_DONE,
+    ORDER_SHORT,
+    ORDER_DROPPED,
+    ORDER_LONG,
+    ORDER_DESC
+  } order_kind_t;
 
   typedef enum int {
     DISCARD,
@@ -187,6 +229,78 @@ module pusch_drm_grade_tb;
     .scan_out(scan_out)
   );
 
+  // White-box view of the crossings for the busy order runs: the first stage of each synchronizer, the core
+  // register that feeds it, the event strobes that EVENTS takes and the value that CB_COUNT reads. The probes are
+  // built only with GRADE_PROBES defined, because sign-off also builds this bench on a flattened copy of the design
+  // for its mutants, where these names do not exist; without them the runs check the ports alone.
+  localparam int DONE_SYNC = 0;
+  localparam int CB_SYNC = 1;
+  localparam int DESC_SYNC = 2;
+  localparam int BUSY_SYNC = 3;
+  localparam int POINTER_SYNC = 4;
+  logic [15:0] done_stage;
+  logic [2:0] cb_stage;
+  logic [2:0] desc_stage;
+  logic [3:0] pointer_stage;
+  logic busy_stage;
+  logic [15:0] done_source;
+  logic [2:0] cb_source;
+  logic [2:0] desc_source;
+  logic busy_source;
+  logic [3:0] pointer_source;
+  logic [6:0] events_register;
+  logic [15:0] count_register;
+  logic [6:0] event_strobes;
+
+`ifdef GRADE_PROBES
+  localparam bit PROBES = 1;
+  assign busy_stage = dut.u_event_sync.u_sync_core_busy.meta;
+  assign done_source = dut.u_event_sync.done_gray;
+  assign cb_source = dut.u_event_sync.cb_gray;
+  assign desc_source = dut.u_event_sync.desc_gray;
+  assign busy_source = dut.u_event_sync.busy_q;
+  assign pointer_source = dut.u_desc_queue.read_gray;
+  assign events_register = dut.u_ahb_regs.events_word;
+  assign count_register = dut.u_ahb_regs.fab_cb_count - dut.u_ahb_regs.count_base;
+  assign event_strobes = {dut.u_ahb_regs.fab_cb_long, 1'b0, dut.u_ahb_regs.fab_cb_short,
+                          dut.u_ahb_regs.fab_desc_dropped, dut.u_ahb_regs.fab_cb_dropped, 1'b0,
+                          dut.u_ahb_regs.fab_cb_done};
+
+  // Bit by bit, because plain Verilator 5.046 stops with an internal error (V3Scope, varref scope) when a generate
+  // loop of these references feeds a signal that the class reads
+  assign done_stage = {dut.u_event_sync.g_done[15].u_sync_done_count.meta,
+                       dut.u_event_sync.g_done[14].u_sync_done_count.meta,
+                       dut.u_event_sync.g_done[13].u_sync_done_count.meta,
+                       dut.u_event_sync.g_done[12].u_sync_done_count.meta,
+                       dut.u_event_sync.g_done[11].u_sync_done_count.meta,
+                       dut.u_event_sync.g_done[10].u_sync_done_count.meta,
+                       dut.u_event_sync.g_done[9].u_sync_done_count.meta,
+                       dut.u_event_sync.g_done[8].u_sync_done_count.meta,
+                       dut.u_event_sync.g_done[7].u_sync_done_count.meta,
+                       dut.u_event_sync.g_done[6].u_sync_done_count.meta,
+                       dut.u_event_sync.g_done[5].u_sync_done_count.meta,
+                       dut.u_event_sync.g_done[4].u_sync_done_count.meta,
+                       dut.u_event_sync.g_done[3].u_sync_done_count.meta,
+                       dut.u_event_sync.g_done[2].u_sync_done_count.meta,
+                       dut.u_event_sync.g_done[1].u_sync_done_count.meta,
+                       dut.u_event_sync.g_done[0].u_sync_done_count.meta};
+  assign cb_stage = {dut.u_event_sync.g_event[2].u_sync_cb_count.meta,
+                     dut.u_event_sync.g_event[1].u_sync_cb_count.meta,
+                     dut.u_event_sync.g_event[0].u_sync_cb_count.meta};
+  assign desc_stage = {dut.u_event_sync.g_event[2].u_sync_desc_count.meta,
+                       dut.u_event_sync.g_event[1].u_sync_desc_count.meta,
+                       dut.u_event_sync.g_event[0].u_sync_desc_count.meta};
+  assign pointer_stage = {dut.u_desc_queue.g_sync[3].u_sync_read_ptr.meta,
+                          dut.u_desc_queue.g_sync[2].u_sync_read_ptr.meta,
+                          dut.u_desc_queue.g_sync[1].u_sync_read_ptr.meta,
+                          dut.u_desc_queue.g_sync[0].u_sync_read_ptr.meta};
+`else
+  localparam bit PROBES = 0;
+  assign {done_stage, cb_stage, desc_stage, pointer_stage, busy_stage} = '0;
+  assign {done_source, cb_source, desc_source, busy_source, pointer_source} = '0;
+  assign {events_register, count_register, event_strobes} = '0;
+`endif
+
   // Run control
   string test;
   int unsigned seed;
@@ -248,6 +362,7 @@ module pusch_drm_grade_tb;
   int busy_last_word;
   realtime busy_idle_time;
   int sts_irq_rise;
+  bit order_log_on;
 
   // Crossings delayed by the bench's synchronizer model: their names and the delay
   string late_crossings;
@@ -742,6 +857,7 @@ module pusch_drm_grade_tb;
     // Core side: sample at the rising edge, drive at the falling edge
     static task core_sample();
       core_cycle++;
+      if (order_log_on) order_core_sample();
       if (busy_last_word > 0 && core_cycle == busy_last_word + BUSY_IDLE_CORE_EDGES) begin
         realtime now = $realtime;
         busy_idle_time = now;
@@ -930,6 +1046,7 @@ module pusch_drm_grade_tb;
         busy_edge_times.push_back(now);
       end
       if (sts_irq_rise == 0 && sts_irq === 1'b1) sts_irq_rise = fab_cycle;
+      if (order_log_on) order_fab_sample();
 
       if (data_valid) begin
         if (data_access.to_dut) begin
@@ -1286,11 +1403,13 @@ module pusch_drm_grade_tb;
     core_reset_cycles = int'($floor(RESET_MIN_NS / period_ns + 0.5));
     $display("period %0.3f ns: core reset %0d cycles (%0.2f ns), fabric reset %0d cycles (%0.1f ns)", period_ns,
              core_reset_cycles, core_reset_cycles * period_ns, FAB_RESET_CYCLES, FAB_RESET_CYCLES * FAB_PERIOD_NS);
-    watchdog_us = test inside {"busy_bind", "count_reset", "done_reset_end", "tag_reset_end"} ? 2000.0 : 400.0;
+    watchdog_us = test inside {"busy_bind", "count_reset", "done_reset_end", "tag_reset_end", "busy_done", "busy_short",
+                               "busy_dropped", "busy_long", "busy_desc", "long_late"} ? 2000.0 : 400.0;
     core_cycle = 0;
     fab_cycle = 0;
     fab_phase_request = 0;
     busy_log_on = 0;
+    order_log_on = 0;
     busy_watch_tag = -1;
     busy_last_word = 0;
     late_crossings = "";
@@ -1325,6 +1444,12 @@ module pusch_drm_grade_tb;
       "count_reset": steps::run_count_reset();
       "done_reset_end": steps::run_reset_end(0);
       "tag_reset_end": steps::run_reset_end(1);
+      "busy_done": steps::run_busy_order(ORDER_DONE);
+      "busy_short": steps::run_busy_order(ORDER_SHORT);
+      "busy_dropped": steps::run_busy_order(ORDER_DROPPED);
+      "busy_long": steps::run_busy_order(ORDER_LONG);
+      "busy_desc": steps::run_busy_order(ORDER_DESC);
+      "long_late": steps::run_long_late();
       default: fail($sformatf("unknown test %s", test));
     endcase
     steps::check_quiet("end of run");

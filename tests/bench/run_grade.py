@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Runs the grade testbench at each core period with the plusargs of its sign-off entry, and fails on any miss.
 With --late, the bench built with the delaying synchronizer model runs with the named crossings one core period
-plus a margin late."""
+plus a margin late; --set gives runs and their late crossings for several sets at once."""
 
 import argparse
 import subprocess
@@ -35,8 +35,10 @@ def run(bench, plusargs, period, out, late, margin_ps):
             status = "timeout"
     seconds = time.monotonic() - start
     lines = [line.rstrip() for line in log.read_text(errors="replace").splitlines() if line.strip()]
+    sweeps = [line for line in lines if line.startswith("SWEEP ")]
     verdicts = [line for line in lines if line.startswith("BENCH ")]
     errors = [line for line in lines if "BENCH FAIL" in line or "%Error" in line or "Assertion failed" in line]
+    errors += [line for line in sweeps if "probes not built" in line]
 
     # Every named crossing must have found its synchronizer
     for crossing in late.split(",") if late else []:
@@ -46,7 +48,17 @@ def run(bench, plusargs, period, out, late, margin_ps):
     detail = "BENCH PASS" if passed else (errors[0] if errors else f"no verdict, exit {status}")
     if len(errors) > 2:
         detail += f" (and {len(errors) - 2} more misses, see {log})"
-    return name, passed, seconds, detail
+    return name, passed, seconds, detail, sweeps
+
+
+def runs_of(runs, tests, config):
+    if not tests:
+        return runs
+    chosen = [plusargs for plusargs in runs if any(f"+test={test}" in plusargs.split() for test in tests)]
+    missing = [test for test in tests if not any(f"+test={test}" in plusargs.split() for plusargs in chosen)]
+    if missing:
+        sys.exit(f"{config}: no run of {', '.join(missing)}")
+    return chosen
 
 
 def main():
@@ -60,22 +72,28 @@ def main():
     parser.add_argument("--tests", nargs="+", help="only the runs of these tests")
     parser.add_argument("--late", help="crossings to delay, as core_busy,core_reset")
     parser.add_argument("--late-margin-ps", type=int, default=0, help="delay over one core period")
+    parser.add_argument("--set", nargs=2, action="append", metavar=("TESTS", "LATE"),
+                        help="runs of these tests (comma separated) with these crossings late")
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
     runs = plusargs_of(args.config, args.top)
-    if args.tests:
-        runs = [plusargs for plusargs in runs if any(f"+test={test}" in plusargs.split() for test in args.tests)]
-        missing = [test for test in args.tests if not any(f"+test={test}" in plusargs.split() for plusargs in runs)]
-        if missing:
-            sys.exit(f"{args.config}: no run of {', '.join(missing)}")
-    jobs = [(plusargs, period) for period in args.periods for plusargs in runs]
+    if args.set and (args.tests or args.late):
+        sys.exit("give either --set or --tests and --late")
+    sets = [(tests.split(","), late) for tests, late in args.set] if args.set else [(args.tests, args.late)]
+    tests = [test for chosen, _ in sets for test in chosen or []]
+    if len(tests) != len(set(tests)):
+        sys.exit("a test in two sets")
+    jobs = [(plusargs, period, late) for chosen, late in sets for period in args.periods
+            for plusargs in runs_of(runs, chosen, args.config)]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda job: run(args.bench, job[0], job[1], args.out, args.late, args.late_margin_ps),
+        results = list(pool.map(lambda job: run(args.bench, job[0], job[1], args.out, job[2], args.late_margin_ps),
                                 jobs))
-    for name, passed, seconds, detail in results:
+    for name, passed, seconds, detail, sweeps in results:
         print(f"{'PASS' if passed else 'FAIL'}  {name:32s} {seconds:6.2f} s  {detail}")
-    failed = sum(not passed for _, passed, _, _ in results)
+        for line in sweeps:
+            print(f"      {line}")
+    failed = sum(not result[1] for result in results)
     print(f"grade bench: {len(results) - failed} of {len(results)} runs passed")
     return 1 if failed else 0
 
