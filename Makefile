@@ -112,9 +112,12 @@ $(BUILD)/%.slow.spef $(BUILD)/%.fast.spef: $(BUILD)/%.odb flow/extract.tcl
 FINAL := $(BUILD)/final/$(DESIGN)
 $(STAMPS)/eco: $(BUILD)/5_3_finish.odb $(BUILD)/5_3_finish.slow.spef flow/eco.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
+# An ECO's views are made by this Makefile with ECO_LAYOUT set, and its final database by its own stage
+ifndef ECO_LAYOUT
 $(FINAL).odb: $(STAMPS)/eco
 	@mkdir -p $(BUILD)/final
 	$(call layout,flow/eco.tcl) > $(BUILD)/6_1_eco.log 2>&1 || (tail -20 $(BUILD)/6_1_eco.log; exit 1)
+endif
 $(FINAL).odb: private export CORNERS := slow fast
 $(FINAL).def $(FINAL).v: $(FINAL).odb ;
 
@@ -230,6 +233,9 @@ signoff: handoff final-report
 
 clean:
 	rm -rf $(BUILD)
+
+# Release 2.2: ECO 2 on release 2.1's final layout
+include eco/eco2.mk
 
 # Landing checks
 include ci.mk
