@@ -1180,8 +1180,8 @@ core's busy crosses on one ``sync_2ff`` with one fabric register behind it, whil
 count, ``fab_cb_count``, the event compare and the EVENTS register. Release 2.2 holds busy for four more ``fab_clk``
 cycles after its sources fall. The sources are those of release 2.1: the queue level, ``queued_q`` and the core's
 busy as the fabric sees it (``fab_core_busy``). The level has to be among them because a descriptor that a first
-beat drops on an idle block raises the core's busy for one core cycle only, which the fabric misses at about a third
-of the clock phases. ``sts_busy`` is held for these events of the work that made the block busy:
+beat drops on an idle block raises the core's busy for one core cycle only, which the fabric sees at only about a
+third of the clock phases. ``sts_busy`` is held for these events of the work that made the block busy:
 
 .. table:: Events covered by busy
 
@@ -1256,33 +1256,43 @@ inverted output of the one before, which the spare flip-flops give without an in
 The ECO
 -------
 
-The fix needs four flip-flops on ``fab_clk`` and six gates, so two spare groups of the fabric columns serve it.
-``spare_g06`` lies 4 um from ``busy_q`` and takes the gates around its D input, and ``spare_g07``, 22 um north in
-the same column, takes the other two stages and the two gates that combine their outputs. Both keep their clock and
-scan connections. The four groups g03, g04, g05 and g08 of the fabric columns stay untouched for a later fix.
+The fix needs four flip-flops on ``fab_clk`` and eight gates, so two spare groups of the fabric columns serve it.
+``spare_g06`` lies 4 um from ``busy_q`` and takes the first two stages and the gates around its D input, and
+``spare_g07``, 17.8 um north in the same column, takes the other two stages. Each group combines its own two stages,
+because a spare flip-flop's output cannot drive the wire to the other group within the 80 ps slew limit (85.2 ps at
+SS on the first trial, where group 7 combined stages 1 and 3). Only a buffer and a NAND2 output cross between the
+groups. Both flip-flop pairs keep their clock and scan connections. The four groups g03, g04, g05 and g08 of the
+fabric columns stay untouched for a later fix.
 
 .. table:: Spare cells used by ECO 2
 
-   ===================  =========  ===========================  ===========================================
+   ===================  =========  ===========================  ==================================================
    cell                 master     function                     inputs
-   ===================  =========  ===========================  ===========================================
+   ===================  =========  ===========================  ==================================================
    ``spare_g06_flop0``  SDFHx1     ``busy_hold1``               D from ``busy_next`` (the old D of ``busy_q``)
    ``spare_g06_flop1``  SDFHx1     ``busy_hold2_n``             D from ``spare_g06_flop0``/QN
-   ``spare_g07_flop0``  SDFHx1     ``busy_hold3``               D from ``spare_g06_flop1``/QN
+   ``spare_g06_buf``    BUFx4      stage 2 to group 7           ``spare_g06_flop1``/QN
+   ``spare_g07_flop0``  SDFHx1     ``busy_hold3``               D from ``spare_g06_buf``
    ``spare_g07_flop1``  SDFHx1     ``busy_hold4_n``             D from ``spare_g07_flop0``/QN
-   ``spare_g07_nand2``  NAND2x1    hold1 or hold3               the QN of stages 1 and 3
-   ``spare_g07_nor2``   NOR2x1     not (hold2 or hold4)         the QN of stages 2 and 4
-   ``spare_g06_inv0``   INVx2      hold2 or hold4               ``spare_g07_nor2``
-   ``spare_g06_aoi22``  AOI22x1    not ``busy_held``            the core reset copy's QN with each of the two
+   ``spare_g06_inv0``   INVx2      ``busy_hold2_n``             ``spare_g06_flop1``/QN
+   ``spare_g06_nand2``  NAND2x1    stage 1 or stage 2           ``spare_g06_flop0``/QN and ``spare_g06_inv0``
+   ``spare_g07_inv0``   INVx2      ``busy_hold4_n``             ``spare_g07_flop1``/QN
+   ``spare_g07_nand2``  NAND2x1    stage 3 or stage 4           ``spare_g07_flop0``/QN and ``spare_g07_inv0``
+   ``spare_g06_oai22``  OAI22x1    not ``busy_held``            the two NAND2 outputs, and the core reset copy's QN
+                                                                on both inputs of the other pair
    ``spare_g06_inv1``   INVx4      not ``busy_next``            ``busy_next``
-   ``spare_g06_nand2``  NAND2x1    D of ``busy_q``              ``spare_g06_inv1`` and ``spare_g06_aoi22``
-   ===================  =========  ===========================  ===========================================
+   ``spare_g06_aoi22``  AOI22x1    D of ``busy_q``              ``spare_g06_inv1`` and ``spare_g06_oai22``, the
+                                                                other pair left on the tie net
+   ===================  =========  ===========================  ==================================================
 
 ``eco/busy_hold_spares.csv`` lists these connections pin by pin. The stage ``flow/eco2.tcl`` reads release 2.1's
 final database, takes each used input off its group's tie net and onto the nets of the table, clears dont_touch on
 the used cells only, and routes the touched nets incrementally on M2 to M7, the flow's signal layers. No cell is
 added, removed, moved or resized, fill included, and no buffer is inserted. The tie cells stay and keep driving the
-inputs of the unused spares.
+inputs of the unused spares and the unused pair of ``spare_g06_aoi22``. The stage stops without writing a database
+when a cell differs from the start, a net is left unrouted, a wire lands on M8 or M9, or the router or the antenna
+check reports a violation. ``make eco2-check`` reads the table against the ECO's netlist and DEF and lists the spares
+used and left in each group.
 
 The ECO's sign-off configurations ``signoff/pusch_drm_eco2_1200mhz.toml`` and ``signoff/pusch_drm_eco2.toml``
 include the unchanged limits of each grade and judge the ECO's layout against release 2.1's:
