@@ -219,16 +219,19 @@ equiv: $(BUILD)/equiv/equivalent
 -include scripts/reports.mk
 include tests/sweep/sweep.mk
 include tests/bench/bench.mk
-# One layout, judged against the limits of both grades. SIGNOFF_FLAGS=--record writes the run's
-# figures to runs/signoff.csv
+# Release 2.1's layout, judged against the limits of both grades, then ECO 2 on it (release 2.2), judged the same
+# way. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 signoff: handoff final-report
 	@status=0; \
-	signoff run signoff/$(DESIGN)_1200mhz.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory grade-bench || status=1; \
-	$(MAKE) --no-print-directory grade-bench-delay || status=1; \
-	$(MAKE) --no-print-directory reports || status=1; \
-	$(MAKE) --no-print-directory lef-compare || status=1; \
+	$(MAKE) --no-print-directory base-compare || status=1; \
+	$(MAKE) --no-print-directory eco2-synth eco2-handoff || status=1; \
+	for config in $(DESIGN)_1200mhz $(DESIGN) $(DESIGN)_eco2_1200mhz $(DESIGN)_eco2; do \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	for target in grade-bench grade-bench-delay eco2-grade-bench eco2-grade-bench-delay reports eco2-reports \
+	    lef-compare eco2-lef-compare mask-compare eco2-check; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
 	exit $$status
 
 clean:

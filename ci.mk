@@ -15,10 +15,17 @@ ci:
 	step grade-bench $(MAKE) --no-print-directory grade-bench; \
 	step grade-bench-delay $(MAKE) --no-print-directory grade-bench-delay; \
 	step function-1100mhz signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/function-1100mhz; \
+	step eco2-source $(MAKE) --no-print-directory eco2-src; \
+	step eco2-function signoff run signoff/$(DESIGN)_eco2_1200mhz.toml -j $(CI_JOBS) --only $(CI_ONLY) --out $(CI_OUT)/eco2-function; \
+	step eco2-grade-bench $(MAKE) --no-print-directory eco2-grade-bench; \
+	step eco2-grade-bench-delay $(MAKE) --no-print-directory eco2-grade-bench-delay; \
+	step eco2-function-1100mhz signoff run signoff/$(DESIGN)_eco2.toml -j $(CI_JOBS) --only lock,design,bench \
+	    --out $(CI_OUT)/eco2-function-1100mhz; \
 	step placement $(MAKE) --no-print-directory checks; \
 	step equivalence $(MAKE) --no-print-directory equiv; \
 	step early sh -c '$(MAKE) --no-print-directory early-def && \
 	    signoff run signoff/$(DESIGN)_1200mhz.toml -j $(CI_JOBS) --early $(BUILD)/placed.def --out $(CI_OUT)/early'; \
-	grep -h "^SIGNOFF" $(CI_OUT)/function.log $(CI_OUT)/function-1100mhz.log $(CI_OUT)/early.log 2>/dev/null; \
+	grep -h "^SIGNOFF" $(CI_OUT)/function.log $(CI_OUT)/function-1100mhz.log $(CI_OUT)/eco2-function.log \
+	    $(CI_OUT)/eco2-function-1100mhz.log $(CI_OUT)/early.log 2>/dev/null; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -16,7 +16,7 @@ define eco2_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: eco2-src eco2-synth eco2 eco2-handoff eco2-reports eco2-check base-compare
+.PHONY: eco2-src eco2-synth eco2 eco2-handoff eco2-reports eco2-check eco2-lef-compare base-compare
 
 # Patched copy of the sources, with design descriptions whose paths point into it
 $(ECO2)/stamps/src: $(ECO2_PATCHES) design.json design_1100mhz.json \
@@ -67,6 +67,11 @@ eco2-handoff: $(ECO2_FINAL).odb
 	$(ECO2_MAKE) handoff final-report
 eco2-reports: eco2-handoff $(ECO2_SRC)/design.json
 	$(ECO2_MAKE) REPORTS=$(ECO2)/reports STITCH_LOG=$(BUILD)/3_2_scan_stitch.log RTL_FILES="$(ECO2_RTL)" reports
+
+# The ECO's abstract against release 1.1's and release 2.1's
+eco2-lef-compare: eco2-handoff $(RELEASE11_LEF)
+	python3 scripts/lef_compare.py $(RELEASE11_LEF) $(ECO2_FINAL).lef
+	python3 scripts/lef_compare.py $(FINAL).lef $(ECO2_FINAL).lef
 
 # The table's connections in the ECO's netlist and DEF as they stand, and every other spare on its tie
 eco2-check:

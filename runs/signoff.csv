@@ -33,3 +33,37 @@ pusch_drm_1200mhz,setup_slack_ns,0.037757
 pusch_drm_1200mhz,synth_cells,52071
 pusch_drm_1200mhz,timed_endpoints,52474
 pusch_drm_1200mhz,wire_length_um,579709
+pusch_drm_eco2,bench_llr_rate_norep,16
+pusch_drm_eco2,bench_llr_rate_norep_stream,14.84
+pusch_drm_eco2,bench_llr_rate_rep_stream,8.88
+pusch_drm_eco2,bench_llr_rate_rep_worst,7.75
+pusch_drm_eco2,cell_area_um2,11313.1
+pusch_drm_eco2,core_area_um2,37774
+pusch_drm_eco2,die_area_um2,39573.8
+pusch_drm_eco2,excepted_endpoints,584
+pusch_drm_eco2,exceptions,10
+pusch_drm_eco2,hold_slack_ns,0.008389
+pusch_drm_eco2,max_delays_ns,10.909
+pusch_drm_eco2,period_ns,0.909
+pusch_drm_eco2,power_mw,94.4665
+pusch_drm_eco2,setup_slack_ns,0.113757
+pusch_drm_eco2,synth_cells,51399
+pusch_drm_eco2,timed_endpoints,52482
+pusch_drm_eco2,wire_length_um,579795
+pusch_drm_eco2_1200mhz,bench_llr_rate_norep,16
+pusch_drm_eco2_1200mhz,bench_llr_rate_norep_stream,14.84
+pusch_drm_eco2_1200mhz,bench_llr_rate_rep_stream,8.88
+pusch_drm_eco2_1200mhz,bench_llr_rate_rep_worst,7.75
+pusch_drm_eco2_1200mhz,cell_area_um2,11313.1
+pusch_drm_eco2_1200mhz,core_area_um2,37774
+pusch_drm_eco2_1200mhz,die_area_um2,39573.8
+pusch_drm_eco2_1200mhz,excepted_endpoints,584
+pusch_drm_eco2_1200mhz,exceptions,10
+pusch_drm_eco2_1200mhz,hold_slack_ns,0.008389
+pusch_drm_eco2_1200mhz,max_delays_ns,10.833
+pusch_drm_eco2_1200mhz,period_ns,0.833
+pusch_drm_eco2_1200mhz,power_mw,102.892
+pusch_drm_eco2_1200mhz,setup_slack_ns,0.037757
+pusch_drm_eco2_1200mhz,synth_cells,51399
+pusch_drm_eco2_1200mhz,timed_endpoints,52482
+pusch_drm_eco2_1200mhz,wire_length_um,579795
