@@ -617,3 +617,139 @@ was found in the RTL. The findings were in the testbench and the documents.
      - low
      - Added (integration notes, section Ports and registers against release 2.0).
      - closed
+
+Release 2.2
+-----------
+
+Release 2.1 was reviewed after its release run, and a functional probe of its RTL against the interface description
+found no fault and one gap between the documents (Q1). The plan for release 2.2, which closes P4 in the hardware as a
+metal-only ECO on release 2.1's layout, was then reviewed from the requirements and the released project (X1 to X5).
+Each row names the run or test that covers it. The busy runs are those of the grade's testbench on the patched copy
+of the sources (``make eco2-grade-bench`` and ``make eco2-grade-bench-delay``), which place the cause at every 25 ps
+position of a ``fab_clk`` period at 833 and 909 ps and fail on release 2.1's RTL.
+
+.. list-table:: Findings on release 2.1 and the release 2.2 plan
+   :header-rows: 1
+   :widths: 4 40 7 41 8
+
+   * - id
+     - failing case
+     - severity
+     - answer
+     - status
+   * - Y1
+     - Against release 2.0 the decoder outputs lost 17 ps of setup slack and the AHB-Lite inputs 50 ps, causes not
+       traced.
+     - low
+     - Traced to their paths in run record release-2.2. The decoder output's worst path is the same register in both
+       releases, whose flip-flop synthesis mapped to LVT instead of SLVT (16.4 ps), with the reference register of
+       the output delays moved 7.9 ps earlier by the tree change. The AHB-Lite path's address decode was mapped into
+       slower gates (52 ps). No base change.
+     - closed
+   * - Y2
+     - Global route ended with 9 gcell edges over the adjusted capacity against 2, not investigated.
+     - low
+     - Located in run record release-2.2: each edge is one track over, at power via stacks in the south strip, in
+       the band below slices 1 and 2 and over slice 0's pin edge. Two have no free track in the routed layout, and
+       detailed routing is clean. ECO 2's spares lie far from all of them.
+     - closed
+   * - Y3
+     - The DRC deck judged 84 of 420 windows, and the ECO reroutes nets.
+     - low
+     - Two more draws of the deck with other seeds on the ECO's layout, recorded in run record release-2.2.
+     - closed
+   * - Q1
+     - The specification's register map says CB_COUNT counts since the last core reset, while the interface
+       description and the RTL clear it at a fabric reset too.
+     - low
+     - The register map's row now says since the last core or fabric reset.
+     - closed
+   * - X1
+     - The draft held busy for CB_LONG too, but an extra beat can come at any time after the drain, on an idle
+       block.
+     - high
+     - CB_LONG is covered only where the extra beat is taken before the last word is handed over
+       (``busy_long``). Run ``long_late`` sends the extra beat after busy fell and checks that busy stays low and
+       CB_LONG shows.
+     - closed
+   * - X2
+     - A delayed bench that delays the core's busy passes a hold one cycle short, since the count can arrive up to
+       160 ps after busy at the crossings' bound.
+     - high
+     - The specification gives the inequality H >= 3 + ceil((T_max + 2 t_skew + t_w - T_core) / T_fab), so H = 4.
+       The delayed set of the busy runs delays the three counts by a core period plus 160 ps and leaves busy on time.
+       The fault with the hold one stage short passes every zero-delay busy run and fails ``busy_done``,
+       ``busy_short``, ``busy_dropped`` and ``busy_long`` in the delayed set (a fault of both ECO configurations).
+     - closed
+   * - X3
+     - A dropped descriptor on an idle block raises the core's busy for one core cycle, which the fabric samples at
+       only about a third of the phases (34 of 102 positions at 833 ps), so a hold fed from the core's busy alone
+       never starts.
+     - medium
+     - The hold is fed from the queue level, ``queued_q`` and the core's busy. Run ``busy_desc``.
+     - closed
+   * - X4
+     - A fall exactly at the edge at which EVENTS shows CB_DONE leaves a reader that samples ``sts_busy`` low without
+       ``sts_irq``.
+     - medium
+     - Busy falls no earlier than the edge at which ``sts_irq`` rises. Every busy run checks ``sts_irq`` for its
+       enabled event at the first edge that samples ``sts_busy`` low, and that E - S is at least 2.
+     - closed
+   * - X5
+     - A sweep over one core period of the fabric edge's offset covers only a third of the relative positions of a
+       case whose core timeline is fixed.
+     - medium
+     - Each busy run steps the phase over a core period at each of three consecutive core cycles of the cause and
+       fails unless all 100 positions of a ``fab_clk`` period were met. Each reports the orders of the two
+       synchronizers met (no delay: the count first or at the same edge, counts delayed: the same edge or busy
+       first) and fails where an order that its set can give was not met.
+     - closed
+
+The patched RTL, the ECO's gates and the documents were then reviewed with the job of breaking them, from the
+requirements and the plan, with a testbench of the reviewer's own that swept every 25 ps position of a ``fab_clk``
+period at three core shifts with no delay, with the counts late and with busy and the read pointer late, at both
+periods (7,200 cases each), and the resets in 100 ps steps (11,200 cases). No case broke the order outside the resets,
+and a hold of three stages failed 385 of the counts-late cases. The gates of the connection table were simulated
+against the RTL's equations for 20,000 random cycles and matched. The findings were in the documents.
+
+.. list-table:: Findings on release 2.2's change
+   :header-rows: 1
+   :widths: 4 40 7 41 8
+
+   * - id
+     - failing case
+     - severity
+     - answer
+     - status
+   * - Z1
+     - The specification's table of spares still described the first connection table, whose flip-flop outputs
+       crossed to the other group (and missed the slew limit), after the table changed.
+     - medium
+     - The specification's table and text now follow ``eco/busy_hold_spares.csv``, which ``make eco2-check`` holds
+       against the ECO's netlist and DEF.
+     - closed
+   * - Z2
+     - A core reset 7 to 12 core cycles after the last word: busy falls, without the hold, at the edge at which
+       EVENTS shows CB_DONE, so ``sts_irq`` rises one edge after busy fell (139 of 1,250 cases).
+     - low
+     - The interface description states it as an exception of the core reset.
+     - closed
+   * - Z3
+     - A fabric reset that ends within about 11 ns after the last word: busy stays low through the reset and the
+       cycle after it, while CB_DONE shows at edge E + 2 or E + 3.
+     - low
+     - The interface description states it in the fabric reset table and the busy paragraph. The hold stays cleared
+       by the fabric reset, so that busy reads as in release 2.1 from edge E.
+     - closed
+   * - Z4
+     - An extra beat one core cycle before the last word takes the event slot, so CB_DONE and the core's busy come a
+       core cycle later and busy falls at the eighth edge after the fifth core edge at zero delay.
+     - low
+     - The interface description counts from the sixth core edge where an error event moves CB_DONE.
+     - closed
+   * - Z5
+     - The integration notes still told software never to wait for busy.
+     - low
+     - Rewritten for release 2.2 (integration notes, sections Waiting for codeblocks and Ports and registers
+       against release 2.1).
+     - closed

@@ -7,34 +7,41 @@ pusch_drm: integration notes
 on its south edge. The processor carries six instances of it, one per PUSCH pipeline. What the block does at its ports
 and registers is in the interface description, and the reasons are in the specification.
 
-These notes describe release 2.1, one layout for two grades. It is built at 833 ps and signed off twice, against the
-limits of the 1.2 GHz grade (``core_clk`` at 833 ps) and against the unchanged limits of the 1.1 GHz grade (``core_clk``
-at 909 ps), so a faster processor and the existing one take the same views. Release 2.1 keeps the outline, pins, pin
-order and abstract of releases 1.1 and 2.0, and it does what release 2.0 does, with three faults at the clock-domain
-crossings fixed (specification, section Crossing rules). It also carries 552 spare cells in its base layers, so that a
-later functional fix can be a metal-only ECO, and its clock tree and supply grid fix two findings on release 2.0's
-layout. Section Ports and registers against release 2.0 lists every difference that a parent or its software can see.
+These notes describe release 2.2, one layout for two grades. Release 2.2 is release 2.1 with one functional change
+made as a metal-only ECO: ``sts_busy`` and STATUS bit 6 now stay high until the events of the finished work show
+(section Waiting for codeblocks). The ECO rewires 12 of release 2.1's spare cells on M1 to M7 and keeps every cell,
+the base layers, the supply mesh on M8 and M9, the outline, the pins, their order and the abstract of release 2.1. A
+parent that holds release 2.1's base layers takes release 2.2 with new masks for V1 to V6 and M2 to M7 only (section
+Release 2.2's masks). The layout is built at 833 ps and signed off twice, against the limits of the 1.2 GHz grade
+(``core_clk`` at 833 ps) and against the unchanged limits of the 1.1 GHz grade (``core_clk`` at 909 ps), so a faster
+processor and the existing one take the same views. Section Ports and registers against release 2.1 lists every
+difference that a parent or its software can see, and section Ports and registers against release 2.0 what release 2.1
+changed before it.
 
-The figures below were read from the working build of the head at 833 ps, which we call run base-01 here (final DEF
-sha256 dd45b34e). They come from the views that ``make handoff`` wrote in ``build/flow/final``, the flow's final report,
-the project's own reports of the same layout (``make reports``), two timing sessions of our own on it, and the whole
-sign-off of both grades on it. The static drop and the power are in no view and come from those sign-off runs. Figures
-of release 2.0 come from its working build, run grade-04, whose final DEF the release run release-2.0 rebuilt. The
-release run release-2.1 rebuilt the same final DEF from a clean checkout of commit 1d88083, and its sign-off of both
-grades under the release bars read the same slack, drop and power.
+The figures below were read from the working build of the head, which we call run eco2-01 here (release 2.1's final
+DEF rebuilt with sha256 dd45b34e, the ECO's final DEF aa408c9f). They come from the views that ``make eco2-handoff``
+wrote in ``build/eco2/flow/final``, the flow's final report, the project's own reports of the same layout (``make
+eco2-reports``), and the whole sign-off of both grades on the
+ECO's layout. The static drop and the power are in no view and come from those sign-off runs. Figures of release 2.1
+come from run base-01, whose final DEF the release run release-2.1 and run eco2-01 rebuilt, and those of release 2.0
+from run grade-04. The clock tree, the port timing, the grid and the scan chains are release 2.1's, because the ECO
+touched no clock net, no supply and no cell. Where a figure of the ECO's layout differs from release 2.1's, the text
+says so.
 
 Views
 =====
 
-``make handoff`` writes every view below but the clock report into ``build/flow/final``, building the final database
-first where it is missing. Each view also has a target of its own (``make gds``, ``lef``, ``lib``, ``netlist``,
-``spef``, ``sdc``). ``make clock-report`` writes the clock report into ``build/reports/clock.txt``, and ``make reports``
-writes it together with the project's other reports of the same layout. ``make signoff`` rebuilds the layout from the
-RTL and then runs the sign-off of both grades, the grade's own testbench in its plain and delayed builds, the project's
-reports and the LEF comparison. Releases 1.0 and 1.1 are rebuilt from their landing commit ac73a43 with that commit's
+``make eco2-handoff`` writes every view below but the clock report into ``build/eco2/flow/final``, building release
+2.1's final database (``make handoff`` into ``build/flow/final``) and the ECO first where they are missing. Each view also has a target of its own (``make gds``, ``lef``, ``lib``, ``netlist``,
+``spef``, ``sdc``). ``make eco2-reports`` writes the clock report into ``build/eco2/reports/clock.txt``
+together with the project's other reports of the ECO's layout (``make reports`` does the same for release 2.1 in
+``build/reports``). ``make signoff`` rebuilds release 2.1's layout from its RTL, checks that its final DEF is release
+2.1's (``make base-compare``), applies the ECO, and then runs the sign-off of both grades on both layouts, the grade's
+own testbench in its plain and delayed builds on both RTL versions, the project's reports of both layouts, the LEF
+comparisons, the mask comparison and the ECO's own check. Releases 1.0 and 1.1 are rebuilt from their landing commit ac73a43 with that commit's
 own rules.
 
-.. table:: Delivered views of release 2.1
+.. table:: Delivered views of release 2.2
 
    ==================  ==============================  =====================================================
    view                file                            contents
@@ -81,10 +88,11 @@ The outline is release 1.1's and stays frozen. The die is 279.18 x 141.75 um, ar
 has no pins.
 
 ``make lef-compare`` reads release 1.1's abstract, which ``make release11-lef`` rebuilds from commit ac73a43, and
-compares the outline and every pin with the abstract of the current layout. On base-01 the comparison passed (SIZE
-279.18 BY 141.75, 402 pins, 428 pin shapes), and the abstract is release 1.1's and release 2.0's byte for byte (sha256
-f0751361). A parent that holds release 1.1 or 2.0 therefore takes release 2.1 into the same slot with the same pin
-access and grid connection. The spare cells and the new grid straps lie under the abstract's blockage and change
+compares the outline and every pin with the abstract of release 2.1's layout, and ``make eco2-lef-compare`` compares
+release 2.2's abstract with release 1.1's and release 2.1's. On eco2-01 both comparisons passed (SIZE 279.18 BY
+141.75, 402 pins, 428 pin shapes), and the abstract is release 1.1's, 2.0's and 2.1's byte for byte (sha256 f0751361).
+A parent that holds release 1.1, 2.0 or 2.1 therefore takes release 2.2 into the same slot with the same pin access
+and grid connection. The spare cells and the new grid straps lie under the abstract's blockage and change
 nothing in it.
 
 .. table:: Pins (x and y from the southwest corner of the die)
@@ -438,6 +446,59 @@ have no path in the block either. A parent gives up at most 2.8 ps of setup and 
 block's own timing, where release 2.0 gave up 7.0 ps of setup at ``ahb_hready``. The check times the views in the
 ``func`` mode at 833 ps. It was not run at 909 ps, where the views are the same files.
 
+Ports and registers against release 2.1
+=======================================
+
+Release 2.2 has release 2.1's ports, pins, register map and cycle counts, apart from the fall of busy. The interface
+description gives the exact figures (section Events). The grade's testbench checks the new order at every 25 ps
+position of a ``fab_clk`` period at both periods (runs ``busy_done``, ``busy_short``, ``busy_dropped``,
+``busy_long`` and ``busy_desc``), also with the counts delayed by a core period plus 160 ps, and checks that a late
+CB_LONG leaves busy low (``long_late``).
+
+.. list-table:: Differences at the ports and registers, release 2.1 against release 2.2
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - item
+     - release 2.1
+     - release 2.2
+   * - ``sts_busy`` and STATUS bit 6 after the last word
+     - fall at the third ``fab_clk`` edge after the fifth ``core_clk`` edge that follows the handshake (the fourth at
+       the crossing bound), up to two edges before EVENTS shows CB_DONE
+     - fall at the seventh edge (the eighth at the bound), no earlier than the edge at which ``sts_irq`` rises for
+       the last covered event and no later than the fifth edge after EVENTS shows it
+   * - events covered by busy
+     - none
+     - CB_DONE with CB_COUNT counting it, CB_SHORT, CB_DROPPED, DESC_DROPPED also on an idle block, and CB_LONG
+       where the extra beat comes before the last word leaves
+   * - ``sts_busy`` after a dropped descriptor on an idle block
+     - falls at the third ``fab_clk`` edge after the one that takes the read pointer, one edge before DESC_DROPPED
+       shows or at the same edge
+     - falls three to five edges after DESC_DROPPED shows
+   * - ``sts_busy`` rise after a PUSH, at a core reset and during a fabric reset
+     - high from edge P + 1, low no later than 6 ``fab_clk`` cycles after a core reset's edge R, low through the
+       first cycle after a fabric reset's edge E
+     - unchanged
+   * - CB_COUNT
+     - cleared by either reset (the specification's register map said by a core reset only)
+     - unchanged, the specification corrected
+   * - software rule for the end of work
+     - wait for CB_DONE or for CB_COUNT to change, never for busy
+     - busy falling may be taken as the end of the work (section Waiting for codeblocks)
+   * - flip-flops in the layout
+     - 12,233, of them 96 spare flip-flops with D tied low
+     - the same cells. Four spare flip-flops (``spare_g06_flop0``, ``spare_g06_flop1``, ``spare_g07_flop0``,
+       ``spare_g07_flop1``) hold the busy hold and capture it in scan capture cycles
+   * - scan chains
+     - 799 on ``core_clk``, 523 and 524 on ``fab_clk``
+     - unchanged, the same order
+   * - hand-off SDC
+     - ``fab_clk`` reference register ``u_desc_queue.g_sync[3].u_sync_read_ptr.q`` at 99.6 ps early
+     - ``u_desc_queue.entries[1][46]`` at 99.7 ps early, so the AHB-Lite and status port delays move by 0.1 ps
+   * - outline, pins, pin order, abstract, supply mesh, base layers
+     - release 1.1's abstract, release 2.1's base
+     - unchanged, the same LEF file, the same cells in the same places
+
 Ports and registers against release 2.0
 =======================================
 
@@ -536,7 +597,9 @@ The chains hold 12,233 flops, 99 more than in release 2.0 (the 96 spare flip-flo
 crossing fixes), whose chains held 792 to 793 flops on ``core_clk`` and 516 and 517 on ``fab_clk``. Test patterns of
 release 2.0 therefore do not fit release 2.1 and must be generated again from its netlist. The 96 spare flip-flops are
 stitched by place like any other scan flop, and we counted them in each chain by tracing the final netlist. A spare
-flip-flop captures 0 from its tied D in every capture cycle. A chain inverts its data when its length is odd, because it
+flip-flop captures 0 from its tied D in every capture cycle, apart from the four that release 2.2 uses for the busy
+hold, which capture its stages. Release 2.2 keeps every chain and its order, so test patterns of release 2.1 fit it,
+with new expected values at those four flops and at ``u_ahb_regs.busy_q``. A chain inverts its data when its length is odd, because it
 passes through inverting scan outputs. The stitch (``3_2_scan_stitch.log`` of the flow) and the shift simulation agree
 on every length. ``make scan-sim`` shifts a pattern through every chain of the final netlist and lists each chain's
 length and whether it inverts.
@@ -563,7 +626,33 @@ the frozen table of such an ECO (section Spare cells). What a parent needs to kn
 A metal-only ECO on release 2.1 keeps the base layers, the outline, the pins and their order, and freezes the supply
 mesh on M8 and M9 with the V7 and V8 vias, so it rewires M1 to M7 only. The parent keeps its LEF abstract and grid
 connection, and takes new GDS, netlist, SPEF, Liberty and SDC views from the ECO, which is signed off at both grades on
-its own.
+its own. Release 2.2 is the first such ECO.
+
+Release 2.2's masks
+===================
+
+ECO 2 uses 12 spare cells of two groups in the fabric columns, next to ``u_ahb_regs.busy_q``, and leaves the rest on
+their ties. ``make eco2-check`` reads the connection table (``eco/busy_hold_spares.csv``) against the ECO's netlist and
+DEF and lists the spares of each group.
+
+.. table:: Spare cells used and left, run eco2-01 (``make eco2-check``)
+
+   ====================================  ======  =====  ==========================================================
+   region                                groups  used   left on their ties
+   ====================================  ======  =====  ==========================================================
+   fabric columns, ``spare_g06``         1       8      ``icg``, ``nor2``, ``xor2`` (and the AOI22's second pair)
+   fabric columns, ``spare_g07``         1       4      ``inv1``, ``buf``, ``nor2``, ``aoi22``, ``oai22``, ``xor2``
+   fabric columns, g03, g04, g05, g08    4       0      all 42, among them 8 flip-flops on ``fab_clk``
+   core region (``core_clk``)            42      0      all 441, among them 84 flip-flops
+   ====================================  ======  =====  ==========================================================
+
+The used cells are ``spare_g06_flop0``, ``flop1``, ``buf``, ``inv0``, ``inv1``, ``nand2``, ``oai22`` and ``aoi22``,
+and ``spare_g07_flop0``, ``flop1``, ``inv0`` and ``nand2``. The ECO moved, added, removed and resized no cell of the
+523,555 in the DEF (fill included) and rerouted 16 nets, all of them nets that the table names, on M2 to M7. No clock net
+changed. ``make mask-compare`` compares release 2.1's GDS with release 2.2's cell by cell and layer by layer. It found
+V1 to V6 and M2 to M7 changed, and M1 with vias added and removed inside its existing shapes only, so the M1 mask is
+unchanged. No front-end layer, no cell, and neither M8, M9, V7 nor V8 differs. The parent therefore orders new masks for
+V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7.
 
 Descriptor rules for software
 =============================
@@ -598,14 +687,22 @@ of the codeblocks that are sent again, and the tag rule discards any descriptor 
 Waiting for codeblocks
 ======================
 
-Software that waits for a codeblock to finish waits for CB_DONE (EVENTS bit 0, through ``sts_irq`` if IRQ_ENABLE bit 0
-is set) or for CB_COUNT to change. It must never take ``sts_busy`` or STATUS bit 6 falling as the end of the work. Busy
-and CB_DONE cross into the fabric domain separately, and busy can fall first, both within their bounds. For example,
-after the last word of the last queued codeblock ``sts_busy`` falls at the third ``fab_clk`` edge after the fifth
-``core_clk`` edge, within about 12 ns at 833 ps, while CB_DONE may show as late as 8 ``fab_clk`` cycles (20 ns) after
-the handshake. A driver that reads EVENTS as soon as busy falls can therefore miss the last CB_DONE. CB_COUNT counts a
-codeblock no later than EVENTS shows its CB_DONE, so either one can be polled. The same holds for release 2.0, and
-release 2.1 changes nothing in it.
+In release 2.2 software and the parent's logic may take ``sts_busy`` or STATUS bit 6 falling as the end of the work
+that made the block busy. By the first ``fab_clk`` edge that samples busy low, EVENTS shows every covered event of that
+work, CB_COUNT counts its codeblocks, and ``sts_irq`` is high for any covered event enabled in IRQ_ENABLE. A sequencer
+in the parent that waits for ``sts_busy`` low and then reads CB_COUNT, or samples ``sts_irq`` at the same edge, sees
+the codeblock as done. The covered events are CB_DONE, CB_SHORT, CB_DROPPED, DESC_DROPPED and, where the extra beat
+comes before the codeblock's last word leaves, CB_LONG. For example, after the last word of the last queued codeblock
+``sts_busy`` falls at the seventh ``fab_clk`` edge after the fifth ``core_clk`` edge, within about 22 ns after the
+handshake at 833 ps, and one to three edges after EVENTS shows CB_DONE.
+
+Three cases are not covered. An extra beat after the drain has ended raises CB_LONG on an idle block at any later
+time, with busy low. Work cut off by a core reset reports nothing, and a codeblock whose last word was taken in the 10
+ns before the core reset can show CB_DONE as late as the edge at which busy falls. Work that ends in the last 11 ns or
+so of a fabric reset shows CB_DONE at edge E + 2 or E + 3 with busy low, because the reset holds busy low and ends the
+hold. Software that also runs on release 2.1 or 2.0, where busy can fall up to two cycles before CB_DONE shows, waits
+for CB_DONE or for CB_COUNT to change instead, which release 2.2 allows as well. CB_COUNT counts a codeblock no later
+than EVENTS shows its CB_DONE, so either one can be polled.
 
 Long codeblocks
 ===============
@@ -657,10 +754,12 @@ reset pins act on that instance alone.
 Views read for these notes
 ==========================
 
-We read every view of base-01 as ``make handoff`` wrote it in ``build/flow/final`` (final DEF sha256 dd45b34e, LEF
-f0751361, slow Liberty b40f93e0, fast Liberty 71873db4, netlist 28f530c3, GDS 734c30be, both SPEF a1cb6c46, SDC
-2c0ab599 at 1.2 GHz, 8b47d962 at 1.1 GHz and cb785747 for ``shift``), together with the project's own reports that
-``make reports`` wrote on the same layout into ``build/reports``.
+We read every view of eco2-01 as ``make eco2-handoff`` wrote it in ``build/eco2/flow/final`` (final DEF sha256
+aa408c9f, LEF f0751361, slow Liberty a3840892, fast Liberty 7d1cf52f, netlist 9e66847a, GDS 2a609a2d, both SPEF
+bc7dc209, SDC a3dceb0e at 1.2 GHz, 0ed8bd8e at 1.1 GHz and 7e3a4eff for ``shift``), together with the project's own
+reports that ``make eco2-reports`` wrote on the same layout into ``build/eco2/reports``, the ECO's own check and the
+mask comparison. Release 2.1's views of base-01 (final DEF dd45b34e, slow Liberty b40f93e0, netlist 28f530c3, GDS
+734c30be) were read as in release 2.1's notes, and the rebuilt base of eco2-01 has the same final DEF.
 
 .. list-table:: What was read and checked in each view
    :header-rows: 1
@@ -680,7 +779,8 @@ f0751361, slow Liberty b40f93e0, fast Liberty 71873db4, netlist 28f530c3, GDS 73
    * - LEF abstract
      - The outline and every pin against release 1.1's abstract (the comparison of ``make lef-compare``, run on the
        built files), and the file's sha256 against release 1.1's.
-     - Passed (402 pins, 428 pin shapes), and the file is release 1.1's and release 2.0's byte for byte.
+     - Passed against release 1.1's and release 2.1's (402 pins, 428 pin shapes, ``make eco2-lef-compare``), and
+       the file is release 1.1's, 2.0's and 2.1's byte for byte.
    * - Liberty, SS and FF
      - The view sessions' logs, the ``minimum_period`` and clock tree path arcs, the pins, and ``make view-check``.
      - 768 delay tables scaled to the derated arrivals and no check table raised at either corner, 402 pins,
@@ -695,22 +795,28 @@ f0751361, slow Liberty b40f93e0, fast Liberty 71873db4, netlist 28f530c3, GDS 73
        final DEF, both resets from X with ``make xreset-sim`` on the RTL and the netlist, and the SPEF's header and
        units.
      - Every chain shifted, with the lengths and inversions given under Scan. 552 spare cells in 48 groups, all
-       FIXED. Neither the RTL nor the netlist had an unknown control output in 800 samples after the resets. The
-       two SPEF are the same file.
+       FIXED, 12 of them rewired as the ECO's table says and the rest on their ties (``make eco2-check``). Neither
+       the patched RTL nor the netlist had an unknown control output in 800 samples after the resets. The two SPEF
+       are the same file.
 
-The whole sign-off of the 1.2 GHz grade (``signoff/pusch_drm_1200mhz.toml``) read the same final DEF and ended in
-SIGNOFF PASS, with 29 checks passed and none failed, DRC and LVS of the GDS included, and each of its 11 planted faults
-caught. It ran without the release bars, which the release run applies. Its DRC deck covered 84 of the die's 420
-windows, and its LVS traced the GDS's metal and vias to the cells' pins, because the kit has no LVS deck. Its report
-gave the drop, the power and the sign-off slack quoted above. The whole sign-off of the 1.1 GHz grade
-(``signoff/pusch_drm.toml``) read the same final DEF and ended in SIGNOFF PASS in the same way, with 29 checks passed,
-none failed and its 11 faults caught. The release run release-2.1 then rebuilt the same final DEF from a clean
-checkout and ran both sign-offs under the release bars, where each ended in SIGNOFF PASS with 30 checks, the record
-of run base-01 compared and all 15 faults caught, the four layout faults included.
+The whole sign-off of the 1.2 GHz grade on the ECO's layout (``signoff/pusch_drm_eco2_1200mhz.toml``) read the
+ECO's final DEF and the patched copy of the sources and ended in SIGNOFF PASS, with 30 checks passed and none failed,
+DRC and LVS of the GDS included. Its frozen check compared the layout with release 2.1's final DEF as ``make``
+rebuilds it and found no change in the base layers, pins, pin order, outline and the V7, M8, V8 and M9 layers, with
+no cell added, removed, moved or resized. Its equivalence checks compared the ECO's netlist with the patched RTL
+and its synthesis. It ran without the release bars, which the release run applies, and its one fault that runs
+outside a release was caught. Its DRC deck covered 84 of the die's 420 windows, and its LVS traced the GDS's metal
+and vias to the cells' pins, because the kit has no LVS deck. Its report gave the drop, the power and the sign-off
+slack quoted above. The whole sign-off of the 1.1 GHz grade on the ECO's layout (``signoff/pusch_drm_eco2.toml``)
+ended in SIGNOFF PASS in the same way, with 30 checks passed. Release 2.1's layout is signed off by its own two
+configurations, as its notes say. The release run release-2.2 then rebuilt both layouts from a clean checkout and
+ran all four sign-offs under the release bars (runs/release-2.2.rst).
 
 Not read or not checked by us: the GDS (the sign-off's DRC and LVS read it), the views at TT, the netlist's function
 (equivalence and gate-level simulation are the sign-off's), the parasitics against another extractor, the written SDC at
 FF (the FF column of the slack table uses the view check's delays resolved at FF), the view check at 909 ps, the pin
 access and grid connection in a trial parent with this abstract (the same file as release 1.0's, whose pins and straps
-were tried), a metal-only ECO that uses the spare cells, the Liberty views in a parent's own timing beyond the wrapper
-of ``make view-check``, and a whole parent flow.
+were tried), the Liberty views in a parent's own timing beyond the wrapper of ``make view-check``, the port timing
+tables of section Port timing on the ECO's layout (they are release 2.1's; the ECO's port offset report passed and
+moved the AHB-Lite port delays by 0.1 ps), a gate-level simulation of the ECO's netlist with delays, and a whole parent
+flow.

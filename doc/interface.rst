@@ -210,11 +210,17 @@ than the fifth edge after it. A reader that samples ``sts_busy`` low therefore a
 covered event, and a read that follows sees the events in EVENTS and the codeblocks counted in CB_COUNT. After the
 last word, ``sts_busy`` falls at the seventh ``fab_clk`` edge after the fifth ``core_clk`` edge that follows the
 last word's handshake (the eighth where the crossing takes its whole bound), and one edge later where a pop of a
-dropped descriptor emptied the queue.
+dropped descriptor emptied the queue. An error event reported in the cycle in which CB_DONE would be (CB_LONG from an
+extra beat one cycle before the last word, for example) moves CB_DONE and the core's busy one core cycle later, and
+then the count starts from the sixth ``core_clk`` edge.
 
 An extra beat that comes after the drain has ended finds the block idle. It raises CB_LONG, which can come at any
-later time, and ``sts_busy`` stays low. Events of work lost to a core reset are not reported, and ``sts_busy`` then
-falls as section Core reset says.
+later time, and ``sts_busy`` stays low. The order holds outside the resets. Events of work lost to a core reset are
+not reported, and ``sts_busy`` then falls as section Core reset says. A codeblock whose last word was taken in
+the last 10 ns before edge R can still show CB_DONE, as late as the edge at which ``sts_busy`` falls, and its
+``sts_irq`` then rises one edge after that fall. A fabric reset holds
+``sts_busy`` low and restarts the hold from edge E, so work that ends within about 11 ns before edge E can show its
+CB_DONE at edge E + 2 or E + 3 with ``sts_busy`` low.
 
 CB_COUNT counts a codeblock no later than EVENTS shows its CB_DONE. Software and a parent's sequencer may wait for
 ``sts_busy`` or STATUS bit 6 to fall and then read EVENTS and CB_COUNT. Release 2.1 let ``sts_busy`` fall up to two
@@ -330,7 +336,7 @@ Core reset
    FLUSHED                    set within 4 ``fab_clk`` cycles after edge R, and again in every cycle until the fabric
                               domain sees the reset end
    ``sts_busy``               low from no later than 6 ``fab_clk`` cycles after edge R until a descriptor is pushed
-                              after STATUS bit 5 is high again
+                              after STATUS bit 5 is high again, without the hold over the last events
    CB_COUNT                   reads 0 from no later than 4 ``fab_clk`` cycles after edge R, and in every cycle in
                               which the fabric domain sees the core in reset, with no value between the one before
                               the reset and 0
@@ -358,7 +364,8 @@ Fabric reset
    address phase sampled after edge E     normal
    registers                              as in the register table
    ``sts_irq``                            low from the cycle after edge R until an enabled event is set
-   ``sts_busy``                           low from the cycle after edge R through the first cycle after edge E
+   ``sts_busy``                           low from the cycle after edge R through the first cycle after edge E,
+                                          and not held over events that show after edge E
    descriptor queue                       kept, including a push answered OKAY at edge R
    LLR ports and the core                 unaffected, no beat or codeblock is lost
    core events during the reset           lost, apart from FLUSHED, up to the first cycle after edge E: EVENTS

@@ -424,3 +424,15 @@ section Release 2.1), which ``make grade-bench-delay`` exercises with the reset 
 ``tag_reset_end``). The counts cleared with a one-cycle lead pass every zero-delay run and fail the delayed variant.
 The busy hold removed, busy rising or falling one cycle late and the one-cycle lead are faults of both
 configurations.
+
+Draw of release 2.2
+-------------------
+
+The whole sign-off of the 1.2 GHz grade on ECO 2's layout (run eco2-01) drew its mutants from the patched copy of
+the sources in ``build/eco2/src``. It caught 27 of 30 over all modules and 19 of 20 in control logic. The survivors
+are release 2.1's: 5, 17 and 28 as before, and 106, which is release 2.1's 105 (``event_sync.sv:196``) under the
+number that the four new registers of ``ahb_regs`` gave it. One mutant fell in the new lines, 95 (``busy_hold2_n``
+stuck at 1 in the next state of ``busy_hold3``), and run ``busy_done`` caught it. The arguments above for the four
+survivors still hold, because the patch touches only the busy register of ``ahb_regs`` and adds nothing that they
+reach. A hold one stage short passes every zero-delay run of the busy order and fails its counts-delayed runs in the
+grade's testbench (``busy_bind``'s exact fall edge catches it too), and it is a fault of both ECO configurations.
