@@ -1,4 +1,5 @@
-# Landing checks, as the continuous integration runs them
+# Landing checks, as the continuous integration runs them. Coverage and mutants run on the sources of the release in
+# work, the patched copy of ECO 2; release 2.1's sources are frozen, and make signoff runs both on them.
 CI_OUT := build/ci
 CI_ONLY ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 8
@@ -11,7 +12,7 @@ ci:
 	    if "$$@" > $(CI_OUT)/$$name.log 2>&1; then passed=$$((passed + 1)); echo "PASS $$name"; \
 	    else failed=$$((failed + 1)); echo "FAIL $$name"; tail -40 $(CI_OUT)/$$name.log; fi; }; \
 	step model python3 -m model.selftest; \
-	step function signoff run signoff/$(DESIGN)_1200mhz.toml -j $(CI_JOBS) --only $(CI_ONLY) --out $(CI_OUT)/function; \
+	step function signoff run signoff/$(DESIGN)_1200mhz.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/function; \
 	step grade-bench $(MAKE) --no-print-directory grade-bench; \
 	step grade-bench-delay $(MAKE) --no-print-directory grade-bench-delay; \
 	step function-1100mhz signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/function-1100mhz; \
