@@ -28,3 +28,5 @@ grade-04,2026-12-26,22bb720,whole sign-off of both grades on the head's layout a
 release-2.0,2026-12-26,c0e8a16,release run of both grades from a clean checkout (1.2 GHz figures; 909 ps setup +113.2),37.2,0.0,9.4,2,0,23130.5,61.23
 base-01,2026-12-26,e9c5dcf,whole sign-off of both grades on the working build of release 2.1 (1.2 GHz figures; 909 ps setup +113.8),37.8,0.0,8.3,9,0,23251.0,61.55
 release-2.1,2026-12-26,1d88083,release run of both grades from a clean checkout (1.2 GHz figures; 909 ps setup +113.8),37.8,0.0,8.3,9,0,23251.0,61.55
+eco2-01,2026-12-26,5ba05c9,whole sign-off of both grades on the working build of ECO 2 on release 2.1 (1.2 GHz figures; 909 ps setup +113.8),37.8,0.0,8.4,9,0,23251.0,61.55
+release-2.2,2026-12-26,64be6a1,release run of release 2.1 and ECO 2 in both grades from a clean checkout (ECO 2 at 1.2 GHz; 909 ps setup +113.8),37.8,0.0,8.4,9,0,23251.0,61.55
