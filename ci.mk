@@ -3,30 +3,55 @@
 CI_OUT := build/ci
 CI_ONLY ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 8
-.PHONY: ci
+.PHONY: ci ci-function ci-layout
 
-ci:
-	@mkdir -p $(CI_OUT)
-	@passed=0; failed=0; \
-	step() { name=$$1; shift; echo "=== $$name"; \
-	    if "$$@" > $(CI_OUT)/$$name.log 2>&1; then passed=$$((passed + 1)); echo "PASS $$name"; \
-	    else failed=$$((failed + 1)); echo "FAIL $$name"; tail -40 $(CI_OUT)/$$name.log; fi; }; \
+# Steps run one after another in a group; the group writes its counts of passed and failed steps
+define ci_group
+@passed=0; failed=0; \
+step() { name=$$1; shift; \
+    if "$$@" > $(CI_OUT)/$$name.log 2>&1; then passed=$$((passed + 1)); echo "PASS $$name"; \
+    else failed=$$((failed + 1)); echo "FAIL $$name"; tail -40 $(CI_OUT)/$$name.log; fi; }; \
+$(1) \
+echo "$$passed $$failed" > $(CI_OUT)/$@.result
+endef
+
+# Functional checks of both RTL versions
+ci-function:
+	$(call ci_group,\
 	step model python3 -m model.selftest; \
-	step function signoff run signoff/$(DESIGN)_1200mhz.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/function; \
+	step function signoff run signoff/$(DESIGN)_1200mhz.toml -j $(CI_JOBS) --only lock$(,)design$(,)bench --out $(CI_OUT)/function; \
 	step grade-bench $(MAKE) --no-print-directory grade-bench; \
 	step grade-bench-delay $(MAKE) --no-print-directory grade-bench-delay; \
-	step function-1100mhz signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/function-1100mhz; \
+	step function-1100mhz signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --only lock$(,)design$(,)bench \
+	    --out $(CI_OUT)/function-1100mhz; \
 	step eco2-source $(MAKE) --no-print-directory eco2-src; \
-	step eco2-function signoff run signoff/$(DESIGN)_eco2_1200mhz.toml -j $(CI_JOBS) --only $(CI_ONLY) --out $(CI_OUT)/eco2-function; \
+	step eco2-function signoff run signoff/$(DESIGN)_eco2_1200mhz.toml -j $(CI_JOBS) --only $(CI_ONLY) \
+	    --out $(CI_OUT)/eco2-function; \
 	step eco2-grade-bench $(MAKE) --no-print-directory eco2-grade-bench; \
 	step eco2-grade-bench-delay $(MAKE) --no-print-directory eco2-grade-bench-delay; \
-	step eco2-function-1100mhz signoff run signoff/$(DESIGN)_eco2.toml -j $(CI_JOBS) --only lock,design,bench \
-	    --out $(CI_OUT)/eco2-function-1100mhz; \
+	step eco2-function-1100mhz signoff run signoff/$(DESIGN)_eco2.toml -j $(CI_JOBS) --only lock$(,)design$(,)bench \
+	    --out $(CI_OUT)/eco2-function-1100mhz;)
+
+# The flow to detailed placement with its checks, equivalence and the early sign-off run
+ci-layout:
+	$(call ci_group,\
 	step placement $(MAKE) --no-print-directory checks; \
 	step equivalence $(MAKE) --no-print-directory equiv; \
 	step early sh -c '$(MAKE) --no-print-directory early-def && \
-	    signoff run signoff/$(DESIGN)_1200mhz.toml -j $(CI_JOBS) --early $(BUILD)/placed.def --out $(CI_OUT)/early'; \
+	    signoff run signoff/$(DESIGN)_1200mhz.toml -j $(CI_JOBS) --early $(BUILD)/placed.def --out $(CI_OUT)/early';)
+
+# The two groups share no build folder, so they run side by side
+, := ,
+ci:
+	@mkdir -p $(CI_OUT) && rm -f $(CI_OUT)/*.result
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout; \
 	grep -h "^SIGNOFF" $(CI_OUT)/function.log $(CI_OUT)/function-1100mhz.log $(CI_OUT)/eco2-function.log \
 	    $(CI_OUT)/eco2-function-1100mhz.log $(CI_OUT)/early.log 2>/dev/null; \
+	passed=0; failed=0; \
+	for group in ci-function ci-layout; do \
+	    if [ -f $(CI_OUT)/$$group.result ]; then read p f < $(CI_OUT)/$$group.result; \
+	        passed=$$((passed + p)); failed=$$((failed + f)); \
+	    else failed=$$((failed + 1)); echo "FAIL $$group: no result"; fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
