@@ -101,7 +101,7 @@ make.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (run by `.ci/run`): model self-test, `signoff run --only lock,design,bench` on release 2.1's 1.2 GHz configuration and `--only lock,design,bench,coverage,mutants` on ECO 2's (the patched copy of the sources; release 2.1's frozen sources get coverage and mutants in `make signoff`), the grade's testbench at 0.833 and 0.909 ns and its variant with delayed synchronizers on both RTL versions, the locked bench at 0.909 ns in both 1.1 GHz configurations, synthesis to detailed placement at 0.833 ns with the plan and placed-design checks, equivalence of the placed netlist, and the early sign-off run on the placed DEF |
+| `make ci` | the landing checks (run by `.ci/run`, about 10 minutes, in two groups side by side): model self-test, `signoff run --only lock,design,bench` on release 2.1's 1.2 GHz configuration and `--only lock,design,bench,coverage,mutants` on ECO 2's (the patched copy of the sources; release 2.1's frozen sources get coverage and mutants in `make signoff`), the grade's testbench at 0.833 and 0.909 ns and its variant with delayed synchronizers on both RTL versions, the locked bench at 0.909 ns in both 1.1 GHz configurations, synthesis to detailed placement at 0.833 ns with the plan and placed-design checks, equivalence of the placed netlist, and the early sign-off run on the placed DEF |
 | `make place`, `make final` | the flow to detailed placement, or to the final routed database |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode (`func` at 833 ps and at 909 ps as `func_1100mhz`, `shift`) |
 | `make lef-compare` | the final LEF abstract against release 1.1's (outline and every pin), which `make release11-lef` rebuilds from commit ac73a43 |
