@@ -753,3 +753,84 @@ against the RTL's equations for 20,000 random cycles and matched. The findings w
      - Rewritten for release 2.2 (integration notes, sections Waiting for codeblocks and Ports and registers
        against release 2.1).
      - closed
+
+Release 3.0
+-----------
+
+Release 2.2 was reviewed after its release run (R1 and R2, numbered as that review numbered them). The plan for
+release 3.0, release 2.2's function in an outline of at most 35,000 um2, was then reviewed from the requirements, the
+plan and the released project, with the outline, the regions and the scripts' rules computed again (D1 to D4). The
+outline goal was set at 35,000 um2 instead of the draft's 34,000. Two minor points were taken as well: the space of
+each region is given as rows left after the macros, halos and gaps instead of gross area, and the plan check holds
+the floorplan utilization at 59% instead of 52%, within 1% as before. No fault was found in the pins per edge, the
+trunk share, the expected drop, the new limits or the rebuild of release 2.2 without a sign-off run. The geometry is
+that of trial fp-01 (specification, section Release 3.0).
+
+.. list-table:: Findings on release 2.2 and the release 3.0 plan
+   :header-rows: 1
+   :widths: 4 32 7 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - R1
+     - Of the twelve DRC windows that hold ECO 2's cells and nets, release 2.2's three draws judged ten. The two left
+       out hold ECO wires but no ECO cell, and the router's own check reported no violation there.
+     - low
+     - None in release 2.2. Release 3.0 is a new layout and gets its own three draws of the DRC windows.
+     - the release run of 3.0 (three DRC draws with different seeds on the new layout)
+     - open
+   * - R2
+     - The sign-off's extra bench builds without the inside view, so there ``busy_short`` and ``busy_dropped`` check
+       only the ports and would pass on release 2.1's RTL.
+     - low
+     - Kept as a listed weakness (specification, section Release 3.0). The full checks build with the inside view.
+     - ``make grade-bench`` and ``make grade-bench-delay`` on the folded sources, called by ``make signoff`` and by
+       the landing checks
+     - listed
+   * - D1
+     - The draft took the bank row as 195.8 um with 14 um channels. The macro script adds two 1 um halos and four
+       sites to the channel (16.2 um), so a slice is 49.64 um and the row 204.56 um. A 14 um gap would leave 12 um
+       rows, which the tap step drops, and the room west of the row was 70 um in release 2.2, not 79.
+     - high
+     - Every width is derived from the macro script's 204.56 um row, in the plan and in the specification's floorplan
+       section, which had the same error.
+     - run fp-01 (row from x 54.64 to 259.20 um, 52.48 um of core west of it, south strip 44.5 um) and the plan
+       check of ``make checks`` (row flush with the east edge, channels of at least 14 um with rows)
+     - closed
+   * - D2
+     - The west region could not hold its logic. Gather buffers, address generators, router and stream setup (about
+       4,000 um2), the input FIFO's flip-flops (about 1,100 um2) and the control units (about 1,200 um2) need about
+       6,300 um2 where about 5,100 to 5,400 um2 of rows remain.
+     - high
+     - Release 2.2's placed design showed the gather buffers already in the south strip and none in the west region,
+       so that count does not arise. The floorplan is written down from the data flow, with planned regions for each
+       unit and a density budget for each region (45% at synthesis, 70% after the flow). The west region holds the
+       input FIFO, router, stream setup and control units, 2,275 um2 at synthesis in 5,308 um2 of rows (42.9%).
+     - run fp-01 (every unit with 85% or more of its registers in its planned regions, every region at most 62.7%
+       after the flow) and the region check of ``make checks``, which fails below 80% of a unit's registers in its
+       regions or above 70% in any region
+     - closed
+   * - D3
+     - About 60%, 2:1 and at most 34,000 um2 do not fit together. The sizing script at 60% gives a die of
+       34,435 um2, and at exactly 2:1 the largest core under 34,000 um2 leaves 49 um west of the row.
+     - medium
+     - Outline goal of at most 35,000 um2 in both locked limits. Sized once at 59%: core 257.04 x 128.52 um (58.85%),
+       die 261.36 x 132.84 um (34,719 um2), 52.48 um west of the row. At 58.5% the die would be 35,004 um2.
+     - ``make outline RUN=fp-01`` (``flow/outline.tcl``), the plan check's utilization and aspect, and the sign-off's
+       die area goal in the release run of 3.0
+     - closed
+   * - D4
+     - Moving or turning the FIFO macros breaks the scripts that pin them: the gather branch columns at the FIFO's
+       east edge, the spare grid's gather groups (45 um from a far cell against a reach of 25 um), the grid's FIFO
+       band and the plan check. Turned, the macros' M4 pins and supply run parallel to the M5 straps.
+     - medium
+     - The FIFO macros stay at the west edge in FN, stacked at mid height. The west branch columns, the FIFO band and
+       the spare grid are found from their placed boxes and the bank row.
+     - run fp-01 (columns at x 29.1 and 46.1 um, three band pairs from 34.0 um, 48 spare groups with every row site
+       within 22.0 um) and the plan check of ``make checks`` (orientation, distance from the west edge, stacking,
+       mid height, the blocked strip, spare reach of 25 um)
+     - closed

@@ -681,6 +681,7 @@ The ten macros take 8 x 16.72 x 84.0 + 2 x 8.36 x 33.6 = 11,798 um2. The flow's 
 52,818 standard cells of 7,695 um2, and with about 4,900 taps at 52% utilization (standard cells with taps plus
 macros, over the core area) it sizes a core of 274.86 x 137.43 um (51.98%) in a die of 279.18 x 141.75 um, which
 adds 2.16 um on each side for the pins and the power grid. The die is 2:1 to within 2% and covers 39,574 um2.
+Release 3.0 is sized again at 59% in a smaller outline (section Release 3.0).
 
 RTL freeze
 ----------
@@ -784,25 +785,30 @@ Floorplan
    ==============  ================================  ==============================================================
    input           west edge, mid height             input pins and registers, the two FIFO macros stacked at x of
                                                      about 10 um, mirrored so that their pins face east
-   gather          x of about 18 to 76 um,           router, stream setup, the eight address generators and gather
+   gather          x of about 21 to 72 um,           router, stream setup, the eight address generators and gather
                    full height                       buffers in stream order, arbiters
    banks           north edge, flush with the east   four slices, slice 0 to 3 from west to east
                    edge
    slice channels  between the two banks of a slice  read-add-write pipeline, drain port, the banks' hold buffers
-   south strip     below the banks, about 50 um      crossbar grant registers at its west end, the data registers
+   south strip     below the banks, 53.4 um high     crossbar grant registers at its west end, the data registers
                                                      at each channel's mouth, the drain's output stage at the
                                                      east end, descriptor queue and AHB logic near the AHB pins
    output          east edge, below the bank row     output registers and pins
    ==============  ================================  ==============================================================
 
 In each slice set 0's bank is mirrored (pins east) and set 1's bank is not (pins west), so both face the channel
-between them. A channel of at least 14 um is needed because rows narrower than that beside a macro get no tap cells.
-A slice is then 2 x 16.72 + 14 = 47.44 um wide, and with the backs of neighbouring slices 2 um apart under a
-placement blockage the row is 4 x 47.44 + 3 x 2 = 195.8 um. Anchored at the east edge of a 272 um core it starts
-near x = 76 um. The banks are 84 um tall, so the south strip below them is about 52 um. The macro script computes
-the positions from the LEF sizes and the outline, so a wider core widens the channels and never pushes the row past
-the edge. With the plan's estimate of about 0.15 um2 a cell, a slice's 2,000 cells take about 300 um2 of its
-1,176 um2 channel (about 26%, an estimate).
+between them. A channel needs at least 14 um of rows, because narrower rows beside a macro get no tap cells. The
+macro script (``flow/place_macros.py``) adds a 1 um halo on each side and four sites, and snaps the sum to the site
+grid, so the channel is 16.2 um and a slice 2 x 16.72 + 16.2 = 49.64 um wide. With the backs of neighbouring slices
+2 um apart under a placement blockage the row is 4 x 49.64 + 3 x 2 = 204.56 um. The script computes the positions
+from the LEF sizes and the outline and anchors the row at the core's east edge, which lies at x = 277.02 um from
+release 1.0 to release 2.2. The row then starts at x = 72.46 um and leaves 70.3 um of core west of it. The banks are
+84 um tall and stand at y = 55.584 um, so the south strip below them is 53.4 um high. With the plan's estimate of
+about 0.15 um2 a cell, a slice's 2,000 cells take about 300 um2 of the 1,188 um2 of rows in its channel (about 25%,
+an estimate).
+
+The placer did not keep the gather buffers in the gather region. In release 2.2's layout they lie in the south strip
+under the bank row, and release 3.0 plans them there (section Release 3.0).
 
 The banks keep M1 to M4 for themselves, so the crossbar's and the drain's wide buses run over them on M5 to M7.
 Pins are placed by interface and side (LLR input west, decoder output east, AHB-Lite, status and scan south, core
@@ -1309,6 +1315,331 @@ release 2.1 from its unchanged sources and scripts, checks that the final DEF is
 base-compare``), applies the patch to a copy of the sources in ``build/eco2/src`` and synthesizes it with the
 frozen script for the equivalence checks, runs the ECO stage and the hand-off views on the result (``make eco2``,
 ``make eco2-handoff``), and signs off release 2.1's two configurations and the ECO's two.
+
+Release 3.0
+===========
+
+Release 3.0 is release 2.2's function in a smaller outline, for a processor that carries six instances in a smaller
+slot. The die is 261.36 x 132.84 um (34,719 um2), 12.3% less than release 2.2's 39,574 um2, against a goal of at most
+35,000 um2. The pins keep their sides and order, and the clocks, modes, 16 scan chains and port register slices are
+those of release 2.2. Both grades are signed off on one layout against every target of the requirements. It is a new
+base-layer layout, not an ECO. The outline can shrink because release 2.2's rows were far from full. In its final
+layout the cells outside the slice channels filled 48.2% of the rows there.
+
+Outline
+-------
+
+The sizing script (``flow/size_outline.py``, run by ``make outline RUN=fp-01``) reads the synthesized netlist of the
+folded sources and sizes a 2:1 core at the utilization that the Makefile sets (``UTILIZATION``, 59%). Utilization is
+counted as in section Die and core, synthesized cells with taps plus macros over the core area. The script snaps the
+core to whole rows and sites and adds the same 2.16 um margins for the pins and the grid.
+
+.. table:: Sizing of release 3.0 (synthesis of run fp-01)
+
+   ==============  =================================================
+   figure          value
+   ==============  =================================================
+   standard cells  51,399 cells of 7,519.8 um2
+   macros          8 x 16.72 x 84.0 + 2 x 8.36 x 33.6 = 11,797.6 um2
+   taps            about 4,282 (0.035 a um of row)
+   core            257.04 x 128.52 um, 58.85% after snapping
+   die             261.36 x 132.84 um, 34,719 um2
+   ==============  =================================================
+
+The goal leaves little room below 59%. At 58.8% the script gives a die of 261.90 x 133.11 um (34,862 um2), and at
+58.5% one of 262.44 x 133.38 um (35,004 um2), which is over the goal. At 59% the die stays 281 um2 under it, and the
+trial's final layout fills 70.18% of the core with cells and macros. The outline was fixed once from trial fp-01 in
+``flow/outline.tcl`` and is not swept.
+
+The bank row keeps the width that the macro script gives it (section Sizes and margins): 16.2 um channels, 49.64 um
+slices and 204.56 um in all, flush with the core's east edge. The banks' south edge is the core's top (y = 130.68 um)
+less 84 um, snapped down to the 0.048 um grid of the macros' pins. The room west of the row and the south strip
+follow.
+
+.. table:: Outline against release 2.2
+
+   ============================  ==================  ==================
+   figure                        release 2.2         release 3.0
+   ============================  ==================  ==================
+   core                          274.86 x 137.43 um  257.04 x 128.52 um
+   die                           279.18 x 141.75 um  261.36 x 132.84 um
+   die area                      39,574 um2          34,719 um2
+   utilization at the floorplan  51.98%              58.85%
+   bank row                      x 72.46 to 277.02   x 54.64 to 259.20
+   core west of the bank row     70.3 um             52.48 um
+   banks' south edge             y 55.584            y 46.656
+   south strip                   53.4 um             44.5 um
+   ============================  ==================  ==================
+
+The regions are drawn from the macros by ``scripts/region_density.py``. Their rows are those left after the macros,
+their halos, the slice gaps and the blocked strip west of the FIFO macros. The rows outside the channels fall by a
+quarter.
+
+.. table:: Rows by region (um2)
+
+   ====================  ===================================================  ===========  ===========
+   region                place in release 3.0                                 release 2.2  release 3.0
+   ====================  ===================================================  ===========  ===========
+   west                  core's west edge to the bank row (x 2.16 to 54.64),  8,230        5,308
+                         full height
+   strip west            under slice 0, south of the banks (x 54.64 to        2,719        2,259
+                         106.28)
+   strip middle          under slices 1 and 2 (x 106.28 to 209.56)            5,442        4,521
+   strip east            under slice 3 (x 209.56 to 259.20)                   2,615        2,173
+   channels              between each slice's two banks                       4,752        4,752
+   outside the channels                                                       19,006       14,261
+   ====================  ===================================================  ===========  ===========
+
+Trial fp-01 ran the whole flow in this outline at 833 ps before the first full layout.
+
+.. table:: Trial fp-01
+
+   ===============  =================================================================================================
+   stage            result
+   ===============  =================================================================================================
+   global route     setup -5.6 ps at SS (TNS -5.6 ps), hold +8.1 ps at FF, two gcell edges over by one track each
+   detailed route   no violation
+   final            setup +28.7 ps at SS, hold +7.0 ps at FF, 84,181 cells, 70.18% of the core in cells and macros
+   ===============  =================================================================================================
+
+The two overflowed edges lie in the south strip, at (175.56, 5.70) and (148.77, 29.64) um, and the global router's
+report gives free tracks at both. Global route's slack is an estimate on unrouted wires, and the final layout of
+the trial closes setup with 28.7 ps to spare.
+
+Floorplan
+---------
+
+Release 2.2's layout does not follow the gather region of section Sizes and margins. Read by register name on its
+placed design, the gather buffers lie in the south strip (21% of their registers under slice 0, 63% under slices 1
+and 2, 11% under slice 3, 5% in the channels and none in the west region). The west region held the input FIFO's
+1,739 flip-flops, the row router, two thirds of stream setup, all of the descriptor queue, the event
+synchronizers, 92% of the AHB-Lite registers and 64% of codeblock control, at 35.9% density after placement. The
+crowding that the plan review foresaw in the west region (D2, about 6,300 um2 of gather logic, FIFO flip-flops and
+control units) therefore does not arise. We keep what the placer found, and write it down as the plan in data-flow
+order.
+
+The LLR input pins sit on the west edge at mid height, beside the FIFO macros. The input FIFO's registers stay next
+to the macros, and the row router and stream setup follow to the east. The address generators sit at the west end of
+the strip under slice 0, and the gather buffers run along the strip in stream order. The crossbar's first stage (the
+grant registers and multiplexers) sits in the middle of the strip, its second stage at each channel's mouth. The
+slice pipelines and the drain's read ports are in the channels, and the drain's collection and output stage sits at
+the strip's east end, next to the decoder output pins on the east edge below the bank row. The control units fill
+the southwest corner, between the core clock's pin and the AHB-Lite pins (x 65.5 to 99 um on the south edge, under
+slice 0).
+
+No placement region is set. The macros, pins and blockages fix both ends of the data flow, and timing-driven
+placement puts each unit between them. The region check (``scripts/region_density.py`` in the plan check of ``make
+checks``) then reads the placed design. It requires at least 80% of each unit's registers in the unit's planned
+regions, and holds every region to the density budget after the flow (section Density budget).
+
+In the table the share of a unit's registers in each region is given as W (west), SW (strip west), SM (strip
+middle), SE (strip east) and C (channels). The cell areas are those of the unit-count synthesis (``make
+count-units``, GATHER_DEPTH 3, folded sources, macros excluded), and the top level adds 6.1 um2.
+
+.. table:: Planned regions of release 3.0 and run fp-01 at placement
+
+   ================  ==========================  ===================  ===================================
+   unit              planned regions             cells at synthesis   registers in the planned regions
+   ================  ==========================  ===================  ===================================
+   ``llr_in_fifo``   W                           896.3 um2            100%
+   ``row_router``    W                           48.7 um2             100%
+   ``stream_setup``  W, SW                       237.4 um2            99% (67 W, 32 SW)
+   ``cb_ctrl``       W, SW                       360.5 um2            98% (60 W, 38 SW)
+   ``desc_queue``    W, SW                       461.4 um2            100%
+   ``ahb_regs``      W, SW                       110.3 um2            100%
+   ``event_sync``    W, SW                       160.4 um2            100%
+   ``stream_agen``   SW                          8 x 43.9 um2         96%
+   ``bank_arbiter``  SW, SM                      46.9 um2             100%
+   ``gather_buf``    SW, SM, SE in stream order  8 x 342.5 um2        85% (16 SW, 47 SM, 22 SE, 15 C)
+   ``word_xbar``     SM, C (mouth registers)     528.0 um2            97% (23 SM, 74 C)
+   ``drain``         SE, C (read ports)          466.6 um2            92% (71 SE, 21 C)
+   ``bank_slice``    C                           828.7 um2 (4 units)  100%
+   ================  ==========================  ===================  ===================================
+
+Density budget
+--------------
+
+Every region must stay at or below 45% at synthesis and 70% after the flow. At synthesis the unit-count areas above
+are put into their planned regions: stream setup and the control units into the west region, the address
+generators, arbiter and gather buffers into the strip, and the crossbar and drain half into the strip and half into
+the channels. The unit-count synthesis does not split the strip's units among its three parts, so at synthesis the
+strip is judged as a whole. After the flow the cells include scan, the clock trees, repair buffers and spares. That
+figure is read on the global-route DEF and on the final DEF, fill excluded, and the trial gave the same on both.
+
+.. table:: Density by region (cells over rows)
+
+   ====================  ======  =========  =========  =========  =========  =========  =========  ===========
+   region                rows    cells at   density    budget at  fp-01      fp-01      budget     release 2.2
+                         (um2)   synthesis  at         synthesis  placed     after the  after the  final
+                                 (um2)      synthesis                        flow       flow
+   ====================  ======  =========  =========  =========  =========  =========  =========  ===========
+   west                  5,308   2,275      42.9%      45%        55.5%      58.1%      70%        37.5%
+   strip west            2,259                                    59.4%      62.7%      70%        60.7%
+   strip middle          4,521                                    56.4%      58.9%      70%        62.0%
+   strip east            2,173                                    58.6%      62.5%      70%        40.4%
+   south strip           8,953   3,635      40.6%      45%
+   channels              4,752   1,326      27.9%      45%        57.1%      60.2%      70%        48.2%
+   outside the channels  14,261  5,910      41.4%                 56.9%      59.8%                 48.2%
+   ====================  ======  =========  =========  =========  =========  =========  =========  ===========
+
+The plan expected about 68% outside the channels after the flow. The trial reached 59.8%, because the channels took
+more cells than planned (2,863 um2 against 2,290) and the west region fewer. The densest region after the flow is
+strip west at 62.7%, 7.3 points under the budget. The region check holds every region to the 70% budget on the
+placed design in ``make checks``, and ``make region-report`` reads the global-route and final DEFs the same way.
+
+FIFO macros
+-----------
+
+The two ``fakeregfile_128x64`` macros stay as in release 2.2, stacked at the west edge with their pins facing east,
+and move only to the new mid height.
+
+.. table:: FIFO macros of release 3.0
+
+   =====  ========  ========  ===========================
+   macro  x (um)    y (um)    orientation
+   =====  ========  ========  ===========================
+   lower  12.184    32.832    MY (FN in the DEF), pins east
+   upper  12.184    66.432    MY (FN in the DEF), pins east
+   =====  ========  ========  ===========================
+
+Their west edge lies 10 um from the core's, moved east to x = 12.184 um so that the pin column falls midway between
+two M5 tracks. A via from a track inside a pin would come within corner spacing of the macro's supply stripe beside
+it. The pair's middle (y = 66.432 um) is the core's mid height (66.42 um) on the 0.048 um pin grid. The strip west of
+them (x 2.16 to 12.184 um, y 32.832 to 100.032 um) is under a placement blockage. Release 2.2 had them at the same x
+and at y = 37.296 and 70.896 um.
+
+They stay at the west edge in FN. Turned by 90 degrees, their M4 pins and supply would run parallel to the M5 straps,
+and no strap would cross them. Everything that depends on them is found from their placed boxes and the bank row:
+the two west branch columns of the clock tree, the FIFO band of the grid and the spare grid. The plan check holds them
+in FN, about 10 um from the west edge, stacked, with their middle at mid height and the strip west of them blocked.
+
+Pins
+----
+
+``flow/place_pins.py`` places the pins by interface and side in release 2.2's order, from the new outline, on the
+0.048 um track grid. The supply pins are the M9 straps of the mesh.
+
+.. table:: Pins of release 3.0
+
+   =====  =====  ===================================================  =================================================
+   side   layer  pins                                                 place
+   =====  =====  ===================================================  =================================================
+   west   M4     139 ``llr_in_*`` (128 data, valid, first, ready,     y 38.84 to 94.04 um at a 0.4 um step, centred at
+                 8 tag)                                               mid height
+   east   M4     140 ``llr_out_*``                                    y 4.33 to 44.56 um at about 0.29 um, from 2 um
+                                                                      above the core's south edge to 2 um below the
+                                                                      banks
+   south  M5     ``core_clk``, ``core_rst_n``                         x 2.03 and 2.51 um, the southwest corner
+   south  M5     33 ``scan_*``                                        from x 6.2 um at a 0.4 um step
+   south  M5     ``fab_clk``, ``fab_rst_n``                           x 63.37 and 63.85 um
+   south  M5     82 ``ahb_*`` and 2 ``sts_*``                         x 65.53 to 98.75 um at a 0.4 um step, from a
+                                                                      quarter of the die width
+   =====  =====  ===================================================  =================================================
+
+The south edge holds 121 pins in all. ``make pin-compare`` holds the abstract's pins to release 2.2's by name, side,
+layer and order along each side.
+
+Clock tree and grid
+-------------------
+
+``flow/clock.tcl`` builds release 2.2's tree in the new outline and finds its places from the macros.
+
+.. table:: Clock tree of release 3.0
+
+   ====================  ===========================================================================================
+   part                  place
+   ====================  ===========================================================================================
+   ``core_clk`` trunk    M6 from the pin at the southwest corner along the middle of the south strip (y about
+                         24.4 um) to the split, midway between the outer branch columns
+   branch columns (M7)   x 29.1 and 46.1 um in the west region, a quarter and three quarters of the way from the
+                         FIFO macros' east edge (x 20.54 um) to the bank row (x 54.64 um), and x 79.5, 131.1, 182.7
+                         and 234.4 um in the slice channels
+   ``core_clk`` taps     38 on the columns, each at the middle of its share of the column's registers, 286 to 319
+                         registers each (run fp-01) against a load limit of about 350
+   macro clock pins      each on a buffer of its own, off the branch ahead of its nearest tap, balanced 15 ps ahead
+                         of the latest tap
+   ``fab_clk``           a short trunk from its pin to 4 taps of 262 to 263 registers
+   ====================  ===========================================================================================
+
+Every register hangs on a tap of its nearest column, so it lies at most half a column spacing across from the column:
+16.7 um between the west columns and slice 0's channel, 25.8 um between two channels, 24.8 um east of slice 3's
+channel and 26.9 um at the west edge. In release 2.2 the west edge was 31.4 um from its column, so the leaf level
+spans no more than in the released layout.
+
+.. table:: Clock figures of trial fp-01 (the flow's final report)
+
+   =======================  ===================  ==================  ============
+   figure                   ``core_clk``         ``fab_clk``         limit
+   =======================  ===================  ==================  ============
+   insertion delay          308.3 ps             145.8 ps            350 ps
+   trunk wire on M6 and M7  94.9% of 4,051.5 um  98.3% of 514.6 um   at least 90%
+   =======================  ===================  ==================  ============
+
+The flow's report also gives the latest late arrival at a register less the earliest early one, both derated:
+70.6 ps, against 74.0 ps on release 2.2's layout by the same figure. That is not the skew that the limit of 80 ps
+judges. The project's clock report was not run on the trial, and the first full layout's run gives its skew.
+
+The grid is release 2.2's (``flow/pdn.tcl``): followpin rails on M1 and M2, M5 straps 0.12 um wide at a 5.4 um pitch,
+and the M8 and M9 mesh of 1.6 um straps at a 20 um pitch and a 4 um offset. The FIFO band's M8 pairs are now found
+from the FIFO macros' placed boxes. They are the mesh's half-way positions (14 um and every 20 um from the core's
+south edge) that lie wholly over the stacked macros, which gives three pairs from 34.0 um in release 3.0. The same
+rule gives release 2.2's three pairs from 54.0 um. The static drop has not been analysed in the new outline, and the
+release run of 3.0 gives it.
+
+Spare cells
+-----------
+
+``flow/spare_grid.py`` draws the spare grid again from the floorplan of run fp-01 and writes ``flow/spares.csv``. It
+has release 2.2's 48 groups with the same cells (section Release 2.1), 552 cells in all, 1.07% of the 51,399
+synthesized cells. The groups follow the regions:
+
+* 12 in the southwest corner below the banks' south edge, where the control units lie, the six of its two middle
+  columns on ``fab_clk`` (12 flip-flops),
+* 10 in the west region north of them and above the FIFO macros,
+* 12 along the strip under slices 0 to 2,
+* 6 at the strip's east end,
+* 2 in each channel.
+
+No row site lies more than 22.0 um from a group, and the plan check holds every placed logic cell within 25 um of
+one.
+
+Function
+--------
+
+Release 3.0 has release 2.2's function exactly. ECO 2's RTL patch, the four busy hold stages of section Release 2.2,
+is folded into ``rtl/ahb_regs.sv``, which is now byte for byte release 2.2's patched copy. No other RTL changes.
+
+``make fold-equiv`` takes the sources of commit fd85ba4, applies ``eco/busy_hold_rtl.patch`` to them, and has the
+equivalence tool prove them equal to the folded sources both ways, each side's synthesized netlist against the other
+side's RTL. The landing checks run it. The fault ``tests/faults/fold_changed.patch``, which drops the fourth stage
+from the hold, must make it fail. The locked testbench, the grade's testbench with its busy runs at a hold of four
+(``make grade-bench``), its delayed variant (``make grade-bench-delay``), mutants and coverage all run on the folded
+sources.
+
+Releases and sign-off
+---------------------
+
+.. table:: Releases that the head builds
+
+   =======  =========================================  ===============================================================
+   release  built by                                   judged by
+   =======  =========================================  ===============================================================
+   3.0      ``make signoff`` from the head             ``signoff/pusch_drm_compact_1200mhz.toml`` and
+                                                       ``signoff/pusch_drm_compact.toml``, with the project's own
+                                                       reports
+   2.2      ``make release22-rebuild`` from commit     the final DEFs of release 2.1 (sha256 dd45b34e) and of ECO 2
+            fd85ba4, in ``build/release22``            (aa408c9f) against the released ones, with no sign-off run
+   =======  =========================================  ===============================================================
+
+The two configurations include the locked limits of release 3.0, which equal release 2.x's except the outline goal
+(``die_area_um2`` at most 35,000). ``make signoff`` builds the layout and its hand-off views, signs off both
+configurations, and runs the grade's testbench and its delayed variant, the project's own reports, the rebuild of
+release 2.2 and ``make pin-compare``. The integration notes list every difference from release 2.2.
+
+One weakness stays listed. The sign-off's extra bench builds the grade's testbench without its inside view, so there
+``busy_short`` and ``busy_dropped`` check only the ports, where they would pass on release 2.1's RTL. The full checks
+run in ``make grade-bench`` and ``make grade-bench-delay``, which build with the inside view and which ``make
+signoff`` and the landing checks call.
 
 Test
 ====
