@@ -36,8 +36,10 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 GATHER_DEPTH ?=
 export GATHER_DEPTH
 
-# Outline: frozen with the RTL in flow/outline.tcl, which 'make outline RUN=name' writes from a synthesis
+# Outline: frozen in flow/outline.tcl, which 'make outline RUN=name' writes from a synthesis at the planned
+# utilization (specification, section Release 3.0)
 export OUTLINE ?= flow/outline.tcl
+UTILIZATION := 59
 
 # Content stamps: a stage reruns only when the digest of its inputs changes
 STAMPS := $(BUILD)/stamps
@@ -47,7 +49,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts global_route route final final-report gds lef lib netlist spef sdc handoff signoff final-picture report picture checks equiv early-def outline spare-grid release11-lef lef-compare clean FORCE
+.PHONY: all synth floorplan place cts global_route route final final-report gds lef lib netlist spef sdc handoff signoff final-picture report picture global-route-picture units-picture region-report checks equiv early-def outline spare-grid release22-rebuild pin-compare clean FORCE
 all: place
 
 # Synthesis
@@ -62,18 +64,19 @@ synth: $(BUILD)/synth/$(DESIGN).v
 $(STAMPS)/sizing: $(BUILD)/synth/$(DESIGN).v flow/size_outline.py flow/place_macros.py flow/place_pins.py FORCE
 	$(stamp)
 $(BUILD)/outline.tcl: $(STAMPS)/sizing
-	python3 flow/size_outline.py $(BUILD)/synth/$(DESIGN).v --lef $(CELL_LEFS) $(MACRO_LEFS) --taps-per-um 0.035 -o $@
+	python3 flow/size_outline.py $(BUILD)/synth/$(DESIGN).v --lef $(CELL_LEFS) $(MACRO_LEFS) --taps-per-um 0.035 --utilization $(UTILIZATION) -o $@
 $(BUILD)/macros.tcl: $(STAMPS)/sizing $(OUTLINE)
 	python3 flow/place_macros.py $(BUILD)/synth/$(DESIGN).v --outline $(OUTLINE) --lef $(MACRO_LEFS) -o $@
 $(BUILD)/pins.tcl: $(STAMPS)/sizing $(OUTLINE)
 	python3 flow/place_pins.py $(BUILD)/synth/$(DESIGN).v --outline $(OUTLINE) -o $@
 outline: $(STAMPS)/sizing
 	python3 flow/size_outline.py $(BUILD)/synth/$(DESIGN).v --lef $(CELL_LEFS) $(MACRO_LEFS) --taps-per-um 0.035 \
-	    $(if $(RUN),--run $(RUN)) -o flow/outline.tcl
+	    --utilization $(UTILIZATION) $(if $(RUN),--run $(RUN)) -o flow/outline.tcl
 
 # Spare cell groups: fixed with the floorplan in flow/spares.csv, which 'make spare-grid' writes
+export SPARE_TABLE ?= flow/spares.csv
 spare-grid: $(BUILD)/2_4_taps.odb
-	python3 flow/spare_grid.py $(BUILD)/2_4_taps.def --outline $(OUTLINE) --lef $(CELL_LEFS) $(MACRO_LEFS) -o flow/spares.csv
+	python3 flow/spare_grid.py $(BUILD)/2_4_taps.def --outline $(OUTLINE) --lef $(CELL_LEFS) $(MACRO_LEFS) -o $(SPARE_TABLE)
 
 # Layout stages, each a session that reads the last stage's database
 LAYOUT_COMMON := flow/setup.tcl $(SDC_FUNC)
@@ -89,7 +92,7 @@ $(eval $(call layout_stage,2_3_pins,$(BUILD)/2_2_macros.odb $(BUILD)/pins.tcl,pi
 $(eval $(call layout_stage,2_4_taps,$(BUILD)/2_3_pins.odb,taps))
 $(eval $(call layout_stage,2_5_pdn,$(BUILD)/2_4_taps.odb,pdn))
 $(eval $(call layout_stage,2_6_scan_swap,$(BUILD)/2_5_pdn.odb,scan_swap))
-$(eval $(call layout_stage,2_7_spares,$(BUILD)/2_6_scan_swap.odb flow/spares.csv,spares))
+$(eval $(call layout_stage,2_7_spares,$(BUILD)/2_6_scan_swap.odb $(SPARE_TABLE),spares))
 $(eval $(call layout_stage,3_1_place_first,$(BUILD)/2_7_spares.odb,place_first))
 $(eval $(call layout_stage,3_2_scan_stitch,$(BUILD)/3_1_place_first.odb,scan_stitch))
 $(eval $(call layout_stage,3_3_place,$(BUILD)/3_2_scan_stitch.odb,place))
@@ -112,12 +115,9 @@ $(BUILD)/%.slow.spef $(BUILD)/%.fast.spef: $(BUILD)/%.odb flow/extract.tcl
 FINAL := $(BUILD)/final/$(DESIGN)
 $(STAMPS)/eco: $(BUILD)/5_3_finish.odb $(BUILD)/5_3_finish.slow.spef flow/eco.tcl $(LAYOUT_COMMON) FORCE
 	$(stamp)
-# An ECO's views are made by this Makefile with ECO_LAYOUT set, and its final database by its own stage
-ifndef ECO_LAYOUT
 $(FINAL).odb: $(STAMPS)/eco
 	@mkdir -p $(BUILD)/final
 	$(call layout,flow/eco.tcl) > $(BUILD)/6_1_eco.log 2>&1 || (tail -20 $(BUILD)/6_1_eco.log; exit 1)
-endif
 $(FINAL).odb: private export CORNERS := slow fast
 $(FINAL).def $(FINAL).v: $(FINAL).odb ;
 
@@ -155,22 +155,39 @@ spef: $(FINAL).slow.spef $(FINAL).fast.spef
 sdc: $(FINAL).func.sdc $(FINAL).func_1100mhz.sdc $(FINAL).shift.sdc
 handoff: $(HANDOFF)
 
-# Release 1.1's abstract, rebuilt from its landing commit, where release 1.0 and ECO 1 are made
-# by its own rules. The head can no longer build ECO 1.
-RELEASE11_COMMIT := ac73a43
-RELEASE11 := build/release11
-RELEASE11_LEF := $(RELEASE11)/build/eco1/final/$(DESIGN).lef
-$(RELEASE11_LEF):
-	rm -rf $(RELEASE11) && mkdir -p $(RELEASE11)
-	git archive $(RELEASE11_COMMIT) | tar -x -C $(RELEASE11)
-	cd $(RELEASE11) && env -u MAKEFLAGS -u MFLAGS -u BUILD $(MAKE) THREADS=$(THREADS) eco1 > eco1.log 2>&1 || (tail -20 eco1.log; exit 1)
-	cd $(RELEASE11) && env -u MAKEFLAGS -u MFLAGS -u BUILD $(MAKE) THREADS=$(THREADS) BUILD=build/eco1 ECO_LAYOUT=1 \
-	    build/eco1/final/$(DESIGN).lef > lef.log 2>&1 || (tail -20 lef.log; exit 1)
-release11-lef: $(RELEASE11_LEF)
+# Release 2.2, rebuilt from its release commit in a folder of its own by that commit's rules: release 2.1's flow to
+# its final database, then ECO 2 on it and the ECO's abstract. Both final DEFs must be the released ones (runs
+# release-2.1 and release-2.2). No sign-off runs there.
+RELEASE22_COMMIT := fd85ba4
+RELEASE22 := build/release22
+RELEASE21_DEF_SHA256 := dd45b34ebec7e9520be91df9f93c5f9dfba08667b9ef33d38c02c9246a0d6bd3
+RELEASE22_DEF_SHA256 := aa408c9f90664958f7c3dd74c48a2ee6a1ba728d2b351565cb88ba170e546035
+RELEASE22_LEF := $(RELEASE22)/build/eco2/flow/final/$(DESIGN).lef
+release22_make = cd $(RELEASE22) && env -u MAKEFLAGS -u MFLAGS -u BUILD $(MAKE) THREADS=$(THREADS)
+define release22_hash
+@sha256sum $(RELEASE22)/$(1)
+@test "$$(sha256sum < $(RELEASE22)/$(1) | cut -d' ' -f1)" = "$(2)" \
+    || { echo "release22-rebuild: $(1) is not the released one ($(2))"; exit 1; }
+endef
+release22-rebuild:
+	rm -rf $(RELEASE22) && mkdir -p $(RELEASE22)
+	git archive $(RELEASE22_COMMIT) | tar -x -C $(RELEASE22)
+	$(release22_make) final > final.log 2>&1 || (tail -20 final.log; exit 1)
+	$(call release22_hash,build/flow/final/$(DESIGN).def,$(RELEASE21_DEF_SHA256))
+	$(release22_make) eco2 > eco2.log 2>&1 || (tail -20 eco2.log; exit 1)
+	$(call release22_hash,build/eco2/flow/final/$(DESIGN).def,$(RELEASE22_DEF_SHA256))
+	$(release22_make) BUILD=build/eco2/flow ECO_LAYOUT=1 build/eco2/flow/final/$(DESIGN).lef > lef.log 2>&1 \
+	    || (tail -20 lef.log; exit 1)
 
-# The block's abstract against release 1.1's: outline and every pin must be the same
-lef-compare: $(FINAL).lef $(RELEASE11_LEF)
-	python3 scripts/lef_compare.py $(RELEASE11_LEF) $(FINAL).lef
+# The abstract's pins against release 2.2's: the same names, sides, layers and order along each side. The outline
+# is new, so positions are not compared. Both abstracts are read as they stand, so that a damaged copy is never
+# built again.
+PIN_REFERENCE ?= $(RELEASE22_LEF)
+PIN_LEF ?= $(FINAL).lef
+pin-compare:
+	@test -f $(PIN_REFERENCE) || { echo "pin compare: no $(PIN_REFERENCE) (make release22-rebuild)"; exit 1; }
+	@test -f $(PIN_LEF) || { echo "pin compare: no $(PIN_LEF) (make lef)"; exit 1; }
+	@python3 scripts/pin_compare.py $(PIN_REFERENCE) $(PIN_LEF)
 
 floorplan: $(BUILD)/2_7_spares.odb
 place: $(BUILD)/3_5_detail.odb
@@ -188,16 +205,30 @@ $(BUILD)/3_5_detail.png: $(BUILD)/3_5_detail.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/3_5_detail.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 picture: $(BUILD)/3_5_detail.png
+$(BUILD)/5_1_global_route.png: $(BUILD)/5_1_global_route.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/5_1_global_route.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture_global_route.log 2>&1
+global-route-picture: $(BUILD)/5_1_global_route.png
+# Registers coloured by unit, as the floorplan groups them, on the global-route DEF
+$(BUILD)/5_1_global_route.units.png: $(BUILD)/5_1_global_route.odb scripts/unit_map.py scripts/region_density.py
+	python3 scripts/unit_map.py $(BUILD)/5_1_global_route.def --lef $(CELL_LEFS) $(MACRO_LEFS) -o $@
+units-picture: $(BUILD)/5_1_global_route.units.png
+# Density of each region and the units' registers in their regions, at global route and on the final layout
+region-report: $(BUILD)/5_1_global_route.odb $(FINAL).odb
+	python3 scripts/region_density.py $(BUILD)/5_1_global_route.def --lef $(CELL_LEFS) $(MACRO_LEFS) --map 13 \
+	    --budget 70 --share 80
+	python3 scripts/region_density.py $(FINAL).def --lef $(CELL_LEFS) $(MACRO_LEFS) --budget 70 --share 80
 $(FINAL).png: $(FINAL).odb flow/picture.tcl
 	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 final-picture: $(FINAL).png
 
 # Own checks of the placed design: the floorplan and scan plan, then constraints, macros and supplies
+plan_check = python3 scripts/check_plan.py --floorplan $(BUILD)/2_4_taps.def --placed $(BUILD)/3_5_detail.def \
+    --outline $(OUTLINE) --setup flow/setup.tcl --spares $(SPARE_TABLE) --lef $(CELL_LEFS) $(MACRO_LEFS)
 checks: place
 	@mkdir -p $(BUILD)/checks
-	@python3 scripts/check_plan.py --floorplan $(BUILD)/2_4_taps.def --placed $(BUILD)/3_5_detail.def \
-	    --outline $(OUTLINE) --setup flow/setup.tcl --lef $(CELL_LEFS) $(MACRO_LEFS)
+	@$(plan_check)
 	@CHECK_ODB=$(BUILD)/3_5_detail.odb $(call layout,scripts/check_placed.tcl) > $(BUILD)/checks/placed.log 2>&1; \
 	    status=$$?; grep -E "^FAIL|design check" $(BUILD)/checks/placed.log; exit $$status
 
@@ -219,26 +250,20 @@ equiv: $(BUILD)/equiv/equivalent
 -include scripts/reports.mk
 include tests/sweep/sweep.mk
 include tests/bench/bench.mk
-# Release 2.1's layout, judged against the limits of both grades, then ECO 2 on it (release 2.2), judged the same
-# way. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
+# Release 3.0's layout, judged against the limits of both grades. SIGNOFF_FLAGS=--record writes each run's
+# figures to runs/signoff.csv. Release 2.2 is rebuilt ahead of the pin comparison, which reads its abstract.
 signoff: handoff final-report
 	@status=0; \
-	$(MAKE) --no-print-directory base-compare || status=1; \
-	$(MAKE) --no-print-directory eco2-synth eco2-handoff || status=1; \
-	for config in $(DESIGN)_1200mhz $(DESIGN) $(DESIGN)_eco2_1200mhz $(DESIGN)_eco2; do \
+	for config in $(DESIGN)_compact_1200mhz $(DESIGN)_compact; do \
 	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for target in grade-bench grade-bench-delay eco2-grade-bench eco2-grade-bench-delay reports eco2-reports \
-	    lef-compare eco2-lef-compare mask-compare eco2-check; do \
+	for target in grade-bench grade-bench-delay reports release22-rebuild pin-compare; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)
-
-# Release 2.2: ECO 2 on release 2.1's final layout
-include eco/eco2.mk
 
 # Landing checks
 include ci.mk

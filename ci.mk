@@ -1,5 +1,4 @@
-# Landing checks, as the continuous integration runs them. Coverage and mutants run on the sources of the release in
-# work, the patched copy of ECO 2; release 2.1's sources are frozen, and make signoff runs both on them.
+# Landing checks, as the continuous integration runs them
 CI_OUT := build/ci
 CI_ONLY ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= 8
@@ -15,22 +14,17 @@ $(1) \
 echo "$$passed $$failed" > $(CI_OUT)/$@.result
 endef
 
-# Functional checks of both RTL versions
+# Functional checks of the sources, and the folded sources against release 2.2's patched copy
 ci-function:
 	$(call ci_group,\
 	step model python3 -m model.selftest; \
-	step function signoff run signoff/$(DESIGN)_1200mhz.toml -j $(CI_JOBS) --only lock$(,)design$(,)bench --out $(CI_OUT)/function; \
+	step function signoff run signoff/$(DESIGN)_compact_1200mhz.toml -j $(CI_JOBS) --only $(CI_ONLY) \
+	    --out $(CI_OUT)/function; \
 	step grade-bench $(MAKE) --no-print-directory grade-bench; \
 	step grade-bench-delay $(MAKE) --no-print-directory grade-bench-delay; \
-	step function-1100mhz signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --only lock$(,)design$(,)bench \
+	step function-1100mhz signoff run signoff/$(DESIGN)_compact.toml -j $(CI_JOBS) --only lock$(,)design$(,)bench \
 	    --out $(CI_OUT)/function-1100mhz; \
-	step eco2-source $(MAKE) --no-print-directory eco2-src; \
-	step eco2-function signoff run signoff/$(DESIGN)_eco2_1200mhz.toml -j $(CI_JOBS) --only $(CI_ONLY) \
-	    --out $(CI_OUT)/eco2-function; \
-	step eco2-grade-bench $(MAKE) --no-print-directory eco2-grade-bench; \
-	step eco2-grade-bench-delay $(MAKE) --no-print-directory eco2-grade-bench-delay; \
-	step eco2-function-1100mhz signoff run signoff/$(DESIGN)_eco2.toml -j $(CI_JOBS) --only lock$(,)design$(,)bench \
-	    --out $(CI_OUT)/eco2-function-1100mhz;)
+	step fold-equivalence $(MAKE) --no-print-directory fold-equiv;)
 
 # The flow to detailed placement with its checks, equivalence and the early sign-off run
 ci-layout:
@@ -38,15 +32,14 @@ ci-layout:
 	step placement $(MAKE) --no-print-directory checks; \
 	step equivalence $(MAKE) --no-print-directory equiv; \
 	step early sh -c '$(MAKE) --no-print-directory early-def && \
-	    signoff run signoff/$(DESIGN)_1200mhz.toml -j $(CI_JOBS) --early $(BUILD)/placed.def --out $(CI_OUT)/early';)
+	    signoff run signoff/$(DESIGN)_compact_1200mhz.toml -j $(CI_JOBS) --early $(BUILD)/placed.def --out $(CI_OUT)/early';)
 
 # The two groups share no build folder, so they run side by side
 , := ,
 ci:
 	@mkdir -p $(CI_OUT) && rm -f $(CI_OUT)/*.result
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout; \
-	grep -h "^SIGNOFF" $(CI_OUT)/function.log $(CI_OUT)/function-1100mhz.log $(CI_OUT)/eco2-function.log \
-	    $(CI_OUT)/eco2-function-1100mhz.log $(CI_OUT)/early.log 2>/dev/null; \
+	grep -h "^SIGNOFF" $(CI_OUT)/function.log $(CI_OUT)/function-1100mhz.log $(CI_OUT)/early.log 2>/dev/null; \
 	passed=0; failed=0; \
 	for group in ci-function ci-layout; do \
 	    if [ -f $(CI_OUT)/$$group.result ]; then read p f < $(CI_OUT)/$$group.result; \

@@ -24,14 +24,35 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# FIFO band: three M8 pairs half-way between the mesh's, so that three pairs in all cross
-# each FIFO macro (y 37.3 to 104.5 um). The upper macro lay under a single pair, and its
-# 8 mW ran up to 10 um along that strap to the nearest M9 pins, which made most of its
-# 16 mV drop. Grids are built in the order given, so keep this one after the core grid and
+# FIFO band: M8 pairs half-way between the mesh's, so that about three pairs in all cross
+# each FIFO macro. The upper macro lay under a single pair, and its 8 mW ran up to 10 um
+# along that strap to the nearest M9 pins, which made most of its 16 mV drop. The band's
+# pairs are those of the mesh's half-way positions (offset 14 um and every 20 um from the
+# core's south edge) that lie wholly over the stacked macros, found from their placed
+# boxes. Grids are built in the order given, so keep this one after the core grid and
 # ahead of the macro grids. The core grid's M5 straps then never see these straps and get
 # no stacks across the band, while the FIFO grid's M5 straps do.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set fifo_y0 1e9
+set fifo_y1 -1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    set box [$inst getBBox]
+    set fifo_y0 [expr {min($fifo_y0, [$box yMin] / double($dbu))}]
+    set fifo_y1 [expr {max($fifo_y1, [$box yMax] / double($dbu))}]
+}
+if {$fifo_y1 < $fifo_y0} { error "no FIFO macro placed" }
+# pair k spans offset + 20 k to offset + 20 k + 1.6 + 2.0 + 1.6 from the core's south edge
+set band_first [expr {int(ceil(($fifo_y0 - $core_y0 - 14.0) / 20.0))}]
+set band_last [expr {int(floor(($fifo_y1 - $core_y0 - 14.0 - 5.2) / 20.0))}]
+set band_count [expr {$band_last - $band_first + 1}]
+if {$band_count < 1} { error "no band pair fits over the FIFO macros (y $fifo_y0 to $fifo_y1 um)" }
+set band_offset [expr {14.0 + 20.0 * $band_first}]
+puts "FIFO band: $band_count M8 pairs from offset $band_offset um over the FIFO macros at y $fifo_y0 to $fifo_y1 um"
 define_pdn_grid -name fifo_band -voltage_domains CORE
-add_pdn_stripe -grid fifo_band -layer M8 -width 1.6 -spacing 2.0 -pitch 20.0 -offset 54.0 -number_of_straps 3
+add_pdn_stripe -grid fifo_band -layer M8 -width 1.6 -spacing 2.0 -pitch 20.0 -offset $band_offset -number_of_straps $band_count
 add_pdn_connect -grid fifo_band -layers {M8 M9} -cut_pitch 0.114
 
 # Banks: the M5 straps of the core grid cross their M4 supply pins

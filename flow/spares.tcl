@@ -1,4 +1,4 @@
-# Spare cell groups from flow/spares.csv, fixed in place before the first global placement
+# Spare cell groups from the spare table (flow/spares.csv), fixed in place before the first global placement
 source flow/setup.tcl
 load_stage 2_6_scan_swap
 
@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
     lappend taken([$box yMin]) [list [$box xMin] [$box xMax]]
 }
 
-set table [open flow/spares.csv]
+set table [open $::env(SPARE_TABLE)]
 set lines [lsearch -all -inline -not [split [string trim [read $table]] \n] #*]
 close $table
 set count 0

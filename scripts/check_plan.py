@@ -1,14 +1,19 @@
 #!/usr/bin/env python3
 """Hold the floorplan, the placed design and the flow's settings to the floorplan, scan and spare cell plan."""
 import argparse
+import contextlib
 import csv
+import io
 import math
 import re
 import sys
 from collections import defaultdict, deque
 
+sys.path.insert(0, __import__("os").path.dirname(__file__))
+import region_density  # noqa: E402
+
 # The plan
-UTILIZATION = 52.0            # percent at the floorplan: synthesized cells, taps and macros over the core
+UTILIZATION = 59.0            # percent at the floorplan: synthesized cells, taps and macros over the core
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 2.0                  # core width over height
 ASPECT_TOLERANCE = 0.05
@@ -23,6 +28,8 @@ TOP_SIGNAL_LAYER = 7
 BANK = "fakeram_256x128"
 FIFO = "fakeregfile_128x64"
 SPARE_REACH = 25.0            # from any placed logic cell to the middle of the nearest spare group, um
+REGION_BUDGET = 70.0          # highest placed density of a region, percent of its rows
+REGION_SHARE = 80.0           # least share of a unit's registers in its planned regions, percent
 SPARE_SHARE = (0.8, 1.3)      # spare cells in percent of the synthesized cells
 SPARE_MIX = {"flop": 2, "inv": 2, "buf": 1, "nand2": 1, "nor2": 1, "aoi22": 1, "oai22": 1, "xor2": 1, "tie": 1}
 SPARE_KINDS = [("SDFH", "flop"), ("INV", "inv"), ("BUF", "buf"), ("NAND2", "nand2"), ("NOR2", "nor2"),
@@ -412,6 +419,25 @@ class Plan:
         if worst[0] > SPARE_REACH:
             self.fail(f"{worst[1]} lies {worst[0]:.1f} um from the nearest spare group, the plan has at most {SPARE_REACH}")
 
+    def regions(self, path, lefs):
+        """Density of each region and the units' registers in their planned regions."""
+        report = io.StringIO()
+        argv = [path, "--lef", *lefs, "--budget", str(REGION_BUDGET), "--share", str(REGION_SHARE)]
+        with contextlib.redirect_stdout(report):
+            try:
+                sys.argv = ["region_density.py", *argv]
+                region_density.main()
+                status = 0
+            except SystemExit as stop:
+                status = stop.code
+        text = report.getvalue()
+        print("\n".join(line for line in text.splitlines() if not line.startswith(("FAIL", "region check"))))
+        for line in text.splitlines():
+            if line.startswith("FAIL "):
+                self.fail(line[5:])
+        if status and not any(line.startswith("FAIL ") for line in text.splitlines()):
+            self.fail(f"region check stopped: {status}")
+
     def layers(self):
         found = re.search(r"set_routing_layers -signal M(\d+)-M(\d+)", self.setup)
         if not found or int(found.group(2)) > TOP_SIGNAL_LAYER:
@@ -442,6 +468,7 @@ def main():
     plan.chains()
     plan.spares()
     plan.layers()
+    plan.regions(args.placed, args.lef)
     for fault in plan.faults:
         print(f"FAIL {fault}")
     print(f"plan check: {'passed' if not plan.faults else f'{len(plan.faults)} faults'}")

@@ -118,17 +118,6 @@ port-offset:
 	        -o $(OFFSET_WORK)/$$name.txt || status=1; done; \
 	    cat $(OFFSET_WORK)/func.txt $(OFFSET_WORK)/func_1100mhz.txt $(OFFSET_WORK)/shift.txt > $(REPORTS)/port_offset.txt; exit $$status
 
-# Layer-by-layer comparison of two releases' GDS, by default release 2.1's against ECO 2's.
-# It fails when a layer other than M1 to M7 and V1 to V6 differs.
-MASK_BEFORE ?= build/flow/final/$(DESIGN).gds
-MASK_AFTER ?= build/eco2/flow/final/$(DESIGN).gds
-.PHONY: mask-compare
-mask-compare:
-	@mkdir -p $(REPORTS)
-	@python3 scripts/mask_compare.py $(MASK_BEFORE) $(MASK_AFTER) --platform $(PLATFORM_DIR) \
-	    --masks $(REPORTS)/masks_changed.txt > $(REPORTS)/mask_compare.txt; \
-	    status=$$?; cat $(REPORTS)/mask_compare.txt; exit $$status
-
 # Both resets from X, on the RTL and on the netlist. The RTL's clock gates are the kit's cell,
 # whose model needs the primitives in the buffer models' file.
 include tools/sim.mk

@@ -11,5 +11,4 @@ trunk-low-layers:
 
 # The plan check of 'make checks' on the DEFs as they stand, so that nothing is placed again
 plan-check:
-	@python3 scripts/check_plan.py --floorplan $(BUILD)/2_4_taps.def --placed $(BUILD)/3_5_detail.def \
-	    --outline $(OUTLINE) --setup flow/setup.tcl --lef $(CELL_LEFS) $(MACRO_LEFS)
+	@$(plan_check)
