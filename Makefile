@@ -257,7 +257,7 @@ signoff: handoff final-report
 	for config in $(DESIGN)_compact_1200mhz $(DESIGN)_compact; do \
 	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for target in grade-bench grade-bench-delay reports release22-rebuild pin-compare; do \
+	for target in grade-bench grade-bench-delay reports region-report release22-rebuild pin-compare; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

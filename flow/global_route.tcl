@@ -9,6 +9,8 @@ file mkdir $reports
 # hand, the layers above carry no pins and keep less
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
+# The router writes its congestion report only where it finds congestion, so an old one must not stand
+file delete -force $reports/congestion.rpt
 global_route -guide_file $build/5_1_global_route.guide -congestion_report_file $reports/congestion.rpt -verbose
 
 # Timing on the routes at both corners

@@ -24,14 +24,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# FIFO band: M8 pairs half-way between the mesh's, so that about three pairs in all cross
-# each FIFO macro. The upper macro lay under a single pair, and its 8 mW ran up to 10 um
-# along that strap to the nearest M9 pins, which made most of its 16 mV drop. The band's
-# pairs are those of the mesh's half-way positions (offset 14 um and every 20 um from the
-# core's south edge) that lie wholly over the stacked macros, found from their placed
-# boxes. Grids are built in the order given, so keep this one after the core grid and
-# ahead of the macro grids. The core grid's M5 straps then never see these straps and get
-# no stacks across the band, while the FIFO grid's M5 straps do.
+# FIFO band: M8 pairs half-way between the mesh's over the FIFO macros. The upper macro lay
+# under a single pair, and its 8 mW ran up to 10 um along that strap to the nearest M9 pins,
+# which made most of its 16 mV drop. The band takes each of the mesh's half-way positions
+# (offset 14 um and every 20 um from the core's south edge) whose pair has its middle over
+# the stacked macros, found from their placed boxes. A pair's VSS strap is centred on its
+# offset and its VDD strap 3.6 um above, so the pair's middle lies 1.8 um above the offset.
+# Grids are built in the order given, so keep this one after the core grid and ahead of the
+# macro grids. The core grid's M5 straps then never see these straps and get no stacks
+# across the band, while the FIFO grid's M5 straps do.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
@@ -44,11 +45,10 @@ foreach inst [$block getInsts] {
     set fifo_y1 [expr {max($fifo_y1, [$box yMax] / double($dbu))}]
 }
 if {$fifo_y1 < $fifo_y0} { error "no FIFO macro placed" }
-# pair k spans offset + 20 k to offset + 20 k + 1.6 + 2.0 + 1.6 from the core's south edge
-set band_first [expr {int(ceil(($fifo_y0 - $core_y0 - 14.0) / 20.0))}]
-set band_last [expr {int(floor(($fifo_y1 - $core_y0 - 14.0 - 5.2) / 20.0))}]
+set band_first [expr {int(ceil(($fifo_y0 - $core_y0 - 14.0 - 1.8) / 20.0))}]
+set band_last [expr {int(floor(($fifo_y1 - $core_y0 - 14.0 - 1.8) / 20.0))}]
 set band_count [expr {$band_last - $band_first + 1}]
-if {$band_count < 1} { error "no band pair fits over the FIFO macros (y $fifo_y0 to $fifo_y1 um)" }
+if {$band_count < 1} { error "no band pair lies over the FIFO macros (y $fifo_y0 to $fifo_y1 um)" }
 set band_offset [expr {14.0 + 20.0 * $band_first}]
 puts "FIFO band: $band_count M8 pairs from offset $band_offset um over the FIFO macros at y $fifo_y0 to $fifo_y1 um"
 define_pdn_grid -name fifo_band -voltage_domains CORE

@@ -83,11 +83,14 @@ def targets(plan, sizes, core):
         for y in spread(y0, strip_north, 3):
             found.append((x, y, "fab_clk" if column in (1, 2) else "core_clk"))
 
-    # Gather region north of the strip: the FIFO's control, router and stream set-up, and
-    # the corner above the FIFO macros
-    for x in spread(fifo_east, row_west, 3):
-        for y in spread(strip_north, y1, 3):
-            found.append((x, y, "core_clk"))
+    # West region north of the strip: the input FIFO's registers, router and stream set-up, and
+    # the corner above the FIFO macros. The fabric side's descriptor queue and event
+    # synchronizers reach up here beside the bank row, so the two columns nearest the row
+    # alternate the clocks, fab_clk first at the lowest group of the nearest column.
+    for column, x in enumerate(spread(fifo_east, row_west, 3)):
+        for line, y in enumerate(spread(strip_north, y1, 4)):
+            fabric = column > 0 and (column + line) % 2 == 0
+            found.append((x, y, "fab_clk" if fabric else "core_clk"))
     found.append(((x0 + fifo_east) / 2, (fifo_north + y1) / 2, "core_clk"))
 
     # South strip under the bank row: address generators and gather buffers in the lower half,

@@ -16,6 +16,7 @@ import region_density  # noqa: E402
 UTILIZATION = 59.0            # percent at the floorplan: synthesized cells, taps and macros over the core
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 2.0                  # core width over height
+DIE_AREA = 35000.0            # most die area, um2
 ASPECT_TOLERANCE = 0.05
 CHANNEL = 14.0                # least width between a slice's two banks, um
 SLICE_GAP = 2.0               # between the backs of neighbouring slices, um
@@ -147,6 +148,11 @@ class Plan:
         print(f"utilization at the floorplan {share:.2f}%, core {self.core[2] - self.core[0]:.2f} x {self.core[3] - self.core[1]:.2f} um")
         if abs(share - UTILIZATION) > UTILIZATION_TOLERANCE:
             self.fail(f"utilization {share:.2f}% at the floorplan, the plan has {UTILIZATION}%")
+        die_area = (self.floorplan.die[2] - self.floorplan.die[0]) * (self.floorplan.die[3] - self.floorplan.die[1])
+        print(f"die {self.floorplan.die[2] - self.floorplan.die[0]:.2f} x {self.floorplan.die[3] - self.floorplan.die[1]:.2f} um, "
+              f"{die_area:.0f} um2")
+        if die_area > DIE_AREA:
+            self.fail(f"die area {die_area:.0f} um2, the plan has at most {DIE_AREA:.0f}")
         if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
             self.fail(f"core aspect {aspect:.3f}, the plan has {ASPECT}")
 
@@ -346,6 +352,7 @@ class Plan:
             self.fail(f"{name} is not in the spare table")
 
         centers = []
+        clock_centers = defaultdict(list)
         for group, names in sorted(groups.items()):
             missing = [n for n in names if n not in self.placed.components]
             if missing:
@@ -395,6 +402,9 @@ class Plan:
             boxes = [self.box(name) for name in names]
             centers.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
                             (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+            clocks = {table[name]["clock"] for name in names if table[name]["master"].startswith("SDFH")}
+            for clock in clocks:
+                clock_centers[clock].append(centers[-1])
 
         # Share of the synthesized cells, and reach from every placed logic cell
         synthesized = sum(1 for master, *_ in self.floorplan.components.values()
@@ -418,6 +428,24 @@ class Plan:
         print(f"farthest placed cell from a spare group: {worst[0]:.1f} um, {worst[1]} at ({worst[2]:.1f}, {worst[3]:.1f})")
         if worst[0] > SPARE_REACH:
             self.fail(f"{worst[1]} lies {worst[0]:.1f} um from the nearest spare group, the plan has at most {SPARE_REACH}")
+
+        # A spare flop can only take over a register of its own clock, so each register needs a spare
+        # group of its clock within reach
+        for clock, reach_from in sorted(clock_centers.items()):
+            worst = (0.0, None, 0.0, 0.0)
+            for name, (master, x, y, _) in self.placed.components.items():
+                if name.startswith("spare_") or not master.startswith("SDF"):
+                    continue
+                if self.clock_root(self.net_of(name, "CLK")) != clock:
+                    continue
+                width, height = self.cells[master]["size"]
+                cx, cy = x + width / 2, y + height / 2
+                nearest = min(math.hypot(cx - gx, cy - gy) for gx, gy in reach_from)
+                if nearest > worst[0]:
+                    worst = (nearest, name, cx, cy)
+            print(f"farthest {clock} register from a {clock} spare group: {worst[0]:.1f} um, {worst[1]} at ({worst[2]:.1f}, {worst[3]:.1f})")
+            if worst[0] > SPARE_REACH:
+                self.fail(f"{worst[1]} lies {worst[0]:.1f} um from the nearest {clock} spare group, the plan has at most {SPARE_REACH}")
 
     def regions(self, path, lefs):
         """Density of each region and the units' registers in their planned regions."""

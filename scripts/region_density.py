@@ -183,6 +183,21 @@ def main():
         print(f"{name:14s} {rows[name]:9.0f} {area[name]:9.0f} {density:7.1f}%")
         if args.budget and name != "outside" and density > args.budget:
             faults.append(f"region {name} is {density:.1f}% dense, over the budget of {args.budget}%")
+    # Each channel on its own as well, since the union can hide one crowded channel
+    channel_boxes = boxes["channels"]
+    for index, (bx0, by0, bx1, by1) in enumerate(channel_boxes):
+        inside = lambda x, y: bx0 <= x < bx1 and by0 <= y < by1
+        channel_rows = 0.0
+        for x, y, length in layout.rows:
+            if by0 <= y + 0.135 < by1:
+                channel_rows += max(0.0, min(x + length, bx1) - max(x, bx0)) * 0.27
+        channel_area = sum(area for name, master, x, y, area in layout.cells
+                           if not master.startswith(("FILLER", "DECAP"))
+                           and inside(x + sizes[master][0] / 2, y + sizes[master][1] / 2))
+        density = 100 * channel_area / channel_rows if channel_rows else 0.0
+        print(f"{'  channel ' + str(index):14s} {channel_rows:9.0f} {channel_area:9.0f} {density:7.1f}%")
+        if args.budget and density > args.budget:
+            faults.append(f"channel {index} is {density:.1f}% dense, over the budget of {args.budget}%")
     outside_channels = [r for r in REGIONS if r != "channels"]
     total_rows = sum(rows[r] for r in outside_channels)
     total_area = sum(area[r] for r in outside_channels)
