@@ -58,3 +58,68 @@ count-units:
 	    awk '/^=== /{unit=$$2} /cells$$/{sub(/\$$.*/, "", unit); print unit, $$1}' $(BUILD)/count_depth$$depth/unit_cells.txt; \
 	done
 .PHONY: count-units
+
+# Folded sources against release 2.2, whose rtl/ and ECO 2 patch come from its commit. The checker refuses a reference
+# as the candidate, so each proof pairs one side's RTL with the other's synthesized netlist, and both pairings run
+# because mode replace proves one way. The unit that the patch changed is proven alone first. In the whole design a
+# difference there lies deep behind the ports: with the hold one stage short, the search gave no answer in 11 minutes,
+# nor in 12 with the resets named, while the unit's proof found it at sts_busy in 4 s. FOLD_SOURCES is the folder
+# whose rtl/ is the folded side, so that a changed copy can be checked.
+FOLD := build/fold
+FOLD_RELEASE := fd85ba4
+FOLD_UNIT := ahb_regs
+FOLD_SOURCES ?= .
+FOLD_RTL = $(addprefix $(FOLD_SOURCES)/,$(RTL_FILES))
+FOLD_RELEASE_RTL = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + name for name in \
+    json.load(open(sys.argv[1]))["files"]))' $(FOLD)/ref/design.json $(FOLD)/ref/)
+FOLD_LIBS = $(addprefix --lib ,$(LIBS_SLOW) $(MACRO_LIBS))
+
+# The unit's job: its own top and clock, and no scan
+define FOLD_UNIT_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(FOLD_UNIT)'
+verilog_design2_top: '$(FOLD_UNIT)'
+liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(LIBS_SLOW),'$(lib)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['fab_clk']
+control_rule: off
+hints: ['in/stages']
+budget_wall_s: 600
+threads: $(THREADS)
+report_json: 'report.json'
+endef
+
+# Proof in folder 1 by job 2 with top 3: the netlist that command 5 writes to synth/ against the reference written
+# from files 4
+define fold_prove
+$(file > $(1)/job.yaml,$(2))
+rm -rf $(1)/in $(1)/synth $(1)/*.log $(1)/report.json && mkdir -p $(1)/in $(1)/synth
+$(SYNTH) ref --top $(3) $(FOLD_LIBS) \
+    $(if $(and $(GATHER_DEPTH),$(filter $(DESIGN),$(3))),-G GATHER_DEPTH=$(GATHER_DEPTH)) \
+    --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 || (tail -5 $(1)/ref.log; exit 1)
+$(5) > $(1)/synth.log 2>&1 || (tail -5 $(1)/synth.log; exit 1)
+cp $(1)/synth/$(3).v $(1)/in/net.v
+cp -r $(1)/synth/stages $(1)/in/stages
+cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
+    || (grep -E "difference for|Verdict" equiv.log || tail -3 equiv.log; exit 1)
+grep -m1 Verdict $(1)/equiv.log
+endef
+fold_unit = $(call fold_prove,$(1),$(FOLD_UNIT_JOB),$(FOLD_UNIT),$(2),$(SYNTH) --top $(FOLD_UNIT) $(FOLD_LIBS) \
+    --same-polarity --stages $(1)/synth/stages -o $(1)/synth/$(FOLD_UNIT).v $(3))
+fold_design = $(call fold_prove,$(1),$(EQUIV_JOB),$(DESIGN),$(2),$(SYNTH) tools/synth.tcl $(1)/synth $(3))
+
+$(FOLD)/unit_folded $(FOLD)/unit_release $(FOLD)/folded $(FOLD)/release:
+	mkdir -p $@
+fold-equiv: | $(FOLD)/unit_folded $(FOLD)/unit_release $(FOLD)/folded $(FOLD)/release
+	rm -rf $(FOLD)/ref && mkdir -p $(FOLD)/ref
+	git archive $(FOLD_RELEASE) rtl design.json eco | tar -x -C $(FOLD)/ref
+	patch -s --fuzz=0 -p1 -d $(FOLD)/ref < $(FOLD)/ref/eco/busy_hold_rtl.patch
+	$(call fold_unit,$(FOLD)/unit_folded,$(FOLD_RELEASE_RTL),$(FOLD_RTL))
+	$(call fold_unit,$(FOLD)/unit_release,$(FOLD_RTL),$(FOLD_RELEASE_RTL))
+	$(call fold_design,$(FOLD)/folded,$(FOLD_RELEASE_RTL),$(FOLD_RTL))
+	$(call fold_design,$(FOLD)/release,$(FOLD_RTL),$(FOLD_RELEASE_RTL))
+.PHONY: fold-equiv
