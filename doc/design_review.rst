@@ -834,3 +834,132 @@ that of trial fp-01 (specification, section Release 3.0).
        within 22.0 um) and the plan check of ``make checks`` (orientation, distance from the west edge, stacking,
        mid height, the blocked strip, spare reach of 25 um)
      - closed
+
+Review of the release 3.0 specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's section Release 3.0 at commit 49ce199 was then reviewed with the scripts of commit 28ba387 on
+the files of trial fp-01. Every number of the section was computed again from the requirements, the plan and the
+scripts. No fault was found in the sizing, the bank row, the rows per region, the arithmetic of the synthesis
+figures, the places of the FIFO macros, the pins, the branch columns or the spare count. The outline and floorplan
+stay those of fp-01. The spare grid and the FIFO band changed, and layout-02 is the first full layout with them
+(specification, section Release 3.0).
+
+.. list-table:: Findings on the release 3.0 specification
+   :header-rows: 1
+   :widths: 4 32 7 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - F1
+     - The spare grid put ``fab_clk`` groups only in the two middle columns of the southwest corner, and the plan
+       check measured the reach to any group. A spare flip-flop can take over only a register of its own clock. In
+       fp-01, 257 of the 1,039 ``fab_clk`` registers lay more than 25 um from a ``fab_clk`` group, the farthest
+       62.5 um (``u_desc_queue.entries[1][49]`` at (51.1, 99.6) um). Release 2.2 had 13 such registers, the farthest at 34.4 um.
+     - medium
+     - The west region north of the strip has a 3 x 4 grid of groups instead of 3 x 3. Its two columns nearest the
+       bank row alternate the clocks, ``fab_clk`` first at the lowest group of the nearest column, which gives
+       4 ``fab_clk`` groups there and 51 groups of 587 cells in all. The plan check holds every register within
+       25 um of a group of its own clock. It fails on fp-01 with ``u_desc_queue.entries[1][49]`` at 62.9 um.
+     - plan check of ``make checks`` on layout-02 (farthest ``core_clk`` register 21.6 um and ``fab_clk`` register
+       19.9 um from a group of its clock)
+     - closed
+   * - F2
+     - fp-01's static drop at 1.2 GHz was 2.00% (14.0 mV) on VDD and 1.61% (11.3 mV) on VSS, against release 2.2's
+       1.45% and 1.51% and the 1.8% that the plan expected. The worst VDD point lies at (22.36, 64.53) um, beside
+       the top of the lower FIFO macro. The limit of 3% holds.
+     - medium
+     - The FIFO band has four pairs (F7). The drop of layout-02 is read in its sign-off run and stated in the
+       specification and the integration notes.
+     - the sign-off's static IR check on layout-02 and in the release run of 3.0
+     - open
+   * - F3
+     - The budget of 70% after the flow was checked only on the placed DEF, which in fp-01 reads 2.5 to 3.9 points
+       lower by region. The channels were judged only together: after the flow fp-01's channels 0 to 3 were 59.3,
+       63.3, 63.5 and 54.9% against 60.2% for the four.
+     - medium
+     - ``make region-report`` reads the global-route and final DEFs against the same 70% budget, and ``make
+       signoff`` runs it. Every channel is judged on its own as well.
+     - ``make region-report`` on layout-02 (densest channel 63.9%), seen failing on fp-01's final DEF at a budget of
+       63%, where channels 1 and 2 fail and the four together pass
+     - closed
+   * - F4
+     - The two sign-off configurations of release 3.0 and ``tests/faults/fold_changed.patch``, which the
+       specification names, were not committed at 28ba387.
+     - medium
+     - Committed with the configurations' commit.
+     - ``make signoff`` on both configurations, and ``make fold-equiv`` with the fault in the landing checks
+     - closed
+   * - F5
+     - The budget of 45% at synthesis was neither derived nor checked. From synthesis to after the flow fp-01's
+       regions grew 1.36 times (west), 1.50 (strip) and 2.16 (channels), 1.57 over all, so 45% in every region does
+       not protect 70%.
+     - low
+     - The figure at synthesis is a planning figure, 70% divided by the region's growth in fp-01: west 51%, strip
+       46%, channels 32%. No script checks it. The budget of 70% after the flow is the checked one.
+     - the region check of ``make checks`` and ``make region-report`` (70% after the flow)
+     - closed
+   * - F6
+     - Two placement statements did not match fp-01. The control units do not only fill the southwest corner: 421 of
+       the 879 flip-flops of ``desc_queue``, 110 of 300 of ``event_sync`` and 170 of 610 of ``cb_ctrl`` lie north of
+       the banks' south edge, up to y = 99.9 um. The gather buffers do not run in stream order: the mean x of
+       streams 0 to 7 is 130, 118, 167, 125, 170, 169, 200 and 201 um, each spread over 80 to 165 um.
+     - low
+     - The specification says that the control units fill the west region's south part and, beside the bank row,
+       reach north up to the top of the FIFO macros, and that the gather buffers spread over the whole strip, not in
+       stream order. The order is not needed, because every stream reaches every bank through the crossbar.
+     - the region check of ``make checks`` (each unit's registers in its planned regions)
+     - closed
+   * - F7
+     - The FIFO band's rule took the pairs that lie wholly over the stacked macros and modelled a pair as the offset
+       to the offset plus 5.2 um, while the VSS strap is centred on the offset (the pair spans the offset less
+       0.8 um to the offset plus 4.4 um). The upper macro had two full pairs and none over its top 9.5 um.
+     - low
+     - The band takes every half-way position whose pair has its middle (the offset plus 1.8 um) over the stacked
+       macros, four pairs from 34.0 um in release 3.0.
+     - layout-02's grid (4 M8 pairs from offset 34.0 um), its drop under F2
+     - closed
+   * - F8
+     - The plan check did not hold the goal of 35,000 um2. Its 59% +/- 1% passes an outline sized at 58.5%
+       (35,004 um2), and only the die area goal of the whole sign-off would catch it.
+     - low
+     - The plan check reads the floorplan's die area and fails above 35,000 um2. It fails on a floorplan DEF with
+       a 262.44 x 133.38 um die. The headroom is about 281 um2, about 2% of the standard-cell area. With release
+       2.2's netlist of run route-07 (7,695 um2), 59% would have given 35,004 um2.
+     - plan check of ``make checks`` (layout-02: 34,719 um2)
+     - closed
+   * - F9
+     - fp-01 has 37 ``core_clk`` taps, not 38. The leaf reach was argued in x only. Measured from tap to register as
+       x plus y, the farthest ``core_clk`` register is 46.8 um from ``core_clk_tap_0_0`` against 43.0 um in
+       release 2.2, and the farthest ``fab_clk`` register 55.5 um against 36.7 um, so the leaf level spans more than
+       in the released layout. The project's clock report still gives 32.8 ps of skew (release 2.2: 33.6 ps). The
+       west columns are placed from the FIFO macros' east edge and the bank row.
+     - low
+     - The text gives 37 taps and the measured reach, and the claim is removed. The columns stay as they are,
+       because skew and clock slew are met.
+     - the project's clock and slew reports on fp-01 and in ``make signoff``
+     - closed
+   * - F10
+     - The trial's acceptance bars were not stated in the specification, and the overflowed edges were shown free
+       only by the router's message.
+     - low
+     - The specification states the three bars: every region within its density budget after the flow, no
+       overflowed edge or each located and shown with a free track in the routed layout, and setup at global route
+       within about 5% of the period. fp-01's two edges are both on M6 at M5 to M8 supply via stacks in the south
+       strip, each with a capacity of 9 and a demand of 10. At (176.13, 5.70 to 6.27) um under slice 2, 6 of 9
+       tracks are free at the edge line in the routed layout and 1 through the gcell. At (149.34, 29.64 to
+       30.21) um under slice 1's bank 1, 6 of 9 are free at the edge line and none through the gcell. Detailed
+       routing is clean at both.
+     - run fp-01 (edges located in the routed layout) and layout-02 (no overflowed edge at global route)
+     - closed
+   * - F11
+     - The floorplan has 4,479 taps, not about 4,282, which is the sizing script's estimate at 0.035 a um of row.
+       The plan check measures 58.87% at the floorplan, and 58.85% is the sizing script's figure.
+     - low
+     - Both are given as measured, with the script's estimates named as such.
+     - plan check of ``make checks`` (58.87% on layout-02's floorplan)
+     - closed

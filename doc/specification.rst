@@ -1326,6 +1326,9 @@ those of release 2.2. Both grades are signed off on one layout against every tar
 base-layer layout, not an ECO. The outline can shrink because release 2.2's rows were far from full. In its final
 layout the cells outside the slice channels filled 48.2% of the rows there.
 
+The outline and the floorplan are those of trial fp-01. A review of this section on fp-01 changed the spare grid and
+the grid's FIFO band (design review, section Release 3.0), and layout-02 is the first full layout with both.
+
 Outline
 -------
 
@@ -1341,15 +1344,20 @@ core to whole rows and sites and adds the same 2.16 um margins for the pins and 
    ==============  =================================================
    standard cells  51,399 cells of 7,519.8 um2
    macros          8 x 16.72 x 84.0 + 2 x 8.36 x 33.6 = 11,797.6 um2
-   taps            about 4,282 (0.035 a um of row)
-   core            257.04 x 128.52 um, 58.85% after snapping
+   taps            4,479 in the floorplan, about 4,282 by the script
+                   (its estimate of 0.035 a um of row)
+   core            257.04 x 128.52 um, 58.85% by the script after snapping
    die             261.36 x 132.84 um, 34,719 um2
    ==============  =================================================
 
+On the floorplan itself, with its 4,479 taps, the plan check measures 58.87%.
+
 The goal leaves little room below 59%. At 58.8% the script gives a die of 261.90 x 133.11 um (34,862 um2), and at
-58.5% one of 262.44 x 133.38 um (35,004 um2), which is over the goal. At 59% the die stays 281 um2 under it, and the
-trial's final layout fills 70.18% of the core with cells and macros. The outline was fixed once from trial fp-01 in
-``flow/outline.tcl`` and is not swept.
+58.5% one of 262.44 x 133.38 um (35,004 um2), which is over the goal. At 59% the die stays about 281 um2 under it,
+which a synthesis about 2% larger in standard-cell area would use up. Release 2.2's netlist of run route-07
+(7,695 um2) would have given 35,004 um2 at 59%. The plan check's tolerance of 1% on utilization would pass such an
+outline, so the plan check also reads the floorplan's die area and fails above 35,000 um2. The outline was fixed
+once from trial fp-01 in ``flow/outline.tcl`` and is not swept.
 
 The bank row keeps the width that the macro script gives it (section Sizes and margins): 16.2 um channels, 49.64 um
 slices and 204.56 um in all, flush with the core's east edge. The banks' south edge is the core's top (y = 130.68 um)
@@ -1364,7 +1372,7 @@ follow.
    core                          274.86 x 137.43 um  257.04 x 128.52 um
    die                           279.18 x 141.75 um  261.36 x 132.84 um
    die area                      39,574 um2          34,719 um2
-   utilization at the floorplan  51.98%              58.85%
+   utilization at the floorplan  51.98%              58.87%
    bank row                      x 72.46 to 277.02   x 54.64 to 259.20
    core west of the bank row     70.3 um             52.48 um
    banks' south edge             y 55.584            y 46.656
@@ -1390,21 +1398,39 @@ quarter.
    outside the channels                                                       19,006       14,261
    ====================  ===================================================  ===========  ===========
 
-Trial fp-01 ran the whole flow in this outline at 833 ps before the first full layout.
+Trial fp-01 ran the whole flow in this outline at 833 ps before the first full layout. A trial is accepted when it
+meets three bars:
 
-.. table:: Trial fp-01
+* every region within its density budget after the flow (section Density budget),
+* no overflowed gcell edge at global route, or each one located and shown with a free track in the routed layout,
+* setup at global route within about 5% of the period.
 
-   ===============  =================================================================================================
-   stage            result
-   ===============  =================================================================================================
-   global route     setup -5.6 ps at SS (TNS -5.6 ps), hold +8.1 ps at FF, two gcell edges over by one track each
-   detailed route   no violation
-   final            setup +28.7 ps at SS, hold +7.0 ps at FF, 84,181 cells, 70.18% of the core in cells and macros
-   ===============  =================================================================================================
+fp-01 met them, and layout-02 ran the whole flow again in the same outline and floorplan with the new spare grid and
+FIFO band.
 
-The two overflowed edges lie in the south strip, at (175.56, 5.70) and (148.77, 29.64) um, and the global router's
-report gives free tracks at both. Global route's slack is an estimate on unrouted wires, and the final layout of
-the trial closes setup with 28.7 ps to spare.
+.. table:: Trial fp-01 and layout-02
+
+   ==============  ===============================================  ===============================================
+   stage           fp-01                                            layout-02
+   ==============  ===============================================  ===============================================
+   global route    setup -5.6 ps at SS (TNS -5.6 ps), hold +8.1 ps  setup +7.8 ps at SS, hold +6.5 ps at FF, no
+                   at FF, two gcell edges over by one track each,   gcell edge over, 751,425 um of wire
+                   758,146 um of wire
+   detailed route  no violation                                     no violation
+   final           setup +28.7 ps at SS, hold +7.0 ps at FF,        setup +39.3 ps at SS, hold +9.9 ps at FF,
+                   84,181 cells, 70.18% of the core in cells and    84,763 cells, 70.30% of the core in cells and
+                   macros, SLVT 8.3% of the instances               macros, SLVT 7.9% of the instances
+   ==============  ===============================================  ===============================================
+
+Global route's slack is an estimate on unrouted wires. fp-01's -5.6 ps is 0.7% of the period, and its final layout
+closed setup with 28.7 ps to spare.
+
+fp-01's two overflowed edges are both on M6, at M5 to M8 supply via stacks in the south strip, and each has a
+capacity of 9 tracks against a demand of 10. In the routed layout the edge at (176.13, 5.70 to 6.27) um under
+slice 2 had 6 of its 9 tracks free at the edge line and 1 free through the gcell. The edge at (149.34, 29.64 to
+30.21) um under slice 1's bank 1 had 6 of 9 free at the edge line and none through the gcell. Detailed routing was
+clean at both. Layout-02 has no overflowed edge, and its congestion report is all zero. Its tightest area, (165.3,
+46.7) to (167.6, 49.0) um, is at 117% of what detailed routing can fill, and 2.2% of the die is above 100%.
 
 Floorplan
 ---------
@@ -1420,12 +1446,17 @@ order.
 
 The LLR input pins sit on the west edge at mid height, beside the FIFO macros. The input FIFO's registers stay next
 to the macros, and the row router and stream setup follow to the east. The address generators sit at the west end of
-the strip under slice 0, and the gather buffers run along the strip in stream order. The crossbar's first stage (the
-grant registers and multiplexers) sits in the middle of the strip, its second stage at each channel's mouth. The
-slice pipelines and the drain's read ports are in the channels, and the drain's collection and output stage sits at
-the strip's east end, next to the decoder output pins on the east edge below the bank row. The control units fill
-the southwest corner, between the core clock's pin and the AHB-Lite pins (x 65.5 to 99 um on the south edge, under
-slice 0).
+the strip under slice 0. The gather buffers spread over the whole strip, and each stream's registers cover 80 to
+165 um of its length. They are not in stream order (in fp-01 the mean x of streams 0 to 7 was 130, 118, 167, 125,
+170, 169, 200 and 201 um), and they need not be, because every stream reaches every bank through the crossbar. The
+crossbar's first stage (the grant registers and multiplexers) sits in the middle of the strip, its second stage at
+each channel's mouth. The slice pipelines and the drain's read ports are in the channels, and the drain's collection
+and output stage sits at the strip's east end, next to the decoder output pins on the east edge below the bank row.
+
+The control units fill the south part of the west region, between the core clock's pin and the AHB-Lite pins (x 65.5
+to 99 um on the south edge, under slice 0). Beside the bank row they reach north up to the top of the FIFO macros.
+In fp-01, 421 of the descriptor queue's 879 flip-flops, 110 of the event synchronizers' 300 and 170 of codeblock
+control's 610 lay north of the banks' south edge, up to y = 99.9 um.
 
 No placement region is set. The macros, pins and blockages fix both ends of the data flow, and timing-driven
 placement puts each unit between them. The region check (``scripts/region_density.py`` in the plan check of ``make
@@ -1450,7 +1481,7 @@ count-units``, GATHER_DEPTH 3, folded sources, macros excluded), and the top lev
    ``event_sync``    W, SW                       160.4 um2            100%
    ``stream_agen``   SW                          8 x 43.9 um2         96%
    ``bank_arbiter``  SW, SM                      46.9 um2             100%
-   ``gather_buf``    SW, SM, SE in stream order  8 x 342.5 um2        85% (16 SW, 47 SM, 22 SE, 15 C)
+   ``gather_buf``    SW, SM, SE                  8 x 342.5 um2        85% (16 SW, 47 SM, 22 SE, 15 C)
    ``word_xbar``     SM, C (mouth registers)     528.0 um2            97% (23 SM, 74 C)
    ``drain``         SE, C (read ports)          466.6 um2            92% (71 SE, 21 C)
    ``bank_slice``    C                           828.7 um2 (4 units)  100%
@@ -1459,33 +1490,48 @@ count-units``, GATHER_DEPTH 3, folded sources, macros excluded), and the top lev
 Density budget
 --------------
 
-Every region must stay at or below 45% at synthesis and 70% after the flow. At synthesis the unit-count areas above
-are put into their planned regions: stream setup and the control units into the west region, the address
-generators, arbiter and gather buffers into the strip, and the crossbar and drain half into the strip and half into
-the channels. The unit-count synthesis does not split the strip's units among its three parts, so at synthesis the
-strip is judged as a whole. After the flow the cells include scan, the clock trees, repair buffers and spares. That
-figure is read on the global-route DEF and on the final DEF, fill excluded, and the trial gave the same on both.
+Every region must stay at or below 70% of its rows after the flow, when the cells include scan, the clock trees,
+repair buffers and spares. Each channel (channel 0 is slice 0's) is held to that budget on its own as well as the
+four together, because their union can hide one crowded channel. The region check reads the placed design in
+``make checks``, and ``make region-report`` reads the global-route and final DEFs (fill excluded) against the same
+budget. ``make signoff`` runs the region report. The placed design alone is not enough, since in fp-01 each region
+read 2.5 to 3.9 points lower there than after the flow.
+
+At synthesis each region has a planning figure instead of a checked budget. The unit-count areas above are put into
+their planned regions: stream setup and the control units into the west region, the address generators, arbiter and
+gather buffers into the strip, and the crossbar and drain half into the strip and half into the channels. The
+unit-count synthesis does not split the strip's units among its three parts, so at synthesis the strip is taken as
+a whole. The planning figure is 70% divided by the region's growth from synthesis to after the flow in fp-01, which
+was 1.36 in the west region, 1.50 in the strip and 2.16 in the channels (1.57 over all regions together). That
+gives 51%, 46% and 32%. One figure for every region would not protect the budget after the flow, because the
+channels grow most. No script checks the planning figures. They are there to judge a change of the RTL or of the
+planned regions before a layout is run.
 
 .. table:: Density by region (cells over rows)
 
-   ====================  ======  =========  =========  =========  =========  =========  =========  ===========
-   region                rows    cells at   density    budget at  fp-01      fp-01      budget     release 2.2
-                         (um2)   synthesis  at         synthesis  placed     after the  after the  final
-                                 (um2)      synthesis                        flow       flow
-   ====================  ======  =========  =========  =========  =========  =========  =========  ===========
-   west                  5,308   2,275      42.9%      45%        55.5%      58.1%      70%        37.5%
-   strip west            2,259                                    59.4%      62.7%      70%        60.7%
-   strip middle          4,521                                    56.4%      58.9%      70%        62.0%
-   strip east            2,173                                    58.6%      62.5%      70%        40.4%
-   south strip           8,953   3,635      40.6%      45%
-   channels              4,752   1,326      27.9%      45%        57.1%      60.2%      70%        48.2%
-   outside the channels  14,261  5,910      41.4%                 56.9%      59.8%                 48.2%
-   ====================  ======  =========  =========  =========  =========  =========  =========  ===========
+   ====================  ======  =========  =========  ======  ========  ======  =========  =========  ===========
+   region                rows    cells at   density    growth  planning  fp-01   fp-01      layout-02  release 2.2
+                         (um2)   synthesis  at         in      figure    placed  after the  after the  final
+                                 (um2)      synthesis  fp-01                     flow       flow
+   ====================  ======  =========  =========  ======  ========  ======  =========  =========  ===========
+   west                  5,308   2,275      42.9%      1.36    51%       55.5%   58.1%      58.6%      37.5%
+   strip west            2,259                                           59.4%   62.7%      63.4%      60.7%
+   strip middle          4,521                                           56.4%   58.9%      60.9%      62.0%
+   strip east            2,173                                           58.6%   62.5%      61.6%      40.4%
+   south strip           8,953   3,635      40.6%      1.50    46%       57.7%   60.7%      61.7%
+   channels              4,752   1,326      27.9%      2.16    32%       57.1%   60.2%      58.7%      48.2%
+   channel 0             1,188                                           56.3%   59.3%      57.0%
+   channel 1             1,188                                           60.2%   63.3%      61.7%
+   channel 2             1,188                                           59.9%   63.5%      63.9%
+   channel 3             1,188                                           52.1%   54.9%      52.2%
+   outside the channels  14,261  5,910      41.4%                        56.9%   59.8%      60.6%      48.2%
+   ====================  ======  =========  =========  ======  ========  ======  =========  =========  ===========
 
-The plan expected about 68% outside the channels after the flow. The trial reached 59.8%, because the channels took
-more cells than planned (2,863 um2 against 2,290) and the west region fewer. The densest region after the flow is
-strip west at 62.7%, 7.3 points under the budget. The region check holds every region to the 70% budget on the
-placed design in ``make checks``, and ``make region-report`` reads the global-route and final DEFs the same way.
+The figures after the flow are those of the final DEF. fp-01's global-route DEF gave the same, and layout-02's reads
+at most 0.3 points lower. The plan expected about 68% outside the channels after the flow. The trial reached 59.8%,
+because the channels took more cells than planned (2,863 um2 against 2,290) and the west region fewer. In layout-02
+the densest region is strip west at 63.4%, 6.6 points under the budget, and the densest channel is channel 2 at
+63.9%.
 
 FIFO macros
 -----------
@@ -1554,54 +1600,84 @@ Clock tree and grid
    branch columns (M7)   x 29.1 and 46.1 um in the west region, a quarter and three quarters of the way from the
                          FIFO macros' east edge (x 20.54 um) to the bank row (x 54.64 um), and x 79.5, 131.1, 182.7
                          and 234.4 um in the slice channels
-   ``core_clk`` taps     38 on the columns, each at the middle of its share of the column's registers, 286 to 319
-                         registers each (run fp-01) against a load limit of about 350
+   ``core_clk`` taps     on the columns, each at the middle of its share of the column's registers, against a load
+                         limit of about 350 registers: 37 of 286 to 319 registers in fp-01, 36 of 290 to 339 in
+                         layout-02
    macro clock pins      each on a buffer of its own, off the branch ahead of its nearest tap, balanced 15 ps ahead
                          of the latest tap
-   ``fab_clk``           a short trunk from its pin to 4 taps of 262 to 263 registers
+   ``fab_clk``           a short trunk from its pin to 4 taps of 262 to 263 registers (264 to 265 in layout-02)
    ====================  ===========================================================================================
 
-Every register hangs on a tap of its nearest column, so it lies at most half a column spacing across from the column:
-16.7 um between the west columns and slice 0's channel, 25.8 um between two channels, 24.8 um east of slice 3's
-channel and 26.9 um at the west edge. In release 2.2 the west edge was 31.4 um from its column, so the leaf level
-spans no more than in the released layout.
+Every register hangs on a tap of its nearest column. Across the columns it lies at most half a column spacing from
+its own: 16.7 um between the west columns and slice 0's channel, 25.8 um between two channels, 24.8 um east of slice
+3's channel and 26.9 um at the west edge. Along the column it can lie farther. Measured from tap to register as x
+plus y, fp-01's farthest ``core_clk`` register is 46.8 um from its tap (``core_clk_tap_0_0``), against 43.0 um in
+release 2.2, and its farthest ``fab_clk`` register 55.5 um from its tap, against 36.7 um. The leaf level thus spans
+more than in release 2.2. The columns stay where they are, because skew and clock slew are met.
 
-.. table:: Clock figures of trial fp-01 (the flow's final report)
+.. table:: Clock figures of fp-01 and layout-02 (the flow's final report)
 
-   =======================  ===================  ==================  ============
-   figure                   ``core_clk``         ``fab_clk``         limit
-   =======================  ===================  ==================  ============
-   insertion delay          308.3 ps             145.8 ps            350 ps
-   trunk wire on M6 and M7  94.9% of 4,051.5 um  98.3% of 514.6 um   at least 90%
-   =======================  ===================  ==================  ============
+   ==================  ===================  ===================  ==================  ==================  ============
+   figure              ``core_clk``,        ``core_clk``,        ``fab_clk``,        ``fab_clk``,        limit
+                       fp-01                layout-02            fp-01               layout-02
+   ==================  ===================  ===================  ==================  ==================  ============
+   insertion delay     308.3 ps             308.2 ps             145.8 ps            145.7 ps            350 ps
+   trunk on M6 and M7  94.9% of 4,051.5 um  95.1% of 3,907.4 um  98.3% of 514.6 um   98.4% of 503.1 um   at least 90%
+   ==================  ===================  ===================  ==================  ==================  ============
 
 The flow's report also gives the latest late arrival at a register less the earliest early one, both derated:
-70.6 ps, against 74.0 ps on release 2.2's layout by the same figure. That is not the skew that the limit of 80 ps
-judges. The project's clock report was not run on the trial, and the first full layout's run gives its skew.
+70.6 ps on fp-01, against 74.0 ps on release 2.2's layout by the same figure. That is not the skew that the limit of
+80 ps judges. The project's clock report on fp-01's final layout gives a ``core_clk`` skew of 32.8 ps (release 2.2:
+33.6 ps) and a ``fab_clk`` skew of 5.0 ps.
 
 The grid is release 2.2's (``flow/pdn.tcl``): followpin rails on M1 and M2, M5 straps 0.12 um wide at a 5.4 um pitch,
-and the M8 and M9 mesh of 1.6 um straps at a 20 um pitch and a 4 um offset. The FIFO band's M8 pairs are now found
-from the FIFO macros' placed boxes. They are the mesh's half-way positions (14 um and every 20 um from the core's
-south edge) that lie wholly over the stacked macros, which gives three pairs from 34.0 um in release 3.0. The same
-rule gives release 2.2's three pairs from 54.0 um. The static drop has not been analysed in the new outline, and the
-release run of 3.0 gives it.
+and the M8 and M9 mesh of 1.6 um straps at a 20 um pitch and a 4 um offset. The FIFO band's M8 pairs are found from
+the FIFO macros' placed boxes. A pair's VSS strap is centred on its offset and its VDD strap 3.6 um above it, so the
+pair spans from 0.8 um below the offset to 4.4 um above it, and its middle lies 1.8 um above the offset. The band
+takes every half-way position of the mesh (14 um and every 20 um from the core's south edge) whose pair has its
+middle over the stacked macros. In release 3.0 that gives four pairs from 34.0 um, the last one over the upper
+macro's top. Release 2.2 had three pairs from 54.0 um.
+
+fp-01 was built with an earlier rule, which took a pair as the offset to the offset plus 5.2 um and kept only the
+pairs wholly over the macros. It gave three pairs from 34.0 um, so the upper macro lay under two full pairs, band and
+mesh together, and its top 9.5 um under none. fp-01's static drop at the 1.2 GHz grade was 2.00% (14.0 mV) on VDD
+and 1.61% (11.3 mV) on VSS, against release 2.2's 1.45% and 1.51% and the 1.8% that the plan expected. The worst VDD
+point, at (22.36, 64.53) um, lies beside the top of the lower FIFO macro. That is within the limit of 3% a rail.
+Layout-02's drop with four pairs is not analysed yet, and the sign-off run of layout-02 gives it.
 
 Spare cells
 -----------
 
-``flow/spare_grid.py`` draws the spare grid again from the floorplan of run fp-01 and writes ``flow/spares.csv``. It
-has release 2.2's 48 groups with the same cells (section Release 2.1), 552 cells in all, 1.07% of the 51,399
-synthesized cells. The groups follow the regions:
+``flow/spare_grid.py`` draws the spare grid from the floorplan and writes ``flow/spares.csv``. It has 51 groups, each
+with the cells of release 2.2's groups (section Release 2.1), 587 cells in all, 1.14% of the 51,399 synthesized
+cells. The groups follow the regions:
 
-* 12 in the southwest corner below the banks' south edge, where the control units lie, the six of its two middle
-  columns on ``fab_clk`` (12 flip-flops),
-* 10 in the west region north of them and above the FIFO macros,
+* 12 in the southwest corner below the banks' south edge, the six of its two middle columns on ``fab_clk``,
+* 12 in the west region north of the strip, in three columns of four, and one more above the FIFO macros,
 * 12 along the strip under slices 0 to 2,
 * 6 at the strip's east end,
 * 2 in each channel.
 
-No row site lies more than 22.0 um from a group, and the plan check holds every placed logic cell within 25 um of
-one.
+A spare flip-flop can take over only a register of its own clock, so every register needs a group of its own clock
+within reach. The descriptor queue and the event synchronizers run on ``fab_clk`` and reach north beside the bank
+row (section Floorplan). The two columns of the west region's grid nearest the bank row therefore alternate the
+clocks, starting with ``fab_clk`` at the lowest group of the nearest column, which puts 4 of the 12 groups on
+``fab_clk``. With ``fab_clk`` groups in the southwest corner only, 257 of fp-01's 1,039 ``fab_clk`` registers lay more
+than 25 um from one.
+
+``flow/spare_grid.py`` fails when a row site lies more than 25 um from a group. The plan check fails when a placed
+logic cell lies more than 25 um from a group, or a register more than 25 um from a group of its own clock.
+
+.. table:: Spare reach of layout-02
+
+   ===============================================  ========
+   distance                                         farthest
+   ===============================================  ========
+   row site to a group                              22.0 um
+   placed logic cell to a group                     22.0 um
+   ``core_clk`` register to a ``core_clk`` group    21.6 um
+   ``fab_clk`` register to a ``fab_clk`` group      19.9 um
+   ===============================================  ========
 
 Function
 --------
@@ -1633,8 +1709,9 @@ Releases and sign-off
 
 The two configurations include the locked limits of release 3.0, which equal release 2.x's except the outline goal
 (``die_area_um2`` at most 35,000). ``make signoff`` builds the layout and its hand-off views, signs off both
-configurations, and runs the grade's testbench and its delayed variant, the project's own reports, the rebuild of
-release 2.2 and ``make pin-compare``. The integration notes list every difference from release 2.2.
+configurations, and runs the grade's testbench and its delayed variant, the project's own reports, the region
+report, the rebuild of release 2.2 and ``make pin-compare``. The integration notes list every difference from
+release 2.2.
 
 One weakness stays listed. The sign-off's extra bench builds the grade's testbench without its inside view, so there
 ``busy_short`` and ``busy_dropped`` check only the ports, where they would pass on release 2.1's RTL. The full checks
