@@ -30,3 +30,7 @@ base-01,2026-12-26,e9c5dcf,whole sign-off of both grades on the working build of
 release-2.1,2026-12-26,1d88083,release run of both grades from a clean checkout (1.2 GHz figures; 909 ps setup +113.8),37.8,0.0,8.3,9,0,23251.0,61.55
 eco2-01,2026-12-26,5ba05c9,whole sign-off of both grades on the working build of ECO 2 on release 2.1 (1.2 GHz figures; 909 ps setup +113.8),37.8,0.0,8.4,9,0,23251.0,61.55
 release-2.2,2026-12-26,64be6a1,release run of release 2.1 and ECO 2 in both grades from a clean checkout (ECO 2 at 1.2 GHz; 909 ps setup +113.8),37.8,0.0,8.4,9,0,23251.0,61.55
+fp-01,2026-12-26,28ba387,global route of the floorplan trial of release 3.0 (outline sized at 59%),-5.6,-5.6,8.1,2,n/a,23182.6,70.18
+fp-01-final,2026-12-26,28ba387,final layout of the floorplan trial (the flow's report),28.7,0.0,7.0,2,0,23182.6,70.18
+fp-01-early,2026-12-26,28ba387,sign-off of the trial's layout and logic without the function checks (goals failed for want of the bench),33.1,0.0,10.2,2,0,23182.6,70.18
+layout-02,2026-12-26,9caf964,final layout after the floorplan review (the flow's report; global route setup +7.8),39.3,0.0,9.9,0,0,23223.2,70.30
