@@ -7,41 +7,35 @@ pusch_drm: integration notes
 on its south edge. The processor carries six instances of it, one per PUSCH pipeline. What the block does at its ports
 and registers is in the interface description, and the reasons are in the specification.
 
-These notes describe release 2.2, one layout for two grades. Release 2.2 is release 2.1 with one functional change
-made as a metal-only ECO: ``sts_busy`` and STATUS bit 6 now stay high until the events of the finished work show
-(section Waiting for codeblocks). The ECO rewires 12 of release 2.1's spare cells on M1 to M7 and keeps every cell,
-the base layers, the supply mesh on M8 and M9, the outline, the pins, their order and the abstract of release 2.1. A
-parent that holds release 2.1's base layers takes release 2.2 with new masks for V1 to V6 and M2 to M7 only (section
-Release 2.2's masks). The layout is built at 833 ps and signed off twice, against the limits of the 1.2 GHz grade
-(``core_clk`` at 833 ps) and against the unchanged limits of the 1.1 GHz grade (``core_clk`` at 909 ps), so a faster
-processor and the existing one take the same views. Section Ports and registers against release 2.1 lists every
-difference that a parent or its software can see, and section Ports and registers against release 2.0 what release 2.1
-changed before it.
+These notes describe release 3.0, the compact derivative for a processor with a smaller slot. Release 3.0 has release
+2.2's function, with ECO 2's busy hold now part of the sources (``rtl/ahb_regs.sv``), in a new base-layer layout with
+a die of 261.36 x 132.84 um (34,719 um2) against release 2.2's 279.18 x 141.75 um (39,574 um2). The pins keep their
+names, sides, layers and order, and their positions follow the new edges. The clocks, the modes, the 16 scan chains and
+the port budgets are release 2.2's. The layout is built at 833 ps and signed off twice, against the limits of the 1.2
+GHz grade (``core_clk`` at 833 ps) and against those of the 1.1 GHz grade (``core_clk`` at 909 ps), so both processors
+take the same views. Release 3.0 does not drop into release 2.2's slot. A parent takes it as a new block, with a new
+abstract, grid connection and timing views, and section Differences from release 2.2 lists every difference at the
+block's boundary.
 
-The figures below were read from the working build of the head, which we call run eco2-01 here (release 2.1's final
-DEF rebuilt with sha256 dd45b34e, the ECO's final DEF aa408c9f). They come from the views that ``make eco2-handoff``
-wrote in ``build/eco2/flow/final``, the flow's final report, the project's own reports of the same layout (``make
-eco2-reports``), and the whole sign-off of both grades on the
-ECO's layout. The static drop and the power are in no view and come from those sign-off runs. Figures of release 2.1
-come from run base-01, whose final DEF the release run release-2.1 and run eco2-01 rebuilt, and those of release 2.0
-from run grade-04. The clock tree, the port timing, the grid and the scan chains are release 2.1's, because the ECO
-touched no clock net, no supply and no cell. Where a figure of the ECO's layout differs from release 2.1's, the text
-says so.
+The figures of release 3.0 were read from the working build of its layout, which we call run layout-02 here (final
+DEF sha256 dad0e91c). They come from the views that ``make handoff`` wrote in ``build/flow/final``, the flow's final
+report and the project's own reports of the same layout (``make reports``). Figures of release 2.2 come from its
+release run, release-2.2 (ECO 2's final DEF aa408c9f on release 2.1's base dd45b34e), and the views and reports that
+this run wrote. The static drop and the power are in no view and come from the sign-off of each grade.
 
 Views
 =====
 
-``make eco2-handoff`` writes every view below but the clock report into ``build/eco2/flow/final``, building release
-2.1's final database (``make handoff`` into ``build/flow/final``) and the ECO first where they are missing. Each view also has a target of its own (``make gds``, ``lef``, ``lib``, ``netlist``,
-``spef``, ``sdc``). ``make eco2-reports`` writes the clock report into ``build/eco2/reports/clock.txt``
-together with the project's other reports of the ECO's layout (``make reports`` does the same for release 2.1 in
-``build/reports``). ``make signoff`` rebuilds release 2.1's layout from its RTL, checks that its final DEF is release
-2.1's (``make base-compare``), applies the ECO, and then runs the sign-off of both grades on both layouts, the grade's
-own testbench in its plain and delayed builds on both RTL versions, the project's reports of both layouts, the LEF
-comparisons, the mask comparison and the ECO's own check. Releases 1.0 and 1.1 are rebuilt from their landing commit ac73a43 with that commit's
-own rules.
+``make handoff`` writes every view below into ``build/flow/final``, building the final layout first where it is
+missing. Each view also has a target of its own (``make gds``, ``lef``, ``lib``, ``netlist``, ``spef``, ``sdc``).
+``make reports`` writes the project's own reports of the layout into ``build/reports``, the clock report among them.
+``make signoff`` builds the layout and its views, signs off both grades (``signoff/pusch_drm_compact_1200mhz.toml`` and
+``signoff/pusch_drm_compact.toml``), and runs the grade's own testbench in its plain and delayed builds, the project's
+reports, the region report, the rebuild of release 2.2 from its release commit fd85ba4 (``make release22-rebuild``,
+which checks both of its final DEFs against their hashes) and the pin comparison with release 2.2's abstract (``make
+pin-compare``).
 
-.. table:: Delivered views of release 2.2
+.. table:: Delivered views of release 3.0
 
    ==================  ==============================  =====================================================
    view                file                            contents
@@ -73,8 +67,8 @@ own rules.
 Every SDC view holds its mode at SS with aging and OCV, with port delays as numbers from the clock ports (section Port
 timing). The two functional SDC differ only in the period, the half-period budgets of ``core_rst_n``, ``scan_en`` and
 the ``core_clk`` scan ports, and the ``set_max_delay`` of the crossings, which is one core period. The Liberty views
-carry no port budget and serve both grades. Their ``minimum_period`` of ``core_clk`` is 798.7 ps at SS and 503.3 ps at
-FF, below both periods.
+carry no port budget and serve both grades. Their ``minimum_period`` of ``core_clk`` is 793.7 ps at SS and 505.3 ps at
+FF, below both periods, and that of ``fab_clk`` 1,537.5 ps and 764.7 ps.
 
 ``make final-report`` writes the final report of the layout (``build/flow/reports/final/figures.txt``) and prints the
 trunk wire of both clocks on M6 and M7 from the final DEF. Times are in ps and loads in fF in the SDC and Liberty views,
@@ -83,36 +77,35 @@ and in ns and pF in the SPEF.
 Outline and pins
 ================
 
-The outline is release 1.1's and stays frozen. The die is 279.18 x 141.75 um, around a core of 274.86 x 137.43 um with
-2.16 um on each side for the pins and the power grid. The bank row fills the north part of the core, so the north edge
-has no pins.
+The die is 261.36 x 132.84 um, around a core of 257.04 x 128.52 um with 2.16 um on each side for the pins and the power
+grid, the same margins as in release 2.2. The specification derives the outline from the floorplan (section Release
+3.0). The bank row fills the north part of the core, flush with its east edge, so the north edge has no pins.
 
-``make lef-compare`` reads release 1.1's abstract, which ``make release11-lef`` rebuilds from commit ac73a43, and
-compares the outline and every pin with the abstract of release 2.1's layout, and ``make eco2-lef-compare`` compares
-release 2.2's abstract with release 1.1's and release 2.1's. On eco2-01 both comparisons passed (SIZE 279.18 BY
-141.75, 402 pins, 428 pin shapes), and the abstract is release 1.1's, 2.0's and 2.1's byte for byte (sha256 f0751361).
-A parent that holds release 1.1, 2.0 or 2.1 therefore takes release 2.2 into the same slot with the same pin access
-and grid connection. The spare cells and the new grid straps lie under the abstract's blockage and change
-nothing in it.
-
-.. table:: Pins (x and y from the southwest corner of the die)
+.. table:: Pins of release 3.0 (x and y of the pin's centre from the southwest corner of the die)
 
    ========================================  ======  =====  ==========================================
    pins                                      edge    layer  place
    ========================================  ======  =====  ==========================================
-   ``core_clk``, ``core_rst_n``              south   M5     x = 2.0 and 2.5 um, at the southwest corner
-   ``scan_en``, ``scan_in``, ``scan_out``    south   M5     x = 6.2 to 19.0 um
-   ``fab_clk``, ``fab_rst_n``                south   M5     x = 67.8 and 68.3 um
-   ``ahb_*``, ``sts_*``                      south   M5     x = 70.0 to 103.2 um
-   ``llr_in_*``                              west    M4     y = 43.3 to 98.5 um, centred on the core
-   ``llr_out_*``                             east    M4     y = 4.3 to 53.4 um, below the bank row
+   ``core_clk``, ``core_rst_n``              south   M5     x = 2.03 and 2.51 um, at the southwest corner
+   ``scan_en``, ``scan_in``, ``scan_out``    south   M5     x = 6.20 to 19.02 um
+   ``fab_clk``, ``fab_rst_n``                south   M5     x = 63.37 and 63.85 um
+   ``ahb_*``                                 south   M5     x = 65.53 to 97.93 um
+   ``sts_irq``, ``sts_busy``                 south   M5     x = 98.36 and 98.75 um
+   ``llr_in_*``                              west    M4     y = 38.84 to 94.04 um, centred on the core
+   ``llr_out_*``                             east    M4     y = 4.33 to 44.56 um, below the bank row
    ========================================  ======  =====  ==========================================
 
 Each pin is a 0.024 um wide shape that reaches 0.084 um into the die from its edge, on a track of the block. The block
 must therefore be placed on the parent's track grid (``place_macro`` snaps it there). In a trial parent with release
-1.0's abstract, which is the same file, the router reached pins on all three edges without a violation at x = 25.008 um,
-but found no access to the M5 pins at x = 25.000 um. Signals use M1 to M7 inside the block, and the abstract blocks M1
-to M9 over the whole outline, so the parent routes no signal over the block.
+1.0's abstract, whose pins have the same shapes, layers and tracks, the router reached pins on all three edges without
+a violation at x = 25.008 um, but found no access to the M5 pins at x = 25.000 um. Release 3.0's abstract has not been
+tried in a parent. Signals use M1 to M7 inside the block, and the abstract blocks M1 to M9 over the whole outline, so
+the parent routes no signal over the block.
+
+``make pin-compare`` reads release 2.2's abstract, which ``make release22-rebuild`` rebuilds from commit fd85ba4, and
+holds every pin of release 3.0's abstract to it by name, side, layer and order along each side. On layout-02 it passed
+with 402 pins (139 west, 121 south, 140 east and none north). Apart from its SIZE line and the coordinates of its
+shapes, release 3.0's abstract is release 2.2's line for line.
 
 Clocks
 ======
@@ -122,31 +115,32 @@ beside the AHB-Lite pins. The two clocks are asynchronous, and every crossing be
 ``core_clk`` runs at 833 ps in the 1.2 GHz grade and at 909 ps in the 1.1 GHz grade, and both clocks run at 10 ns in the
 ``shift`` mode. The tree is built once, at 833 ps, and the figures below hold for both grades.
 
-The ``core_clk`` tree is a trunk of placed buffers on M6 along the south strip, M7 branches in every slice channel and
-in the gather region, and taps with the tree builder's leaf level below them. Each branch feeds its taps above the bank
-row's south edge and those below it through a repeater of its own. The clock pins of the eight banks and the two FIFO
-macros each hang on a buffer of their own, fed from the branch ahead of the nearest tap. The 96 spare flip-flops are
-sinks of the register tree like any other register.
+The ``core_clk`` tree is a trunk of placed buffers on M6 along the middle of the south strip, M7 branches in the four
+slice channels (x = 79.5, 131.1, 182.7 and 234.4 um) and in two columns of the west region (x = 29.1 and 46.1 um), and
+36 taps on the branches with the tree builder's leaf level below them. The clock pins of the eight banks and the two
+FIFO macros each hang on a buffer of their own, fed from the branch ahead of the nearest tap and balanced 15 ps ahead
+of the latest taps. ``fab_clk`` has a short trunk from its pin to four taps. The 102 spare flip-flops are sinks of the
+register tree like any other register, 82 on ``core_clk`` and 20 on ``fab_clk``.
 
-.. table:: Clock trees at SS with aging and OCV, release 2.0 (run grade-04) and release 2.1 (run base-01)
+.. table:: Clock trees at SS with aging and OCV, release 2.2 (run release-2.2) and release 3.0 (run layout-02)
 
    ===================================  ============  ============  ============  ============  ============
    figure                               ``core_clk``  ``core_clk``  ``fab_clk``   ``fab_clk``   source
-                                        release 2.0   release 2.1   release 2.0   release 2.1
+                                        release 2.2   release 3.0   release 2.2   release 3.0
    ===================================  ============  ============  ============  ============  ============
-   register and macro clock pins        11,113        11,198        1,033         1,047         clock report
-   insertion delay, limit 350 ps        332.6 ps      313.9 ps      137.0 ps      123.8 ps      clock report
-   skew, limit 80 ps                    60.3 ps       33.6 ps       3.5 ps        3.9 ps        clock report
-   latency skew                         76.4 ps       74.0 ps       27.1 ps       25.5 ps       final report
-   timer's setup skew                   98.0 ps       91.6 ps       92.0 ps       89.8 ps       clock report
-   mean arrival at the registers, SS    284.4 ps      276.4 ps      123.0 ps      110.7 ps      SDC header
-   reference register of the SDC views  259.1 to      251.2 to      111.2 to      99.6 to       SDC header
-                                        309.7 ps      301.6 ps      134.9 ps      121.7 ps
-   the same register at FF              176.4 to      173.2 to      76.4 to       68.1 to       view check
-                                        203.3 ps      200.0 ps      88.7 ps       79.4 ps
-   macro clock pins, early to late      230.2 to      237.1 to                                  final report
-                                        332.6 ps      293.7 ps
-   trunk wire on M6 and M7, limit 90%   92.6%         94.8%         95.9%         98.5%         clock report
+   register and macro clock pins        11,198        11,196        1,047         1,059         clock report
+   insertion delay, limit 350 ps        313.9 ps      308.3 ps      123.9 ps      145.7 ps      clock report
+   skew, limit 80 ps                    33.6 ps       33.0 ps       3.9 ps        5.5 ps        clock report
+   latency skew                         74.0 ps       69.5 ps       25.5 ps       28.8 ps       final report
+   timer's setup skew                   91.6 ps       96.4 ps       89.8 ps       92.3 ps       clock report
+   mean arrival at the registers, SS    276.4 ps      272.9 ps      110.7 ps      131.0 ps      SDC header
+   reference register of the SDC views  251.2 to      248.3 to      99.7 to       118.4 to      SDC header
+                                        301.6 ps      297.5 ps      121.8 ps      143.6 ps
+   the same register at FF              173.2 to      171.0 to      68.1 to       81.1 to       view check
+                                        200.0 ps      197.4 ps      79.4 ps       94.0 ps
+   macro clock pins, early to late      237.1 to      232.5 to                                  final report
+                                        293.7 ps      285.9 ps
+   trunk wire on M6 and M7, limit 90%   94.8%         95.1%         98.5%         98.4%         clock report
    ===================================  ============  ============  ============  ============  ============
 
 The insertion delay is the latest arrival of the rising edge at a register or macro clock pin, and the skew is the
@@ -156,32 +150,30 @@ skew sets the latest late arrival against the earliest early one, and ``report_c
 pairs, adds the setup uncertainty and takes back the common path. The mean arrival, which takes each register midway
 between its early and late arrival, is the one that the SDC views name in their header.
 
-Release 2.0's ``core_clk`` skew came from two macros, not from its registers, which spanned only 27.4 ps. Each macro's
-buffer then hung on its nearest tap and was never balanced itself, so its edge followed that tap. The upper FIFO macro
-(``u_llr_in_fifo.u_ram_low``) hung on a tap that the balancing had delayed and saw the edge last, at 332.6 ps, and slice
-1's banks hung on the tap with the deepest leaf tree and saw it first, at 272.3 ps. In release 2.1 every macro buffer is
-fed from the branch ahead of its tap and balanced on its own, with chains of buffers in steps of about 18 ps and an 11
-ps trim, to 15 ps ahead of the latest taps, which the macros' 50 ps of hold needs. On base-01 the earliest ``core_clk``
-pin is the write clock of the lower FIFO macro (``u_llr_in_fifo.u_ram_high``) at 280.4 ps and the latest a slice
-register at 313.9 ps. The skew is back near release 1.1's 32.9 ps and the trunk's share of M6 and M7 at its 94.8%, and
-the insertion is 7.5 ps below release 1.1's 321.4 ps.
+In the smaller outline the ``core_clk`` trunk is 286 um shorter, and its insertion fell by 5.6 ps. ``fab_clk`` rose by
+21.8 ps, with a trunk of 503.1 um against 368.3 um. Its latest sink is a descriptor queue register
+(``u_desc_queue.entries[6][40]``) at (33.9, 40.5) um. We did not trace the rise further. It moves the ``fab_clk`` port
+delays (section Port timing), and the insertion stays far below the limit.
 
-.. table:: Trunk wire by layer (um), clock nets above the leaf nets, runs grade-04 (2.0) and base-01 (2.1)
+.. table:: Trunk wire by layer (um), clock nets above the leaf nets, runs release-2.2 and layout-02
 
    ============  =======  =====  =====  =====  =====  ======  ======  ======
    clock         release  M2     M3     M4     M5     M6      M7      total
    ============  =======  =====  =====  =====  =====  ======  ======  ======
-   ``core_clk``  2.0      82.3   101.7  55.9   63.5   2083.2  1694.3  4081.1
-   ``core_clk``  2.1      64.5   63.4   28.9   60.9   2081.3  1894.7  4193.5
-   ``fab_clk``   2.0      6.5    6.2    3.1    6.0    242.9   267.6   532.2
-   ``fab_clk``   2.1      0.9    0.9    1.1    2.4    169.5   193.3   368.3
+   ``core_clk``  2.2      64.5   63.4   28.9   60.9   2081.3  1894.7  4193.5
+   ``core_clk``  3.0      59.0   64.8   30.2   35.8   1951.4  1766.2  3907.4
+   ``fab_clk``   2.2      0.9    0.9    1.1    2.4    169.5   193.3   368.3
+   ``fab_clk``   3.0      2.5    1.6    1.6    2.4    191.6   303.4   503.1
    ============  =======  =====  =====  =====  =====  ======  ======  ======
 
 The port budgets below count from the mean arrival at the block's registers, not from the clock pin. The parent must
 therefore balance its own clock tree against the block's insertion, so that its registers that exchange data with the
-block see the edge when the block's registers do, about 276 ps after the edge at ``core_clk`` at SS and about 187 ps at
-FF, 8 ps and 3 ps earlier than in release 2.0. The Liberty views give the tree as clock tree paths from the clock pin,
-230.5 ps early to 304.6 ps late for ``core_clk`` at SS with an ideal edge at the pin (223.0 to 323.2 ps in release 2.0).
+block see the edge when the block's registers do. For ``core_clk`` that is about 273 ps after the edge at the pin at SS
+and about 184 ps at FF, 3.5 ps and 2.4 ps earlier than in release 2.2. For ``fab_clk`` it is about 131 ps at SS and
+about 88 ps at FF, 20.3 ps and 13.8 ps later than in release 2.2, so a parent tree balanced for release 2.2's fabric
+side must be balanced again. The Liberty views give the tree as clock tree paths from the clock pin for the rising
+edge, 225.4 ps early to 298.9 ps late for ``core_clk`` and 109.9 ps to 136.5 ps for ``fab_clk`` at SS with an ideal
+edge at the pin.
 
 Resets
 ======
@@ -215,79 +207,53 @@ complete before the reset began.
 Power
 =====
 
-The block's supply pins are the vertical M9 straps of its grid, 14 for VDD and 14 for VSS, each 1.6 um wide on a 20 um
-pitch with the VSS strap 2 um west of its VDD strap, from y = 2.151 um to 139.599 um. M9 is blocked over the block in
-the abstract, and Pad is free, so the parent joins the straps from its own Pad straps with V9 cuts (a macro grid with
-``add_pdn_connect -layers {M9 Pad}``). In a trial parent with release 1.0's abstract and Pad straps of 2 um on a 12 um
-pitch, the grid generator placed 322 V9 arrays onto the block's straps.
+The block's supply pins are the vertical M9 straps of its grid, 13 for VDD and 13 for VSS, each 1.6 um wide on a 20 um
+pitch, from y = 2.151 um to 130.689 um. The VSS straps start at x = 5.36 um and the VDD straps at x = 8.96 um, so each
+VSS strap lies 2 um west of its VDD strap. M9 is blocked over the block in the abstract, and Pad is free, so the parent
+joins the straps from its own Pad straps with V9 cuts (a macro grid with ``add_pdn_connect -layers {M9 Pad}``). In a
+trial parent with release 1.0's abstract, whose straps have the same width, pitch and offsets, and Pad straps of 2 um
+on a 12 um pitch, the grid generator placed 322 V9 arrays onto the block's straps. That trial was not repeated with
+release 3.0's abstract.
 
-Inside the block, release 2.1 adds three pairs of M8 straps over the two FIFO macros, half-way between the mesh's pairs
-(VSS at y = 56.16, 76.16 and 96.16 um, each VDD strap 3.6 um above), joined to M9 and stacked down only to the FIFO
-grid's M5 straps. In release 2.0 the upper FIFO macro (``u_llr_in_fifo.u_ram_low``, which release 2.0's notes called the
-lower one) lay under a single VSS strap of the M8 mesh. That strap carried the macro's current 5 to 10 um to the M9 pins
-and took about 10.7 mV of its 16.0 mV drop (run record grid-01). The supply pins are unchanged.
+Inside the block the grid is release 2.2's, with followpin rails on M1 and M2, M5 straps, and the M8 and M9 mesh. Over
+the two FIFO macros it adds a band of M8 pairs half-way between the mesh's pairs, joined to M9 and stacked down only to
+the FIFO grid's M5 straps. In release 3.0 the band has four pairs (VSS at y = 36.16, 56.16, 76.16 and 96.16 um, each
+VDD strap 3.6 um above), where release 2.2 had three. The floorplan trial fp-01, built with three pairs, dropped 2.00%
+on VDD at 1.2 GHz beside the lower FIFO macro, which is why the band now takes every pair whose middle lies over the
+macros (specification, section Release 3.0).
 
-The static drop limit of 3% per rail is shared between the levels, since their drops add. The sign-off of each grade fed
-every M9 strap as an ideal supply over its whole length and read the block's drop at 0.7 V with the workload's power at
-that grade's clock, with 3.82 mW per bank and 1.64 mW per FIFO macro at 1.2 GHz and 3.5 and 1.5 mW at 1.1 GHz. The
-parent's share is the rest, so it depends on the grade and shrinks at 1.2 GHz.
+The static drop limit of 3% per rail is shared between the levels, since their drops add. The sign-off of each grade
+feeds every M9 strap as an ideal supply over its whole length and reads the block's drop at 0.7 V with the workload's
+power at that grade's clock, with 3.82 mW per bank and 1.64 mW per FIFO macro at 1.2 GHz and 3.5 and 1.5 mW at 1.1 GHz.
+The parent's share on each rail is 3% less the block's figure, so it depends on the grade and shrinks at 1.2 GHz.
 
-.. table:: The parent's share of the static drop, for each instance
+.. table:: The block's static drop for each instance
 
-   =======  ====  ===============================  ===============================  =======================
-   grade    rail  block, release 2.0 (grade-04)    block, release 2.1 (base-01)     parent's share at 0.7 V
-   =======  ====  ===============================  ===============================  =======================
-   1.2 GHz  VDD   2.02% (14.2 mV)                  1.45% (10.1 mV)                  1.55% (10.9 mV)
-   1.2 GHz  VSS   2.29% (16.0 mV)                  1.51% (10.6 mV)                  1.49% (10.4 mV)
-   1.1 GHz  VDD   1.86% (13.0 mV)                  1.33% (9.3 mV)                   1.67% (11.7 mV)
-   1.1 GHz  VSS   2.10% (14.7 mV)                  1.38% (9.7 mV)                   1.62% (11.3 mV)
-   =======  ====  ===============================  ===============================  =======================
+   =======  ====================================  ====================================
+   grade    release 2.2 (release-2.2), VDD, VSS   release 3.0 (compact-01), VDD, VSS
+   =======  ====================================  ====================================
+   1.2 GHz  1.45% (10.1 mV), 1.51% (10.6 mV)      1.85% (12.9 mV), 1.53% (10.7 mV)
+   1.1 GHz  1.33% (9.3 mV), 1.38% (9.7 mV)        1.70% (11.9 mV), 1.40% (9.8 mV)
+   =======  ====================================  ====================================
 
-On base-01 the worst VSS point lies at the north edge, at a clock buffer of slice 0's first bank
-(``u_slice0.u_bank0.u_macro.clock_buffer_delay_0_43``, 90.4 um from the west edge of the die and 139.3 um from its south
-edge), in the tile that came second in release 2.0 with 11.2 mV. The worst VDD point lies at the clock buffer of the
-upper FIFO macro (``u_llr_in_fifo.u_ram_low.u_macro.clock_buffer``, at 22.2 and 102.9 um). The tile of the FIFO macros
-(x 0 to 28 um, y 84 to 112 um), which release 2.0 left at 16.0 mV on VSS and 14.2 mV on VDD at 1.2 GHz, now drops 9.2
-and 10.1 mV. The maps below give the worst drop of each 28 um tile at 1.2 GHz on base-01 (``scripts/drop_map.py`` on the
-sign-off's node voltages).
-
-::
-
-    VSS worst drop in mV per 28 um tile, north row first, west column first
-      3.7   5.1   2.2  10.6     -   9.3   7.5   8.3   3.6   4.6
-      9.2   6.3   9.1   4.3   8.3   7.7   7.2   9.2   8.7   8.4
-      8.9   6.7   6.9   8.0     -   4.9   6.3   6.3   3.4   3.4
-      6.4   7.0   7.3   8.1   7.1   6.6   6.5   8.0   7.2   6.7
-      3.0   2.5   3.8   5.3   5.2   4.5   3.8   4.7   3.6   3.2
-
-::
-
-    VDD worst drop in mV per 28 um tile, north row first, west column first
-      3.3   5.4   2.2   9.8     -   7.1   7.5   7.4   3.4   4.4
-     10.1   7.3   9.2   4.7   8.7   7.8   7.2   9.2   7.9   7.9
-      8.5   7.3   7.3   7.8     -   5.1   7.1   6.5   3.0   2.7
-      6.2   6.7   6.4   7.7   6.0   5.6   5.5   7.1   5.8   5.2
-      3.2   2.7   4.2   6.1   5.7   4.5   3.9   4.6   3.2   3.1
-
-Release 2.0 left the parent 0.71% on VSS and 0.98% on VDD at 1.2 GHz. Release 2.1 leaves it at least 1.49% on either
-rail at 1.2 GHz and 1.62% at 1.1 GHz, so a parent built to the split of release 2.0, or to release 1.1's (0.90% on VSS
-and 1.14% on VDD), fits both grades with room to spare. At 1.1 GHz the same points are the worst, and the tile of the
-FIFO macros drops 8.5 mV on VSS and 9.3 mV on VDD against 14.7 and 13.0 mV in release 2.0.
+Release 2.2 left the parent at least 1.49% on either rail at 1.2 GHz and 1.62% at 1.1 GHz, and release 3.0 leaves it
+1.15% and 1.30%, set by VDD at the lower FIFO macro's clock buffer. A parent built to release 2.2's split must check
+it against these figures. The drop along the block's own straps between the parent's feed points
+counts into the parent's share, because the block was judged with the whole strap held at the supply.
 
 The parent's drop is measured from its bumps to every point of each instance's M9 straps, with all six instances drawing
-at once. The sign-off of the 1.2 GHz grade read 102.9 mW for the workload at 833 ps on base-01 (at TT, 74.2 mW of it in
-the macros), about 147 mA for each instance at 0.7 V and 0.88 A for six, against 102.3 mW for release 2.0 (run
-grade-04). The sign-off of the 1.1 GHz grade read 94.5 mW at 909 ps on base-01 (68.1 mW in the macros), against 93.9 mW
-for release 2.0. The drop along the block's own straps between the parent's feed points counts into the parent's share,
-because the block was judged with the whole strap held at the supply. The block's figures are estimates, since the SRAM
-powers are the stated ones and not the macros' own.
+at once. The sign-off of the 1.2 GHz grade read 102.43 mW for the workload at 833 ps, and that of the 1.1 GHz grade
+94.05 mW at 909 ps, against 102.9 mW and 94.5 mW for release 2.2. The current of each instance is its power divided by
+0.7 V, about 147 mA for release 2.2 at 1.2 GHz, and six instances draw six times that. The block's figures are
+estimates, since the SRAM powers are the stated ones and not the macros' own.
 
 Port timing
 ===========
 
 Each budget is the part of the clock period that lies outside the block, for both directions of its ports, as the
 constraints apply it with a BUFx4 driver and a load of 8 fF at each port. The LLR budgets are absolute and stay at 365
-and 455 ps in both grades, so at 833 ps the block keeps 468 and 378 ps of the period for itself.
+and 455 ps in both grades, so at 833 ps the block keeps 468 and 378 ps of the period for itself. The budgets are
+release 2.2's, and the constraints are release 2.2's files unchanged.
 
 .. table:: Port budgets
 
@@ -307,99 +273,91 @@ and 455 ps in both grades, so at 833 ps the block keeps 468 and 378 ps of the pe
 The constraints count each budget from a register near the mean arrival, which the parent cannot name. The SDC views
 therefore give every port delay as a number from the clock port, resolved against the final tree at SS with aging and
 OCV. An input delay adds that register's late arrival to its ``-max`` value and its early arrival to its ``-min`` value,
-so it times exactly as the constraints do. An output delay subtracts them the other way round. Both functional SDC
-views were resolved on the same tree against the same register (``u_slice2.rdata_q[80]`` for ``core_clk``,
-``u_desc_queue.g_sync[3].u_sync_read_ptr.q`` for ``fab_clk``), so their LLR and AHB-Lite delays are equal.
+so it times as the constraints do. An output delay subtracts them the other way round. All three SDC views were resolved
+on the same tree against the same registers, ``u_row_router.beat[102]`` for ``core_clk`` and
+``u_event_sync.g_done[2].u_sync_done_count.meta`` for ``fab_clk``, so their LLR and AHB-Lite delays are equal.
 
-.. table:: Port delays resolved at SS with aging and OCV, base-01, both grades
+.. table:: Port delays resolved at SS with aging and OCV, layout-02, both grades
 
    ============  ==================  ==============  ========  ==============  ========
    clock         reference register  input -max      input     output -max     output
                  early, late                          -min                      -min
    ============  ==================  ==============  ========  ==============  ========
-   ``core_clk``  251.2, 301.6 ps     budget + 301.6  251.2     budget - 251.2  -301.6
-   ``fab_clk``   99.6, 121.7 ps      budget + 121.7  99.6      budget - 99.6   -121.7
+   ``core_clk``  248.3, 297.5 ps     budget + 297.5  248.3     budget - 248.3  -297.5
+   ``fab_clk``   118.4, 143.6 ps     budget + 143.6  118.4     budget - 118.4  -143.6
    ============  ==================  ==============  ========  ==============  ========
 
-For example, data into ``llr_in_data`` must arrive at most 666.6 ps and at least 251.2 ps after the ``core_clk`` edge
-at the block's pin in either grade, and ``llr_out_data`` carries an output ``-max`` of 203.8 ps. ``core_rst_n`` gets an
-input ``-max`` of 718.1 ps at 833 ps and 756.1 ps at 909 ps. Against release 2.0 (259.1 and 309.7 ps) the ``core_clk``
-arrivals moved 7.9 and 8.1 ps earlier, and the ``fab_clk`` ones 11.6 and 13.2 ps earlier, with the new tree.
+For example, data into ``llr_in_data`` must arrive at most 662.5 ps and at least 248.3 ps after the ``core_clk`` edge
+at the block's pin in either grade, and ``llr_out_data`` carries an output ``-max`` of 206.7 ps. ``core_rst_n`` gets an
+input ``-max`` of 714.0 ps at 833 ps and 752.0 ps at 909 ps. Against release 2.2 (reference register at 251.2 and 301.6
+ps) the ``core_clk`` delays moved by 2.9 and 4.1 ps, and the ``fab_clk`` ones (99.7 and 121.8 ps) by 18.7 and 21.8 ps.
 
 The written output delays are stricter than the block's constraints, and the input delays are not. In the block's
 constraints an output delay counts from the reference register's clock pin, and the timer takes back the early and late
 spread of the part of the clock path that the launching register shares with that pin. A number from the clock port has
-no such pin, so that credit is lost. The loss is the share of the reference register's spread (50.4 ps on
-``core_clk``, 22.1 ps on ``fab_clk``) that lies on the common path, not the whole spread. It therefore depends on where
-the launching register sits in the tree. ``make port-offset`` times every port on the final layout at SS under the
-block's constraints and under each hand-off SDC, and fails where a hand-off SDC reads looser at any port.
+no such pin, so that credit is lost. The loss is the share of the reference register's spread (49.2 ps on
+``core_clk``, 25.2 ps on ``fab_clk``) that lies on the common path. It therefore depends on where the launching
+register sits in the tree. ``make port-offset`` times every port on the final layout at SS under the block's
+constraints and under each hand-off SDC, and fails where a hand-off SDC reads looser at any port.
 
-.. table:: How much stricter the hand-off SDC is than the block's constraints, by interface, base-01
+.. table:: How much stricter the hand-off SDC is than the block's constraints, by interface, layout-02
 
    ==========  ============  ======================  =======  ===============  ===============
    interface   clock         ports                   inputs   outputs, setup   outputs, hold
    ==========  ============  ======================  =======  ===============  ===============
-   LLR input   ``core_clk``  138 inputs,             0.0 ps   15.5 ps          15.5 ps
+   LLR input   ``core_clk``  138 inputs,             0.0 ps   25.7 ps          25.7 ps
                              ``llr_in_ready``
-   LLR output  ``core_clk``  ``llr_out_ready``,      0.0 ps   21.0 to 21.1 ps  21.0 to 21.1 ps
+   LLR output  ``core_clk``  ``llr_out_ready``,      0.0 ps   15.2 to 15.3 ps  15.2 to 15.3 ps
                              139 outputs
-   AHB-Lite    ``fab_clk``   43 inputs, 32 outputs   0.0 ps   9.8 to 9.9 ps    9.8 to 15.8 ps
-   status      ``fab_clk``   ``sts_irq``,                     9.9 ps           9.9 ps
+   AHB-Lite    ``fab_clk``   43 inputs, 32 outputs   0.0 ps   10.2 to 19.1 ps  10.2 to 19.1 ps
+   status      ``fab_clk``   ``sts_irq``,                     10.2 to 10.3 ps  10.3 to 19.1 ps
                              ``sts_busy``
-   scan        both          16 inputs, 16 outputs   0.0 ps   9.8 to 25.4 ps   9.8 to 25.4 ps
+   scan        both          16 inputs, 16 outputs   0.0 ps   10.3 to 49.2 ps  10.2 to 49.2 ps
    resets      own clock     ``core_rst_n``,         0.0 ps
                              ``fab_rst_n``
    ==========  ============  ======================  =======  ===============  ===============
 
 The figures are the same with the 1.2 GHz, the 1.1 GHz and the ``shift`` SDC, and ``make port-offset`` passed for all
-three. A parent that times the block's outputs with the SDC views therefore gives up at most 21.1 ps at the decoder
-output and 15.8 ps at the AHB-Lite slave against the block's own timing, on the safe side. Release 2.0's notes put the
-loss at about the whole spread (50.6 ps on ``core_clk``), more than twice what it is at any port.
+three. A parent that times the block's outputs with the SDC views therefore gives up at most 25.7 ps at
+``llr_in_ready``, 15.3 ps at the decoder output, 19.1 ps at the AHB-Lite slave and status, and 49.2 ps at a scan output
+against the block's own timing, on the safe side. In release 2.2 the largest losses were 21.1 ps at the decoder output
+and 25.4 ps at a scan output.
 
 The worst port slacks below come from sessions of one corner on the flow's extraction of the final layout, at SS with
 each grade's written SDC (the hand-off sessions of ``make port-offset``) and at FF with the same delays resolved against
-the tree at FF (the port constraints of ``make view-check``, in a session of our own). Hold does not depend on the
-period, and it came out the same at 833 and 909 ps. The sign-off's own timing counts the port delays from a register of
-its own choice and lists only the worst path at each endpoint, so a port path that ends where a worse path from a
-register ends is missing from it (``llr_in_valid`` into the ready register, for example). On the paths that both list in
-the 1.2 GHz sign-off of base-01, it agrees with the table within 0.2 ps at the inputs (``ahb_hwdata[12]``, hold at SS
-and FF) and reads 27 to 49 ps more slack at the outputs (``scan_out[6]`` and ``llr_out_data[25]``), since it keeps the
-common-path credit that the written SDC gives up.
+the tree at FF (the port constraints and block session of ``make view-check``, with 8 ps of hold uncertainty at the
+outputs). Hold does not depend on the period, and it came out the same at 833 and 909 ps. We took release 2.2's figures
+from the same files of run release-2.2.
 
-.. table:: Worst slack at the ports in ``func``, base-01 (release 2.0 from run grade-04)
+.. table:: Worst slack at the ports in ``func``, layout-02 (release 2.2 from run release-2.2)
 
-   ===============================  ==========  ==========  ========  ========  ==============
-   ports                            setup, SS   setup, SS   hold, SS  hold, FF  release 2.0
-                                    at 833 ps   at 909 ps                       setup, SS, 833
-   ===============================  ==========  ==========  ========  ========  ==============
-   ``llr_in_*`` inputs              131.7 ps    207.7 ps    41.4 ps   15.8 ps   127.9 ps
-   ``llr_in_ready``                 135.6 ps    211.6 ps    151.4 ps  76.7 ps   119.2 ps
-   ``llr_out_*`` outputs            87.1 ps     163.1 ps    47.3 ps   21.1 ps   104.5 ps
-   ``llr_out_ready``                94.7 ps     170.7 ps    49.8 ps   22.9 ps   103.1 ps
-   ``ahb_*`` inputs                 815.8 ps    815.8 ps    21.5 ps   8.3 ps    866.1 ps
-   ``ahb_*``, ``sts_*`` outputs     415.1 ps    415.1 ps    126.8 ps  59.5 ps   442.5 ps
-   ``core_rst_n``                   93.4 ps     131.4 ps    37.8 ps   22.1 ps   85.0 ps
-   ``fab_rst_n``                    1025.7 ps   1025.7 ps   43.3 ps   17.5 ps   1021.2 ps
-   ``scan_in``                      121.1 ps    159.1 ps    40.9 ps   13.2 ps   102.1 ps
-   ``scan_out``                     78.1 ps     116.1 ps    87.6 ps   40.1 ps   64.6 ps
-   ===============================  ==========  ==========  ========  ========  ==============
+   ===============================  ==========  ==========  ========  ========  ==============  ===========
+   ports                            setup, SS   setup, SS   hold, SS  hold, FF  release 2.2     release 2.2
+                                    at 833 ps   at 909 ps                       setup, SS, 833  hold, FF
+   ===============================  ==========  ==========  ========  ========  ==============  ===========
+   ``llr_in_*`` inputs              111.8 ps    187.8 ps    52.7 ps   17.1 ps   131.8 ps        15.8 ps
+   ``llr_in_ready``                 141.3 ps    217.3 ps    150.6 ps  76.0 ps   135.6 ps        76.7 ps
+   ``llr_out_*`` outputs            55.7 ps     131.7 ps    57.4 ps   23.8 ps   87.1 ps         21.1 ps
+   ``llr_out_ready``                70.2 ps     146.2 ps    75.9 ps   40.2 ps   94.7 ps         22.9 ps
+   ``ahb_*`` inputs                 800.5 ps    800.5 ps    41.2 ps   17.0 ps   815.8 ps        8.3 ps
+   ``ahb_*``, ``sts_*`` outputs     359.4 ps    359.4 ps    185.4 ps  89.1 ps   415.1 ps        59.5 ps
+   ``core_rst_n``                   90.1 ps     128.1 ps    86.9 ps   38.3 ps   93.4 ps         22.1 ps
+   ``fab_rst_n``                    1005.4 ps   1005.4 ps   53.3 ps   21.5 ps   1025.7 ps       17.5 ps
+   ``scan_in``                      106.9 ps    144.9 ps    58.3 ps   19.4 ps   121.1 ps        13.3 ps
+   ``scan_out``                     55.4 ps     93.4 ps     95.8 ps   44.0 ps   78.1 ps         40.1 ps
+   ===============================  ==========  ==========  ========  ========  ==============  ===========
 
 The worst LLR input path is still ``llr_in_valid`` through the one multiplexer ahead of the ready register, and the
-worst decoder output ``llr_out_valid``, whose register is read inside the drain and stands 65 um from its pin. Every
-register's arrival moved with the new tree, so the port slacks moved both ways against release 2.0. The decoder outputs
-lost 17.4 ps, of which 7.9 ps is the earlier early arrival of the reference register that their written ``-max``
-subtracts. The AHB-Lite inputs lost 50.3 ps of their 866.1 ps, and their worst path is now the address decode into the
-slave's transfer phase register (``u_ahb_regs.phase``). We did not trace the other changes path by path. The lowest hold
-at FF is at the AHB-Lite data inputs (8.3 ps, ``ahb_hwdata[11]``) and at ``scan_in`` (13.2 ps).
+worst decoder output ``llr_out_valid``. Its register (``u_drain.out_valid_q``, which the drain reads) now stands at
+(142.9, 26.5) um, about 141 um from its pin as x plus y, against about 65 um in release 2.2, and the output lost 31.4 ps
+of setup. Setup at the other ports fell by 3 to 56 ps, except at ``llr_in_ready``, which gained 5.7 ps, and hold rose at
+every port but ``llr_in_ready``. We did not trace those changes path by path. Every port keeps at least 55 ps of setup
+at SS and 17 ps of hold at FF, and the lowest hold at FF is at the AHB-Lite data inputs (17.0 ps, ``ahb_hwdata[14]``)
+and the LLR data inputs (17.1 ps, ``llr_in_data[105]``).
 
-The whole sign-off of the 1.2 GHz grade on base-01 passed every slack item. Its worst setup at SS is +37.8 ps on a path
-inside the add stage (``u_slice1.contrib_q[48]`` to ``u_slice1.sum_q[48]``), its worst hold +8.3 ps at FF at
-``ahb_hwdata[12]``, and its worst outputs +123.5 ps of setup at SS (``scan_out[6]``) and +48.1 ps of hold at FF
-(``llr_out_data[25]``), against +37.2 ps of setup and +9.4 ps of hold on release 2.0 (run grade-04). The spread of the
-clock arrivals at the port registers is 10.4 ps on ``core_clk`` at SS (limit 41.7 ps, 308 registers) and 1.6 ps on
-``fab_clk``. The whole sign-off of the 1.1 GHz grade on the same layout passed every slack item too, with +113.8 ps of
-setup at SS on the same add stage path (+113.2 ps on release 2.0), +8.3 ps of hold at FF at ``ahb_hwdata[12]`` and
-+161.5 ps at ``scan_out[6]``.
+The flow's final report of layout-02 gives +39.3 ps of setup at SS at 833 ps and +9.9 ps of hold at FF over the whole
+block (release 2.2's flow report +34.3 and +4.4 ps, and its sign-off +37.8 ps at 833 ps, +113.8 ps at 909 ps and +8.4 ps
+of hold). The flow times at 833 ps only.
 
 The Liberty views carry the block's timing from its pins, with the derates of the constraints already in every arc (at
 SS the 5% OCV with 4% aging on top and 10% on the macros, at FF the 5% OCV). The parent must therefore time the block's
@@ -413,8 +371,8 @@ A view must never read better than the block. Every setup and hold table of both
 ps, and none starts looser than the block's own timing. The timing model that the router writes leaves out paths that
 pass an arc from one output pin of a cell to another, such as the kit's full adder from ``CON`` to ``SN``. The view
 script times the setup and hold of every input edge in its own session and raises each check table whose first entry,
-with ideal edges at the pin and at the clock port, is looser than that, by the difference. Since release 2.0 every LLR
-input pin goes straight into a flip-flop, and on base-01 the script raised no table at either corner.
+with ideal edges at the pin and at the clock port, is looser than that, by the difference. Every LLR input pin goes
+straight into a flip-flop, and on layout-02 the script raised no table at either corner.
 
 ``make view-check`` compares both views with the block port by port. It times each view as the only cell of a wrapper
 with the constraints' port delays, drivers and loads, each delay resolved to a number against the clock tree at that
@@ -425,43 +383,53 @@ fails where a view reads more than 0.1 ps better than the block, or where a figu
 better the view reads than the block, in slack at an input and in an earlier late arrival or a later early arrival at an
 output, so a positive gap is optimistic.
 
-.. table:: Largest gaps of the views against the block (``build/reports/views.txt``), runs grade-04 and base-01
+.. table:: Largest gaps of the views against the block (``build/reports/views.txt``), runs release-2.2 and layout-02
 
    ====  ============  ===============  ======================================  ======================================
-   view  figure        release 2.0      release 2.1, base-01                    release 2.1, base-01
+   view  figure        release 2.2      release 3.0, layout-02                  release 3.0, layout-02
                        most optimistic  most optimistic                         most pessimistic
    ====  ============  ===============  ======================================  ======================================
-   slow  input setup   -1.35 ps         -1.35 ps (``scan_in[1]`` rise)          -2.77 ps (``ahb_hwdata[14]`` fall)
-   slow  input hold    -1.03 ps         -0.55 ps (``ahb_hwdata[14]`` fall)      -2.31 ps (``ahb_hwdata[0]`` rise)
-   slow  output late   -0.30 ps         -0.30 ps (``ahb_hrdata[13]`` rise)      -0.57 ps (``ahb_hrdata[14]`` fall)
-   slow  output early  +0.02 ps         +0.01 ps (``llr_out_data[85]`` rise)    -0.19 ps (``scan_out[7]`` rise)
-   fast  input setup   -1.40 ps         -1.40 ps (``scan_in[1]`` rise)          -2.51 ps (``ahb_hwdata[14]`` fall)
-   fast  input hold    -0.99 ps         -0.69 ps (``ahb_hwdata[14]`` fall)      -1.88 ps (``ahb_hwdata[0]`` rise)
-   fast  output late   -0.20 ps         -0.21 ps (``scan_out[1]`` fall)         -0.34 ps (``scan_out[1]`` rise)
-   fast  output early  +0.04 ps         +0.04 ps (``llr_out_valid`` rise)       -0.12 ps (``llr_in_ready`` fall)
+   slow  input setup   -1.35 ps         -1.35 ps (``scan_in[8]`` rise)          -2.91 ps (``llr_in_data[40]`` fall)
+   slow  input hold    -0.55 ps         -0.37 ps (``llr_in_data[40]`` fall)     -2.38 ps (``ahb_hwdata[9]`` rise)
+   slow  output late   -0.29 ps         -0.24 ps (``scan_out[1]`` rise)         -0.61 ps (``ahb_hrdata[13]`` fall)
+   slow  output early  +0.01 ps         +0.01 ps (``scan_out[1]`` rise)         -0.21 ps (``ahb_hrdata[5]`` rise)
+   fast  input setup   -1.40 ps         -1.40 ps (``core_rst_n`` rise)          -2.65 ps (``llr_in_data[40]`` fall)
+   fast  input hold    -0.69 ps         -0.54 ps (``llr_in_data[40]`` fall)     -1.86 ps (``ahb_hwdata[9]`` rise)
+   fast  output late   -0.21 ps         -0.20 ps (``scan_out[1]`` fall)         -0.52 ps (``ahb_hrdata[13]`` fall)
+   fast  output early  +0.04 ps         +0.07 ps (``scan_out[14]`` fall)        -0.10 ps (``llr_in_ready`` fall)
    ====  ============  ===============  ======================================  ======================================
 
 The views pass the check at 400 input and 380 output edges at each corner. The eight ports without an arc in the views
-have no path in the block either. A parent gives up at most 2.8 ps of setup and 2.3 ps of hold at an input against the
-block's own timing, where release 2.0 gave up 7.0 ps of setup at ``ahb_hready``. The check times the views in the
-``func`` mode at 833 ps. It was not run at 909 ps, where the views are the same files.
+have no path in the block either. A parent gives up at most 2.9 ps of setup and 2.4 ps of hold at an input against the
+block's own timing. The check times the views in the ``func`` mode at 833 ps. It was not run at 909 ps, where the views
+are the same files.
+
+Ports and registers
+===================
+
+Release 3.0 has release 2.2's ports, register map and cycle counts. Its sources are release 2.2's patched copy, in which
+ECO 2's four busy hold stages are ordinary registers of ``rtl/ahb_regs.sv`` (``u_ahb_regs.busy_hold1``,
+``busy_hold2_n``, ``busy_hold3`` and ``busy_hold4_n``), where release 2.2 built them from four spare flip-flops. The
+landing checks prove the folded sources equal to release 2.2's patched copy with ``make fold-equiv`` (specification,
+section Release 3.0). Neither software nor the parent's logic can see a difference, and the interface description
+covers both releases. A parent that moves from release 2.1 or 2.0 takes the differences of the two sections below.
 
 Ports and registers against release 2.1
 =======================================
 
-Release 2.2 has release 2.1's ports, pins, register map and cycle counts, apart from the fall of busy. The interface
-description gives the exact figures (section Events). The grade's testbench checks the new order at every 25 ps
-position of a ``fab_clk`` period at both periods (runs ``busy_done``, ``busy_short``, ``busy_dropped``,
+Release 2.2, and so release 3.0, has release 2.1's ports, pins, register map and cycle counts, apart from the fall of
+busy. The interface description gives the exact figures (section Events). The grade's testbench checks the new order at
+every 25 ps position of a ``fab_clk`` period at both periods (runs ``busy_done``, ``busy_short``, ``busy_dropped``,
 ``busy_long`` and ``busy_desc``), also with the counts delayed by a core period plus 160 ps, and checks that a late
 CB_LONG leaves busy low (``long_late``).
 
-.. list-table:: Differences at the ports and registers, release 2.1 against release 2.2
+.. list-table:: Differences at the ports and registers, release 2.1 against releases 2.2 and 3.0
    :header-rows: 1
    :widths: 32 34 34
 
    * - item
      - release 2.1
-     - release 2.2
+     - releases 2.2 and 3.0
    * - ``sts_busy`` and STATUS bit 6 after the last word
      - fall at the third ``fab_clk`` edge after the fifth ``core_clk`` edge that follows the handshake (the fourth at
        the crossing bound), up to two edges before EVENTS shows CB_DONE
@@ -485,28 +453,15 @@ CB_LONG leaves busy low (``long_late``).
    * - software rule for the end of work
      - wait for CB_DONE or for CB_COUNT to change, never for busy
      - busy falling may be taken as the end of the work (section Waiting for codeblocks)
-   * - flip-flops in the layout
-     - 12,233, of them 96 spare flip-flops with D tied low
-     - the same cells. Four spare flip-flops (``spare_g06_flop0``, ``spare_g06_flop1``, ``spare_g07_flop0``,
-       ``spare_g07_flop1``) hold the busy hold and capture it in scan capture cycles
-   * - scan chains
-     - 799 on ``core_clk``, 523 and 524 on ``fab_clk``
-     - unchanged, the same order
-   * - hand-off SDC
-     - ``fab_clk`` reference register ``u_desc_queue.g_sync[3].u_sync_read_ptr.q`` at 99.6 ps early
-     - ``u_desc_queue.entries[1][46]`` at 99.7 ps early, so the AHB-Lite and status port delays move by 0.1 ps
-   * - outline, pins, pin order, abstract, supply mesh, base layers
-     - release 1.1's abstract, release 2.1's base
-     - unchanged, the same LEF file, the same cells in the same places
 
 Ports and registers against release 2.0
 =======================================
 
 Release 2.1 has release 2.0's ports, pins, register map and cycle counts on the LLR ports. What differs lies at the
 crossings between the two clocks, where release 2.0 could show a reader in the fabric domain a state that the interface
-description does not allow, and in the scan chains, which now hold the spare flip-flops. The interface description gives
-the exact figures (sections Events, Core reset and Fabric reset). The grade's testbench checks the busy, CB_COUNT and
-EVENTS rows at every ``fab_clk`` phase in 25 ps steps over a core period at both periods.
+description does not allow. The interface description gives the exact figures (sections Events, Core reset and Fabric
+reset). The grade's testbench checks the busy, CB_COUNT and EVENTS rows at every ``fab_clk`` phase in 25 ps steps over a
+core period at both periods.
 
 .. list-table:: Differences at the ports and registers, release 2.0 against release 2.1
    :header-rows: 1
@@ -522,10 +477,6 @@ EVENTS rows at every ``fab_clk`` phase in 25 ps steps over a core period at both
    * - ``sts_busy`` rise after a PUSH
      - high from edge P + 1, where edge P completes the PUSH
      - unchanged, now stated exactly
-   * - ``sts_busy`` fall after the last word
-     - at the third ``fab_clk`` edge after the fifth ``core_clk`` edge that follows the handshake (the fourth at the
-       crossing bound)
-     - unchanged
    * - ``sts_busy`` fall where a pop of a dropped descriptor empties the queue with the core idle
      - in the cycle after the fabric domain sees the queue level fall to 0
      - one ``fab_clk`` edge later
@@ -544,35 +495,22 @@ EVENTS rows at every ``fab_clk`` phase in 25 ps steps over a core period at both
      - cleared through edge E, so a codeblock counted in the reset's last cycle could set CB_DONE while CB_COUNT read
        0
      - cleared through edge E + 1, events show from E + 2, and CB_COUNT counts exactly the CB_DONE events shown
-   * - flip-flops in the layout
-     - 12,134
-     - 12,233: the 96 spare flip-flops and ``u_ahb_regs.queued_q``, ``u_ahb_regs.events_hold`` and
-       ``u_event_sync.count_rst``
-   * - scan chains
-     - 792 to 793 flops on ``core_clk``, 516 and 517 on ``fab_clk``
-     - 799 on ``core_clk``, 523 and 524 on ``fab_clk`` (section Scan)
-   * - spare cells
-     - none
-     - 552 in 48 groups (section Spare cells)
-   * - outline, pins, pin order and abstract
-     - release 1.1's
-     - unchanged, the same LEF file
 
 Directed simulation showed the gap in busy, the third value of CB_COUNT and the CB_DONE after a fabric reset on release
 2.0's RTL, and the grade's testbench runs for them fail there at both periods. The false event of the core's counts
 needs a crossing at its bound, which zero-delay simulation never takes. It rests on the inequality in the specification
 (section Crossing rules), and a delayed build of the testbench, which holds back the core's busy and reset copy by one
-core period plus 160 ps, catches counts that drop with a lead of one cycle only. The three new registers are not visible
+core period plus 160 ps, catches counts that drop with a lead of one cycle only. Release 2.1 added three registers for
+these fixes (``u_ahb_regs.queued_q``, ``u_ahb_regs.events_hold`` and ``u_event_sync.count_rst``), which are not visible
 at the ports and matter only to a parent that probes the netlist or reads scan data by name.
 
-Against release 1.1, release 2.0 changed the clock period and the logic right behind the LLR pins, and release 2.1
-keeps all of it. The input FIFO still takes 131 beats from empty and ``llr_in_ready`` is high again in the 257th cycle
-after a core reset, as in release 1.1. Each word of a codeblock is offered in cycle S + 7 after ``drain_start`` and
-CB_DONE is set one core cycle later than in release 1.1, because the drain's set-up sums and its busy each take a cycle
-more. Every LLR input pin goes straight into a flip-flop, and every decoder output comes straight from one. On base-01
-every ``llr_out_data`` register stands within 5.4 um of its pin (x plus y), and the register of ``llr_out_valid``, which
-the drain reads, 65 um from its pin. A parent that moves from release 1.1 takes both sets of differences, and the
-interface description gives the exact figures (sections LLR input, Decoder output and Resets).
+Against release 1.1, release 2.0 changed the clock period and the logic right behind the LLR pins, and every later
+release keeps all of it. The input FIFO still takes 131 beats from empty and ``llr_in_ready`` is high again in the 257th
+cycle after a core reset, as in release 1.1. Each word of a codeblock is offered in cycle S + 7 after ``drain_start``
+and CB_DONE is set one core cycle later than in release 1.1, because the drain's set-up sums and its busy each take a
+cycle more. Every LLR input pin goes straight into a flip-flop, and every decoder output comes straight from one. A
+parent that moves from release 1.1 takes these differences as well, and the interface description gives the exact
+figures (sections LLR input, Decoder output and Resets).
 
 Scan
 ====
@@ -583,76 +521,188 @@ The block is full scan with 16 chains that never leave their clock domain. Chain
 clocks, and the ``shift`` SDC gives its budgets. ``scan_en`` reaches its flops through a buffer tree timed at the shift
 period, so it must change only between shift and capture and not at the functional clock rate.
 
-.. table:: Scan chains, base-01 (``make scan-sim``)
+.. table:: Scan chains, layout-02 (``make scan-sim``)
 
-   ==========  ============  ===========  =======  ============
-   chains      clock         flops        inverts  spare flops
-   ==========  ============  ===========  =======  ============
-   0 to 13     ``core_clk``  799 each     yes      0 to 14
-   14          ``fab_clk``   523          yes      12
-   15          ``fab_clk``   524          no       0
-   ==========  ============  ===========  =======  ============
+   ===================  ============  ===========  =======  ============
+   chains               clock         flops        inverts  spare flops
+   ===================  ============  ===========  =======  ============
+   0 and 7              ``core_clk``  798 each     no       16 and 6
+   1 to 6 and 8 to 13   ``core_clk``  799 each     yes      2 to 12
+   14                   ``fab_clk``   529          yes      16
+   15                   ``fab_clk``   530          no       4
+   ===================  ============  ===========  =======  ============
 
-The chains hold 12,233 flops, 99 more than in release 2.0 (the 96 spare flip-flops and the three registers of the
-crossing fixes), whose chains held 792 to 793 flops on ``core_clk`` and 516 and 517 on ``fab_clk``. Test patterns of
-release 2.0 therefore do not fit release 2.1 and must be generated again from its netlist. The 96 spare flip-flops are
-stitched by place like any other scan flop, and we counted them in each chain by tracing the final netlist. A spare
-flip-flop captures 0 from its tied D in every capture cycle, apart from the four that release 2.2 uses for the busy
-hold, which capture its stages. Release 2.2 keeps every chain and its order, so test patterns of release 2.1 fit it,
-with new expected values at those four flops and at ``u_ahb_regs.busy_q``. A chain inverts its data when its length is odd, because it
-passes through inverting scan outputs. The stitch (``3_2_scan_stitch.log`` of the flow) and the shift simulation agree
-on every length. ``make scan-sim`` shifts a pattern through every chain of the final netlist and lists each chain's
-length and whether it inverts.
+The chains hold 12,243 flops, 10 more than in release 2.2, whose chains held 799 flops each on ``core_clk`` and 523
+and 524 on ``fab_clk``. The six added spare flip-flops and the four busy hold registers, which release 2.2 built from
+spare flip-flops, make the difference. The chains are stitched again by place in the new layout, so test patterns of
+release 2.2 do not fit release 3.0 and must be generated again from its netlist. A spare flip-flop captures 0 from its
+tied D in every capture cycle. We counted the spare flip-flops of each chain from the scan nets of the final DEF. A
+chain inverts its data when its length is odd, because it passes through inverting scan outputs. The stitch
+(``3_2_scan_stitch.log`` of the flow) and the shift simulation agree on every length. ``make scan-sim`` shifts a
+pattern through every chain of the final netlist and lists each chain's length and whether it inverts.
 
 Spare cells
 ===========
 
-Release 2.1 carries 552 spare cells in 48 groups in its base layers, so that a functional fix after the parent has
-frozen its base layers can be made by rewiring metal alone. The specification gives the mix of a group, the grid and
-the frozen table of such an ECO (section Spare cells). What a parent needs to know is short:
+Release 3.0 carries 587 spare cells in 51 groups in its base layers, 1.14% of the 51,399 synthesized cells, so that a
+functional fix after the parent has frozen release 3.0's base layers can be made by rewiring metal alone. No spare is
+used. The specification draws the grid from the floorplan (section Release 3.0). What a parent needs to know is short:
 
 * Every spare is named ``spare_gNN_<cell>`` (``spare_g07_nand2``, for example), and each group's tie net is
-  ``spare_gNN_low``. The final DEF holds every spare as FIXED, and the netlist holds all 552.
+  ``spare_gNN_low``. The final DEF holds every spare as FIXED, and the netlist holds all 587.
 * A group has two scan flip-flops, two inverters, a buffer, NAND2, NOR2, AOI22, OAI22, XOR2, a tie-low cell and, in
-  every second group, a clock gate. Logic spares have their inputs tied low and their outputs open, and the clock gates
-  are tied too. No row site of the standard-cell area lies more than 22.0 um from a group.
-* The 96 spare flip-flops are clocked like the registers around them (84 on ``core_clk``, 12 on ``fab_clk``), have D
+  26 of the 51 groups, a clock gate. Logic spares have their inputs tied low and their outputs open, and the clock
+  gates are tied too. No row site lies more than 22.0 um from a group, and every register lies within 21.6 um
+  (``core_clk``) or 19.9 um (``fab_clk``) of a group of its own clock.
+* The 102 spare flip-flops are clocked like the registers around them (82 on ``core_clk``, 20 on ``fab_clk``), have D
   tied low and sit in the scan chains of their clock (section Scan). They are clock tree sinks, so an ECO flop is
   already clocked and scannable.
 * The spares lie under the abstract's blockage and add nothing at the ports. Their inputs are tied, so of all of them
-  only the flip-flops' clock pins switch. With the new clock buffers they raised the placed cells from 83,765 to
-  84,498 and the utilization from 61.23% to 61.55% of the core (sign-off figures of runs grade-04 and base-01).
+  only the flip-flops' clock pins switch. The layout holds 84,763 cells, and cells, taps and macros fill 70.30% of the
+  core (release 2.2: 84,498 cells and 61.55%).
 
-A metal-only ECO on release 2.1 keeps the base layers, the outline, the pins and their order, and freezes the supply
-mesh on M8 and M9 with the V7 and V8 vias, so it rewires M1 to M7 only. The parent keeps its LEF abstract and grid
-connection, and takes new GDS, netlist, SPEF, Liberty and SDC views from the ECO, which is signed off at both grades on
-its own. Release 2.2 is the first such ECO.
+A metal-only ECO on release 3.0 keeps the base layers, the outline, the pins and their order, and freezes the supply
+mesh on M8 and M9 with the V7 and V8 vias, so it rewires M1 to M7 only, as ECO 2 did on release 2.1. The parent keeps
+its LEF abstract and grid connection, and takes new GDS, netlist, SPEF, Liberty and SDC views from the ECO, which is
+signed off at both grades on its own.
 
-Release 2.2's masks
-===================
+Differences from release 2.2
+============================
 
-ECO 2 uses 12 spare cells of two groups in the fabric columns, next to ``u_ahb_regs.busy_q``, and leaves the rest on
-their ties. ``make eco2-check`` reads the connection table (``eco/busy_hold_spares.csv``) against the ECO's netlist and
-DEF and lists the spares of each group.
+The table lists every difference that a parent can see at the block's boundary. The pin places were read from both
+abstracts, the supply straps from both LEF files, the timing figures from both releases' views and reports, and the
+spare cells from both final DEFs.
 
-.. table:: Spare cells used and left, run eco2-01 (``make eco2-check``)
+.. list-table:: Release 3.0 against release 2.2 at the boundary
+   :header-rows: 1
+   :widths: 22 39 39
 
-   ====================================  ======  =====  ==========================================================
-   region                                groups  used   left on their ties
-   ====================================  ======  =====  ==========================================================
-   fabric columns, ``spare_g06``         1       8      ``icg``, ``nor2``, ``xor2`` (and the AOI22's second pair)
-   fabric columns, ``spare_g07``         1       4      ``inv1``, ``buf``, ``nor2``, ``aoi22``, ``oai22``, ``xor2``
-   fabric columns, g03, g04, g05, g08    4       0      all 42, among them 8 flip-flops on ``fab_clk``
-   core region (``core_clk``)            42      0      all 441, among them 84 flip-flops
-   ====================================  ======  =====  ==========================================================
+   * - item
+     - release 2.2
+     - release 3.0
+   * - die
+     - 279.18 x 141.75 um, 39,574 um2
+     - 261.36 x 132.84 um, 34,719 um2 (12.3% less)
+   * - core and margins
+     - 274.86 x 137.43 um, 2.16 um on each side
+     - 257.04 x 128.52 um, 2.16 um on each side
+   * - pin names, directions, sides, layers, order and shapes
+     - 402 pins, 400 of them signals, on M4 (west, east) and M5 (south), each 0.024 x 0.084 um
+     - unchanged (``make pin-compare``)
+   * - ``core_clk``, ``core_rst_n`` and scan pins (south)
+     - x = 2.03 and 2.51 um, scan pins 6.20 to 19.02 um
+     - unchanged
+   * - ``fab_clk``, ``fab_rst_n`` (south)
+     - x = 67.79 and 68.32 um
+     - x = 63.37 and 63.85 um, 4.42 and 4.46 um further west
+   * - AHB-Lite pins (south)
+     - x = 70.00 to 102.40 um
+     - x = 65.53 to 97.93 um, 4.46 um further west, same spacing
+   * - status pins (south)
+     - ``sts_irq`` and ``sts_busy`` at x = 102.83 and 103.21 um
+     - x = 98.36 and 98.75 um, 4.46 um further west
+   * - LLR input pins (west)
+     - y = 43.31 to 98.51 um, about 0.40 um apart
+     - y = 38.84 to 94.04 um, 4.46 um lower, same spacing
+   * - decoder output pins (east)
+     - y = 4.33 to 53.44 um, about 0.35 um apart
+     - y = 4.33 to 44.56 um, about 0.29 um apart
+   * - supply pins (M9 straps, 1.6 um wide, 20 um pitch)
+     - 14 VDD from x = 8.96 um and 14 VSS from x = 5.36 um, y = 2.151 to 139.599 um
+     - 13 VDD and 13 VSS at the same x positions (the pair at x = 265.36 and 268.96 um is gone), y = 2.151 to
+       130.689 um
+   * - blockages in the abstract
+     - M1 to M9 and the threshold-voltage layers over the whole outline
+     - unchanged
+   * - masks
+     - release 2.1's base layers with new V1 to V6 and M2 to M7
+     - a new set, every layer
+   * - function, ports and registers
+     - release 2.1's RTL with ECO 2's patch
+     - the same sources, no difference at the ports or registers
+   * - flip-flops and scan chains
+     - 12,233 flops, 799 in each ``core_clk`` chain, 523 and 524 on ``fab_clk``
+     - 12,243 flops, 798 or 799 in each ``core_clk`` chain, 529 and 530 on ``fab_clk``, stitched in a new order
+   * - Liberty views
+     - ``minimum_period`` of ``core_clk`` 798.7 ps (SS) and 503.3 ps (FF), of ``fab_clk`` 1,450.4 and 733.4 ps
+     - 793.7 and 505.3 ps, 1,537.5 and 764.7 ps, port arcs as in the next table, the same pins and arc counts
+   * - SDC views
+     - port delays resolved against ``u_slice2.rdata_q[80]`` (251.2 and 301.6 ps) and
+       ``u_desc_queue.entries[1][46]`` (99.7 and 121.8 ps)
+     - the same lines with delays resolved against ``u_row_router.beat[102]`` (248.3 and 297.5 ps) and
+       ``u_event_sync.g_done[2].u_sync_done_count.meta`` (118.4 and 143.6 ps)
+   * - clock insertion and skew at SS
+     - ``core_clk`` 313.9 and 33.6 ps, ``fab_clk`` 123.9 and 3.9 ps
+     - ``core_clk`` 308.3 and 33.0 ps, ``fab_clk`` 145.7 and 5.5 ps
+   * - clock latency in the Liberty views (clock tree paths, rising edge)
+     - ``core_clk`` 230.5 to 304.6 ps at SS, 160.2 to 206.8 ps at FF, ``fab_clk`` 91.5 to 114.9 ps at SS, 63.3 to
+       76.4 ps at FF
+     - ``core_clk`` 225.4 to 298.9 ps at SS, 157.7 to 200.6 ps at FF, ``fab_clk`` 109.9 to 136.5 ps at SS, 76.1 to
+       91.0 ps at FF
+   * - spare cells
+     - 552 in 48 groups, 12 of them used by ECO 2
+     - 587 in 51 groups, none used
+   * - power, workload
+     - 102.9 mW at 833 ps, 94.5 mW at 909 ps
+     - 102.43 mW at 833 ps, 94.05 mW at 909 ps
+   * - static drop, VDD and VSS
+     - 1.45% and 1.51% at 1.2 GHz, 1.33% and 1.38% at 1.1 GHz
+     - 1.85% and 1.53% at 1.2 GHz, 1.70% and 1.40% at 1.1 GHz
+   * - six instances
+     - 6 x 39,574 = 237,444 um2
+     - 6 x 34,719 = 208,314 um2, 29,130 um2 less
 
-The used cells are ``spare_g06_flop0``, ``flop1``, ``buf``, ``inv0``, ``inv1``, ``nand2``, ``oai22`` and ``aoi22``,
-and ``spare_g07_flop0``, ``flop1``, ``inv0`` and ``nand2``. The ECO moved, added, removed and resized no cell of the
-523,555 in the DEF (fill included) and rerouted 16 nets, all of them nets that the table names, on M2 to M7. No clock net
-changed. ``make mask-compare`` compares release 2.1's GDS with release 2.2's cell by cell and layer by layer. It found
-V1 to V6 and M2 to M7 changed, and M1 with vias added and removed inside its existing shapes only, so the M1 mask is
-unchanged. No front-end layer, no cell, and neither M8, M9, V7 nor V8 differs. The parent therefore orders new masks for
-V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7.
+The next table compares the port arcs of the two releases' Liberty views by interface. A setup or hold figure is the
+first entry of the check table, with ideal edges at the pin and at the clock port, and the range runs over every port of
+the interface and both edges. A clock-to-output figure is the arc from an ideal clock edge into the constraints' load of
+8 fF, from the earliest early arrival to the latest late one. A larger setup, hold or late clock-to-output figure asks
+more of the parent.
+
+.. table:: Port arcs of the Liberty views (ps), release 2.2 against release 3.0
+
+   =====================  ===============  =====  ===============  ==============  ===============  ===============
+   ports                  arc              count  SS, 2.2          SS, 3.0         FF, 2.2          FF, 3.0
+   =====================  ===============  =====  ===============  ==============  ===============  ===============
+   ``llr_in_*`` inputs    setup            138    -100.3 to 9.3    -97.9 to 29.9   -102.0 to -42.8  -101.2 to -36.0
+   ``llr_in_*`` inputs    hold             138    169.9 to 200.0   123.3 to 188.3  135.4 to 150.0   112.8 to 147.2
+   ``llr_in_ready``       clock to output  1      452.2 to 545.4   447.5 to 537.1  280.0 to 323.8   276.9 to 318.7
+   ``llr_out_*`` outputs  clock to output  139    349.5 to 505.7   355.4 to 534.2  225.4 to 301.0   225.4 to 321.7
+   ``llr_out_ready``      setup            1      -42.8 to -41.1   -27.4 to -16.8  -57.9 to -54.7   -39.0 to -38.4
+   ``llr_out_ready``      hold             1      173.3 to 189.2   139.5 to 164.1  130.3 to 141.1   109.4 to 123.3
+   ``ahb_*`` inputs       setup            43     12.8 to 240.9    -0.2 to 234.6   -14.6 to 91.5    -23.5 to 83.2
+   ``ahb_*`` inputs       hold             43     -32.5 to 66.6    -10.8 to 79.1   5.7 to 51.1      19.5 to 61.8
+   ``ahb_*`` outputs      clock to output  32     249.5 to 850.3   329.6 to 924.5  143.3 to 428.6   187.4 to 463.8
+   ``sts_*``              clock to output  2      294.2 to 403.3   361.3 to 524.3  163.4 to 207.4   198.5 to 271.1
+   ``core_rst_n``         setup            1      -9.8 to -3.9     5.8 to 5.8      -37.1 to -31.8   -40.2 to -35.1
+   ``core_rst_n``         hold             1      189.6 to 203.4   139.3 to 148.9  136.2 to 142.9   117.1 to 123.3
+   ``fab_rst_n``          setup            1      20.9 to 31.0     17.1 to 29.6    -8.9 to -2.5     -16.2 to -9.5
+   ``fab_rst_n``          hold             1      29.4 to 44.5     36.8 to 53.1    33.4 to 41.5     42.9 to 50.5
+   ``scan_in[13:0]``      setup            14     -103.9 to -37.8  -79.1 to -20.0  -99.9 to -58.0   -85.2 to -49.3
+   ``scan_in[13:0]``      hold             14     136.2 to 197.8   118.7 to 182.0  106.8 to 151.8   99.0 to 139.2
+   ``scan_in[15:14]``     setup            2      13.1 to 29.4     14.9 to 39.0    -11.9 to -6.7    -14.9 to -6.7
+   ``scan_in[15:14]``     hold             2      29.9 to 49.7     32.2 to 48.4    33.5 to 47.2     36.1 to 53.0
+   ``scan_out[13:0]``     clock to output  14     388.2 to 553.3   393.5 to 573.1  243.6 to 333.3   245.4 to 335.7
+   ``scan_out[15:14]``    clock to output  2      295.1 to 411.9   241.7 to 479.8  163.8 to 214.2   142.8 to 252.3
+   =====================  ===============  =====  ===============  ==============  ===============  ===============
+
+At SS the views grew stricter for the parent at the LLR input's setup (by 20.6 ps, at ``llr_in_valid``), at the
+decoder output's late arrival (28.5 ps, at ``llr_out_valid``), at the AHB-Lite outputs (74.2 ps) and at the status
+outputs (121.0 ps). The hold checks eased at the ``core_clk`` inputs and grew stricter at the AHB-Lite inputs (12.5 ps)
+and at ``fab_rst_n`` (8.6 ps). The AHB-Lite and status outputs keep more than 359 ps of setup slack at SS under the
+hand-off SDC (section Port timing).
+
+A parent that takes release 3.0 in place of release 2.2 must check again:
+
+* the slot of each of the six instances for the new outline, and pin access on the parent's track grid at the new pin
+  places,
+* the grid connection to 13 straps of each supply on each instance,
+* its timing with the new Liberty and SDC views, and its clock tree balanced against the new arrivals, above all the
+  ``fab_clk`` side, which now sees the edge about 20 ps later (section Clocks),
+* its share of the static drop against release 3.0's figures, and the supply current of six instances,
+* test patterns, generated again from release 3.0's netlist for the new chains,
+* DRC and LVS with the new GDS, in which the macros are empty cells as before.
+
+Software, the register map and the parent's logic that reads ``sts_busy`` and ``sts_irq`` need no change.
 
 Descriptor rules for software
 =============================
@@ -687,7 +737,7 @@ of the codeblocks that are sent again, and the tag rule discards any descriptor 
 Waiting for codeblocks
 ======================
 
-In release 2.2 software and the parent's logic may take ``sts_busy`` or STATUS bit 6 falling as the end of the work
+Since release 2.2, software and the parent's logic may take ``sts_busy`` or STATUS bit 6 falling as the end of the work
 that made the block busy. By the first ``fab_clk`` edge that samples busy low, EVENTS shows every covered event of that
 work, CB_COUNT counts its codeblocks, and ``sts_irq`` is high for any covered event enabled in IRQ_ENABLE. A sequencer
 in the parent that waits for ``sts_busy`` low and then reads CB_COUNT, or samples ``sts_irq`` at the same edge, sees
@@ -701,8 +751,8 @@ time, with busy low. Work cut off by a core reset reports nothing, and a codeblo
 ns before the core reset can show CB_DONE as late as the edge at which busy falls. Work that ends in the last 11 ns or
 so of a fabric reset shows CB_DONE at edge E + 2 or E + 3 with busy low, because the reset holds busy low and ends the
 hold. Software that also runs on release 2.1 or 2.0, where busy can fall up to two cycles before CB_DONE shows, waits
-for CB_DONE or for CB_COUNT to change instead, which release 2.2 allows as well. CB_COUNT counts a codeblock no later
-than EVENTS shows its CB_DONE, so either one can be polled.
+for CB_DONE or for CB_COUNT to change instead, which releases 2.2 and 3.0 allow as well. CB_COUNT counts a codeblock
+no later than EVENTS shows its CB_DONE, so either one can be polled.
 
 Long codeblocks
 ===============
@@ -733,7 +783,7 @@ therefore rest on that view or on stated figures, and are estimates:
 
 * setup and hold of every path into and out of the eight banks and the two FIFO macros, at both corners, where the
   macros get 10% early and late (and 4% aging at SS) on their typical delays,
-* the macros' clock pins in the tree (237.1 ps early to 293.7 ps late at SS on base-01) and their load on it,
+* the macros' clock pins in the tree (232.5 ps early to 285.9 ps late at SS on layout-02) and their load on it,
 * the ``minimum_period`` of both clocks in the Liberty views, which takes the internal paths through the macros too,
 * power and the static drop, which take 3.82 mW per bank and 1.64 mW per FIFO macro at 1.2 GHz and 3.5 and 1.5 mW at
   1.1 GHz,
@@ -746,20 +796,22 @@ models of both macros (``tb/models``), not the kit's.
 Six instances
 =============
 
-The same views serve all six instances. The instances share nothing inside. Each has its own AHB-Lite select on the
-fabric bus, its own interrupt and busy outputs, its own LLR input from its pipeline's demapper and its own output to its
-decoder. Each takes ``core_clk`` at its own southwest corner and its own share of the parent's drop budget, and its
-reset pins act on that instance alone.
+The same views serve all six instances, which take 6 x 34,719 = 208,314 um2 of die against 237,444 um2 with release
+2.2. The instances share nothing inside. Each has its own AHB-Lite select on the fabric bus, its own interrupt and busy
+outputs, its own LLR input from its pipeline's demapper and its own output to its decoder. Each takes ``core_clk`` at
+its own southwest corner and its own share of the parent's drop budget, and its reset pins act on that instance alone.
 
 Views read for these notes
 ==========================
 
-We read every view of eco2-01 as ``make eco2-handoff`` wrote it in ``build/eco2/flow/final`` (final DEF sha256
-aa408c9f, LEF f0751361, slow Liberty a3840892, fast Liberty 7d1cf52f, netlist 9e66847a, GDS 2a609a2d, both SPEF
-bc7dc209, SDC a3dceb0e at 1.2 GHz, 0ed8bd8e at 1.1 GHz and 7e3a4eff for ``shift``), together with the project's own
-reports that ``make eco2-reports`` wrote on the same layout into ``build/eco2/reports``, the ECO's own check and the
-mask comparison. Release 2.1's views of base-01 (final DEF dd45b34e, slow Liberty b40f93e0, netlist 28f530c3, GDS
-734c30be) were read as in release 2.1's notes, and the rebuilt base of eco2-01 has the same final DEF.
+We read every view of layout-02 as ``make handoff`` wrote it in ``build/flow/final`` (final DEF sha256 dad0e91c, LEF
+552fce1a, slow Liberty 350e2227, fast Liberty 000d8677, netlist e78181d7, GDS a0cec2b4, both SPEF 97f73cbc, SDC
+9c74de3b at 1.2 GHz, d3218e67 at 1.1 GHz and 12468677 for ``shift``), the flow's final report, and the project's own
+reports that ``make reports`` wrote on the same layout into ``build/reports``. Release 2.2's views and reports are
+those of the release run release-2.2 (final DEF aa408c9f, LEF f0751361, slow Liberty a3840892, fast Liberty 7d1cf52f,
+netlist 9e66847a, GDS 2a609a2d, both SPEF bc7dc209, SDC a3dceb0e, 0ed8bd8e and 7e3a4eff), with its sign-off reports of
+both grades for the power and the drop. The abstract that ``make release22-rebuild`` wrote in ``build/release22`` is
+the same file as that run's (f0751361).
 
 .. list-table:: What was read and checked in each view
    :header-rows: 1
@@ -769,54 +821,46 @@ mask comparison. Release 2.1's views of base-01 (final DEF dd45b34e, slow Libert
      - checked
      - found
    * - SDC, three files
-     - Every port delay against its budget and the reference register's arrivals in the header, the two functional
-       SDC against each other, and every port's setup and hold slack under each file against the block's constraints
-       on the final layout at SS (``make port-offset``).
-     - All 796 port delays of each file equal the budget plus or minus the reference register's arrival to the
-       header's rounding. The functional SDC differ only in the period, the half-period budgets of ``core_rst_n``,
-       ``scan_en`` and the ``core_clk`` scan ports, and the ``set_max_delay`` of the two crossing directions. No port
-       reads looser than under the block's constraints, and the outputs read stricter as in section Port timing.
+     - The headers of both releases' files, the port delays of sample ports against their budgets, the two functional
+       SDC against each other, the lines other than port delays against release 2.2's, and the port offset report of
+       ``make port-offset`` with the hand-off sessions behind it.
+     - The functional SDC differ only in the period, the half-period budgets of ``core_rst_n``, ``scan_en`` and the
+       ``core_clk`` scan ports, and the ``set_max_delay`` of the two crossing directions. Apart from the port delays,
+       the lines are release 2.2's. No port reads looser than under the block's constraints.
    * - LEF abstract
-     - The outline and every pin against release 1.1's abstract (the comparison of ``make lef-compare``, run on the
-       built files), and the file's sha256 against release 1.1's.
-     - Passed against release 1.1's and release 2.1's (402 pins, 428 pin shapes, ``make eco2-lef-compare``), and
-       the file is release 1.1's, 2.0's and 2.1's byte for byte.
+     - ``make pin-compare`` against release 2.2's abstract, run by us on the built files. The pin places and the
+       supply straps of both abstracts, read by a script of our own, and both files compared line by line.
+     - Passed (402 pins, same names, sides, layers and order). 426 pin shapes against 428, the difference being the
+       pair of M9 straps that no longer fits. The files differ only in SIZE and in coordinates.
    * - Liberty, SS and FF
-     - The view sessions' logs, the ``minimum_period`` and clock tree path arcs, the pins, and ``make view-check``.
-     - 768 delay tables scaled to the derated arrivals and no check table raised at either corner, 402 pins,
-       ``minimum_period`` of ``core_clk`` 798.7 ps (SS) and 503.3 ps (FF). The view check passed, with the gaps
-       under Port timing.
+     - The view sessions' logs, every port arc and the clock arcs of both releases' views, read by a script of our
+       own, and the report of ``make view-check``.
+     - 768 delay tables scaled to the derated arrivals and no check table raised at either corner, the same 400
+       signal pins and arc counts as release 2.2 (200 setup, 200 hold, 380 clock to output), the figures of the tables
+       above. The view check passed.
    * - trunk report
      - The clock report, the slew report in both modes at SS, FF and TT, and the threshold report.
-     - The figures of section Clocks. No clock or data pin is over its slew limit (worst 45.5 ps on a clock pin and
-       73.3 ps on a data pin, both at SS), and SLVT cells are 7.7% of 84,498.
-   * - netlist, SPEF
-     - The scan chains with ``make scan-sim`` and a trace of the spare flip-flops in them, the spare cells in the
-       final DEF, both resets from X with ``make xreset-sim`` on the RTL and the netlist, and the SPEF's header and
-       units.
-     - Every chain shifted, with the lengths and inversions given under Scan. 552 spare cells in 48 groups, all
-       FIXED, 12 of them rewired as the ECO's table says and the rest on their ties (``make eco2-check``). Neither
-       the patched RTL nor the netlist had an unknown control output in 800 samples after the resets. The two SPEF
-       are the same file.
+     - The figures of section Clocks. No clock or data pin is over its slew limit (worst 45.6 ps on a ``core_clk``
+       pin, 39.7 ps on a ``fab_clk`` pin and 73.1 ps on a data pin, all at SS), and SLVT cells are 7.9% of 84,763.
+   * - netlist, DEF, SPEF
+     - The scan chains with ``make scan-sim``, the spare cells in the final DEF and netlist, every net of both final
+       DEFs for a spare pin joined to anything but its tie, clock or scan nets, both resets from X with ``make
+       xreset-sim`` on the RTL and the netlist, and the SPEF's header and units.
+     - Every chain shifted, with the lengths and inversions given under Scan. 587 spare cells in 51 groups, all FIXED
+       and all on their ties. The same trace finds ECO 2's 12 used spares on release 2.2's DEF. Neither the RTL nor
+       the netlist had an unknown control output in 800 samples after the resets. The two SPEF are the same file.
+   * - RTL
+     - The 19 source files against those of release 2.2's patched copy as the release run built it.
+     - Equal byte for byte.
 
-The whole sign-off of the 1.2 GHz grade on the ECO's layout (``signoff/pusch_drm_eco2_1200mhz.toml``) read the
-ECO's final DEF and the patched copy of the sources and ended in SIGNOFF PASS, with 30 checks passed and none failed,
-DRC and LVS of the GDS included. Its frozen check compared the layout with release 2.1's final DEF as ``make``
-rebuilds it and found no change in the base layers, pins, pin order, outline and the V7, M8, V8 and M9 layers, with
-no cell added, removed, moved or resized. Its equivalence checks compared the ECO's netlist with the patched RTL
-and its synthesis. It ran without the release bars, which the release run applies, and its one fault that runs
-outside a release was caught. Its DRC deck covered 84 of the die's 420 windows, and its LVS traced the GDS's metal
-and vias to the cells' pins, because the kit has no LVS deck. Its report gave the drop, the power and the sign-off
-slack quoted above. The whole sign-off of the 1.1 GHz grade on the ECO's layout (``signoff/pusch_drm_eco2.toml``)
-ended in SIGNOFF PASS in the same way, with 30 checks passed. Release 2.1's layout is signed off by its own two
-configurations, as its notes say. The release run release-2.2 then rebuilt both layouts from a clean checkout and
-ran all four sign-offs under the release bars (runs/release-2.2.rst).
+We ran ``make pin-compare`` and the reading scripts in a scratch folder. Every other report was read as the build wrote
+it, and none was run again.
 
-Not read or not checked by us: the GDS (the sign-off's DRC and LVS read it), the views at TT, the netlist's function
-(equivalence and gate-level simulation are the sign-off's), the parasitics against another extractor, the written SDC at
-FF (the FF column of the slack table uses the view check's delays resolved at FF), the view check at 909 ps, the pin
-access and grid connection in a trial parent with this abstract (the same file as release 1.0's, whose pins and straps
-were tried), the Liberty views in a parent's own timing beyond the wrapper of ``make view-check``, the port timing
-tables of section Port timing on the ECO's layout (they are release 2.1's; the ECO's port offset report passed and
-moved the AHB-Lite port delays by 0.1 ps), a gate-level simulation of the ECO's netlist with delays, and a whole parent
-flow.
+Not read or not checked by us: the sign-off of either grade on layout-02, which gives the power and the drop above and
+the block's own slack at 909 ps, the GDS (the sign-off's DRC and LVS read it), ``make fold-equiv`` (the landing checks
+run it), the views at TT, the netlist's function (equivalence and gate-level simulation are the sign-off's), the
+parasitics against another extractor, the written SDC at FF (the FF column of the slack table uses the view check's
+delays resolved at FF), the view check at 909 ps, the pin access and grid connection in a trial parent with release
+3.0's abstract, the Liberty views in a parent's own timing beyond the wrapper of ``make view-check``, the paths behind
+the port slack changes other than ``llr_out_valid``, a gate-level simulation of the netlist with delays, and a whole
+parent flow.

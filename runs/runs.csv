@@ -34,3 +34,4 @@ fp-01,2026-12-26,28ba387,global route of the floorplan trial of release 3.0 (out
 fp-01-final,2026-12-26,28ba387,final layout of the floorplan trial (the flow's report),28.7,0.0,7.0,2,0,23182.6,70.18
 fp-01-early,2026-12-26,28ba387,sign-off of the trial's layout and logic without the function checks (goals failed for want of the bench),33.1,0.0,10.2,2,0,23182.6,70.18
 layout-02,2026-12-26,9caf964,final layout after the floorplan review (the flow's report; global route setup +7.8),39.3,0.0,9.9,0,0,23223.2,70.30
+compact-01,2026-12-26,c341139,whole sign-off of both grades on the working build of release 3.0 (layout-02; 1.2 GHz figures; 909 ps setup +120.6),44.6,0.0,9.96,0,0,23223.2,70.30

@@ -33,6 +33,40 @@ pusch_drm_1200mhz,setup_slack_ns,0.037757
 pusch_drm_1200mhz,synth_cells,52071
 pusch_drm_1200mhz,timed_endpoints,52474
 pusch_drm_1200mhz,wire_length_um,579709
+pusch_drm_compact,bench_llr_rate_norep,16
+pusch_drm_compact,bench_llr_rate_norep_stream,14.84
+pusch_drm_compact,bench_llr_rate_rep_stream,8.88
+pusch_drm_compact,bench_llr_rate_rep_worst,7.75
+pusch_drm_compact,cell_area_um2,11295
+pusch_drm_compact,core_area_um2,33034.8
+pusch_drm_compact,die_area_um2,34719.1
+pusch_drm_compact,excepted_endpoints,584
+pusch_drm_compact,exceptions,10
+pusch_drm_compact,hold_slack_ns,0.009961
+pusch_drm_compact,max_delays_ns,10.909
+pusch_drm_compact,period_ns,0.909
+pusch_drm_compact,power_mw,94.0509
+pusch_drm_compact,setup_slack_ns,0.120612
+pusch_drm_compact,synth_cells,51399
+pusch_drm_compact,timed_endpoints,52452
+pusch_drm_compact,wire_length_um,596654
+pusch_drm_compact_1200mhz,bench_llr_rate_norep,16
+pusch_drm_compact_1200mhz,bench_llr_rate_norep_stream,14.84
+pusch_drm_compact_1200mhz,bench_llr_rate_rep_stream,8.88
+pusch_drm_compact_1200mhz,bench_llr_rate_rep_worst,7.75
+pusch_drm_compact_1200mhz,cell_area_um2,11295
+pusch_drm_compact_1200mhz,core_area_um2,33034.8
+pusch_drm_compact_1200mhz,die_area_um2,34719.1
+pusch_drm_compact_1200mhz,excepted_endpoints,584
+pusch_drm_compact_1200mhz,exceptions,10
+pusch_drm_compact_1200mhz,hold_slack_ns,0.009961
+pusch_drm_compact_1200mhz,max_delays_ns,10.833
+pusch_drm_compact_1200mhz,period_ns,0.833
+pusch_drm_compact_1200mhz,power_mw,102.429
+pusch_drm_compact_1200mhz,setup_slack_ns,0.044612
+pusch_drm_compact_1200mhz,synth_cells,51399
+pusch_drm_compact_1200mhz,timed_endpoints,52452
+pusch_drm_compact_1200mhz,wire_length_um,596654
 pusch_drm_eco2,bench_llr_rate_norep,16
 pusch_drm_eco2,bench_llr_rate_norep_stream,14.84
 pusch_drm_eco2,bench_llr_rate_rep_stream,8.88
