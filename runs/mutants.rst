@@ -436,3 +436,12 @@ stuck at 1 in the next state of ``busy_hold3``), and run ``busy_done`` caught it
 survivors still hold, because the patch touches only the busy register of ``ahb_regs`` and adds nothing that they
 reach. A hold one stage short passes every zero-delay run of the busy order and fails its counts-delayed runs in the
 grade's testbench (``busy_bind``'s exact fall edge catches it too), and it is a fault of both ECO configurations.
+
+Draw of release 3.0
+-------------------
+
+The whole sign-off of the 1.2 GHz grade on the working build of release 3.0 (run compact-01) drew its mutants from the
+folded sources, which are release 2.2's patched copy byte for byte. It caught 27 of 30 over all modules and 19 of 20
+in control logic, the same draw as release 2.2's: survivors 5, 17, 28 and 106, and mutant 95 (``busy_hold2_n`` stuck
+at 1 in the next state of ``busy_hold3``) caught by ``busy_done``. The arguments above for the four survivors still
+hold, since the sources are release 2.2's.
