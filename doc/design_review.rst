@@ -873,10 +873,11 @@ stay those of fp-01. The spare grid and the FIFO band changed, and layout-02 is 
        1.45% and 1.51% and the 1.8% that the plan expected. The worst VDD point lies at (22.36, 64.53) um, beside
        the top of the lower FIFO macro. The limit of 3% holds.
      - medium
-     - The FIFO band has four pairs (F7). The drop of layout-02 is read in its sign-off run and stated in the
-       specification and the integration notes.
-     - the sign-off's static IR check on layout-02 and in the release run of 3.0
-     - open
+     - The FIFO band has four pairs (F7). Layout-02's sign-off read 1.85% (12.9 mV) on VDD and 1.53% on VSS at
+       1.2 GHz, 1.70% and 1.40% at 1.1 GHz, with the worst point still at the lower FIFO macro's clock buffer. The
+       figures stand in the specification and the integration notes, which give the parent's smaller share.
+     - the sign-off's static IR check on layout-02 (run compact-01) and in the release run of 3.0
+     - closed
    * - F3
      - The budget of 70% after the flow was checked only on the placed DEF, which in fp-01 reads 2.5 to 3.9 points
        lower by region. The channels were judged only together: after the flow fp-01's channels 0 to 3 were 59.3,

@@ -1643,7 +1643,9 @@ pairs wholly over the macros. It gave three pairs from 34.0 um, so the upper mac
 mesh together, and its top 9.5 um under none. fp-01's static drop at the 1.2 GHz grade was 2.00% (14.0 mV) on VDD
 and 1.61% (11.3 mV) on VSS, against release 2.2's 1.45% and 1.51% and the 1.8% that the plan expected. The worst VDD
 point, at (22.36, 64.53) um, lies beside the top of the lower FIFO macro. That is within the limit of 3% a rail.
-Layout-02's drop with four pairs is not analysed yet, and the sign-off run of layout-02 gives it.
+With four pairs, layout-02's sign-off (run compact-01) read 1.85% (12.9 mV) on VDD and 1.53% (10.7 mV) on VSS at
+1.2 GHz, and 1.70% and 1.40% at 1.1 GHz. The worst VDD point is still the lower FIFO macro's clock buffer at (22.25,
+64.53) um.
 
 Spare cells
 -----------
