@@ -251,13 +251,14 @@ equiv: $(BUILD)/equiv/equivalent
 include tests/sweep/sweep.mk
 include tests/bench/bench.mk
 # Release 3.0's layout, judged against the limits of both grades. SIGNOFF_FLAGS=--record writes each run's
-# figures to runs/signoff.csv. Release 2.2 is rebuilt ahead of the pin comparison, which reads its abstract.
+# figures to runs/signoff.csv. Release 2.2 is rebuilt first, since the pin comparison and its fault read its abstract.
 signoff: handoff final-report
 	@status=0; \
+	$(MAKE) --no-print-directory release22-rebuild || status=1; \
 	for config in $(DESIGN)_compact_1200mhz $(DESIGN)_compact; do \
 	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for target in grade-bench grade-bench-delay reports region-report release22-rebuild pin-compare; do \
+	for target in grade-bench grade-bench-delay reports region-report pin-compare; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -203,11 +203,12 @@ says = "drain: 1% of its registers in strip_east and channels"
 needs = ["build/flow/2_4_taps.def", "build/flow/3_5_detail.def"]
 release = true
 
-# The abstract's pin order: two neighbouring south pins swapped, compared with the abstract as built
+# The abstract's pin order: two neighbouring south pins swapped, compared with release 2.2's abstract, which make
+# signoff rebuilds before the sign-off runs
 [[fault]]
 name = "pin_order_swapped"
-build = "cp build/flow/final/pusch_drm.lef build/flow/final/pusch_drm.reference.lef && python3 tests/faults/pin_order_swapped.py"
-command = "make --no-print-directory pin-compare PIN_REFERENCE=build/flow/final/pusch_drm.reference.lef"
+build = "python3 tests/faults/pin_order_swapped.py"
+command = "make --no-print-directory pin-compare"
 says = "out of order on the south side"
-needs = ["build/flow/final/pusch_drm.lef"]
+needs = ["build/flow/final/pusch_drm.lef", "build/release22/build/eco2/flow/final/pusch_drm.lef"]
 release = true
