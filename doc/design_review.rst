@@ -780,9 +780,10 @@ that of trial fp-01 (specification, section Release 3.0).
      - Of the twelve DRC windows that hold ECO 2's cells and nets, release 2.2's three draws judged ten. The two left
        out hold ECO wires but no ECO cell, and the router's own check reported no violation there.
      - low
-     - None in release 2.2. Release 3.0 is a new layout and gets its own three draws of the DRC windows.
-     - the release run of 3.0 (three DRC draws with different seeds on the new layout)
-     - open
+     - None in release 2.2. Release 3.0 is a new layout and got its own three draws of the DRC windows: the
+       sign-off's own draw and seeds 2 and 3, 76 windows each, 159 distinct windows of the die's 378, no violation.
+     - run compact-01 and the draws with ``--seed 2`` and ``--seed 3`` on its layout (runs/release-3.0.rst)
+     - closed
    * - R2
      - The sign-off's extra bench builds without the inside view, so there ``busy_short`` and ``busy_dropped`` check
        only the ports and would pass on release 2.1's RTL.

@@ -35,3 +35,7 @@ fp-01-final,2026-12-26,28ba387,final layout of the floorplan trial (the flow's r
 fp-01-early,2026-12-26,28ba387,sign-off of the trial's layout and logic without the function checks (goals failed for want of the bench),33.1,0.0,10.2,2,0,23182.6,70.18
 layout-02,2026-12-26,9caf964,final layout after the floorplan review (the flow's report; global route setup +7.8),39.3,0.0,9.9,0,0,23223.2,70.30
 compact-01,2026-12-26,c341139,whole sign-off of both grades on the working build of release 3.0 (layout-02; 1.2 GHz figures; 909 ps setup +120.6),44.6,0.0,9.96,0,0,23223.2,70.30
+drc-seed2,2026-12-26,c341139,DRC draw with --seed 2 on compact-01's layout (76 windows; a first attempt stopped on a full disk),n/a,n/a,n/a,0,0,23223.2,70.30
+drc-seed3,2026-12-26,c341139,DRC draw with --seed 3 on compact-01's layout (76 windows; 159 distinct of 378 over three draws),n/a,n/a,n/a,0,0,23223.2,70.30
+release-3.0-a,2026-12-26,10ec322,release run from a clean checkout: failed in faults (disk full during fault copies; the pin comparison's fault failed without its fault),44.6,0.0,9.96,0,0,23223.2,70.30
+release-3.0,2026-12-26,60f5523,release run of both grades from a clean checkout (1.2 GHz figures; 909 ps setup +120.6),44.6,0.0,9.96,0,0,23223.2,70.30

@@ -5,91 +5,90 @@ the LDPC circular buffer, adds up the positions that repetition hits more than o
 LDPC decoder at 16 LLRs a cycle. Two sets of four 256x128 banks take turns: one accumulates the codeblock being
 received while the other is drained and cleared. Codeblock descriptors arrive over a 32-bit AHB-Lite port. The block
 is one flat level in ASAP7 with ten SRAM macros, clocked at 1.2 GHz or 1.1 GHz (`core_clk`, one layout for both
-grades) and 400 MHz (`fab_clk`), with 52,071 synthesized cells in release 2.1 (84,498 placed cells with scan, 552
-spare cells, taps, clock trees and repair), which release 2.2 keeps. The processor carries six instances, one per
-PUSCH pipeline.
+grades) and 400 MHz (`fab_clk`), with 51,399 synthesized cells in release 3.0 (84,763 placed cells with scan, 587
+spare cells, taps, clock trees and repair) in a die of 261.36 x 132.84 um. The processor carries six instances, one
+per PUSCH pipeline.
 
-![Routed layout of release 2.2 (run release-2.2)](runs/release-2.2.png)
+![Routed layout of release 3.0 (run release-3.0)](runs/release-3.0.png)
 
-**Status: Release 2.2, SIGNOFF PASS under the release bars in both grades.** Release 2.2 is release 2.1 with
-`sts_busy` and STATUS bit 6 held until the events of the finished work show, so that a parent's logic may take busy
-falling as the end of the work (specification, section Release 2.2). It is a metal-only ECO on release 2.1's routed
-layout: 12 spare cells of two groups rewired on M1 to M7, no cell added, removed, moved or resized, and the base
-layers, the supply mesh on M8 and M9, the outline, the pins and the abstract of release 2.1 kept, so a parent that
-holds release 2.1's base layers takes new masks for V1 to V6 and M2 to M7 only. The ECO's layout is signed off
-against the 1.2 GHz limits (`signoff/pusch_drm_eco2_1200mhz.toml`, `core_clk` at 0.833 ns) and the 1.1 GHz limits
-(`signoff/pusch_drm_eco2.toml`, 0.909 ns), and release 2.1's own layout by its two configurations
-(`signoff/pusch_drm_1200mhz.toml`, `signoff/pusch_drm.toml`). The release run from a clean checkout of commit 64be6a1
-(run release-2.2, `make signoff SIGNOFF_FLAGS=--release`, 111 minutes) rebuilt release 2.1's final DEF (sha256
-dd45b34e) and the ECO's (aa408c9f, the working build's) and ended in SIGNOFF PASS for all four configurations (30
-checks in release 2.1's, 31 with the frozen check in the ECO's, every fault and the record), with nothing pending;
-the grade's testbench and its delayed variant passed on both RTL versions at both periods, every one of the project's
-own reports passed on both layouts, the abstract equals release 1.1's and 2.1's, the mask comparison found only V1 to
-V6 and M2 to M7 changed, and the ECO's connection check passed. Under repetition every descriptor that the block
-accepts runs above the required 6 LLRs a cycle, because the push rules refuse buffers with fewer than 128 non-filler
-positions, which no codeblock of the standard has (specification, sections Buffers of the standard and Short buffers
-and the push floor).
+**Status: Release 3.0, SIGNOFF PASS under the release bars in both grades.** Release 3.0 is the compact derivative of release 2.2: release 2.2's function exactly (ECO 2's
+busy hold folded into `rtl/ahb_regs.sv` and proven equal to release 2.2's patched copy by `make fold-equiv`) in a new
+base-layer layout of 34,719 um2 instead of 39,574 um2, with the same pins by side, layer and order, the same clocks,
+modes and 16 scan chains, and both grades on one layout (specification, section Release 3.0). The outline was sized
+once at 59% from the floorplan trial fp-01 and fixed in `flow/outline.tcl`; the floorplan keeps the units in planned
+regions, each held to 70% density after the flow. The layout is signed off against the 1.2 GHz limits
+(`signoff/pusch_drm_compact_1200mhz.toml`, `core_clk` at 0.833 ns) and the 1.1 GHz limits
+(`signoff/pusch_drm_compact.toml`, 0.909 ns), both with the outline goal of at most 35,000 um2. The release run from a clean checkout of
+commit 60f5523 (run release-3.0, `make signoff SIGNOFF_FLAGS=--release`, 62 minutes) rebuilt the final DEF of
+the working build (sha256 dad0e91c) and ended in SIGNOFF PASS for both configurations (30 checks each, 19 faults and
+the record), with nothing pending; the grade's testbench and its delayed variant passed at both periods, every one of
+the project's own reports and the region report passed, release 2.2 was rebuilt from commit fd85ba4 with both final
+DEFs as released, and the abstract's pins equal release 2.2's by name, side, layer and order. Under repetition every
+descriptor that the block accepts runs above the required 6 LLRs a cycle, because the push rules refuse buffers with
+fewer than 128 non-filler positions, which no codeblock of the standard has (specification, sections Buffers of the
+standard and Short buffers and the push floor).
 
-| target (requirements, section Targets) | limit | 1.2 GHz grade | 1.1 GHz grade | release 2.1 (1.2 / 1.1 GHz) | source |
+| target (requirements, section Targets) | limit | 1.2 GHz grade | 1.1 GHz grade | release 2.2 (1.2 / 1.1 GHz) | source |
 |---|---|---|---|---|---|
-| setup slack, SS with 4% aging and 5% OCV, both modes | >= 0 | +37.8 ps | +113.8 ps | +37.8 / +113.8 ps | sign-off slack |
-| hold slack, SS and FF, both modes | >= 0 | +8.4 ps (FF) | +8.4 ps (FF) | +8.3 / +8.3 ps (FF) | sign-off slack |
+| die area | <= 35,000 um2 | 34,719 um2 | 34,719 um2 | 39,574 um2 | sign-off goals |
+| setup slack, SS with 4% aging and 5% OCV, both modes | >= 0 | +44.6 ps | +120.6 ps | +37.8 / +113.8 ps | sign-off slack |
+| hold slack, SS and FF, both modes | >= 0 | +9.96 ps (FF) | +9.96 ps (FF) | +8.39 / +8.39 ps (FF) | sign-off slack |
 | LLR input, decoder output, AHB-Lite port budgets | 365, 455, 1250 ps | as specified | as specified | as specified | sign-off sdc |
-| core_clk insertion delay at SS | <= 350 ps | 313.9 ps | the same layout | 313.9 ps | own clock report |
-| core_clk skew at SS | <= 80 ps | 33.6 ps | the same layout | 33.6 ps | own clock report |
-| clock trunk wire on M6 and M7 | >= 90% | 94.8% core_clk, 98.5% fab_clk | the same layout | 94.8%, 98.5% | own clock report |
-| max transition at SS, clock tree pins | <= 50 ps | 45.5 ps | the same layout | 45.5 ps | own slew report |
-| max transition at SS, data pins | <= 80 ps | 73.3 ps | the same layout | 73.3 ps | own slew report |
-| SLVT share of instances | <= 32% | 7.7% | the same layout | 7.7% | own threshold report |
-| static IR drop, VDD and VSS | <= 3% | 1.45%, 1.51% | 1.33%, 1.38% | 1.45%, 1.51% / 1.33%, 1.38% | sign-off ir (estimate: typical-only SRAM views) |
-| workload power at TT | none | 102.89 mW | 94.47 mW | 102.89 / 94.47 mW | sign-off power |
-| die area (release 1.1's outline) | <= 39,574 um2 | 39,574 um2 | 39,574 um2 | 39,574 um2 | sign-off goals |
-| outline and pins against releases 1.1 and 2.1 | equal | equal | equal | | `make eco2-lef-compare` |
-| ECO cells added, removed, moved, resized | 0 | 0 | 0 | | sign-off frozen and goals |
-| masks changed against release 2.1 | metal only | V1 to V6, M2 to M7 | the same layout | | `make mask-compare` |
-| spare cells | about 1% | 552 in 48 groups, 12 used | the same layout | 552, none used | `make eco2-check` |
+| core_clk insertion delay at SS | <= 350 ps | 308.3 ps | the same layout | 313.9 ps | own clock report |
+| core_clk skew at SS | <= 80 ps | 33.0 ps | the same layout | 33.6 ps | own clock report |
+| clock trunk wire on M6 and M7 | >= 90% | 95.1% core_clk, 98.4% fab_clk | the same layout | 94.8%, 98.5% | own clock report |
+| max transition at SS, clock tree pins | <= 50 ps | 45.6 ps | the same layout | 45.5 ps | own slew report |
+| max transition at SS, data pins | <= 80 ps | 73.1 ps | the same layout | 73.3 ps | own slew report |
+| SLVT share of instances | <= 32% | 7.9% | the same layout | 7.7% | own threshold report |
+| static IR drop, VDD and VSS | <= 3% | 1.85%, 1.53% | 1.70%, 1.40% | 1.45%, 1.51% / 1.33%, 1.38% | sign-off ir (estimate: typical-only SRAM views) |
+| workload power at TT | none | 102.43 mW | 94.05 mW | 102.89 / 94.47 mW | sign-off power |
+| density of each floorplan region after the flow | <= 70% | 52.2 to 63.9% | the same layout | | `make region-report` |
+| pins against release 2.2 (name, side, layer, order) | equal | equal | equal | | `make pin-compare` |
+| spare cells | about 1% | 587 in 51 groups (1.14%) | the same layout | 552 in 48 groups | `make checks` |
 | throughput at 256-QAM without repetition | 16 LLRs a cycle | 16.00 | 16.00 | 16.00 | bench run test=workload |
 | throughput under repetition, worst alignment set | >= 6 LLRs a cycle | 7.75 | 7.75 | 7.75 | bench run test=workload |
 
-The figures of both grades come from the whole sign-off runs on the working build (run eco2-01, the ECO's final DEF
-sha256 aa408c9f on release 2.1's rebuilt final DEF dd45b34e), which the release run release-2.2 rebuilt from a clean
-checkout of commit 64be6a1 (runs/release-2.2.rst); the clock, slew and threshold figures are the project's own
-reports on that layout, which is the same for both grades. Release 2.1's column is its release run (run
-release-2.1). `make eco2-handoff` builds the views of release 2.2 into `build/eco2/flow/final` (GDS, LEF abstract,
-Liberty at SS and FF, netlist, SPEF per corner, and SDC for `func` at 833 ps, `func_1100mhz` at 909 ps and `shift`),
-and `make handoff` those of release 2.1 into `build/flow/final`. The integration notes (`doc/integration.rst`)
-describe them, with every difference at the ports and registers from release 2.1 and the masks that change.
+The figures of both grades come from the whole sign-off runs on the working build (run compact-01), whose final DEF
+the release run release-3.0 rebuilt byte for byte from a clean checkout (runs/release-3.0.rst); the clock, slew and
+threshold figures are the project's own reports on that layout, which is the same for both grades. Release 2.2's
+column is its release run (run release-2.2). `make handoff` builds the views into `build/flow/final` (GDS, LEF
+abstract, Liberty at SS and FF, netlist, SPEF per corner, and SDC for `func` at 833 ps, `func_1100mhz` at 909 ps and
+`shift`). The integration notes (`doc/integration.rst`) describe them, with every difference from release 2.2 at the
+block's boundary.
 
 ## What is open or estimated
 
-- The sign-off's DRC deck runs on 84 of the die's 420 windows; two more draws with other seeds on the ECO's layout
-  are recorded in runs/release-2.2.rst. The SRAMs have typical views only, so timing through them, power and the drop
+- The sign-off's DRC deck runs on 76 of the die's 378 windows; two more draws with other seeds on the layout are
+  recorded in runs/release-3.0.rst. The SRAMs have typical views only, so timing through them, power and the drop
   are estimates.
+- The static drop at 1.2 GHz (1.85% on VDD, at the lower FIFO macro's clock buffer) is within the 3% limit but above
+  release 2.2's 1.45%; the FIFO macros sit 4.5 um lower against the M8 mesh in the new outline, and the cause was
+  not traced further. A parent's share of the 3% falls accordingly (integration notes, section Power).
+- The decoder outputs keep 55.7 ps of setup at SS against release 2.2's 87.1 ps: the `llr_out_valid` register lies
+  farther from its pin in the new layout. The `fab_clk` insertion rose from 123.9 to 145.7 ps, since the fabric's
+  registers now spread north of the south strip beside the FIFO macros. Both are within their limits and given in the
+  views.
+- Wire length rose 2.9% against release 2.2 (596,654 against 579,795 um) in a die 12.3% smaller, against the plan's
+  expectation that it would fall.
 - Busy's order against the last events does not hold across the resets: a codeblock whose last word was taken in the
   10 ns before a core reset can show CB_DONE as late as the edge at which busy falls, and work that ends in the last
   11 ns or so of a fabric reset shows CB_DONE after the reset with busy low (interface description, section Events).
-  The hold's margin against the crossing bound rests on the specification's inequality; the delayed variant of the
-  grade's testbench exercises it with one delay per crossing, not with the layout's delays.
-- Hold at FF is 1.1 ps below release 2.0's (+8.4 against +9.4 ps), on the same kind of path, an AHB-Lite write data
-  input into a staging register (run base-01); the ECO did not move it.
-- Global routing of release 2.1 ended with 9 gcell edges one track over the adjusted capacity (release 2.0: 2); two
-  of them have no free track in the routed layout (runs/release-2.2.rst, where they are located), and detailed
-  routing finished with no violation.
+- The sign-off's extra bench builds the grade's testbench without its inside view, so there `busy_short` and
+  `busy_dropped` check only the ports, where they would pass on release 2.1's RTL; the full checks run in
+  `make grade-bench` and `make grade-bench-delay`, which `make signoff` and the landing checks call.
+- The crossing fixes' and the busy hold's margins against the crossing bound and the skew limit rest on the
+  specification's inequalities; the delayed variant of the grade's testbench exercises them with one delay per
+  crossing, not with the layout's delays, and no gate-level simulation with delays was run.
 - The minimum reset of 40 ns is 48 core cycles at exactly 1.2 GHz and 44 at 1.1 GHz, which at the constrained
   periods of 833 and 909 ps fall 20 and 4 ps short of 40 ns. The grade's testbench holds the resets for those counts.
-- The crossing fixes' margins against the crossing bound and the skew limit rest on the specification's inequalities;
-  the delayed variants of the grade's testbench (`make grade-bench-delay`, `make eco2-grade-bench-delay`) exercise
-  them with one delay per crossing, not with a layout's delays, and no gate-level simulation with delays was run.
-- Four mutants survive in both releases' draws (runs/mutants.rst), each argued there; the one mutant drawn in the
-  new lines of release 2.2 was caught.
-- Spare flip-flops are spread over the chains by the stitch's order of location, from 0 to 14 a `core_clk` chain and
-  12 and 0 in the two `fab_clk` chains; the chains' lengths stay balanced.
+- Four mutants survive (5, 17, 28, 106, as in releases 2.1 and 2.2), each argued in runs/mutants.rst.
 - The sign-off's mutant check simulates the flattened RTL, and in that simulation a cone that reads `core_rst_n`
   together with registers alone was not evaluated again after the locked testbench changed the pin (release 2.0's
   record); a register of that kind added later may meet the same effect.
 - The project's own equivalence check (`make equiv`) proves the placed netlist. On routed netlists it is
   inconclusive at the clock gates' copies (release 1.1's record), so the routed netlists rest on the sign-off's equiv
-  and rtl checks, which passed in both grades on both layouts.
+  and rtl checks. `make fold-equiv` proves the changed unit alone before the whole design, because on the whole
+  design a one-stage change of the hold gave no answer within 12 minutes.
 - The block holds circular buffers of up to 12,672 positions, as the requirements set them. Some codeblocks of the
   standard have longer buffers, and the push rules refuse them (specification, section Buffers of the standard).
 
@@ -101,29 +100,28 @@ make.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (run by `.ci/run`, about 10 minutes, in two groups side by side): model self-test, `signoff run --only lock,design,bench` on release 2.1's 1.2 GHz configuration and `--only lock,design,bench,coverage,mutants` on ECO 2's (the patched copy of the sources; release 2.1's frozen sources get coverage and mutants in `make signoff`), the grade's testbench at 0.833 and 0.909 ns and its variant with delayed synchronizers on both RTL versions, the locked bench at 0.909 ns in both 1.1 GHz configurations, synthesis to detailed placement at 0.833 ns with the plan and placed-design checks, equivalence of the placed netlist, and the early sign-off run on the placed DEF |
+| `make ci` | the landing checks (run by `.ci/run`, about 9 minutes, 9.1 on commit 10ec322 beside a release run, in two groups side by side): model self-test, `signoff run --only lock,design,bench,coverage,mutants` on the 1.2 GHz configuration and `--only lock,design,bench` on the 1.1 GHz one, the grade's testbench at 0.833 and 0.909 ns and its variant with delayed synchronizers, the fold's equivalence with release 2.2, synthesis to detailed placement at 0.833 ns in the new outline with the plan, region and placed-design checks, equivalence of the placed netlist, and the early sign-off run on the placed DEF |
 | `make place`, `make final` | the flow to detailed placement, or to the final routed database |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode (`func` at 833 ps and at 909 ps as `func_1100mhz`, `shift`) |
-| `make lef-compare` | the final LEF abstract against release 1.1's (outline and every pin), which `make release11-lef` rebuilds from commit ac73a43 |
+| `make checks` | the plan check (outline, die area, macros, pins, chains, spare cells and their reach per clock, regions) and the placed-design check |
+| `make region-report` | density of every floorplan region and channel, and each unit's registers in its planned regions, on the global-route and final DEFs |
 | `make reports` | the project's own reports: clock tree, slew, thresholds, scan shift simulation, reset from X, view check, port offsets of the hand-off SDC (`make port-offset`) |
-| `make grade-bench` | the grade's testbench (exact port figures, resets at their minimum length, the crossing rules at every `fab_clk` phase) at 0.833 and 0.909 ns |
-| `make grade-bench-delay` | the crossing runs of the grade's testbench with the core's busy and reset copy delayed by one core period plus 160 ps at their synchronizers |
+| `make grade-bench` | the grade's testbench (exact port figures, resets at their minimum length, the crossing rules at every `fab_clk` phase, busy over the last events) at 0.833 and 0.909 ns |
+| `make grade-bench-delay` | the crossing and busy runs of the grade's testbench with the synchronizers' late sides delayed by one core period plus 160 ps |
+| `make fold-equiv` | the folded sources proven equal to release 2.2's patched copy of commit fd85ba4 |
+| `make release22-rebuild` | release 2.2 rebuilt from commit fd85ba4 in `build/release22` (release 2.1's flow, then ECO 2), both final DEFs checked against their released hashes, and its abstract |
+| `make pin-compare` | the abstract's pins against release 2.2's by name, side, layer and order |
 | `make spare-grid` | writes the spare cells' table `flow/spares.csv` from the floorplan |
-| `make eco2-src`, `make eco2-synth` | the patched copy of the sources in `build/eco2/src` (the patches in `eco/`), and its synthesis by the frozen script |
-| `make base-compare` | checks that release 2.1's rebuilt final DEF is release 2.1's (sha256 dd45b34e) |
-| `make eco2`, `make eco2-handoff`, `make eco2-reports` | ECO 2 on release 2.1's final database, its views in `build/eco2/flow/final`, and the own reports of its layout |
-| `make eco2-grade-bench`, `make eco2-grade-bench-delay` | the grade's testbench on the patched copy, with the busy runs and the counts-delayed set |
-| `make eco2-check`, `make mask-compare`, `make eco2-lef-compare` | the ECO's connection table against its netlist and DEF, the layer-by-layer GDS comparison with release 2.1, and the ECO's abstract against release 1.1's and 2.1's |
-| `make signoff` | rebuilds release 2.1's layout from a clean checkout, checks its final DEF, applies ECO 2, runs the whole sign-off of all four configurations, both grade testbenches and their delayed variants, the own reports of both layouts, the LEF and mask comparisons and the ECO check |
+| `make units-picture`, `make global-route-picture` | pictures of the global-route layout, the registers coloured by unit or as drawn |
+| `make signoff` | the layout and its views, the whole sign-off of both configurations, both grade testbenches, the own reports, the region report, the rebuild of release 2.2 and the pin comparison |
 | `make count-units` | the cell count of each unit at both gather depths |
 | `make rep-sweep`, `make rep-search` | the repetition throughput sweep from the push floor, and a local search for slower codeblocks |
 
 The test command is `make ci`.
 
-Releases 1.0 and 1.1 are rebuilt from commit ac73a43 (`git checkout ac73a43`, then `make signoff`), whose flow
-builds release 1.0 and joins ECO 1 to it, and whose own copy of the limits of that time is what their sign-off
-compares. Release 2.0 is rebuilt the same way from commit 1335211, and the head builds the layouts of release 2.1
-(from its unchanged sources and scripts) and of release 2.2 (ECO 2 on it).
+Releases 1.0 and 1.1 are rebuilt from commit ac73a43 (`git checkout ac73a43`, then `make signoff`), release 2.0 from
+commit 1335211, and releases 2.1 and 2.2 from commit fd85ba4, each by its own flow and against its own copy of the
+limits of that time. `make release22-rebuild` does the last from the head without a sign-off run.
 
 ## Contents
 
@@ -131,14 +129,14 @@ compares. Release 2.0 is rebuilt the same way from commit 1335211, and the head 
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | self-checking testbench and the SRAM simulation models (locked) |
-| `tests/bench/` | the grade's testbench: exact port figures, resets at their minimum length, the crossing rules, and a bench copy of the synchronizer with a delay |
+| `tests/bench/` | the grade's testbench: exact port figures, resets at their minimum length, the crossing rules, busy over the last events, and a bench copy of the synchronizer with a delay |
+| `tests/faults/` | the deliberate faults that the sign-off plants to see each check fail |
 | `model/` | bit-exact reference model in Python (`python3 -m model.selftest`) |
 | `tests/cases/` | vectors generated by the model, and bad inputs for the own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/`, `Makefile` | the layout flow in Tcl stages under make, with Python for outline, macros and pins |
+| `flow/`, `Makefile` | the layout flow in Tcl stages under make, with Python for outline, macros, pins and spare cells |
 | `scripts/` | the own checks and reports |
 | `tools/` | everything that names the tools, their versions and which tool runs each step |
-| `signoff/` | sign-off configurations of release 2.1 in the 1.2 GHz grade (`pusch_drm_1200mhz.toml`) and the 1.1 GHz grade (`pusch_drm.toml`, with `design_1100mhz.json`), of ECO 2 in both grades (`pusch_drm_eco2_1200mhz.toml`, `pusch_drm_eco2.toml`), locked limits and open items |
-| `eco/` | ECO 2: the RTL patch, the spare cells' connection table and the make include |
+| `signoff/` | sign-off configurations of release 3.0 in the 1.2 GHz grade (`pusch_drm_compact_1200mhz.toml`) and the 1.1 GHz grade (`pusch_drm_compact.toml`, with `design_1100mhz.json`), and the locked limits of releases 2.x and 3.0 |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table and records of the runs that decided something |
