@@ -1710,10 +1710,11 @@ Releases and sign-off
    =======  =========================================  ===============================================================
 
 The two configurations include the locked limits of release 3.0, which equal release 2.x's except the outline goal
-(``die_area_um2`` at most 35,000). ``make signoff`` builds the layout and its hand-off views, signs off both
-configurations, and runs the grade's testbench and its delayed variant, the project's own reports, the region
-report, the rebuild of release 2.2 and ``make pin-compare``. The integration notes list every difference from
-release 2.2.
+(``die_area_um2`` at most 35,000). ``make signoff`` builds the layout and its hand-off views, rebuilds release 2.2
+(whose abstract the pin comparison and its fault read), signs off both configurations, and runs the grade's testbench
+and its delayed variant, the project's own reports, the region report and ``make pin-compare``. The release run
+release-3.0 did all of it from a clean checkout of commit 60f5523 (runs/release-3.0.rst). The integration notes list
+every difference from release 2.2.
 
 One weakness stays listed. The sign-off's extra bench builds the grade's testbench without its inside view, so there
 ``busy_short`` and ``busy_dropped`` check only the ports, where they would pass on release 2.1's RTL. The full checks
