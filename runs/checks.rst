@@ -181,3 +181,43 @@ where ``llr_in_data[0]`` lies 0.144 um further north, it failed with exit 1::
     lef compare: failed, 2 differences (tests/cases/lef_pins.lef against tests/cases/bad/lef_pin_moved.lef)
 
 The same file against itself passed.
+
+Checks of release 3.0 on bad inputs
+===================================
+
+Release 3.0 added checks to the plan check and two comparisons, and each was run once on a bad input and failed.
+
+The region check (``scripts/region_density.py``, part of the plan check) read a copy of fp-01's placed DEF in which
+``tests/faults/drain_out_of_region.py`` had moved the drain's 981 registers 150 um west::
+
+    FAIL drain: 1% of its registers in strip_east and channels, the plan has at least 80%
+
+With a budget of 63% instead of 70% on fp-01's final DEF it failed channels 1 and 2 (63.3% and 63.5%), while the four
+channels together (60.2%) passed, which is why each channel is judged on its own.
+
+The spare reach by clock failed on fp-01's placed design, whose spare grid had ``fab_clk`` groups only in the
+southwest corner::
+
+    FAIL u_desc_queue.entries\[1\]\[49\]$_DFFE_PP_ lies 62.9 um from the nearest fab_clk spare group, the plan has at most 25.0
+
+The die area check read a floorplan DEF whose die was set to the outline that the sizing script gives at 58.5%::
+
+    die 262.44 x 133.38 um, 35004 um2
+    FAIL die area 35004 um2, the plan has at most 35000
+
+``scripts/pin_compare.py`` (``make pin-compare``) read a copy of the new abstract in which
+``tests/faults/pin_order_swapped.py`` had swapped the shapes of ``ahb_haddr[2]`` and ``ahb_haddr[3]``::
+
+    FAIL pin ahb_haddr[3] out of order on the south side: after ahb_haddr[1] in the candidate
+
+It also failed on copies with a pin missing, an extra pin, a pin on another side or layer, a pin off the edge and a
+truncated file. It replaces ``scripts/lef_compare.py``, which held the outline too and no longer applies.
+
+``make fold-equiv FOLD_SOURCES=build/fold/changed`` ran on a copy of the folded sources with
+``tests/faults/fold_changed.patch`` (the fourth hold stage dropped from busy's OR) and stopped at the first proof::
+
+    Found difference for PO: sts_busy (index 0)
+    Verdict: NOT-EQUIVALENT (exit 1)
+
+All 19 faults of both configurations, these three among them, were planted and caught by the faults check of the
+release run release-3.0 (``PASS  faults       19 of 19 items passed``).
