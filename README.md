@@ -100,7 +100,7 @@ make.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (run by `.ci/run`, about 9 minutes, 9.1 on commit 10ec322 beside a release run, in two groups side by side): model self-test, `signoff run --only lock,design,bench,coverage,mutants` on the 1.2 GHz configuration and `--only lock,design,bench` on the 1.1 GHz one, the grade's testbench at 0.833 and 0.909 ns and its variant with delayed synchronizers, the fold's equivalence with release 2.2, synthesis to detailed placement at 0.833 ns in the new outline with the plan, region and placed-design checks, equivalence of the placed netlist, and the early sign-off run on the placed DEF |
+| `make ci` | the landing checks (run by `.ci/run`, about 9.5 minutes on an idle machine (commit 40c020b), in two groups side by side): model self-test, `signoff run --only lock,design,bench,coverage,mutants` on the 1.2 GHz configuration and `--only lock,design,bench` on the 1.1 GHz one, the grade's testbench at 0.833 and 0.909 ns and its variant with delayed synchronizers, the fold's equivalence with release 2.2, synthesis to detailed placement at 0.833 ns in the new outline with the plan, region and placed-design checks, equivalence of the placed netlist, and the early sign-off run on the placed DEF |
 | `make place`, `make final` | the flow to detailed placement, or to the final routed database |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode (`func` at 833 ps and at 909 ps as `func_1100mhz`, `shift`) |
 | `make checks` | the plan check (outline, die area, macros, pins, chains, spare cells and their reach per clock, regions) and the placed-design check |
