@@ -8,6 +8,7 @@
 module cb_ctrl (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // Input beats
   input  logic        beat_valid,
@@ -137,6 +138,8 @@ module cb_ctrl (
   logic         codeblock_end;
   logic         started;
   logic         loading;
+  logic         bind_clk;
+  logic         load_clk;
 
   // Codeblock being loaded
   logic [9:0]   zc2;
@@ -360,7 +363,14 @@ module cb_ctrl (
   end
 
   // Descriptor capture at the bind
-  always_ff @(posedge clk) begin
+  clock_gate u_bind_gate (
+    .clk         (clk),
+    .enable      (rst || binding),
+    .test_enable (scan_en),
+    .gated_clk   (bind_clk)
+  );
+
+  always_ff @(posedge bind_clk) begin
     if (rst) begin
       acc_set <= 1'b1;
       active <= '0;
@@ -376,7 +386,7 @@ module cb_ctrl (
         set_filler_len[s] <= '0;
       end
     end
-    else if (binding) begin
+    else begin
       acc_set <= !acc_set;
       for (int i = 0; i < 8; i++) begin
         active[i] <= (4'(i) < desc_qm);
@@ -394,8 +404,16 @@ module cb_ctrl (
   end
 
   // Runs of the buffer. A buffer without filler is all run 1, because its filler start was taken as 0 at the bind,
-  // so the sums below need no choice after them.
-  always_ff @(posedge clk) begin
+  // so the sums below need no choice after them. Their registers and the jump constants change only in the five
+  // load cycles.
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (rst || loading),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
     if (rst) begin
       span_end <= '0;
       run1_len <= '0;
@@ -412,7 +430,7 @@ module cb_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk) begin
     if (rst) begin
       for (int r = 0; r < 2; r++) begin
         run_start[r] <= '0;
@@ -454,7 +472,7 @@ module cb_ctrl (
   end
 
   // Jump constants: where a run hands over to the next one, a wrap or a filler skip
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk) begin
     if (rst) begin
       for (int r = 0; r < 2; r++) begin
         end2_index[r] <= '0;

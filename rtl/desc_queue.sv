@@ -9,6 +9,8 @@
 module desc_queue
   import drm_pkg::*;
 (
+  input  logic      scan_en,
+
   input  logic      fab_clk,
   input  logic      fab_core_reset,
   input  logic      push_valid,
@@ -31,6 +33,7 @@ module desc_queue
   logic [3:0] read_gray_fab;
   logic [3:0] read_bin_fab;
   logic push;
+  logic [7:0] entry_clk;
 
   // Read side, core_clk
   logic [3:0] read_bin;
@@ -38,6 +41,8 @@ module desc_queue
   logic [3:0] read_bin_next;
   logic [3:0] write_gray_core;
   logic pending;
+  logic copy;
+  logic head_clk;
 
   // Pointer synchronizers
   for (genvar i = 0; i < 4; i++) begin : g_sync
@@ -80,9 +85,17 @@ module desc_queue
     end
   end
 
-  always_ff @(posedge fab_clk) begin
-    if (push) begin
-      entries[write_bin[2:0]] <= push_desc;
+  // Entries, each clocked only by its own push
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk         (fab_clk),
+      .enable      (push && write_bin[2:0] == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entries[i] <= push_desc;
     end
   end
 
@@ -108,10 +121,17 @@ module desc_queue
 
   // The entry was written at least two core cycles before its pointer shows
   // here, and stays until the pop, so the copy never sees it change.
-  always_ff @(posedge core_clk) begin
-    if (!desc_valid && pending) begin
-      desc <= entries[read_bin[2:0]];
-    end
+  assign copy = !desc_valid && pending;
+
+  clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (copy),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    desc <= entries[read_bin[2:0]];
   end
 
 endmodule

@@ -9,6 +9,8 @@
 // written before the count moved and are not written again for eight more
 // events. Levels and the core reset cross through sync_2ff as they are.
 module event_sync (
+  input  logic        scan_en,
+
   input  logic        core_clk,
   input  logic        core_rst,
   input  logic        ev_cb_done,
@@ -46,10 +48,12 @@ module event_sync (
   logic [2:0] cb_count_next;
   logic [2:0] cb_gray;
   logic [9:0] cb_entries [8];
+  logic cb_entry_clk;
   logic [2:0] desc_count;
   logic [2:0] desc_count_next;
   logic [2:0] desc_gray;
   logic [7:0] desc_entries [8];
+  logic desc_entry_clk;
 
   // Fabric side
   logic [15:0] done_gray_fab;
@@ -154,14 +158,28 @@ module event_sync (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Buffer entries, written only at their events
+  clock_gate u_cb_entry_gate (
+    .clk         (core_clk),
+    .enable      (cb_event),
+    .test_enable (scan_en),
+    .gated_clk   (cb_entry_clk)
+  );
+
+  always_ff @(posedge cb_entry_clk) begin
     // Kind in bits 9:8: dropped 01, short 10, long 11
-    if (cb_event) begin
-      cb_entries[cb_count] <= {ev_cb_short | ev_cb_long, ev_cb_dropped | ev_cb_long, ev_tag};
-    end
-    if (ev_desc_dropped) begin
-      desc_entries[desc_count] <= ev_tag;
-    end
+    cb_entries[cb_count] <= {ev_cb_short | ev_cb_long, ev_cb_dropped | ev_cb_long, ev_tag};
+  end
+
+  clock_gate u_desc_entry_gate (
+    .clk         (core_clk),
+    .enable      (ev_desc_dropped),
+    .test_enable (scan_en),
+    .gated_clk   (desc_entry_clk)
+  );
+
+  always_ff @(posedge desc_entry_clk) begin
+    desc_entries[desc_count] <= ev_tag;
   end
 
   for (genvar i = 0; i < 3; i++) begin : g_event

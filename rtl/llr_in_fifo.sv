@@ -8,6 +8,7 @@
 module llr_in_fifo (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         hold_next,
 
   input  logic         llr_in_valid,
@@ -45,6 +46,7 @@ module llr_in_fifo (
   logic [7:0] stored_next;
   logic first_mem [DEPTH];
   logic [7:0] tag_mem [DEPTH];
+  logic [DEPTH/8-1:0] store_clk;
 
   // Read pipeline
   logic issue;
@@ -57,6 +59,9 @@ module llr_in_fifo (
   logic [1:0] queued;
   logic [1:0] queued_next;
   logic pop;
+  logic [2:0] queue_shift;
+  logic [2:0] queue_load;
+  logic [2:1] queue_clk;
   logic [127:0] queue_data [3];
   logic queue_first [3];
   logic [7:0] queue_tag [3];
@@ -105,10 +110,22 @@ module llr_in_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (keep) begin
-      first_mem[write_ptr] <= slice_first;
-      tag_mem[write_ptr] <= slice_tag;
+  // First flags and tags, one clock gate for each eight entries
+  for (genvar group = 0; group < DEPTH / 8; group++) begin : g_store
+    clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (keep && write_ptr[6:3] == 4'(group)),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk[group])
+    );
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    always_ff @(posedge store_clk[entry / 8]) begin
+      if (keep && write_ptr == 7'(entry)) begin
+        first_mem[entry] <= slice_first;
+        tag_mem[entry] <= slice_tag;
+      end
     end
   end
 
@@ -168,6 +185,14 @@ module llr_in_fifo (
   // Output queue
   assign pop = beat_valid & beat_ready;
 
+  // Entry i takes the one behind it at a pop, or the read data that lands behind the last full entry
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      queue_shift[i] = pop && i < 2 && queued > 2'(i + 1);
+      queue_load[i] = in_flight && (queued - {1'b0, pop}) == 2'(i);
+    end
+  end
+
   assign queued_next = queued - {1'b0, pop} + {1'b0, in_flight};
 
   always_ff @(posedge clk) begin
@@ -191,11 +216,11 @@ module llr_in_fifo (
     end
     else begin
       for (int i = 0; i < 3; i++) begin
-        if (pop && i < 2 && queued > 2'(i + 1)) begin
+        if (queue_shift[i]) begin
           queue_first[i] <= queue_first[i + 1];
           queue_tag[i] <= queue_tag[i + 1];
         end
-        else if (in_flight && (queued - {1'b0, pop}) == 2'(i)) begin
+        else if (queue_load[i]) begin
           queue_first[i] <= read_first;
           queue_tag[i] <= read_tag;
         end
@@ -203,15 +228,32 @@ module llr_in_fifo (
     end
   end
 
+  // Queue data. The head entry changes with nearly every beat and stays on the plain clock, while entries 1 and 2
+  // fill only when beats back up behind the head.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (pop && i < 2 && queued > 2'(i + 1)) begin
-        queue_data[i] <= queue_data[i + 1];
-      end
-      else if (in_flight && (queued - {1'b0, pop}) == 2'(i)) begin
-        queue_data[i] <= read_data;
-      end
+    if (queue_shift[0]) begin
+      queue_data[0] <= queue_data[1];
     end
+    else if (queue_load[0]) begin
+      queue_data[0] <= read_data;
+    end
+  end
+
+  for (genvar i = 1; i < 3; i++) begin : g_queue
+    clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_shift[i] || queue_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk[i])
+    );
+  end
+
+  always_ff @(posedge queue_clk[1]) begin
+    queue_data[1] <= queue_shift[1] ? queue_data[2] : read_data;
+  end
+
+  always_ff @(posedge queue_clk[2]) begin
+    queue_data[2] <= read_data;
   end
 
   assign beat_data = queue_data[0];

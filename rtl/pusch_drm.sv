@@ -190,6 +190,7 @@ module pusch_drm
   llr_in_fifo u_llr_in_fifo (
     .clk          (core_clk),
     .rst          (core_rst_q),
+    .scan_en      (scan_en),
     .hold_next    (core_hold_next),
     .llr_in_valid (llr_in_valid),
     .llr_in_ready (llr_in_ready),
@@ -214,6 +215,7 @@ module pusch_drm
 
   // Descriptors
   desc_queue u_desc_queue (
+    .scan_en        (scan_en),
     .fab_clk        (fab_clk),
     .fab_core_reset (fab_core_reset),
     .push_valid     (push_valid),
@@ -230,6 +232,7 @@ module pusch_drm
   stream_setup u_stream_setup (
     .clk             (core_clk),
     .rst             (core_rst_q),
+    .scan_en         (scan_en),
     .start           (setup_start),
     .desc            (desc),
     .busy            (setup_busy),
@@ -245,6 +248,7 @@ module pusch_drm
   cb_ctrl u_cb_ctrl (
     .clk                (core_clk),
     .rst                (core_rst_q),
+    .scan_en            (scan_en),
     .beat_valid         (beat_valid),
     .beat_first         (beat_first),
     .beat_tag           (beat_tag),
@@ -533,6 +537,7 @@ module pusch_drm
   logic [15:0]  fab_cb_count;
 
   event_sync u_event_sync (
+    .scan_en          (scan_en),
     .core_clk         (core_clk),
     .core_rst         (core_rst_q),
     .ev_cb_done       (ev_cb_done),

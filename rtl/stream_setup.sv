@@ -11,6 +11,7 @@ module stream_setup
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   /* verilator lint_off UNUSEDSIGNAL */
   input  cb_desc_t    desc,
@@ -36,6 +37,8 @@ module stream_setup
 
   state_t state;
   logic [3:0] step;
+  logic capture_clk;
+  logic run_clk;
 
   // Descriptor fields held for the run
   logic [16:0] e;
@@ -138,20 +141,33 @@ module stream_setup
   end
 
   // Descriptor capture
-  always_ff @(posedge clk) begin
-    if (start) begin
-      e <= desc.e;
-      qm <= desc.qm;
-      k0 <= desc.k0;
-      ncb <= desc.ncb;
-      filler_start <= desc.filler_start;
-      filler_len <= desc.filler_len;
-      zc2 <= {desc.zc, 1'b0};
-    end
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    e <= desc.e;
+    qm <= desc.qm;
+    k0 <= desc.k0;
+    ncb <= desc.ncb;
+    filler_start <= desc.filler_start;
+    filler_len <= desc.filler_len;
+    zc2 <= {desc.zc, 1'b0};
   end
 
+  // Datapath, placed starts and results, clocked in a run, in the cycle after it and in reset
+  clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (rst || busy || place),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
   // Datapath
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     case (state)
       PREPARE: begin
         span_end <= filler_start + filler_len;
@@ -235,7 +251,7 @@ module stream_setup
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (state == WALK) begin
       place_stream <= step[2:0];
       place_index <= current;
@@ -244,7 +260,7 @@ module stream_setup
   end
 
   // Results
-  always_ff @(posedge clk) begin
+  always_ff @(posedge run_clk) begin
     if (rst) begin
       llrs_per_stream <= '0;
       ncb_eff <= '0;
