@@ -123,3 +123,71 @@ fold-equiv: | $(FOLD)/unit_folded $(FOLD)/unit_release $(FOLD)/folded $(FOLD)/re
 	$(call fold_design,$(FOLD)/folded,$(FOLD_RELEASE_RTL),$(FOLD_RTL))
 	$(call fold_design,$(FOLD)/release,$(FOLD_RTL),$(FOLD_RELEASE_RTL))
 .PHONY: fold-equiv
+
+# Release 3.1's gated units and the whole design against release 3.0's sources (its head commit), each pairing run
+# both ways as for the fold above. RELEASE30_UNITS lists each changed unit with its clock ports. RELEASE30_SOURCES is
+# the folder whose rtl/ is release 3.1's side, so that a changed copy can be checked. Release 3.1 gives each changed
+# unit a scan_en input for its gates' test enables, so the unit proofs read a copy of release 3.0's sources in which
+# that input is added unused, and hold it at 0 on both sides. The whole design's ports did not change.
+EQUIV30 := build/equiv30
+EQUIV30_RELEASE := 4ba549e
+RELEASE30_UNITS ?=
+RELEASE30_SOURCES ?= .
+EQUIV30_RTL = $(addprefix $(RELEASE30_SOURCES)/,$(RTL_FILES))
+EQUIV30_RELEASE_RTL = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + name for name in \
+    json.load(open(sys.argv[1]))["files"]))' $(EQUIV30)/ref/design.json $(EQUIV30)/ref/)
+EQUIV30_UNIT_RTL = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + name for name in \
+    json.load(open(sys.argv[1]))["files"]))' $(EQUIV30)/ref_units/design.json $(EQUIV30)/ref_units/)
+EQUIV30_LIBS = $(addprefix --lib ,$(LIBS_SLOW) $(MACRO_LIBS))
+
+# A unit's job: top 1, clocks 2 as a quoted list
+define EQUIV30_UNIT_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(1)'
+verilog_design2_top: '$(1)'
+liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(LIBS_SLOW) $(MACRO_LIBS),'$(lib)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [$(2)]
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+budget_wall_s: 600
+threads: $(THREADS)
+report_json: 'report.json'
+endef
+
+# Unit 1 with clocks 2 in folder 3, the reference from files 4 and the netlist from files 5
+equiv30_unit = $(call fold_prove,$(3),$(call EQUIV30_UNIT_JOB,$(1),$(2)),$(1),$(4),$(SYNTH) --top $(1) $(EQUIV30_LIBS) \
+    --same-polarity --stages $(3)/synth/stages -o $(3)/synth/$(1).v $(5))
+equiv30_clocks = $(subst $(eval) ,$(comma) ,$(foreach clock,$(subst $(comma), ,$(1)),'$(clock)'))
+
+# Both pairings of unit 1 with clocks 2
+define equiv30_pair
+$(call equiv30_unit,$(1),$(2),$(EQUIV30)/$(1)_new,$(EQUIV30_UNIT_RTL),$(EQUIV30_RTL))
+$(call equiv30_unit,$(1),$(2),$(EQUIV30)/$(1)_release,$(EQUIV30_RTL),$(EQUIV30_UNIT_RTL))
+
+endef
+
+# The job files are written as the recipe is expanded, before its first line runs, so the folders come first
+EQUIV30_FOLDERS = $(foreach entry,$(RELEASE30_UNITS),$(foreach side,new release,$(EQUIV30)/$(word 1,$(subst :, ,$(entry)))_$(side))) \
+    $(EQUIV30)/design_new $(EQUIV30)/design_release
+$(EQUIV30)/%:
+	mkdir -p $@
+
+release30-equiv: | $(EQUIV30_FOLDERS)
+	@test -n "$(RELEASE30_UNITS)" || { echo "release30-equiv: no units listed"; exit 1; }
+	rm -rf $(EQUIV30)/ref && mkdir -p $(EQUIV30)/ref
+	git archive $(EQUIV30_RELEASE) rtl design.json | tar -x -C $(EQUIV30)/ref
+	rm -rf $(EQUIV30)/ref_units && cp -r $(EQUIV30)/ref $(EQUIV30)/ref_units
+	python3 -c 'import re, sys; texts = {p: open(p).read() for p in sys.argv[1:]}; [open(p, "w").write(re.sub( \
+	    r"(module\s+\w+\s*(?:import\s+[\w:*]+;\s*)?\()", r"\1\n  input logic scan_en,", t, count=1)) \
+	    for p, t in texts.items()]' \
+	    $(foreach entry,$(RELEASE30_UNITS),$(EQUIV30)/ref_units/rtl/$(word 1,$(subst :, ,$(entry))).sv)
+	$(foreach entry,$(RELEASE30_UNITS),$(call equiv30_pair,$(word 1,$(subst :, ,$(entry))),$(call equiv30_clocks,$(word 2,$(subst :, ,$(entry))))))
+	$(call fold_design,$(EQUIV30)/design_new,$(EQUIV30_RELEASE_RTL),$(EQUIV30_RTL))
+	$(call fold_design,$(EQUIV30)/design_release,$(EQUIV30_RTL),$(EQUIV30_RELEASE_RTL))
+.PHONY: release30-equiv
