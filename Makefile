@@ -4,7 +4,11 @@ BUILD := build/flow
 THREADS := 8
 export BUILD THREADS
 
+# Units that release 3.1 changed, each with its clock ports, for the proof against release 3.0's sources
+RELEASE30_UNITS := llr_in_fifo:clk desc_queue:fab_clk,core_clk event_sync:core_clk,fab_clk stream_setup:clk cb_ctrl:clk
+
 include tools/tools.mk
+
 
 # Kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -49,7 +53,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts global_route route final final-report gds lef lib netlist spef sdc handoff signoff final-picture report picture global-route-picture units-picture region-report checks equiv early-def outline spare-grid release22-rebuild pin-compare clean FORCE
+.PHONY: all synth floorplan place cts global_route route final final-report gds lef lib netlist spef sdc handoff signoff final-picture report picture global-route-picture units-picture region-report checks equiv early-def outline spare-grid release22-rebuild release30-rebuild pin-compare clean FORCE
 all: place
 
 # Synthesis
@@ -179,13 +183,27 @@ release22-rebuild:
 	$(release22_make) BUILD=build/eco2/flow ECO_LAYOUT=1 build/eco2/flow/final/$(DESIGN).lef > lef.log 2>&1 \
 	    || (tail -20 lef.log; exit 1)
 
-# The abstract's pins against release 2.2's: the same names, sides, layers and order along each side. The outline
-# is new, so positions are not compared. Both abstracts are read as they stand, so that a damaged copy is never
-# built again.
-PIN_REFERENCE ?= $(RELEASE22_LEF)
+# Release 3.0, rebuilt from its head commit in a folder of its own by that commit's rules: the flow to the final
+# database and the abstract. The final DEF must be the released one (run release-3.0). No sign-off runs there.
+RELEASE30_COMMIT := 4ba549e
+RELEASE30 := build/release30
+RELEASE30_DEF_SHA256 := dad0e91ccaab67fc17b680b777cf34fbec6fbb6607d8ae2b997b45c8c331798b
+RELEASE30_FINAL := $(RELEASE30)/build/flow/final/$(DESIGN)
+release30_make = cd $(RELEASE30) && env -u MAKEFLAGS -u MFLAGS -u BUILD $(MAKE) THREADS=$(THREADS)
+release30-rebuild:
+	rm -rf $(RELEASE30) && mkdir -p $(RELEASE30)
+	git archive $(RELEASE30_COMMIT) | tar -x -C $(RELEASE30)
+	$(release30_make) final build/flow/final/$(DESIGN).lef > final.log 2>&1 || (tail -20 final.log; exit 1)
+	@sha256sum $(RELEASE30_FINAL).def
+	@sha256sum < $(RELEASE30_FINAL).def | grep -q "^$(RELEASE30_DEF_SHA256) " \
+	    || { echo "release30-rebuild: the final DEF is not the released one ($(RELEASE30_DEF_SHA256))"; exit 1; }
+
+# The abstract's pins against release 3.0's: the same names, sides, layers and order along each side. Both abstracts
+# are read as they stand, so that a damaged copy is never built again.
+PIN_REFERENCE ?= $(RELEASE30_FINAL).lef
 PIN_LEF ?= $(FINAL).lef
 pin-compare:
-	@test -f $(PIN_REFERENCE) || { echo "pin compare: no $(PIN_REFERENCE) (make release22-rebuild)"; exit 1; }
+	@test -f $(PIN_REFERENCE) || { echo "pin compare: no $(PIN_REFERENCE) (make release30-rebuild)"; exit 1; }
 	@test -f $(PIN_LEF) || { echo "pin compare: no $(PIN_LEF) (make lef)"; exit 1; }
 	@python3 scripts/pin_compare.py $(PIN_REFERENCE) $(PIN_LEF)
 
@@ -250,15 +268,16 @@ equiv: $(BUILD)/equiv/equivalent
 -include scripts/reports.mk
 include tests/sweep/sweep.mk
 include tests/bench/bench.mk
-# Release 3.0's layout, judged against the limits of both grades. SIGNOFF_FLAGS=--record writes each run's
-# figures to runs/signoff.csv. Release 2.2 is rebuilt first, since the pin comparison and its fault read its abstract.
+include tests/trace/trace.mk
+# Release 3.1's layout, judged against the limits of both grades. SIGNOFF_FLAGS=--record writes each run's
+# figures to runs/signoff.csv. Release 3.0 is rebuilt first, since the pin comparison and its fault read its abstract.
 signoff: handoff final-report
 	@status=0; \
-	$(MAKE) --no-print-directory release22-rebuild || status=1; \
-	for config in $(DESIGN)_compact_1200mhz $(DESIGN)_compact; do \
+	$(MAKE) --no-print-directory release30-rebuild || status=1; \
+	for config in $(DESIGN)_lowpower_1200mhz $(DESIGN)_lowpower; do \
 	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for target in grade-bench grade-bench-delay reports region-report pin-compare; do \
+	for target in grade-bench grade-bench-delay reports region-report power-report trace-compare pin-compare; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

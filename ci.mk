@@ -14,17 +14,18 @@ $(1) \
 echo "$$passed $$failed" > $(CI_OUT)/$@.result
 endef
 
-# Functional checks of the sources, and the folded sources against release 2.2's patched copy
+# Functional checks of the sources, and the gated units and ports against release 3.0
 ci-function:
 	$(call ci_group,\
 	step model python3 -m model.selftest; \
-	step function signoff run signoff/$(DESIGN)_compact_1200mhz.toml -j $(CI_JOBS) --only $(CI_ONLY) \
+	step function signoff run signoff/$(DESIGN)_lowpower_1200mhz.toml -j $(CI_JOBS) --only $(CI_ONLY) \
 	    --out $(CI_OUT)/function; \
 	step grade-bench $(MAKE) --no-print-directory grade-bench; \
 	step grade-bench-delay $(MAKE) --no-print-directory grade-bench-delay; \
-	step function-1100mhz signoff run signoff/$(DESIGN)_compact.toml -j $(CI_JOBS) --only lock$(,)design$(,)bench \
+	step function-1100mhz signoff run signoff/$(DESIGN)_lowpower.toml -j $(CI_JOBS) --only lock$(,)design$(,)bench \
 	    --out $(CI_OUT)/function-1100mhz; \
-	step fold-equivalence $(MAKE) --no-print-directory fold-equiv;)
+	step release30-equivalence $(MAKE) --no-print-directory release30-equiv; \
+	step trace-compare $(MAKE) --no-print-directory trace-compare;)
 
 # The flow to detailed placement with its checks, equivalence and the early sign-off run
 ci-layout:
@@ -32,7 +33,7 @@ ci-layout:
 	step placement $(MAKE) --no-print-directory checks; \
 	step equivalence $(MAKE) --no-print-directory equiv; \
 	step early sh -c '$(MAKE) --no-print-directory early-def && \
-	    signoff run signoff/$(DESIGN)_compact_1200mhz.toml -j $(CI_JOBS) --early $(BUILD)/placed.def --out $(CI_OUT)/early';)
+	    signoff run signoff/$(DESIGN)_lowpower_1200mhz.toml -j $(CI_JOBS) --early $(BUILD)/placed.def --out $(CI_OUT)/early';)
 
 # The two groups share no build folder, so they run side by side
 , := ,

@@ -3,7 +3,7 @@
 # plusargs. GRADE_PROBES adds the bench's view inside the design, which the busy order runs need for E - S and the
 # orders of the synchronizers; it stays out of the sign-off configuration, whose mutants build the bench on a
 # flattened design.
-GRADE_CONFIG ?= signoff/$(DESIGN)_compact_1200mhz.toml
+GRADE_CONFIG ?= signoff/$(DESIGN)_lowpower_1200mhz.toml
 GRADE_DIR := build/grade_bench
 GRADE_PERIODS ?= 0.833 0.909
 GRADE_JOBS ?= 4
