@@ -266,6 +266,8 @@ equiv: $(BUILD)/equiv/equivalent
 # Sign-off: every step from the checkout to the hand-off views, then the sign-off command
 # and the project's own reports; the target fails where either fails
 -include scripts/reports.mk
+# Power of a layout on the workload at the typical corner (POWER_LAYOUT, POWER_PERIOD)
+include scripts/power.mk
 include tests/sweep/sweep.mk
 include tests/bench/bench.mk
 include tests/trace/trace.mk
