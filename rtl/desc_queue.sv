@@ -85,7 +85,8 @@ module desc_queue
     end
   end
 
-  // Entries, each clocked only by its own push
+  // Entries, each clocked only by its own push. Each is a register of its own, since an array written on eight
+  // clocks is read as a memory by some tools.
   for (genvar i = 0; i < 8; i++) begin : g_entry
     clock_gate u_entry_gate (
       .clk         (fab_clk),
@@ -94,9 +95,13 @@ module desc_queue
       .gated_clk   (entry_clk[i])
     );
 
+    cb_desc_t entry;
+
     always_ff @(posedge entry_clk[i]) begin
-      entries[i] <= push_desc;
+      entry <= push_desc;
     end
+
+    assign entries[i] = entry;
   end
 
   // Head register

@@ -62,7 +62,9 @@ module llr_in_fifo (
   logic [2:0] queue_shift;
   logic [2:0] queue_load;
   logic [2:1] queue_clk;
-  logic [127:0] queue_data [3];
+  logic [127:0] queue_head;
+  logic [127:0] queue_second;
+  logic [127:0] queue_third;
   logic queue_first [3];
   logic [7:0] queue_tag [3];
 
@@ -110,7 +112,8 @@ module llr_in_fifo (
     end
   end
 
-  // First flags and tags, one clock gate for each eight entries
+  // First flags and tags, one clock gate for each eight entries. Each entry is a register of its own, since an
+  // array written on sixteen clocks is read as a memory by some tools.
   for (genvar group = 0; group < DEPTH / 8; group++) begin : g_store
     clock_gate u_store_gate (
       .clk         (clk),
@@ -121,12 +124,18 @@ module llr_in_fifo (
   end
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic first;
+    logic [7:0] tag;
+
     always_ff @(posedge store_clk[entry / 8]) begin
       if (keep && write_ptr == 7'(entry)) begin
-        first_mem[entry] <= slice_first;
-        tag_mem[entry] <= slice_tag;
+        first <= slice_first;
+        tag <= slice_tag;
       end
     end
+
+    assign first_mem[entry] = first;
+    assign tag_mem[entry] = tag;
   end
 
   // Beats in the macros
@@ -228,14 +237,14 @@ module llr_in_fifo (
     end
   end
 
-  // Queue data. The head entry changes with nearly every beat and stays on the plain clock, while entries 1 and 2
-  // fill only when beats back up behind the head.
+  // Queue data. The head entry changes with nearly every beat and stays on the plain clock, while the second and
+  // third fill only when beats back up behind the head.
   always_ff @(posedge clk) begin
     if (queue_shift[0]) begin
-      queue_data[0] <= queue_data[1];
+      queue_head <= queue_second;
     end
     else if (queue_load[0]) begin
-      queue_data[0] <= read_data;
+      queue_head <= read_data;
     end
   end
 
@@ -249,14 +258,14 @@ module llr_in_fifo (
   end
 
   always_ff @(posedge queue_clk[1]) begin
-    queue_data[1] <= queue_shift[1] ? queue_data[2] : read_data;
+    queue_second <= queue_shift[1] ? queue_third : read_data;
   end
 
   always_ff @(posedge queue_clk[2]) begin
-    queue_data[2] <= read_data;
+    queue_third <= read_data;
   end
 
-  assign beat_data = queue_data[0];
+  assign beat_data = queue_head;
   assign beat_first = queue_first[0];
   assign beat_tag = queue_tag[0];
 
