@@ -75,7 +75,7 @@ reason = "Gray-coded pointers of the descriptor queue, one synchronizer a bit"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_desc_queue.entries"]
+from = ["u_desc_queue.g_entry[*].entry"]
 reason = "descriptor entries, written before the write pointer moves and copied by the core only once the synchronized pointer uncovers them"
 
 [[crossing]]
