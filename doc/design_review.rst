@@ -965,3 +965,142 @@ stay those of fp-01. The spare grid and the FIFO band changed, and layout-02 is 
      - Both are given as measured, with the script's estimates named as such.
      - plan check of ``make checks`` (58.87% on layout-02's floorplan)
      - closed
+
+Release 3.1
+-----------
+
+Release 3.0's review left four findings on its layout (W1 to W4), and the plan for release 3.1, a cut of about an
+eighth in standard-cell power in release 3.0's outline, was reviewed with four more (L1 to L4). The specification's
+section Release 3.1 was then reviewed from the requirements and the plan, with the changed RTL, the clock script,
+the proof and the trace comparison, on the layout of trial lp-01 (K1 to K7). That review worked every new gate's
+enable through cycle by cycle against release 3.0's, ran the project's clock, slew, scan and reset reports on
+lp-01, timed hold at the macro inputs at FF on both layouts (+14.9 ps against +17.2 ps), and recomputed every
+power figure from the sign-off's per-instance files. It found no fault in the function or the clock limits.
+
+.. list-table:: Findings on release 3.0 and the release 3.1 plan
+   :header-rows: 1
+   :widths: 4 36 7 27 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - W1
+     - Wire length rose 2.9% in a die 12.3% smaller (596,654 against 579,795 um), not traced. 14% of the gather
+       buffers' registers sit in the channels.
+     - low
+     - Wire length by net group (clock, scan, data by unit) before and after, in the release record.
+     - run release-3.1, its table of wire length by net group
+     - closed
+   * - W2
+     - ``llr_out_valid``'s register lies about 141 um from its pin, and the decoder outputs lost 31.4 ps of setup
+       at SS.
+     - low
+     - A port copy of the register if the drain is touched. Release 3.1 leaves the drain as it is (specification,
+       section Release 3.1), so the register stays, and the slack is given in the record.
+     - run release-3.1, port slacks per interface
+     - open
+   * - W3
+     - No document breaks the power down. 3,844 flip-flops are clocked every cycle without a gate (about 1.46 uW
+       each against 0.41 uW behind a gate).
+     - medium
+     - ``make power-report``, the specification's breakdown and changes, the integration notes' power table.
+     - ``make power-report`` on release 3.0 and release 3.1, run release-3.1
+     - closed
+   * - W4
+     - The LLR inputs lost 20 ps and the AHB-Lite outputs 55.7 ps of setup against release 2.2, not traced.
+     - low
+     - Traced in the release record.
+     - run release-3.1, port slacks per interface
+     - closed
+   * - L1
+     - A gate in front of a macro clock pin would be an ICGx1 driving 25 fF (about 355 ps of slew at SS), filed by
+       the clock script as a register sink, with the macro's buffer and its 15 ps lead lost. The hold at the macro
+       inputs rests on that lead (+16.6 and +17.0 ps at FF).
+     - medium
+     - No macro clock gates, and the specification says why.
+     - sign-off clocks and slack checks of run release-3.1
+     - closed
+   * - L2
+     - A goal on the whole power figure was met by gating the macro clocks alone, a saving that rests on the
+       typical-only views' charge at every clock edge on top of the configured macro power.
+     - high
+     - The goal is on the standard cells (``cell_power_mw``), and the whole figure is recorded beside it.
+     - sign-off goals of run release-3.1
+     - closed
+   * - L3
+     - 142 clock cells (trunk, tap and balance buffers, macro clock buffers, 2.15 mW) are easy to count as logic,
+       and ``row_router`` is already gated.
+     - low
+     - The breakdown follows the sign-off's groups, and the power report files every clock cell by its part of the
+       tree.
+     - ``make power-report`` beside the sign-off's groups on release 3.0
+     - closed
+   * - L4
+     - The hand-off Liberty views carry no power.
+     - low
+     - A table of the sign-off's power at both grades in the integration notes, with the macro part apart.
+     - integration notes, section Power
+     - closed
+
+.. list-table:: Findings on the specification's section Release 3.1
+   :header-rows: 1
+   :widths: 4 36 7 27 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - K1
+     - This file had no release 3.1 section, though the specification rests on L1 to L4.
+     - medium
+     - This section.
+     - this table
+     - closed
+   * - K2
+     - The specification quoted lp-01's figures with no run record, and neither W1 nor W4 was traced. The
+       integration notes still described release 3.0 and had no power table.
+     - low
+     - runs/lp-01.rst and its row, the release record with W1 and W4, the integration notes rewritten for 3.1.
+     - runs lp-01 and release-3.1
+     - closed
+   * - K3
+     - The text said BUFx12f and BUFx16f made about two thirds of release 3.0's leaf buffers. They made 325 of the
+       603 ``core_clk`` leaf buffers (53.9%).
+     - low
+     - About half, with the count.
+     - release 3.0's per-instance power of run release-3.0
+     - closed
+   * - K4
+     - The enable duties were said to come from a workload at 833 ps, but their cycle counts (133,976 and 48,714)
+       are those of a run at 909 ps.
+     - low
+     - The period is named. A duty is a share of cycles.
+     - the specification's table of clock gates
+     - closed
+   * - K5
+     - The text gave one gate copy for every 32 registers, 117 copies in all. lp-01 has 160, because the clock
+       script copies a gate tap by tap. They draw 0.22 mW against the estimate's 0.53 mW.
+     - low
+     - The count is marked as the estimate's, with lp-01's count and power beside it.
+     - trial lp-01
+     - closed
+   * - K6
+     - The 1.1 GHz column of release 3.0's breakdown was blank for three groups.
+     - low
+     - Filled from release 3.0's sign-off at 909 ps (11.73, 8.34 and 5.86 mW).
+     - run release-3.0
+     - closed
+   * - K7
+     - Neither the proof nor the trace comparison sees a gate's test enable, since both hold ``scan_en`` low. With
+       the test enable of the five copies of ``u_stream_setup.u_capture_gate`` tied low in lp-01's netlist, the
+       scan shift simulation failed on chains 1 to 3, while proof and trace would pass.
+     - low
+     - The specification names the scan shift and four-state reset simulations as the checks for the gates in
+       shift and from X. The fault ``scan_enable_tied`` keeps the scan shift simulation's reach in every sign-off.
+     - ``make scan-sim`` and ``make xreset-sim`` in ``make signoff``
+     - closed

@@ -1721,6 +1721,198 @@ One weakness stays listed. The sign-off's extra bench builds the grade's testben
 run in ``make grade-bench`` and ``make grade-bench-delay``, which build with the inside view and which ``make
 signoff`` and the landing checks call.
 
+Release 3.1
+===========
+
+Release 3.1 is release 3.0 with less standard-cell power, for a processor whose six instances draw 615 mW at
+1.2 GHz. Its goal is on the standard cells alone: the sign-off's whole power less its macro part, at most 24.5 mW at
+1.2 GHz and 22.5 mW at 1.1 GHz on the locked workload at TT. Release 3.0 reads 28.20 and 25.93 mW there. The
+outline, pins, regions, macro places, grid, spare grid and scan plan are release 3.0's, and the function is release
+3.0's at every port in every cycle. The flow runs again from synthesis on the changed RTL.
+
+The macro part (74.23 mW of release 3.0's 102.43 mW at 1.2 GHz) is not the design's to move. It is the configured
+3.82 mW for each bank and 1.64 mW for each FIFO macro, plus the charge of 1.345 pJ that the typical-only macro views
+give at every macro clock edge. The whole figure is recorded beside the goal in every run, but a saving that only
+moves the macro part, such as gating the macro clocks, does not count toward it.
+
+Where the power goes
+--------------------
+
+The sign-off splits release 3.0's standard-cell power into three groups. The clock group holds the trees' buffers and
+the clock gates, the sequential group the flip-flops, and the combinational group everything else.
+
+.. table:: Standard-cell power of release 3.0 (run release-3.0, sign-off at TT on the locked workload)
+
+   ===========================  ==========  ==========
+   group                        1.2 GHz     1.1 GHz
+   ===========================  ==========  ==========
+   clock network                12.76 mW    11.73 mW
+   flip-flops                   9.06 mW     8.34 mW
+   other logic                  6.39 mW     5.86 mW
+   standard cells               28.20 mW    25.93 mW
+   macros                       74.23 mW    68.12 mW
+   whole                        102.43 mW   94.05 mW
+   ===========================  ==========  ==========
+
+Two things stand out. First, about 3,800 flip-flops are clocked every cycle without a gate, and many of them hold
+values that change only once a codeblock or once a descriptor. An ungated flip-flop whose data stays put still costs
+about 1.35 to 1.48 uW at 1.2 GHz for its clock pin, against 0.12 to 0.34 uW behind a gate. The FIFO's first flags
+and tags alone (1,152 flip-flops) draw 1.57 mW. Second, the leaf level of the tree serves exactly these flip-flops.
+The layout drives each copy of a clock gate's 32 registers straight from the gate, so the tree builder's leaf
+buffers below the taps (about 7.6 mW) exist mostly for the ungated registers and the gate copies. Given BUFx12f and
+BUFx16f, it took them for about half of those buffers (325 of 603 on ``core_clk``), and their internal power alone
+was about 3.3 mW.
+
+Data that toggles with no use also costs, but less, and removing it changes what a register holds in cycles where
+nothing reads it. The input slice (``slice_data``, 128 flip-flops, 0.27 mW) takes the LLR pins every cycle, and the
+gather buffers' ``stay`` and ``ahead`` registers change in about half the cycles whether or not a write follows.
+
+Clock gates
+-----------
+
+Each new gate is the ``clock_gate`` wrapper, directly on ``core_clk`` or ``fab_clk``, with ``scan_en`` as its test
+enable, so shift opens it. Its enable is release 3.0's enable of the registers behind it, or'd with their
+synchronous reset where they have one. Where one gate serves registers with different enables, each register keeps
+its own enable inside as before. No gate sits behind another, on a synchronizer or in front of a macro clock pin.
+Four groups are written on several gated clocks: the FIFO's first flags and tags (16 clocks), its output queue
+(3) and the descriptor queue's entries (8). An array written on several clocks is read as a memory by the sign-off's
+RTL reader, which then cannot map it to registers (trial lp-01's sign-off failed there), so each entry of these
+groups is a register of its own (``g_entry[i].first``, ``g_entry[i].tag``, ``queue_head``, ``queue_second``,
+``queue_third`` and ``u_desc_queue.g_entry[i].entry``), and the arrays are wires that read them. Every other register
+keeps release 3.0's name, and the crossing list names the descriptor entries as ``u_desc_queue.g_entry[*].entry``.
+
+A gate pays only where its enable is low most of the time, because it costs about 4.5 uW of its own (its clock pin
+toggles every cycle) and the layout makes at least one copy for every 32 of its registers. The enable duties below
+were measured on the locked workload at 909 ps (133,976 ``core_clk`` and 48,714 ``fab_clk`` cycles), and a duty is
+a share of cycles, which the period hardly moves. The saving is estimated as 1.0 uW for each flip-flop times the
+share of cycles its gate stays closed, less 4.5 uW for each copy at one copy for every 32 registers, scaled by a
+third on ``fab_clk``. It leaves out the leaf buffers that the gated registers no longer need. The clock script makes
+its copies tap by tap, so a group spread over several taps gets more: trial lp-01 has 160 copies of the 33 gates
+instead of the estimate's 117, and they draw 0.22 mW at 1.2 GHz against the 0.53 mW that the estimate charged.
+
+.. table:: Clock gates of release 3.1
+
+   =================================================  ======  ===============  =============  ========
+   registers                                          flops   enable duty      gates/copies   saving
+   =================================================  ======  ===============  =============  ========
+   FIFO first flags and tags, a gate per 8 entries    1,152   3.7% a gate      16 / 48        0.89 mW
+   FIFO output queue entries 1 and 2                  256     6.8% and 2.7%    2 / 8          0.21 mW
+   descriptor queue entries (``fab_clk``)             752     0.03% an entry   8 / 24         0.22 mW
+   descriptor queue head copy                         94      0.09%            1 / 3          0.08 mW
+   event tag buffers                                  144     0%               2 / 5          0.12 mW
+   stream set-up descriptor copy                      87      0.09%            1 / 3          0.07 mW
+   stream set-up data path, placed starts, results    271     2.6%             1 / 9          0.22 mW
+   codeblock control bind copies                      181     0.13%            1 / 6          0.15 mW
+   codeblock control run constants                    350     0.49%            1 / 11         0.30 mW
+   all                                                3,287                    33 / 117       2.27 mW
+   =================================================  ======  ===============  =============  ========
+
+Synthesis keeps 12,141 registers as before. Flip-flops clocked straight from a root clock fall from 4,801 to 1,514,
+and clock gates rise from 67 to 100.
+
+Some groups stay ungated:
+
+* The FIFO's output queue head (``queue_data[0]``, 128 flip-flops) is loaded in 59.5% of the cycles, and the
+  codeblock control's ``beats_left`` in 59.7%.
+* The bank arbiter's priorities change in 18.8% of the cycles a bank, so a gate for each bank's eight flip-flops
+  would save about 2 uW.
+* The event counts and their Gray codes (44 flip-flops) and the AHB-Lite staging registers (94) would save about
+  35 and 26 uW. The first is where the delayed grade testbench checks the counts' lead over the reset copy, and
+  the second is the file that release 3.0 folded from ECO 2, and neither is worth a change there.
+* The drain's set-up registers (about 117 flip-flops, loaded about three cycles a codeblock) would save about
+  0.1 mW. The drain stays as it is, so ``llr_out_valid`` keeps its register.
+* ``slice_data`` and the gather buffers' ``stay`` and ``ahead`` registers take new data every cycle. Gating them on
+  their valid bits would change what the FIFO macros' write-data pins and the bank arbiter's unused inputs see in
+  idle cycles, and the gates would sit behind the ``llr_in_valid`` pin.
+
+The macro clocks stay ungated. A compiled macro gates its own clock inside, and its enables already stop its
+arrays. A gate in front of a macro clock pin would be the wrapper's ICGx1 driving the pin's 25 fF, about 355 ps
+of slew at SS, and the clock script would file it as a register sink. The macro's own buffer, which puts its edge
+15 ps ahead of the latest tap, would go, and the hold at the macro inputs rests on that lead (+16.6 and +17.0 ps at
+FF in release 3.0).
+
+Leaf buffers
+------------
+
+``flow/clock.tcl`` builds release 3.0's trunk, taps, macro clock buffers and balance chains unchanged, and gives
+the tree builder BUFx4, BUFx6f and BUFx8 for the leaf level instead of BUFx4 to BUFx16f. On release 3.0's placed
+layout, before its repair, that alone took the clock group from 11.0 to 9.75 mW (SS, estimated wires, no workload),
+moved the taps' latest arrival from 314.8 to 326.4 ps, and left the leaf-level clock pins within 46 ps at SS on
+estimated wires. The trunk, taps, balancing, clock repair and every clock limit stay as in release 3.0, and the
+project's clock and slew reports judge the result.
+
+Expected figures
+----------------
+
+The gates were expected to save about 2.3 mW in the flip-flops, and the smaller leaf buffers and the registers that
+leave the leaf trees more in the clock group. Trial lp-01 ran the flow from synthesis on the changed RTL and script
+to the final layout, and the sign-off's power check on it read 22.52 mW of standard cells at 1.2 GHz, against
+28.20 mW for release 3.0.
+
+.. table:: Standard-cell power at 1.2 GHz, release 3.0 against trial lp-01 (sign-off's power check, TT, workload)
+
+   ===========================  ===========  ===========  ===========
+   group                        release 3.0  lp-01        change
+   ===========================  ===========  ===========  ===========
+   trees' buffers               11.03 mW     8.92 mW      -2.11 mW
+   clock gates                  1.72 mW      2.04 mW      +0.32 mW
+   flip-flops                   9.06 mW      5.33 mW      -3.73 mW
+   other logic                  6.39 mW      6.24 mW      -0.15 mW
+   standard cells               28.20 mW     22.52 mW     -5.68 mW
+   macros                       74.23 mW     74.25 mW
+   whole                        102.43 mW    96.76 mW
+   ===========================  ===========  ===========  ===========
+
+The flip-flops saved 3.73 mW, about 1.13 uW for each of the 3,287 gated ones. The estimate of 2.27 mW took 1.0 uW
+each and charged the gate copies against it, and those appear in the clock group instead (+0.32 mW). The trees have
+1,043 buffers against 901, more but smaller ones.
+
+Proof against release 3.0
+-------------------------
+
+``make release30-equiv`` has the equivalence tool prove each changed unit (``llr_in_fifo``, ``desc_queue``,
+``event_sync``, ``stream_setup`` and ``cb_ctrl``) and then the whole design against the sources of commit 4ba549e,
+both ways, each side's synthesized netlist against the other side's RTL. Release 3.1 gives each changed unit a
+``scan_en`` input, so the unit proofs read a copy of release 3.0's sources in which that input is added unused and
+held at 0. The whole design's ports did not change. The fault ``tests/faults/gated_unit_changed.patch``, in which
+the event buffer's gate misses long-codeblock events, makes the proof of ``event_sync`` fail with a difference at
+``fab_cb_tag``.
+
+Both checks hold ``scan_en`` low, and the proof does not look for glitches on clocks (its control rule is off). A
+new gate whose test enable were wrong would pass both. The scan shift simulation through every chain
+(``make scan-sim``) and the four-state reset simulation (``make xreset-sim``) cover the gates in shift and from X.
+
+``make trace-compare`` runs the locked testbench's workload and the grade testbench's runs at 833 and 909 ps on
+release 3.0's sources and on the working tree, writes every port of ``pusch_drm`` at every rising edge of its clock,
+and compares the traces line for line. It fails on the first difference, on a truncated or missing trace and on a
+run that did not pass its own bench. Values that the interfaces leave free (``llr_out_data`` while
+``llr_out_valid`` is low, ``ahb_hrdata`` outside a read) are compared too. The fault
+``tests/faults/out_gate_clear_late.patch`` makes the clear term of the drain's output gate one cycle late, which
+only those free values show.
+
+Releases and sign-off
+---------------------
+
+.. table:: Releases that the head builds
+
+   =======  =========================================  ===============================================================
+   release  built by                                   judged by
+   =======  =========================================  ===============================================================
+   3.1      ``make signoff`` from the head             ``signoff/pusch_drm_lowpower_1200mhz.toml`` and
+                                                       ``signoff/pusch_drm_lowpower.toml``, with the project's own
+                                                       reports
+   3.0      ``make release30-rebuild`` from commit     its final DEF against the released one (dad0e91c), with no
+            4ba549e, in ``build/release30``            sign-off run
+   2.2      ``make release22-rebuild`` from commit     the final DEFs of release 2.1 (dd45b34e) and of ECO 2
+            fd85ba4, in ``build/release22``            (aa408c9f), with no sign-off run
+   =======  =========================================  ===============================================================
+
+The two configurations include the locked limits of release 3.1, which are release 3.0's plus the goal on
+``cell_power_mw``. ``make signoff`` builds the layout and its hand-off views, rebuilds release 3.0 (whose abstract
+the pin comparison and its fault read), signs off both configurations, and runs the grade's testbench and its
+delayed variant at both periods, the project's own reports, the region report, the power report on the final
+layout, the trace comparison and the pin comparison with release 3.0's abstract.
+
 Test
 ====
 

@@ -11,8 +11,8 @@ proc um {value} { expr {$value / double($::dbu)} }
 set trunk_cell BUFx24_ASAP7_75t_SL
 set tap_cell BUFx16f_ASAP7_75t_SL
 set macro_cell BUFx16f_ASAP7_75t_SL
-# The leaf level stops at BUFx8. Given BUFx12f and BUFx16f, the tree builder took them for about two thirds of
-# release 3.0's leaf buffers, and their internal power alone was about 3.3 mW at TT.
+# The leaf level stops at BUFx8. Given BUFx12f and BUFx16f, the tree builder took them for about half of release
+# 3.0's leaf buffers, and their internal power alone was about 3.3 mW at TT.
 set leaf_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
 # Registers that one tap may serve
