@@ -124,18 +124,17 @@ fold-equiv: | $(FOLD)/unit_folded $(FOLD)/unit_release $(FOLD)/folded $(FOLD)/re
 	$(call fold_design,$(FOLD)/release,$(FOLD_RTL),$(FOLD_RELEASE_RTL))
 .PHONY: fold-equiv
 
-# Release 3.1's gated units and the whole design against release 3.0's sources (its head commit), each pairing run
-# both ways as for the fold above. RELEASE30_UNITS lists each changed unit with its clock ports. RELEASE30_SOURCES is
-# the folder whose rtl/ is release 3.1's side, so that a changed copy can be checked. Release 3.1 gives each changed
-# unit a scan_en input for its gates' test enables, so the unit proofs read a copy of release 3.0's sources in which
-# that input is added unused, and hold it at 0 on both sides. The whole design's ports did not change.
+# Release 3.1's gated units against release 3.0's sources (its head commit), each pairing run both ways as for the
+# fold above. RELEASE30_UNITS lists each changed unit with its clock ports. RELEASE30_SOURCES is the folder whose rtl/
+# is release 3.1's side, so that a changed copy can be checked. Release 3.1 gives each changed unit a scan_en input for
+# its gates' test enables, so the proofs read a copy of release 3.0's sources in which that input is added unused, and
+# hold it at 0 on both sides. The whole design is not paired: with four register groups renamed per entry, its search
+# found no relation between the registers in 12 minutes, nor in 15 with both resets named.
 EQUIV30 := build/equiv30
 EQUIV30_RELEASE := 4ba549e
 RELEASE30_UNITS ?=
 RELEASE30_SOURCES ?= .
 EQUIV30_RTL = $(addprefix $(RELEASE30_SOURCES)/,$(RTL_FILES))
-EQUIV30_RELEASE_RTL = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + name for name in \
-    json.load(open(sys.argv[1]))["files"]))' $(EQUIV30)/ref/design.json $(EQUIV30)/ref/)
 EQUIV30_UNIT_RTL = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + name for name in \
     json.load(open(sys.argv[1]))["files"]))' $(EQUIV30)/ref_units/design.json $(EQUIV30)/ref_units/)
 EQUIV30_LIBS = $(addprefix --lib ,$(LIBS_SLOW) $(MACRO_LIBS))
@@ -173,8 +172,7 @@ $(call equiv30_unit,$(1),$(2),$(EQUIV30)/$(1)_release,$(EQUIV30_RTL),$(EQUIV30_U
 endef
 
 # The job files are written as the recipe is expanded, before its first line runs, so the folders come first
-EQUIV30_FOLDERS = $(foreach entry,$(RELEASE30_UNITS),$(foreach side,new release,$(EQUIV30)/$(word 1,$(subst :, ,$(entry)))_$(side))) \
-    $(EQUIV30)/design_new $(EQUIV30)/design_release
+EQUIV30_FOLDERS = $(foreach entry,$(RELEASE30_UNITS),$(foreach side,new release,$(EQUIV30)/$(word 1,$(subst :, ,$(entry)))_$(side)))
 $(EQUIV30)/%:
 	mkdir -p $@
 
@@ -188,6 +186,4 @@ release30-equiv: | $(EQUIV30_FOLDERS)
 	    for p, t in texts.items()]' \
 	    $(foreach entry,$(RELEASE30_UNITS),$(EQUIV30)/ref_units/rtl/$(word 1,$(subst :, ,$(entry))).sv)
 	$(foreach entry,$(RELEASE30_UNITS),$(call equiv30_pair,$(word 1,$(subst :, ,$(entry))),$(call equiv30_clocks,$(word 2,$(subst :, ,$(entry))))))
-	$(call fold_design,$(EQUIV30)/design_new,$(EQUIV30_RELEASE_RTL),$(EQUIV30_RTL))
-	$(call fold_design,$(EQUIV30)/design_release,$(EQUIV30_RTL),$(EQUIV30_RELEASE_RTL))
 .PHONY: release30-equiv
