@@ -1871,10 +1871,13 @@ Proof against release 3.0
 -------------------------
 
 ``make release30-equiv`` has the equivalence tool prove each changed unit (``llr_in_fifo``, ``desc_queue``,
-``event_sync``, ``stream_setup`` and ``cb_ctrl``) and then the whole design against the sources of commit 4ba549e,
-both ways, each side's synthesized netlist against the other side's RTL. Release 3.1 gives each changed unit a
-``scan_en`` input, so the unit proofs read a copy of release 3.0's sources in which that input is added unused and
-held at 0. The whole design's ports did not change. The fault ``tests/faults/gated_unit_changed.patch``, in which
+``event_sync``, ``stream_setup`` and ``cb_ctrl``) against the sources of commit 4ba549e, both ways, each side's
+synthesized netlist against the other side's RTL (ten proofs, about 3 minutes). Release 3.1 gives each changed unit a
+``scan_en`` input, so the proofs read a copy of release 3.0's sources in which that input is added unused and held at
+0. The top's own change only connects ``scan_en`` to those inputs. The whole design is not proven against release
+3.0: once four register groups had become registers per entry, its search found no relation between the registers
+in 12 minutes, nor in 15 with both resets named (INCONCLUSIVE both times). The first version, before that change,
+was proven both ways in about a minute each. The trace comparison below covers the whole design at its ports. The fault ``tests/faults/gated_unit_changed.patch``, in which
 the event buffer's gate misses long-codeblock events, makes the proof of ``event_sync`` fail with a difference at
 ``fab_cb_tag``.
 
