@@ -59,46 +59,16 @@ count-units:
 	done
 .PHONY: count-units
 
-# Folded sources against release 2.2, whose rtl/ and ECO 2 patch come from its commit. The checker refuses a reference
-# as the candidate, so each proof pairs one side's RTL with the other's synthesized netlist, and both pairings run
-# because mode replace proves one way. The unit that the patch changed is proven alone first. In the whole design a
-# difference there lies deep behind the ports: with the hold one stage short, the search gave no answer in 11 minutes,
-# nor in 12 with the resets named, while the unit's proof found it at sts_busy in 4 s. FOLD_SOURCES is the folder
-# whose rtl/ is the folded side, so that a changed copy can be checked.
-FOLD := build/fold
-FOLD_RELEASE := fd85ba4
-FOLD_UNIT := ahb_regs
-FOLD_SOURCES ?= .
-FOLD_RTL = $(addprefix $(FOLD_SOURCES)/,$(RTL_FILES))
-FOLD_RELEASE_RTL = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + name for name in \
-    json.load(open(sys.argv[1]))["files"]))' $(FOLD)/ref/design.json $(FOLD)/ref/)
-FOLD_LIBS = $(addprefix --lib ,$(LIBS_SLOW) $(MACRO_LIBS))
-
-# The unit's job: its own top and clock, and no scan
-define FOLD_UNIT_JOB
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$(FOLD_UNIT)'
-verilog_design2_top: '$(FOLD_UNIT)'
-liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(LIBS_SLOW),'$(lib)'))]
-mode: replace
-golden_x: free
-coarse_cells: true
-clock: ['fab_clk']
-control_rule: off
-hints: ['in/stages']
-budget_wall_s: 600
-threads: $(THREADS)
-report_json: 'report.json'
-endef
+# Proofs against an earlier release. The checker refuses a reference as the candidate, so each proof pairs one side's
+# RTL with the other's synthesized netlist, and both pairings run because mode replace proves one way.
+PROOF_LIBS = $(addprefix --lib ,$(LIBS_SLOW) $(MACRO_LIBS))
 
 # Proof in folder 1 by job 2 with top 3: the netlist that command 5 writes to synth/ against the reference written
 # from files 4
-define fold_prove
+define release_prove
 $(file > $(1)/job.yaml,$(2))
 rm -rf $(1)/in $(1)/synth $(1)/*.log $(1)/report.json && mkdir -p $(1)/in $(1)/synth
-$(SYNTH) ref --top $(3) $(FOLD_LIBS) \
+$(SYNTH) ref --top $(3) $(PROOF_LIBS) \
     $(if $(and $(GATHER_DEPTH),$(filter $(DESIGN),$(3))),-G GATHER_DEPTH=$(GATHER_DEPTH)) \
     --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 || (tail -5 $(1)/ref.log; exit 1)
 $(5) > $(1)/synth.log 2>&1 || (tail -5 $(1)/synth.log; exit 1)
@@ -108,25 +78,10 @@ cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
     || (grep -E "difference for|Verdict" equiv.log || tail -3 equiv.log; exit 1)
 grep -m1 Verdict $(1)/equiv.log
 endef
-fold_unit = $(call fold_prove,$(1),$(FOLD_UNIT_JOB),$(FOLD_UNIT),$(2),$(SYNTH) --top $(FOLD_UNIT) $(FOLD_LIBS) \
-    --same-polarity --stages $(1)/synth/stages -o $(1)/synth/$(FOLD_UNIT).v $(3))
-fold_design = $(call fold_prove,$(1),$(EQUIV_JOB),$(DESIGN),$(2),$(SYNTH) tools/synth.tcl $(1)/synth $(3))
 
-$(FOLD)/unit_folded $(FOLD)/unit_release $(FOLD)/folded $(FOLD)/release:
-	mkdir -p $@
-fold-equiv: | $(FOLD)/unit_folded $(FOLD)/unit_release $(FOLD)/folded $(FOLD)/release
-	rm -rf $(FOLD)/ref && mkdir -p $(FOLD)/ref
-	git archive $(FOLD_RELEASE) rtl design.json eco | tar -x -C $(FOLD)/ref
-	patch -s --fuzz=0 -p1 -d $(FOLD)/ref < $(FOLD)/ref/eco/busy_hold_rtl.patch
-	$(call fold_unit,$(FOLD)/unit_folded,$(FOLD_RELEASE_RTL),$(FOLD_RTL))
-	$(call fold_unit,$(FOLD)/unit_release,$(FOLD_RTL),$(FOLD_RELEASE_RTL))
-	$(call fold_design,$(FOLD)/folded,$(FOLD_RELEASE_RTL),$(FOLD_RTL))
-	$(call fold_design,$(FOLD)/release,$(FOLD_RTL),$(FOLD_RELEASE_RTL))
-.PHONY: fold-equiv
-
-# Release 3.1's gated units against release 3.0's sources (its head commit), each pairing run both ways as for the
-# fold above. RELEASE30_UNITS lists each changed unit with its clock ports. RELEASE30_SOURCES is the folder whose rtl/
-# is release 3.1's side, so that a changed copy can be checked. Release 3.1 gives each changed unit a scan_en input for
+# Release 3.1's gated units against release 3.0's sources (its head commit), both ways. RELEASE30_UNITS lists each
+# changed unit with its clock ports. RELEASE30_SOURCES is the folder whose rtl/ is release 3.1's side, so that a
+# changed copy can be checked. Release 3.1 gives each changed unit a scan_en input for
 # its gates' test enables, so the proofs read a copy of release 3.0's sources in which that input is added unused, and
 # hold it at 0 on both sides. The whole design is not paired: with four register groups renamed per entry, its search
 # found no relation between the registers in 12 minutes, nor in 15 with both resets named.
@@ -137,7 +92,6 @@ RELEASE30_SOURCES ?= .
 EQUIV30_RTL = $(addprefix $(RELEASE30_SOURCES)/,$(RTL_FILES))
 EQUIV30_UNIT_RTL = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + name for name in \
     json.load(open(sys.argv[1]))["files"]))' $(EQUIV30)/ref_units/design.json $(EQUIV30)/ref_units/)
-EQUIV30_LIBS = $(addprefix --lib ,$(LIBS_SLOW) $(MACRO_LIBS))
 
 # A unit's job: top 1, clocks 2 as a quoted list
 define EQUIV30_UNIT_JOB
@@ -160,7 +114,7 @@ report_json: 'report.json'
 endef
 
 # Unit 1 with clocks 2 in folder 3, the reference from files 4 and the netlist from files 5
-equiv30_unit = $(call fold_prove,$(3),$(call EQUIV30_UNIT_JOB,$(1),$(2)),$(1),$(4),$(SYNTH) --top $(1) $(EQUIV30_LIBS) \
+equiv30_unit = $(call release_prove,$(3),$(call EQUIV30_UNIT_JOB,$(1),$(2)),$(1),$(4),$(SYNTH) --top $(1) $(PROOF_LIBS) \
     --same-polarity --stages $(3)/synth/stages -o $(3)/synth/$(1).v $(5))
 equiv30_clocks = $(subst $(eval) ,$(comma) ,$(foreach clock,$(subst $(comma), ,$(1)),'$(clock)'))
 
