@@ -24,12 +24,13 @@ ci-function:
 	step grade-bench-delay $(MAKE) --no-print-directory grade-bench-delay; \
 	step function-1100mhz signoff run signoff/$(DESIGN)_lowpower.toml -j $(CI_JOBS) --only lock$(,)design$(,)bench \
 	    --out $(CI_OUT)/function-1100mhz; \
-	step release30-equivalence $(MAKE) --no-print-directory release30-equiv; \
-	step trace-compare $(MAKE) --no-print-directory trace-compare;)
+	step release30-equivalence $(MAKE) --no-print-directory release30-equiv;)
 
-# The flow to detailed placement with its checks, equivalence and the early sign-off run
+# The flow to detailed placement with its checks, equivalence and the early sign-off run, and the port traces against
+# release 3.0, which balance the two groups' times
 ci-layout:
 	$(call ci_group,\
+	step trace-compare $(MAKE) --no-print-directory trace-compare; \
 	step placement $(MAKE) --no-print-directory checks; \
 	step equivalence $(MAKE) --no-print-directory equiv; \
 	step early sh -c '$(MAKE) --no-print-directory early-def && \
