@@ -101,3 +101,39 @@ pusch_drm_eco2_1200mhz,setup_slack_ns,0.037757
 pusch_drm_eco2_1200mhz,synth_cells,51399
 pusch_drm_eco2_1200mhz,timed_endpoints,52482
 pusch_drm_eco2_1200mhz,wire_length_um,579795
+pusch_drm_lowpower,bench_llr_rate_norep,16
+pusch_drm_lowpower,bench_llr_rate_norep_stream,14.84
+pusch_drm_lowpower,bench_llr_rate_rep_stream,8.88
+pusch_drm_lowpower,bench_llr_rate_rep_worst,7.75
+pusch_drm_lowpower,cell_area_um2,11103
+pusch_drm_lowpower,cell_power_mw,20.8064
+pusch_drm_lowpower,core_area_um2,33034.8
+pusch_drm_lowpower,die_area_um2,34719.1
+pusch_drm_lowpower,excepted_endpoints,584
+pusch_drm_lowpower,exceptions,10
+pusch_drm_lowpower,hold_slack_ns,0.010462
+pusch_drm_lowpower,max_delays_ns,10.909
+pusch_drm_lowpower,period_ns,0.909
+pusch_drm_lowpower,power_mw,88.9201
+pusch_drm_lowpower,setup_slack_ns,0.113532
+pusch_drm_lowpower,synth_cells,48668
+pusch_drm_lowpower,timed_endpoints,52788
+pusch_drm_lowpower,wire_length_um,596715
+pusch_drm_lowpower_1200mhz,bench_llr_rate_norep,16
+pusch_drm_lowpower_1200mhz,bench_llr_rate_norep_stream,14.84
+pusch_drm_lowpower_1200mhz,bench_llr_rate_rep_stream,8.88
+pusch_drm_lowpower_1200mhz,bench_llr_rate_rep_worst,7.75
+pusch_drm_lowpower_1200mhz,cell_area_um2,11103
+pusch_drm_lowpower_1200mhz,cell_power_mw,22.648
+pusch_drm_lowpower_1200mhz,core_area_um2,33034.8
+pusch_drm_lowpower_1200mhz,die_area_um2,34719.1
+pusch_drm_lowpower_1200mhz,excepted_endpoints,584
+pusch_drm_lowpower_1200mhz,exceptions,10
+pusch_drm_lowpower_1200mhz,hold_slack_ns,0.010462
+pusch_drm_lowpower_1200mhz,max_delays_ns,10.833
+pusch_drm_lowpower_1200mhz,period_ns,0.833
+pusch_drm_lowpower_1200mhz,power_mw,96.8721
+pusch_drm_lowpower_1200mhz,setup_slack_ns,0.037532
+pusch_drm_lowpower_1200mhz,synth_cells,48668
+pusch_drm_lowpower_1200mhz,timed_endpoints,52788
+pusch_drm_lowpower_1200mhz,wire_length_um,596715
