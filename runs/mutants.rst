@@ -445,3 +445,163 @@ folded sources, which are release 2.2's patched copy byte for byte. It caught 27
 in control logic, the same draw as release 2.2's: survivors 5, 17, 28 and 106, and mutant 95 (``busy_hold2_n`` stuck
 at 1 in the next state of ``busy_hold3``) caught by ``busy_done``. The arguments above for the four survivors still
 hold, since the sources are release 2.2's.
+
+Release 3.1
+-----------
+
+The sign-off of the 1.2 GHz grade of release 3.1 (``signoff/pusch_drm_lowpower_1200mhz.toml``, run lp-02, the recorded
+sign-off of the working build on the sources of commit d35a510) caught 28 of 30 mutants over all modules and 18 of 20
+in control logic. One of the 18, mutant 95 (``busy_hold2_n`` stuck at 1 in the next state of ``busy_hold3``), is
+caught only by the grade's testbench (``busy_done``), as in releases 2.2 and 3.0, so the design's own testbench alone
+catches 17 of 20, the figure that binds at a release. The check proved three mutants equivalent (4, 18 and 105) and
+drew others in their place. The survivors are 17 and 28 as in release 3.0, 107, which is release 3.0's 106
+(``event_sync.sv:214``, the short-kind compare of a second fresh entry) moved by the 18 lines of the event buffer's
+gates and ``scan_en``, and one new mutant, 92, in the reset of the FIFO's output queue.
+
+An earlier draw on trial lp-01's RTL (commit 2cc7899, before the FIFO's flags, tags and output queue and the
+descriptor entries became registers per entry) caught 26 of 30 and 17 of 20 (16 by the design's own testbench). Its
+proof could not read the design, whose arrays written on several gated clocks came out as memories (``$mem_v2``), so
+no mutant was proved there, and 4, 18 and 105 stayed survivors beside 17, 28, 92 and 107.
+
+.. list-table:: Survivors of release 3.1 and of trial lp-01
+   :header-rows: 1
+   :widths: 6 34 40 20
+
+   * - mutant
+     - change
+     - effect
+     - answer
+   * - 92
+     - ``llr_in_fifo.sv:221``, a constant bit in the reset of the output queue's first flags
+     - entry 1's first flag takes ``read_first`` during a core reset instead of 0
+     - none can see it
+   * - 18 (lp-01)
+     - ``gather_buf.sv:251``, ``slot_written[2]`` of stream 7 stuck at 1
+     - the clock gate of slot 2 stays open, and the slot's registers load their own values
+     - none can see it, proved in lp-02
+   * - 105 (lp-01)
+     - ``cb_ctrl.sv:675``, ``sweep_active`` stuck at 0 in the value that it holds while low
+     - none, since that value is 0 already
+     - none can see it, proved
+   * - 4 (lp-01)
+     - ``bank_slice.sv:44``, bit 1 of a constant in the saturation of slice 1
+     - none, since the bit lies in a multiplexer input that is never selected
+     - none can see it, proved
+   * - 17, 28, 107
+     - release 3.0's 17, 28 and 106
+     - as in release 3.0
+     - none can see them
+
+What the check mutated
+~~~~~~~~~~~~~~~~~~~~~~
+
+The check mutates the RTL as synthesis reads it, and the line that it prints is where the mutated cell came from,
+which need not be what the text of that line says. We found each mutant in the check's own mutated netlist (one
+build with every mutant, selected at run time) and wrote both the text's reading and the netlist's into copies of the
+RTL outside the project.
+
+* 92: the text reads as the reset loop starting at 1 (entry 0 keeps its flag and tag) or ending at 2 (entry 2 keeps
+  them). In the netlist the bit is the reset arm of the enable with which entry 1 of ``queue_first`` loads
+  ``read_first``, so during a core reset entry 1 takes ``read_first`` instead of 0.
+* 4: synthesis merged the two saturation constants into a two-bit multiplexer for bits 7 and 6,
+  ``sum < -127 ? 2'b10 : 2'b01``, whose result is used only where ``sum < -127``. The mutant flips bit 1 of the input
+  that is never selected. The text's reading, ``8'h83`` in place of ``8'h81``, is a real fault.
+* 105: the bit is the value that ``sweep_active`` keeps in the arm where it is low. The text's reading, ``if
+  (sweep_active)`` never taken, stops the reset sweep.
+* 18: ``slot_written`` drives only the enable of the slot's clock gate, so the text and the netlist agree.
+
+Output queue reset (92)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All three readings leave one entry of the output queue with a first flag (and for the loop readings, a tag) other
+than 0 after a core reset. None of them can reach a port, because an entry is read only while it holds a beat, and
+every beat is written into its entry after the reset. The reset empties the queue, with ``queued`` at 0 and
+``beat_valid`` low. Entry 0 drives ``beat_first`` and ``beat_tag``, which ``cb_ctrl`` uses only together with
+``beat_valid`` (``first_waiting``, ``short_close``, ``long_beat`` and the take) or in CHECK, which a valid first beat
+at the head enters and holds until it is popped. The one term without ``beat_valid`` is ``beat_ready`` in IDLE, and
+the FIFO pops only on ``beat_valid & beat_ready``. Entry i + 1 moves up only while ``queued`` is above i + 1, and the
+read data enters entry i only when ``queued`` less the pop is i, so an entry holds a beat only after a load or a move
+from an entry that held one. Nothing else reads ``queue_first`` or ``queue_tag``.
+
+We checked this with a monitor bound into the FIFO of each copy. It counts what the reset left behind, and fails on a
+read of the head while ``beat_valid`` is high, or a move of an entry, that was not written since the last reset. Over
+the 12 runs of the locked testbench and the 20 of the grade testbench (362 core resets, 633,522 head reads and 43,182
+moves in each copy) it saw no such read, and these entries left by the reset:
+
+.. table:: Entries left by a core reset (two-state runs of both testbenches)
+
+   =========================  ==========================  ==========================
+   copy                       zero start                  queue entries set at start
+   =========================  ==========================  ==========================
+   loop from 1 (entry 0)      325, 76 with the flag set   359, 110 with the flag set
+   loop to 2 (entry 2)        324, none with the flag     358, 34 with the flag set
+   as drawn (entry 1)         42, all with the flag set   76, all with the flag set
+   RTL                        none                        none
+   =========================  ==========================  ==========================
+
+Every run passed, with the RTL's port values at every edge. In the last column the entries, ``read_first`` and
+``read_tag`` start at 1 and ``8'hff``. The same monitor on a copy whose reset also sets ``queued`` to 1 failed every
+run (``head read with entry 0 unwritten since the reset``), which shows that it was evaluated. In four-state runs of
+the locked testbench from an unknown start, each copy kept its entry unknown for 377 to 2,942 cycles after the reset,
+and with entry 0 unknown ``beat_ready`` was unknown for 121 to 2,684 cycles, yet all 12 runs of each copy passed and
+wrote the same port values as the RTL, unknowns included. The testbench of the four-state reset simulation, run on
+the copies' RTL, found no unknown control output in its 800 samples. The check's netlist with 92 selected left entry
+1's flag set after 42 of the 362 resets, as our copy of that reading did.
+
+Slot gate of stream 7 (18)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``slot_written[k]`` low, ``hit_first[k]``, ``hit_second[k]`` and ``slot_new[k]`` are low, so every next-state
+term of the slot (``data_next``, ``mask_next``, ``word_next``, ``set_next`` and ``repetition_next``) selects the
+slot's own register. An open gate therefore loads each register with its own value in any state, reachable or not,
+and the mutant only spends the power that the gate saves. A monitor in every gather buffer compared each slot's next
+state with its registers in every cycle without a write, 71,907,910 slot cycles over the 32 runs, and found no
+difference, both on the RTL and on a copy with slot 2 of every stream always clocked. That copy passed all 32 runs
+with the RTL's port values. On a copy that also gives 0 instead of the held data in that arm, the monitor failed
+every run, and the locked testbench alone failed too::
+
+    BENCH FAIL workload: codeblock 0 word 48 lane 0 (decoder index 768): 0, expected 60
+
+Sweep flag (105) and saturation constant (4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both drawn mutants change a multiplexer input that its select never takes, so they are equivalent by structure, as
+lp-02's proof found. Their text readings are faults that the locked testbench catches. With the sweep never running,
+all 12 of its runs fail (``llr_in_ready still low 264 cycles after a core reset``). With ``8'h83`` in slice 1 alone,
+10 of the 12 fail (all but desc_errors and small), for example::
+
+    BENCH FAIL modes: codeblock 2 word 5 lane 9 (decoder index 89): -125, expected -127
+
+Earlier survivors (17, 28, 107)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 17 is the same line as before in a file that did not change (``sram_2p_128x64.sv:12``), and the FIFO's write
+port still takes its enable, address and data from flip-flops. Mutant 28 is release 3.0's ``long_beat`` at line
+187, moved by three new declarations in ``cb_ctrl``, whose gates reach neither ``state`` nor ``long_armed``. Mutant
+107 is release 3.0's 106. The event buffer's entries are now written on a gated clock with the same enable
+(``cb_event``) as before, and the counts and their crossing did not change. The arguments above for release 2.0 and
+ECO 1 therefore still hold.
+
+Evidence runs
+~~~~~~~~~~~~~
+
+Every copy of the RTL, and the check's mutated netlist, was built with the simulator's two-state build as the port
+trace comparison builds it, for the locked testbench (12 runs) and for the grade testbench of this configuration (20
+runs, ``BUSY_HOLD=4``), at 0.833 ns with the port probe bound in. Each run's port traces were compared line for line
+with those of the unchanged RTL. The netlist with no mutant selected, and with 4, 17, 18, 28, 92, 105 or 107
+selected, passed all 32 runs with the RTL's port values at every edge. With 95 selected it failed busy_bind and
+busy_done, and its traces differed in all 32 runs (``sts_busy``), which shows that the comparison sees a change at
+the ports. The four-state runs used the locked testbench only, because the grade testbench judges its ports from the
+first cycle, before any reset, and fails from an unknown start on the RTL as well. The mutant check itself, coverage
+and the gate-level runs were not repeated, and no test was added.
+
+.. table:: Results of release 3.1's draws
+
+   ==========================================  ==================  ==================
+   item                                        lp-01 (2cc7899)     lp-02 (d35a510)
+   ==========================================  ==================  ==================
+   mutants, all modules                        26 of 30            28 of 30
+   mutants, control logic                      17 of 20            18 of 20
+   control logic, design's own testbench       16 of 20            17 of 20
+   proved equivalent and replaced              none                4, 18 and 105
+   ==========================================  ==================  ==================
