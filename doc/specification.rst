@@ -1863,7 +1863,11 @@ to the final layout, and the sign-off's power check on it read 22.52 mW of stand
    whole                        102.43 mW    96.76 mW
    ===========================  ===========  ===========  ===========
 
-The flip-flops saved 3.73 mW, about 1.13 uW for each of the 3,287 gated ones. The estimate of 2.27 mW took 1.0 uW
+Layout lp-02, the release's, differs from lp-01 only in the registers per entry of four groups (section Clock gates).
+Its sign-off runs with ``--record`` read 22.65 mW of standard cells at 1.2 GHz and 20.81 mW at 1.1 GHz (96.87 and
+88.92 mW in all), with 10.96, 5.34 and 6.35 mW in the clock, sequential and combinational groups at 1.2 GHz.
+
+The flip-flops of lp-01 saved 3.73 mW, about 1.13 uW for each of the 3,287 gated ones. The estimate of 2.27 mW took 1.0 uW
 each and charged the gate copies against it, and those appear in the clock group instead (+0.32 mW). The trees have
 1,043 buffers against 901, more but smaller ones.
 
