@@ -206,7 +206,7 @@ says = "first difference at cycle"
 name = "drain_out_of_region"
 build = "python3 tests/faults/drain_out_of_region.py"
 command = "make --no-print-directory -f Makefile -f tests/faults/layout_faults.mk plan-check"
-says = "drain: 1% of its registers in strip_east and channels"
+says = "of its registers in strip_east and channels, the plan has at least 80%"
 needs = ["build/flow/2_4_taps.def", "build/flow/3_5_detail.def"]
 release = true
 
