@@ -416,6 +416,21 @@ the trace comparison and the pin comparison with release 3.0's abstract::
 Both sign-offs passed every check that applies, with 14 faults each, and the record check wrote their figures
 without comparing them.
 
+DRC draws
+---------
+
+The sign-off's DRC deck runs on 76 of the die's 378 windows. Besides the draw of the whole sign-off (the record run;
+the release run draws the same), two more draws ran on lp-02 with ``signoff run
+signoff/pusch_drm_lowpower_1200mhz.toml --only drc --seed 2`` and ``--seed 3``, each with an output folder of its own::
+
+    PASS  drc          3 of 3 items passed, 1540 s      (seed 2)
+        note: 34129 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  drc          3 of 3 items passed, 1214 s      (seed 3)
+        note: 33608 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The three draws judged 164 distinct windows, 43% of the die, with no violation. The windows were told apart by the
+lower left corner of their V2 to V4 shapes, to 2 um. Both draws ran beside the release run, which made them slower.
+
 What failed or went unchecked
 -----------------------------
 
@@ -423,8 +438,8 @@ What failed or went unchecked
   reader cannot map (run record lp-01). lp-02 is built on the fix, and its record run passed that check.
 * The release run from a clean checkout has not run for release 3.1 yet, so the release bars and the six faults that
   are planted only at a release are unchecked.
-* The DRC deck judged the record run's draw of 76 of the die's 378 windows in each configuration. No further draws
-  were made on lp-02.
+* The DRC deck judged 164 of the die's 378 windows over three draws (section DRC draws). The rest was not checked by
+  the deck.
 * The SRAMs have typical views only, so timing through them, power and the drop are estimates. The macro part of the
   power did not move (74.22 against 74.23 mW), as intended.
 * The savings by group rest on per-instance power. The effect of the gates on the leaf trees and that of the smaller

@@ -41,3 +41,6 @@ release-3.0-a,2026-12-26,10ec322,release run from a clean checkout: failed in fa
 release-3.0,2026-12-26,60f5523,release run of both grades from a clean checkout (1.2 GHz figures; 909 ps setup +120.6),44.6,0.0,9.96,0,0,23223.2,70.30
 lp-01,2026-12-27,3ba7623,final layout of the gated RTL and the BUFx8 leaf level (flow's final report; sign-off at 1.2 GHz failed rtl on arrays written on several clocks; standard cells 22.52 mW),32.5,0.0,6.0,0,0,23016.2,69.67
 lp-02,2026-12-27,b9b0289,whole sign-off of both grades with --record on the working build (registers per entry; 1.2 GHz figures; 909 ps setup +113.5; standard cells 22.65 and 20.81 mW),37.5,0.0,10.46,0,0,23031.3,69.72
+drc31-seed2,2026-12-27,b9b0289,DRC draw with --seed 2 on lp-02's layout (76 windows),n/a,n/a,n/a,0,0,23031.3,69.72
+drc31-seed3,2026-12-27,b9b0289,DRC draw with --seed 3 on lp-02's layout (76 windows; 164 distinct of 378 over three draws),n/a,n/a,n/a,0,0,23031.3,69.72
+release-3.1-a,2026-12-27,b9b0289,release run from a clean checkout: failed one release-only fault at 1.2 GHz (the region fault's expected message named release 3.0's share) and was stopped,37.5,0.0,10.46,0,0,23031.3,69.72
