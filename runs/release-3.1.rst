@@ -10,7 +10,8 @@ layout (run on a copy and again by the record run, with the same figures), and f
 final layouts of releases 2.2, 3.0 and 3.1. Release 3.0's figures come from its release run (run release-3.0) and
 from the power report of its final layout.
 
-The record run gave SIGNOFF PASS in both configurations. The standard cells draw 22.65 mW at 1.2 GHz and 20.81 mW at
+The record run and the release run from a clean checkout of commit 4a4aac0 (section Release run) gave SIGNOFF PASS
+in both configurations, the second under the release bars. The standard cells draw 22.65 mW at 1.2 GHz and 20.81 mW at
 1.1 GHz on the locked workload at TT, against the goal of at most 24.5 and 22.5 mW and against release 3.0's 28.20
 and 25.93 mW. The 33 gates saved 3.51 mW at 1.2 GHz and the trees' buffers 2.07 mW. Setup at SS lost 7.1 ps, and
 every target is met, with the data slew at SS closest to its limit (78.4 ps of 80 in the own report).
@@ -391,30 +392,52 @@ gated entries need no hold multiplexers, and the gather buffers 3,462 um. The cl
 Release run
 -----------
 
-This section takes the check lines of the release run from a clean checkout (``make signoff
-SIGNOFF_FLAGS=--release``) once it has run.
-
-The record run (``make signoff SIGNOFF_FLAGS=--record`` on the working build, 95 minutes at 8 threads) passed in
-every part. It rebuilt release 3.0 to its released final DEF, signed off both configurations without the release
-bars, and ran the grade's testbench and its delayed variant, the own reports, the region report, the power report,
-the trace comparison and the pin comparison with release 3.0's abstract::
+The release run ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 4a4aac0 (73.7 minutes at 8
+threads, with two DRC draws and the landing checks beside it). It rebuilt the working build's final DEF (7162b59a),
+GDS (bbd10a57) and netlist (17bd2a1e) byte for byte, and an abstract equal to release 3.0's (552fce1a). It rebuilt
+release 3.0 to its released final DEF, signed off both configurations under the release bars, and ran the grade's
+testbench and its delayed variant, the own reports, the region report, the power report, the trace comparison and
+the pin comparison with release 3.0's abstract::
 
     dad0e91ccaab67fc17b680b777cf34fbec6fbb6607d8ae2b997b45c8c331798b  build/release30/build/flow/final/pusch_drm.def
-    figures: ... wire_length_um=5.9672e+05 power_mw=96.872 period_ns=0.833 setup_slack_ns=0.037532 ... cell_power_mw=22.648
-    SIGNOFF PASS pusch_drm_lowpower_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    figures: ... wire_length_um=5.9672e+05 power_mw=88.92 period_ns=0.909 setup_slack_ns=0.11353 ... cell_power_mw=20.806
-    SIGNOFF PASS pusch_drm_lowpower: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS  faults       20 of 20 items passed, 393 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS pusch_drm_lowpower_1200mhz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  faults       20 of 20 items passed, 327 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS pusch_drm_lowpower: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     grade bench: 40 of 40 runs passed
     grade bench: 14 of 14 runs passed
     reports: all passed
     region check: passed
     region check: passed
+    standard_cell_power_mw 22.827
+    power report: passed
     trace compare: 42 of 42 runs equal to release 3.0, 7495716 lines compared
     TRACE COMPARE PASS
     pin compare: passed (build/release30/build/flow/final/pusch_drm.lef against build/flow/final/pusch_drm.lef)
 
-Both sign-offs passed every check that applies, with 14 faults each, and the record check wrote their figures
-without comparing them.
+Each configuration planted its 20 faults, the six layout faults among them, and each fault made its check fail with
+the expected message. The record check compared every figure with the rows of the record run in
+``runs/signoff.csv``. The power report reads 22.83 mW of standard cells against the sign-off's 22.65 mW, the same
+offset of the extraction as on release 3.0 (28.41 against 28.20 mW).
+
+A first release run, from a clean clone of commit b9b0289, passed every check of the 1.2 GHz configuration but the
+faults, 19 of 20::
+
+    FAIL  faults       19 of 20 items passed, 508 s
+            fail drain_out_of_region: the command exited with 2 and did not print 'drain: 1% of its registers in
+            strip_east and channels'
+
+That fault moves the drain's registers 150 um west in a copy of the placed DEF and expects the plan check to fail on
+the drain's share in its regions. The check did fail, but on release 3.1's layout the moved drain keeps 13% of its
+registers there, where release 3.0's kept 1%, and the expected text named the share. Only the release bars plant the
+layout faults, so the record run had not met it. The expected text now ends at the rule (``of its registers in
+strip_east and channels, the plan has at least 80%``), and the run was stopped and started again from commit 4a4aac0
+(run release-3.1-a in ``runs/runs.csv``).
+
+The record run before it (``make signoff SIGNOFF_FLAGS=--record`` on the working build, 95 minutes) had passed in
+every part, with the same figures.
 
 DRC draws
 ---------
@@ -436,8 +459,8 @@ What failed or went unchecked
 
 * Trial lp-01's sign-off failed in the RTL check on arrays written on several gated clocks, which the sign-off's RTL
   reader cannot map (run record lp-01). lp-02 is built on the fix, and its record run passed that check.
-* The release run from a clean checkout has not run for release 3.1 yet, so the release bars and the six faults that
-  are planted only at a release are unchecked.
+* The first release run failed one release-only fault whose expected message named release 3.0's share (section
+  Release run). Nothing in the design changed for the second.
 * The DRC deck judged 164 of the die's 378 windows over three draws (section DRC draws). The rest was not checked by
   the deck.
 * The SRAMs have typical views only, so timing through them, power and the drop are estimates. The macro part of the

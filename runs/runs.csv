@@ -44,3 +44,4 @@ lp-02,2026-12-27,b9b0289,whole sign-off of both grades with --record on the work
 drc31-seed2,2026-12-27,b9b0289,DRC draw with --seed 2 on lp-02's layout (76 windows),n/a,n/a,n/a,0,0,23031.3,69.72
 drc31-seed3,2026-12-27,b9b0289,DRC draw with --seed 3 on lp-02's layout (76 windows; 164 distinct of 378 over three draws),n/a,n/a,n/a,0,0,23031.3,69.72
 release-3.1-a,2026-12-27,b9b0289,release run from a clean checkout: failed one release-only fault at 1.2 GHz (the region fault's expected message named release 3.0's share) and was stopped,37.5,0.0,10.46,0,0,23031.3,69.72
+release-3.1,2026-12-27,4a4aac0,release run of both grades from a clean checkout (1.2 GHz figures; 909 ps setup +113.5; standard cells 22.65 and 20.81 mW),37.5,0.0,10.46,0,0,23031.3,69.72

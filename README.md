@@ -11,7 +11,7 @@ per PUSCH pipeline.
 
 ![Routed layout of release 3.1 (layout lp-02)](runs/release-3.1.png)
 
-**Status: Release 3.1, SIGNOFF PASS in both grades.** Release 3.1 is the low-power derivative of release 3.0: release
+**Status: Release 3.1, SIGNOFF PASS under the release bars in both grades.** Release 3.1 is the low-power derivative of release 3.0: release
 3.0's function at every port in every cycle, outline, pins, regions, macro places, grid, spare grid and scan plan,
 with 33 more clock gates on register groups that the workload enables seldom and a leaf clock level of smaller
 buffers (specification, section Release 3.1). Its goal is on the standard cells' power on the locked workload at TT
@@ -21,7 +21,10 @@ buffers (specification, section Release 3.1). Its goal is on the standard cells'
 each including its locked limits. Both gave SIGNOFF PASS with `--record` on the working build (29 checks each, 14
 faults each outside a release, mutants 28 of 30 and 18 of 20), with the grade's testbench and its delayed variant, every
 own report, the region report, the power report, the port trace comparison with release 3.0 and the pin comparison
-with release 3.0's abstract passing. The release run from a clean checkout is recorded in runs/release-3.1.rst. Under
+with release 3.0's abstract passing. The release run from a clean checkout of commit 4a4aac0 (run release-3.1,
+`make signoff SIGNOFF_FLAGS=--release`, 74 minutes) rebuilt the working build's final DEF (sha256 7162b59a) and
+ended in SIGNOFF PASS for both configurations (30 checks each, 20 faults and the record), with nothing pending,
+release 3.0 rebuilt from commit 4ba549e to its released DEF, and every step above passing (runs/release-3.1.rst). Under
 repetition every descriptor that the block accepts runs above the required 6 LLRs a cycle, because the push rules
 refuse buffers with fewer than 128 non-filler positions (specification, sections Buffers of the standard and Short
 buffers and the push floor).
