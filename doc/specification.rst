@@ -1920,6 +1920,208 @@ the pin comparison and its fault read), signs off both configurations, and runs 
 delayed variant at both periods, the project's own reports, the region report, the power report on the final
 layout, the trace comparison and the pin comparison with release 3.0's abstract.
 
+Release 4.0
+===========
+
+Release 4.0 is release 3.1 with half as many bank macros. Each set keeps its 256 addresses a bank but holds them in
+two ``fakeram7_256x256`` banks of 32-LLR words instead of four ``fakeram_256x128`` banks of 16-LLR words. Every SRAM
+instance needs its own memory test collar and repair on the chip, so four bank macros are cheaper to test and to
+route to than eight. The ports carry the same values in the same order as in release 3.1, and the outline, pins,
+clocks, modes and FIFO macros are release 3.1's. Both grades are signed off on one layout against every target of
+release 3.1.
+
+The requirements name the 256x128 bank, so this derivative leaves the requirements' memory set on purpose. Release
+3.1 stays the release with four 256x128 banks a set, and its limits files are unchanged. Release 4.0 has limits of
+its own that differ from release 3.1's only in the macro power.
+
+The bank macro
+--------------
+
+The kit's ``fakeram7_256x256`` is a single-port SRAM of 256 words of 256 bits, 33.25 x 84.0 um. It is as tall as the
+256x128 bank and twice as wide. Like the 256x128 bank it has typical timing only (218 ps access) and a charge of
+1.345 pJ at every clock edge, and it has no write mask. Its 512 data pins sit on the west edge on M4 at a pitch of
+0.144 um (every third M4 track, where the 256x128 bank uses every sixth), the read data from y = 0.05 to 36.8 um and
+the write data from 39.7 to 76.5 um, with the address, enables and clock above them. Supply rails run across the
+macro on M4 at a pitch of 0.768 um.
+
+.. table:: Bank macros of releases 3.1 and 4.0
+
+   ================================  ========================  ========================
+   figure                            release 3.1               release 4.0
+   ================================  ========================  ========================
+   macro                             ``fakeram_256x128``       ``fakeram7_256x256``
+   banks a set                       4                         2
+   bank word                         16 LLRs (128 bits)        32 LLRs (256 bits)
+   size                              16.72 x 84.0 um           33.25 x 84.0 um
+   bank macro area                   11,236 um2 (8 banks)      11,172 um2 (4 banks)
+   power a bank, 1.2 / 1.1 GHz       3.82 / 3.5 mW             7.64 / 7.0 mW (estimate)
+   ================================  ========================  ========================
+
+The limits give each bank 7.64 mW at 1.2 GHz and 7.0 mW at 1.1 GHz, twice the 256x128 bank's figure, for a word of
+twice the bits at the same access rate. This is an estimate, like every figure that rests on the macros'
+typical-only views, and it enters the IR analysis and the whole power figure but not the standard-cell goal. The
+wrapper ``sram_sp_256x256`` gives the macro the project's port names (``clk``, ``ce``, ``we``, ``addr``, ``wdata``,
+``rdata``), and every simulation uses the project's own model of the macro, which reads the word held before the
+edge, replaces the whole word on a write and holds its output while the macro is not enabled.
+
+Bank map
+--------
+
+The decoder index q = 2Zc + p of section Address generation lies in bank word w = q / 32, lane q mod 32, bank w mod 2
+and bank address w / 2. The largest codeblock's 13,440 indices are 420 bank words, 210 addresses of each bank. Bank
+word w holds the port's 16-LLR words 2w (lanes 0 to 15) and 2w + 1 (lanes 16 to 31), so the output word k = q / 16
+of section Sets, swap and drain lies in bank (k / 2) mod 2 at address k / 4.
+
+In the example of section Address generation (Zc = 2, Ncb = 136, filler at positions 8 to 15), stream 0 starts at
+q = 20, lane 20 of bank word 0 in bank 0, and fills lanes 20 to 31 before it moves to bank word 1 in bank 1. Its wrap
+after position 135 (q = 139, bank word 4, bank 0 address 2) closes that word and reopens bank word 0 at q = 4.
+
+Units
+-----
+
+.. table:: Units of release 4.0 against release 3.1
+
+   ================  ===================================================================================
+   unit              change
+   ================  ===================================================================================
+   ``stream_agen``   word and lane of each position from the new map (9-bit word, 5-bit lane), so the
+                     tests for a word's last lanes look at lanes 29 to 31
+   ``cb_ctrl``       the per-run constants test the lanes of the run starts in five bits; sweep, set swap
+                     and drain start are unchanged
+   ``gather_buf``    slots of 32 LLRs, GATHER_DEPTH 2, data clocked in lane groups
+   ``bank_arbiter``  one arbiter for each of the two banks, bank = bit 0 of the bank word
+   ``word_xbar``     8 to 2, 256-bit words and 32-bit lane masks
+   ``bank_slice``    two slices, each with bank k of set 0 and set 1 and a 32-lane read-add-write pipeline
+   ``drain``         reads a bank word for every second output word and sends it as two 16-LLR words;
+                     ``llr_out_valid`` gets a register copy beside its pin
+   top level         two slices, and the macros' wrapper ``sram_sp_256x256``
+   ================  ===================================================================================
+
+``llr_in_fifo``, ``row_router``, ``stream_setup``, ``desc_queue``, ``ahb_regs``, ``event_sync``, ``sync_2ff``,
+``clock_gate`` and ``sram_2p_128x64`` are release 3.1's, and the equivalence tool proves each against release 3.1's
+sources (``make release31-equiv``).
+
+The address generators, the gather buffers, the arbiters, the crossbar and the slices keep release 3.1's cycle plan.
+A beat taken in cycle t is written into its slots in t + 1, a word that it closes is offered in t + 2, and a word
+granted in cycle G reaches its slice in G + 2, is read in G + 2, added in G + 4 and written in G + 5, with the
+forward of the sum still in flight in G + 3. Only the widths change. The arbiter grants a direct write every cycle
+and a read-add-write every second cycle in each bank as before, but with two banks of 32 lanes instead of four of
+16. A bank word now closes when a stream moves past lane 31 instead of lane 15, and a stream that starts in lane 31
+needs two slots in one cycle, as one that started in lane 15 did.
+
+The add stage of a slice adds 32 lanes with saturation. Its forward multiplexer (the sum in flight against the read
+data) and its write multiplexer (a direct write against a sum) each have one select that drives 256 bits. Both
+selects come from flip-flops, and synthesis buffers them as trees. This stage was the critical stage of the core in
+release 1.0, and at 833 ps under aged SS with scan flip-flops, clock gates, OCV and uncertainty it is the first path
+to read in each run.
+
+Gather buffers
+--------------
+
+GATHER_DEPTH counts slots of 32 LLRs. Depth 1 deadlocks for the reason given in section Gather buffers. A beat whose
+two LLRs straddle a bank word boundary needs two slots, and a stream with one slot can never free it for the second.
+Depth 2 is used, which holds 64 LLRs a stream against release 3.1's 48 (three slots of 16). The requirements give the
+gather depth as one to three 16-LLR words, so release 4.0 leaves that range on purpose as well.
+
+A slot opens with an empty lane mask, and only lanes inside the mask reach a bank, since the crossbar clears every lane
+outside it. A slot's data therefore needs no clearing when it opens. Each slot's 256 data bits are clocked in four
+groups of eight lanes, a group only when a beat writes into it. A stream fills its word from low lanes to high, two
+lanes a cycle, so a group is clocked for four cycles while the stream passes it and not at all otherwise. The mask
+and the word's address, set and mode are clocked whenever the slot is written, as in release 3.1.
+
+Drain
+-----
+
+The drain counts output words k as before and reads bank word k / 2 at every even k, from bank (k / 2) mod 2 at
+address k / 4, and the slice writes zero behind the read. The low half of the read data is the even word, and the
+high half waits in a 128-bit register, clocked only then, for the odd word in the next cycle. Each bank of the
+draining set therefore sees a read and a zero write every fourth cycle, as in release 3.1, and the drain's credits,
+buffer and output stage are unchanged. With ``drain_start`` in cycle S, word 0 is still read in S + 4 and offered on
+``llr_out_*`` in S + 7.
+
+The output valid register is kept twice. One copy drives ``llr_out_valid`` and is placed beside its pin, and the
+other feeds the drain's own logic, so that the pin's register does not sit among its loads.
+
+Latency at the ports
+--------------------
+
+No latency at a port moves. The input side (FIFO, router, setup) is release 3.1's, the accumulation keeps its cycle
+plan, and the drain offers word 0 in S + 7 and the following words in consecutive cycles while ``llr_out_ready`` is
+high. The bound of W + 64 core cycles from the last beat to the last output word (section Latency) stands.
+
+Throughput
+----------
+
+Without repetition each stream fills a bank word every 16 cycles at 256-QAM, so the eight streams close one word every
+two cycles, and the two banks take two direct writes a cycle. At the bunched alignment (stream offsets a multiple of
+64 positions, two banks of 32 lanes) all eight streams close words in the same bank in the same cycle. The bank
+takes them in eight cycles, or 16 if every one is partial, and the streams' next words fall into the other bank 16
+cycles later. At depth 2 a stream fills its open word while its closed word waits, so no beat waits for a slot, and
+the engine takes a beat a cycle (``llr_rate_norep`` of 16).
+
+Under repetition every word is read, added and written, and a bank takes one every second cycle. With all eight
+streams on one word a burst holds its bank for 16 cycles, and the next burst falls into the other bank 16 cycles
+later, so the banks take turns. Long laps therefore stay near 16 LLRs a cycle.
+
+Short laps are the weak point, as in release 3.1, but more so, because a bank word is twice as long and a lap of 128
+positions spans only four or five of them in two banks. A wrap or a filler skip closes a word, and at the bunched
+alignment every word that a lap closes costs a burst of eight read-add-writes, 16 bank cycles, however few lanes it
+holds. Release 3.1's slowest accepted case (Qm 8, Zc = 31, Ncb = 131, filler 111 + 2, so Ncb' = 129) shows this. A
+lap runs over q = 62 to 172 and 175 to 192, which closes bank words 1, 2, 3, 4, 5 (up to the filler), 5 again (after
+it) and 6, so bank 1 gets four words a lap from each stream. That is 8 x 4 x 2 = 64 bank cycles in a lap of 64.5
+cycles (129 positions at two a stream and cycle), and bank 0 gets 48. The banks can carry this rate only without a
+lost cycle. Any cycle in which bank 1 has no word to take, because the streams' next words are not closed yet or wait
+for a slot, is lost for the lap, so the measured rate can lie well below 16. ``tests/sweep/bank_load.py`` derives
+this load for every case of the workload's alignment set on the new map (section Release 4.0 figures gives its
+table), and the workload run measures the rate.
+
+The push floor (Ncb' and Ncb of at least 128) is port function and does not move. ``make rep-sweep`` and ``make
+rep-search`` run again from it on the new RTL, and every accepted codeblock must stay at or above 6 LLRs a cycle. If
+one does not, the bank path changes (for example, the streams' contributions to one bank word are merged before the
+bank), not the floor.
+
+Floorplan
+---------
+
+The bank row holds two slices. In each slice the set-0 bank is mirrored (pins east), the channel follows, and the
+set-1 bank has its pins west, so both face the channel. The two channels carry what release 3.1's four carried (the
+read-add-write pipelines, the crossbar's mouth registers, the drain's read ports and the banks' hold buffers), so
+each is twice as wide. With 28 um of rows a channel holds 28 x 84 = 2,352 um2, and the two hold 4,704 um2 against
+release 3.1's 4 x 1,188 = 4,752 um2. The macro script adds its 1 um halos and four sites, which makes the channel
+30.24 um and a slice 2 x 33.25 + 30.24 = 96.74 um. With 2 um between the slices the row is 195.48 um wide. It stays
+flush with the core's east edge at x = 259.20 um, so it starts at x = 63.72 um and leaves 61.56 um of core west of it
+(52.48 um in release 3.1). The banks stay 84 um tall at the core's top, so the south strip keeps its 44.5 um.
+
+A channel's vertical routing is the budget to check. About 540 nets cross each channel's mouth (the crossbar's 256
+data bits, eight address bits and the mode into the slice, the 256 read data bits out to the drain, and the sweep and
+drain addresses). The 1,024 macro data nets of a channel leave their pins on M4 and turn toward registers in the
+channel, the read data registers level with the read pins and the write multiplexers level with the write pins. The
+channel's 30.24 um give 630 tracks on M5 and 472 on M7, about 1,100 in all before the power straps, against about
+540 mouth nets and the adders' short vertical runs. The global-route trial reads the channels' congestion map before
+the first full layout.
+
+The regions are those of release 3.1 with the strip split under the new slices (west, strip under slice 0, strip
+under slice 1, and the two channels). Each region and each channel alone is held to the density budget of 70% after
+the flow.
+
+The clock keeps release 3.1's plan: an M6 trunk along the south strip, M7 branch columns in both channels and in the
+south strip at about release 3.1's spacing, so that no register lies much farther from its tap than the 25.8 um of
+release 3.x, a buffer of its own for each of the six macros' clock pins, and a leaf level of at most BUFx8. Spares
+stay at about 1% of the cells with every site within 25 um of a group, which takes three groups in each 28 um
+channel, and the groups of the east columns are placed from the drain's region.
+
+The power grid keeps release 3.1's straps, and its vertical straps cross the new banks' M4 rails. The IR analysis takes
+7.64 mW a bank at 1.2 GHz, against a drop limit of 3% a rail.
+
+Power
+-----
+
+The standard cells keep release 3.1's goal of 24.5 mW at 1.2 GHz and 22.5 mW at 1.1 GHz. The gather slots hold
+64 LLRs a stream instead of 48, 4,096 data flip-flops instead of 3,072, but each of them is clocked only for the four
+cycles in which its stream passes its lane group, where release 3.1 clocked a whole 16-lane slot whenever it was
+written. The crossbar, the slices and the drain keep their bits in total (two words of 256 bits against four of 128)
+and their gates, and the drain adds a 128-bit register clocked every second output word.
+
 Test
 ====
 
