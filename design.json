@@ -4,7 +4,7 @@
     "rtl/drm_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
-    "rtl/sram_sp_256x128.sv",
+    "rtl/sram_sp_256x256.sv",
     "rtl/sram_2p_128x64.sv",
     "rtl/llr_in_fifo.sv",
     "rtl/row_router.sv",
@@ -30,7 +30,7 @@
   "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "pusch_drm_tb",
-    "files": ["tb/models/fakeram_256x128.sv", "tb/models/fakeregfile_128x64.sv", "tb/pusch_drm_tb.sv"],
+    "files": ["tests/models/fakeram7_256x256.sv", "tb/models/fakeregfile_128x64.sv", "tb/pusch_drm_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
@@ -41,7 +41,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/drm.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": ["fakeram7_256x256", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/pusch_drm.func.sdc"]},
   "goal": {"figure": "bench_llr_rate_norep", "claimed": null},

@@ -1,4 +1,4 @@
-// Word arbiter of the four banks
+// Word arbiter of the two banks
 //
 // Every bank picks one gather stream a cycle, round robin among the streams whose oldest word lies in that bank
 // and fits the bank's free access slots. A direct write takes one access slot, and a read-add-write takes one for
@@ -13,7 +13,7 @@ module bank_arbiter
 
   // Gather side
   input  logic [STREAMS-1:0] gw_valid,
-  input  logic [9:0]         gw_word [STREAMS],
+  input  logic [8:0]         gw_word [STREAMS],
   input  logic [STREAMS-1:0] gw_set,
   input  logic [STREAMS-1:0] gw_rmw,
   output logic [STREAMS-1:0] gw_grant,
@@ -68,7 +68,7 @@ module bank_arbiter
       rmw_free[k] = !write_slot_q[k][0] && !write_slot_q[k][2];
 
       for (int s = 0; s < STREAMS; s++) begin
-        request[k][s] = gw_valid[s] && (gw_word[s][1:0] == 2'(k)) && (gw_rmw[s] ? rmw_free[k] : write_free[k]);
+        request[k][s] = gw_valid[s] && (gw_word[s][0] == 1'(k)) && (gw_rmw[s] ? rmw_free[k] : write_free[k]);
       end
 
       pick[k] = lowest_one({request[k], request[k] & priority_q[k]});

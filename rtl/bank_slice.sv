@@ -13,7 +13,7 @@ module bank_slice (
 
   // Word from the crossbar
   input  logic         word_valid,
-  input  logic [127:0] word_data,
+  input  logic [255:0] word_data,
   input  logic [7:0]   word_addr,
   input  logic         word_set,
   input  logic         word_rmw,
@@ -27,7 +27,7 @@ module bank_slice (
   input  logic [7:0]   drain_addr,
   input  logic         drain_set,
   input  logic         drain_busy,
-  output logic [127:0] drain_rdata,
+  output logic [255:0] drain_rdata,
 
   output logic [1:0]   slice_busy
 );
@@ -56,7 +56,7 @@ module bank_slice (
   logic       clear_set_q;
 
   logic         context_clk;
-  logic [127:0] contrib_q;
+  logic [255:0] contrib_q;
   logic [7:0]   add_addr_q;
   logic         add_set_q;
 
@@ -66,15 +66,15 @@ module bank_slice (
   logic         hit;
 
   logic         read_clk;
-  logic [127:0] rdata_q;
+  logic [255:0] rdata_q;
 
   logic         sum_clk;
-  logic [127:0] sum_q;
+  logic [255:0] sum_q;
   logic [7:0]   write_addr_q;
   logic         write_set_q;
 
-  logic [127:0] base;
-  logic [127:0] sum;
+  logic [255:0] base;
+  logic [255:0] sum;
 
   logic [1:0]   acc_read;
   logic [1:0]   acc_write;
@@ -84,8 +84,8 @@ module bank_slice (
   logic [1:0]   ce;
   logic [1:0]   we;
   logic [7:0]   addr [2];
-  logic [127:0] wdata [2];
-  logic [127:0] rdata [2];
+  logic [255:0] wdata [2];
+  logic [255:0] rdata [2];
 
   assign start_rmw = word_valid && word_rmw;
   assign start_write = word_valid && !word_rmw;
@@ -153,7 +153,7 @@ module bank_slice (
 
   // Add
   always_comb begin
-    for (int j = 0; j < 16; j++) begin
+    for (int j = 0; j < 32; j++) begin
       sum[8*j +: 8] = add_lane(rdata_q[8*j +: 8], contrib_q[8*j +: 8]);
     end
   end
@@ -187,11 +187,11 @@ module bank_slice (
               | ({8{sum_write[m]}} & write_addr_q)
               | ({8{drain_take[m]}} & drain_addr)
               | ({8{drain_clear[m]}} & clear_addr_q);
-      wdata[m] = ({128{acc_write[m]}} & word_data) | ({128{sum_write[m]}} & sum_q);
+      wdata[m] = ({256{acc_write[m]}} & word_data) | ({256{sum_write[m]}} & sum_q);
     end
   end
 
-  sram_sp_256x128 u_bank0 (
+  sram_sp_256x256 u_bank0 (
     .clk   (clk),
     .ce    (ce[0]),
     .we    (we[0]),
@@ -200,7 +200,7 @@ module bank_slice (
     .rdata (rdata[0])
   );
 
-  sram_sp_256x128 u_bank1 (
+  sram_sp_256x256 u_bank1 (
     .clk   (clk),
     .ce    (ce[1]),
     .we    (we[1]),

@@ -494,7 +494,7 @@ module cb_ctrl (
         end2_run[r] <= next_run[r];
         end2_left_one[r] <= len_one[next_run[r]];
         end2_left_two[r] <= len_two[next_run[r]];
-        end2_same[r] <= !len_one[next_run[r]] && (run_start[next_run[r]][3:0] != 4'd15);
+        end2_same[r] <= !len_one[next_run[r]] && (run_start[next_run[r]][4:0] != 5'd31);
 
         // A run of one position sends the stream straight back to the run that it left
         if (len_one[next_run[r]]) begin
@@ -502,7 +502,7 @@ module cb_ctrl (
           end1_run[r] <= 1'(r);
           end1_left_one[r] <= 1'b0;
           end1_left_two[r] <= 1'b0;
-          end1_same[r] <= (run_start[r][3:0] != 4'd15);
+          end1_same[r] <= (run_start[r][4:0] != 5'd31);
           end1_second_close[r] <= 1'b1;
         end
         else begin
@@ -510,8 +510,8 @@ module cb_ctrl (
           end1_run[r] <= next_run[r];
           end1_left_one[r] <= len_two[next_run[r]];
           end1_left_two[r] <= len_three[next_run[r]];
-          end1_same[r] <= !len_two[next_run[r]] && (run_start[next_run[r]][3:0] != 4'd14);
-          end1_second_close[r] <= (run_start[next_run[r]][3:0] == 4'd15);
+          end1_same[r] <= !len_two[next_run[r]] && (run_start[next_run[r]][4:0] != 5'd30);
+          end1_second_close[r] <= (run_start[next_run[r]][4:0] == 5'd31);
         end
       end
     end

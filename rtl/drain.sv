@@ -1,7 +1,8 @@
 // Drain of the finished set to the decoder output
 //
-// After drain_start we read words 0 to W-1 of the draining set, one a cycle, word w from bank w mod 4 at address
-// w / 4, and the slice writes zero behind every read. Filler lanes are replaced by +127 and lanes at or past
+// After drain_start we send words 0 to W-1 of the draining set, one a cycle. Bank word w / 2 holds words w and w + 1
+// of an even w, so we read it from bank (w / 2) mod 2 at address w / 4 for the even word only and keep its high half
+// for the odd word. The slice writes zero behind every read. Filler lanes are replaced by +127 and lanes at or past
 // 2Zc + Ncb by 0 as the read data arrives. Because a read clears its word, a read starts only while one of four
 // credits is free, and a credit comes back when its word leaves the four-entry buffer for the output stage. The
 // output stage is a skid buffer of two registers whose first drives the pins, so llr_out_ready reaches only these
@@ -29,7 +30,7 @@ module drain
   output logic [BANKS-1:0] bank_read,
   output logic [7:0]       bank_addr,
   output logic             bank_set,
-  input  logic [127:0]     bank_rdata [BANKS],
+  input  logic [255:0]     bank_rdata [BANKS],
 
   // Decoder output
   output logic             llr_out_valid,
@@ -88,6 +89,7 @@ module drain
 
   // Read stage
   logic [BANKS-1:0] read_bank_q;
+  logic             read_odd_q;
   logic [9:0]       read_word_q;
   logic             read_first_q;
   logic             read_last_q;
@@ -98,6 +100,10 @@ module drain
 
   // Data stage
   logic [BANKS-1:0] data_bank_q;
+  logic             data_odd_q;
+  logic             high_clk;
+  logic [127:0]     high_q;
+  logic [255:0]     bank_word;
   logic [LANES-1:0] filler_lanes_q;
   logic [LANES-1:0] zero_lanes_q;
   logic             data_first_q;
@@ -118,6 +124,7 @@ module drain
   logic             advance;
   logic             load_out;
   logic             out_valid_q;
+  logic             out_valid_next;
   logic             out_clk;
   logic [127:0]     out_data_q;
   logic             out_first_q;
@@ -173,6 +180,7 @@ module drain
       running_q <= 1'b0;
       pending_q <= '0;
       read_bank_q <= '0;
+      read_odd_q <= 1'b0;
       tag_q <= '0;
     end
     else begin
@@ -200,8 +208,9 @@ module drain
       pending_q <= pop ? pending_hold - 3'd1 : pending_hold;
 
       for (int k = 0; k < BANKS; k++) begin
-        read_bank_q[k] <= fetch && word_q[1:0] == 2'(k);
+        read_bank_q[k] <= fetch && !word_q[0] && word_q[1] == 1'(k);
       end
+      read_odd_q <= fetch && word_q[0];
     end
   end
 
@@ -237,9 +246,11 @@ module drain
   always_ff @(posedge clk) begin
     if (clear) begin
       data_bank_q <= '0;
+      data_odd_q <= 1'b0;
     end
     else begin
       data_bank_q <= read_bank_q;
+      data_odd_q <= read_odd_q;
     end
     filler_lanes_q <= ({LANES{read_past_low_q}} | ({LANES{read_at_low_q}} & lanes_from(low_lane_q[3:0])))
                       & ~({LANES{read_past_high_q}} | ({LANES{read_at_high_q}} & lanes_from(high_lane_q[3:0])));
@@ -249,16 +260,29 @@ module drain
   end
 
   // Read data, filler and tail
-  assign data_valid = |data_bank_q;
+  assign data_valid = |data_bank_q || data_odd_q;
 
   always_comb begin
-    selected = '0;
+    bank_word = '0;
     for (int k = 0; k < BANKS; k++) begin
-      selected = selected | ({128{data_bank_q[k]}} & bank_rdata[k]);
+      bank_word = bank_word | ({256{data_bank_q[k]}} & bank_rdata[k]);
     end
+    selected = data_odd_q ? high_q : bank_word[127:0];
     for (int j = 0; j < LANES; j++) begin
       fixed[8*j +: 8] = zero_lanes_q[j] ? 8'h00 : filler_lanes_q[j] ? 8'h7f : selected[8*j +: 8];
     end
+  end
+
+  // High half of a bank word, for the odd word after it
+  clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (|data_bank_q),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    high_q <= bank_word[255:128];
   end
 
   // Buffer
@@ -338,14 +362,15 @@ module drain
   end
 
   // The reset pin clears the valid register directly, so that a word on offer is withdrawn from
-  // the cycle after the pin is sampled low.
+  // the cycle after the pin is sampled low. The pin has a copy of its own, placed beside it, which synthesis must
+  // not merge with the register that our logic reads.
+  assign out_valid_next = (rst_next || clear) ? 1'b0 : advance ? (skid_valid_q || pop) : out_valid_q;
+
+  (* keep *) logic out_valid_pin_q;
+
   always_ff @(posedge clk) begin
-    if (rst_next || clear) begin
-      out_valid_q <= 1'b0;
-    end
-    else if (advance) begin
-      out_valid_q <= skid_valid_q || pop;
-    end
+    out_valid_q <= out_valid_next;
+    out_valid_pin_q <= out_valid_next;
 
     if (clear) begin
       skid_valid_q <= 1'b0;
@@ -356,7 +381,7 @@ module drain
   end
 
   assign drain_busy = busy_q;
-  assign llr_out_valid = out_valid_q;
+  assign llr_out_valid = out_valid_pin_q;
   assign llr_out_data = out_data_q;
   assign llr_out_first = out_first_q;
   assign llr_out_last = out_last_q;

@@ -7,7 +7,8 @@ package drm_pkg;
   localparam int ZC_MAX = 384;
   localparam int E_MAX = 131071;
   localparam int LANES = 16;
-  localparam int BANKS = 4;
+  localparam int BANK_LANES = 32;
+  localparam int BANKS = 2;
   localparam int BANK_WORDS = 256;
   localparam int STREAMS = 8;
 

@@ -4,9 +4,11 @@
 // be open and the oldest closed one is at the head, where it is presented until gw_grant takes it. Slots are reserved
 // when cb_ctrl takes a beat, using the plan from stream_agen, and written one cycle later from the row router's beat
 // register. A word closes with the last LLR that the stream puts into it, which the plan knows in advance. The data
-// and mask of a granted word follow in the cycle after its grant, from the slot behind the head.
+// and mask of a granted word follow in the cycle after its grant, from the slot behind the head. A slot opens with
+// an empty mask and keeps its old data, which the crossbar never passes, so its data is clocked in groups of eight
+// lanes and only where a beat writes.
 module gather_buf #(
-  parameter int DEPTH = 3
+  parameter int DEPTH = 2
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -18,10 +20,10 @@ module gather_buf #(
   input  logic         repetition,
 
   // Plan of the next beat, from stream_agen
-  input  logic [9:0]   first_word,
-  input  logic [3:0]   first_lane,
-  input  logic [9:0]   second_word,
-  input  logic [3:0]   second_lane,
+  input  logic [8:0]   first_word,
+  input  logic [4:0]   first_lane,
+  input  logic [8:0]   second_word,
+  input  logic [4:0]   second_lane,
   input  logic         same_word,
   input  logic         second_close,
   input  logic         same_word_next,
@@ -40,9 +42,9 @@ module gather_buf #(
 
   // Words to the bank side
   output logic         gw_valid,
-  output logic [127:0] gw_data,
-  output logic [15:0]  gw_mask,
-  output logic [9:0]   gw_word,
+  output logic [255:0] gw_data,
+  output logic [31:0]  gw_mask,
+  output logic [8:0]   gw_word,
   output logic         gw_set,
   output logic         gw_rmw,
   input  logic         gw_grant,
@@ -52,6 +54,9 @@ module gather_buf #(
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int LANES = 32;
+  localparam int GROUPS = 4;
+  localparam int GROUP_LANES = LANES / GROUPS;
 
   // Reservation side
   logic                  open;
@@ -81,28 +86,28 @@ module gather_buf #(
   logic [DEPTH-1:0]      write_second_slot;
   logic                  write_first_new;
   logic                  write_second_new;
-  logic [9:0]            write_first_word;
-  logic [9:0]            write_second_word;
-  logic [3:0]            write_first_lane;
-  logic [3:0]            write_second_lane;
+  logic [8:0]            write_first_word;
+  logic [8:0]            write_second_word;
+  logic [4:0]            write_first_lane;
+  logic [4:0]            write_second_lane;
   logic                  write_second_valid;
   logic                  write_first_close;
   logic                  write_second_close;
   logic                  plan_clk;
 
   // Slots
-  logic [127:0]          slot_data [DEPTH];
-  logic [15:0]           slot_mask [DEPTH];
-  logic [9:0]            slot_word [DEPTH];
+  logic [255:0]          slot_data [DEPTH];
+  logic [31:0]           slot_mask [DEPTH];
+  logic [8:0]            slot_word [DEPTH];
   logic                  slot_set [DEPTH];
   logic                  slot_repetition [DEPTH];
   logic [DEPTH-1:0]      slot_used;
   logic [DEPTH-1:0]      slot_closed;
   logic [DEPTH-1:0]      head;
 
-  logic [127:0]          data_next [DEPTH];
-  logic [15:0]           mask_next [DEPTH];
-  logic [9:0]            word_next [DEPTH];
+  logic [255:0]          data_next [DEPTH];
+  logic [31:0]           mask_next [DEPTH];
+  logic [8:0]            word_next [DEPTH];
   logic                  set_next [DEPTH];
   logic                  repetition_next [DEPTH];
   logic [DEPTH-1:0]      used_kept;
@@ -112,30 +117,31 @@ module gather_buf #(
   logic [DEPTH-1:0]      new_first;
   logic [DEPTH-1:0]      new_second;
   logic [DEPTH-1:0]      slot_written;
+  logic [GROUPS-1:0]     group_written [DEPTH];
   logic [DEPTH-1:0]      slot_new;
   logic [DEPTH-1:0]      slot_freed;
   logic [DEPTH-1:0]      head_ahead;
   logic [DEPTH-1:0]      head_back;
   logic                  stay_valid;
-  logic [9:0]            stay_word;
+  logic [8:0]            stay_word;
   logic                  stay_set;
   logic                  stay_rmw;
   logic                  ahead_valid;
-  logic [9:0]            ahead_word;
+  logic [8:0]            ahead_word;
   logic                  ahead_set;
   logic                  ahead_rmw;
   logic                  granted;
   logic                  stay_valid_q;
-  logic [9:0]            stay_word_q;
+  logic [8:0]            stay_word_q;
   logic                  stay_set_q;
   logic                  stay_rmw_q;
   logic                  ahead_valid_q;
-  logic [9:0]            ahead_word_q;
+  logic [8:0]            ahead_word_q;
   logic                  ahead_set_q;
   logic                  ahead_rmw_q;
   logic [DEPTH-1:0]      slot_clk;
-  logic [15:0]           first_lanes;
-  logic [15:0]           second_lanes;
+  logic [LANES-1:0]      first_lanes;
+  logic [LANES-1:0]      second_lanes;
 
   // Slots that this beat needs
   assign need_first = !open;
@@ -232,9 +238,9 @@ module gather_buf #(
 
   // Lane selects
   always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      first_lanes[lane] = (write_first_lane == 4'(lane));
-      second_lanes[lane] = (write_second_lane == 4'(lane));
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_lanes[lane] = (write_first_lane == 5'(lane));
+      second_lanes[lane] = (write_second_lane == 5'(lane));
     end
   end
 
@@ -250,7 +256,11 @@ module gather_buf #(
       new_second[k] = hit_second[k] && write_second_new;
       slot_written[k] = hit_first[k] || hit_second[k];
       slot_new[k] = new_first[k] || new_second[k];
-      for (int lane = 0; lane < 16; lane++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        group_written[k][group] = (hit_first[k] && write_first_lane[4:3] == 2'(group))
+                                  || (hit_second[k] && write_second_lane[4:3] == 2'(group));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
         if (hit_first[k] && first_lanes[lane]) begin
           data_next[k][8*lane +: 8] = first_llr;
           mask_next[k][lane] = 1'b1;
@@ -259,13 +269,9 @@ module gather_buf #(
           data_next[k][8*lane +: 8] = second_llr;
           mask_next[k][lane] = 1'b1;
         end
-        else if (slot_new[k]) begin
-          data_next[k][8*lane +: 8] = 8'd0;
-          mask_next[k][lane] = 1'b0;
-        end
         else begin
           data_next[k][8*lane +: 8] = slot_data[k][8*lane +: 8];
-          mask_next[k][lane] = slot_mask[k][lane];
+          mask_next[k][lane] = slot_mask[k][lane] && !slot_new[k];
         end
       end
       if (new_first[k]) begin
@@ -322,21 +328,37 @@ module gather_buf #(
       .gated_clk   (slot_clk[k])
     );
 
-    logic [127:0] data;
-    logic [15:0]  mask;
-    logic [9:0]   word;
+    logic [31:0]  mask;
+    logic [8:0]   word;
     logic         set;
     logic         repeated;
 
     always_ff @(posedge slot_clk[k]) begin
-      data <= data_next[k];
       mask <= mask_next[k];
       word <= word_next[k];
       set <= set_next[k];
       repeated <= repetition_next[k];
     end
 
-    assign slot_data[k] = data;
+    // Data by lane group
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+      logic                       group_clk;
+      logic [8*GROUP_LANES-1:0]   data;
+
+      clock_gate u_group_gate (
+        .clk         (clk),
+        .enable      (group_written[k][group]),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        data <= data_next[k][8*GROUP_LANES*group +: 8*GROUP_LANES];
+      end
+
+      assign slot_data[k][8*GROUP_LANES*group +: 8*GROUP_LANES] = data;
+    end
+
     assign slot_mask[k] = mask;
     assign slot_word[k] = word;
     assign slot_set[k] = set;

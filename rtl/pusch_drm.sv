@@ -2,7 +2,7 @@
 module pusch_drm
   import drm_pkg::*;
 #(
-  parameter int GATHER_DEPTH = 3
+  parameter int GATHER_DEPTH = 2
 ) (
   // Clocks and resets
   input  logic         core_clk,
@@ -105,10 +105,10 @@ module pusch_drm
   logic [1:0]   end1_second_close;
 
   // Beat plans
-  logic [9:0]   first_word [STREAMS];
-  logic [3:0]   first_lane [STREAMS];
-  logic [9:0]   second_word [STREAMS];
-  logic [3:0]   second_lane [STREAMS];
+  logic [8:0]   first_word [STREAMS];
+  logic [4:0]   first_lane [STREAMS];
+  logic [8:0]   second_word [STREAMS];
+  logic [4:0]   second_lane [STREAMS];
   logic [STREAMS-1:0] same_word;
   logic [STREAMS-1:0] same_word_next;
   logic [STREAMS-1:0] second_close;
@@ -126,9 +126,9 @@ module pusch_drm
 
   // Gathered words
   logic [STREAMS-1:0] gw_valid;
-  logic [127:0] gw_data [STREAMS];
-  logic [15:0]  gw_mask [STREAMS];
-  logic [9:0]   gw_word [STREAMS];
+  logic [255:0] gw_data [STREAMS];
+  logic [31:0]  gw_mask [STREAMS];
+  logic [8:0]   gw_word [STREAMS];
   logic [STREAMS-1:0] gw_set;
   logic [STREAMS-1:0] gw_rmw;
   logic [STREAMS-1:0] gw_grant;
@@ -140,7 +140,7 @@ module pusch_drm
   logic [1:0]         slice_busy [BANKS];
   logic [1:0]         set_idle;
   logic [BANKS-1:0]   slice_valid;
-  logic [127:0]       slice_data [BANKS];
+  logic [255:0]       slice_data [BANKS];
   logic [7:0]         slice_addr [BANKS];
   logic [BANKS-1:0]   slice_set;
   logic [BANKS-1:0]   slice_rmw;
@@ -159,7 +159,7 @@ module pusch_drm
   logic [BANKS-1:0] bank_read;
   logic [7:0]   bank_addr;
   logic         bank_set;
-  logic [127:0] bank_rdata [BANKS];
+  logic [255:0] bank_rdata [BANKS];
 
   // Events and status
   logic         ev_cb_done;
@@ -458,44 +458,6 @@ module pusch_drm
     .drain_busy   (drain_busy),
     .drain_rdata  (bank_rdata[1]),
     .slice_busy   (slice_busy[1])
-  );
-
-  bank_slice u_slice2 (
-    .clk          (core_clk),
-    .rst          (core_rst_q),
-    .scan_en      (scan_en),
-    .word_valid   (slice_valid[2]),
-    .word_data    (slice_data[2]),
-    .word_addr    (slice_addr[2]),
-    .word_set     (slice_set[2]),
-    .word_rmw     (slice_rmw[2]),
-    .sweep_active (sweep_active),
-    .sweep_addr   (sweep_addr),
-    .drain_read   (bank_read[2]),
-    .drain_addr   (bank_addr),
-    .drain_set    (bank_set),
-    .drain_busy   (drain_busy),
-    .drain_rdata  (bank_rdata[2]),
-    .slice_busy   (slice_busy[2])
-  );
-
-  bank_slice u_slice3 (
-    .clk          (core_clk),
-    .rst          (core_rst_q),
-    .scan_en      (scan_en),
-    .word_valid   (slice_valid[3]),
-    .word_data    (slice_data[3]),
-    .word_addr    (slice_addr[3]),
-    .word_set     (slice_set[3]),
-    .word_rmw     (slice_rmw[3]),
-    .sweep_active (sweep_active),
-    .sweep_addr   (sweep_addr),
-    .drain_read   (bank_read[3]),
-    .drain_addr   (bank_addr),
-    .drain_set    (bank_set),
-    .drain_busy   (drain_busy),
-    .drain_rdata  (bank_rdata[3]),
-    .slice_busy   (slice_busy[3])
   );
 
   drain u_drain (

@@ -43,10 +43,10 @@ module stream_agen (
   input  logic        step,
 
   // Plan of the next beat
-  output logic [9:0]  first_word,
-  output logic [3:0]  first_lane,
-  output logic [9:0]  second_word,
-  output logic [3:0]  second_lane,
+  output logic [8:0]  first_word,
+  output logic [4:0]  first_lane,
+  output logic [8:0]  second_word,
+  output logic [4:0]  second_lane,
   output logic        same_word,
   output logic        second_close,
   output logic        same_word_next
@@ -111,7 +111,7 @@ module stream_agen (
     else if (load_flags) begin
       left_one_next = at_last;
       left_two_next = at_less_one;
-      same_next = !at_last && (index[3:0] != 4'd15);
+      same_next = !at_last && (index[4:0] != 5'd31);
     end
     else if (loading) begin
       run_next = run;
@@ -131,7 +131,7 @@ module stream_agen (
     else begin
       left_one_next = at_less_two;
       left_two_next = at_less_three;
-      same_next = !at_less_two && (index[3:0] != 4'd13);
+      same_next = !at_less_two && (index[4:0] != 5'd29);
     end
   end
 
@@ -164,12 +164,12 @@ module stream_agen (
 
   // Plan of the next beat
   assign second_index = left_one ? end2_index[run] : (index + 14'd1);
-  assign first_word = index[13:4];
-  assign first_lane = index[3:0];
-  assign second_word = second_index[13:4];
-  assign second_lane = second_index[3:0];
+  assign first_word = index[13:5];
+  assign first_lane = index[4:0];
+  assign second_word = second_index[13:5];
+  assign second_lane = second_index[4:0];
   assign same_word = same;
   assign same_word_next = update ? same_next : same;
-  assign second_close = left_one ? end1_second_close[run] : (left_two || (index[3:0] == 4'd14));
+  assign second_close = left_one ? end1_second_close[run] : (left_two || (index[4:0] == 5'd30));
 
 endmodule

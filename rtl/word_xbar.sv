@@ -1,9 +1,9 @@
-// Crossbar from the eight gather streams to the four bank slices
+// Crossbar from the eight gather streams to the two bank slices
 //
 // The arbiter's one-hot grant of each bank selects a stream's word address, set and mode into the bank's mux
 // register, and the grant itself is registered beside them. In the next cycle the registered grant selects the
 // word's data, which the gather buffer then presents, into a register at the mouth of the slice, so the late grant
-// never reaches the 128-bit multiplexer. Lanes outside the stream's mask are cleared in the mux. The registers are
+// never reaches the 256-bit multiplexer. Lanes outside the stream's mask are cleared in the mux. The registers are
 // clock gated and load only with a word.
 module word_xbar
   import drm_pkg::*;
@@ -13,9 +13,9 @@ module word_xbar
   input  logic               scan_en,
 
   // Gather side
-  input  logic [127:0]       gw_data [STREAMS],
-  input  logic [15:0]        gw_mask [STREAMS],
-  input  logic [9:0]         gw_word [STREAMS],
+  input  logic [255:0]       gw_data [STREAMS],
+  input  logic [31:0]        gw_mask [STREAMS],
+  input  logic [8:0]         gw_word [STREAMS],
   input  logic [STREAMS-1:0] gw_set,
   input  logic [STREAMS-1:0] gw_rmw,
 
@@ -25,7 +25,7 @@ module word_xbar
 
   // Slices
   output logic [BANKS-1:0]   slice_valid,
-  output logic [127:0]       slice_data [BANKS],
+  output logic [255:0]       slice_data [BANKS],
   output logic [7:0]         slice_addr [BANKS],
   output logic [BANKS-1:0]   slice_set,
   output logic [BANKS-1:0]   slice_rmw,
@@ -34,7 +34,7 @@ module word_xbar
 );
 
   logic [STREAMS-1:0] data_grant [BANKS];
-  logic [127:0]     mux_data [BANKS];
+  logic [255:0]     mux_data [BANKS];
   logic [7:0]       mux_addr [BANKS];
   logic [BANKS-1:0] mux_set;
   logic [BANKS-1:0] mux_rmw;
@@ -51,10 +51,10 @@ module word_xbar
       mux_set[k] = 1'b0;
       mux_rmw[k] = 1'b0;
       for (int s = 0; s < STREAMS; s++) begin
-        for (int j = 0; j < LANES; j++) begin
+        for (int j = 0; j < BANK_LANES; j++) begin
           mux_data[k][8*j +: 8] = mux_data[k][8*j +: 8] | ({8{data_grant[k][s] & gw_mask[s][j]}} & gw_data[s][8*j +: 8]);
         end
-        mux_addr[k] = mux_addr[k] | ({8{bank_grant[k][s]}} & gw_word[s][9:2]);
+        mux_addr[k] = mux_addr[k] | ({8{bank_grant[k][s]}} & gw_word[s][8:1]);
         mux_set[k] = mux_set[k] | (bank_grant[k][s] & gw_set[s]);
         mux_rmw[k] = mux_rmw[k] | (bank_grant[k][s] & gw_rmw[s]);
       end
@@ -82,7 +82,7 @@ module word_xbar
     logic         mux_rmw_q;
 
     logic         mouth_clk;
-    logic [127:0] mouth_data_q;
+    logic [255:0] mouth_data_q;
     logic [7:0]   mouth_addr_q;
     logic         mouth_set_q;
     logic         mouth_rmw_q;

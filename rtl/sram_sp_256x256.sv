@@ -1,14 +1,14 @@
-// Single-port 256x128 bank macro
-module sram_sp_256x128 (
+// Single-port 256x256 bank macro
+module sram_sp_256x256 (
   input  logic         clk,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
-  input  logic [127:0] wdata,
-  output logic [127:0] rdata
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
 );
 
-  fakeram_256x128 u_macro (
+  fakeram7_256x256 u_macro (
     .clk     (clk),
     .ce_in   (ce),
     .we_in   (we),
