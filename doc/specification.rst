@@ -1994,12 +1994,20 @@ Units
    ``bank_slice``    two slices, each with bank k of set 0 and set 1 and a 32-lane read-add-write pipeline
    ``drain``         reads a bank word for every second output word and sends it as two 16-LLR words;
                      ``llr_out_valid`` gets a register copy beside its pin
-   top level         two slices, and the macros' wrapper ``sram_sp_256x256``
+   ``ahb_regs``      the gates of ``ahb_hreadyout``, ``ahb_hresp``, ``sts_irq`` and ``sts_busy`` take the
+                     fabric reset from an input of their own
+   top level         two slices, the macros' wrapper ``sram_sp_256x256``, and a second register of the
+                     fabric reset (``fab_rst_pins_q``) for the four gated outputs
    ================  ===================================================================================
 
-``llr_in_fifo``, ``row_router``, ``stream_setup``, ``desc_queue``, ``ahb_regs``, ``event_sync``, ``sync_2ff``,
-``clock_gate`` and ``sram_2p_128x64`` are release 3.1's, and the equivalence tool proves each against release 3.1's
-sources (``make release31-equiv``).
+``llr_in_fifo``, ``row_router``, ``stream_setup``, ``desc_queue``, ``event_sync``, ``sync_2ff``, ``clock_gate`` and
+``sram_2p_128x64`` are release 3.1's, and the equivalence tool proves each against release 3.1's sources (``make
+release31-equiv``). ``ahb_regs`` is proven the same way with its new reset input tied to the old one.
+
+In release 3.1 the four gated outputs took the fabric reset from ``fab_rst_q``, whose 90 or so loads the repair
+buffered seven cells deep toward ``sts_busy``, and the status outputs lost 176.6 ps. The copy ``fab_rst_pins_q``
+drives only the four output gates, so it is placed beside the south pins and its path to them has no tree. Both
+registers take ``fab_rst_n`` in the same cycle, so every port keeps its cycle.
 
 The address generators, the gather buffers, the arbiters, the crossbar and the slices keep release 3.1's cycle plan.
 A beat taken in cycle t is written into its slots in t + 1, a word that it closes is offered in t + 2, and a word

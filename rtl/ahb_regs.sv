@@ -11,6 +11,7 @@ module ahb_regs
 (
   input  logic        fab_clk,
   input  logic        fab_rst,
+  input  logic        fab_rst_pins,
 
   // Byte address bits, the SEQ flag of htrans and the top data bits are not used
   /* verilator lint_off UNUSEDSIGNAL */
@@ -210,8 +211,10 @@ module ahb_regs
     end
   end
 
-  assign ahb_hreadyout = phase[0] & ~fab_rst;
-  assign ahb_hresp = phase[1] & ~fab_rst;
+  // The output gates take the reset from a register copy of their own beside the pins, so that the reset's
+  // fanout to the registers does not lie in the path to the pins
+  assign ahb_hreadyout = phase[0] & ~fab_rst_pins;
+  assign ahb_hresp = phase[1] & ~fab_rst_pins;
 
   // Push decision at the end of the wait state, refusal counted when its ERROR completes
   assign push_ok = stage_ok & ~queue_full & core_ready;
@@ -367,8 +370,8 @@ module ahb_regs
   assign events_word = {cb_long_event, flushed, events};
 
   // Status outputs, held low from the first cycle of a fabric reset
-  assign sts_irq = irq_q & ~fab_rst;
-  assign sts_busy = busy_q & ~fab_rst;
+  assign sts_irq = irq_q & ~fab_rst_pins;
+  assign sts_busy = busy_q & ~fab_rst_pins;
 
   // CB_COUNT starts from zero after either reset, so the count that the
   // fabric reset finds is kept as a base and subtracted. While the core is

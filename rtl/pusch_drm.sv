@@ -176,8 +176,12 @@ module pusch_drm
     core_rst_q <= !core_rst_n;
   end
 
+  // The copy for the bus and status pins' gates must not be merged with the register that the fabric logic reads
+  (* keep *) logic fab_rst_pins_q;
+
   always_ff @(posedge fab_clk) begin
     fab_rst_q <= !fab_rst_n;
+    fab_rst_pins_q <= !fab_rst_n;
   end
 
   assign scan_out = '0;
@@ -527,6 +531,7 @@ module pusch_drm
   ahb_regs u_ahb_regs (
     .fab_clk          (fab_clk),
     .fab_rst          (fab_rst_q),
+    .fab_rst_pins     (fab_rst_pins_q),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
     .ahb_htrans       (ahb_htrans),
