@@ -120,7 +120,10 @@ change in any cycle. While it stays high the words of one codeblock leave in con
 last beat to the last word is bounded as the specification states (section Latency). Against release 1.1,
 release 2.0 offers every word of a codeblock one core cycle later, because the drain's set-up takes a cycle more,
 and sets its CB_DONE one core cycle later, because the drain's busy falls in the cycle after the last word's
-handshake. Both stay within the bounds given here and in the specification.
+handshake. Both stay within the bounds given here and in the specification. Release 4.0 moves no latency at any port
+against release 3.1. Its banks hold 32-LLR words, but the drain still reads word 0 four core cycles after its start
+and offers it three cycles later, and every rule of this description holds unchanged. Only the engine's rate under
+repetition differs, and with it the cycles in which ``llr_in_ready`` falls while the FIFO is full.
 
 Registers
 =========
