@@ -3,7 +3,8 @@
 A codeblock is described by a `Descriptor`. `refusal` applies the push check, `positions` maps every e index to its
 decoder index, `beats` builds the input beats from the LLRs in e order, and `expected_words` gives the low and high
 bound of every output word. The two bounds differ only where saturation makes the result depend on the order in
-which contributions to one position are added.
+which contributions to one position are added. `bank_place` gives where the banks hold a decoder index, which the
+ports do not show.
 """
 
 from dataclasses import dataclass, fields
@@ -165,6 +166,48 @@ def stream_setup(desc: Descriptor) -> dict:
         "start_index": start_index,
         "start_pos": [nonfiller_to_pos(desc, index) for index in start_index],
     }
+
+
+# Bank map: 32-LLR bank words alternate between the two banks of a set, and each bank word holds two output words
+
+BANK_LANES = 32
+BANKS = 2
+BANK_DEPTH = 256
+POSITIONS_MAX = 2 * ZC_MAX + NCB_MAX
+BANK_WORDS_MAX = (POSITIONS_MAX + BANK_LANES - 1) // BANK_LANES
+BANK_ADDRESSES_MAX = (BANK_WORDS_MAX + BANKS - 1) // BANKS
+
+
+def bank_word(q: int) -> int:
+    return q // BANK_LANES
+
+
+def bank_lane(q: int) -> int:
+    return q % BANK_LANES
+
+
+def bank_of(q: int) -> int:
+    return bank_word(q) % BANKS
+
+
+def bank_address(q: int) -> int:
+    return bank_word(q) // BANKS
+
+
+def bank_place(q: int) -> tuple[int, int, int]:
+    """(bank, address, lane) that hold decoder index q."""
+    return bank_of(q), bank_address(q), bank_lane(q)
+
+
+def bank_word_count(desc: Descriptor) -> int:
+    """Bank words that the drain reads for desc."""
+    return (2 * desc.zc + desc.ncb + BANK_LANES - 1) // BANK_LANES
+
+
+def output_word_place(k: int) -> tuple[int, int, int]:
+    """(bank, address, first lane) of the half bank word that output word k is sent from."""
+    q = k * LANES
+    return bank_of(q), bank_address(q), bank_lane(q)
 
 
 # Input beats

@@ -6,12 +6,23 @@ import sys
 
 from .block import Block, Event, register_writes, run
 from .drm import (
+    BANK_ADDRESSES_MAX,
+    BANK_DEPTH,
+    BANK_WORDS_MAX,
     NCB_EFF_MIN,
+    POSITIONS_MAX,
     Descriptor,
+    bank_address,
+    bank_lane,
+    bank_of,
+    bank_place,
+    bank_word,
+    bank_word_count,
     beats,
     expected_words,
     llrs_from_beats,
     order_bounds,
+    output_word_place,
     pack_word,
     positions,
     refusal,
@@ -175,6 +186,45 @@ def setup_and_walks():
         if setup["start_pos"][:qm] != starts:
             check(f"start {d}", setup["start_pos"][:qm], starts)
             break
+
+
+def bank_map():
+    # Hand cases: the first and last lane of word 0, the first words of each bank, the last index of the largest
+    # codeblock, and the specification's filler example (position 16 at Zc = 2)
+    for q, want in ((0, (0, 0, 0, 0)), (31, (0, 0, 0, 31)), (32, (1, 1, 0, 0)), (63, (1, 1, 0, 31)),
+                    (64, (2, 0, 1, 0)), (100, (3, 1, 1, 4)), (20, (0, 0, 0, 20)), (13439, (419, 1, 209, 31))):
+        check(f"bank map {q}", (bank_word(q), bank_of(q), bank_address(q), bank_lane(q)), want)
+        check(f"bank place {q}", bank_place(q), want[1:])
+
+    # Release 3.1's slowest short buffer (Zc = 31, Ncb = 131, filler 111 + 2): position 0 is q = 62 in lane 30 of
+    # word 1, the filler is lanes 13 and 14 of word 5 and the last position opens word 6, so a lap touches words 1
+    # to 6 and the drain reads 7 bank words
+    d = desc(e=17032, qm=8, k0=72, ncb=131, filler_start=111, filler_len=2, zc=31)
+    check("short first", bank_place(62), (1, 0, 30))
+    check("short filler", [bank_place(2 * d.zc + p) for p in (111, 112)], [(1, 2, 13), (1, 2, 14)])
+    check("short last", bank_place(2 * d.zc + d.ncb - 1), (0, 3, 0))
+    check("short words", sorted({bank_word(q) for q in positions(d)}), [1, 2, 3, 4, 5, 6])
+    check("short width", bank_word_count(d), 7)
+
+    # Largest codeblock: 13,440 indices in 420 words, 210 addresses of each bank's 256
+    largest = desc(ncb=12672, zc=384)
+    check("largest positions", POSITIONS_MAX, 13440)
+    check("largest words", (BANK_WORDS_MAX, bank_word_count(largest)), (420, 420))
+    check("largest addresses", BANK_ADDRESSES_MAX, 210)
+    check("largest fits", BANK_ADDRESSES_MAX <= BANK_DEPTH, True)
+    check("largest last", bank_place(POSITIONS_MAX - 1), (1, BANK_ADDRESSES_MAX - 1, 31))
+
+    # Every index of the largest codeblock has a place of its own, and the places fill both banks' first 210
+    # addresses
+    places = {bank_place(q) for q in range(POSITIONS_MAX)}
+    check("places distinct", len(places), POSITIONS_MAX)
+    check("places span", places == {(bank, address, lane) for bank in range(2)
+                                     for address in range(BANK_ADDRESSES_MAX) for lane in range(32)}, True)
+
+    # Output word k is the low half of bank word k / 2 when k is even and the high half when it is odd
+    check("output words", [output_word_place(k) for k in range(6)],
+          [(0, 0, 0), (0, 0, 16), (1, 0, 0), (1, 0, 16), (0, 1, 0), (0, 1, 16)])
+    check("output last", output_word_place(839), (1, 209, 16))
 
 
 def refusals():
@@ -484,6 +534,7 @@ def main():
     saturation_bounds()
     odd_symbols()
     setup_and_walks()
+    bank_map()
     refusals()
     tag_rule()
     short_and_resets()

@@ -3,13 +3,14 @@
 # plusargs. GRADE_PROBES adds the bench's view inside the design, which the busy order runs need for E - S and the
 # orders of the synchronizers; it stays out of the sign-off configuration, whose mutants build the bench on a
 # flattened design.
-GRADE_CONFIG ?= signoff/$(DESIGN)_lowpower_1200mhz.toml
+GRADE_CONFIG ?= signoff/$(DESIGN)_wide_1200mhz.toml
 GRADE_DIR := build/grade_bench
 GRADE_PERIODS ?= 0.833 0.909
 GRADE_JOBS ?= 4
 GRADE_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-GRADE_SOURCES := $(RTL_FILES) $(wildcard tests/bench/*.sv tests/bench/*.svh) $(wildcard tb/models/*.sv) design.json \
-    $(GRADE_CONFIG)
+GRADE_MODELS := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["bench"]["files"] \
+    if "/models/" in f))')
+GRADE_SOURCES := $(RTL_FILES) $(wildcard tests/bench/*.sv tests/bench/*.svh) $(GRADE_MODELS) design.json $(GRADE_CONFIG)
 
 # Defines of the grade bench's entry in the sign-off configuration, appended to file list 1
 grade_defines = python3 -c 'import sys, tomllib; b = [e for e in tomllib.load(open(sys.argv[1], "rb"))["extra_bench"] \
@@ -24,7 +25,7 @@ python3 -c 'import json, sys; f = json.load(open("design.json"))["files"]; \
     $(2) | sed 's#^#$(CURDIR)/#' > $(1)/files.f
 $(call grade_defines,$(1)/files.f)
 printf '+define+GRADE_PROBES\n' >> $(1)/files.f
-printf '%s\n' $(GRADE_CELLS) $(addprefix $(CURDIR)/,$(wildcard tb/models/*.sv)) +incdir+$(CURDIR)/tests/bench \
+printf '%s\n' $(GRADE_CELLS) $(addprefix $(CURDIR)/,$(GRADE_MODELS)) +incdir+$(CURDIR)/tests/bench \
     $(CURDIR)/tests/bench/pusch_drm_grade_tb.sv >> $(1)/files.f
 $(call two_state_build,$(1)/files.f,pusch_drm_grade_tb,$(1))
 endef

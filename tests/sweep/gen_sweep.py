@@ -19,34 +19,38 @@ Usage: gen_sweep.py short LOW HIGH OUT | offsets SWEEP_OUTPUT LOW HIGH OUT | den
 """
 import random
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
+
+from model.drm import BANK_LANES, BANKS  # noqa: E402
 
 QM = 8
-WORD = 16
-BANKS = 4
+PERIOD = BANK_LANES * BANKS
 
 
 def visits(start, length):
-    """Word visits per bank of a run of positions that starts at decoder index start (mod 64)."""
+    """Word visits per bank of a run of positions that starts at decoder index start (mod PERIOD)."""
     count = [0] * BANKS
     if length <= 0:
         return count
-    for word in range(start // WORD, (start + length - 1) // WORD + 1):
+    for word in range(start // BANK_LANES, (start + length - 1) // BANK_LANES + 1):
         count[word % BANKS] += 1
     return count
 
 
 def shapes(n):
-    """Every split of a lap of n positions into runs (start lanes mod 64), with its visits per bank."""
+    """Every split of a lap of n positions into runs (start lanes mod PERIOD), with its visits per bank."""
     out = []
-    for s1 in range(0, WORD, 2):                      # 2 Zc mod 16; bank rotations are alike
+    for s1 in range(0, BANK_LANES, 2):                # 2 Zc mod the word; bank rotations are alike
         one = visits(s1, n)
         out.append((max(one), sum(one), s1, n, 0, 0))  # one run: no filler (or filler at either end)
         for a in range(1, n):
-            for s2 in range(64):
-                v1 = visits(s1, a)
+            v1 = visits(s1, a)
+            for s2 in range(PERIOD):
                 v2 = visits(s2, n - a)
                 both = [x + y for x, y in zip(v1, v2)]
-                fl = (s2 - s1 - a) % 64 or 64
+                fl = (s2 - s1 - a) % PERIOD or PERIOD
                 out.append((max(both), sum(both), s1, a, fl, s2))
     return out
 
@@ -54,7 +58,7 @@ def shapes(n):
 def geometry(n, shape):
     """Descriptor fields (Ncb, filler start, filler length, Zc) of a shape of Ncb' = n."""
     _, _, s1, a, fl, _ = shape
-    zc = s1 // 2 if s1 >= 4 else s1 // 2 + 8
+    zc = s1 // 2 if s1 >= 4 else s1 // 2 + BANK_LANES // 2
     if fl == 0:
         return n, 0, 0, zc
     return n + fl, a, fl, zc
@@ -85,7 +89,7 @@ def short(low, high, out):
         every, worst, picked = pick(n)
         for s in picked:
             ncb, fs, fl, zc = geometry(n, s)
-            for e_per in (laps(n) * n, laps(n) * n + 64):
+            for e_per in (laps(n) * n, laps(n) * n + PERIOD):
                 e = QM * e_per
                 for k0 in sorted({0, ncb // 4, ncb // 2, 3 * ncb // 4}):
                     lines.append(f"{QM} {e} {k0} {ncb} {fs} {fl} {zc}")
@@ -148,22 +152,22 @@ def few_laps(low, high, out):
 
 def limited(out):
     # (base graph, Zc, K', Ncb of the first step): K = 22 Zc or 10 Zc, filler K - K' at K' - 2 Zc, and the least
-    # Nref of each, 1.5 K' - 55, rounded up to a multiple of 64 as the first Ncb of its 64 steps
+    # Nref of each, 1.5 K' - 55, rounded up to a multiple of PERIOD as the first Ncb of its PERIOD steps
     cases = [(2, 208, 1933), (1, 208, 4237), (1, 384, 8448)]
     lines = []
     for bg, zc, kp in cases:
         k = (22 if bg == 1 else 10) * zc
         n_full = (66 if bg == 1 else 50) * zc
-        first = -(-(3 * kp // 2 - 55) // 64) * 64
-        first = min(first, 12672 - 63)
+        first = -(-(3 * kp // 2 - 55) // PERIOD) * PERIOD
+        first = min(first, 12672 - PERIOD + 1)
         c_rv = (0, 33) if bg == 1 else (0, 25)
-        for step in range(64):
+        for step in range(PERIOD):
             ncb = first + step
             assert ncb < n_full and ncb <= 12672
             fs, fl = kp - 2 * zc, k - kp
             n = ncb - fl
-            lap_count = 16383 // (n + 64)
-            for e_per in (lap_count * n, lap_count * n + 64):
+            lap_count = 16383 // (n + PERIOD)
+            for e_per in (lap_count * n, lap_count * n + PERIOD):
                 for c in c_rv:
                     k0 = (c * ncb // n_full) * zc
                     lines.append(f"{QM} {QM * e_per} {k0} {ncb} {fs} {fl} {zc}")

@@ -45,11 +45,11 @@ def mutate(desc, rng, low, high):
         if which == 0:
             fields[0] += rng.choice([-2, -1, 1, 2])
         elif which == 1:
-            fields[1] += rng.choice([-2, -1, 1, 2, -16, 16, rng.randint(-40, 40)])
+            fields[1] += rng.choice([-2, -1, 1, 2, -16, 16, -32, 32, rng.randint(-40, 40)])
         elif which == 2:
-            fields[2] += rng.choice([-2, -1, 1, 2, -16, 16, rng.randint(-64, 64)])
+            fields[2] += rng.choice([-2, -1, 1, 2, -16, 16, -32, 32, rng.randint(-64, 64)])
         elif which == 3:
-            fields[3] += rng.choice([-8, -2, -1, 1, 2, 8])
+            fields[3] += rng.choice([-16, -8, -2, -1, 1, 2, 8, 16])
         elif which == 4:
             fields[4] += rng.choice([-2, -1, 1, 2, rng.randint(0, 128)])
         else:

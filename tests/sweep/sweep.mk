@@ -8,8 +8,9 @@ SWEEP_FLOOR ?= 128
 # The grade's core period: the counts are in core cycles, but the pushes arrive on fab_clk
 SWEEP_PERIOD ?= 0.833
 SWEEP_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SWEEP_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-$(SWEEP_DIR)/obj_dir/Vtb: $(RTL_FILES) tb/pusch_drm_tb.sv tb/pusch_drm_tb_runs.svh $(wildcard tb/models/*.sv)
+$(SWEEP_DIR)/obj_dir/Vtb: $(RTL_FILES) $(SWEEP_BENCH) tb/pusch_drm_tb_runs.svh
 	@mkdir -p $(SWEEP_DIR)
 	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
 	    | sed 's#^#$(CURDIR)/#' > $(SWEEP_DIR)/files.f
@@ -37,3 +38,8 @@ rep-search: $(SWEEP_DIR)/obj_dir/Vtb tests/sweep/search.py
 	python3 tests/sweep/search.py --bench $(SWEEP_DIR)/obj_dir/Vtb --low $(SWEEP_FLOOR) --high $$((2 * $(SWEEP_FLOOR))) \
 	    --generations $(SEARCH_GENERATIONS) --period $(SWEEP_PERIOD) --jobs $(SWEEP_JOBS) --out $(SWEEP_DIR)/search $(SWEEP_DIR)/logs/part.*.log
 .PHONY: rep-search
+
+# Bank load of a lap for the workload's cases under repetition: a derived bound beside the measured rates
+bank-load:
+	python3 tests/sweep/bank_load.py --detail
+.PHONY: bank-load
