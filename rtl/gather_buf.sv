@@ -101,6 +101,8 @@ module gather_buf #(
   logic [8:0]            slot_word [DEPTH];
   logic                  slot_set [DEPTH];
   logic                  slot_repetition [DEPTH];
+  logic [DEPTH-1:0]      slot_from_zero;
+  logic [DEPTH-1:0]      slot_top;
   logic [DEPTH-1:0]      slot_used;
   logic [DEPTH-1:0]      slot_closed;
   logic [DEPTH-1:0]      head;
@@ -110,6 +112,9 @@ module gather_buf #(
   logic [8:0]            word_next [DEPTH];
   logic                  set_next [DEPTH];
   logic                  repetition_next [DEPTH];
+  logic [DEPTH-1:0]      from_zero_next;
+  logic [DEPTH-1:0]      top_next;
+  logic [DEPTH-1:0]      full_next;
   logic [DEPTH-1:0]      used_kept;
   logic [DEPTH-1:0]      closed_kept;
   logic [DEPTH-1:0]      hit_first;
@@ -285,6 +290,22 @@ module gather_buf #(
       end
       set_next[k] = slot_new[k] ? acc_set : slot_set[k];
       repetition_next[k] = slot_new[k] ? repetition : slot_repetition[k];
+
+      // A stream writes the lanes of a word in order and a jump closes the word, so the word is full exactly when it
+      // opened at lane 0 and reached lane 31. These two flags replace a 32-lane reduction of the mask.
+      if (new_first[k]) begin
+        from_zero_next[k] = (write_first_lane == 5'd0);
+      end
+      else if (new_second[k]) begin
+        from_zero_next[k] = (write_second_lane == 5'd0);
+      end
+      else begin
+        from_zero_next[k] = slot_from_zero[k];
+      end
+      top_next[k] = (slot_top[k] && !slot_new[k])
+                    || (hit_first[k] && write_first_lane == 5'd31)
+                    || (hit_second[k] && write_second_lane == 5'd31);
+      full_next[k] = from_zero_next[k] && top_next[k];
       used_kept[k] = slot_used[k] || slot_new[k];
       closed_kept[k] = slot_closed[k]
                        || (hit_first[k] && write_first_close)
@@ -308,13 +329,13 @@ module gather_buf #(
         stay_valid = used_kept[k] && closed_kept[k];
         stay_word = word_next[k];
         stay_set = set_next[k];
-        stay_rmw = repetition_next[k] || !(&mask_next[k]);
+        stay_rmw = repetition_next[k] || !full_next[k];
       end
       if (head_ahead[k]) begin
         ahead_valid = used_kept[k] && closed_kept[k];
         ahead_word = word_next[k];
         ahead_set = set_next[k];
-        ahead_rmw = repetition_next[k] || !(&mask_next[k]);
+        ahead_rmw = repetition_next[k] || !full_next[k];
       end
     end
   end
@@ -332,12 +353,16 @@ module gather_buf #(
     logic [8:0]   word;
     logic         set;
     logic         repeated;
+    logic         from_zero;
+    logic         top;
 
     always_ff @(posedge slot_clk[k]) begin
       mask <= mask_next[k];
       word <= word_next[k];
       set <= set_next[k];
       repeated <= repetition_next[k];
+      from_zero <= from_zero_next[k];
+      top <= top_next[k];
     end
 
     // Data by lane group
@@ -363,6 +388,8 @@ module gather_buf #(
     assign slot_word[k] = word;
     assign slot_set[k] = set;
     assign slot_repetition[k] = repeated;
+    assign slot_from_zero[k] = from_zero;
+    assign slot_top[k] = top;
   end
 
   always_ff @(posedge clk) begin
@@ -468,6 +495,11 @@ module gather_buf #(
                                      (free_one == (free >= COUNT_BITS'(1))) && (free_two == (free >= COUNT_BITS'(2))));
   need_flags_match: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
                                      (need_none == (need == 2'd0)) && (need_two == (need == 2'd2)));
+  for (genvar k = 0; k < DEPTH; k++) begin : g_full_check
+    full_is_mask: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
+                                   used_kept[k] |-> (full_next[k] == (&mask_next[k])));
+  end
+
   written_slot_open: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
                                       (write ? (write_first_slot & slot_closed) : '0) == '0);
 
