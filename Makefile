@@ -19,10 +19,10 @@ corner_libs = $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nld
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 export LIBS_SLOW := $(call corner_libs,SS)
 export LIBS_FAST := $(call corner_libs,FF)
-export MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+export MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeregfile_128x64.lib
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # Cells: weak ones crowd the pins. Every register becomes a scan flop after the floorplan, so
 # flip-flops without a scan twin (DFFHQx4, DFFLQx4), with asynchronous pins or latches are barred,
@@ -271,6 +271,7 @@ include scripts/power.mk
 include tests/sweep/sweep.mk
 include tests/bench/bench.mk
 include tests/trace/trace.mk
+include tests/models/models.mk
 # Release 3.1's layout, judged against the limits of both grades. SIGNOFF_FLAGS=--record writes each run's
 # figures to runs/signoff.csv. Release 3.0 is rebuilt first, since the pin comparison and its fault read its abstract.
 signoff: handoff final-report

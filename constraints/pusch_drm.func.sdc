@@ -9,7 +9,7 @@ set_timing_derate -late -cell_delay [expr {1.05 * $aging}]
 set_timing_derate -late -net_delay 1.05
 
 # The bank and FIFO macros have a typical view only, so they get twice the cells' margin.
-set macros [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set macros [get_lib_cells {*/fakeram7_256x256 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay [expr {1.10 * $aging}] $macros
 

@@ -27,6 +27,7 @@ array set balance_samples {}
 array set balance_clock {}
 array set balance_lead {}
 set tap_places {}
+set tap_reach {}
 
 # A buffer placed at x y (um) on the input net, driving a new clock net named after it.
 # An instance and a net never share a name, which a Verilog netlist does not allow.
@@ -173,62 +174,91 @@ proc add_tap {name x y input sinks} {
     }
     set ::balance_clock($name) [regsub {_tap_[0-9_]+$} $name {}]
     set ::balance_lead($name) 0.0
-    puts [format "tap %-24s at (%6.1f, %6.1f) %4d registers" $name $x $y [weight $sinks]]
+    set reach 0.0
+    foreach sink $sinks { set reach [expr {max($reach, abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y))}] }
+    dict set ::tap_reach $name $reach
+    puts [format "tap %-24s at (%6.1f, %6.1f) %4d registers, farthest %5.1f um (x plus y)" $name $x $y [weight $sinks] $reach]
 }
 
-# Floorplan: the slice channels between each slice's two banks, and two columns in the
-# gather region between the FIFO macros and the bank row
+# Floorplan: a branch column in each slice channel and two in the west region between the
+# FIFO macros and the bank row. The channels lie about 99 um apart, so the strip under the
+# banks gets columns of its own, which end at the banks' south edge: one halves each span of
+# more than 50 um between columns, and one halves the span from the last column to the core's
+# east edge. No register under the bank row then lies more than about 25 um across from
+# its column.
+set bank_master fakeram7_256x256
 set banks {}
 set fifo_east 0
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    switch [[$inst getMaster] getName] {
-        fakeram_256x128 { lappend banks [list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]]] }
-        fakeregfile_128x64 { set fifo_east [expr {max($fifo_east, [um [$box xMax]])}] }
+    set master [[$inst getMaster] getName]
+    if {$master eq $bank_master} {
+        lappend banks [list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]]]
+    } elseif {$master eq "fakeregfile_128x64"} {
+        set fifo_east [expr {max($fifo_east, [um [$box xMax]])}]
     }
 }
+if {[llength $banks] != 4} { error "expected four $bank_master banks, found [llength $banks]" }
 set banks [lsort -real -index 0 $banks]
 set row_west [lindex $banks 0 0]
-set columns [list [expr {$fifo_east + 0.25 * ($row_west - $fifo_east)}] [expr {$fifo_east + 0.75 * ($row_west - $fifo_east)}]]
-foreach {set0 set1} $banks { lappend columns [expr {([lindex $set0 1] + [lindex $set1 0]) / 2}] }
+set strip_north [lindex $banks 0 2]
+set core_east [um [$core xMax]]
+set tall [list [expr {$fifo_east + 0.25 * ($row_west - $fifo_east)}] [expr {$fifo_east + 0.75 * ($row_west - $fifo_east)}]]
+foreach {set0 set1} $banks { lappend tall [expr {([lindex $set0 1] + [lindex $set1 0]) / 2}] }
+set strip_span 50.0
+set columns {}
+foreach x $tall next [lrange $tall 1 end] {
+    lappend columns [list $x 1]
+    if {$next ne "" && $next - $x > $strip_span} { lappend columns [list [expr {($x + $next) / 2}] 0] }
+}
+lappend columns [list [expr {([lindex $tall end] + $core_east) / 2}] 0]
+puts "branch columns: [join [lmap column $columns { format {%.1f%s} [lindex $column 0] [expr {[lindex $column 1] ? {} : { (strip)}}] }] {, }] um"
 
-# core_clk: each sink goes to the nearest branch column
+# core_clk: each sink goes to the nearest branch column that reaches its height
 set port [$block findBTerm core_clk]
 set port_net [$port getNet]
 lassign [take_sinks $port_net] sinks macro_pins
 foreach sink $sinks {
-    set x [lindex $sink 1]
-    set nearest 0
-    for {set column 1} {$column < [llength $columns]} {incr column} {
-        if {abs($x - [lindex $columns $column]) < abs($x - [lindex $columns $nearest])} { set nearest $column }
+    lassign $sink iterm x y
+    set nearest ""
+    for {set column 0} {$column < [llength $columns]} {incr column} {
+        lassign [lindex $columns $column] column_x tall_column
+        if {$y >= $strip_north && !$tall_column} continue
+        if {$nearest eq "" || abs($x - $column_x) < abs($x - [lindex $columns $nearest 0])} { set nearest $column }
     }
     lappend branch_sinks($nearest) $sink
 }
 
 # Trunk on M6 from the pin at the southwest corner along the middle of the south strip to
 # the split, midway between the outer branches, so that both halves are of one length
-set strip_north [lindex $banks 0 2]
 set trunk_y [expr {([um [$core yMin]] + $strip_north) / 2}]
-set split_x [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
+set split_x [expr {([lindex $columns 0 0] + [lindex $columns end 0]) / 2}]
 lassign [port_xy $port] pin_x pin_y
 set net [add_buffer core_clk_entry $trunk_cell [expr {$pin_x + 2}] [expr {[um [$core yMin]] + 1}] $port_net]
 set net [add_buffer core_clk_trunk $trunk_cell [expr {($pin_x + $split_x) / 2}] $trunk_y $net]
 set split [add_buffer core_clk_split $trunk_cell $split_x $trunk_y $net]
 
-# West and east halves, each driven from the middle of its three branches
-set halves [list west [lrange $columns 0 2] east [lrange $columns 3 end]]
+# West and east halves, the columns on each side of the split, each driven from the middle
+# of its columns
+set halves {west {} east {}}
 set branch 0
-foreach {side branches} $halves {
-    set middle [expr {([lindex $branches 0] + [lindex $branches end]) / 2}]
+foreach column $columns {
+    dict lappend halves [expr {[lindex $column 0] < $split_x ? "west" : "east"}] [list $branch {*}$column]
+    incr branch
+}
+dict for {side branches} $halves {
+    set middle [expr {([lindex $branches 0 1] + [lindex $branches end 1]) / 2}]
     set half [add_buffer core_clk_$side $trunk_cell $middle $trunk_y $split]
 
     # M7 branches, each with taps along it at the weighted middle of its share of sinks.
     # A branch at least width runs too long for the slew limit, so the part above the
     # bank row's south edge gets a repeater of its own there. The part below gets one
     # at the feed, so that taps on both parts sit behind the same number of buffers.
-    foreach x $branches {
+    foreach item $branches {
+        lassign $item branch x tall_column
+        if {![info exists branch_sinks($branch)]} continue
         set feed [add_buffer core_clk_branch_$branch $trunk_cell $x $trunk_y $half]
-        set north [add_buffer core_clk_branch_${branch}_north $trunk_cell $x $strip_north $feed]
+        if {$tall_column} { set north [add_buffer core_clk_branch_${branch}_north $trunk_cell $x $strip_north $feed] }
         set south [add_buffer core_clk_branch_${branch}_south $trunk_cell $x $trunk_y $feed]
         set count [expr {int(ceil([weight $branch_sinks($branch)] / double($tap_load)))}]
         set tap 0
@@ -237,7 +267,6 @@ foreach {side branches} $halves {
             add_tap core_clk_tap_${branch}_$tap $x $y [expr {$y < $strip_north ? $south : $north}] $group
             incr tap
         }
-        incr branch
     }
 }
 
@@ -257,6 +286,12 @@ foreach column [split_sinks $sinks [expr {int(ceil(sqrt($count)))}] 1] {
         add_tap fab_clk_tap_$tap [mean_of $group 1] [mean_of $group 2] $net $group
         incr tap
     }
+}
+
+foreach clock {core_clk fab_clk} {
+    set farthest [tcl::mathfunc::max {*}[dict values [dict filter $tap_reach key ${clock}_tap_*]]]
+    puts [format "%s: %d taps of at most %d registers, the farthest register %.1f um from its tap" $clock \
+        [dict size [dict filter $tap_reach key ${clock}_tap_*]] $tap_load $farthest]
 }
 
 # Legal places for the new cells, then the leaf level: the tree builder takes the tap

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 load_stage 4_1_clock
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -29,7 +29,7 @@ if {[llength $found]} {
 
     remove_fillers
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $slew_margin
     repair_timing -setup
     repair_timing -hold -hold_margin 5
 

@@ -28,6 +28,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >
 set limits [open $reports/limits.txt]
 figure limit_violations [regexp -all {VIOLATED} [read $limits]]
 close $limits
+lassign [worst_data_slew] slew pin
+figure data_slew_worst_ps [format %.1f $slew]
+figure data_slew_worst_pin $pin
 
 # Clock trees at the slow corner: latency of the rising edge at every register and macro
 # clock pin, early and late (clock gates are not registers)

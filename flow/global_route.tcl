@@ -21,5 +21,6 @@ foreach corner $corners {
 }
 report_checks -path_delay max -group_path_count 10 -digits 1 > $reports/global_route_setup.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/global_route_limits.txt
+puts [format "global route: worst data slew %.1f ps at %s (repair target %.0f ps)" {*}[worst_data_slew] $data_slew_target]
 
 save_stage 5_1_global_route

@@ -7,8 +7,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
-# Keep-outs: the gaps between slices and the strip west of the FIFO macros
-foreach gap [list $slice_gap_0 $slice_gap_1 $slice_gap_2] { create_blockage -region $gap }
+# Keep-outs: the gap between slices and the strip west of the FIFO macros
+foreach gap $slice_gaps { create_blockage -region $gap }
 create_blockage -region $fifo_strip
 
 save_stage 2_2_macros

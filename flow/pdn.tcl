@@ -55,8 +55,8 @@ define_pdn_grid -name fifo_band -voltage_domains CORE
 add_pdn_stripe -grid fifo_band -layer M8 -width 1.6 -spacing 2.0 -pitch 20.0 -offset $band_offset -number_of_straps $band_count
 add_pdn_connect -grid fifo_band -layers {M8 M9} -cut_pitch 0.114
 
-# Banks: the M5 straps of the core grid cross their M4 supply pins
-define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x128 -halo 1.0
+# Banks: the M5 straps of the core grid cross their M4 supply rails, six pairs a bank
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram7_256x256 -halo 1.0
 add_pdn_connect -grid banks -layers {M4 M5}
 
 # FIFO macros: only 8.36 um wide, so the core grid crosses each with a single pair of M5

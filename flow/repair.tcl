@@ -126,7 +126,7 @@ set_dont_touch $tree
 
 # Electrical and setup repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 
 save_stage 3_4_repair

@@ -20,6 +20,12 @@ if {[llength $corners] > 1} {
     foreach lib [corner_libs $corners] { read_liberty $lib }
 }
 
+# Repair keeps a tenth of every slew limit in hand, so that data pins end at or below 72 ps
+# against the 80 ps limit. Release 3.1 repaired to the limit itself and left a pin at 78.4 ps,
+# where a little more load on a routed net would break it.
+set slew_margin 10
+set data_slew_target [expr {80.0 * (100 - $slew_margin) / 100}]
+
 proc load_stage {stage} {
     read_db $::build/$stage.odb
     read_constraints
@@ -51,4 +57,37 @@ proc read_constraints {} {
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
     set_routing_layers -signal M2-M7 -clock M6-M7
     set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# The data pin with the worst slew over the loaded corners, as {slew pin}. The clock networks,
+# from the clock ports through buffers, inverters and gates, have their own limit and are
+# left out.
+proc worst_data_slew {} {
+    set block [ord::get_db_block]
+    set clock_nets {}
+    set frontier [lmap port {core_clk fab_clk} { [$block findBTerm $port] getNet }]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            if {[dict exists $clock_nets [$net getName]]} continue
+            dict set clock_nets [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set frontier $next
+    }
+    set worst {0.0 none}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $clock_nets [$net getName]]} continue
+        foreach iterm [$net getITerms] {
+            set name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set slew [get_property [get_pins $name] slew_max]
+            if {[string is double -strict $slew] && $slew > [lindex $worst 0]} { set worst [list $slew $name] }
+        }
+    }
+    return $worst
 }

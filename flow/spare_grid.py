@@ -8,7 +8,8 @@ import sys
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 REACH = 25.0
-BANK = "fakeram_256x128"
+HALO = 1.0
+BANK = "fakeram7_256x256"
 FIFO = "fakeregfile_128x64"
 
 # One group, as two rows of cells that start at the same site. The lower row holds the
@@ -71,7 +72,8 @@ def targets(plan, sizes, core):
     fifos = [(x, y) for master, x, y in plan.macros if master == FIFO]
     strip_north = min(y for _, y in banks)
     row_west = banks[0][0]
-    drain_west = banks[-2][0]
+    channels = [(set0[0] + bank_width, set1[0]) for set0, set1 in zip(banks[0::2], banks[1::2])]
+    drain_west = sum(channels[-1]) / 2
     fifo_east = max(x for x, _ in fifos) + sizes[FIFO][0]
     fifo_north = max(y for _, y in fifos) + sizes[FIFO][1]
     found = []
@@ -100,15 +102,21 @@ def targets(plan, sizes, core):
     found += [(x, middle_low, "core_clk") for x in spread(row_west, drain_west, 5)]
     found += [(x, middle_high, "core_clk") for x in spread(row_west, drain_west, 7)]
 
-    # South strip's east end: the drain's collection and output stage
+    # South strip's east end, from the middle of the last channel: the drain's collection and
+    # output stage
     for x in spread(drain_west, x1, 2):
         for y in spread(y0, strip_north, 3):
             found.append((x, y, "core_clk"))
 
-    # Slice channels: the read-add-write pipelines
-    for set0, set1 in zip(banks[0::2], banks[1::2]):
-        for y in spread(strip_north, y1, 2):
-            found.append(((set0[0] + bank_width + set1[0]) / 2, y, "core_clk"))
+    # Slice channels: the read-add-write pipelines. A group in the middle of a channel reaches
+    # its rows up to half a channel across, which leaves a reach along the channel of
+    # sqrt(REACH^2 - half^2) each way; the count covers the channel's height with that.
+    for west, east in channels:
+        half = (east - west) / 2 - HALO
+        along = math.sqrt(REACH ** 2 - half ** 2)
+        count = math.ceil((y1 - strip_north) / (2 * along))
+        for y in spread(strip_north, y1, count):
+            found.append(((west + east) / 2, y, "core_clk"))
     return found
 
 

@@ -52,7 +52,7 @@ foreach inst $macros {
         }
     }
 }
-if {[llength $macros] != 10} { lappend failures "[llength $macros] macros, the plan has 10" }
+if {[llength $macros] != 6} { lappend failures "[llength $macros] macros, the plan has 6" }
 if {[catch {check_placement -verbose} message]} { lappend failures "placement: $message" }
 
 # Supplies: every supply pin on its net, every net's shapes joined

@@ -18,7 +18,8 @@ UTILIZATION_TOLERANCE = 1.0
 ASPECT = 2.0                  # core width over height
 DIE_AREA = 35000.0            # most die area, um2
 ASPECT_TOLERANCE = 0.05
-CHANNEL = 14.0                # least width between a slice's two banks, um
+CHANNEL = 28.0                # least width between a slice's two banks, um
+SLICES = 2                    # bank slices, each a bank of set 0 and one of set 1
 SLICE_GAP = 2.0               # between the backs of neighbouring slices, um
 FIFO_X = 10.0                 # FIFO macros' west edge from the core's, um
 FIFO_X_TOLERANCE = 2.0
@@ -26,7 +27,7 @@ CORNER = 10.0                 # core clock and reset pins within this of the sou
 BESIDE = 5.0                  # fabric clock and reset pins within this of the AHB pins, um
 CHAINS = {"core_clk": range(0, 14), "fab_clk": range(14, 16)}
 TOP_SIGNAL_LAYER = 7
-BANK = "fakeram_256x128"
+BANK = "fakeram7_256x256"
 FIFO = "fakeregfile_128x64"
 SPARE_REACH = 25.0            # from any placed logic cell to the middle of the nearest spare group, um
 REGION_BUDGET = 70.0          # highest placed density of a region, percent of its rows
@@ -165,7 +166,7 @@ class Plan:
                 banks[int(found.group(1)), int(found.group(2))] = name
             elif master == FIFO:
                 fifos.append(name)
-        if sorted(banks) != [(k, s) for k in range(4) for s in range(2)]:
+        if sorted(banks) != [(k, s) for k in range(SLICES) for s in range(2)]:
             self.fail(f"banks found: {sorted(banks.values())}")
             return
         x0, y0, x1, y1 = self.core
@@ -177,16 +178,17 @@ class Plan:
                 self.fail(f"{name} is {orient}, set {s} faces its channel as {'FN' if s == 0 else 'N'}")
             if abs(self.box(name)[3] - y1) > 0.05:
                 self.fail(f"{name} is not at the north edge of the core")
-        if abs(self.box(banks[3, 1])[2] - x1) > 0.05:
-            self.fail(f"{banks[3, 1]} is not flush with the east edge of the core")
-        for k in range(4):
+        last = SLICES - 1
+        if abs(self.box(banks[last, 1])[2] - x1) > 0.05:
+            self.fail(f"{banks[last, 1]} is not flush with the east edge of the core")
+        for k in range(SLICES):
             channel = self.box(banks[k, 1])[0] - self.box(banks[k, 0])[2]
             if channel < CHANNEL:
                 self.fail(f"slice {k} channel is {channel:.2f} um, the plan has at least {CHANNEL}")
             rows = [x for x, y in self.placed.rows if self.box(banks[k, 0])[2] <= x < self.box(banks[k, 1])[0] and y >= self.box(banks[k, 0])[1]]
             if not rows:
                 self.fail(f"slice {k} channel has no rows")
-        for k in range(3):
+        for k in range(SLICES - 1):
             left, right = self.box(banks[k, 1])[2], self.box(banks[k + 1, 0])[0]
             if abs(right - left - SLICE_GAP) > 0.05:
                 self.fail(f"slices {k} and {k + 1} are {right - left:.2f} um apart, the plan has {SLICE_GAP}")

@@ -21,7 +21,7 @@ POWER_SPEF ?= $(wildcard $(power_stem).typical.spef)
 # The kit's models exist in RVT only, so the simulation runs on a copy of the netlist with RVT names
 POWER_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
     $(PLATFORM_DIR)/verilog/stdcell/empty.v
-POWER_MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
+POWER_MACRO_MODELS := tests/models/fakeram7_256x256.sv tb/models/fakeregfile_128x64.sv
 POWER_BENCH := pusch_drm_tb
 POWER_SCOPE := $(POWER_BENCH).dut
 

@@ -5,21 +5,21 @@ import re
 import sys
 from collections import defaultdict
 
-BANK = "fakeram_256x128"
+BANK = "fakeram7_256x256"
 FIFO = "fakeregfile_128x64"
 
-# Units by register name, and the region that the floorplan gives each (specification, section Release 3.0)
+# Units by register name, and the regions that the floorplan gives each (specification, section Release 4.0)
 UNITS = [
     (r"u_llr_in_fifo\.", "input FIFO", ["west"]),
     (r"u_row_router\.", "row router", ["west"]),
     (r"u_stream_setup\.", "stream setup", ["west", "strip_west"]),
-    (r"g_stream\[\d\]\.u_agen\.", "address generators", ["strip_west"]),
+    (r"g_stream\[\d\]\.u_agen\.", "address generators", ["west", "strip_west"]),
     (r"u_cb_ctrl\.", "codeblock control", ["west", "strip_west"]),
     (r"u_desc_queue\.", "descriptor queue", ["west", "strip_west"]),
     (r"u_ahb_regs\.", "AHB-Lite registers", ["west", "strip_west"]),
     (r"u_event_sync\.", "event synchronizers", ["west", "strip_west"]),
     (r"u_bank_arbiter\.", "bank arbiter", ["strip_west", "strip_middle"]),
-    (r"g_stream\[\d\]\.u_gather\.", "gather buffers", ["strip_west", "strip_middle", "strip_east"]),
+    (r"g_stream\[\d\]\.u_gather\.", "gather buffers", ["strip_west", "strip_middle", "strip_east", "channels"]),
     (r"u_word_xbar\.", "crossbar", ["strip_middle", "channels"]),
     (r"u_drain\.", "drain", ["strip_east", "channels"]),
     (r"u_slice\d\.", "slice pipelines", ["channels"]),
@@ -78,22 +78,27 @@ class Layout:
 
 
 def regions_of(layout):
-    """Region boxes from the macros: west of the bank row, the strip under it in three parts, the channels."""
+    """Region boxes from the macros: west of the bank row, the strip under it in three parts, the channels.
+
+    The strip is cut at the middle of the first and of the last slice channel, so that its west part lies
+    under the west half of slice 0, its east part under the east half of the last slice, and the middle
+    part between them."""
     banks = sorted((box for box in layout.macros if box[0] == BANK), key=lambda b: b[1])
-    if len(banks) != 8:
-        sys.exit(f"expected 8 banks, found {len(banks)}")
+    if len(banks) != 4:
+        sys.exit(f"expected 4 banks, found {len(banks)}")
     x0 = min(x for x, _, _ in layout.rows)
     y0 = min(y for _, y, _ in layout.rows)
     x1 = max(x + length for x, _, length in layout.rows)
     y1 = max(y for _, y, _ in layout.rows) + 0.27
     row_west, strip_north = banks[0][1], min(b[2] for b in banks)
-    slice_west = [banks[2 * k][1] for k in range(4)]
+    channels = [(banks[2 * k][3], banks[2 * k + 1][1]) for k in range(len(banks) // 2)]
+    middles = [(west + east) / 2 for west, east in channels]
     boxes = {
         "west": [(x0, y0, row_west, y1)],
-        "strip_west": [(row_west, y0, slice_west[1], strip_north)],
-        "strip_middle": [(slice_west[1], y0, slice_west[3], strip_north)],
-        "strip_east": [(slice_west[3], y0, x1, strip_north)],
-        "channels": [(banks[2 * k][3], strip_north, banks[2 * k + 1][1], y1) for k in range(4)],
+        "strip_west": [(row_west, y0, middles[0], strip_north)],
+        "strip_middle": [(middles[0], y0, middles[-1], strip_north)],
+        "strip_east": [(middles[-1], y0, x1, strip_north)],
+        "channels": [(west, strip_north, east, y1) for west, east in channels],
     }
     return boxes
 

@@ -64,7 +64,7 @@ vt-report:
 	@python3 scripts/vt_report.py $(LAYOUT) --lef $(CELL_LEFS) $(MACRO_LEFS) -o $(REPORTS)/vt.txt
 
 # Scan shift through every chain of the netlist
-MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
+MACRO_MODELS := tests/models/fakeram7_256x256.sv tb/models/fakeregfile_128x64.sv
 scan-sim:
 	@test -f "$(NETLIST)" || (echo "scan shift: no netlist to read"; exit 1)
 	@python3 scripts/scan_sim.py $(NETLIST) --stitch-log $(STITCH_LOG) --kit-models $(PLATFORM_DIR)/verilog/stdcell \

@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Deliberate test bug: the drain's registers placed in the west region, 150 um west of where they are."""
+"""Deliberate test bug: the drain's registers moved into the west region, between the FIFO macros and the bank row."""
 import os
 import re
 
-LAYOUT = "build/flow/3_5_detail.def"
-SHIFT_UM = 150
+LAYOUT = f"{os.environ.get('BUILD', 'build/flow')}/3_5_detail.def"
+
+# The bank row's span and the room in the west region that it is squeezed onto, um
+ROW = (63.72, 259.20)
+WEST = (25.0, 58.0)
 
 with open(LAYOUT) as source:
     text = source.read()
@@ -12,7 +15,9 @@ unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 
 
 def moved(found):
-    return f"{found.group(1)}{max(0, int(found.group(2)) - SHIFT_UM * unit)} {found.group(3)}"
+    x = int(found.group(2)) / unit
+    share = min(1.0, max(0.0, (x - ROW[0]) / (ROW[1] - ROW[0])))
+    return f"{found.group(1)}{round((WEST[0] + share * (WEST[1] - WEST[0])) * unit)} {found.group(3)}"
 
 
 placed = re.compile(r"(- u_drain\.\S+ SDF\S+ \+ PLACED \( )(\d+) (\d+ \) \S+ ;)")
@@ -24,4 +29,4 @@ if not count:
 with open(LAYOUT + ".new", "w") as damaged:
     damaged.write(text)
 os.replace(LAYOUT + ".new", LAYOUT)
-print(f"{LAYOUT}: {count} registers of the drain moved {SHIFT_UM} um west")
+print(f"{LAYOUT}: {count} registers of the drain moved into the west region")

@@ -3,7 +3,7 @@
 import os
 import re
 
-LAYOUT = "build/flow/3_5_detail.def"
+LAYOUT = f"{os.environ.get('BUILD', 'build/flow')}/3_5_detail.def"
 GROUP = "spare_g07"
 SHIFT_UM = 10
 

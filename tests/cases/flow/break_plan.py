@@ -7,8 +7,8 @@ source, target = sys.argv[1:]
 with open(source) as placed:
     text = placed.read()
 
-# Set 0's bank of slice 2 turned to face west
-text, turned = re.subn(r"(- u_slice2\.u_bank0\.u_macro fakeram_256x128 \+ FIXED \( \S+ \S+ \)) FN", r"\1 N", text)
+# Set 0's bank of slice 1 turned to face west
+text, turned = re.subn(r"(- u_slice1\.u_bank0\.u_macro fakeram7_256x256 \+ FIXED \( \S+ \S+ \)) FN", r"\1 N", text)
 
 # llr_out_data[5] moved to the north edge
 height = re.search(r"DIEAREA \( 0 0 \) \( \S+ (\S+) \)", text).group(1)
