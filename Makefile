@@ -4,10 +4,13 @@ BUILD := build/flow
 THREADS := 8
 export BUILD THREADS
 
-# Units that release 3.1 changed, each with its clock ports, for the proof against release 3.0's sources
-RELEASE30_UNITS := llr_in_fifo:clk desc_queue:fab_clk,core_clk event_sync:core_clk,fab_clk stream_setup:clk cb_ctrl:clk
+# Units that release 4.0 keeps, each with its clock ports and any new input tied to the one that carries its value,
+# for the proof against release 3.1's sources
+RELEASE31_UNITS := llr_in_fifo:clk row_router:clk stream_setup:clk desc_queue:fab_clk,core_clk \
+    ahb_regs:fab_clk:fab_rst_pins=fab_rst event_sync:core_clk,fab_clk sync_2ff:clk clock_gate:clk sram_2p_128x64:clk
 
 include tools/tools.mk
+include tools/equiv31.mk
 
 
 # Kit
@@ -53,7 +56,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place cts global_route route final final-report gds lef lib netlist spef sdc handoff signoff final-picture report picture global-route-picture units-picture region-report checks equiv early-def outline spare-grid release22-rebuild release30-rebuild pin-compare clean FORCE
+.PHONY: all synth floorplan place cts global_route route final final-report gds lef lib netlist spef sdc handoff signoff final-picture report picture global-route-picture units-picture region-report checks equiv early-def outline spare-grid clean FORCE
 all: place
 
 # Synthesis
@@ -159,53 +162,7 @@ spef: $(FINAL).slow.spef $(FINAL).fast.spef
 sdc: $(FINAL).func.sdc $(FINAL).func_1100mhz.sdc $(FINAL).shift.sdc
 handoff: $(HANDOFF)
 
-# Release 2.2, rebuilt from its release commit in a folder of its own by that commit's rules: release 2.1's flow to
-# its final database, then ECO 2 on it and the ECO's abstract. Both final DEFs must be the released ones (runs
-# release-2.1 and release-2.2). No sign-off runs there.
-RELEASE22_COMMIT := fd85ba4
-RELEASE22 := build/release22
-RELEASE21_DEF_SHA256 := dd45b34ebec7e9520be91df9f93c5f9dfba08667b9ef33d38c02c9246a0d6bd3
-RELEASE22_DEF_SHA256 := aa408c9f90664958f7c3dd74c48a2ee6a1ba728d2b351565cb88ba170e546035
-RELEASE22_LEF := $(RELEASE22)/build/eco2/flow/final/$(DESIGN).lef
-release22_make = cd $(RELEASE22) && env -u MAKEFLAGS -u MFLAGS -u BUILD $(MAKE) THREADS=$(THREADS)
-define release22_hash
-@sha256sum $(RELEASE22)/$(1)
-@test "$$(sha256sum < $(RELEASE22)/$(1) | cut -d' ' -f1)" = "$(2)" \
-    || { echo "release22-rebuild: $(1) is not the released one ($(2))"; exit 1; }
-endef
-release22-rebuild:
-	rm -rf $(RELEASE22) && mkdir -p $(RELEASE22)
-	git archive $(RELEASE22_COMMIT) | tar -x -C $(RELEASE22)
-	$(release22_make) final > final.log 2>&1 || (tail -20 final.log; exit 1)
-	$(call release22_hash,build/flow/final/$(DESIGN).def,$(RELEASE21_DEF_SHA256))
-	$(release22_make) eco2 > eco2.log 2>&1 || (tail -20 eco2.log; exit 1)
-	$(call release22_hash,build/eco2/flow/final/$(DESIGN).def,$(RELEASE22_DEF_SHA256))
-	$(release22_make) BUILD=build/eco2/flow ECO_LAYOUT=1 build/eco2/flow/final/$(DESIGN).lef > lef.log 2>&1 \
-	    || (tail -20 lef.log; exit 1)
-
-# Release 3.0, rebuilt from its head commit in a folder of its own by that commit's rules: the flow to the final
-# database and the abstract. The final DEF must be the released one (run release-3.0). No sign-off runs there.
-RELEASE30_COMMIT := 4ba549e
-RELEASE30 := build/release30
-RELEASE30_DEF_SHA256 := dad0e91ccaab67fc17b680b777cf34fbec6fbb6607d8ae2b997b45c8c331798b
-RELEASE30_FINAL := $(RELEASE30)/build/flow/final/$(DESIGN)
-release30_make = cd $(RELEASE30) && env -u MAKEFLAGS -u MFLAGS -u BUILD $(MAKE) THREADS=$(THREADS)
-release30-rebuild:
-	rm -rf $(RELEASE30) && mkdir -p $(RELEASE30)
-	git archive $(RELEASE30_COMMIT) | tar -x -C $(RELEASE30)
-	$(release30_make) final build/flow/final/$(DESIGN).lef > final.log 2>&1 || (tail -20 final.log; exit 1)
-	@sha256sum $(RELEASE30_FINAL).def
-	@sha256sum < $(RELEASE30_FINAL).def | grep -q "^$(RELEASE30_DEF_SHA256) " \
-	    || { echo "release30-rebuild: the final DEF is not the released one ($(RELEASE30_DEF_SHA256))"; exit 1; }
-
-# The abstract's pins against release 3.0's: the same names, sides, layers and order along each side. Both abstracts
-# are read as they stand, so that a damaged copy is never built again.
-PIN_REFERENCE ?= $(RELEASE30_FINAL).lef
-PIN_LEF ?= $(FINAL).lef
-pin-compare:
-	@test -f $(PIN_REFERENCE) || { echo "pin compare: no $(PIN_REFERENCE) (make release30-rebuild)"; exit 1; }
-	@test -f $(PIN_LEF) || { echo "pin compare: no $(PIN_LEF) (make lef)"; exit 1; }
-	@python3 scripts/pin_compare.py $(PIN_REFERENCE) $(PIN_LEF)
+include scripts/releases.mk
 
 floorplan: $(BUILD)/2_7_spares.odb
 place: $(BUILD)/3_5_detail.odb
@@ -270,17 +227,17 @@ equiv: $(BUILD)/equiv/equivalent
 include scripts/power.mk
 include tests/sweep/sweep.mk
 include tests/bench/bench.mk
-include tests/trace/trace.mk
+include tests/transfer/transfer.mk
 include tests/models/models.mk
-# Release 3.1's layout, judged against the limits of both grades. SIGNOFF_FLAGS=--record writes each run's
-# figures to runs/signoff.csv. Release 3.0 is rebuilt first, since the pin comparison and its fault read its abstract.
+# Release 4.0's layout, judged against the limits of both grades. SIGNOFF_FLAGS=--record writes each run's
+# figures to runs/signoff.csv. Release 3.1 is rebuilt first, since the pin comparison and its fault read its abstract.
 signoff: handoff final-report
 	@status=0; \
-	$(MAKE) --no-print-directory release30-rebuild || status=1; \
-	for config in $(DESIGN)_lowpower_1200mhz $(DESIGN)_lowpower; do \
+	$(MAKE) --no-print-directory release31-rebuild || status=1; \
+	for config in $(DESIGN)_wide_1200mhz $(DESIGN)_wide; do \
 	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for target in grade-bench grade-bench-delay reports region-report power-report trace-compare pin-compare; do \
+	for target in grade-bench grade-bench-delay reports region-report power-report transfer-compare pin-compare; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -14,27 +14,28 @@ $(1) \
 echo "$$passed $$failed" > $(CI_OUT)/$@.result
 endef
 
-# Functional checks of the sources, and the gated units and ports against release 3.0
+# Functional checks of the sources, the bank macro's model, and the kept units against release 3.1
 ci-function:
 	$(call ci_group,\
 	step model python3 -m model.selftest; \
-	step function signoff run signoff/$(DESIGN)_lowpower_1200mhz.toml -j $(CI_JOBS) --only $(CI_ONLY) \
+	step function signoff run signoff/$(DESIGN)_wide_1200mhz.toml -j $(CI_JOBS) --only $(CI_ONLY) \
 	    --out $(CI_OUT)/function; \
 	step grade-bench $(MAKE) --no-print-directory grade-bench; \
 	step grade-bench-delay $(MAKE) --no-print-directory grade-bench-delay; \
-	step function-1100mhz signoff run signoff/$(DESIGN)_lowpower.toml -j $(CI_JOBS) --only lock$(,)design$(,)bench \
+	step function-1100mhz signoff run signoff/$(DESIGN)_wide.toml -j $(CI_JOBS) --only lock$(,)design$(,)bench \
 	    --out $(CI_OUT)/function-1100mhz; \
-	step release30-equivalence $(MAKE) --no-print-directory release30-equiv;)
+	step macro-model $(MAKE) --no-print-directory macro-model-check; \
+	step release31-equivalence $(MAKE) --no-print-directory release31-equiv;)
 
-# The flow to detailed placement with its checks, equivalence and the early sign-off run, and the port traces against
-# release 3.0, which balance the two groups' times
+# The flow to detailed placement with its checks, equivalence and the early sign-off run, and the decoder output's
+# transfers against release 3.1, which balance the two groups' times
 ci-layout:
 	$(call ci_group,\
-	step trace-compare $(MAKE) --no-print-directory trace-compare; \
+	step transfer-compare $(MAKE) --no-print-directory transfer-compare; \
 	step placement $(MAKE) --no-print-directory checks; \
 	step equivalence $(MAKE) --no-print-directory equiv; \
 	step early sh -c '$(MAKE) --no-print-directory early-def && \
-	    signoff run signoff/$(DESIGN)_lowpower_1200mhz.toml -j $(CI_JOBS) --early $(BUILD)/placed.def --out $(CI_OUT)/early';)
+	    signoff run signoff/$(DESIGN)_wide_1200mhz.toml -j $(CI_JOBS) --early $(BUILD)/placed.def --out $(CI_OUT)/early';)
 
 # The two groups share no build folder, so they run side by side
 , := ,

@@ -2019,21 +2019,34 @@ needs two slots in one cycle, as one that started in lane 15 did.
 
 The add stage of a slice adds 32 lanes with saturation. Its forward multiplexer (the sum in flight against the read
 data) and its write multiplexer (a direct write against a sum) each have one select that drives 256 bits. Both
-selects come from flip-flops, and synthesis buffers them as trees. This stage was the critical stage of the core in
+selects come from flip-flops, and synthesis and repair buffer them as trees. A tree of 256 loads has one buffer level
+more than release 3.1's tree of 128, about 15 ps at SS. This stage was the critical stage of the core in
 release 1.0, and at 833 ps under aged SS with scan flip-flops, clock gates, OCV and uncertainty it is the first path
 to read in each run.
 
 Gather buffers
 --------------
 
-GATHER_DEPTH counts slots of 32 LLRs. Depth 1 deadlocks for the reason given in section Gather buffers. A beat whose
-two LLRs straddle a bank word boundary needs two slots, and a stream with one slot can never free it for the second.
-Depth 2 is used, which holds 64 LLRs a stream against release 3.1's 48 (three slots of 16). The requirements give the
-gather depth as one to three 16-LLR words, so release 4.0 leaves that range on purpose as well.
+GATHER_DEPTH counts slots of 32 LLRs. A word closes in the beat that writes the stream's last LLR into it, which the
+address generator knows in advance (the word's lane 31, or the position before a wrap or a filler skip), so the word
+that is open when a beat is taken always receives the beat's first LLR. A beat therefore needs at most two new slots,
+one when its first LLR opens a word and one when its second LLR opens the next. That holds even where a word receives
+a single position between two breaks, as position 130 of the Ncb' = 129 case below does. Depth 1 deadlocks for the
+reason given in section Gather buffers. A beat whose two LLRs straddle a bank word boundary needs two slots, and a
+stream with one slot can never free it for the second. Depth 2 is used, which holds 64 LLRs a stream against release
+3.1's 48 (three slots of 16). The requirements give the gather depth as one to three 16-LLR words, so release 4.0
+leaves that range on purpose as well.
+
+The unit-count synthesis (``make count-units``) of the first RTL of release 4.0 (commit 7414ca3) gives 52,712 cells
+at depth 2, the six macros included, against 49,127 for release 2.0's RTL at depth 2 and 53,870 at depth 3 (section
+Cell count). The eight gather buffers take 2,818 cells each, the two slices 3,265 and 3,231 (each with its two
+macros), the crossbar 3,505 and the drain 3,080. This lies 5% above the planned 50,000 instances, and the flow's
+synthesis of the RTL of trial fp40 gives 52,805 cells of 19,490.8 um2 with the macros.
 
 A slot opens with an empty lane mask, and only lanes inside the mask reach a bank, since the crossbar clears every lane
 outside it. A slot's data therefore needs no clearing when it opens. Each slot's 256 data bits are clocked in four
-groups of eight lanes, a group only when a beat writes into it. A stream fills its word from low lanes to high, two
+groups of eight lanes, a group only when a beat writes into it. Inside a clocked group every lane still keeps its value
+through a hold multiplexer unless the beat writes that lane, so the gate saves clock power and nothing else. A stream fills its word from low lanes to high, two
 lanes a cycle, so a group is clocked for four cycles while the stream passes it and not at all otherwise. The mask
 and the word's address, set and mode are clocked whenever the slot is written, as in release 3.1.
 
@@ -2107,6 +2120,15 @@ channel, the read data registers level with the read pins and the write multiple
 channel's 30.24 um give 630 tracks on M5 and 472 on M7, about 1,100 in all before the power straps, against about
 540 mouth nets and the adders' short vertical runs. The global-route trial reads the channels' congestion map before
 the first full layout.
+
+The crossbar's first stage draws a second cut. Every stream sends 256 data bits, 32 mask bits, the 9-bit word, the set,
+the mode and the valid to it, about 2,400 nets against release 3.1's 1,260, and the gather buffers lie along the
+whole strip. A vertical cut through the 44.5 um strip crosses about 1,240 M2, 930 M4 and 700 M6 tracks, 2,860 in all
+before the rails and the trunk, so the crossbar sits in the middle of the strip where both halves reach it.
+
+Two registers are kept apart on purpose, the copy of the output valid beside ``llr_out_valid`` and the copy of the
+fabric reset for the bus and status pins. Synthesis merges registers with the same inputs, so both copies carry the
+``keep`` attribute in the RTL, and the flow's repair only sizes them.
 
 The regions are those of release 3.1 with the strip split under the new slices (west, strip under slice 0, strip
 under slice 1, and the two channels). Each region and each channel alone is held to the density budget of 70% after
