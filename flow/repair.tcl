@@ -57,7 +57,8 @@ if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0 0] getInst] 
     set loads [loads_of $scan_net]
 }
 
-# Old buffers and inverter pairs on the enable go, their loads come to the enable's net
+# Old buffers and inverter pairs on the enable go, their loads come to the enable's net. Timing-driven placement
+# may also have put clock inverters (CKINVDC) there.
 set old {}
 set sinks {}
 set frontier [list $scan_net 0]
@@ -68,9 +69,9 @@ while {[llength $frontier]} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV)} $master]} {
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
                 lappend old $inst
-                lappend next [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]
+                lappend next [[$inst findITerm Y] getNet] [expr {$inverted ^ [regexp {^(CK)?INV} $master]}]
             } elseif {$inverted} {
                 error "[$inst getName] takes the scan enable inverted"
             } else {
