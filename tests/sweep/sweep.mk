@@ -43,3 +43,14 @@ rep-search: $(SWEEP_DIR)/obj_dir/Vtb tests/sweep/search.py
 bank-load:
 	python3 tests/sweep/bank_load.py --detail
 .PHONY: bank-load
+
+# The slowest codeblocks, each after PRECEDING_COUNT codeblocks drawn from the sweep's lists, since a short buffer's
+# rate depends on the arbiters' state that the codeblock before it leaves
+PRECEDING_COUNT ?= 24
+rep-preceding: $(SWEEP_DIR)/obj_dir/Vtb tests/sweep/preceding.py tests/sweep/slowest.txt
+	@test -d $(SWEEP_DIR)/lists || { echo "rep-preceding: no sweep lists (make rep-sweep)"; exit 1; }
+	rm -rf $(SWEEP_DIR)/preceding
+	python3 tests/sweep/preceding.py --bench $(SWEEP_DIR)/obj_dir/Vtb --pool $(SWEEP_DIR)/lists/short.txt \
+	    $(SWEEP_DIR)/lists/laps.txt --cases tests/sweep/slowest.txt --count $(PRECEDING_COUNT) --jobs $(SWEEP_JOBS) \
+	    --period $(SWEEP_PERIOD) --out $(SWEEP_DIR)/preceding
+.PHONY: rep-preceding
