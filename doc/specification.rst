@@ -2093,13 +2093,58 @@ it) and 6, so bank 1 gets four words a lap from each stream. That is 8 x 4 x 2 =
 cycles (129 positions at two a stream and cycle), and bank 0 gets 48. The banks can carry this rate only without a
 lost cycle. Any cycle in which bank 1 has no word to take, because the streams' next words are not closed yet or wait
 for a slot, is lost for the lap, so the measured rate can lie well below 16. ``tests/sweep/bank_load.py`` derives
-this load for every case of the workload's alignment set on the new map (section Release 4.0 figures gives its
-table), and the workload run measures the rate.
+this load for every case of the workload's alignment set on the new map (``make bank-load``), and the workload run
+measures the rate (section Measured throughput below).
 
 The push floor (Ncb' and Ncb of at least 128) is port function and does not move. ``make rep-sweep`` and ``make
 rep-search`` run again from it on the new RTL, and every accepted codeblock must stay at or above 6 LLRs a cycle. If
 one does not, the bank path changes (for example, the streams' contributions to one bank word are merged before the
 bank), not the floor.
+
+Measured throughput
+-------------------
+
+.. table:: Bank load of a lap and measured rate of the workload's slowest cases under repetition (Qm 8; bound from
+   ``make bank-load``, rate from the workload run)
+
+   ======  ===  ===  ========  ==  ====  ======  =========  ============  ======  =====  ================  ========
+   E       k0   Ncb  filler    Zc  Ncb'  stream  closes a   bank cycles   lap     share  release 3.1's     measured
+                                         offset  lap, bank  a lap, bank   cycles         busiest
+                                                 0 / 1      0 / 1                        (share)
+   ======  ===  ===  ========  ==  ====  ======  =========  ============  ======  =====  ================  ========
+   16,888  251  254  3 + 126   55  128   63      2 / 4      32 / 64       64.0    1.000  64 (1.000)        11.57
+   16,384  39   150  2 + 22    3   128   0       4 / 2      64 / 32       64.0    1.000  48 (0.750)        9.85
+   16,896  39   150  2 + 22    3   128   64      4 / 2      64 / 32       64.0    1.000  48 (0.750)        9.65
+   17,032  72   131  111 + 2   31  129   65      3 / 4      48 / 64       64.5    0.992  48 (0.744)        9.78
+   2,584   72   131  111 + 2   31  129   65      3 / 4      48 / 64       64.5    0.992  48 (0.744)        9.73
+   18,176  39   150  16 + 8    3   142   0       4 / 2      64 / 32       71.0    0.901  64 (0.901)        10.96
+   16,384  0    128  0 + 0     2   128   0       3 / 2      48 / 32       64.0    0.750  48 (0.750)        13.29
+   ======  ===  ===  ========  ==  ====  ======  =========  ============  ======  =====  ================  ========
+
+No case of the workload loads a bank beyond its capacity, so the bound is 16 everywhere, and the losses come from
+bursts and the gather depth. The workload run on the RTL of commit b321a34 gives ``llr_rate_norep`` 16.00,
+``llr_rate_rep_worst`` 9.65 (release 3.1: 7.75), ``llr_rate_norep_stream`` 14.84 and ``llr_rate_rep_stream`` 9.56.
+The locked goals of 16 and 6 are met.
+
+The sweep and the search ran again on the same RTL from the push floor (run sweep-03). ``make rep-sweep`` measured
+7,450 codeblocks from Ncb' = 128, the slowest at 7.13 (Qm 8, E = 17,408, k0 = 0, Zc = 17, Ncb = 191, filler 31 + 61),
+and ``make rep-search`` found 6.29 after 35,491 codeblocks (Qm 8, E = 17,696, k0 = 119, Zc = 15, Ncb = 164, filler
+132 + 28, so Ncb' = 136). Release 3.1's figures were 8.59 and 8.26. The search's case is not in the locked workload,
+whose alignment set predates release 4.0, so the locked figure does not judge it. ``make rep-preceding`` measured it
+and the sweep's slowest after 24 codeblocks each, drawn from the sweep's lists. The search's case gave 6.29 after
+every one of them (4.8% above the goal), the same geometry at 2.5 and 3 laps 8.67 and 8.22, and the sweep's case 7.13
+to 7.14. Every accepted codeblock that was measured stays above 6, so the bank path stays as planned. The margin is a
+third of release 3.1's, and a bank path that merged the streams' words before the banks would be the remedy if a
+later search found less.
+
+Without repetition a beat can still wait for a slot at depth 2. Where a wrap or a filler skip leaves a single
+position in a bank word right after a word that closes at lane 31, the beat that carries it needs two new slots while
+the closed word waits for its grant, and the engine loses one or two cycles. The locked workload's cases have no such
+break (at Zc = 384 the full buffer's wrap falls at lane 31, and the standard's filler ends at lane 0), so
+``llr_rate_norep`` stays 16.00, but a limited buffer with its wrap at lane 0 shows it. A run of 27 such codeblocks
+(Qm 8, Zc = 384, no filler, Ncb one above a multiple of 32, E = Ncb - 1, five values of k0) gave 15.75 to 16.00 on
+release 4.0's RTL, against 16.00 for every one on release 3.1's (run norep-01). The requirements ask for 16 LLRs a
+cycle without repetition, so this is a known shortfall of the depth-2 plan, at most 1.6% on these codeblocks.
 
 Floorplan
 ---------

@@ -54,3 +54,14 @@ rep-preceding: $(SWEEP_DIR)/obj_dir/Vtb tests/sweep/preceding.py tests/sweep/slo
 	    $(SWEEP_DIR)/lists/laps.txt --cases tests/sweep/slowest.txt --count $(PRECEDING_COUNT) --jobs $(SWEEP_JOBS) \
 	    --period $(SWEEP_PERIOD) --out $(SWEEP_DIR)/preceding
 .PHONY: rep-preceding
+
+# Rates without repetition where a wrap leaves a single position in a bank word: a measurement beside the locked
+# figure, with no goal of its own (specification, section Release 4.0)
+norep-wrap: $(SWEEP_DIR)/obj_dir/Vtb tests/sweep/norep_wrap.txt
+	@mkdir -p $(SWEEP_DIR)
+	grep -v '^#' tests/sweep/norep_wrap.txt > $(SWEEP_DIR)/norep_wrap.txt
+	$(SWEEP_DIR)/obj_dir/Vtb +test=sweep +sweep=$(SWEEP_DIR)/norep_wrap.txt +period_ns=$(SWEEP_PERIOD) \
+	    > $(SWEEP_DIR)/norep_wrap.log 2>&1
+	@grep -q "BENCH PASS" $(SWEEP_DIR)/norep_wrap.log || { echo "norep-wrap: no BENCH PASS"; exit 1; }
+	@grep "^SWEEP" $(SWEEP_DIR)/norep_wrap.log | sort -k3 -n | awk '{print} END {print NR " codeblocks"}'
+.PHONY: norep-wrap
