@@ -88,6 +88,62 @@ proc take_sinks {net} {
 
 proc weight {sinks} { tcl::mathop::+ 0 {*}[lmap sink $sinks { lindex $sink 3 }] }
 
+# Sinks as placement items: the registers behind one clock gate become items at their
+# middles, one for each gate_span of their extent, so that columns and taps take them in
+# pieces that one gate copy can reach and the gate needs fewer copies. Each item is
+# {x y weight sinks}.
+set gate_span 30.0
+proc gate_items {sinks} {
+    set items {}
+    array set behind {}
+    foreach sink $sinks {
+        set gate [lindex $sink 4]
+        if {$gate eq ""} {
+            lappend items [list [lindex $sink 1] [lindex $sink 2] [lindex $sink 3] [list $sink]]
+        } else {
+            lappend behind($gate) $sink
+        }
+    }
+    foreach gate [lsort [array names behind]] {
+        foreach group [gate_pieces $behind($gate)] {
+            lappend items [list [mean_of $group 1] [mean_of $group 2] [weight $group] $group]
+        }
+    }
+    return $items
+}
+
+# A gate's registers halved along the longer side until each piece spans at most gate_span
+proc gate_pieces {sinks} {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($wide, $tall) <= $::gate_span || [llength $sinks] < 2} { return [list $sinks] }
+    set pieces {}
+    foreach half [split_sinks $sinks 2 [expr {$wide > $tall ? 1 : 2}]] {
+        if {[llength $half]} { lappend pieces {*}[gate_pieces $half] }
+    }
+    return $pieces
+}
+
+# Sinks split into count groups of about equal weight along y, a gate's registers kept in one
+proc split_by_gate {sinks count} {
+    set items [lsort -real -index 1 [gate_items $sinks]]
+    set total [weight $sinks]
+    set groups {}
+    set group {}
+    set sum 0
+    foreach item $items {
+        lappend group {*}[lindex $item 3]
+        incr sum [lindex $item 2]
+        if {[llength $groups] < $count - 1 && $sum >= $total * ([llength $groups] + 1) / double($count)} {
+            lappend groups $group
+            set group {}
+        }
+    }
+    lappend groups $group
+}
+
 proc mean_of {sinks axis} {
     set sum 0.0
     foreach sink $sinks { set sum [expr {$sum + [lindex $sink $axis] * [lindex $sink 3]}] }
@@ -214,19 +270,24 @@ foreach x $tall next [lrange $tall 1 end] {
 lappend columns [list [expr {([lindex $tall end] + $core_east) / 2}] 0]
 puts "branch columns: [join [lmap column $columns { format {%.1f%s} [lindex $column 0] [expr {[lindex $column 1] ? {} : { (strip)}}] }] {, }] um"
 
-# core_clk: each sink goes to the nearest branch column that reaches its height
+# core_clk: each sink goes to the nearest branch column that reaches its height, and the
+# registers behind a clock gate go together to the column nearest their middle. Given one
+# column a register, the gather buffers' lane groups, which lie along the strip, took about
+# five copies of their gate each.
 set port [$block findBTerm core_clk]
 set port_net [$port getNet]
 lassign [take_sinks $port_net] sinks macro_pins
-foreach sink $sinks {
-    lassign $sink iterm x y
+foreach item [gate_items $sinks] {
+    lassign $item x y
+    set high $y
+    foreach sink [lindex $item 3] { set high [expr {max($high, [lindex $sink 2])}] }
     set nearest ""
     for {set column 0} {$column < [llength $columns]} {incr column} {
         lassign [lindex $columns $column] column_x tall_column
-        if {$y >= $strip_north && !$tall_column} continue
+        if {$high >= $strip_north && !$tall_column} continue
         if {$nearest eq "" || abs($x - $column_x) < abs($x - [lindex $columns $nearest 0])} { set nearest $column }
     }
-    lappend branch_sinks($nearest) $sink
+    lappend branch_sinks($nearest) {*}[lindex $item 3]
 }
 
 # Trunk on M6 from the pin at the southwest corner along the middle of the south strip to
@@ -262,7 +323,7 @@ dict for {side branches} $halves {
         set south [add_buffer core_clk_branch_${branch}_south $trunk_cell $x $trunk_y $feed]
         set count [expr {int(ceil([weight $branch_sinks($branch)] / double($tap_load)))}]
         set tap 0
-        foreach group [split_sinks $branch_sinks($branch) $count 2] {
+        foreach group [split_by_gate $branch_sinks($branch) $count] {
             set y [mean_of $group 2]
             add_tap core_clk_tap_${branch}_$tap $x $y [expr {$y < $strip_north ? $south : $north}] $group
             incr tap

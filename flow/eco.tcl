@@ -1,5 +1,6 @@
 # ECO on the routed layout: what still misses setup, hold, slew or load on extracted
-# parasitics is repaired, with incremental global and detailed routing. With nothing to
+# parasitics is repaired, with incremental global and detailed routing. A data pin over the
+# repair's slew target counts as a miss too, since routing adds load after the last repair. With nothing to
 # mend, the routed layout becomes the final one as it stands.
 source flow/setup.tcl
 set ::clock_tree_built 1
@@ -18,6 +19,8 @@ proc misses {} {
     }
     with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
     if {[string match *VIOLATED* $limits]} { lappend found "slew or load limits" }
+    lassign [worst_data_slew] slew pin
+    if {$slew > $::data_slew_target} { lappend found [format "data slew %.1f ps at %s over the %.0f ps target" $slew $pin $::data_slew_target] }
     return $found
 }
 
