@@ -1104,3 +1104,158 @@ power figure from the sign-off's per-instance files. It found no fault in the fu
        shift and from X. The fault ``scan_enable_tied`` keeps the scan shift simulation's reach in every sign-off.
      - ``make scan-sim`` and ``make xreset-sim`` in ``make signoff``
      - closed
+
+Release 4.0
+-----------
+
+Release 3.1 was reviewed after its release run (H1 to H4, with W2 still open from release 3.0), and the plan for
+release 4.0, four ``fakeram7_256x256`` banks in place of eight ``fakeram_256x128``, was reviewed with four more (J1
+to J4). The specification's section Release 4.0 was then reviewed from the requirements and the plan alone, before
+the first full layout (N1 to N6). That review built a cycle model of the plan's rules, checked it against release
+3.1's published rates (4.04, 9.01, 8.55 and 8.27 against 4.03, 9.07, 8.43 and 8.26), ran about 9,000 short buffers
+through it, and recomputed the macro, map, channel and routing figures from the kit's files.
+
+.. list-table:: Findings on release 3.1 and the release 4.0 plan
+   :header-rows: 1
+   :widths: 4 36 7 27 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - H1
+     - The hand-off SDC took ``core_clk``'s reference from one register (``u_drain.skid_q[18]`` in release 3.1),
+       so the views timed the decoder outputs up to 41.0 ps stricter than the block's own constraints.
+     - low
+     - The hand-off SDC writes each interface's ports against the least shared clock path among its ports, a rule
+       stated in the script. On release 3.1's layout the decoder outputs came to 0.0 to 11.8 ps stricter. Written
+       with the largest credit instead, the port offset check failed ("4.5 ps looser" at ``ahb_hrdata``).
+     - ``make port-offset`` in ``make signoff``, on layout wide-02
+     - closed
+   * - H2
+     - Data slew at SS was 78.4 of 80 ps and insertion 325.7 of 350 ps in release 3.1.
+     - low
+     - Every repair keeps 10% of each slew limit in hand (a 72 ps target for data), and the final ECO stage also
+       repairs a data pin over that target. The global-route log and the final report name the worst data pin.
+     - the slew report and final report of layout wide-02
+     - closed
+   * - H3
+     - The four outputs gated by the fabric reset took it from ``fab_rst_q``, whose tree the repair built seven
+       cells deep, and the status outputs kept 583 ps of slack.
+     - low
+     - A register copy of the reset (``fab_rst_pins_q``, kept apart in synthesis) drives only the four output
+       gates. In layout wide-01 the status outputs kept 742.0 and 778.4 ps.
+     - block timing of layout wide-01, ``make release31-equiv`` (``ahb_regs`` with the copy tied)
+     - closed
+   * - H4
+     - Whole-design equivalence with the previous release stayed inconclusive, and only the changed units were
+       proven.
+     - low
+     - Not applicable as asked: release 4.0 is not equal to release 3.1 as a whole (the bank map and the rate under
+       repetition change), and the checker refuses black boxes whose pins differ. The kept units are proven both
+       ways against release 3.1's sources, the top level's glue around them differs only by the reset copy, and
+       the decoder output's transfers are compared with release 3.1's in every testbench run.
+     - ``make release31-equiv``, ``make transfer-compare``
+     - closed
+   * - W2
+     - ``llr_out_valid``'s register lay 60 to 141 um from its pin, held there by nothing.
+     - low
+     - The drain keeps a register copy for the pin (``out_valid_pin_q``, kept apart in synthesis). Placement puts it
+       4 um from the pin in layout wide-01.
+     - final DEF of layout wide-01
+     - closed
+   * - J1
+     - With branch columns in the two channels only, strip registers between x of about 138 and 185 um and east of
+       236 um would lie up to 49.4 um from a tap.
+     - medium
+     - Strip columns halve every span of more than 50 um between columns and the span east of the last channel
+       (columns at 82.5, 161.5 and 235.0 um). No register under the bank row lies more than 24.7 um across from its
+       column, and the leaf budget of 90 ps at 340 registers a tap stands.
+     - clock report of layouts wide-01 and wide-02
+     - closed
+   * - J2
+     - A goal of release 3.1's 7.75 under repetition had no margin, and the new map loads bank 1 with 64 bank cycles
+       in a 64.5-cycle lap of that case.
+     - medium
+     - The goal stays 6. The bank load is derived for every case under repetition (``make bank-load``), the rate is
+       measured, and the sweep, search and preceding-codeblock runs ran again from the unchanged floor. The slowest
+       accepted codeblock found measures 6.29, so the bank path stays.
+     - workload run, run sweep-03
+     - closed
+   * - J3
+     - Depth 2 of 32-LLR words lies outside the requirements' one to three 16-LLR words, and the new macro's power
+       is not a figure of the requirements.
+     - medium
+     - The specification says that the derivative leaves the memory set on purpose, gives the depth in LLRs (64
+       against 48), and marks the macro power as an estimate wherever it is used.
+     - specification, section Release 4.0
+     - closed
+   * - J4
+     - Two spare groups a 28 um channel leave its corner sites about 25.3 um from a group, and the east columns
+       started at the second-last bank.
+     - low
+     - The spare script derives the groups from the 25 um reach (three a channel) and starts the east columns from
+       the drain region. The farthest site lies 19.9 um from a group.
+     - plan check of layout wide-01
+     - closed
+
+.. list-table:: Findings on the specification's section Release 4.0
+   :header-rows: 1
+   :widths: 4 36 7 27 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - N1
+     - The section said that a word closes when the stream moves past it. Read that way, a beat whose first LLR is
+       alone in a bank word between two breaks needs three slots (Zc = 31, Ncb = 131, position 130), and depth 2
+       deadlocks.
+     - high
+     - The RTL already closes a word in the beat that writes its last LLR, so a beat never needs more than two new
+       slots. The section now says so. The case is in the locked workload's alignment set and passes.
+     - locked testbench, workload run
+     - closed
+   * - N2
+     - Without repetition a beat can still wait for a slot at depth 2, where a wrap leaves one position in a bank
+       word after a word that closes at lane 31 (Zc = 384, Ncb = 12,641, E = 12,640, k0 = 3,072).
+     - medium
+     - Not fixed. The section states the shortfall and its measured size (15.75 to 16.00 over 27 such limited
+       buffers, against 16.00 on release 3.1). The locked workload has no such case and stays at 16.00. Removing it
+       needs a grant that frees a slot for a beat in the same cycle and a word offered one cycle earlier, both on
+       the input handshake's path.
+     - ``make norep-wrap`` (run norep-01)
+     - open
+   * - N3
+     - The copies beside ``llr_out_valid`` and for the reset pins could be merged away by synthesis, and the add
+       stage had no budget for its 256-load selects.
+     - medium
+     - Both copies carry ``keep`` and are present in the netlist. The section gives the add stage one buffer level
+       more than release 3.1 (about 15 ps), which the layouts' slack covers.
+     - netlist and slack of layout wide-01
+     - closed
+   * - N4
+     - A lane group's clock gate opens for any lane of the group, so a lane must still hold its value when another
+       lane of its group is written.
+     - low
+     - The RTL keeps a hold multiplexer on every lane, and the section says that the gate saves clock power only.
+     - locked testbench
+     - closed
+   * - N5
+     - The routing budget counted the channels' mouths but not the crossbar's input side, about 2,400 nets against
+       release 3.1's 1,260.
+     - low
+     - The section counts that cut against about 2,860 tracks. Global routing of layout wide-01 ended with eight
+       single-track edges near channel 1's west mouth and none in the strip's middle.
+     - global route of layouts wide-01 and wide-02
+     - closed
+   * - N6
+     - The section cited a section of figures that did not exist.
+     - low
+     - The subsection Measured throughput holds the bank load, the rates and the sweep.
+     - specification
+     - closed

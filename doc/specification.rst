@@ -2185,6 +2185,14 @@ release 3.x, a buffer of its own for each of the six macros' clock pins, and a l
 stay at about 1% of the cells with every site within 25 um of a group, which takes three groups in each 28 um
 channel, and the groups of the east columns are placed from the drain's region.
 
+The clock script gives each tap the registers nearest its column, and a clock gate gets a copy at every tap that
+serves some of its registers. The gather buffers' lane groups lie along the strip, so in the first full layout
+(wide-01) each of their gates took about five copies, 839 copies in all, and the leaf level 1,177 buffers. The
+registers behind a gate now go to the columns and taps in pieces of at most 30 um, halved along the longer side until
+they fit, so that a piece stays with one tap and one copy reaches it. Layout wide-02 has 603 copies and 912 leaf
+buffers, its farthest register lies 55.7 um from its tap, and insertion and skew stay within their limits (325.0 and
+about 30 ps).
+
 The power grid keeps release 3.1's straps, and its vertical straps cross the new banks' M4 rails. The IR analysis takes
 7.64 mW a bank at 1.2 GHz, against a drop limit of 3% a rail.
 
@@ -2196,6 +2204,13 @@ The standard cells keep release 3.1's goal of 24.5 mW at 1.2 GHz and 22.5 mW at 
 cycles in which its stream passes its lane group, where release 3.1 clocked a whole 16-lane slot whenever it was
 written. The crossbar, the slices and the drain keep their bits in total (two words of 256 bits against four of 128)
 and their gates, and the drain adds a 128-bit register clocked every second output word.
+
+The first full layout missed the goal. Its sign-off read 25.23 mW at 1.2 GHz, and ``make power-report`` on its
+clock-tree stage put 13.86 mW in the clock network, 9.09 mW of it in 1,177 leaf buffers and 2.62 mW in 864 gate cells,
+against release 3.1's 6.87 and 2.02 mW. The flip-flops drew 4.78 mW against 5.34, and the rest stayed within 0.5 mW.
+The leaf buffers served the many gate copies (section Floorplan above). With the gates' registers kept in pieces,
+``make power-report`` on layout wide-02's final database gives 22.32 mW (6.93 mW in 912 leaf buffers, 2.03 mW in 628
+gate cells).
 
 Test
 ====

@@ -605,3 +605,40 @@ and the gate-level runs were not repeated, and no test was added.
    control logic, design's own testbench       16 of 20            17 of 20
    proved equivalent and replaced              none                4, 18 and 105
    ==========================================  ==================  ==================
+
+Release 4.0
+-----------
+
+The sign-off of the 1.2 GHz grade of release 4.0 (``signoff/pusch_drm_wide_1200mhz.toml``, on the sources of commit
+b321a34, the RTL of layouts wide-01 and wide-02) caught 28 of 30 mutants over all modules and 18 of 20 in control
+logic, all by the design's own testbench (93.3% and 90.0%). It proved two equivalent (4, the saturation constant of a
+multiplexer input that its select never takes, and 107, the sweep flag's arm that never runs) and set one aside by
+its rule (92, a loop bound of the FIFO's output queue). Eight mutants were caught as hangs.
+
+The survivors are 17, 28 and 109. All three lie on lines that release 4.0 did not change, in files that the
+equivalence tool proves equal to release 3.1's (``sram_2p_128x64.sv``, ``event_sync.sv``) or in ``cb_ctrl.sv``'s
+``long_beat``, which the lane width of the per-run constants does not reach.
+
+.. list-table:: Survivors of release 4.0
+   :header-rows: 1
+   :widths: 6 34 40 20
+
+   * - mutant
+     - change
+     - why no test sees it
+     - earlier number
+   * - 17
+     - ``sram_2p_128x64.sv:12``, the write clock of the upper FIFO macro inverted
+     - The macro's write port takes its enable, address and data from flip-flops that hold them over the whole
+       cycle, so a write on the falling edge stores the same word one half-cycle later, before any read of it.
+     - 17 in every release since 2.0
+   * - 28
+     - ``cb_ctrl.sv:190``, ``state == IDLE`` stuck at 1 in ``long_beat``
+     - ``long_armed`` is set only at a codeblock's last beat, where the state goes to IDLE, and is cleared at the
+       first beat, the only way out of IDLE, so the term is 1 whenever ``long_armed`` is.
+     - 28 in releases 3.0 and 3.1
+   * - 109
+     - ``event_sync.sv:214``, the short-kind compare of a second fresh entry stuck at 1
+     - Two events of one count are at least four core cycles apart, more than one fabric period at both grades, so
+       outside a core reset no fabric cycle uncovers a second entry, and during one the events are masked.
+     - 107 in release 3.1, 106 in release 3.0

@@ -45,3 +45,12 @@ drc31-seed2,2026-12-27,b9b0289,DRC draw with --seed 2 on lp-02's layout (76 wind
 drc31-seed3,2026-12-27,b9b0289,DRC draw with --seed 3 on lp-02's layout (76 windows; 164 distinct of 378 over three draws),n/a,n/a,n/a,0,0,23031.3,69.72
 release-3.1-a,2026-12-27,b9b0289,release run from a clean checkout: failed one release-only fault at 1.2 GHz (the region fault's expected message named release 3.0's share) and was stopped,37.5,0.0,10.46,0,0,23031.3,69.72
 release-3.1,2026-12-27,4a4aac0,release run of both grades from a clean checkout (1.2 GHz figures; 909 ps setup +113.5; standard cells 22.65 and 20.81 mW),37.5,0.0,10.46,0,0,23031.3,69.72
+fp40,2026-12-27,669280a,global route trial of the wide-bank floorplan (setup missed in the gather buffer's direct-write flag; one M6 edge over by a track at a supply via row),-30.5,-112.9,6.7,1,n/a,n/a,59.85
+wide-01,2026-12-27,03f12e0,first full layout of release 4.0 and its sign-off at 1.2 GHz (failed the standard-cell goal at 25.23 mW and one fault patch's header; eight single-track edges at global route),36.8,0.0,8.9,0,0,24136.7,73.06
+sweep-03,2026-12-27,b321a34,repetition sweep (7450 codeblocks; slowest 7.13) and search (35491; slowest 6.29) from the floor and the slowest cases after 24 codeblocks each (6.29),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+norep-01,2026-12-27,b321a34,27 limited buffers without repetition whose wrap leaves one position in a bank word (15.75 to 16.00; release 3.1 16.00),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+clk-01,2026-12-27,761954c,clock stage of wide-01 with gate copies of up to 64 registers (785 gate cells; power report 24.28 mW on the clock stage against 25.32),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+clk-02,2026-12-27,761954c,global route with each gate's registers kept whole at one tap (247 gate cells; insertion 420.9 ps and skew 87.5 ps over their limits),33.4,0.0,-8.0,3,n/a,n/a,n/a
+clk-03,2026-12-27,761954c,global route with each gate's registers cut along one side into 30 um pieces (621 gate cells; insertion 348.1 ps; a register 129.5 um from its tap),21.2,0.0,3.5,n/a,n/a,n/a,n/a
+clk-04,2026-12-27,761954c,global route with each gate's registers halved until every piece spans at most 30 um (628 gate cells; insertion 336.5 ps; farthest register 55.7 um),28.8,0.0,7.0,n/a,n/a,n/a,n/a
+wide-02,2026-12-27,f9b218a,full layout with the gate pieces and the slew-target ECO (power report 22.32 mW; clock slew 49.1 ps at one gate copy's registers; sign-off at 1.2 GHz),32.3,0.0,10.6,0,0,23927.1,72.43
