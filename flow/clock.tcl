@@ -168,7 +168,7 @@ proc split_sinks {sinks count axis} {
 }
 
 # Registers that one copy of a clock gate drives, with no buffer behind it
-set gate_load 32
+set gate_load 24
 set gate_cell ICGx4_ASAP7_75t_SL
 
 # A clock gate on the net for these of its registers: the gate itself the first time,
