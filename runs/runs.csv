@@ -53,4 +53,5 @@ clk-01,2026-12-27,761954c,clock stage of wide-01 with gate copies of up to 64 re
 clk-02,2026-12-27,761954c,global route with each gate's registers kept whole at one tap (247 gate cells; insertion 420.9 ps and skew 87.5 ps over their limits),33.4,0.0,-8.0,3,n/a,n/a,n/a
 clk-03,2026-12-27,761954c,global route with each gate's registers cut along one side into 30 um pieces (621 gate cells; insertion 348.1 ps; a register 129.5 um from its tap),21.2,0.0,3.5,n/a,n/a,n/a,n/a
 clk-04,2026-12-27,761954c,global route with each gate's registers halved until every piece spans at most 30 um (628 gate cells; insertion 336.5 ps; farthest register 55.7 um),28.8,0.0,7.0,n/a,n/a,n/a,n/a
-wide-02,2026-12-27,f9b218a,full layout with the gate pieces and the slew-target ECO (power report 22.32 mW; clock slew 49.1 ps at one gate copy's registers; sign-off at 1.2 GHz),32.3,0.0,10.6,0,0,23927.1,72.43
+wide-02,2026-12-27,f9b218a,full layout with the gate pieces and the slew-target ECO (power report 22.32 mW; clock slew 49.1 ps at one gate copy's registers; its 1.2 GHz sign-off passed its first 19 checks and was stopped for wide-03),32.3,0.0,10.6,0,0,23927.1,72.43
+clk-05,2026-12-27,51c6ea3,trial pw5 to the final layout with gate copies of at most 24 registers (clock slew 45.3 ps; data slew 69.6 ps with no ECO; trunk 94.2%),34.5,0.0,6.8,0,0,24003.3,72.66
