@@ -1131,23 +1131,27 @@ through it, and recomputed the macro, map, channel and routing figures from the 
      - low
      - The hand-off SDC writes each interface's ports against the least shared clock path among its ports, a rule
        stated in the script. On release 3.1's layout the decoder outputs came to 0.0 to 11.8 ps stricter. Written
-       with the largest credit instead, the port offset check failed ("4.5 ps looser" at ``ahb_hrdata``).
-     - ``make port-offset`` in ``make signoff``, on layout wide-02
+       with the largest credit instead, the port offset check failed ("4.5 ps looser" at ``ahb_hrdata``). On layout
+       wide-03 no LLR, bus or status output reads stricter, and a scan output at most 10.8 ps.
+     - ``make port-offset`` in ``make signoff``, on layout wide-03
      - closed
    * - H2
      - Data slew at SS was 78.4 of 80 ps and insertion 325.7 of 350 ps in release 3.1.
      - low
      - Every repair keeps 10% of each slew limit in hand (a 72 ps target for data), and the final ECO stage also
-       repairs a data pin over that target. The global-route log and the final report name the worst data pin.
-     - the slew report and final report of layout wide-02
+       repairs a data pin over that target. The global-route log and the final report name the worst data pin. On
+       layout wide-03 the worst data pin reads 69.6 ps (``load_slew39788/A``) and the worst clock pin 45.3 ps, and
+       ``core_clk``'s insertion is 326.7 ps.
+     - the slew report and final report of layout wide-03
      - closed
    * - H3
      - The four outputs gated by the fabric reset took it from ``fab_rst_q``, whose tree the repair built seven
        cells deep, and the status outputs kept 583 ps of slack.
      - low
      - A register copy of the reset (``fab_rst_pins_q``, kept apart in synthesis) drives only the four output
-       gates. In layout wide-01 the status outputs kept 742.0 and 778.4 ps.
-     - block timing of layout wide-01, ``make release31-equiv`` (``ahb_regs`` with the copy tied)
+       gates. In layout wide-01 the status outputs kept 742.0 and 778.4 ps, and in wide-03 the bus and status outputs
+       keep at least 403.7 ps under the hand-off SDC (348.5 ps in release 3.1).
+     - block timing of layouts wide-01 and wide-03, ``make release31-equiv`` (``ahb_regs`` with the copy tied)
      - closed
    * - H4
      - Whole-design equivalence with the previous release stayed inconclusive, and only the changed units were
@@ -1163,8 +1167,8 @@ through it, and recomputed the macro, map, channel and routing figures from the 
      - ``llr_out_valid``'s register lay 60 to 141 um from its pin, held there by nothing.
      - low
      - The drain keeps a register copy for the pin (``out_valid_pin_q``, kept apart in synthesis). Placement puts it
-       4 um from the pin in layout wide-01.
-     - final DEF of layout wide-01
+       4 um from the pin in layouts wide-01 and wide-03.
+     - final DEFs of layouts wide-01 and wide-03
      - closed
    * - J1
      - With branch columns in the two channels only, strip registers between x of about 138 and 185 um and east of
@@ -1173,7 +1177,7 @@ through it, and recomputed the macro, map, channel and routing figures from the 
      - Strip columns halve every span of more than 50 um between columns and the span east of the last channel
        (columns at 82.5, 161.5 and 235.0 um). No register under the bank row lies more than 24.7 um across from its
        column, and the leaf budget of 90 ps at 340 registers a tap stands.
-     - clock report of layouts wide-01 and wide-02
+     - clock report of layouts wide-01 and wide-03
      - closed
    * - J2
      - A goal of release 3.1's 7.75 under repetition had no margin, and the new map loads bank 1 with 64 bank cycles
@@ -1250,8 +1254,9 @@ through it, and recomputed the macro, map, channel and routing figures from the 
        release 3.1's 1,260.
      - low
      - The section counts that cut against about 2,860 tracks. Global routing of layout wide-01 ended with eight
-       single-track edges near channel 1's west mouth and none in the strip's middle.
-     - global route of layouts wide-01 and wide-02
+       single-track edges near channel 1's west mouth and none in the strip's middle, and wide-03 with five, which
+       detailed routing cleared.
+     - global route of layouts wide-01 and wide-03
      - closed
    * - N6
      - The section cited a section of figures that did not exist.
