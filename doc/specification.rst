@@ -2212,6 +2212,32 @@ The leaf buffers served the many gate copies (section Floorplan above). With the
 ``make power-report`` on layout wide-02's final database gives 22.32 mW (6.93 mW in 912 leaf buffers, 2.03 mW in 628
 gate cells).
 
+Layout and sign-off
+-------------------
+
+The first full layout (wide-01) met timing and every region's budget but missed the standard-cell goal at 1.2 GHz
+(section Power above). Layout wide-03, the working build, keeps a gate's registers in pieces and limits a gate copy to
+24 registers, which brought the worst clock pin at SS from 49.1 to 45.3 ps for 1.38 mW of the goal's margin. Its
+figures come from the record run of ``make signoff`` and are kept with the run records (runs release-4.0 and
+wide-03).
+
+.. table:: Releases built and judged from the head
+
+   =======  =========================================  ===============================================================
+   release  built by                                   judged by
+   =======  =========================================  ===============================================================
+   4.0      ``make signoff`` from the head             ``signoff/pusch_drm_wide_1200mhz.toml`` and
+                                                       ``signoff/pusch_drm_wide.toml``, with the project's own reports
+   3.1      ``make release31-rebuild`` from commit     its final DEF against the released one (7162b59a), with no
+            af6e07b, in ``build/release31``            sign-off run
+   =======  =========================================  ===============================================================
+
+The two configurations include the locked limits of release 4.0, which are release 3.1's with the new macro's power.
+``make signoff`` builds the layout and its hand-off views, rebuilds release 3.1 (whose abstract the pin comparison and
+its fault read), signs off both configurations, and runs the grade's testbench and its delayed variant at both
+periods, the project's own reports, the region report, the power report on the final layout, the transfer comparison
+and the pin comparison with release 3.1's abstract. Older releases rebuild from their commits.
+
 Test
 ====
 
