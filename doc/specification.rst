@@ -2191,7 +2191,9 @@ serves some of its registers. The gather buffers' lane groups lie along the stri
 registers behind a gate now go to the columns and taps in pieces of at most 30 um, halved along the longer side until
 they fit, so that a piece stays with one tap and one copy reaches it. Layout wide-02 has 603 copies and 912 leaf
 buffers, its farthest register lies 55.7 um from its tap, and insertion and skew stay within their limits (325.0 and
-about 30 ps).
+28.0 ps). Its worst clock pin read 49.1 ps of 50 at SS, behind a copy that drove 32 registers, so a copy now drives at
+most 24. Layout wide-03 has 696 copies, 977 leaf buffers, an insertion of 326.7 ps, a skew of 32.3 ps and a worst
+clock pin of 45.3 ps.
 
 The power grid keeps release 3.1's straps, and its vertical straps cross the new banks' M4 rails. The IR analysis takes
 7.64 mW a bank at 1.2 GHz, against a drop limit of 3% a rail.
