@@ -55,3 +55,7 @@ clk-03,2026-12-27,761954c,global route with each gate's registers cut along one 
 clk-04,2026-12-27,761954c,global route with each gate's registers halved until every piece spans at most 30 um (628 gate cells; insertion 336.5 ps; farthest register 55.7 um),28.8,0.0,7.0,n/a,n/a,n/a,n/a
 wide-02,2026-12-27,f9b218a,full layout with the gate pieces and the slew-target ECO (power report 22.32 mW; clock slew 49.1 ps at one gate copy's registers; its 1.2 GHz sign-off passed its first 19 checks and was stopped for wide-03),32.3,0.0,10.6,0,0,23927.1,72.43
 clk-05,2026-12-27,51c6ea3,trial pw5 to the final layout with gate copies of at most 24 registers (clock slew 45.3 ps; data slew 69.6 ps with no ECO; trunk 94.2%),34.5,0.0,6.8,0,0,24003.3,72.66
+wide-03,2026-12-27,ad57394,record run of make signoff with --record on the working build: SIGNOFF PASS at both grades (1.2 GHz figures; 909 ps setup +111.8; standard cells 23.50 and 21.64 mW),35.8,0.0,10.37,0,0,24003.3,72.66
+drc40-seed2,2026-12-27,ad57394,DRC draw with --seed 2 on wide-03's layout (76 windows),n/a,n/a,n/a,0,0,24003.3,72.66
+drc40-seed3,2026-12-27,ad57394,DRC draw with --seed 3 on wide-03's layout (76 windows; 170 distinct of 378 over three draws),n/a,n/a,n/a,0,0,24003.3,72.66
+release-4.0,2026-12-27,ad57394,release run of both grades from a clean checkout (1.2 GHz figures; 909 ps setup +111.8; standard cells 23.50 and 21.64 mW),35.8,0.0,10.37,0,0,24003.3,72.66
