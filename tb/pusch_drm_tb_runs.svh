@@ -178,6 +178,14 @@
     list.push_back(make_desc(0, 8, 16888, 251, 254, 3, 126, 55));
     list.push_back(make_desc(0, 8, 21880, 1248, 2882, 1517, 147, 208));
 
+    // Slowest accepted short buffers found on 32-LLR bank words: Ncb' = 136 in runs of 132 and 4 positions, so that
+    // every lap closes four words of one or two lanes around the filler span and the wrap, with the streams 36 and
+    // 100 positions apart, at 16 laps and at 2.7 laps, at Zc = 15 and 31
+    list.push_back(make_desc(0, 8, 17696, 119, 164, 132, 28, 15));
+    list.push_back(make_desc(0, 8, 18208, 107, 164, 132, 28, 15));
+    list.push_back(make_desc(0, 8, 2976, 37, 164, 132, 28, 15));
+    list.push_back(make_desc(0, 8, 18208, 107, 228, 132, 92, 31));
+
     // A short buffer's rate depends on the round-robin state that the codeblock before it leaves in the bank
     // arbiters, by up to a quarter for the short case of 2.5 laps. Each case of Ncb' below 140 therefore runs after
     // itself, after the case before it in the list and after four short codeblocks without repetition whose lengths
