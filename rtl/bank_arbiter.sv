@@ -1,10 +1,11 @@
 // Word arbiter of the two banks
 //
-// Every bank picks one gather stream a cycle, round robin among the streams whose oldest word lies in that bank
-// and fits the bank's free access slots. A direct write takes one access slot, and a read-add-write takes one for
-// its read and the one three cycles later for its write. A bank takes no read-add-write in the cycle after
-// another, so at most one earlier sum to the same address is still in flight when a word is added. The grant is
-// combinational from the streams' registered words and our own slot registers.
+// Every bank picks one gather stream a cycle among the streams whose oldest word lies in that bank and fits the
+// bank's free access slots. Streams whose beat waits for the grant go first, then those whose next beat will, and
+// round robin decides within each group. A direct write takes one access slot, and a read-add-write takes one for
+// its read and the one three cycles later for its write. A bank takes no read-add-write in the cycle after another,
+// so at most one earlier sum to the same address is still in flight when a word is added. The grant is
+// combinational from the streams' registered words and flags and our own slot registers.
 module bank_arbiter
   import drm_pkg::*;
 (
@@ -16,6 +17,8 @@ module bank_arbiter
   input  logic [8:0]         gw_word [STREAMS],
   input  logic [STREAMS-1:0] gw_set,
   input  logic [STREAMS-1:0] gw_rmw,
+  input  logic [STREAMS-1:0] gw_urgent,
+  input  logic [STREAMS-1:0] gw_soon,
   output logic [STREAMS-1:0] gw_grant,
 
   // Crossbar select
@@ -56,6 +59,9 @@ module bank_arbiter
   logic [BANKS-1:0]     write_free;
   logic [BANKS-1:0]     rmw_free;
   logic [STREAMS-1:0]   request [BANKS];
+  logic [STREAMS-1:0]   request_urgent [BANKS];
+  logic [STREAMS-1:0]   request_soon [BANKS];
+  logic [STREAMS-1:0]   chosen [BANKS];
   logic [2*STREAMS-1:0] pick [BANKS];
   logic [BANKS-1:0]     rmw_take;
   logic [1:0]           set_granted;
@@ -71,7 +77,11 @@ module bank_arbiter
         request[k][s] = gw_valid[s] && (gw_word[s][0] == 1'(k)) && (gw_rmw[s] ? rmw_free[k] : write_free[k]);
       end
 
-      pick[k] = lowest_one({request[k], request[k] & priority_q[k]});
+      // Waiting streams first
+      request_urgent[k] = request[k] & gw_urgent;
+      request_soon[k] = request[k] & gw_soon;
+      chosen[k] = (|request_urgent[k]) ? request_urgent[k] : (|request_soon[k]) ? request_soon[k] : request[k];
+      pick[k] = lowest_one({chosen[k], chosen[k] & priority_q[k]});
       bank_grant[k] = pick[k][STREAMS-1:0] | pick[k][2*STREAMS-1:STREAMS];
       bank_take[k] = |request[k];
       rmw_take[k] = |(bank_grant[k] & gw_rmw);

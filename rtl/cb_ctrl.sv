@@ -54,6 +54,7 @@ module cb_ctrl (
   output logic [1:0]  end1_left_two,
   output logic [1:0]  end1_same,
   output logic [1:0]  end1_second_close,
+  output logic [1:0]  end_joined,
 
   // Gather buffers
   output logic [7:0]  active,
@@ -487,10 +488,12 @@ module cb_ctrl (
       end1_left_two <= '0;
       end1_same <= '0;
       end1_second_close <= '0;
+      end_joined <= '0;
     end
     else if (state == LOAD_FLAGS) begin
       for (int r = 0; r < 2; r++) begin
         end2_index[r] <= run_start[next_run[r]];
+        end_joined[r] <= (last_index[r][13:5] == run_start[next_run[r]][13:5]);
         end2_run[r] <= next_run[r];
         end2_left_one[r] <= len_one[next_run[r]];
         end2_left_two[r] <= len_two[next_run[r]];

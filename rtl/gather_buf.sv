@@ -1,12 +1,11 @@
 // Word gathering for one row stream
 //
 // The buffer is a ring of DEPTH word slots that fill in the order of the stream's words, so only the newest one can
-// be open and the oldest closed one is at the head, where it is presented until gw_grant takes it. Slots are reserved
+// be open and the oldest closed one is at the head, where it is offered until gw_grant takes it. Slots are reserved
 // when cb_ctrl takes a beat, using the plan from stream_agen, and written one cycle later from the row router's beat
-// register. A word closes with the last LLR that the stream puts into it, which the plan knows in advance. The data
-// and mask of a granted word follow in the cycle after its grant, from the slot behind the head. A slot opens with
-// an empty mask and keeps its old data, which the crossbar never passes, so its data is clocked in groups of eight
-// lanes and only where a beat writes.
+// register. A word closes with the last LLR that the stream puts into it, which the plan knows in advance, so it is
+// offered in the cycle after that beat, and its data and mask follow in the cycle after its grant. A granted slot can
+// be reserved by a beat in the same cycle, and the stream tells the arbiter when its next beat waits for that.
 module gather_buf #(
   parameter int DEPTH = 2
 ) (
@@ -27,6 +26,8 @@ module gather_buf #(
   input  logic         same_word,
   input  logic         second_close,
   input  logic         same_word_next,
+  input  logic         same_word_after,
+  input  logic         gap,
 
   // Beat control, from cb_ctrl
   input  logic         second_valid,
@@ -35,6 +36,8 @@ module gather_buf #(
   input  logic         take,
   input  logic         flush,
   output logic         room,
+  output logic         urgent,
+  output logic         soon,
 
   // Beat LLRs, one cycle after take
   input  logic [7:0]   first_llr,
@@ -71,6 +74,9 @@ module gather_buf #(
   logic                  need_first;
   logic                  need_second;
   logic [1:0]            need;
+  logic                  room_held;
+  logic                  open_after;
+  logic [1:0]            need_after;
   logic                  reserve;
   logic [DEPTH-1:0]      tail_back;
   logic [DEPTH-1:0]      tail_ahead;
@@ -93,6 +99,7 @@ module gather_buf #(
   logic                  write_second_valid;
   logic                  write_first_close;
   logic                  write_second_close;
+  logic                  write_gap;
   logic                  plan_clk;
 
   // Slots
@@ -102,6 +109,7 @@ module gather_buf #(
   logic                  slot_set [DEPTH];
   logic                  slot_repetition [DEPTH];
   logic [DEPTH-1:0]      slot_from_zero;
+  logic [DEPTH-1:0]      slot_gap;
   logic [DEPTH-1:0]      slot_top;
   logic [DEPTH-1:0]      slot_used;
   logic [DEPTH-1:0]      slot_closed;
@@ -113,6 +121,7 @@ module gather_buf #(
   logic                  set_next [DEPTH];
   logic                  repetition_next [DEPTH];
   logic [DEPTH-1:0]      from_zero_next;
+  logic [DEPTH-1:0]      gap_next;
   logic [DEPTH-1:0]      top_next;
   logic [DEPTH-1:0]      full_next;
   logic [DEPTH-1:0]      used_kept;
@@ -126,6 +135,27 @@ module gather_buf #(
   logic [DEPTH-1:0]      slot_new;
   logic [DEPTH-1:0]      slot_freed;
   logic [DEPTH-1:0]      head_ahead;
+  logic [DEPTH-1:0]      plan_first;
+  logic [DEPTH-1:0]      plan_second;
+  logic [DEPTH-1:0]      plan_new_first;
+  logic [DEPTH-1:0]      plan_new_second;
+  logic [DEPTH-1:0]      plan_new;
+  logic [DEPTH-1:0]      offer_used;
+  logic [DEPTH-1:0]      offer_closed;
+  logic [8:0]            offer_word [DEPTH];
+  logic [DEPTH-1:0]      offer_set;
+  logic [DEPTH-1:0]      offer_rmw;
+  logic                  offer_from_zero;
+  logic                  offer_gap;
+  logic                  offer_top;
+  logic [1:0]            stay_valid_c;
+  logic [8:0]            stay_word_c [2];
+  logic [1:0]            stay_set_c;
+  logic [1:0]            stay_rmw_c;
+  logic [1:0]            ahead_valid_c;
+  logic [8:0]            ahead_word_c [2];
+  logic [1:0]            ahead_set_c;
+  logic [1:0]            ahead_rmw_c;
   logic [DEPTH-1:0]      head_back;
   logic                  stay_valid;
   logic [8:0]            stay_word;
@@ -153,8 +183,17 @@ module gather_buf #(
   assign need_second = second_valid && !same_word;
   assign need = {1'b0, need_first} + {1'b0, need_second};
 
-  // Room for the next beat, a few gates from flops because it feeds the input handshake
-  assign room = !active || free_two || (free_one && !need_two) || need_none;
+  // Room for the next beat. A grant in this cycle frees the head slot for this beat, since its data is read in the
+  // next cycle and a new beat writes the slot only after that.
+  assign room_held = free_two || (free_one && !need_two) || need_none;
+  assign room = !active || room_held || (gw_grant && (free_one || !need_two));
+
+  // Arbiter hints: urgent when this beat waits for the head's grant, soon when the next beat will. Both come from
+  // flops and the plan, never from take, which the grant decides. The next beat is taken to carry two LLRs.
+  assign open_after = second_valid && !second_close_beat;
+  assign need_after = {1'b0, !open_after} + {1'b0, !same_word_after};
+  assign urgent = active && !room_held;
+  assign soon = active && room_held && ({1'b0, free} < {1'b0, COUNT_BITS'(need)} + {1'b0, COUNT_BITS'(need_after)});
   assign reserve = take && active;
 
   assign tail_back = {tail[0], tail[DEPTH-1:1]};
@@ -167,7 +206,7 @@ module gather_buf #(
   assign second_close_beat = second_close || last_beat;
 
   // Reservation state
-  assign free_after_take = free - (reserve ? COUNT_BITS'(need) : '0);
+  assign free_after_take = free + COUNT_BITS'(gw_grant) - (reserve ? COUNT_BITS'(need) : '0);
 
   always_comb begin
     open_next = open;
@@ -198,9 +237,9 @@ module gather_buf #(
           default: tail <= tail;
         endcase
       end
-      free <= gw_grant ? free_after_take + COUNT_BITS'(1) : free_after_take;
-      free_one <= gw_grant || (free_after_take >= COUNT_BITS'(1));
-      free_two <= gw_grant ? (free_after_take >= COUNT_BITS'(1)) : (free_after_take >= COUNT_BITS'(2));
+      free <= free_after_take;
+      free_one <= (free_after_take >= COUNT_BITS'(1));
+      free_two <= (free_after_take >= COUNT_BITS'(2));
 
       // Free slot flags and the next beat's need, kept beside the count for the room check
       need_none <= open_next && (!second_valid_next || same_word_next);
@@ -239,6 +278,7 @@ module gather_buf #(
     write_second_valid <= second_valid;
     write_first_close <= first_close;
     write_second_close <= second_close_beat;
+    write_gap <= gap;
   end
 
   // Lane selects
@@ -291,8 +331,9 @@ module gather_buf #(
       set_next[k] = slot_new[k] ? acc_set : slot_set[k];
       repetition_next[k] = slot_new[k] ? repetition : slot_repetition[k];
 
-      // A stream writes the lanes of a word in order and a jump closes the word, so the word is full exactly when it
-      // opened at lane 0 and reached lane 31. These two flags replace a 32-lane reduction of the mask.
+      // A stream writes the lanes of a word in order, and a jump either closes the word or leaves a gap in it, so the
+      // word is full exactly when it opened at lane 0, reached lane 31 and has no gap. These flags replace a 32-lane
+      // reduction of the mask.
       if (new_first[k]) begin
         from_zero_next[k] = (write_first_lane == 5'd0);
       end
@@ -305,7 +346,8 @@ module gather_buf #(
       top_next[k] = (slot_top[k] && !slot_new[k])
                     || (hit_first[k] && write_first_lane == 5'd31)
                     || (hit_second[k] && write_second_lane == 5'd31);
-      full_next[k] = from_zero_next[k] && top_next[k];
+      gap_next[k] = (slot_gap[k] && !slot_new[k]) || (hit_first[k] && write_gap);
+      full_next[k] = from_zero_next[k] && top_next[k] && !gap_next[k];
       used_kept[k] = slot_used[k] || slot_new[k];
       closed_kept[k] = slot_closed[k]
                        || (hit_first[k] && write_first_close)
@@ -314,31 +356,78 @@ module gather_buf #(
     end
   end
 
-  // Head word candidates
+  // Slots as they will stand once this cycle's beat is written. The head word is offered from these, so a word that
+  // this beat closes is offered in the next cycle while its data is still being written, and its data is read only
+  // in the cycle after its grant. Both outcomes of take are worked out and take picks one at the registers, because
+  // the grant decides take late in the cycle.
   always_comb begin
-    stay_valid = 1'b0;
-    stay_word = '0;
-    stay_set = 1'b0;
-    stay_rmw = 1'b0;
-    ahead_valid = 1'b0;
-    ahead_word = '0;
-    ahead_set = 1'b0;
-    ahead_rmw = 1'b0;
-    for (int k = 0; k < DEPTH; k++) begin
-      if (head[k]) begin
-        stay_valid = used_kept[k] && closed_kept[k];
-        stay_word = word_next[k];
-        stay_set = set_next[k];
-        stay_rmw = repetition_next[k] || !full_next[k];
+    for (int taken = 0; taken < 2; taken++) begin
+      for (int k = 0; k < DEPTH; k++) begin
+        plan_first[k] = (taken == 1) && active && first_slot[k];
+        plan_second[k] = (taken == 1) && active && second_valid && second_slot[k];
+        plan_new_first[k] = plan_first[k] && need_first;
+        plan_new_second[k] = plan_second[k] && need_second;
+        plan_new[k] = plan_new_first[k] || plan_new_second[k];
+        offer_used[k] = used_kept[k] || plan_new[k];
+        offer_closed[k] = closed_kept[k]
+                          || (plan_first[k] && first_close)
+                          || (plan_second[k] && second_close_beat)
+                          || (flush && used_kept[k]);
+        if (plan_new_first[k]) begin
+          offer_word[k] = first_word;
+          offer_from_zero = (first_lane == 5'd0);
+        end
+        else if (plan_new_second[k]) begin
+          offer_word[k] = second_word;
+          offer_from_zero = (second_lane == 5'd0);
+        end
+        else begin
+          offer_word[k] = word_next[k];
+          offer_from_zero = from_zero_next[k];
+        end
+        offer_top = (top_next[k] && !plan_new[k])
+                    || (plan_first[k] && first_lane == 5'd31)
+                    || (plan_second[k] && second_lane == 5'd31);
+        offer_gap = (gap_next[k] && !plan_new[k]) || (plan_first[k] && gap);
+        offer_set[k] = plan_new[k] ? acc_set : set_next[k];
+        offer_rmw[k] = (plan_new[k] ? repetition : repetition_next[k])
+                       || !(offer_from_zero && offer_top && !offer_gap);
       end
-      if (head_ahead[k]) begin
-        ahead_valid = used_kept[k] && closed_kept[k];
-        ahead_word = word_next[k];
-        ahead_set = set_next[k];
-        ahead_rmw = repetition_next[k] || !full_next[k];
+
+      // Head word candidates
+      stay_valid_c[taken] = 1'b0;
+      stay_word_c[taken] = '0;
+      stay_set_c[taken] = 1'b0;
+      stay_rmw_c[taken] = 1'b0;
+      ahead_valid_c[taken] = 1'b0;
+      ahead_word_c[taken] = '0;
+      ahead_set_c[taken] = 1'b0;
+      ahead_rmw_c[taken] = 1'b0;
+      for (int k = 0; k < DEPTH; k++) begin
+        if (head[k]) begin
+          stay_valid_c[taken] = offer_used[k] && offer_closed[k];
+          stay_word_c[taken] = offer_word[k];
+          stay_set_c[taken] = offer_set[k];
+          stay_rmw_c[taken] = offer_rmw[k];
+        end
+        if (head_ahead[k]) begin
+          ahead_valid_c[taken] = offer_used[k] && offer_closed[k];
+          ahead_word_c[taken] = offer_word[k];
+          ahead_set_c[taken] = offer_set[k];
+          ahead_rmw_c[taken] = offer_rmw[k];
+        end
       end
     end
   end
+
+  assign stay_valid = take ? stay_valid_c[1] : stay_valid_c[0];
+  assign stay_word = take ? stay_word_c[1] : stay_word_c[0];
+  assign stay_set = take ? stay_set_c[1] : stay_set_c[0];
+  assign stay_rmw = take ? stay_rmw_c[1] : stay_rmw_c[0];
+  assign ahead_valid = take ? ahead_valid_c[1] : ahead_valid_c[0];
+  assign ahead_word = take ? ahead_word_c[1] : ahead_word_c[0];
+  assign ahead_set = take ? ahead_set_c[1] : ahead_set_c[0];
+  assign ahead_rmw = take ? ahead_rmw_c[1] : ahead_rmw_c[0];
 
   // Slot registers, clocked only when the slot is written
   for (genvar k = 0; k < DEPTH; k++) begin : g_slot
@@ -354,6 +443,7 @@ module gather_buf #(
     logic         set;
     logic         repeated;
     logic         from_zero;
+    logic         gapped;
     logic         top;
 
     always_ff @(posedge slot_clk[k]) begin
@@ -362,6 +452,7 @@ module gather_buf #(
       set <= set_next[k];
       repeated <= repetition_next[k];
       from_zero <= from_zero_next[k];
+      gapped <= gap_next[k];
       top <= top_next[k];
     end
 
@@ -389,6 +480,7 @@ module gather_buf #(
     assign slot_set[k] = set;
     assign slot_repetition[k] = repeated;
     assign slot_from_zero[k] = from_zero;
+    assign slot_gap[k] = gapped;
     assign slot_top[k] = top;
   end
 
@@ -487,7 +579,7 @@ module gather_buf #(
 
   grant_needs_word: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1) gw_grant |-> gw_valid);
   granted_word_is_head: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
-                                          gw_grant |-> (|(head & slot_used & slot_closed)));
+                                          gw_grant |-> (|(head & used_kept & closed_kept)));
   new_slot_is_free: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1) (slot_new & slot_used) == '0);
   slots_add_up: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
                                  used_count + pending_count + (COUNT_BITS + 1)'(free) == (COUNT_BITS + 1)'(DEPTH));

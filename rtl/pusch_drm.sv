@@ -103,6 +103,7 @@ module pusch_drm
   logic [1:0]   end1_left_two;
   logic [1:0]   end1_same;
   logic [1:0]   end1_second_close;
+  logic [1:0]   end_joined;
 
   // Beat plans
   logic [8:0]   first_word [STREAMS];
@@ -111,6 +112,8 @@ module pusch_drm
   logic [4:0]   second_lane [STREAMS];
   logic [STREAMS-1:0] same_word;
   logic [STREAMS-1:0] same_word_next;
+  logic [STREAMS-1:0] same_word_after;
+  logic [STREAMS-1:0] word_gap;
   logic [STREAMS-1:0] second_close;
 
   // Gather control
@@ -132,6 +135,8 @@ module pusch_drm
   logic [STREAMS-1:0] gw_set;
   logic [STREAMS-1:0] gw_rmw;
   logic [STREAMS-1:0] gw_grant;
+  logic [STREAMS-1:0] gw_urgent;
+  logic [STREAMS-1:0] gw_soon;
 
   // Arbiter and crossbar
   logic [STREAMS-1:0] bank_grant [BANKS];
@@ -290,6 +295,7 @@ module pusch_drm
     .end1_left_two      (end1_left_two),
     .end1_same          (end1_same),
     .end1_second_close  (end1_second_close),
+    .end_joined         (end_joined),
     .active             (active),
     .acc_set            (acc_set),
     .cb_repetition      (cb_repetition),
@@ -346,6 +352,7 @@ module pusch_drm
       .end1_left_two     (end1_left_two),
       .end1_same         (end1_same),
       .end1_second_close (end1_second_close),
+      .end_joined        (end_joined),
       .step              (take && active[s]),
       .first_word        (first_word[s]),
       .first_lane        (first_lane[s]),
@@ -353,7 +360,9 @@ module pusch_drm
       .second_lane       (second_lane[s]),
       .same_word         (same_word[s]),
       .second_close      (second_close[s]),
-      .same_word_next    (same_word_next[s])
+      .same_word_next    (same_word_next[s]),
+      .same_word_after   (same_word_after[s]),
+      .gap               (word_gap[s])
     );
 
     gather_buf #(
@@ -372,6 +381,8 @@ module pusch_drm
       .same_word         (same_word[s]),
       .second_close      (second_close[s]),
       .same_word_next    (same_word_next[s]),
+      .same_word_after   (same_word_after[s]),
+      .gap               (word_gap[s]),
       .second_valid      (second_valid),
       .second_valid_next (second_valid_next),
       .last_beat         (last_beat),
@@ -387,6 +398,8 @@ module pusch_drm
       .gw_set            (gw_set[s]),
       .gw_rmw            (gw_rmw[s]),
       .gw_grant          (gw_grant[s]),
+      .urgent            (gw_urgent[s]),
+      .soon              (gw_soon[s]),
       .holds_set         (holds_set[s])
     );
   end
@@ -399,6 +412,8 @@ module pusch_drm
     .gw_word    (gw_word),
     .gw_set     (gw_set),
     .gw_rmw     (gw_rmw),
+    .gw_urgent  (gw_urgent),
+    .gw_soon    (gw_soon),
     .gw_grant   (gw_grant),
     .bank_grant (bank_grant),
     .bank_take  (bank_take),

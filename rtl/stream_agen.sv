@@ -5,7 +5,8 @@
 // next LLR, its run, and whether the run ends after one or two more positions, found by comparing the index with
 // the run's last index. Where a run ends inside a beat, the next state comes from per-run constants that cb_ctrl
 // prepares before the codeblock starts, so a step is one incrementer, two compares and a mux. Both a filler skip
-// and a wrap are jumps between runs, and a jump always closes the stream's word.
+// and a wrap are jumps between runs. A jump closes the stream's word unless it lands in the same bank word, which
+// only a filler skip of under 31 positions can do, and then the word stays open with a gap in its lanes.
 module stream_agen (
   input  logic        clk,
   input  logic        rst,
@@ -39,6 +40,9 @@ module stream_agen (
   input  logic [1:0]  end1_same,
   input  logic [1:0]  end1_second_close,
 
+  // Runs whose jump lands in the bank word of their last position
+  input  logic [1:0]  end_joined,
+
   // Beat taken
   input  logic        step,
 
@@ -49,7 +53,9 @@ module stream_agen (
   output logic [4:0]  second_lane,
   output logic        same_word,
   output logic        second_close,
-  output logic        same_word_next
+  output logic        same_word_next,
+  output logic        same_word_after,
+  output logic        gap
 );
 
   logic [13:0] index;
@@ -57,26 +63,36 @@ module stream_agen (
   logic        left_one;
   logic        left_two;
   logic        same;
+  logic        gap_first;
+  logic        joined;
 
   logic [13:0] index_next;
   logic        run_next;
   logic        left_one_next;
   logic        left_two_next;
   logic        same_next;
+  logic        gap_first_next;
   logic        at_last;
   logic        at_less_one;
   logic        at_less_two;
+  logic        near_end;
   logic        at_less_three;
   logic [13:0] second_index;
   logic        loading;
   logic        update;
   logic        gated_clk;
 
+  // Jump out of the current run into the same bank word
+  assign joined = end_joined[run];
+
   // Distance to the end of the run
   assign at_last = (index == last_index[run]);
   assign at_less_one = (index == last_less_one[run]);
-  assign at_less_two = (index == last_less_two[run]);
   assign at_less_three = (index == last_less_three[run]);
+
+  // Three positions before the run end, compared ahead with the next state and kept in a flop, because it reaches
+  // the arbiter through the slot forecast in the same cycle
+  assign at_less_two = near_end;
 
   // Next index
   assign loading = load_position || load_offset || load_flags;
@@ -105,6 +121,7 @@ module stream_agen (
     left_one_next = left_one;
     left_two_next = left_two;
     same_next = same;
+    gap_first_next = 1'b0;
     if (load_position) begin
       run_next = start_run;
     end
@@ -127,11 +144,12 @@ module stream_agen (
       left_one_next = end2_left_one[run];
       left_two_next = end2_left_two[run];
       same_next = end2_same[run];
+      gap_first_next = joined;
     end
     else begin
       left_one_next = at_less_two;
       left_two_next = at_less_three;
-      same_next = !at_less_two && (index[4:0] != 5'd29);
+      same_next = at_less_two ? joined : (index[4:0] != 5'd29);
     end
   end
 
@@ -152,6 +170,8 @@ module stream_agen (
       left_one <= 1'b0;
       left_two <= 1'b0;
       same <= 1'b0;
+      gap_first <= 1'b0;
+      near_end <= 1'b0;
     end
     else begin
       index <= index_next;
@@ -159,6 +179,8 @@ module stream_agen (
       left_one <= left_one_next;
       left_two <= left_two_next;
       same <= same_next;
+      gap_first <= gap_first_next;
+      near_end <= (index_next == last_less_two[run_next]);
     end
   end
 
@@ -170,6 +192,15 @@ module stream_agen (
   assign second_lane = second_index[4:0];
   assign same_word = same;
   assign same_word_next = update ? same_next : same;
-  assign second_close = left_one ? end1_second_close[run] : (left_two || (index[4:0] == 5'd30));
+  // Same word in the beat after this one, if this one is taken; the load steps are left out, since no beat is taken
+  // in them
+  assign same_word_after = left_one ? end1_same[run]
+                           : left_two ? end2_same[run]
+                           : (at_less_two ? joined : (index[4:0] != 5'd29));
+  assign second_close = left_one ? end1_second_close[run] : left_two ? !joined : (index[4:0] == 5'd30);
+
+  // The beat's first LLR continues its word after a jump inside it, or its second LLR does. The jump constants
+  // are loaded with the first beat's flags, so a first beat never joins.
+  assign gap = gap_first || (left_one && same);
 
 endmodule

@@ -18,7 +18,7 @@ UNITS = [
     (r"u_desc_queue\.", "descriptor queue", ["west", "strip_west"]),
     (r"u_ahb_regs\.", "AHB-Lite registers", ["west", "strip_west"]),
     (r"u_event_sync\.", "event synchronizers", ["west", "strip_west"]),
-    (r"u_bank_arbiter\.", "bank arbiter", ["strip_west", "strip_middle"]),
+    (r"u_bank_arbiter\.", "bank arbiter", ["west", "strip_west", "strip_middle"]),
     (r"g_stream\[\d\]\.u_gather\.", "gather buffers", ["strip_west", "strip_middle", "strip_east", "channels"]),
     (r"u_word_xbar\.", "crossbar", ["strip_middle", "channels"]),
     (r"u_drain\.", "drain", ["strip_east", "channels"]),

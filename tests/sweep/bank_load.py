@@ -2,9 +2,10 @@
 """Derives, and does not measure, the bank load of a lap and the rate bound that it leaves under repetition.
 
 For every 256-QAM codeblock under repetition in the workload's alignment set, the repeat run's vectors and any list
-given, each stream's walk over a lap of Ncb' positions closes a bank word at every word boundary, at the wrap and at the
-filler skip. Every closed word is a read-add-write that holds its bank for two cycles, and all Qm streams make the
-same closes, so a bank needs 2 Qm cycles for each of its closes in the lap, against Ncb'/2 cycles for the lap. The
+given, each stream's walk over a lap of Ncb' positions closes a bank word at every word boundary, at the wrap and at
+the filler skip, unless the skip lands in the same bank word (release 3.1's map closes at every skip). Every closed
+word is a read-add-write that holds its bank for two cycles, and all Qm streams make the same closes, so a bank needs
+2 Qm cycles for each of its closes in the lap, against Ncb'/2 cycles for the lap. The
 bound is 2 Qm x min(1, lap cycles / busiest bank's cycles) LLRs a cycle. The same count over the whole codeblock,
 with the streams' partial first and last words, is given beside it, and release 3.1's map (16 lanes, four banks)
 for comparison. Arbitration, the gather depth and the bunching of closes in time are left out, so the measured
@@ -33,15 +34,19 @@ def walk(desc):
     return [2 * desc.zc + (n if n < desc.filler_start else n + desc.filler_len) for n in range(modulus)]
 
 
-def closes_after(desc, n):
-    """True when the step from non-filler index n to the next one closes the stream's word on any map."""
+def closes_after(desc, n, lanes, joins):
+    """True when the step from non-filler index n to the next one closes the stream's word by a wrap or a skip. With
+    joins, a skip whose next position lies in the same bank word keeps the word open."""
     modulus = desc.ncb - desc.filler_len
     wrap = n == modulus - 1
     skip = desc.filler_len > 0 and 0 < desc.filler_start < modulus and n == desc.filler_start - 1
+    if skip and joins:
+        index = walk(desc)
+        skip = index[n + 1] // lanes != index[n] // lanes
     return wrap or skip
 
 
-def lap_closes(desc, lanes, banks):
+def lap_closes(desc, lanes, banks, joins):
     """Words that one stream closes in a lap: (word, bank, first lane, last lane) in walk order from index 0."""
     index = walk(desc)
     modulus = len(index)
@@ -50,14 +55,15 @@ def lap_closes(desc, lanes, banks):
     for n in range(modulus):
         q = index[n]
         following = index[(n + 1) % modulus]
-        if closes_after(desc, n) or following // lanes != q // lanes:
+        if closes_after(desc, n, lanes, joins) or following // lanes != q // lanes:
             runs.append((q // lanes, (q // lanes) % banks, first % lanes, q % lanes))
             first = following
     return runs
 
 
-def codeblock_closes(desc, lanes, banks):
-    """Closes of every bank over the whole codeblock, all streams, partial first and last words included."""
+def codeblock_closes(desc, lanes, banks, joins):
+    """Closes of every bank over the whole codeblock, all streams, partial first and last words included. A stream's
+    first step never joins."""
     index = walk(desc)
     modulus = len(index)
     length = desc.e // desc.qm
@@ -68,21 +74,22 @@ def codeblock_closes(desc, lanes, banks):
         for step in range(length):
             q = index[n]
             following = index[(n + 1) % modulus]
-            if step == length - 1 or closes_after(desc, n) or following // lanes != q // lanes:
+            jump = closes_after(desc, n, lanes, joins and step > 0)
+            if step == length - 1 or jump or following // lanes != q // lanes:
                 count[(q // lanes) % banks] += 1
             n = (n + 1) % modulus
     return count
 
 
-def load(desc, lanes=BANK_LANES, banks=BANKS):
+def load(desc, lanes=BANK_LANES, banks=BANKS, joins=True):
     modulus = desc.ncb - desc.filler_len
     full_rate = 2 * desc.qm
-    runs = lap_closes(desc, lanes, banks)
+    runs = lap_closes(desc, lanes, banks, joins)
     per_bank = [sum(1 for run in runs if run[1] == bank) for bank in range(banks)]
     bank_cycles = [2 * desc.qm * count for count in per_bank]
     lap_cycles = modulus / 2
     busiest = max(bank_cycles)
-    whole = [2 * count for count in codeblock_closes(desc, lanes, banks)]
+    whole = [2 * count for count in codeblock_closes(desc, lanes, banks, joins)]
     codeblock_cycles = -(-(desc.e // desc.qm) // 2)
     return {
         "runs": runs,
@@ -198,7 +205,7 @@ def main():
         if desc.qm != 8 or desc.e <= desc.ncb - desc.filler_len or desc in seen:
             continue
         seen.add(desc)
-        rows.append((load(desc), load(desc, *RELEASE31_MAP), source, desc))
+        rows.append((load(desc), load(desc, *RELEASE31_MAP, joins=False), source, desc))
     if not rows:
         problems.append("no codeblock under repetition")
 
