@@ -7,7 +7,7 @@ export BUILD THREADS
 # Units that release 4.0 keeps, each with its clock ports and any new input tied to the one that carries its value,
 # for the proof against release 3.1's sources
 RELEASE31_UNITS := llr_in_fifo:clk row_router:clk stream_setup:clk desc_queue:fab_clk,core_clk \
-    ahb_regs:fab_clk:fab_rst_pins=fab_rst event_sync:core_clk,fab_clk sync_2ff:clk clock_gate:clk sram_2p_128x64:clk
+    event_sync:core_clk,fab_clk sync_2ff:clk clock_gate:clk sram_2p_128x64:clk
 
 include tools/tools.mk
 include tools/equiv31.mk

@@ -212,9 +212,10 @@ module ahb_regs
   end
 
   // The output gates take the reset from a register copy of their own beside the pins, so that the reset's
-  // fanout to the registers does not lie in the path to the pins
-  assign ahb_hreadyout = phase[0] & ~fab_rst_pins;
-  assign ahb_hresp = phase[1] & ~fab_rst_pins;
+  // fanout to the registers does not lie in the path to the pins. An ERROR whose first cycle met the reset's first
+  // edge still gets its second cycle, which the protocol owes once the first was driven.
+  assign ahb_hreadyout = phase[0] & (~fab_rst_pins | phase[1]);
+  assign ahb_hresp = phase[1] & (~fab_rst_pins | phase[0]);
 
   // Push decision at the end of the wait state, refusal counted when its ERROR completes
   assign push_ok = stage_ok & ~queue_full & core_ready;
