@@ -55,7 +55,8 @@ plusargs = ["+test=figures", "+test=core_reset +seed=1", "+test=fab_reset +seed=
             "+test=push_cross", "+test=event_done", "+test=event_tag", "+test=random +seed=11",
             "+test=random +seed=12", "+test=random +seed=13", "+test=busy_bind", "+test=count_reset",
             "+test=done_reset_end", "+test=tag_reset_end", "+test=busy_done", "+test=busy_short",
-            "+test=busy_dropped", "+test=busy_long", "+test=busy_desc", "+test=long_late"]
+            "+test=busy_dropped", "+test=busy_long", "+test=busy_desc", "+test=long_late",
+            "+test=error_reset"]
 
 # Clock-domain crossings
 [[crossing]]

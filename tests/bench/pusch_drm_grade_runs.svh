@@ -1479,3 +1479,110 @@
     end
     prove_working("long_late");
   endtask
+
+  // An ERROR response met by a fabric reset. The access is a write of size 5 to 0xF0 (ERROR at once) or a refused
+  // PUSH (one wait state, then ERROR), and edge R falls at an offset from the edge that samples its address phase,
+  // from the cycle before it to past the response. A read or write of IRQ_ENABLE follows right behind it, so
+  // that its address phase is sampled at the edge that ends the ERROR.
+  static task error_reset_case(bit push_access, int offset, bit follow_write);
+    string what;
+    int response_cycles = push_access ? PUSH_WAIT_STATES + 2 : 2;
+    int first_error_offset = response_cycles - 1;
+    logic [31:0] enable_before = 32'h15;
+    logic [31:0] enable_after = 32'h4a;
+    int address_edge;
+    int error_id;
+    int follow_id;
+    result_t error_result;
+    result_t follow_result;
+
+    // Names built by parts, because Verilator pads the shorter string of a conditional expression
+    what = push_access ? "refused PUSH" : "write of size 5";
+    what = {what, $sformatf(", edge R at address edge %0s%0d, ", offset < 0 ? "-" : "+",
+                            offset < 0 ? -offset : offset)};
+    if (follow_write) what = {what, "write of IRQ_ENABLE behind it"};
+    else what = {what, "read of IRQ_ENABLE behind it"};
+
+    // Ncb below the push floor, and the staging registers read zero after the reset, so the PUSH is refused
+    // either way
+    if (push_access) post_stage(make_desc(take_tag(), 8, 256, 3, 100, 0, 0, 2));
+    write(IRQ_ENABLE, enable_before);
+    wait_fab(4);
+
+    @(negedge fab_clk);
+    address_edge = fab_cycle + 4;
+    if (push_access) error_id = post(1, PUSH, 32'h1, address_edge);
+    else error_id = post(1, 8'hF0, random32(), address_edge, 1, 3'd5);
+    follow_id = post(follow_write, IRQ_ENABLE, follow_write ? enable_after : '0);
+    fab_reset_cycle = address_edge + offset;
+    wait_result(error_id, error_result);
+    wait_result(follow_id, follow_result);
+    wait_resets_over();
+    if (trace) begin
+      $display("%s: address %0d, R %0d, E %0d, ERROR done %0d, follower addressed %0d and done %0d", what, address_edge,
+               fab_edge_r, fab_edge_e, error_result.done_cycle, follow_result.address_cycle, follow_result.done_cycle);
+    end
+    if (error_result.address_cycle != address_edge) begin
+      fail($sformatf("bench: %s, access addressed at %0d, planned %0d", what, error_result.address_cycle,
+                     address_edge));
+    end
+    if (fab_edge_r != address_edge + offset) fail($sformatf("bench: %s, edge R not where planned", what));
+
+    // The ERROR access: held when edge R samples its address phase or a wait state, given its second ERROR cycle
+    // right after edge R when that edge samples the first, and done before the reset otherwise
+    if (!error_result.error) fail($sformatf("%s: answered OKAY", what));
+    if (offset < first_error_offset) begin
+      if (error_result.done_cycle <= fab_edge_e) begin
+        fail($sformatf("%s: held access answered at edge R + %0d, before edge E", what,
+                       error_result.done_cycle - fab_edge_r));
+      end
+    end else if (offset == first_error_offset) begin
+      if (error_result.done_cycle != fab_edge_r + 1) begin
+        fail($sformatf("%s: second ERROR cycle sampled at edge R + %0d, expected R + 1", what,
+                       error_result.done_cycle - fab_edge_r));
+      end
+      if (follow_result.address_cycle != fab_edge_r + 1) begin
+        fail($sformatf("%s: access behind the ERROR addressed at edge R + %0d, expected R + 1", what,
+                       follow_result.address_cycle - fab_edge_r));
+      end
+    end else if (error_result.done_cycle > fab_edge_r) begin
+      fail($sformatf("%s: ERROR completed at edge R + %0d, after the reset began", what,
+                     error_result.done_cycle - fab_edge_r));
+    end
+
+    // The access behind it: done before edge R, or executed after edge E on the cleared registers
+    if (follow_result.error) fail($sformatf("%s: access behind the ERROR answered ERROR", what));
+    if (follow_result.done_cycle > fab_edge_r) begin
+      if (follow_result.done_cycle <= fab_edge_e) begin
+        fail($sformatf("%s: access behind the ERROR completed at edge R + %0d, before edge E", what,
+                       follow_result.done_cycle - fab_edge_r));
+      end
+      if (!follow_write && follow_result.rdata !== 32'h0) begin
+        fail($sformatf("%s: IRQ_ENABLE read after the reset gives %h, expected its reset value 0", what,
+                       follow_result.rdata));
+      end
+      if (follow_write) begin
+        logic [31:0] value;
+        read(IRQ_ENABLE, value);
+        if (value !== enable_after) begin
+          fail($sformatf("%s: IRQ_ENABLE reads %h after the held write of %h", what, value, enable_after));
+        end
+      end
+    end else if (!follow_write && follow_result.rdata !== enable_before) begin
+      fail($sformatf("%s: IRQ_ENABLE read before the reset gives %h, expected %h", what, follow_result.rdata,
+                     enable_before));
+    end
+    check_quiet(what);
+  endtask
+
+  static task run_error_reset();
+    for (int push_access = 0; push_access < 2; push_access++) begin
+      int last = push_access ? PUSH_WAIT_STATES + 4 : 4;
+      for (int offset = -1; offset <= last; offset++) begin
+        for (int follow_write = 0; follow_write < 2; follow_write++) begin
+          error_reset_case(push_access, offset, follow_write);
+        end
+      end
+    end
+    prove_working("error_reset");
+  endtask

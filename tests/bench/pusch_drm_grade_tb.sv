@@ -124,6 +124,7 @@ module pusch_drm_grade_tb;
     bit to_dut;
     logic [7:0] addr;
     logic [31:0] wdata;
+    logic [2:0] size;
     int not_before;
     int id;
   } access_t;
@@ -996,6 +997,15 @@ module pusch_drm_grade_tb;
       r.done_cycle = fab_cycle;
       r.waits = data_waits;
       r.done_time = $realtime;
+
+      // A size other than 2 is answered ERROR at any offset and has no effect
+      if (a.to_dut && a.size != 3'd2) begin
+        if (!error) fail($sformatf("access of size %0d to %h answered OKAY", a.size, a.addr));
+        results[a.id] = r;
+        ->bus_done;
+        return;
+      end
+
       if (a.to_dut && a.write) begin
         if (a.addr == PUSH) push_done(error, r);
         else if (error) fail($sformatf("write to %h answered ERROR", a.addr));
@@ -1023,11 +1033,31 @@ module pusch_drm_grade_tb;
     static task fab_sample();
       fab_cycle++;
       if (fab_cycle == 1) fab_first_edge = $realtime;
-      if (fab_in_reset_window(fab_cycle)) begin
+
+      // Response rules in every cycle (AMBA 3 AHB-Lite, section Error response). An ERROR is exactly two cycles,
+      // the first with ahb_hreadyout low and the second with it high, and ahb_hresp is low in every other cycle.
+      // error_first holds whether the last edge sampled a first ERROR cycle of an access to the block.
+      if (fab_edge_r > 0 && fab_cycle > fab_edge_r) begin
+        bit second = ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1;
+        if ($isunknown({ahb_hreadyout, ahb_hresp})) fail("ahb_hreadyout or ahb_hresp unknown");
+        if (error_first && !second) begin
+          fail($sformatf("first ERROR cycle of the access to %h%s followed by hresp %b, hreadyout %b",
+                         data_access.addr, fab_cycle == fab_edge_r + 1 ? ", sampled at edge R of a fabric reset," : "",
+                         ahb_hresp, ahb_hreadyout));
+        end
+        if (second && !error_first) fail("ahb_hresp and ahb_hreadyout high with no first ERROR cycle before");
+        if (ahb_hresp === 1'b1 && !(data_valid && data_access.to_dut)) begin
+          fail("ahb_hresp high with no access to the block in its data phase");
+        end
+      end
+
+      // A fabric reset holds the bus from the cycle after edge R, except for the second cycle of an ERROR whose
+      // first cycle edge R sampled
+      if (fab_in_reset_window(fab_cycle) && !(fab_cycle == fab_edge_r + 1 && error_first)) begin
         if (ahb_hreadyout !== 1'b0) fail("ahb_hreadyout not low in a fabric reset");
         if (ahb_hresp !== 1'b0) fail("ahb_hresp not low in a fabric reset");
-        if (sts_irq !== 1'b0) fail("sts_irq not low in a fabric reset");
       end
+      if (fab_in_reset_window(fab_cycle) && sts_irq !== 1'b0) fail("sts_irq not low in a fabric reset");
       if (fab_edge_r > 0 && fab_cycle > fab_edge_r && (fab_pin_low || fab_cycle <= fab_edge_e + 1) &&
           sts_busy !== 1'b0) begin
         fail("sts_busy not low from edge R through the first cycle after edge E of a fabric reset");
@@ -1115,7 +1145,7 @@ module pusch_drm_grade_tb;
       ahb_hsel = address_valid && address_access.to_dut;
       ahb_haddr = address_valid ? address_access.addr : 8'(random32());
       ahb_hwrite = address_valid ? address_access.write : random32() % 2 == 1;
-      ahb_hsize = 3'd2;
+      ahb_hsize = address_valid ? address_access.size : 3'd2;
       ahb_hwdata = data_valid && data_access.write ? data_access.wdata : random32();
       if (data_valid && data_access.to_dut) begin
         ahb_hready = ahb_hreadyout;
@@ -1127,12 +1157,14 @@ module pusch_drm_grade_tb;
       end
     endtask
 
-    static function int post(bit write, logic [7:0] addr, logic [31:0] wdata, int not_before = 0, bit to_dut = 1);
+    static function int post(bit write, logic [7:0] addr, logic [31:0] wdata, int not_before = 0, bit to_dut = 1,
+                             logic [2:0] size = 3'd2);
       access_t a;
       a.write = write;
       a.to_dut = to_dut;
       a.addr = addr;
       a.wdata = wdata;
+      a.size = size;
       a.not_before = not_before;
       a.id = next_id++;
       bus_queue.push_back(a);
@@ -1450,6 +1482,7 @@ module pusch_drm_grade_tb;
       "busy_long": steps::run_busy_order(ORDER_LONG);
       "busy_desc": steps::run_busy_order(ORDER_DESC);
       "long_late": steps::run_long_late();
+      "error_reset": steps::run_error_reset();
       default: fail($sformatf("unknown test %s", test));
     endcase
     steps::check_quiet("end of run");
