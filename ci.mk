@@ -14,7 +14,8 @@ $(1) \
 echo "$$passed $$failed" > $(CI_OUT)/$@.result
 endef
 
-# Functional checks of the sources, the bank macro's model, and the kept units against release 3.1
+# Functional checks of the sources, the engine's rates on listed codeblocks, the bank macro's model, and the kept
+# units against release 3.1
 ci-function:
 	$(call ci_group,\
 	step model python3 -m model.selftest; \
@@ -22,6 +23,8 @@ ci-function:
 	    --out $(CI_OUT)/function; \
 	step grade-bench $(MAKE) --no-print-directory grade-bench; \
 	step grade-bench-delay $(MAKE) --no-print-directory grade-bench-delay; \
+	step norep-check $(MAKE) --no-print-directory norep-check; \
+	step rep-check $(MAKE) --no-print-directory rep-check; \
 	step function-1100mhz signoff run signoff/$(DESIGN)_wide.toml -j $(CI_JOBS) --only lock$(,)design$(,)bench \
 	    --out $(CI_OUT)/function-1100mhz; \
 	step macro-model $(MAKE) --no-print-directory macro-model-check; \

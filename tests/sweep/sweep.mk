@@ -31,12 +31,19 @@ rep-sweep: $(SWEEP_DIR)/obj_dir/Vtb tests/sweep/gen_sweep.py tests/sweep/summari
 	    --table $(SWEEP_DIR)/table.txt
 .PHONY: rep-sweep
 
-# Local search for slower codeblocks from the floor to twice the floor, seeded by the last sweep
+# Local search for slower codeblocks from the floor to twice the floor, seeded by the last sweep and by the listed
+# slow cases under repetition, which the sweep does not reach
 SEARCH_GENERATIONS ?= 20
-rep-search: $(SWEEP_DIR)/obj_dir/Vtb tests/sweep/search.py
-	rm -rf $(SWEEP_DIR)/search
+rep-search: $(SWEEP_DIR)/obj_dir/Vtb tests/sweep/search.py tests/sweep/rep_cases.txt tests/sweep/slowest.txt
+	@test -d $(SWEEP_DIR)/logs || { echo "rep-search: no sweep logs (make rep-sweep)"; exit 1; }
+	rm -rf $(SWEEP_DIR)/search && mkdir -p $(SWEEP_DIR)/search
+	sed -e 's/#.*//' -e '/^ *$$/d' tests/sweep/rep_cases.txt tests/sweep/slowest.txt > $(SWEEP_DIR)/search/seeds.txt
+	$(SWEEP_DIR)/obj_dir/Vtb +test=sweep +sweep=$(SWEEP_DIR)/search/seeds.txt +period_ns=$(SWEEP_PERIOD) \
+	    > $(SWEEP_DIR)/search/seeds.log 2>&1
+	@grep -q "BENCH PASS" $(SWEEP_DIR)/search/seeds.log || { echo "rep-search: seed run without BENCH PASS"; exit 1; }
 	python3 tests/sweep/search.py --bench $(SWEEP_DIR)/obj_dir/Vtb --low $(SWEEP_FLOOR) --high $$((2 * $(SWEEP_FLOOR))) \
-	    --generations $(SEARCH_GENERATIONS) --period $(SWEEP_PERIOD) --jobs $(SWEEP_JOBS) --out $(SWEEP_DIR)/search $(SWEEP_DIR)/logs/part.*.log
+	    --generations $(SEARCH_GENERATIONS) --period $(SWEEP_PERIOD) --jobs $(SWEEP_JOBS) --out $(SWEEP_DIR)/search \
+	    $(SWEEP_DIR)/logs/part.*.log $(SWEEP_DIR)/search/seeds.log
 .PHONY: rep-search
 
 # Bank load of a lap for the workload's cases under repetition: a derived bound beside the measured rates
@@ -65,3 +72,39 @@ norep-wrap: $(SWEEP_DIR)/obj_dir/Vtb tests/sweep/norep_wrap.txt
 	@grep -q "BENCH PASS" $(SWEEP_DIR)/norep_wrap.log || { echo "norep-wrap: no BENCH PASS"; exit 1; }
 	@grep "^SWEEP" $(SWEEP_DIR)/norep_wrap.log | sort -k3 -n | awk '{print} END {print NR " codeblocks"}'
 .PHONY: norep-wrap
+
+# Committed lists held to a rate: the file lists in 2 run one after another in a single sweep run, so that each
+# codeblock follows the one listed before it, and every rate must reach 3
+define sweep_check
+@mkdir -p $(SWEEP_DIR)
+sed -e 's/#.*//' -e '/^ *$$/d' $(2) > $(SWEEP_DIR)/$(1).txt
+$(SWEEP_DIR)/obj_dir/Vtb +test=sweep +sweep=$(SWEEP_DIR)/$(1).txt +period_ns=$(SWEEP_PERIOD) \
+    > $(SWEEP_DIR)/$(1).txt.log 2>&1 || true
+python3 tests/sweep/check_rates.py --min $(3) $(SWEEP_DIR)/$(1).txt
+endef
+
+# Without repetition every codeblock runs at 16 LLRs a cycle: breaks that leave one or two positions in a bank word,
+# and the wrap class of norep-wrap
+norep-check: $(SWEEP_DIR)/obj_dir/Vtb tests/sweep/norep_cases.txt tests/sweep/norep_wrap.txt tests/sweep/check_rates.py
+	$(call sweep_check,norep_check,tests/sweep/norep_cases.txt tests/sweep/norep_wrap.txt,16.00)
+
+# Under repetition every accepted codeblock runs at 6 LLRs a cycle or more: short buffers whose laps close words of
+# one or two lanes, and the slowest codeblocks of the last sweep and search
+rep-check: $(SWEEP_DIR)/obj_dir/Vtb tests/sweep/rep_cases.txt tests/sweep/slowest.txt tests/sweep/check_rates.py
+	$(call sweep_check,rep_check,tests/sweep/rep_cases.txt tests/sweep/slowest.txt,6.00)
+.PHONY: norep-check rep-check
+
+# Random long codeblocks without repetition, half of them with a filler span next to a bank-word boundary, measured
+# in SWEEP_JOBS parts; prints every codeblock below 16 LLRs a cycle and fails if there is one
+NOREP_RANDOM_COUNT ?= 1200
+NOREP_RANDOM_SEED ?= 1
+NOREP_RANDOM_DIR := $(SWEEP_DIR)/norep_random
+norep-random: $(SWEEP_DIR)/obj_dir/Vtb tests/sweep/gen_norep.py tests/sweep/check_rates.py
+	rm -rf $(NOREP_RANDOM_DIR) && mkdir -p $(NOREP_RANDOM_DIR)
+	python3 tests/sweep/gen_norep.py --count $(NOREP_RANDOM_COUNT) --seed $(NOREP_RANDOM_SEED) $(NOREP_RANDOM_DIR)/list.txt
+	split -e -n r/$(SWEEP_JOBS) -d $(NOREP_RANDOM_DIR)/list.txt $(NOREP_RANDOM_DIR)/part.
+	for part in $(NOREP_RANDOM_DIR)/part.??; do \
+	    $(SWEEP_DIR)/obj_dir/Vtb +test=sweep +sweep=$$part +period_ns=$(SWEEP_PERIOD) > $$part.log 2>&1 & \
+	done; wait
+	python3 tests/sweep/check_rates.py --min 16.00 --show below $(NOREP_RANDOM_DIR)/part.??
+.PHONY: norep-random
