@@ -24,9 +24,6 @@ create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
 set_clock_uncertainty -setup 75 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
-# Shifting: scan_en holds every scan flop on its scan input and every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 8 [all_outputs]
@@ -43,7 +40,8 @@ set_input_delay {*}$core_edge -min 0 $core_inputs
 set_output_delay {*}$core_edge -max $core_quarter $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
-# Reset and scan enable
+# Reset and scan enable. scan_en is left free, so that its tree is timed into every scan
+# flop and clock gate at the shift period.
 set_input_delay {*}$core_edge -max [expr {0.5 * $core_period}] [get_ports core_rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
 set_input_delay {*}$core_edge -max $core_quarter [get_ports scan_en]
@@ -74,6 +72,11 @@ set_output_delay {*}$fab_edge -min 0 $ahb_outputs
 # Reset
 set_input_delay {*}$fab_edge -max [expr {0.5 * $fab_period}] [get_ports fab_rst_n]
 set_input_delay {*}$fab_edge -min 0 [get_ports fab_rst_n]
+
+# Scan enable. It also reaches the fab_clk flops and clock gates, whose paths from the
+# core_clk delay fall under the crossing's hold exception, so it is launched by fab_clk too.
+set_input_delay {*}$fab_edge -max $fab_quarter -add_delay [get_ports scan_en]
+set_input_delay {*}$fab_edge -min 0 -add_delay [get_ports scan_en]
 
 # Scan chains 14 and 15
 set fab_scan_in [get_ports {scan_in[14] scan_in[15]}]

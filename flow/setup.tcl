@@ -39,15 +39,16 @@ proc save_stage {stage} {
 proc read_constraints {} {
     read_sdc $::env(SDC_FUNC)
 
-    # The layout times scan_en free, so that the shift paths get hold repair with the
-    # functional paths; sign-off holds it in each mode.
+    # The layout times scan_en free, as the shift constraints do, so that the shift paths
+    # and the enable's own tree get hold repair with the functional paths.
     unset_case_analysis [get_ports scan_en]
 
-    # The enable changes only between shift and capture, so it is timed at the shift
-    # period (10 ns, a quarter of it outside the block) and gets a plain fanout tree
-    # instead of one built for the core clock. It has no hold check.
+    # The enable changes only between shift and capture, so its setup is timed at the shift
+    # period (10 ns, a quarter of it outside the block) and it gets a plain fanout tree
+    # instead of one built for the core clock. Its hold counts from the minimum delay of 0,
+    # and into the fab_clk flops from fab_clk, as the shift constraints launch it.
     set_max_delay 7500 -from [get_ports scan_en]
-    set_false_path -hold -from [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival fab_clk] -min 0 -add_delay [get_ports scan_en]
 
     source $::env(PLATFORM_DIR)/setRC.tcl
 
