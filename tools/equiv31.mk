@@ -1,6 +1,6 @@
 # Release 4.0's unchanged units against release 3.1's sources (its head commit), both ways, with the proof recipe of
 # tools.mk. RELEASE31_UNITS lists each unit with its clock ports, and after a second colon any input that release 4.0
-# added, tied to the input that drives the same value at the top (fab_rst_pins=fab_rst). The proofs read a copy of
+# added, tied to the input that drives the same value at the top (new_input=old_input). The proofs read a copy of
 # the new side's sources in which each such input is a wire of that value. RELEASE31_SOURCES is the folder whose rtl/
 # is the new side, so that a changed copy can be checked. Units with a scan_en input hold it at 0.
 EQUIV31 := build/equiv31
