@@ -1228,11 +1228,12 @@ through it, and recomputed the macro, map, channel and routing figures from the 
      - Without repetition a beat can still wait for a slot at depth 2, where a wrap leaves one position in a bank
        word after a word that closes at lane 31 (Zc = 384, Ncb = 12,641, E = 12,640, k0 = 3,072).
      - medium
-     - Not fixed. The section states the shortfall and its measured size (15.75 to 16.00 over 27 such limited
-       buffers, against 16.00 on release 3.1). The locked workload has no such case and stays at 16.00. Removing it
-       needs a grant that frees a slot for a beat in the same cycle and a word offered one cycle earlier, both on
-       the input handshake's path.
-     - ``make norep-wrap`` (run norep-01)
+     - A word is now offered in the cycle after the beat that closes it, a grant frees its slot for a beat of the
+       same cycle, the arbiters serve the streams whose beats wait first, and a filler skip inside one bank word
+       keeps the word open. The 27 limited buffers and the listed codeblocks run at 16.00. Of 1,200 random long
+       codeblocks 9 still lose one cycle near their start (15.30 to 15.95 in the measured window), where a stream
+       would need a third slot or its bank is held by a read-add-write, and the section states it.
+     - ``make norep-check``, ``make norep-random`` (run sweep-04)
      - open
    * - N3
      - The copies beside ``llr_out_valid`` and for the reset pins could be merged away by synthesis, and the add
@@ -1263,4 +1264,59 @@ through it, and recomputed the macro, map, channel and routing figures from the 
      - low
      - The subsection Measured throughput holds the bank load, the rates and the sweep.
      - specification
+     - closed
+
+Release 4.0 at its ports
+------------------------
+
+Release 4.0 (commit 3b78443) was checked at its ports against the requirements, the interface description, the
+specification and AMBA 3 AHB-Lite. The findings and their fixes, all in layout wide-04:
+
+.. list-table:: Findings on release 4.0 at its ports
+   :header-rows: 1
+   :widths: 4 36 7 27 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - P1
+     - Without repetition the input stalled where a stream closes two words within a beat or two: Qm 8, E 4,480,
+       k0 1,000, Ncb 4,481, Zc 384 gave 15.68, and a filler skip at Ncb 4,610 (385 + 16) gave 14.95. Of 1,200
+       random long codeblocks 166 ran below 16.
+     - high
+     - See N2. Both cases and the other listed ones give 16.00, and 9 of the 1,200 remain below 16.
+     - ``make norep-check`` in CI, ``make norep-random``
+     - open
+   * - P2
+     - Under repetition an accepted short buffer ran below 6 (Ncb' = 136 in runs of 132 and 4, E 2,976, k0 37:
+       5.61, and E 18,208, k0 107: 5.90), outside the locked alignment set.
+     - high
+     - The same gather and arbiter changes and the joined skip. The cases give 12.96 to 16.00, and the slowest
+       accepted codeblock found is 7.23 (section Release 4.0, Measured throughput).
+     - ``make rep-check`` in CI, locked workload, ``make rep-search``
+     - closed
+   * - P3
+     - A fabric reset whose first edge sampled the first cycle of an ERROR response dropped the second cycle, and
+       the access was answered again from its first ERROR cycle after the reset.
+     - medium
+     - ``ahb_regs`` drives the owed second cycle in the cycle after the reset's first edge, and the interface's
+       fabric reset table says so.
+     - grade testbench, run ``error_reset``
+     - closed
+   * - P4
+     - ``scan_en`` was held by case analysis in both modes, so no sign-off check timed it to the scan flops and
+       the clock gates' test enables.
+     - medium
+     - The ``shift`` constraints leave it free against both clocks, so sign-off times it at SS and FF, and the
+       layout's hold repair sees it.
+     - sign-off timing of layout wide-04, mode ``shift``
+     - closed
+   * - P5
+     - The locked workload's alignment set under repetition did not hold release 4.0's slowest accepted cases.
+     - medium
+     - The lock holds four more cases, and ``llr_rate_rep_worst`` reads 10.88 on the repaired RTL.
+     - locked testbench, workload run
      - closed

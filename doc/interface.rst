@@ -81,7 +81,9 @@ Beats are handled in the order in which they were accepted:
 * A beat with ``llr_in_first`` starts a codeblock and is bound to a descriptor by the tag rule of the
   specification (section Tags). While the queue is empty it waits, and every later beat waits behind it.
 * The following beats of a bound codeblock fill it. Once it has its ceil(E/Qm/2) beats it is complete.
-* A first beat that arrives while the current codeblock is not complete closes it short (CB_SHORT).
+* A first beat that arrives while the current codeblock is not complete closes it short (CB_SHORT) as soon as the
+  core reaches it, also while the queue is empty, and the short codeblock is drained without waiting for a
+  descriptor.
 * A beat without ``llr_in_first`` that finds no open codeblock is taken and discarded.
 * The first such beat after a complete codeblock and before the next first beat sets CB_LONG for that codeblock, once.
   Its output is unchanged. Beats of a dropped codeblock, beats after a core reset before a first beat and beats
@@ -116,14 +118,16 @@ never fall on one word), and ``llr_out_tag`` carries the descriptor tag on every
 
 Once ``llr_out_valid`` is high it stays high, and ``llr_out_data``, ``llr_out_first``, ``llr_out_last`` and
 ``llr_out_tag`` stay unchanged, until the word is taken. Only a core reset withdraws a word. ``llr_out_ready`` may
-change in any cycle. While it stays high the words of one codeblock leave in consecutive cycles. The latency from the
+change in any cycle. Whenever ``llr_out_ready`` is high at two consecutive edges, a word taken at the first that is not
+the codeblock's last is followed by the next word at the second, also right after a stall. The latency from the
 last beat to the last word is bounded as the specification states (section Latency). Against release 1.1,
 release 2.0 offers every word of a codeblock one core cycle later, because the drain's set-up takes a cycle more,
 and sets its CB_DONE one core cycle later, because the drain's busy falls in the cycle after the last word's
 handshake. Both stay within the bounds given here and in the specification. Release 4.0 moves no latency at any port
 against release 3.1. Its banks hold 32-LLR words, but the drain still reads word 0 four core cycles after its start
-and offers it three cycles later, and every rule of this description holds unchanged. Only the engine's rate under
-repetition differs, and with it the cycles in which ``llr_in_ready`` falls while the FIFO is full.
+and offers it three cycles later. Only the engine's rate differs, and with it the cycles in which ``llr_in_ready``
+falls while the FIFO is full, and an ERROR response that a fabric reset meets after its first cycle now completes
+(section Fabric reset).
 
 Registers
 =========
@@ -190,9 +194,9 @@ Events
 CB_DONE is set in EVENTS, and CB_COUNT counts it, within 8 ``fab_clk`` cycles after the handshake of the codeblock's
 last word. CB_DROPPED, DESC_DROPPED, CB_SHORT and CB_LONG are set no later than the CB_DONE of the codeblock bound
 after them, and within 128 ``core_clk`` cycles plus 8 ``fab_clk`` cycles after the causing beat is accepted when no
-other beat waits in the FIFO and the queue is not empty. The causing beat is the first beat for the first three and
-the first extra beat for CB_LONG. ERROR_TAG holds the tag of the last such event of its kind in the
-order in which the core met them. DESC_REFUSED is set when the ERROR response of the push completes. Once the
+other beat waits in the FIFO and, except for CB_SHORT, the queue is not empty. The causing beat is the first beat for
+the first three and the first extra beat for CB_LONG. ERROR_TAG holds the tag of the last such event of its kind in
+the order in which the core met them. DESC_REFUSED is set when the ERROR response of the push completes. Once the
 fabric domain has reported every event, CB_COUNT equals the number of CB_DONE events since the later of the last core
 reset and the last fabric reset, modulo 2\ :sup:`16`.
 
@@ -359,11 +363,15 @@ Fabric reset
    port or state                          behaviour
    =====================================  ==========================================================================
    ``ahb_hreadyout``                      low from the cycle after edge R until after edge E, with ``ahb_hresp``
-                                          low
+                                          low, apart from an ERROR's second cycle in the cycle after edge R
    access completed at edge R             done, so a write takes effect and is then cleared with its register,
                                           and a PUSH stays in the queue
-   access in its data phase at edge R     held and executed after edge E, from the start
-   address phase sampled at edges R to E  captured, held and executed after edge E
+   ERROR whose first cycle is sampled     completed by its second cycle (``ahb_hresp`` and ``ahb_hreadyout`` high)
+   at edge R                              in the cycle after edge R, with no effect
+   other access in its data phase at      held and executed after edge E, from the start
+   edge R
+   address phase sampled at edges R to E  captured, held and executed after edge E, including one sampled at edge
+                                          R + 1 as an ERROR's second cycle ends
    address phase sampled after edge E     normal
    registers                              as in the register table
    ``sts_irq``                            low from the cycle after edge R until an enabled event is set

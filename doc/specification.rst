@@ -4,9 +4,10 @@ pusch_drm: PUSCH de-rate-matcher
 
 ``pusch_drm`` takes the demapped, descrambled LLRs of one codeblock at a time, puts every LLR at its place in the
 LDPC circular buffer, adds up the positions that repetition hits more than once, and sends the whole buffer to the
-decoder at 16 LLRs a cycle. Two sets of four single-port banks take turns. One set accumulates the codeblock being
-received while the other is drained to the decoder and cleared behind the drain. Descriptors arrive over a 32-bit
-AHB-Lite port into an eight-deep queue. The processor carries six instances, one per PUSCH pipeline.
+decoder at 16 LLRs a cycle. Two sets of two single-port banks (``fakeram7_256x256``, 256 words of 32 LLRs) take
+turns. One set accumulates the codeblock being received while the other is drained to the decoder and cleared behind
+the drain. Descriptors arrive over a 32-bit AHB-Lite port into an eight-deep queue. The processor carries six
+instances, one per PUSCH pipeline.
 
 The block is one flat level (top module ``pusch_drm``) in ASAP7. The core runs at 1.2 GHz (``core_clk``, 0.833 ns) in the
 1.2 GHz grade and at 1.1 GHz (0.909 ns) in the 1.1 GHz grade, both from one layout (section The 1.2 GHz grade), and
@@ -29,8 +30,8 @@ Data path
    ``stream_agen``   eight address generators, two positions a cycle each
    ``gather_buf``    eight gather buffers of GATHER_DEPTH words each
    ``bank_arbiter``  one round-robin arbiter per bank over the eight streams
-   ``word_xbar``     8 to 4 crossbar of gathered words, two register stages
-   ``bank_slice``    four slices, each with bank k of set 0 and set 1 and the read-add-write pipeline
+   ``word_xbar``     8 to 2 crossbar of gathered words, two register stages
+   ``bank_slice``    two slices, each with bank k of set 0 and set 1 and the read-add-write pipeline
    ``drain``         reads and clears the draining set, inserts filler, drives ``llr_out_*``
    ``cb_ctrl``       binds first beats to descriptors, swaps the sets, starts the drain, runs the sweep
    ``desc_queue``    eight-entry asynchronous descriptor FIFO, storage on ``fab_clk``
@@ -87,13 +88,15 @@ Address generation
 Each ``stream_agen`` steps its stream through the buffer two positions a cycle. After position p the next one is
 p + 1, except that the step from the last position before the filler span jumps to the span's end, and the step past
 the last non-filler position wraps to the first one. The decoder index is q = 2Zc + p, because the decoder's buffer
-starts with the 2Zc punctured systematic columns that are never transmitted. Index q lies in word w = q / 16, lane
-q mod 16, bank w mod 4 and bank address w / 4. The largest codeblock needs 2 x 384 + 12,672 = 13,440 indices, which
-is 840 of a set's 1,024 words.
+starts with the 2Zc punctured systematic columns that are never transmitted. Index q lies in bank word w = q / 32,
+lane q mod 32, bank w mod 2 and bank address w / 2. The largest codeblock needs 2 x 384 + 12,672 = 13,440 indices,
+which is 420 bank words, 210 of the 256 addresses of each bank.
 
-A wrap or a filler skip always closes the stream's current word, even if the next position would fall into the same
-word. This keeps every lane of a gathered word written at most once, so a word never needs an add inside the gather
-buffer.
+A wrap closes the stream's current word. A filler skip closes it too, unless the position after the filler span lies
+in the same bank word (only for a span of under 31 positions, and not in a stream's first beat). The word then stays
+open with a gap in its lanes, and it is read, added and written even when its last lane is reached, since the gap's
+lanes are not its own. A stream passes a lane of its word at most once before the word closes, so a word never needs
+an add inside the gather buffer.
 
 As an example take Zc = 2, Ncb = 136, filler at positions 8 to 15 and k0 = 10, with QPSK and E = 272. Then
 Ncb' = 128, E/Qm = 136, and k0 lies inside the filler, so n0 = 8 and e0 lands on position 16 (q = 20). Stream 0 fills
@@ -103,31 +106,37 @@ time with e128 to e135. Stream 1 starts at non-filler index (8 + 136) mod 128 = 
 Gather buffers
 --------------
 
-Each stream owns GATHER_DEPTH word slots (default 3, and 2 must build). A slot holds 16 LLRs, a lane-valid mask,
-the word index, the set and the read-add-write flag. The open word collects the stream's LLRs until the stream
-moves past it (into the next word, by a wrap or by a filler skip), and it then becomes closed. On the codeblock's
-last beat every open word is closed as well, so the last codeblock before idle drains without further input. A
-stream presents its oldest closed word on ``gw_valid``, ``gw_word``, ``gw_set`` and ``gw_rmw`` from registers, and
-the data and lane mask of a word on ``gw_data`` and ``gw_mask`` in the cycle after its grant, from the slot that the
-grant has just freed. No beat can write that slot before the following cycle. A beat taken by ``cb_ctrl`` in cycle
-t is written into its slots in cycle t + 1, and a word that it closes is presented in cycle t + 2 if it is the
-stream's oldest closed word. ``cb_ctrl`` takes no beat
-while a stream that the beat feeds lacks the slots for it.
+Each stream owns GATHER_DEPTH slots, and GATHER_DEPTH is 2. A slot holds one bank word of 32 LLRs, a lane-valid
+mask, the bank word index, the set and the read-add-write flag. The open word collects the stream's LLRs until the
+stream moves past it (into the next word, by a wrap or by a filler skip), and it then becomes closed. On the
+codeblock's last beat every open word is closed as well, so the last codeblock before idle drains without further
+input. A beat taken by ``cb_ctrl`` in cycle t is written into its slots in cycle t + 1. The stream knows from the
+plan which words the beat closes, so a word that it closes is presented in cycle t + 1, while its data is being
+written, if it is the stream's oldest closed word. The stream presents that word on ``gw_valid``, ``gw_word``,
+``gw_set`` and ``gw_rmw`` from registers, and its data and lane mask on ``gw_data`` and ``gw_mask`` in the cycle after
+its grant, from the slot that the grant has freed. A grant frees its slot for a beat taken in the same cycle, because
+that beat writes the slot a cycle later, after the data has been read. ``cb_ctrl`` takes no beat while a stream that
+the beat feeds lacks the slots for it, counting a slot that is granted in that cycle.
 
-A stream can need two words in one cycle (a stream that starts in lane 15, for example), which is why depth 1 is
-excluded. It deadlocks there, and its rate under repetition is about 5.6 LLRs a cycle.
+Each stream also tells the arbiters whether its beat waits for its oldest word's grant (urgent) or whether the next
+beat will (soon). Both come from flip-flops and the plan, not from ``take``, so the grant, the room check and
+``take`` form no loop.
 
-A closed word is marked for a direct write (``gw_rmw`` low) only when all 16 lanes are valid and the codeblock has no
+A stream can need two words in one cycle (a stream that starts in lane 31, for example), which is why depth 1 is
+excluded. It deadlocks there.
+
+A closed word is marked for a direct write (``gw_rmw`` low) only when all 32 lanes are valid and the codeblock has no
 repetition. Every other word is read, added and written back.
 
 Arbiter, crossbar and bank slices
 ---------------------------------
 
-Each bank has a round-robin arbiter over the eight streams whose oldest closed word falls in that bank. It keeps a
-short shift register of the bank's write slots and grants ``gw_grant`` in the same cycle. The crossbar registers the
+Each bank has an arbiter over the eight streams whose oldest closed word falls in that bank. It takes the urgent
+streams first, then the soon ones, then the rest, round robin within each group. It keeps a short shift register of
+the bank's write slots and grants ``gw_grant`` in the same cycle. The crossbar registers the
 granted word's address, set and mode together with the one-hot grant at its multiplexer (west end of the south
 strip). In cycle G + 1 the registered grant selects the word's data into a register at the mouth of the slice
-channel, so the late grant never drives the 128-bit multiplexer, and a word granted in cycle G reaches its slice in
+channel, so the late grant never drives the 256-bit multiplexer, and a word granted in cycle G reaches its slice in
 cycle G + 2.
 
 A direct write goes into the bank in cycle G + 2, and a bank accepts one a cycle. A read-add-write reads its address
@@ -155,9 +164,10 @@ show it empty. ``cb_ctrl`` raises ``drain_start`` three cycles after they first 
 drain of the other set has ended and no CB_DONE is still to be reported. A set is free again when its drain has ended,
 and the next codeblock binds only to a free set, so its beats wait in the FIFO until then.
 
-The drain reads words 0 to W-1 of the draining set, W = ceil((2Zc + Ncb)/16), one word a cycle. Word k sits in bank
-k mod 4, so consecutive words fall into consecutive banks, and each bank sees a read and a zero write every fourth
-cycle on its draining-set macro. With ``drain_start`` in cycle S, word 0 is read in S + 4 and offered on
+The drain sends output words 0 to W-1 of the draining set, W = ceil((2Zc + Ncb)/16), one word a cycle. Output word k
+is the low half of bank word k / 2 for even k and its high half for odd k, so it lies in bank (k / 2) mod 2 at address
+k / 4. The drain reads a bank word at every even k, and each bank sees a read and a zero write every fourth cycle on
+its draining-set macro. With ``drain_start`` in cycle S, word 0 is read in S + 4 and offered on
 ``llr_out_*`` in S + 7. The drain then writes the output lanes as follows:
 
 * q < 2Zc (punctured) reads 0.
@@ -166,8 +176,9 @@ cycle on its draining-set macro. With ``drain_start`` in cycle S, word 0 is read
 * Lanes at or past 2Zc + Ncb in the last word read 0.
 
 An output skid buffer holds the words in flight while ``llr_out_ready`` is low. ``llr_out_first`` marks word 0,
-``llr_out_last`` word W-1, and ``llr_out_tag`` carries the descriptor tag on every word. While ``llr_out_ready`` stays
-high the words of one codeblock leave in consecutive cycles.
+``llr_out_last`` word W-1, and ``llr_out_tag`` carries the descriptor tag on every word. Whenever ``llr_out_ready``
+is high at two consecutive edges, a word taken at the first that is not the codeblock's last is followed by the next
+word at the second, also right after a stall.
 
 Saturation order
 ----------------
@@ -237,8 +248,9 @@ first beat reaches ``cb_ctrl`` and meets the head descriptor, d = (beat tag - de
    ==========  ==============================  =====================================================================
 
 With the queue empty the first beat waits in the FIFO. A first beat that arrives before the current codeblock has
-its E LLRs closes that codeblock short. Its missing positions read 0, CB_SHORT records its tag, it is drained as
-usual, and the new first beat is then bound as above. Beats without ``llr_in_first`` that find no open codeblock
+its E LLRs closes that codeblock short as soon as the core reaches it, also while the queue is empty. Its missing
+positions read 0, CB_SHORT records its tag, and it is drained as usual without waiting for a descriptor. The new
+first beat is bound as above once a descriptor is queued. Beats without ``llr_in_first`` that find no open codeblock
 (after a drop, after a core reset or after a complete codeblock) are taken and discarded. The first of them after a
 complete codeblock, before the next first beat, reports CB_LONG with that codeblock's tag, because a longer stream
 than the descriptor asks for means that E or Qm differs between the demapper and software. Its output is not
@@ -303,7 +315,7 @@ codeblocks waiting for a drain and the drain itself are lost. In the fabric doma
 descriptor queue's write side, clears CB_COUNT, sets FLUSHED and makes every push answer ERROR. Pushes that the
 fabric side took before it saw the reset are dropped with the rest of the queue, and FLUSHED reports them too.
 
-When the reset ends the core sweeps zero into all eight banks, one address a cycle from 0 to 255 (256 cycles), with
+When the reset ends the core sweeps zero into every bank, one address a cycle from 0 to 255 (256 cycles), with
 ``llr_in_ready`` and ``llr_out_valid`` still low and ``core_ready`` low. It then starts, and the input takes beats
 again. It discards them until a beat with ``llr_in_first`` arrives, so the tail of a codeblock cut by the reset never
 binds to a new descriptor. Pushes are accepted again once the fabric domain sees ``core_ready`` (STATUS bit 5).
@@ -352,7 +364,7 @@ Reset sweep
 -----------
 
 ``cb_ctrl`` drives ``sweep_active`` and ``sweep_addr`` for 256 cycles after every core reset, and the bank side writes
-zero at that address in all eight banks in each of them. The macros power up with unknown content and the core reset
+zero at that address in all four banks in each of them. The macros power up with unknown content and the core reset
 may cut a codeblock in the middle of its accumulation or drain, so the sweep is the only way to make both sets zero
 again. The sweep takes 256 x 0.833 ns = 213 ns at 1.2 GHz and 233 ns at 1.1 GHz.
 
@@ -407,13 +419,14 @@ check on them, since the clocks have no defined phase.
 Throughput and latency
 ======================
 
-At 256-QAM each of the eight streams fills a word every eight cycles, one word a cycle in all. Without repetition,
-direct writes give the four banks four words a cycle, so the engine takes one beat (16 LLRs) a cycle. Eight streams
-aligned on one bank are absorbed in eight cycles, in time for their next words at depth 2 and with a word to spare at
-depth 3. A partial word in such a burst costs a second bank cycle, which depth 2 cannot absorb. Under repetition every
-word is read, added and written, and a bank takes a word every second cycle. With all eight streams on one word, each
-burst holds its bank for 16 cycles while consecutive words fall into consecutive banks, which gives about 8.5 LLRs a
-cycle at depth 2 and 16 at depth 3. The workload run measures the rates (section Measured figures).
+At 256-QAM each of the eight streams fills a bank word every 16 cycles, so together they close one every two cycles.
+Without repetition the two banks take two direct writes a cycle, so the engine takes one beat (16 LLRs) a cycle.
+Streams whose offsets are a multiple of 64 positions close words in the same bank in the same cycle. The bank takes
+such a burst of eight in eight cycles, or 16 if every word is partial, and the streams' next words fall into the other
+bank 16 cycles later. Under repetition every word is read, added and written, and a bank takes one every second
+cycle. With all eight streams on one word a burst holds its bank for 16 cycles and the next burst falls into the
+other bank, so the banks take turns and long laps stay near 16 LLRs a cycle. The workload run measures the rates as
+section Measured figures describes, and section Release 4.0, subsection Measured throughput gives them.
 
 Output bound
 ------------
@@ -475,11 +488,11 @@ The alignment set must contain the following cases, and we argue below that it h
   buffer (sections Short buffers and the push floor, and Limited buffers), the short ones each measured after six
   different preceding codeblocks.
 
-Under repetition the banks can take two words a cycle against a demand of one, so the engine slows down only where
+Under repetition the banks can take a bank word a cycle, twice the demand, so the engine slows down only where
 the demand bunches on one bank. Stream i starts i·E/Qm positions after stream 0 and all streams advance at the same
 rate, so their relative positions are fixed apart from wraps and filler skips. Two streams close words in the same
-bank in the same cycle exactly when their offset is a multiple of 64 positions (four banks of 16 lanes). Any other
-offset spreads a burst over more banks or over more cycles, and the bank absorbs a spread burst at least as fast as
+bank in the same cycle exactly when their offset is a multiple of 64 positions (two banks of 32 lanes). Any other
+offset spreads a burst over both banks or over more cycles, and the bank absorbs a spread burst at least as fast as
 a bunched one. The bunched cases are therefore the two cases with E/Qm a multiple of 64, with all eight streams
 closing their words together. Odd lane offsets add the most slot pressure, because a stream whose word boundary falls
 between its two LLRs of a cycle needs two slots in that cycle. A wrap or a filler skip adds one partial word per
@@ -487,7 +500,7 @@ stream and pass, and in the all-on-one-word case every stream wraps in the same 
 worst burst of partial words. Random alignments in the same run serve as a check of this argument.
 
 The argument assumes that a stream's words reach the banks in turn, so that a bank serves a stream again only after
-the stream has passed the other three banks. A wrap and a filler skip break that order once a lap each, and in a short
+the stream has passed the other bank. A wrap and a filler skip break that order once a lap each, and in a short
 lap the words around them come round often. The argument therefore holds for long laps only, and short and limited
 buffers are measured instead.
 
@@ -658,13 +671,8 @@ are per instance, and a unit's count includes the macros inside it (two in ``llr
    total                    31,000 / 34,000  49,127                           53,870
    ================  =====  ===============  ===============================  ===============================
 
-GATHER_DEPTH is 3. Depth 1 is excluded (section Gather buffers), and depth 2 would be used only if it showed 16.0 on
-the bank-aligned cases. It does not. The workload run of a bench build of commit 8ecee35 with GATHER_DEPTH = 2
-measured ``llr_rate_norep`` 14.90 and ``llr_rate_rep_worst`` 7.59. The lowest no-repetition rate is at E = 12,288
-with 8 filler bits at the k0 of redundancy version 2, a bank-aligned case (E/Qm = 1,536 is a multiple of 64). The
-same build of commit ad1cdcc, whose alignment set holds the smallest standard buffers, measured 14.90 and 6.06, the
-latter at the Zc = 3 one-word case, just above the goal. At depth 3 the workload run on commit ad1cdcc gives 16.00
-and 11.17.
+Depth 1 is excluded (section Gather buffers). Section Release 4.0, subsection Gather buffers gives the counts of the
+current units at their depth.
 
 At depth 3 the count lies near the planned 50,000 instances, before scan, buffering, taps and the clock tree. Two
 units exceed the plan's estimates by far, because their small memories are flip-flops. ``llr_in_fifo`` keeps the
@@ -1985,37 +1993,44 @@ Units
    unit              change
    ================  ===================================================================================
    ``stream_agen``   word and lane of each position from the new map (9-bit word, 5-bit lane), so the
-                     tests for a word's last lanes look at lanes 29 to 31
+                     tests for a word's last lanes look at lanes 29 to 31, and whether the beat after
+                     this one stays in one word, before ``take`` decides
    ``cb_ctrl``       the per-run constants test the lanes of the run starts in five bits; sweep, set swap
                      and drain start are unchanged
-   ``gather_buf``    slots of 32 LLRs, GATHER_DEPTH 2, data clocked in lane groups
-   ``bank_arbiter``  one arbiter for each of the two banks, bank = bit 0 of the bank word
+   ``gather_buf``    slots of 32 LLRs, GATHER_DEPTH 2, data clocked in lane groups; a closed word is
+                     offered in the cycle after its beat, a grant frees its slot for a beat of the same
+                     cycle, and the urgent and soon flags go to the arbiters
+   ``bank_arbiter``  one arbiter for each of the two banks, bank = bit 0 of the bank word, urgent streams
+                     first and soon ones next
    ``word_xbar``     8 to 2, 256-bit words and 32-bit lane masks
    ``bank_slice``    two slices, each with bank k of set 0 and set 1 and a 32-lane read-add-write pipeline
    ``drain``         reads a bank word for every second output word and sends it as two 16-LLR words;
                      ``llr_out_valid`` gets a register copy beside its pin
    ``ahb_regs``      the gates of ``ahb_hreadyout``, ``ahb_hresp``, ``sts_irq`` and ``sts_busy`` take the
-                     fabric reset from an input of their own
+                     fabric reset from an input of their own, and an ERROR whose first cycle meets the
+                     fabric reset's first edge gets its second cycle
    top level         two slices, the macros' wrapper ``sram_sp_256x256``, and a second register of the
                      fabric reset (``fab_rst_pins_q``) for the four gated outputs
    ================  ===================================================================================
 
 ``llr_in_fifo``, ``row_router``, ``stream_setup``, ``desc_queue``, ``event_sync``, ``sync_2ff``, ``clock_gate`` and
 ``sram_2p_128x64`` are release 3.1's, and the equivalence tool proves each against release 3.1's sources (``make
-release31-equiv``). ``ahb_regs`` is proven the same way with its new reset input tied to the old one.
+release31-equiv``). ``ahb_regs`` differs from release 3.1's only where a fabric reset meets an ERROR response
+(interface description, section Fabric reset), which the grade's testbench checks (run ``error_reset``).
 
 In release 3.1 the four gated outputs took the fabric reset from ``fab_rst_q``, whose 90 or so loads the repair
 buffered seven cells deep toward ``sts_busy``, and the status outputs lost 176.6 ps. The copy ``fab_rst_pins_q``
 drives only the four output gates, so it is placed beside the south pins and its path to them has no tree. Both
 registers take ``fab_rst_n`` in the same cycle, so every port keeps its cycle.
 
-The address generators, the gather buffers, the arbiters, the crossbar and the slices keep release 3.1's cycle plan.
-A beat taken in cycle t is written into its slots in t + 1, a word that it closes is offered in t + 2, and a word
-granted in cycle G reaches its slice in G + 2, is read in G + 2, added in G + 4 and written in G + 5, with the
-forward of the sum still in flight in G + 3. Only the widths change. The arbiter grants a direct write every cycle
-and a read-add-write every second cycle in each bank as before, but with two banks of 32 lanes instead of four of
-16. A bank word now closes when a stream moves past lane 31 instead of lane 15, and a stream that starts in lane 31
-needs two slots in one cycle, as one that started in lane 15 did.
+The crossbar and the slices keep release 3.1's cycle plan. A beat taken in cycle t is written into its slots in
+t + 1, and a word granted in cycle G reaches its slice in G + 2, is read in G + 2, added in G + 4 and written in
+G + 5, with the forward of the sum still in flight in G + 3. The gather buffers offer a word that a beat closes in
+t + 1, a cycle earlier than release 3.1, and free a slot for a beat in the cycle of its grant, a cycle earlier as
+well. The arbiter grants a direct write every cycle and a read-add-write every second cycle in each bank as before,
+but with two banks of 32 lanes instead of four of 16, and it serves the streams whose beats wait first (section
+Gather buffers). A bank word now closes when a stream moves past lane 31 instead of lane 15, and a stream that
+starts in lane 31 needs two slots in one cycle, as one that started in lane 15 did.
 
 The add stage of a slice adds 32 lanes with saturation. Its forward multiplexer (the sum in flight against the read
 data) and its write multiplexer (a direct write against a sum) each have one select that drives 256 bits. Both
@@ -2037,11 +2052,20 @@ stream with one slot can never free it for the second. Depth 2 is used, which ho
 3.1's 48 (three slots of 16). The requirements give the gather depth as one to three 16-LLR words, so release 4.0
 leaves that range on purpose as well.
 
-The unit-count synthesis (``make count-units``) of the first RTL of release 4.0 (commit 7414ca3) gives 52,712 cells
-at depth 2, the six macros included, against 49,127 for release 2.0's RTL at depth 2 and 53,870 at depth 3 (section
-Cell count). The eight gather buffers take 2,818 cells each, the two slices 3,265 and 3,231 (each with its two
-macros), the crossbar 3,505 and the drain 3,080. This lies 5% above the planned 50,000 instances, and the flow's
-synthesis of the RTL of trial fp40 gives 52,805 cells of 19,490.8 um2 with the macros.
+At depth 2 a stream holds its open word and one closed word, so a closed word must leave quickly. A word that a beat
+closes is offered in the next cycle, and a grant frees its slot for a beat taken in the same cycle, so the slot of a
+word closed by the beat of cycle t can take a word of the beat of cycle t + 1 if the bank grants it then. The stream
+raises ``urgent`` while its beat waits for the grant and ``soon`` when the beat after the current one will (from the
+free count, the current beat's need and the next beat's words as the address generator sees them before ``take``),
+and the arbiter of the word's bank serves urgent streams first and soon ones next. A beat still waits where a stream
+would need a third slot, or where the bank cannot take the word in that cycle because it granted a read-add-write one
+or three cycles earlier (section Measured throughput).
+
+The unit-count synthesis (``make count-units``) gives 54,422 cells at depth 2 and 66,080 at depth 3, the six macros
+included, against 49,127 for release 2.0's RTL at depth 2 and 53,870 at depth 3 (section Cell count). At depth 2 the
+eight gather buffers take 2,989 cells each, the two slices 3,237 and 3,277 (each with its two macros), the crossbar
+3,511, the drain 3,102 and the arbiter 322. This lies 9% above the planned 50,000 instances. A third slot would add
+1,456 cells a stream and about 1,630 um2, which the strip's density budget cannot take (section Floorplan below).
 
 A slot opens with an empty lane mask, and only lanes inside the mask reach a bank, since the crossbar clears every lane
 outside it. A slot's data therefore needs no clearing when it opens. Each slot's 256 data bits are clocked in four
@@ -2077,8 +2101,11 @@ Without repetition each stream fills a bank word every 16 cycles at 256-QAM, so 
 two cycles, and the two banks take two direct writes a cycle. At the bunched alignment (stream offsets a multiple of
 64 positions, two banks of 32 lanes) all eight streams close words in the same bank in the same cycle. The bank
 takes them in eight cycles, or 16 if every one is partial, and the streams' next words fall into the other bank 16
-cycles later. At depth 2 a stream fills its open word while its closed word waits, so no beat waits for a slot, and
-the engine takes a beat a cycle (``llr_rate_norep`` of 16).
+cycles later. At depth 2 a stream fills its open word while its closed word waits, and the engine takes a beat a
+cycle (``llr_rate_norep`` of 16) as long as each closed word leaves before its stream needs the slot again. A wrap,
+a filler skip or a stream's start that leaves one or two positions in a bank word makes that need come within a beat
+or two, which section Gather buffers above meets with the early offer, the freeing grant and the urgent streams'
+priority.
 
 Under repetition every word is read, added and written, and a bank takes one every second cycle. With all eight
 streams on one word a burst holds its bank for 16 cycles, and the next burst falls into the other bank 16 cycles
@@ -2097,9 +2124,7 @@ this load for every case of the workload's alignment set on the new map (``make 
 measures the rate (section Measured throughput below).
 
 The push floor (Ncb' and Ncb of at least 128) is port function and does not move. ``make rep-sweep`` and ``make
-rep-search`` run again from it on the new RTL, and every accepted codeblock must stay at or above 6 LLRs a cycle. If
-one does not, the bank path changes (for example, the streams' contributions to one bank word are merged before the
-bank), not the floor.
+rep-search`` run from it, and every accepted codeblock must stay at or above 6 LLRs a cycle.
 
 Measured throughput
 -------------------
@@ -2112,39 +2137,46 @@ Measured throughput
                                          offset  lap, bank  a lap, bank   cycles         busiest
                                                  0 / 1      0 / 1                        (share)
    ======  ===  ===  ========  ==  ====  ======  =========  ============  ======  =====  ================  ========
-   16,888  251  254  3 + 126   55  128   63      2 / 4      32 / 64       64.0    1.000  64 (1.000)        11.57
-   16,384  39   150  2 + 22    3   128   0       4 / 2      64 / 32       64.0    1.000  48 (0.750)        9.85
-   16,896  39   150  2 + 22    3   128   64      4 / 2      64 / 32       64.0    1.000  48 (0.750)        9.65
-   17,032  72   131  111 + 2   31  129   65      3 / 4      48 / 64       64.5    0.992  48 (0.744)        9.78
-   2,584   72   131  111 + 2   31  129   65      3 / 4      48 / 64       64.5    0.992  48 (0.744)        9.73
-   18,176  39   150  16 + 8    3   142   0       4 / 2      64 / 32       71.0    0.901  64 (0.901)        10.96
-   16,384  0    128  0 + 0     2   128   0       3 / 2      48 / 32       64.0    0.750  48 (0.750)        13.29
+   16,888  251  254  3 + 126   55  128   63      2 / 4      32 / 64       64.0    1.000  64 (1.000)        15.06
+   17,696  119  164  132 + 28  15  136   36      4 / 3      64 / 48       68.0    0.941  48 (0.706)        15.95
+   18,208  107  164  132 + 28  15  136   100     4 / 3      64 / 48       68.0    0.941  48 (0.706)        16.00
+   2,976   37   164  132 + 28  15  136   100     4 / 3      64 / 48       68.0    0.941  48 (0.706)        14.19
+   18,208  107  228  132 + 92  31  136   100     4 / 4      64 / 64       68.0    0.941  48 (0.706)        12.96
+   16,384  39   150  2 + 22    3   128   0       3 / 2      48 / 32       64.0    0.750  48 (0.750)        10.88
+   16,896  39   150  2 + 22    3   128   64      3 / 2      48 / 32       64.0    0.750  48 (0.750)        11.37
+   17,032  72   131  111 + 2   31  129   65      3 / 3      48 / 48       64.5    0.744  48 (0.744)        13.31
+   2,584   72   131  111 + 2   31  129   65      3 / 3      48 / 48       64.5    0.744  48 (0.744)        13.05
+   16,384  0    128  0 + 0     2   128   0       3 / 2      48 / 32       64.0    0.750  48 (0.750)        13.62
+   18,176  39   150  16 + 8    3   142   0       3 / 2      48 / 32       71.0    0.676  64 (0.901)        14.58
    ======  ===  ===  ========  ==  ====  ======  =========  ============  ======  =====  ================  ========
 
 No case of the workload loads a bank beyond its capacity, so the bound is 16 everywhere, and the losses come from
-bursts and the gather depth. The workload run on the RTL of commit b321a34 gives ``llr_rate_norep`` 16.00,
-``llr_rate_rep_worst`` 9.65 (release 3.1: 7.75), ``llr_rate_norep_stream`` 14.84 and ``llr_rate_rep_stream`` 9.56.
-The locked goals of 16 and 6 are met.
+bursts and the gather depth. A filler span inside one bank word no longer splits a lap's word in two (the 2 + 22,
+132 + 28 and 16 + 8 cases). The workload run on the RTL of layout wide-04 gives ``llr_rate_norep`` 16.00,
+``llr_rate_rep_worst`` 10.88 (release 3.1: 7.75), ``llr_rate_norep_stream`` 14.84 and ``llr_rate_rep_stream``
+12.71. The locked goals of 16 and 6 are met.
 
-The sweep and the search ran again on the same RTL from the push floor (run sweep-03). ``make rep-sweep`` measured
-7,450 codeblocks from Ncb' = 128, the slowest at 7.13 (Qm 8, E = 17,408, k0 = 0, Zc = 17, Ncb = 191, filler 31 + 61),
-and ``make rep-search`` found 6.29 after 35,491 codeblocks (Qm 8, E = 17,696, k0 = 119, Zc = 15, Ncb = 164, filler
-132 + 28, so Ncb' = 136). Release 3.1's figures were 8.59 and 8.26. The search's case is not in the locked workload,
-whose alignment set predates release 4.0, so the locked figure does not judge it. ``make rep-preceding`` measured it
-and the sweep's slowest after 24 codeblocks each, drawn from the sweep's lists. The search's case gave 6.29 after
-every one of them (4.8% above the goal), the same geometry at 2.5 and 3 laps 8.67 and 8.22, and the sweep's case 7.13
-to 7.14. Every accepted codeblock that was measured stays above 6, so the bank path stays as planned. The margin is a
-third of release 3.1's, and a bank path that merged the streams' words before the banks would be the remedy if a
-later search found less.
+The sweep and the search ran from the push floor on the same RTL (run sweep-04). ``make rep-sweep`` measured 7,450
+codeblocks from Ncb' = 128, the slowest at 9.65 (Qm 8, E = 16,384, k0 = 141, Zc = 2, Ncb = 189, filler 29 + 61), and
+``make rep-search``, seeded by the sweep and by the listed slow cases, found 8.52 after 35,364 codeblocks (Qm 8,
+E = 17,152, k0 = 1, Zc = 15, Ncb = 227, filler 4 + 93, so Ncb' = 134). The search keeps 16 laps. Its 20 slowest
+geometries at 2 to 8 laps in quarter laps (1,380 codeblocks) gave 7.23 at three laps (E = 3,216), the slowest
+accepted codeblock found, 20% above the goal. ``make rep-preceding`` measured these, the sweep's slowest and the
+slowest four of the RTL before the early offer after 24 codeblocks each, drawn from the sweep's lists, and each gave
+the same rate after every one of them (7.23 for the three-lap case). The search is a heuristic, and a slower case
+may exist.
 
-Without repetition a beat can still wait for a slot at depth 2. Where a wrap or a filler skip leaves a single
-position in a bank word right after a word that closes at lane 31, the beat that carries it needs two new slots while
-the closed word waits for its grant, and the engine loses one or two cycles. The locked workload's cases have no such
-break (at Zc = 384 the full buffer's wrap falls at lane 31, and the standard's filler ends at lane 0), so
-``llr_rate_norep`` stays 16.00, but a limited buffer with its wrap at lane 0 shows it. A run of 27 such codeblocks
-(Qm 8, Zc = 384, no filler, Ncb one above a multiple of 32, E = Ncb - 1, five values of k0) gave 15.75 to 16.00 on
-release 4.0's RTL, against 16.00 for every one on release 3.1's (run norep-01). The requirements ask for 16 LLRs a
-cycle without repetition, so this is a known shortfall of the depth-2 plan, at most 1.6% on these codeblocks.
+Without repetition ``make norep-check`` holds the listed codeblocks whose breaks leave one or two positions in a bank
+word, and the 27 limited buffers of ``make norep-wrap``, to 16.00, and every one of them measures 16.00. Of 1,200
+random long codeblocks without repetition (``make norep-random``, seed 1), half with a filler span next to a
+bank-word boundary, 9 measure below 16, the slowest 15.30. Each of the nine loses exactly one cycle, 5 to 17
+cycles after its codeblock starts, while every stream's first word is a partial read-add-write. In a short window of
+section Measured figures (21 beats for the slowest) one cycle costs 0.7 LLRs a cycle, and over a whole codeblock of
+152 beats 0.1. Either a stream would need a third slot, because a skip right after a word that closes at lane 31
+leaves a word of one or two positions while the closed word still waits, or the bank cannot take the urgent word in
+that cycle because it granted a read-add-write one or three cycles earlier. A third slot would remove the first
+kind, at the cost given in section Gather buffers above. This is a known shortfall against the 16 LLRs a cycle that
+the requirements ask for without repetition.
 
 Floorplan
 ---------
@@ -2178,6 +2210,11 @@ fabric reset for the bus and status pins. Synthesis merges registers with the sa
 The regions are those of release 3.1 with the strip split under the new slices (west, strip under slice 0, strip
 under slice 1, and the two channels). Each region and each channel alone is held to the density budget of 70% after
 the flow.
+
+The arbiter's grant also reaches the room check and ``take`` in ``cb_ctrl`` in the same cycle (section Gather
+buffers), so the arbiter sits between ``cb_ctrl`` in the west region and the gather buffers in the strip. Its
+planned regions are the west region and the strip's west and middle parts. In layout wide-04, 62% of its 24
+registers lie in the west region and 38% in the strip's west part.
 
 The clock keeps release 3.1's plan: an M6 trunk along the south strip, M7 branch columns in both channels and in the
 south strip at about release 3.1's spacing, so that no register lies much farther from its tap than the 25.8 um of
@@ -2247,4 +2284,6 @@ The design is full scan with synchronous resets. Flip-flops are swapped for scan
 stitched by placement after a first global placement into 16 chains, none of which leaves its clock domain, with
 balanced lengths. Chains 0 to 13 run on ``core_clk`` and chains 14 and 15 on ``fab_clk``. ``scan_in`` is unused and
 ``scan_out`` is tied low in the RTL, and the scan ports are listed as inserted. In ``shift`` both clocks run at 10 ns
-with ``scan_en`` high, which also opens every clock gate through its test enable.
+with ``scan_en`` high, which also opens every clock gate through its test enable. In ``shift`` the registers take scan
+data, so the function and the RTL's assertions hold in ``func`` only, and both resets at their minimum length restore
+the block after a return to ``func``.
