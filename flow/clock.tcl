@@ -168,15 +168,21 @@ proc split_sinks {sinks count axis} {
 }
 
 # Registers that one copy of a clock gate drives, with no buffer behind it
-set gate_load 24
+set gate_load 32
 set gate_cell ICGx4_ASAP7_75t_SL
+
+# A copy for more than 24 registers gets the next size up, which keeps its clock pins under the slew
+# limit; 24 to a copy held them but cost 1.4 mW in copies and leaf buffers
+set gate_strong_above 24
+set gate_strong_cell ICGx5_ASAP7_75t_SL
 
 # A clock gate on the net for these of its registers: the gate itself the first time,
 # a copy with the same enables after that, each placed amid its registers
 proc add_gate {gate net sinks} {
     set copy $::gate_copies($gate)
     incr ::gate_copies($gate)
-    set master [[ord::get_db] findMaster $::gate_cell]
+    set cell [expr {[llength $sinks] > $::gate_strong_above ? $::gate_strong_cell : $::gate_cell}]
+    set master [[ord::get_db] findMaster $cell]
     if {$copy == 0} {
         set inst $gate
         $inst swapMaster $master

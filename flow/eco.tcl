@@ -34,7 +34,9 @@ if {[llength $found]} {
     global_route -start_incremental
     repair_design -slew_margin $slew_margin
     repair_timing -setup
-    repair_timing -hold -hold_margin 5
+    # Hold is mended where it misses or nearly does. The tree stage repaired to 10 ps, and a margin as wide here
+    # padded a thousand or more endpoints that routing had taken to a few ps, each a buffer that toggles with data.
+    repair_timing -hold -hold_margin 2
 
     # Cells that stay as they were are held in place, so that only new and resized
     # cells move when the rows are made legal
