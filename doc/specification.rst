@@ -2213,8 +2213,9 @@ the flow.
 
 The arbiter's grant also reaches the room check and ``take`` in ``cb_ctrl`` in the same cycle (section Gather
 buffers), so the arbiter sits between ``cb_ctrl`` in the west region and the gather buffers in the strip. Its
-planned regions are the west region and the strip's west and middle parts. In layout wide-04, 62% of its 24
-registers lie in the west region and 38% in the strip's west part.
+planned regions are the west region and the strip's west and middle parts. The first layout of the repaired RTL
+(wide-04a) put 62% of its 24 registers in the west region, and layout wide-04 puts 25% there and 75% in the strip's
+west part.
 
 The clock keeps release 3.1's plan: an M6 trunk along the south strip, M7 branch columns in both channels and in the
 south strip at about release 3.1's spacing, so that no register lies much farther from its tap than the 25.8 um of
@@ -2228,9 +2229,11 @@ serves some of its registers. The gather buffers' lane groups lie along the stri
 registers behind a gate now go to the columns and taps in pieces of at most 30 um, halved along the longer side until
 they fit, so that a piece stays with one tap and one copy reaches it. Layout wide-02 has 603 copies and 912 leaf
 buffers, its farthest register lies 55.7 um from its tap, and insertion and skew stay within their limits (325.0 and
-28.0 ps). Its worst clock pin read 49.1 ps of 50 at SS, behind a copy that drove 32 registers, so a copy now drives at
-most 24. Layout wide-03 has 696 copies, 977 leaf buffers, an insertion of 326.7 ps, a skew of 32.3 ps and a worst
-clock pin of 45.3 ps.
+28.0 ps). Its worst clock pin read 49.1 ps of 50 at SS, behind a copy that drove 32 registers, and layout wide-03
+limited a copy to 24 registers (696 copies, 977 leaf buffers, worst clock pin 45.3 ps) for 1.38 mW more. The repaired
+engine of layout wide-04 does the workload in fewer cycles and draws more power, so a copy again drives up to 32
+registers, and one of more than 24 is an ICGx5 instead of an ICGx4. Layout wide-04 has 599 gate cells with the copies, 912 leaf buffers, an insertion of 318.0 ps, a skew of 30.3 ps and a
+worst clock pin of 49.4 ps.
 
 The power grid keeps release 3.1's straps, and its vertical straps cross the new banks' M4 rails. The IR analysis takes
 7.64 mW a bank at 1.2 GHz, against a drop limit of 3% a rail.
@@ -2251,14 +2254,19 @@ The leaf buffers served the many gate copies (section Floorplan above). With the
 ``make power-report`` on layout wide-02's final database gives 22.32 mW (6.93 mW in 912 leaf buffers, 2.03 mW in 628
 gate cells).
 
+The repaired engine runs the workload's repetition cases at 10.9 to 16 LLRs a cycle instead of 5.5 to 10, so it does
+the same work in fewer cycles, and the workload's power rises with it. With wide-03's gate copies of 24 registers the
+power report read 25.16 mW and the sign-off 24.94 mW at 1.2 GHz, over the goal. Copies of up to 32 registers and a
+narrower hold margin in the routed ECO (section Floorplan above, and the run record of wide-04) give 24.14 mW in the
+power report of layout wide-04, 6.89 mW of it in the leaf buffers and 2.17 mW in the gate cells.
+
 Layout and sign-off
 -------------------
 
 The first full layout (wide-01) met timing and every region's budget but missed the standard-cell goal at 1.2 GHz
-(section Power above). Layout wide-03, the working build, keeps a gate's registers in pieces and limits a gate copy to
-24 registers, which brought the worst clock pin at SS from 49.1 to 45.3 ps for 1.38 mW of the goal's margin. Its
-figures come from the record run of ``make signoff`` and are kept with the run records (runs release-4.0 and
-wide-03).
+(section Power above). Layout wide-03 kept a gate's registers in pieces and limited a gate copy to 24 registers.
+Layout wide-04, the working build, carries the repaired RTL, the timed ``scan_en`` and copies of up to 32 registers.
+Its figures come from the record run of ``make signoff`` and are kept with the run records (run wide-04).
 
 .. table:: Releases built and judged from the head
 

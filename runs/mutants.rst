@@ -642,3 +642,42 @@ equivalence tool proves equal to release 3.1's (``sram_2p_128x64.sv``, ``event_s
      - Two events of one count are at least four core cycles apart, more than one fabric period at both grades, so
        outside a core reset no fabric cycle uncovers a second entry, and during one the events are masked.
      - 107 in release 3.1, 106 in release 3.0
+
+Release 4.0 repaired
+--------------------
+
+The record run of the 1.2 GHz grade on layout wide-04 (``signoff/pusch_drm_wide_1200mhz.toml``) caught 26 of 30 mutants
+over all modules and 8 of 10 in control logic by the locked bench. Survivors 17 and 111 are the earlier 17 and 109
+(release 3.1's 107), on lines that the repairs did not change. The other four lie on the joined filler skip of
+``stream_agen``. Each changes only which words close inside a bank word or which closed words are read, added and
+written instead of written directly, which the locked bench's function checks cannot see: a word written directly with
+a gap writes zero into its gap, whose lanes are filler and read +127 at the drain whatever the bank holds.
+
+Each was applied by hand to a copy of the RTL and run with the project's throughput checks, which CI runs. The
+gather buffer's assertion ``full_is_mask`` (a word marked full must have all 32 lanes in its mask) and the 16.00 floor
+kill every one. The cases are in ``tests/sweep/norep_cases.txt`` and ``tests/sweep/rep_cases.txt``.
+
+.. list-table:: Survivors of the repaired release 4.0 and the checks that kill them
+   :header-rows: 1
+   :widths: 6 34 40 20
+
+   * - mutant
+     - change
+     - killed by
+     - case
+   * - 1
+     - ``stream_agen.sv:204``, ``gap`` inverted
+     - ``make norep-check`` and ``make rep-check``: ``full_is_mask`` fails in the first listed codeblock
+     - Qm 8, E 4,480, k0 1,000, Ncb 4,481, Zc 384
+   * - 18
+     - ``stream_agen.sv:142``, ``left_two`` stuck at 1 in the logic of ``gap_first_next``
+     - ``make norep-check``: ``full_is_mask`` fails at the filler skip 385 + 16; ``make rep-check`` as well
+     - Qm 8, E 4,592, k0 4,398, Ncb 4,610, filler 385 + 16, Zc 384
+   * - 20
+     - ``stream_agen.sv:200``, ``!joined`` stuck at 1 in ``second_close``
+     - ``make norep-check``: 15.906 and 15.958 against 16.00 (a skip joined across two beats)
+     - Qm 8, E 4,800, k0 1, Ncb 4,864, filler 161 + 30, Zc 384, and E 8,192, k0 1, Ncb 8,300, filler 153 + 30, Zc 100
+   * - 92
+     - ``stream_agen.sv:166``, ``gap_first`` stuck at 0
+     - ``make norep-check`` and ``make rep-check``: ``full_is_mask`` fails
+     - the two cases of mutant 20, and Qm 8, E 2,976, k0 38, Ncb 164, filler 132 + 28, Zc 15 under repetition

@@ -59,3 +59,17 @@ wide-03,2026-12-27,ad57394,record run of make signoff with --record on the worki
 drc40-seed2,2026-12-27,ad57394,DRC draw with --seed 2 on wide-03's layout (76 windows),n/a,n/a,n/a,0,0,24003.3,72.66
 drc40-seed3,2026-12-27,ad57394,DRC draw with --seed 3 on wide-03's layout (76 windows; 170 distinct of 378 over three draws),n/a,n/a,n/a,0,0,24003.3,72.66
 release-4.0,2026-12-27,ad57394,release run of both grades from a clean checkout (1.2 GHz figures; 909 ps setup +111.8; standard cells 23.50 and 21.64 mW),35.8,0.0,10.37,0,0,24003.3,72.66
+rep-01,2026-12-27,3b78443,trial to detailed placement of the first repaired RTL (early offer; freeing grant; urgent and soon streams first; working tree); the timer opened a combinational loop through the soon forecast,33.7,0.0,n/a,n/a,n/a,n/a,n/a
+rep-02,2026-12-27,3b78443,the same with the forecast taken before take (working tree; no loop),33.7,0.0,n/a,n/a,n/a,n/a,n/a
+wide-04a,2026-12-27,3b78443,first full layout of the repaired RTL (working tree; slack electrical and clocks of the 1.2 GHz sign-off passed; the arbiter's registers 62% in the west region),26.2,0.0,0.8,0,0,24185.7,73.21
+wide-04b,2026-12-27,3b78443,a filler skip inside a bank word keeps the word open (working tree; path from the address generators through the forecast and the grant to take),2.7,0.0,8.9,0,0,24366.9,73.76
+wide-04c,2026-12-27,3b78443,both outcomes of take precomputed at the offer registers (working tree),6.3,0.0,1.2,0,0,n/a,73.32
+wide-04d,2026-12-27,3b78443,the compare three positions before a run's end kept in a flop (working tree),15.6,0.0,9.8,0,0,n/a,74.42
+wide-04e,2026-12-27,2460bd6,the forecast without the load steps and scan_en timed in the layout; first record run stopped at the standard-cell goal (24.94 mW at 1.2 GHz; power report 25.16 mW),29.0,0.0,10.2,0,0,n/a,73.31
+sweep-04,2026-12-27,c85359f,repetition sweep (7450 codeblocks; slowest 9.65) and search seeded by the listed cases (35364; slowest 8.52); its 20 slowest at 2 to 8 laps (1380; 7.23); preceding runs (7.23 after each of 24); norep-check 35 and rep-check 14 pass; norep-random 9 of 1200 below 16 (slowest 15.30),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+pwr-01,2026-12-27,4c173de,clock tree to final with gate copies of up to 28 registers (power report 24.86 mW),n/a,n/a,n/a,0,0,n/a,n/a
+pwr-02,2026-12-27,4c173de,gate copies of up to 32 registers (power report 24.25 mW; clock pin 50.4 ps at SS),n/a,n/a,n/a,0,0,n/a,n/a
+pwr-03,2026-12-27,4c173de,up to 32 with ICGx5 above 24 and the ECO's hold margin at 2 ps (power report 24.14 mW; clock pin 49.4 ps; the same DEF as wide-04),37.6,0.0,8.8,0,0,24068.5,72.86
+pwr-04,2026-12-27,4c173de,the same with ICGx6p67DC above 24 (clock pin 50.3 ps),n/a,n/a,n/a,0,0,n/a,n/a
+pwr-05,2026-12-27,4c173de,gate copies of up to 30 with ICGx5 above 24 (power report 24.91 mW; clock pin 49.0 ps),n/a,n/a,n/a,0,0,n/a,n/a
+wide-04,2026-12-27,9d193aa,record run of make signoff with --record on the working build: SIGNOFF PASS at both grades (1.2 GHz figures; 909 ps setup +117.8; standard cells 23.92 and 22.01 mW),41.8,0.0,9.98,0,0,24068.5,72.86

@@ -5,66 +5,93 @@ the LDPC circular buffer, adds up the positions that repetition hits more than o
 LDPC decoder at 16 LLRs a cycle. Two sets of two 256x256 banks take turns: one accumulates the codeblock being
 received while the other is drained and cleared. Codeblock descriptors arrive over a 32-bit AHB-Lite port. The block
 is one flat level in ASAP7 with six SRAM macros, clocked at 1.2 GHz or 1.1 GHz (`core_clk`, one layout for both
-grades) and 400 MHz (`fab_clk`), with 53,558 synthesized cells in release 4.0 (88,082 placed cells with scan, 564
-spare cells, taps, clock trees and repair) in a die of 261.36 x 132.84 um. The processor carries six instances, one
-per PUSCH pipeline.
+grades) and 400 MHz (`fab_clk`), with 53,799 synthesized cells (90,626 placed cells with scan, 564 spare cells, taps,
+clock trees and repair) in a die of 261.36 x 132.84 um. The processor carries six instances, one per PUSCH pipeline.
 
-![Routed layout of release 4.0 (layout wide-03)](runs/release-4.0.png)
+![Routed layout of the repaired release 4.0 (layout wide-04)](runs/wide-04.png)
 
-**Status: Release 4.0, SIGNOFF PASS under the release bars in both grades.** Release 4.0 is the wide-bank derivative of release 3.1: release 3.1's values in the same order at
-every port, outline, pins (the LEF abstract is release 3.1's file), clocks, modes and FIFO macros, with four
-`fakeram7_256x256` banks (two a set, 32-LLR bank words) in place of eight `fakeram_256x128`, so that the chip tests
-and repairs six SRAM instances a block instead of ten (specification, section Release 4.0). It leaves the
-requirements' memory set on purpose; release 3.1 stays the release with four 256x128 banks a set. Its limits are
-release 3.1's except the macro power, which takes 7.64 and 7.0 mW a bank at 1.2 and 1.1 GHz (an estimate, twice the
-256x128 bank's figure). The configurations are `signoff/pusch_drm_wide_1200mhz.toml` (`core_clk` at 0.833 ns) and
-`signoff/pusch_drm_wide.toml` (0.909 ns), each including its locked limits. Both gave SIGNOFF PASS with `--record` on the working build (layout wide-03, final DEF sha256 5fefeaea; 29 checks each, 14 faults each outside a release, mutants 28 of 30 and 18 of 20), with release 3.1 rebuilt from commit af6e07b to its released DEF, the grade's testbench (40 of 40) and its delayed variant (14 of 14), every own report, the region report, the power report, the comparison of the decoder output's transfers with release 3.1's (64 of 64 runs equal) and the pin comparison with release 3.1's abstract passing. The release run from a clean checkout of commit ad57394 (run release-4.0, `make signoff SIGNOFF_FLAGS=--release`, 69 minutes) rebuilt the working build's final DEF, GDS, netlist and abstract byte for byte and ended in SIGNOFF PASS for both configurations (30 checks each, 20 faults and the record), with nothing pending, release 3.1 rebuilt from commit af6e07b to its released DEF, and every step above passing (runs/release-4.0.rst). Under repetition every descriptor that the block accepts runs above the required 6 LLRs a cycle as far as the sweep and the search found (slowest 6.29), because the push rules refuse buffers with fewer than 128 non-filler positions (specification, sections Short buffers and the push floor, and Release 4.0).
+**Status: release 4.0 with its repairs, SIGNOFF PASS in both grades (record run on layout wide-04); no release run
+was made of it.** Release 4.0 is the wide-bank derivative of release 3.1: release 3.1's outline, pins (the LEF
+abstract is release 3.1's file), clocks, modes and FIFO macros, with four `fakeram7_256x256` banks (two a set, 32-LLR
+bank words) in place of eight `fakeram_256x128`, so that the chip tests and repairs six SRAM instances a block
+instead of ten (specification, section Release 4.0). It leaves the requirements' memory set on purpose; release 3.1
+stays the release with four 256x128 banks a set. Its limits are release 3.1's except the macro power, which takes
+7.64 and 7.0 mW a bank at 1.2 and 1.1 GHz (an estimate, twice the 256x128 bank's figure). The configurations are
+`signoff/pusch_drm_wide_1200mhz.toml` (`core_clk` at 0.833 ns) and `signoff/pusch_drm_wide.toml` (0.909 ns), each
+including its locked limits.
 
-| target (requirements, section Targets) | limit | 1.2 GHz grade | 1.1 GHz grade | release 3.1 (1.2 / 1.1 GHz) | source |
+The repairs after the release run of commit ad57394 (run release-4.0, design review section Release 4.0 at its
+ports): the gather buffers offer a closed word a cycle sooner and free a granted slot for the same cycle's beat, the
+arbiters serve the streams whose beats wait first, and a filler skip inside one bank word keeps the word open, so the
+input no longer stalls in the listed codeblocks without repetition and every accepted codeblock found runs above 6
+under repetition; an ERROR response that a fabric reset meets after its first cycle completes; `scan_en` is timed in
+`shift` at SS and FF; the locked workload holds four more alignment cases. At the ports release 4.0 now differs from
+release 3.1 in the engine's rate and in that ERROR completion. The record run of `make signoff SIGNOFF_FLAGS=--record`
+on the working build (layout wide-04, final DEF sha256 f58a57ab) gave SIGNOFF PASS in both configurations (29 checks
+each, 14 faults each outside a release, mutants 26 of 30 and 8 of 10 in control logic, the new survivors killed by
+`make norep-check` and `make rep-check`), with release 3.1 rebuilt from commit af6e07b to its released DEF, the
+grade's testbench (42 of 42) and its delayed variant (14 of 14), every own report, the region report, the power
+report, the transfer comparison with release 3.1 (66 of 66 runs equal) and the pin comparison passing
+(runs/wide-04.rst).
+
+| target (requirements, section Targets) | limit | 1.2 GHz grade | 1.1 GHz grade | wide-03 (1.2 / 1.1 GHz) | source |
 |---|---|---|---|---|---|
-| standard-cell power on the workload at TT | <= 24.5 / 22.5 mW | 23.50 mW | 21.64 mW | 22.65 / 20.81 mW | sign-off goals |
-| whole power, of which macros | none | 84.38 mW, 60.88 mW | 77.49 mW, 55.85 mW | 96.87 / 88.92 mW, 74.22 / 68.11 mW | sign-off power (estimate: typical-only SRAM views, configured bank power) |
+| standard-cell power on the workload at TT | <= 24.5 / 22.5 mW | 23.92 mW | 22.01 mW | 23.50 / 21.64 mW | sign-off goals |
+| whole power, of which macros | none | 84.83 mW, 60.91 mW | 77.88 mW, 55.87 mW | 84.38 / 77.49 mW, 60.88 / 55.85 mW | sign-off power (estimate: typical-only SRAM views, configured bank power) |
 | die area | <= 35,000 um2 | 34,719 um2 | 34,719 um2 | 34,719 um2 | sign-off goals |
-| setup slack, SS with 4% aging and 5% OCV, both modes | >= 0 | +35.8 ps | +111.8 ps | +37.5 / +113.5 ps | sign-off slack |
-| hold slack, SS and FF, both modes | >= 0 | +10.37 ps (FF) | +10.37 ps (FF) | +10.46 / +10.46 ps (FF) | sign-off slack |
+| setup slack, SS with 4% aging and 5% OCV, both modes | >= 0 | +41.8 ps | +117.8 ps | +35.8 / +111.8 ps | sign-off slack |
+| hold slack, SS and FF, both modes | >= 0 | +9.98 ps (FF) | +9.98 ps (FF) | +10.37 ps (FF) | sign-off slack |
 | LLR input, decoder output, AHB-Lite port budgets | 365, 455, 1250 ps | as specified | as specified | as specified | sign-off sdc |
-| core_clk insertion delay at SS | <= 350 ps | 326.7 ps | the same layout | 325.7 ps | own clock report |
-| core_clk skew at SS | <= 80 ps | 32.3 ps | the same layout | 28.7 ps | own clock report |
-| clock trunk wire on M6 and M7 | >= 90% | 94.2% core_clk, 95.0% fab_clk | the same layout | 92.0%, 95.1% | own clock report |
-| max transition at SS, clock tree pins | <= 50 ps | 45.3 ps | the same layout | 45.3 ps | own slew report |
-| max transition at SS, data pins | <= 80 ps | 69.6 ps | the same layout | 78.4 ps | own slew report |
-| SLVT share of instances | <= 32% | 9.2% | the same layout | 9.4% | own threshold report |
-| static IR drop, VDD and VSS | <= 3% | 1.76%, 1.25% | 1.62%, 1.15% | 1.74%, 1.44% / 1.60%, 1.32% | sign-off ir (estimate: typical-only SRAM views) |
-| density of each floorplan region after the flow | <= 70% | 59.6 to 64.6% | the same layout | 52.6 to 63.5% | `make region-report` |
+| `scan_en` in `shift`, setup and hold at SS and FF | >= 0 | +4.66 ns / +9.98 ps over all shift paths | the same layout | not timed | sign-off slack, mode shift |
+| core_clk insertion delay at SS | <= 350 ps | 318.0 ps | the same layout | 326.7 ps | own clock report |
+| core_clk skew at SS | <= 80 ps | 30.3 ps | the same layout | 32.3 ps | own clock report |
+| clock trunk wire on M6 and M7 | >= 90% | 94.6% core_clk, 96.1% fab_clk | the same layout | 94.2%, 95.0% | own clock report |
+| max transition at SS, clock tree pins | <= 50 ps | 49.4 ps | the same layout | 45.3 ps | own slew report |
+| max transition at SS, data pins | <= 80 ps | 71.2 ps | the same layout | 69.6 ps | own slew report |
+| SLVT share of instances | <= 32% | 12.0% | the same layout | 9.2% | own threshold report |
+| static IR drop, VDD and VSS | <= 3% | 1.78%, 1.36% | 1.64%, 1.25% | 1.76%, 1.25% / 1.62%, 1.15% | sign-off ir (estimate: typical-only SRAM views) |
+| density of each floorplan region after the flow | <= 70% | 60.2 to 66.0% | the same layout | 59.6 to 64.6% | `make region-report` |
 | pins against release 3.1 (name, side, layer, order) | equal | equal (the same LEF file) | equal | | `make pin-compare` |
-| decoder output transfers against release 3.1, 64 runs | equal | equal | equal | | `make transfer-compare` |
-| spare cells | about 1% | 564 in 49 groups (1.05%) | the same layout | 587 in 51 groups | `make checks` |
+| decoder output transfers against release 3.1, 66 runs | equal | equal | equal | | `make transfer-compare` |
+| spare cells | about 1% | 564 in 49 groups (1.05%) | the same layout | 564 in 49 groups | `make checks` |
 | throughput at 256-QAM without repetition | 16 LLRs a cycle | 16.00 | 16.00 | 16.00 | bench run test=workload |
-| throughput under repetition, worst alignment set | >= 6 LLRs a cycle | 9.65 | 9.65 | 7.75 | bench run test=workload |
-| slowest accepted codeblock under repetition found | >= 6 LLRs a cycle | 6.29 | the same RTL | 8.26 | `make rep-search`, `make rep-preceding` |
+| the same on the listed codeblocks and the wrap class | 16 LLRs a cycle | 16.00 each | the same RTL | 14.95 to 16.00 | `make norep-check` |
+| the same on 1,200 random long codeblocks | 16 LLRs a cycle | 9 below 16, slowest 15.30 | the same RTL | 166 below, slowest 12.14 | `make norep-random` |
+| throughput under repetition, worst alignment set | >= 6 LLRs a cycle | 10.88 | 10.88 | 5.53 | bench run test=workload |
+| slowest accepted codeblock under repetition found | >= 6 LLRs a cycle | 7.23 | the same RTL | 5.61 | `make rep-search`, `make rep-check` |
 
-The figures of both grades come from the whole sign-off runs with `--record` on the working build (commit ad57394 holds their rows in runs/signoff.csv); the clock, slew and threshold figures are the project's own reports on that layout, which is the same for both grades. Release 3.1's column is its release run (run release-3.1). `make handoff` builds the views into `build/flow/final` (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF per corner, and SDC for `func` at 833 ps, `func_1100mhz` at 909 ps and `shift`). The integration notes (`doc/integration.rst`) describe them, with every difference from release 3.1 at the block's boundary and the power of both grades with the macro part apart, since the Liberty views carry no power.
+The figures of both grades come from the whole sign-off runs with `--record` on the working build (the commit after
+this layout's holds their rows in runs/signoff.csv); the clock, slew and threshold figures are the project's own
+reports on that layout, which is the same for both grades. The wide-03 column is layout wide-03's record and release
+run on commit ad57394 (its throughput figures are the RTL of 3b78443 in today's tests). `make handoff` builds the views
+into `build/flow/final` (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF per corner, and SDC for `func` at
+833 ps, `func_1100mhz` at 909 ps and `shift`). The integration notes (`doc/integration.rst`) describe them, with every
+difference from release 3.1 at the block's boundary and the power of both grades with the macro part apart, since the
+Liberty views carry no power.
 
 ## What is open or estimated
 
-- Without repetition, a limited buffer whose wrap leaves a single position in a bank word runs at 15.75 to 16.00
-  LLRs a cycle at depth 2, where release 3.1 ran at 16.00 (`make norep-wrap`, run norep-01; design review, N2). The
-  locked workload has no such case and measures 16.00. The fix would make a grant free a slot for a beat taken in the
-  same cycle and offer a closed word one cycle earlier, both on the input handshake's path, and was not made.
-- Under repetition the slowest accepted codeblock found measures 6.29 LLRs a cycle (`make rep-search`, after 24
-  different codeblocks with `make rep-preceding`), 4.8% above the goal of 6, against 8.26 in release 3.1. It lies
-  outside the locked workload's alignment set, which predates the wide banks. The search is a heuristic, and a slower
-  case may exist.
+- Without repetition 9 of 1,200 random long codeblocks (`make norep-random`, seed 1) lose one cycle near their start
+  and measure 15.30 to 15.95 LLRs a cycle in the measured window, where the requirements ask for 16 (specification,
+  section Release 4.0, Measured throughput; design review, N2 and P1). A stream would need a third slot there, or its
+  bank is held by a read-add-write that it granted one or three cycles before. A third slot would add about
+  1,630 um2, which the strip cannot take. The listed codeblocks and the wrap class run at 16.00 (`make norep-check`).
+- Under repetition the slowest accepted codeblock found measures 7.23 LLRs a cycle (the search's slowest geometry at
+  three laps), 20% above the goal of 6. The search is a heuristic, and a slower case may exist.
+- The worst clock pin at SS reads 49.4 ps of the 50 ps limit, at the crossbar's mouth registers of channel 1 behind
+  one RTL gate with 31 registers over 52 um; gate copies of up to 32 registers keep the standard cells 0.58 mW under
+  the 1.2 GHz goal.
 - The bank macro's power (7.64 and 7.0 mW a bank) is an estimate, twice the 256x128 bank's figure, and so are the
   whole power, the macro part and the static drop. The SRAMs have typical views only, so timing through them is an
   estimate as well.
-- The sign-off's DRC deck runs on a draw of the die's windows; two more draws with other seeds on the layout are
-  recorded in runs/release-4.0.rst.
-- The whole design is not proven equal to release 3.1, and cannot be, since the bank map and the rate under
-  repetition differ. The kept units are proven both ways (`make release31-equiv`), and the decoder output's transfers
-  of every testbench run are compared with release 3.1's (`make transfer-compare`). No check compares the output
-  flags while `llr_out_valid` is low with release 3.1's; the testbenches check them against the interface
-  description.
+- The sign-off's DRC deck runs on a draw of 76 of the die's 378 windows; no other draw was run on wide-04.
+- The whole design is not proven equal to release 3.1, and cannot be, since the bank map, the rate and the ERROR
+  completion across a fabric reset differ. The units that release 4.0 keeps are proven both ways (`make
+  release31-equiv`; `ahb_regs` is no longer one of them), and the decoder output's transfers of every testbench run are
+  compared with release 3.1's (`make transfer-compare`). No check compares the output flags while `llr_out_valid` is
+  low with release 3.1's; the testbenches check them against the interface description.
+- `scan_en`'s tree is built plain by the repair stage, and repair adds buffers on its nets, so it reaches its sinks
+  through up to 27 levels; it meets the shift period and hold with margin, so the tree was left so.
 - Busy's order against the last events does not hold across the resets: a codeblock whose last word was taken in the
   10 ns before a core reset can show CB_DONE as late as the edge at which busy falls, and work that ends in the last
   11 ns or so of a fabric reset shows CB_DONE after the reset with busy low (interface description, section Events).
@@ -76,7 +103,9 @@ The figures of both grades come from the whole sign-off runs with `--record` on 
   crossing, not with the layout's delays, and no gate-level simulation with delays was run.
 - The minimum reset of 40 ns is 48 core cycles at exactly 1.2 GHz and 44 at 1.1 GHz, which at the constrained
   periods of 833 and 909 ps fall 20 and 4 ps short of 40 ns. The grade's testbench holds the resets for those counts.
-- Three mutants survive (17, 28, 109), each on a line that release 4.0 did not change and argued in runs/mutants.rst.
+- Six mutants survive the locked bench (1, 17, 18, 20, 92, 111). Four lie on the joined skip's logic and change only
+  which words are read-added-written; `make norep-check` and `make rep-check` kill each (runs/mutants.rst). 17 and 111
+  are release 3.1's 17 and 107, argued in runs/mutants.rst.
 - The project's own equivalence check (`make equiv`) proves the placed netlist. On routed netlists it is
   inconclusive at the clock gates' copies (release 1.1's record), so the routed netlists rest on the sign-off's equiv
   and rtl checks.
@@ -92,7 +121,7 @@ make.
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks (run by `.ci/run`, in two groups side by side): model self-test, `signoff run --only lock,design,bench,coverage,mutants` on the 1.2 GHz configuration and `--only lock,design,bench` on the 1.1 GHz one, the grade's testbench at 0.833 and 0.909 ns and its variant with delayed synchronizers, the bank macro model's bench, the kept units' proof against release 3.1, the decoder output's transfers against release 3.1, synthesis to detailed placement at 0.833 ns with the plan, region and placed-design checks, equivalence of the placed netlist, and the early sign-off run on the placed DEF |
+| `make ci` | the landing checks (run by `.ci/run`, in two groups side by side): model self-test, `signoff run --only lock,design,bench,coverage,mutants` on the 1.2 GHz configuration and `--only lock,design,bench` on the 1.1 GHz one, the grade's testbench at 0.833 and 0.909 ns and its variant with delayed synchronizers, the throughput checks `make norep-check` and `make rep-check`, the bank macro model's bench, the kept units' proof against release 3.1, the decoder output's transfers against release 3.1, synthesis to detailed placement at 0.833 ns with the plan, region and placed-design checks, equivalence of the placed netlist, and the early sign-off run on the placed DEF |
 | `make place`, `make final` | the flow to detailed placement, or to the final routed database |
 | `make handoff` | GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC per mode (`func` at 833 ps and at 909 ps as `func_1100mhz`, `shift`) |
 | `make checks` | the plan check (outline, die area, macros, pins, chains, spare cells and their reach per clock, regions) and the placed-design check |
@@ -112,13 +141,16 @@ make.
 | `make count-units` | the cell count of each unit at both gather depths |
 | `make rep-sweep`, `make rep-search`, `make rep-preceding` | the repetition throughput sweep from the push floor, a local search for slower codeblocks, and the slowest ones after 24 different codeblocks each |
 | `make bank-load`, `make norep-wrap` | the derived bank load of a lap for the workload's cases under repetition, and the rate of limited buffers without repetition whose wrap leaves one position in a bank word |
+| `make norep-check`, `make rep-check` | the listed codeblocks without repetition (and the wrap class) held to 16.00 LLRs a cycle, and the listed short buffers under repetition and the slowest found held to 6.00 |
+| `make norep-random` | 1,200 seeded random long codeblocks without repetition, listing every one below 16 (a measurement; it fails while any is below) |
 
 The test command is `make ci`.
 
 Releases 1.0 and 1.1 are rebuilt from commit ac73a43 (`git checkout ac73a43`, then `make signoff`), release 2.0 from
 commit 1335211, releases 2.1 and 2.2 from commit fd85ba4, release 3.0 from commit 4ba549e and release 3.1 from commit
-af6e07b, each by its own flow and against its own copy of the limits of that time. `make release31-rebuild` rebuilds
-release 3.1 from the head without a sign-off run.
+af6e07b, each by its own flow and against its own copy of the limits of that time, and release 4.0 as released
+before its repairs from commit ad57394 (`make signoff SIGNOFF_FLAGS=--release` there). `make release31-rebuild`
+rebuilds release 3.1 from the head without a sign-off run.
 
 ## Contents
 
