@@ -596,13 +596,15 @@ same search over Ncb' from 128 to 256 converged after 20 generations of about 1,
 E = 17,032, k0 = 72, Zc = 31, Ncb = 131, filler 111 + 2, streams 65 positions apart), on the same RTL.
 
 The push rules therefore refuse Ncb' below 128 (and Ncb below 128). From there on a lap spans at least eight words,
-two in each bank, the slowest case found lies 40% above the goal, and the margin covers the effect of the preceding
-codeblock. The floor refuses no codeblock of the standard, whose least Ncb' is 320. The sweep runs again from the
+two in each bank, the slowest case found on release 3.1's RTL lay 40% above the goal, and the margin covers the effect
+of the preceding codeblock. On release 4.0's RTL the slowest accepted codeblock found lies 20% above it (section
+Release 4.0, Measured throughput). The floor refuses no codeblock of the standard, whose least Ncb' is 320. The sweep runs again from the
 floor with ``make rep-sweep`` and fails if any codeblock falls below 6, and ``make rep-search`` repeats the search
 from its slowest cases. On the RTL of commit 34ac759 (run sweep-02) the sweep measured 12,506 codeblocks from
 Ncb' = 128, the slowest at 8.59, and the search found 8.26 after 35,391 codeblocks (Qm 8, E = 16,888, k0 = 251,
 Zc = 55, Ncb = 254, filler 3 + 126, streams 63 positions apart). The slowest cases of both searches are in the
-workload's alignment set, so that the locked goal judges them.
+workload's alignment set, so that the locked goal judges them, and so are four of release 4.0's slowest short buffers
+(Ncb' = 136).
 
 A short codeblock under repetition runs slower than a long one of the same geometry, because the measurement's
 window (the beats beyond the 131 that fill the FIFO) then covers only its first laps. From the floor to Ncb' = 160 a
@@ -2216,6 +2218,11 @@ buffers), so the arbiter sits between ``cb_ctrl`` in the west region and the gat
 planned regions are the west region and the strip's west and middle parts. The first layout of the repaired RTL
 (wide-04a) put 62% of its 24 registers in the west region, and layout wide-04 puts 25% there and 75% in the strip's
 west part.
+
+At the floorplan the repaired RTL's cells, taps and macros take 60.3% of the core, which the plan check holds to 60%
+within a point (release 3.0 sized the core at 59%). Layout wide-04 placed AHB-Lite staging registers and some event
+synchronizer registers at the south edge, 13 of them beyond the 25 um reach of the fabric's spare groups in the west
+region, the farthest at 40.0 um. The plan check lists them as a known miss and fails if one lies farther.
 
 The clock keeps release 3.1's plan: an M6 trunk along the south strip, M7 branch columns in both channels and in the
 south strip at about release 3.1's spacing, so that no register lies much farther from its tap than the 25.8 um of

@@ -60,8 +60,8 @@ report, the transfer comparison with release 3.1 (66 of 66 runs equal) and the p
 | throughput under repetition, worst alignment set | >= 6 LLRs a cycle | 10.88 | 10.88 | 5.53 | bench run test=workload |
 | slowest accepted codeblock under repetition found | >= 6 LLRs a cycle | 7.23 | the same RTL | 5.61 | `make rep-search`, `make rep-check` |
 
-The figures of both grades come from the whole sign-off runs with `--record` on the working build (the commit after
-this layout's holds their rows in runs/signoff.csv); the clock, slew and threshold figures are the project's own
+The figures of both grades come from the whole sign-off runs with `--record` on the working build (commit 8e71768
+holds their rows in runs/signoff.csv); the clock, slew and threshold figures are the project's own
 reports on that layout, which is the same for both grades. The wide-03 column is layout wide-03's record and release
 run on commit ad57394 (its throughput figures are the RTL of 3b78443 in today's tests). `make handoff` builds the views
 into `build/flow/final` (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF per corner, and SDC for `func` at
@@ -81,6 +81,9 @@ Liberty views carry no power.
 - The worst clock pin at SS reads 49.4 ps of the 50 ps limit, at the crossbar's mouth registers of channel 1 behind
   one RTL gate with 31 registers over 52 um; gate copies of up to 32 registers keep the standard cells 0.58 mW under
   the 1.2 GHz goal.
+- 13 `fab_clk` registers of layout wide-04 (AHB-Lite staging and event synchronizer registers at the south edge) lie
+  up to 40.0 um from the nearest `fab_clk` spare group, over the plan's 25 um; the plan check (`make checks`) lists
+  them as a known miss held to that figure (specification, section Release 4.0, Floorplan).
 - The bank macro's power (7.64 and 7.0 mW a bank) is an estimate, twice the 256x128 bank's figure, and so are the
   whole power, the macro part and the static drop. The SRAMs have typical views only, so timing through them is an
   estimate as well.
