@@ -7,23 +7,24 @@ pusch_drm: integration notes
 on its south edge. The processor carries six instances of it, one per PUSCH pipeline. What the block does at its ports
 and registers is in the interface description, and the reasons are in the specification.
 
-These notes describe release 4.0, the wide-bank derivative of release 3.1. Release 4.0 carries release 3.1's values
-in the same order at every port. Its bank sets are two ``fakeram7_256x256`` macros each, with 32-LLR bank words, in
-place of four ``fakeram_256x128`` macros each, so that the chip tests and repairs six SRAM instances a block instead of
-ten (specification, section Release 4.0). The layout was built again from synthesis in release 3.1's outline with a
-new bank row of two slices. Release 4.0 drops into release 3.1's slot. Its LEF abstract is release 3.1's file byte for
-byte, so the die of 261.36 x 132.84 um, the pins (names, sides, layers, order and positions), the supply straps and the
-parent's grid connection stay as they are. The clocks, the modes, the 16 scan chains and the port budgets are release
-3.1's. The GDS, netlist, SPEF, Liberty and SDC views are new. The layout is built at 833 ps and signed off twice,
-against the limits of the 1.2 GHz grade (``core_clk`` at 833 ps) and against those of the 1.1 GHz grade (``core_clk``
-at 909 ps), so both processors take the same views. Section Differences from release 3.1 lists every difference at
-the block's boundary.
+These notes describe release 4.0, the wide-bank derivative of release 3.1. Release 4.0 carries release 3.1's values in
+the same order at every port, apart from an ERROR response that meets a fabric reset (section Differences from release
+3.1). Its bank sets are two ``fakeram7_256x256`` macros each, with 32-LLR bank words, in place of four
+``fakeram_256x128`` macros each, so that the chip tests and repairs six SRAM instances a block instead of ten
+(specification, section Release 4.0). The layout was built again from synthesis in release 3.1's outline with a new bank
+row of two slices. Release 4.0 drops into release 3.1's slot. Its LEF abstract is release 3.1's file byte for byte, so
+the die of 261.36 x 132.84 um, the pins (names, sides, layers, order and positions), the supply straps and the parent's
+grid connection stay as they are. The clocks, the modes, the 16 scan chains and the port budgets are release 3.1's. The
+GDS, netlist, SPEF, Liberty and SDC views are new. The layout is built at 833 ps and signed off twice, against the
+limits of the 1.2 GHz grade (``core_clk`` at 833 ps) and against those of the 1.1 GHz grade (``core_clk`` at 909 ps), so
+both processors take the same views. Section Differences from release 3.1 lists every difference at the block's
+boundary.
 
-The figures of release 4.0 were read from the working build of its layout, wide-03 (final DEF sha256 5fefeaea). They
+The figures of release 4.0 were read from the working build of its layout, wide-04 (final DEF sha256 f58a57ab). They
 come from the views that ``make handoff`` wrote in ``build/flow/final``, the flow's final report and the project's own
-reports of the same layout (``make reports``), all written by the record run of ``make signoff`` on wide-03 (commit
-ad57394 holds its rows). Figures of release 3.1 come from its release run, release-3.1 (final DEF 7162b59a). The static
-drop and the power are in no view and come from the sign-off of each grade. On wide-03 ``make signoff`` gave SIGNOFF
+reports of the same layout (``make reports``), all written by the record run of ``make signoff`` on wide-04 (commit
+8e71768 holds its rows). Figures of release 3.1 come from its release run, release-3.1 (final DEF 7162b59a). The static
+drop and the power are in no view and come from the sign-off of each grade. On wide-04 ``make signoff`` gave SIGNOFF
 PASS at both grades (29 checks each), and its other parts passed too: the rebuild of release 3.1, the grade's
 testbench and its delayed build, the project's reports, the region and power reports, the transfer comparison and the
 pin comparison.
@@ -74,9 +75,10 @@ comparison with release 3.1's abstract (``make pin-compare``).
 Every SDC view holds its mode at SS with aging and OCV, with port delays as numbers from the clock ports (section Port
 timing). The two functional SDC differ only in the period, the half-period budgets of ``core_rst_n``, ``scan_en`` and
 the ``core_clk`` scan ports, and the ``set_max_delay`` of the crossings, which is one core period. Apart from the port
-delays and the macro names, every line of the three SDC views is release 3.1's. The Liberty views carry no port budget
-and serve both grades. Their ``minimum_period`` of ``core_clk`` is 805.5 ps at SS and 511.5 ps at FF, below both
-periods, and that of ``fab_clk`` 1,533.7 ps and 763.0 ps.
+delays and the macro names, every line of the two functional SDC views is release 3.1's. The ``shift`` view no longer
+holds ``scan_en`` at 1 and gives it input delays against both clocks instead (section Scan). The Liberty views carry
+no port budget and serve both grades. Their ``minimum_period`` of ``core_clk`` is 795.4 ps at SS and 480.1 ps at FF,
+below both periods, and that of ``fab_clk`` 1,431.5 ps and 718.5 ps.
 
 ``make final-report`` writes the final report of the layout (``build/flow/reports/final/figures.txt``) and prints the
 trunk wire of both clocks on M6 and M7 from the final DEF. Times are in ps and loads in fF in the SDC and Liberty views,
@@ -111,7 +113,7 @@ has not been tried in a parent. Signals use M1 to M7 inside the block, and the a
 outline, so the parent routes no signal over the block.
 
 ``make pin-compare`` reads release 3.1's abstract, which ``make release31-rebuild`` rebuilds from commit af6e07b, and
-holds every pin of release 4.0's abstract to it by name, side, layer and order along each side. On wide-03 the
+holds every pin of release 4.0's abstract to it by name, side, layer and order along each side. On wide-04 the
 comparison passed with 402 pins (139 west, 121 south, 140 east and none north), and the abstracts of releases 3.0, 3.1
 and 4.0 are one file (sha256 552fce1a).
 
@@ -126,31 +128,32 @@ beside the AHB-Lite pins. The two clocks are asynchronous, and every crossing be
 The ``core_clk`` tree keeps release 3.1's plan with the new bank row: a trunk of placed buffers on M6 along the middle
 of the south strip, M7 branches in the two slice channels (x = 112.1 and 210.8 um), in two columns of the west region
 (x = 31.3 and 52.9 um) and in three columns of the strip that end at the banks' south edge (x = 82.5, 161.5 and 235.0
-um), and 38 taps on the branches with the tree builder's leaf level below them, BUFx4, BUFx6f and BUFx8 only. The clock
+um), and 39 taps on the branches with the tree builder's leaf level below them, BUFx4, BUFx6f and BUFx8 only. The clock
 pins of the four banks and the two FIFO macros each hang on a buffer of their own, fed from the branch ahead of the
 nearest tap. ``fab_clk`` has a short trunk from its pin to four taps. The clock script gives each tap the registers
 nearest its column and copies a clock gate at every tap that serves some of its registers, now with a gate's registers
-kept in pieces of at most 30 um and at most 24 registers a copy. The final layout holds 696 gate copies outside the
-spare cells (release 3.1: 560) and 977 buffers of the tree builder (911). The 98 spare flip-flops are sinks of the
-register tree, 78 on ``core_clk`` and 20 on ``fab_clk``.
+kept in pieces of at most 30 um and at most 32 registers a copy, and a copy of more than 24 registers is an ICGx5
+instead of an ICGx4. The final layout holds 574 gate copies outside the spare cells (release 3.1: 560) and 912 buffers
+of the tree builder (911). The 98 spare flip-flops are sinks of the register tree, 78 on ``core_clk`` and 20 on
+``fab_clk``.
 
-.. table:: Clock trees at SS with aging and OCV, release 3.1 (run release-3.1) and release 4.0 (wide-03)
+.. table:: Clock trees at SS with aging and OCV, release 3.1 (run release-3.1) and release 4.0 (wide-04)
 
    ===================================  ============  ============  ============  ============  ============
    figure                               ``core_clk``  ``core_clk``  ``fab_clk``   ``fab_clk``   source
                                         release 3.1   release 4.0   release 3.1   release 4.0
    ===================================  ============  ============  ============  ============  ============
-   register and macro clock pins        11,196        12,161        1,059         1,060         clock report
-   insertion delay, limit 350 ps        325.7 ps      326.7 ps      155.3 ps      156.8 ps      clock report
-   skew, limit 80 ps                    28.7 ps       32.3 ps       13.8 ps       17.2 ps       clock report
-   latency skew                         76.7 ps       74.1 ps       40.2 ps       43.2 ps       final report
-   timer's setup skew                   99.9 ps       96.0 ps       125.5 ps      126.5 ps      clock report
-   mean arrival at the registers, SS    287.1 ps      288.4 ps      134.2 ps      133.8 ps      SDC header
-   reference register of the SDC views  260.7 to      261.6 to      120.1 to      120.8 to      SDC header
-                                        313.5 ps      315.2 ps      148.2 ps      146.9 ps
-   macro clock pins, early to late      252.0 to      249.3 to                                  final report
-                                        306.7 ps      308.8 ps
-   trunk wire on M6 and M7, limit 90%   92.0%         94.2%         95.1%         95.0%         clock report
+   register and macro clock pins        11,196        12,203        1,059         1,060         clock report
+   insertion delay, limit 350 ps        325.7 ps      318.0 ps      155.3 ps      158.9 ps      clock report
+   skew, limit 80 ps                    28.7 ps       30.3 ps       13.8 ps       15.8 ps       clock report
+   latency skew                         76.7 ps       72.9 ps       40.2 ps       42.2 ps       final report
+   timer's setup skew                   99.9 ps       104.5 ps      125.5 ps      125.2 ps      clock report
+   mean arrival at the registers, SS    287.1 ps      280.5 ps      134.2 ps      136.7 ps      SDC header
+   reference register of the SDC views  260.7 to      254.1 to      120.1 to      124.4 to      SDC header
+                                        313.5 ps      307.0 ps      148.2 ps      149.0 ps
+   macro clock pins, early to late      252.0 to      242.5 to                                  final report
+                                        306.7 ps      294.4 ps
+   trunk wire on M6 and M7, limit 90%   92.0%         94.6%         95.1%         96.1%         clock report
    ===================================  ============  ============  ============  ============  ============
 
 The insertion delay is the latest arrival of the rising edge at a register or macro clock pin, and the skew is the
@@ -160,28 +163,28 @@ skew sets the latest late arrival against the earliest early one, and ``report_c
 pairs, adds the setup uncertainty and takes back the common path. The mean arrival, which takes each register midway
 between its early and late arrival, is the one that the SDC views name in their header.
 
-The ``core_clk`` insertion rose by 1.0 ps and its skew by 3.6 ps, and the trunk share rose by 2.2 points with fewer
-nets above the leaves (267 against 311). The clock pins at SS reach at most 45.3 ps on ``core_clk`` and 28.6 ps on
-``fab_clk`` (slew report), against the limit of 50 ps.
+The ``core_clk`` insertion fell by 7.7 ps and its skew rose by 1.6 ps, and the trunk share rose by 2.6 points with
+fewer nets above the leaves (276 against 311). The clock pins at SS reach at most 49.4 ps on ``core_clk`` and 36.7 ps
+on ``fab_clk`` (slew report), against the limit of 50 ps.
 
-.. table:: Trunk wire by layer (um), clock nets above the leaf nets, runs release-3.1 and wide-03
+.. table:: Trunk wire by layer (um), clock nets above the leaf nets, runs release-3.1 and wide-04
 
    ============  =======  =====  =====  =====  =====  ======  ======  ======
    clock         release  M2     M3     M4     M5     M6      M7      total
    ============  =======  =====  =====  =====  =====  ======  ======  ======
    ``core_clk``  3.1      98.9   108.7  44.4   57.4   1835.4  1721.2  3865.9
-   ``core_clk``  4.0      76.6   88.6   30.1   34.3   2001.6  1753.7  3985.0
+   ``core_clk``  4.0      70.3   76.5   30.2   30.3   1939.6  1660.6  3807.6
    ``fab_clk``   3.1      7.8    7.1    3.7    1.9    176.5   219.7   416.7
-   ``fab_clk``   4.0      8.0    9.9    2.3    4.0    172.4   292.6   489.3
+   ``fab_clk``   4.0      8.5    6.9    3.7    3.9    240.6   327.5   591.0
    ============  =======  =====  =====  =====  =====  ======  ======  ======
 
 The port budgets below count from the mean arrival at the block's registers, not from the clock pin. The parent must
 therefore balance its own clock tree against the block's insertion, so that its registers that exchange data with the
-block see the edge when the block's registers do. For ``core_clk`` that is about 288 ps after the edge at the pin at SS,
-1.3 ps later than in release 3.1, and for ``fab_clk`` about 134 ps, 0.4 ps earlier. The Liberty views give the tree as
-clock tree paths from the clock pin for the rising edge, 242.2 ps early to 317.4 ps late for ``core_clk`` and 106.6
-ps to 147.7 ps for ``fab_clk`` at SS with an ideal edge at the pin (release 3.1: 241.8 to 316.3 and 108.1 to 146.1
-ps), and 168.5 to 213.0 ps and 71.9 to 96.1 ps at FF (165.0 to 209.9 and 72.6 to 94.0 ps).
+block see the edge when the block's registers do. For ``core_clk`` that is about 281 ps after the edge at the pin at SS,
+6.6 ps earlier than in release 3.1, and for ``fab_clk`` about 137 ps, 2.5 ps later. The Liberty views give the tree as
+clock tree paths from the clock pin for the rising edge, 236.1 ps early to 308.8 ps late for ``core_clk`` and 109.4
+ps to 149.4 ps for ``fab_clk`` at SS with an ideal edge at the pin (release 3.1: 241.8 to 316.3 and 108.1 to 146.1
+ps), and 164.3 to 205.0 ps and 73.2 to 97.0 ps at FF (165.0 to 209.9 and 72.6 to 94.0 ps).
 
 Resets
 ======
@@ -204,9 +207,10 @@ edge R + 2, so the fabric domain sees the reset no later than their drop and nev
 
 A fabric reset clears the AHB-Lite slave and its registers, except FLUSHED. It keeps the descriptor queue and everything
 in the core, so the LLR ports run on through it. An AHB-Lite access addressed during the reset, or in the first cycle
-after it, waits with ``ahb_hreadyout`` low and is executed once the reset has ended. EVENTS (every bit but FLUSHED) and
-ERROR_TAG stay cleared through edge E + 1, so a core event can show from edge E + 2, and CB_COUNT then counts exactly
-the CB_DONE events that EVENTS shows.
+after it, waits with ``ahb_hreadyout`` low and is executed once the reset has ended. An ERROR response whose first
+cycle is sampled at the reset's first edge gets its second cycle in the next cycle instead and ends with no effect.
+EVENTS (every bit but FLUSHED) and ERROR_TAG stay cleared through edge E + 1, so a core event can show from edge E + 2,
+and CB_COUNT then counts exactly the CB_DONE events that EVENTS shows.
 
 CB_LONG (EVENTS bit 6) and its enable (IRQ_ENABLE bit 6) read 0 after power-up, are cleared by a fabric reset and are
 kept through a core reset, like every other event but FLUSHED. A core reset clears the core's record that the last
@@ -237,30 +241,31 @@ other logic. The standard-cell figure is the whole less the macros, the figure t
 4.0 holds to 24.5 mW at 1.2 GHz and 22.5 mW at 1.1 GHz.
 
 .. table:: Power on the locked workload at TT by the sign-off of each grade, release 3.1 (run release-3.1) and
-   release 4.0 (record run on wide-03)
+   release 4.0 (record run on wide-04)
 
    ======================================  ==========  ==========  ==========  ==========
    figure                                  3.1         4.0         3.1         4.0
                                            1.2 GHz     1.2 GHz     1.1 GHz     1.1 GHz
    ======================================  ==========  ==========  ==========  ==========
-   whole block (``power_mw``)              96.87 mW    84.38 mW    88.92 mW    77.49 mW
-   macros (``macro_power_mw``)             74.22 mW    60.88 mW    68.11 mW    55.85 mW
-   standard cells, the difference          22.65 mW    23.50 mW    20.81 mW    21.64 mW
-   clock network (``clock_power_mw``)      10.96 mW    11.95 mW    10.07 mW    11.00 mW
-   flip-flops (``sequential_power_mw``)    5.34 mW     4.78 mW     4.91 mW     4.41 mW
-   other logic                             6.35 mW     6.76 mW     5.83 mW     6.23 mW
+   whole block (``power_mw``)              96.87 mW    84.83 mW    88.92 mW    77.88 mW
+   macros (``macro_power_mw``)             74.22 mW    60.91 mW    68.11 mW    55.87 mW
+   standard cells, the difference          22.65 mW    23.92 mW    20.81 mW    22.01 mW
+   clock network (``clock_power_mw``)      10.96 mW    11.02 mW    10.07 mW    10.13 mW
+   flip-flops (``sequential_power_mw``)    5.34 mW     5.34 mW     4.91 mW     4.91 mW
+   other logic                             6.35 mW     7.56 mW     5.83 mW     6.96 mW
    (``combinational_power_mw``)
-   leakage, within the figures above       1.45 mW     0.95 mW     1.45 mW     0.95 mW
+   leakage, within the figures above       1.45 mW     0.97 mW     1.45 mW     0.97 mW
    (``leakage_power_mw``)
    ======================================  ==========  ==========  ==========  ==========
 
-At 1.2 GHz the standard cells draw 23.50 mW, 0.85 mW more than in release 3.1 and 1.00 mW under the goal, and at 1.1
-GHz 21.64 mW, 0.83 mW more and 0.86 mW under the goal. The clock network rose by 1.0 mW with the gates of the wider
-gather slots and their copies, and the flip-flops fell by 0.56 mW, since a lane group's registers are clocked only
-while their stream passes them. The macro part fell by 13.3 mW because the charge that the typical-only views give at
-every macro clock edge is now counted for six macros instead of ten. The configured figures add up as before, 4 x 7.64
-against 8 x 3.82 mW for the banks and 2 x 1.64 mW for the FIFO macros at 1.2 GHz. The leakage within the whole is
-mostly the macros'.
+At 1.2 GHz the standard cells draw 23.92 mW, 1.27 mW more than in release 3.1 and 0.58 mW under the goal, and at 1.1 GHz
+22.01 mW, 1.20 mW more and 0.49 mW under the goal. The other logic draws 1.21 mW more at 1.2 GHz. The engine does
+the workload's repetition cases in fewer cycles, so the same work falls into less time. The clock network stays
+within 0.06 mW of release 3.1's with gate copies of up to 32 registers, and the flip-flops draw the same 5.34 mW, since
+a lane group's registers are clocked only while their stream passes them. The macro part fell by 13.3 mW because the
+charge that the typical-only views give at every macro clock edge is now counted for six macros instead of ten. The
+configured figures add up as before, 4 x 7.64 against 8 x 3.82 mW for the banks and 2 x 1.64 mW for the FIFO macros at
+1.2 GHz. The leakage within the whole is mostly the macros'.
 
 The macro figures rest on configured values, 7.64 mW for each bank and 1.64 mW for each FIFO macro at 1.2 GHz and 7.0
 and 1.5 mW at 1.1 GHz, plus the charge that the kit's typical-only macro views give at every macro clock edge. A bank's
@@ -277,20 +282,20 @@ block's figure, so it depends on the grade and shrinks at 1.2 GHz.
 .. table:: The block's static drop for each instance, VDD and VSS
 
    =======  ====================================  ====================================
-   grade    release 3.1 (release-3.1)             release 4.0 (wide-03)
+   grade    release 3.1 (release-3.1)             release 4.0 (wide-04)
    =======  ====================================  ====================================
-   1.2 GHz  1.74% (12.2 mV), 1.44% (10.1 mV)      1.76% (12.3 mV), 1.25% (8.8 mV)
-   1.1 GHz  1.60% (11.2 mV), 1.32% (9.2 mV)       1.62% (11.3 mV), 1.15% (8.0 mV)
+   1.2 GHz  1.74% (12.2 mV), 1.44% (10.1 mV)      1.78% (12.5 mV), 1.36% (9.5 mV)
+   1.1 GHz  1.60% (11.2 mV), 1.32% (9.2 mV)       1.64% (11.5 mV), 1.25% (8.7 mV)
    =======  ====================================  ====================================
 
-Release 4.0 leaves the parent at least 1.24% on either rail at 1.2 GHz and 1.38% at 1.1 GHz, 0.02 points less than
-release 3.1 on VDD, which is set by the upper FIFO macro's clock buffer chain at (21.924, 64.53) um as before. A parent
-built to release 3.1's split must take those 0.02 points from its own share. The drop along the block's own straps
+Release 4.0 leaves the parent at least 1.22% on either rail at 1.2 GHz and 1.36% at 1.1 GHz, 0.04 points less than
+release 3.1 on VDD, which is set by the upper FIFO macro's clock buffer chain at (22.14, 64.53) um as before. A parent
+built to release 3.1's split must take those 0.04 points from its own share. The drop along the block's own straps
 between the parent's feed points counts into the parent's share, because the block was judged with the whole strap
 held at the supply.
 
 The parent's drop is measured from its bumps to every point of each instance's M9 straps, with all six instances drawing
-at once. The sign-off of the 1.2 GHz grade read 84.38 mW for the workload at 833 ps, and that of the 1.1 GHz grade 77.49
+at once. The sign-off of the 1.2 GHz grade read 84.83 mW for the workload at 833 ps, and that of the 1.1 GHz grade 77.88
 mW at 909 ps, against 96.87 mW and 88.92 mW for release 3.1. The current of each instance is its power divided by 0.7
 V, about 121 mA at 1.2 GHz against 138 mA for release 3.1, and six instances draw six times that. The block's figures
 are estimates, since the SRAM powers are the stated ones and not the macros' own.
@@ -300,8 +305,9 @@ Port timing
 
 Each budget is the part of the clock period that lies outside the block, for both directions of its ports, as the
 constraints apply it with a BUFx4 driver and a load of 8 fF at each port. The LLR budgets are absolute and stay at 365
-and 455 ps in both grades, so at 833 ps the block keeps 468 and 378 ps of the period for itself. The budgets and the
-constraints are release 3.0's, which are release 2.2's files unchanged.
+and 455 ps in both grades, so at 833 ps the block keeps 468 and 378 ps of the period for itself. The budgets are
+release 3.0's, which are release 2.2's, and the constraints differ from release 3.0's only in the macro name and in
+the ``shift`` mode's ``scan_en`` (section Scan).
 
 .. table:: Port budgets
 
@@ -312,35 +318,38 @@ constraints are release 3.0's, which are release 2.2's files unchanged.
    ``llr_out_*``                    ``core_clk``  455 ps of 833 ps   455 ps of 909 ps   25% of 10 ns
    ``ahb_*``, ``sts_*``             ``fab_clk``   1.25 ns of 2.5 ns  1.25 ns of 2.5 ns  25% of 10 ns
    ``core_rst_n``                   ``core_clk``  50%                50%                50%
-   ``scan_en``                      ``core_clk``  50%                50%                25%
+   ``scan_en``                      ``core_clk``  50%, held at 0     50%, held at 0     25%
    ``scan_in``, ``scan_out`` 0-13   ``core_clk``  50%                50%                25%
    ``fab_rst_n``                    ``fab_clk``   50%                50%                50%
    ``scan_in``, ``scan_out`` 14-15  ``fab_clk``   50%                50%                25%
    ===============================  ============  =================  =================  ============
+
+In ``func`` the constraints hold ``scan_en`` at 0 by case analysis, so its budget there has no path to time. In
+``shift`` it is free, and its 25% is timed against both clocks into every scan flip-flop and clock gate (section Scan).
 
 The constraints count each budget from a register near the mean arrival, which the parent cannot name. The SDC views
 therefore give every port delay as a number from the clock port, resolved against the final tree at SS with aging and
 OCV. An input delay adds that register's late arrival to its ``-max`` value and its early arrival to its ``-min`` value,
 so it times as the constraints do. An output delay subtracts them the other way round, less the credit that the
 block's timing takes back on the clock path that a port's launching register shares with the reference register. All
-three SDC views were resolved on the same tree against the same registers, ``u_slice0.contrib_q[31]`` for
-``core_clk`` and ``u_desc_queue.g_entry[4].entry[89]`` for ``fab_clk``.
+three SDC views were resolved on the same tree against the same registers, ``u_stream_setup.ncb_eff[8]`` for
+``core_clk`` and ``u_ahb_regs.stage_filler_len[0]`` for ``fab_clk``.
 
-.. table:: Port delays resolved at SS with aging and OCV, wide-03, both grades
+.. table:: Port delays resolved at SS with aging and OCV, wide-04, both grades
 
-   ============  ==================  ==============  ========  =======================  ========
+   ============  ==================  ==============  ========  =======================  ==============
    clock         reference register  input -max      input     output -max              output
                  early, late                          -min                               -min
-   ============  ==================  ==============  ========  =======================  ========
-   ``core_clk``  261.6, 315.2 ps     budget + 315.2  261.6     budget - 261.6 - credit  -315.2
-   ``fab_clk``   120.8, 146.9 ps     budget + 146.9  120.8     budget - 120.8 - credit  -146.9
-   ============  ==================  ==============  ========  =======================  ========
+   ============  ==================  ==============  ========  =======================  ==============
+   ``core_clk``  254.1, 307.0 ps     budget + 307.0  254.1     budget - 254.1 - credit  credit - 307.0
+   ``fab_clk``   124.4, 149.0 ps     budget + 149.0  124.4     budget - 124.4 - credit  credit - 149.0
+   ============  ==================  ==============  ========  =======================  ==============
 
-For example, data into ``llr_in_data`` must arrive at most 680.2 ps and at least 261.6 ps after the ``core_clk`` edge
-at the block's pin in either grade, and ``llr_out_data`` carries an output ``-max`` of 178.2 ps. ``core_rst_n`` gets an
-input ``-max`` of 731.7 ps at 833 ps and 769.7 ps at 909 ps. Against release 3.1 (reference register at 260.7 and 313.5
-ps) the ``core_clk`` input delays moved by 0.9 and 1.7 ps. Release 3.1's SDC views must therefore not be used with
-release 4.0.
+For example, data into ``llr_in_data`` must arrive at most 672.0 ps and at least 254.1 ps after the ``core_clk`` edge at
+the block's pin in either grade, and ``llr_out_data`` carries an output ``-max`` of 185.7 ps (credit 15.1 ps).
+``core_rst_n`` gets an input ``-max`` of 723.5 ps at 833 ps and 761.5 ps at 909 ps. Against release 3.1 (reference
+register at 260.7 and 313.5 ps) the ``core_clk`` input delays moved 6.6 and 6.5 ps earlier. Release 3.1's SDC views must
+therefore not be used with release 4.0.
 
 The credit is the share of the reference register's early and late spread that lies on the path common to it and a
 port's launching register, which a number from the clock port cannot take back. The SDC header gives it for each
@@ -349,7 +358,7 @@ looser than under the block's own constraints (design review, H1). ``make port-o
 layout at SS under the block's constraints and under each hand-off SDC, and fails where a hand-off SDC reads looser at
 any port.
 
-.. table:: How much stricter the hand-off SDC is than the block's constraints, by interface, wide-03 (release 3.1 in
+.. table:: How much stricter the hand-off SDC is than the block's constraints, by interface, wide-04 (release 3.1 in
    brackets)
 
    ==========  ============  ======================  =======  ======================  ======================
@@ -359,50 +368,52 @@ any port.
                              ``llr_in_ready``
    LLR output  ``core_clk``  ``llr_out_ready``,      0.0 ps   0.0 ps (29.1 to 41.0)   0.0 ps (29.1 to 41.0)
                              139 outputs
-   AHB-Lite    ``fab_clk``   43 inputs, 32 outputs   0.0 ps   0.0 ps (9.8 to 14.4)    0.0 ps (9.8 to 14.4)
-   status      ``fab_clk``   ``sts_irq``,                     0.0 ps (9.9)            0.0 ps (9.9 to 14.4)
-                             ``sts_busy``
+   AHB-Lite    ``fab_clk``   43 inputs, 32 outputs   0.0 ps   0.0 to 10.3 ps          0.0 to 13.0 ps
+                                                              (9.8 to 14.4)           (9.8 to 14.4)
+   status      ``fab_clk``   ``sts_irq``,                     0.0 ps (9.9)            0.0 to 10.2 ps
+                             ``sts_busy``                                             (9.9 to 14.4)
    scan        both          16 inputs, 16 outputs   0.0 ps   0.0 to 10.8 ps          0.0 to 10.8 ps
                                                               (9.9 to 29.1)           (9.9 to 29.2)
    resets      own clock     ``core_rst_n``,         0.0 ps
                              ``fab_rst_n``
    ==========  ============  ======================  =======  ======================  ======================
 
-The figures are the same with the 1.2 GHz, the 1.1 GHz and the ``shift`` SDC, and ``make port-offset`` passed for all
-three. A parent that times the block's outputs with the SDC views gives up nothing against the block's own timing at
-the LLR, AHB-Lite and status outputs, and at most 10.8 ps at a scan output, on the safe side.
+The figures are the same with the 1.2 GHz and the 1.1 GHz SDC. With the ``shift`` SDC the decoder outputs read up to
+0.1 ps stricter in setup, and ``scan_en`` joins the scan inputs at 0.0 ps. ``make port-offset`` passed for all three.
+A parent that times the block's outputs with the SDC views gives up nothing against the block's own timing at the LLR
+outputs (0.1 ps in ``shift``), and at most 13.0 ps at the AHB-Lite outputs, 10.2 ps at the status outputs and 10.8 ps
+at a scan output, on the safe side.
 
 The worst port slacks below come from sessions of one corner on the flow's extraction of the final layout, at SS with
 each grade's written SDC (the hand-off sessions of ``make port-offset``) and, for the inputs, at FF from the block
 session of ``make view-check``. Hold does not depend on the period, and it came out the same at 833 and 909 ps. The
 outputs' hold at FF was not read for release 4.0. Release 3.1's figures are those of its integration notes.
 
-.. table:: Worst slack at the ports in ``func``, wide-03 (release 3.1 from run release-3.1)
+.. table:: Worst slack at the ports in ``func``, wide-04 (release 3.1 from run release-3.1)
 
    ===============================  ==========  ==========  ========  ========  ==============  ===========
    ports                            setup, SS   setup, SS   hold, SS  hold, FF  release 3.1     release 3.1
                                     at 833 ps   at 909 ps                       setup, SS, 833  hold, FF
    ===============================  ==========  ==========  ========  ========  ==============  ===========
-   ``llr_in_*`` inputs              110.2 ps    186.2 ps    45.3 ps   16.1 ps   97.3 ps         14.1 ps
-   ``llr_in_ready``                 141.9 ps    217.9 ps    182.3 ps            123.5 ps        82.3 ps
-   ``llr_out_*`` outputs            123.2 ps    199.2 ps    70.0 ps             99.1 ps         20.6 ps
-   ``llr_out_ready``                80.4 ps     156.4 ps    45.1 ps   24.9 ps   94.8 ps         24.2 ps
-   ``ahb_*`` inputs                 753.7 ps    753.7 ps    26.1 ps   11.1 ps   841.8 ps        11.3 ps
-   ``ahb_*``, ``sts_*`` outputs     403.7 ps    403.7 ps    169.6 ps            348.5 ps        77.1 ps
-   ``core_rst_n``                   91.1 ps     129.1 ps    55.9 ps   30.0 ps   81.4 ps         18.5 ps
-   ``fab_rst_n``                    998.8 ps    998.8 ps    43.1 ps   18.6 ps   1020.7 ps       18.8 ps
-   ``scan_in``                      106.5 ps    144.5 ps    49.8 ps   15.0 ps   100.3 ps        14.8 ps
-   ``scan_out``                     64.7 ps     102.7 ps    124.5 ps            47.8 ps         46.6 ps
+   ``llr_in_*`` inputs              86.3 ps     162.3 ps    52.7 ps   17.8 ps   97.3 ps         14.1 ps
+   ``llr_in_ready``                 160.0 ps    236.0 ps    184.4 ps            123.5 ps        82.3 ps
+   ``llr_out_*`` outputs            154.5 ps    230.5 ps    45.7 ps             99.1 ps         20.6 ps
+   ``llr_out_ready``                67.2 ps     143.2 ps    59.2 ps   31.5 ps   94.8 ps         24.2 ps
+   ``ahb_*`` inputs                 851.2 ps    851.2 ps    29.9 ps   12.9 ps   841.8 ps        11.3 ps
+   ``ahb_*``, ``sts_*`` outputs     298.3 ps    298.3 ps    155.9 ps            348.5 ps        77.1 ps
+   ``core_rst_n``                   89.3 ps     127.3 ps    62.3 ps   30.3 ps   81.4 ps         18.5 ps
+   ``fab_rst_n``                    1013.6 ps   1013.6 ps   37.7 ps   15.6 ps   1020.7 ps       18.8 ps
+   ``scan_in``                      99.1 ps     137.1 ps    52.1 ps   16.1 ps   100.3 ps        14.8 ps
+   ``scan_out``                     69.5 ps     107.5 ps    108.6 ps            47.8 ps         46.6 ps
    ===============================  ==========  ==========  ========  ========  ==============  ===========
 
-The decoder output's valid now comes from a register copy of its own, placed 4 um from its pin, and the bus and status
-outputs' gates take the fabric reset from a copy of their own (``fab_rst_pins_q``), so the LLR outputs gained 24.1 ps
-and the bus and status outputs 55.2 ps of setup. ``llr_out_ready`` lost 14.4 ps and the AHB-Lite inputs 88.1 ps, and
-we did not trace those two. Every port keeps at least 64.7 ps of setup at SS (at a ``scan_out``) and 11.1 ps of hold at
-FF at the inputs.
+The decoder output's valid now comes from a register copy of its own, placed 4 um from its pin, so the LLR outputs
+gained 55.4 ps of setup against release 3.1. The bus and status outputs lost 50.2 ps (at ``ahb_hrdata[15]``),
+``llr_out_ready`` 27.6 ps and the LLR inputs 11.0 ps, and we did not trace those three. Every port keeps at least 67.2
+ps of setup at SS (at ``llr_out_ready``) and 12.9 ps of hold at FF at the inputs.
 
-The flow's final report of wide-03 gives +34.5 ps of setup at SS at 833 ps and +6.8 ps of hold at FF over the whole
-block, and its sign-off +35.8 ps at 833 ps, +111.8 ps at 909 ps and +10.37 ps of hold (release 3.1's sign-off +37.5
+The flow's final report of wide-04 gives +37.6 ps of setup at SS at 833 ps and +8.8 ps of hold at FF over the whole
+block, and its sign-off +41.8 ps at 833 ps, +117.8 ps at 909 ps and +9.98 ps of hold (release 3.1's sign-off +37.5
 ps, +113.5 ps and +10.46 ps). The flow times at 833 ps only.
 
 The Liberty views carry the block's timing from its pins, with the derates of the constraints already in every arc (at
@@ -411,14 +422,14 @@ cell at a derate of 1.0, for example ``set_timing_derate -cell_delay -late 1.0``
 pusch_drm_slow/pusch_drm]``, or it counts them twice. The views are written without port drivers, so the parent's own
 drivers and loads apply. They time the ``func`` mode, so ``scan_en`` has no arc (it is held at 0), and neither have the
 inputs that the block does not read (``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[31:30]``) or the outputs tied
-low (``ahb_hrdata[31:30]``).
+low (``ahb_hrdata[31:30]``). The parent takes the window of ``scan_en`` from the hand-off ``shift`` SDC instead.
 
 A view must never read better than the block. Every setup and hold table of both views therefore carries a margin of 1.5
 ps, and none starts looser than the block's own timing. The timing model that the router writes leaves out paths that
 pass an arc from one output pin of a cell to another, such as the kit's full adder from ``CON`` to ``SN``. The view
 script times the setup and hold of every input edge in its own session and raises each check table whose first entry,
 with ideal edges at the pin and at the clock port, is looser than that, by the difference. Every LLR input pin goes
-straight into a flip-flop, and on wide-03 the script raised no table at either corner.
+straight into a flip-flop, and on wide-04 the script raised no table at either corner.
 
 ``make view-check`` compares both views with the block port by port. It times each view as the only cell of a wrapper
 with the constraints' port delays, drivers and loads, each delay resolved to a number against the clock tree at that
@@ -429,24 +440,24 @@ fails where a view reads more than 0.1 ps better than the block, or where a figu
 better the view reads than the block, in slack at an input and in an earlier late arrival or a later early arrival at an
 output, so a positive gap is optimistic.
 
-.. table:: Largest gaps of the views against the block (``build/reports/views.txt``), runs release-3.1 and wide-03
+.. table:: Largest gaps of the views against the block (``build/reports/views.txt``), runs release-3.1 and wide-04
 
    ====  ============  ===============  ======================================  ======================================
-   view  figure        release 3.1      release 4.0, wide-03                    release 4.0, wide-03
+   view  figure        release 3.1      release 4.0, wide-04                    release 4.0, wide-04
                        most optimistic  most optimistic                         most pessimistic
    ====  ============  ===============  ======================================  ======================================
-   slow  input setup   -1.35 ps         -1.35 ps (``core_rst_n`` rise)          -3.05 ps (``ahb_hwdata[16]`` rise)
-   slow  input hold    -0.71 ps         -0.28 ps (``ahb_hwdata[16]`` rise)      -1.95 ps (``ahb_hsize[1]`` rise)
-   slow  output late   -0.29 ps         -0.29 ps (``ahb_hrdata[4]`` rise)       -0.57 ps (``ahb_hrdata[14]`` fall)
-   slow  output early  +0.01 ps         +0.00 ps (``llr_out_tag[2]`` rise)      -0.20 ps (``scan_out[13]`` rise)
-   fast  input setup   -1.40 ps         -1.40 ps (``core_rst_n`` rise)          -2.74 ps (``ahb_hwdata[16]`` fall)
-   fast  input hold    -0.85 ps         -0.46 ps (``ahb_hwdata[16]`` fall)      -1.70 ps (``ahb_hsize[1]`` rise)
-   fast  output late   -0.20 ps         -0.20 ps (``scan_out[15]`` fall)        -0.46 ps (``ahb_hrdata[14]`` rise)
-   fast  output early  +0.04 ps         +0.04 ps (``llr_out_tag[5]`` rise)      -0.12 ps (``llr_in_ready`` fall)
+   slow  input setup   -1.35 ps         -1.36 ps (``ahb_hwdata[19]`` rise)      -2.98 ps (``ahb_hwdata[14]`` fall)
+   slow  input hold    -0.71 ps         -0.33 ps (``ahb_hwdata[14]`` fall)      -1.72 ps (``ahb_hwdata[29]`` rise)
+   slow  output late   -0.29 ps         -0.24 ps (``ahb_hrdata[12]`` rise)      -0.61 ps (``ahb_hrdata[4]`` fall)
+   slow  output early  +0.01 ps         +0.01 ps (``llr_out_data[19]`` rise)    -0.21 ps (``scan_out[8]`` rise)
+   fast  input setup   -1.40 ps         -1.40 ps (``ahb_hwdata[21]`` rise)      -2.77 ps (``ahb_hwdata[14]`` fall)
+   fast  input hold    -0.85 ps         -0.44 ps (``ahb_hwdata[14]`` fall)      -1.65 ps (``ahb_hwdata[17]`` rise)
+   fast  output late   -0.20 ps         -0.21 ps (``scan_out[14]`` fall)        -0.52 ps (``ahb_hrdata[4]`` fall)
+   fast  output early  +0.04 ps         +0.04 ps (``ahb_hrdata[21]`` rise)      -0.11 ps (``llr_in_ready`` fall)
    ====  ============  ===============  ======================================  ======================================
 
 The views pass the check at 400 input and 380 output edges at each corner. The eight ports without an arc in the views
-have no path in the block either. A parent gives up at most 3.1 ps of setup and 2.0 ps of hold at an input against the
+have no path in the block either. A parent gives up at most 3.0 ps of setup and 1.7 ps of hold at an input against the
 block's own timing. The check times the views in the ``func`` mode at 833 ps. It was not run at 909 ps, where the views
 are the same files.
 
@@ -454,34 +465,38 @@ Ports and registers
 ===================
 
 Release 4.0 has release 3.1's ports, register map and cycle counts. Every codeblock comes out with release 3.1's words,
-first and last flags and tags, in the same order, and no latency at a port moves (interface description, section
-Decoder output). The drain still reads word 0 four core cycles after its start and offers it three cycles later. Only the
-engine's rate under repetition differs, and with it the cycles in which ``llr_in_ready`` falls while the FIFO is full,
-so traces of the ports are not equal to release 3.1's cycle for cycle. Two checks hold release 4.0 to release 3.1
-(specification, section Release 4.0). ``make release31-equiv`` proves each kept unit equal to the sources of commit
-af6e07b, both ways, ``ahb_regs`` with its new reset input tied to the old one. ``make transfer-compare`` records the
-pushes and beats of every run of the locked testbench and the grade's testbench at 833 and 909 ps on release 4.0,
-replays them into release 3.1's sources, and compares every word that the decoder output hands over, with the lanes
-whose sum depends on the order of the adds held to the model's bounds. On wide-03's ``make signoff`` all 64 runs were
-equal. Neither software nor the parent's logic can see a difference, and the interface description covers both
-releases.
+first and last flags and tags, in the same order, and no latency at a port moves (interface description, section Decoder
+output). The drain still reads word 0 four core cycles after its start and offers it three cycles later. The engine's
+rate differs, and with it the cycles in which ``llr_in_ready`` falls while the FIFO is full, so traces of the ports are
+not equal to release 3.1's cycle for cycle. An ERROR response whose first cycle is sampled at a fabric reset's first
+edge now gets its second cycle in the next cycle, which ends the transfer with no effect (interface description, section
+Fabric reset). Release 3.1, and release 4.0 up to layout wide-03, dropped that cycle and answered the access again after
+the reset. Two checks hold release 4.0 to release 3.1 (specification, section Release 4.0). ``make release31-equiv``
+proves each kept unit equal to the sources of commit af6e07b, both ways. ``ahb_regs`` is no longer one of them, and the
+grade's testbench checks its ERROR response with the reset's first edge at every cycle around it (run ``error_reset``).
+``make transfer-compare`` records the pushes and beats of every run of the locked testbench and the grade's testbench at
+833 and 909 ps on release 4.0, replays them into release 3.1's sources, and compares every word that the decoder output
+hands over, with the lanes whose sum depends on the order of the adds held to the model's bounds. On wide-04's ``make
+signoff`` all 66 runs were equal. Software and the parent's logic see a difference only in that ERROR response, and the
+interface description covers both releases.
 
-Inside, the bank registers and some register names differ: the slices are ``u_slice0`` and ``u_slice1``, each with
-its banks ``u_bank0`` and ``u_bank1`` (``fakeram7_256x256``), a gather slot's data lies in lane groups
-(``g_stream[i].u_gather.g_slot[k].g_group[g].data``), the drain keeps a bank word's high half (``u_drain.high_q``)
-and a copy of the output valid for the pin (``u_drain.out_valid_pin_q``), and the top level keeps a copy of the fabric
-reset for the bus and status outputs (``fab_rst_pins_q``). That matters only to a parent that probes the netlist or
-reads scan data by name. A parent that moves from release 2.1 or 2.0 takes the differences of the two sections below
-as well.
+Inside, the bank registers and some register names differ: the slices are ``u_slice0`` and ``u_slice1``, each with its
+banks ``u_bank0`` and ``u_bank1`` (``fakeram7_256x256``), a gather slot's data lies in lane groups
+(``g_stream[i].u_gather.g_slot[k].g_group[g].data``), the drain keeps a bank word's high half (``u_drain.high_q``) and a
+copy of the output valid for the pin (``u_drain.out_valid_pin_q``), and the top level keeps a copy of the fabric reset
+for the bus and status outputs (``fab_rst_pins_q``). The registers of ``gather_buf``, ``bank_arbiter``, ``stream_agen``
+and ``cb_ctrl`` changed with their RTL, so some of their names are new too. That matters only to a parent that probes
+the netlist or reads scan data by name. A parent that moves from release 2.1 or 2.0 takes the differences of the two
+sections below as well.
 
 Ports and registers against release 2.1
 =======================================
 
-Release 2.2, and so releases 3.0 to 4.0, have release 2.1's ports, pins, register map and cycle counts, apart from
-the fall of busy. The interface description gives the exact figures (section Events). The grade's testbench checks the
-new order at every 25 ps position of a ``fab_clk`` period at both periods (runs ``busy_done``, ``busy_short``,
-``busy_dropped``, ``busy_long`` and ``busy_desc``), also with the counts delayed by a core period plus 160 ps, and
-checks that a late CB_LONG leaves busy low (``long_late``).
+Release 2.2, and so releases 3.0 to 4.0, have release 2.1's ports, pins, register map and cycle counts, apart from the
+fall of busy and, in release 4.0, an ERROR response that meets a fabric reset. The interface description gives the exact
+figures (section Events). The grade's testbench checks the new order at every 25 ps position of a ``fab_clk`` period at
+both periods (runs ``busy_done``, ``busy_short``, ``busy_dropped``, ``busy_long`` and ``busy_desc``), also with the
+counts delayed by a core period plus 160 ps, and checks that a late CB_LONG leaves busy low (``long_late``).
 
 .. list-table:: Differences at the ports and registers, release 2.1 against releases 2.2 to 4.0
    :header-rows: 1
@@ -579,21 +594,33 @@ The block is full scan with 16 chains that never leave their clock domain. Chain
 ``scan_out[13:0]``) run on ``core_clk`` and chains 14 and 15 on ``fab_clk``, with balanced lengths within each clock.
 ``scan_en`` high shifts every chain and opens every clock gate through its test enable.
 Shifting runs at 10 ns on both clocks, and the ``shift`` SDC gives its budgets. ``scan_en`` reaches its flops and gates
-through a buffer tree timed at the shift period, so it must change only between shift and capture and not at the
-functional clock rate.
+through a plain fanout tree that the repair stage builds. The clock repair puts a chain of delay buffers ahead of the
+tree's root where the enable's hold at FF falls short of the margin. In ``shift`` the constraints leave ``scan_en``
+free and launch it against both clocks with an input delay of 0 to 2.5 ns (25% of 10 ns). The sign-off therefore times
+it into every scan flip-flop's SE pin and every clock gate's test enable, setup and hold, at SS and FF, and the hand-off
+``shift`` SDC carries both input delays, so the parent times it the same way. ``scan_en`` must change only in that
+window at the shift period, between shift and capture, and never at the functional clock rate.
 
-.. table:: Scan chains, wide-03 (``make scan-sim``)
+On wide-04 the tree has four levels (one BUFx16f, two BUFx12f, 32 BUFx8 and 512 BUFx4f), and it needed no delay
+buffer, because the enable's hold at FF read +173.9 ps at the clock repair. The sign-off timed all 13,829 enable pins
+(13,255 scan flip-flops and 574 clock gate copies) in ``shift``. Their worst setup slack is +5,970.5 ps at SS and
++6,726.2 ps at FF, and their worst hold slack +332.2 ps at SS and +168.0 ps at FF. Resolved against the clock tree,
+the hand-off ``shift`` SDC has ``scan_en`` arrive at the pin from 254.1 ps to 2,807.0 ps after the ``core_clk`` edge
+and from 124.4 ps to 2,649.0 ps after the ``fab_clk`` edge. The tree's own earliest and latest arrivals were not
+reported.
+
+.. table:: Scan chains, wide-04 (``make scan-sim``)
 
    ===================  ============  ===========  =======
    chains               clock         flops        inverts
    ===================  ============  ===========  =======
-   0 to 12              ``core_clk``  868 each     no
-   13                   ``core_clk``  869          yes
+   0 to 12              ``core_clk``  871 each     yes
+   13                   ``core_clk``  872          no
    14 and 15            ``fab_clk``   530 each     no
    ===================  ============  ===========  =======
 
-The chains hold 13,213 flops, 970 more than release 3.1's, most of them in the gather buffers' 32-lane slots, so every
-``core_clk`` chain is 70 flops longer (release 3.1: 798 and 799 on ``core_clk``, 529 and 530 on ``fab_clk``). The
+The chains hold 13,255 flops, 1,012 more than release 3.1's, most of them in the gather buffers' 32-lane slots, so
+every ``core_clk`` chain is 73 flops longer (release 3.1: 798 and 799 on ``core_clk``, 529 and 530 on ``fab_clk``). The
 chains are stitched again by place, and registers have new names (section Ports and registers), so test patterns of
 release 3.1 do not fit release 4.0 and must be generated again from its netlist. A spare flip-flop captures 0 from its
 tied D in every capture cycle. A chain inverts its data when its length is odd, because it passes through inverting
@@ -604,7 +631,7 @@ inverts.
 Spare cells
 ===========
 
-Release 4.0 carries 564 spare cells in 49 groups, 1.05% of the 53,558 synthesized cells, placed again from the new
+Release 4.0 carries 564 spare cells in 49 groups, 1.05% of the 53,799 synthesized cells, placed again from the new
 floorplan with three groups in each channel (specification, section Release 4.0), so that a functional fix after the
 parent has frozen release 4.0's base layers can be made by rewiring metal alone. No spare is used. What a parent needs
 to know is short:
@@ -618,7 +645,7 @@ to know is short:
   tied low and sit in the scan chains of their clock (section Scan). They are clock tree sinks, so an ECO flop is
   already clocked and scannable.
 * The spares lie under the abstract's blockage and add nothing at the ports. Their inputs are tied, so of all of them
-  only the flip-flops' clock pins switch. The layout holds 88,082 cells, and cells, taps and macros fill 72.66% of the
+  only the flip-flops' clock pins switch. The layout holds 90,626 cells, and cells, taps and macros fill 72.86% of the
   core (release 3.1: 81,066 cells and 69.72%).
 
 A metal-only ECO on release 4.0 keeps the base layers, the outline, the pins and their order, and freezes the supply
@@ -662,64 +689,70 @@ release 3.0.
    * - function, ports, register map and latencies
      - release 3.0's function
      - the same words in the same order at the decoder output and no latency moved (``make transfer-compare``,
-       ``make release31-equiv``), a higher rate under repetition (9.65 against 7.75 LLRs a cycle on the locked
-       workload), and without repetition a cycle or two lost on limited buffers whose wrap leaves one position in a
-       bank word (specification, section Release 4.0)
+       ``make release31-equiv``), a higher rate under repetition (10.88 against 7.75 LLRs a cycle on the locked
+       workload), and without repetition 16.00 on the listed classes, with 9 of 1,200 random long codeblocks one
+       cycle short near their start (specification, section Release 4.0, Measured throughput)
+   * - ERROR response whose first cycle is sampled at a fabric reset's first edge
+     - second cycle dropped, the access answered again from its first ERROR cycle after the reset
+     - completed by its second cycle in the next cycle, with no effect (interface description, section Fabric
+       reset)
    * - register names
      - four bank slices, 16-lane gather slots
      - two bank slices, gather slot data in lane groups, new registers ``u_drain.high_q``,
-       ``u_drain.out_valid_pin_q`` and ``fab_rst_pins_q`` (section Ports and registers)
+       ``u_drain.out_valid_pin_q`` and ``fab_rst_pins_q``, and new names where ``gather_buf``, ``bank_arbiter``,
+       ``stream_agen`` and ``cb_ctrl`` changed (section Ports and registers)
    * - clock gates
      - 100 in synthesis, 560 in the final layout with their copies
-     - 147 in synthesis, 696 in the final layout with their copies, every one opened by ``scan_en``
+     - 147 in synthesis, 574 in the final layout with their copies, every one opened by ``scan_en``
    * - flip-flops and scan chains
      - 12,243 flops, 798 or 799 in each ``core_clk`` chain, 529 and 530 on ``fab_clk``
-     - 13,213 flops, 868 or 869 in each ``core_clk`` chain, 530 in each ``fab_clk`` chain
+     - 13,255 flops, 871 or 872 in each ``core_clk`` chain, 530 in each ``fab_clk`` chain, all stitched again
    * - clock insertion and skew at SS
      - ``core_clk`` 325.7 and 28.7 ps, ``fab_clk`` 155.3 and 13.8 ps
-     - ``core_clk`` 326.7 and 32.3 ps, ``fab_clk`` 156.8 and 17.2 ps
+     - ``core_clk`` 318.0 and 30.3 ps, ``fab_clk`` 158.9 and 15.8 ps
    * - mean arrival at the registers, the edge that the port budgets count from
      - ``core_clk`` 287.1 ps at SS, ``fab_clk`` 134.2 ps
-     - ``core_clk`` 288.4 ps at SS, ``fab_clk`` 133.8 ps
+     - ``core_clk`` 280.5 ps at SS, ``fab_clk`` 136.7 ps
    * - clock latency in the Liberty views (clock tree paths, rising edge)
      - ``core_clk`` 241.8 to 316.3 ps at SS, 165.0 to 209.9 ps at FF, ``fab_clk`` 108.1 to 146.1 ps at SS, 72.6 to
        94.0 ps at FF
-     - ``core_clk`` 242.2 to 317.4 ps at SS, 168.5 to 213.0 ps at FF, ``fab_clk`` 106.6 to 147.7 ps at SS, 71.9 to
-       96.1 ps at FF
+     - ``core_clk`` 236.1 to 308.8 ps at SS, 164.3 to 205.0 ps at FF, ``fab_clk`` 109.4 to 149.4 ps at SS, 73.2 to
+       97.0 ps at FF
    * - Liberty views
      - ``minimum_period`` of ``core_clk`` 800.3 ps (SS) and 482.3 ps (FF), of ``fab_clk`` 1,412.2 and 712.1 ps
-     - 805.5 and 511.5 ps, 1,533.7 and 763.0 ps, the same pins and arc counts, passing ``make view-check``
+     - 795.4 and 480.1 ps, 1,431.5 and 718.5 ps, the same pins and arc counts, passing ``make view-check``
    * - SDC views
      - port delays resolved against ``u_drain.skid_q[18]`` (260.7 and 313.5 ps) and
        ``u_desc_queue.g_entry[6].entry[8]`` (120.1 and 148.2 ps)
-     - the same lines with the new macro name and delays resolved against ``u_slice0.contrib_q[31]`` (261.6 and
-       315.2 ps) and ``u_desc_queue.g_entry[4].entry[89]`` (120.8 and 146.9 ps), each interface's outputs with its
-       least shared-path credit
+     - the same lines with the new macro name, ``scan_en`` free in ``shift`` with input delays against both
+       clocks, and delays resolved against ``u_stream_setup.ncb_eff[8]`` (254.1 and 307.0 ps) and
+       ``u_ahb_regs.stage_filler_len[0]`` (124.4 and 149.0 ps), each interface's outputs with its least shared-path
+       credit
    * - port delays, for example
      - ``llr_in_data`` input ``-max`` 678.5 ps and ``-min`` 260.7 ps, ``llr_out_data`` output ``-max`` 194.3 ps,
        ``core_rst_n`` input ``-max`` 730.0 ps at 833 ps
-     - 680.2 ps and 261.6 ps, 178.2 ps, 731.7 ps
+     - 672.0 ps and 254.1 ps, 185.7 ps, 723.5 ps
    * - hand-off SDC against the block's constraints, largest loss at an output
      - 15.2 ps at ``llr_in_ready``, 41.0 ps at the decoder output, 14.4 ps at AHB-Lite and status, 29.2 ps at scan
-     - 0.0 ps, 0.0 ps, 0.0 ps and 10.8 ps
+     - 0.0 ps, 0.0 ps (0.1 ps in ``shift``), 13.0 ps and 10.2 ps, 10.8 ps
    * - worst slack of the block (sign-off), setup at SS at 833 and 909 ps, hold at FF
      - +37.5 ps, +113.5 ps, +10.46 ps
-     - +35.8 ps, +111.8 ps, +10.37 ps
+     - +41.8 ps, +117.8 ps, +9.98 ps
    * - worst port slack at SS (833 ps), and hold at FF at an input
      - setup 47.8 ps (``scan_out[12]``), hold 11.3 ps (``ahb_hwdata[23]``)
-     - setup 64.7 ps (a ``scan_out``), hold 11.1 ps (an ``ahb_*`` input)
+     - setup 67.2 ps (``llr_out_ready``), hold 12.9 ps (an ``ahb_*`` input)
    * - cells and utilization of the core
      - 81,066 cells, 69.72%
-     - 88,082 cells, 72.66%
+     - 90,626 cells, 72.86%
    * - spare cells
      - 587 in 51 groups, none used
      - 564 in 49 groups at new places, none used
    * - power on the workload, whole and standard cells
      - 96.87 and 22.65 mW at 833 ps, 88.92 and 20.81 mW at 909 ps
-     - 84.38 and 23.50 mW at 833 ps, 77.49 and 21.64 mW at 909 ps
+     - 84.83 and 23.92 mW at 833 ps, 77.88 and 22.01 mW at 909 ps
    * - static drop, VDD and VSS
      - 1.74% and 1.44% at 1.2 GHz, 1.60% and 1.32% at 1.1 GHz
-     - 1.76% and 1.25% at 1.2 GHz, 1.62% and 1.15% at 1.1 GHz
+     - 1.78% and 1.36% at 1.2 GHz, 1.64% and 1.25% at 1.1 GHz
 
 The Liberty views' port arcs were not compared with release 3.1's arc by arc. ``make view-check`` holds each view to
 the block's own timing at every port (section Port timing), and the port slacks above move by the amounts given there.
@@ -728,10 +761,11 @@ A parent that takes release 4.0 in place of release 3.1 keeps its slot, its pin 
 each of the six instances, and must check again:
 
 * its timing with the new Liberty and SDC views, and its clock tree balanced against the new arrivals, which moved by
-  1.3 ps or less at SS (section Clocks),
-* its share of the static drop against release 4.0's figures, 0.02 points less on VDD, and the supply current of six
+  6.6 ps or less at SS (section Clocks),
+* its share of the static drop against release 4.0's figures, 0.04 points less on VDD, and the supply current of six
   instances, which fell,
 * test patterns, generated again from release 4.0's netlist for the new chains and register names,
+* the window of ``scan_en`` in ``shift``, which the hand-off ``shift`` SDC now times (section Scan),
 * DRC and LVS with the new GDS, in which the macros are empty cells as before, the banks now named
   ``fakeram7_256x256``,
 * its memory test and repair plan, which now covers four bank macros and two FIFO macros an instance.
@@ -817,7 +851,7 @@ therefore rest on that view or on stated figures, and are estimates:
 
 * setup and hold of every path into and out of the four banks and the two FIFO macros, at both corners, where the
   macros get 10% early and late (and 4% aging at SS) on their typical delays,
-* the macros' clock pins in the tree (249.3 ps early to 308.8 ps late at SS on wide-03) and their load on it,
+* the macros' clock pins in the tree (242.5 ps early to 294.4 ps late at SS on wide-04) and their load on it,
 * the ``minimum_period`` of both clocks in the Liberty views, which takes the internal paths through the macros too,
 * the macro part of the power, the whole power and the static drop, which take 7.64 mW per bank and 1.64 mW per FIFO
   macro at 1.2 GHz and 7.0 and 1.5 mW at 1.1 GHz, and the charge at each macro clock edge from the typical view. A
@@ -835,15 +869,15 @@ The same views serve all six instances, which take 6 x 34,719 = 208,314 um2 of d
 instances share nothing inside. Each has its own AHB-Lite select on the fabric bus, its own interrupt and busy outputs,
 its own LLR input from its pipeline's demapper and its own output to its decoder. Each takes ``core_clk`` at its own
 southwest corner and its own share of the parent's drop budget, and its reset pins act on that instance alone. Six
-instances draw about 506 mW at 1.2 GHz on the workload, against 581 mW with release 3.1 (section Power), and hold 36
+instances draw about 509 mW at 1.2 GHz on the workload, against 581 mW with release 3.1 (section Power), and hold 36
 SRAM instances against 60.
 
 Views read for these notes
 ==========================
 
-We read every view of wide-03 as ``make handoff`` wrote it in ``build/flow/final`` (final DEF sha256 5fefeaea, LEF
-552fce1a, slow Liberty 979c7f04, fast Liberty 880041de, netlist 1c942d16, GDS 5bc6dec1, both SPEF 2f14465f, SDC
-89b88239 at 1.2 GHz, d5ec5ec9 at 1.1 GHz and 6f9df550 for ``shift``), the flow's final report, the project's own
+We read every view of wide-04 as ``make handoff`` wrote it in ``build/flow/final`` (final DEF sha256 f58a57ab, LEF
+552fce1a, slow Liberty 70b639c0, fast Liberty 9848de5c, netlist 2280c00d, GDS ccef75f0, both SPEF dca9e94d, SDC
+5e4edd21 at 1.2 GHz, 28ea0a7e at 1.1 GHz and fa821cd2 for ``shift``), the flow's final report, the project's own
 reports of the same layout and the sign-off of both grades. Release 3.1's figures are those of its integration notes
 and its release run release-3.1 (final DEF 7162b59a, LEF 552fce1a), with its sign-off of both grades for the power and
 the drop.
@@ -868,11 +902,11 @@ the drop.
      - The figures of sections Clocks and Port timing. The view check passed.
    * - trunk report
      - The clock report, the slew report in both modes at SS, FF and TT, and the threshold report.
-     - The figures of section Clocks. No clock or data pin is over its slew limit (worst 45.3 ps on a ``core_clk``
-       pin, 28.6 ps on a ``fab_clk`` pin and 69.6 ps on a data pin, all at SS), and SLVT cells are 9.2% of 88,082.
+     - The figures of section Clocks. No clock or data pin is over its slew limit (worst 49.4 ps on a ``core_clk``
+       pin, 36.7 ps on a ``fab_clk`` pin and 71.2 ps on a data pin, all at SS), and SLVT cells are 12.0% of 90,626.
    * - netlist, DEF, SPEF
-     - The scan chains with ``make scan-sim``, the spare flip-flops' clocks in the final DEF, the plan check on the
-       placed design, and both resets from X with ``make xreset-sim`` on the RTL and the netlist.
+     - The scan chains with ``make scan-sim``, the spare flip-flops' clocks in the final DEF, and both resets from X
+       with ``make xreset-sim`` on the RTL and the netlist.
      - Every chain shifted, with the lengths and inversions given under Scan. Neither the RTL nor the netlist had an
        unknown control output in 800 samples after the resets. The two SPEF are the same file.
    * - RTL
@@ -885,5 +919,6 @@ The sign-off reports of both grades were read as ``make signoff`` wrote them, an
 Not read or not checked by us: the GDS (the sign-off's DRC and LVS read it), the views at TT, the netlist's function
 (equivalence and gate-level simulation are the sign-off's), the parasitics against another extractor, the outputs'
 hold at FF, the Liberty views' port arcs against release 3.1's, the view check at 909 ps, the pin access and grid
-connection in a trial parent with the abstract, the paths behind the port slack changes, a gate-level simulation of
-the netlist with delays, and a whole parent flow.
+connection in a trial parent with the abstract, the paths behind the port slack changes, the plan check on the placed
+design, the earliest and latest arrival of the ``scan_en`` tree, a gate-level simulation of the netlist with delays,
+and a whole parent flow.
