@@ -226,6 +226,18 @@ equiv: $(BUILD)/equiv/equivalent
 # Power of a layout on the workload at the typical corner (POWER_LAYOUT, POWER_PERIOD)
 include scripts/power.mk
 include tests/sweep/sweep.mk
+
+# The arbiters' hint table is generated: break-table writes it again, and break-table-check fails when the committed
+# file differs from what the generator writes
+break-table:
+	python3 scripts/gen_break_table.py rtl/break_table_pkg.sv
+break-table-check:
+	@mkdir -p $(BUILD)/break_table
+	python3 scripts/gen_break_table.py $(BUILD)/break_table/break_table_pkg.sv
+	@diff -u rtl/break_table_pkg.sv $(BUILD)/break_table/break_table_pkg.sv \
+	    && echo "break table: rtl/break_table_pkg.sv is the generator's output" \
+	    || { echo "FAIL break table: rtl/break_table_pkg.sv differs from scripts/gen_break_table.py's output"; exit 1; }
+.PHONY: break-table break-table-check
 include tests/bench/bench.mk
 include tests/transfer/transfer.mk
 include tests/models/models.mk

@@ -2,6 +2,7 @@
   "top": "pusch_drm",
   "files": [
     "rtl/drm_pkg.sv",
+    "rtl/break_table_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_sp_256x256.sv",

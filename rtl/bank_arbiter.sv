@@ -4,8 +4,10 @@
 // bank's free access slots. Streams whose beat waits for the grant go first, then those whose next beat will, and
 // round robin decides within each group. A direct write takes one access slot, and a read-add-write takes one for
 // its read and the one three cycles later for its write. A bank takes no read-add-write in the cycle after another,
-// so at most one earlier sum to the same address is still in flight when a word is added. The grant is
-// combinational from the streams' registered words and flags and our own slot registers.
+// so at most one earlier sum to the same address is still in flight when a word is added. A stream near a run end
+// holds a bank when one of its words will need that bank in the next cycle or three cycles on (stream_agen), and a
+// held bank grants a read-add-write only to an urgent stream. The grant is combinational from the streams'
+// registered words and flags and our own slot registers.
 module bank_arbiter
   import drm_pkg::*;
 (
@@ -19,6 +21,7 @@ module bank_arbiter
   input  logic [STREAMS-1:0] gw_rmw,
   input  logic [STREAMS-1:0] gw_urgent,
   input  logic [STREAMS-1:0] gw_soon,
+  input  logic [1:0]         gw_hold [STREAMS],
   output logic [STREAMS-1:0] gw_grant,
 
   // Crossbar select
@@ -64,6 +67,7 @@ module bank_arbiter
   logic [STREAMS-1:0]   chosen [BANKS];
   logic [2*STREAMS-1:0] pick [BANKS];
   logic [BANKS-1:0]     rmw_take;
+  logic [BANKS-1:0]     held;
   logic [1:0]           set_granted;
   logic [1:0]           set_in_slices;
 
@@ -73,8 +77,14 @@ module bank_arbiter
       write_free[k] = !write_slot_q[k][0];
       rmw_free[k] = !write_slot_q[k][0] && !write_slot_q[k][2];
 
+      held[k] = 1'b0;
       for (int s = 0; s < STREAMS; s++) begin
-        request[k][s] = gw_valid[s] && (gw_word[s][0] == 1'(k)) && (gw_rmw[s] ? rmw_free[k] : write_free[k]);
+        held[k] = held[k] || gw_hold[s][k];
+      end
+
+      for (int s = 0; s < STREAMS; s++) begin
+        request[k][s] = gw_valid[s] && (gw_word[s][0] == 1'(k))
+                        && (gw_rmw[s] ? rmw_free[k] && (gw_urgent[s] || !held[k]) : write_free[k]);
       end
 
       // Waiting streams first

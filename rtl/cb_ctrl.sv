@@ -5,7 +5,13 @@
 // one beat a cycle while every gather buffer has room. The two sets take turns, and a set is drained once no word of
 // it is left in the gather buffers or on the bank side. After a core reset we sweep zero into both sets first. Beats
 // that follow a complete codeblock before the next first beat are discarded, and the first of them reports CB_LONG.
-module cb_ctrl (
+// The last load cycle also looks up, for each run end, the cycles near it in which a stream's word must leave as soon
+// as it is offered (break_table_pkg), for the address generators' hints to the arbiters.
+module cb_ctrl
+  import break_table_pkg::*;
+#(
+  parameter int DEPTH = 2
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
@@ -55,6 +61,17 @@ module cb_ctrl (
   output logic [1:0]  end1_same,
   output logic [1:0]  end1_second_close,
   output logic [1:0]  end_joined,
+
+  // Hints near each run end: the index 7 before its last and the one two earlier, the banks to hold by the low four
+  // index bits of a beat start up to 7 before the last position, and by beat start 1 to 3 after the jump (bit t - 1)
+  output logic [1:0]  land_alone,
+  output logic [13:0] near_index [2],
+  output logic [13:0] near_step [2],
+  output logic [1:0]  end1_near,
+  output logic [1:0]  end2_near,
+  output logic [15:0] end_map [2][2],
+  output logic [2:0]  after_map [2][2],
+  output logic        hints_on,
 
   // Gather buffers
   output logic [7:0]  active,
@@ -442,6 +459,8 @@ module cb_ctrl (
         last_less_one[r] <= '0;
         last_less_two[r] <= '0;
         last_less_three[r] <= '0;
+        near_index[r] <= '0;
+        near_step[r] <= '0;
         len_one[r] <= 1'b0;
         len_two[r] <= 1'b0;
         len_three[r] <= 1'b0;
@@ -463,12 +482,81 @@ module cb_ctrl (
         last_less_one[r] <= run_end[r] - 14'd2;
         last_less_two[r] <= run_end[r] - 14'd3;
         last_less_three[r] <= run_end[r] - 14'd4;
+        near_index[r] <= run_end[r] - 14'd8;
+        near_step[r] <= run_end[r] - 14'd10;
         len_one[r] <= (run_len[r] == 14'd1);
         len_two[r] <= (run_len[r] == 14'd2);
         len_three[r] <= (run_len[r] == 14'd3);
       end
       next_run[0] <= (run_len[1] != 14'd0);
       next_run[1] <= (run_len[0] == 14'd0);
+    end
+  end
+
+  // Hints near a run end from the grants that break_table_pkg gives for the lanes of its last position and of the next
+  // run's start: a grant needed at beat start c holds its bank at beat starts c - 2 and c - 6, since a read-add-write
+  // there would block the bank's read-add-write in the next cycle or take its write slot three cycles on. The word
+  // before the run end's word lies in the other bank.
+  function automatic logic [21:0] hint_maps(input logic [13:0] last, input logic [13:0] start);
+    logic [2:0]  g1;
+    logic [2:0]  g2;
+    logic [9:0]  needs;
+    logic [21:0] maps;
+    int          at;
+    int          bank;
+    g1 = (last[4:0] >= 5'd6) ? 3'd7 : 3'(last[4:0] + 5'd1);
+    g2 = (start[4:0] <= 5'd25) ? 3'd7 : 3'(6'd32 - {1'b0, start[4:0]});
+    maps = '0;
+    for (int phase = 0; phase < 2; phase++) begin
+      needs = break_needs(DEPTH, g1, g2, last[13:5] == start[13:5], 1'(phase));
+      for (int n = 0; n < 2; n++) begin
+        at = int'(needs[5 * n +: 3]) - 1;
+        bank = int'(needs[5 * n + 3] ? last[5] : !last[5]);
+        for (int t = -7; t <= 3; t++) begin
+          if (needs[5 * n + 4] && ((t & 1) == phase)) begin
+            if ((t == at - 2) || (t == at - 6)) begin
+              maps[11 * bank + t + 7] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+    return maps;
+  endfunction
+
+  // A run end's map for beat starts t = -7 to 0 (bits 0 to 7 of map) by the low four bits of the start's index,
+  // which differ for those eight indices
+  function automatic logic [15:0] by_index(input logic [13:0] last, input logic [21:0] map);
+    logic [15:0] found;
+    logic [3:0]  distance;
+    for (int i = 0; i < 16; i++) begin
+      distance = 4'(i) - last[3:0];
+      if (distance == 4'd0) begin
+        found[i] = map[7];
+      end
+      else if (distance >= 4'd9) begin
+        found[i] = map[distance - 4'd9];
+      end
+      else begin
+        found[i] = 1'b0;
+      end
+    end
+    return found;
+  endfunction
+
+  // The run after run r, as next_run will hold it once LOAD_OFFSET has passed
+  function automatic logic next_of(input int r);
+    return (r == 0) ? (run_len[1] != 14'd0) : (run_len[0] == 14'd0);
+  endfunction
+
+  // Hints to the arbiters only while a codeblock without repetition runs. Under repetition every word is a
+  // read-add-write, and the arbiters keep release 4.0's order.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hints_on <= 1'b0;
+    end
+    else begin
+      hints_on <= !cb_repetition && ((state == LOAD_FLAGS) || ((state == RUN) && !codeblock_end && !short_close));
     end
   end
 
@@ -489,10 +577,33 @@ module cb_ctrl (
       end1_same <= '0;
       end1_second_close <= '0;
       end_joined <= '0;
+      end1_near <= '0;
+      end2_near <= '0;
+      land_alone <= '0;
+      for (int r = 0; r < 2; r++) begin
+        for (int b = 0; b < 2; b++) begin
+          end_map[r][b] <= '0;
+          after_map[r][b] <= '0;
+        end
+      end
+    end
+    else if (state == LOAD_OFFSET) begin
+      // A cycle before the other jump constants, from the run ends and lengths of LOAD_POSITION, so that the address
+      // generators' load in LOAD_FLAGS sees them
+      for (int r = 0; r < 2; r++) begin
+        for (int b = 0; b < 2; b++) begin
+          end_map[r][b] <= by_index(run_end[r] - 14'd1, hint_maps(run_end[r] - 14'd1, run_start[next_of(r)]) >> (11 * b));
+          after_map[r][b] <= 3'(hint_maps(run_end[r] - 14'd1, run_start[next_of(r)]) >> (11 * b + 8));
+        end
+        land_alone[r] <= !cb_repetition && (run_start[next_of(r)][4:0] == 5'd31)
+                         && ((run_end[r] - 14'd1) >> 5 != run_start[next_of(r)] >> 5);
+      end
     end
     else if (state == LOAD_FLAGS) begin
       for (int r = 0; r < 2; r++) begin
         end2_index[r] <= run_start[next_run[r]];
+        end2_near[r] <= (run_len[next_run[r]] <= 14'd8);
+        end1_near[r] <= (run_len[next_run[r]] <= 14'd9);
         end_joined[r] <= (last_index[r][13:5] == run_start[next_run[r]][13:5]);
         end2_run[r] <= next_run[r];
         end2_left_one[r] <= len_one[next_run[r]];

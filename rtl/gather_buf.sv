@@ -28,6 +28,11 @@ module gather_buf #(
   input  logic         same_word_next,
   input  logic         same_word_after,
   input  logic         gap,
+  input  logic         lone_first,
+  input  logic         lone_second,
+  input  logic         lone_first_next,
+  input  logic         lone_second_next,
+  input  logic         close_soon,
 
   // Beat control, from cb_ctrl
   input  logic         second_valid,
@@ -101,6 +106,25 @@ module gather_buf #(
   logic                  write_second_close;
   logic                  write_gap;
   logic                  plan_clk;
+  logic                  write_first_lone;
+  logic                  write_second_lone;
+  logic                  lone_need;
+  logic                  lone_block;
+  logic                  lone_busy;
+  logic                  lone_granted;
+  logic                  lone_grant;
+  logic                  lone_take;
+  logic                  lone_write;
+  logic                  lone_clk;
+  logic                  lone_next;
+  logic [8:0]            lone_word;
+  logic [8:0]            lone_word_next;
+  logic                  lone_set;
+  logic                  lone_set_next;
+  logic [7:0]            lone_llr;
+  logic                  offer_lone;
+  logic                  stay_lone_q;
+  logic                  ahead_lone_q;
 
   // Slots
   logic [255:0]          slot_data [DEPTH];
@@ -179,34 +203,39 @@ module gather_buf #(
   logic [LANES-1:0]      second_lanes;
 
   // Slots that this beat needs
-  assign need_first = !open;
-  assign need_second = second_valid && !same_word;
+  assign need_first = !open && !lone_first;
+  assign need_second = second_valid && !same_word && !lone_second;
+  assign lone_need = active && (lone_first || (second_valid && lone_second));
+  assign lone_block = lone_need && lone_busy;
   assign need = {1'b0, need_first} + {1'b0, need_second};
 
   // Room for the next beat. A grant in this cycle frees the head slot for this beat, since its data is read in the
   // next cycle and a new beat writes the slot only after that.
   assign room_held = free_two || (free_one && !need_two) || need_none;
-  assign room = !active || room_held || (gw_grant && (free_one || !need_two));
+  assign room = !active || (!lone_block && (room_held || (gw_grant && !offer_lone && (free_one || !need_two))));
 
-  // Arbiter hints: urgent when this beat waits for the head's grant, soon when the next beat will. Both come from
-  // flops and the plan, never from take, which the grant decides. The next beat is taken to carry two LLRs.
+  // Arbiter hints: urgent when this beat waits for the head's grant, soon when the next beat will, or, without
+  // repetition, when a head word waits while the open word closes within about four beats, since the beat after that
+  // needs the head's slot. Both come from flops and the plan, never from take, which the grant decides. The next beat
+  // is taken to carry two LLRs.
   assign open_after = second_valid && !second_close_beat;
   assign need_after = {1'b0, !open_after} + {1'b0, !same_word_after};
-  assign urgent = active && !room_held;
-  assign soon = active && room_held && ({1'b0, free} < {1'b0, COUNT_BITS'(need)} + {1'b0, COUNT_BITS'(need_after)});
+  assign urgent = active && (!room_held || lone_block);
+  assign soon = active && room_held && (({1'b0, free} < {1'b0, COUNT_BITS'(need)} + {1'b0, COUNT_BITS'(need_after)})
+                                        || (close_soon && !repetition && gw_valid && !offer_lone));
   assign reserve = take && active;
 
   assign tail_back = {tail[0], tail[DEPTH-1:1]};
   assign tail_ahead = {tail[DEPTH-2:0], tail[DEPTH-1]};
   assign first_slot = open ? tail_back : tail;
-  assign second_slot = same_word ? first_slot : (open ? tail : tail_ahead);
+  assign second_slot = same_word ? first_slot : ((open || lone_first) ? tail : tail_ahead);
 
   // A lone LLR closes its word, and so does the stream's last LLR
   assign first_close = !same_word || !second_valid;
   assign second_close_beat = second_close || last_beat;
 
   // Reservation state
-  assign free_after_take = free + COUNT_BITS'(gw_grant) - (reserve ? COUNT_BITS'(need) : '0);
+  assign free_after_take = free + COUNT_BITS'(gw_grant && !offer_lone) - (reserve ? COUNT_BITS'(need) : '0);
 
   always_comb begin
     open_next = open;
@@ -242,8 +271,8 @@ module gather_buf #(
       free_two <= (free_after_take >= COUNT_BITS'(2));
 
       // Free slot flags and the next beat's need, kept beside the count for the room check
-      need_none <= open_next && (!second_valid_next || same_word_next);
-      need_two <= !open_next && second_valid_next && !same_word_next;
+      need_none <= (open_next || lone_first_next) && (!second_valid_next || same_word_next || lone_second_next);
+      need_two <= !open_next && !lone_first_next && second_valid_next && !same_word_next && !lone_second_next;
     end
   end
 
@@ -279,6 +308,8 @@ module gather_buf #(
     write_first_close <= first_close;
     write_second_close <= second_close_beat;
     write_gap <= gap;
+    write_first_lone <= lone_first;
+    write_second_lone <= lone_second;
   end
 
   // Lane selects
@@ -291,12 +322,12 @@ module gather_buf #(
 
   // Slot next state, leaving out the grant, which arrives late and only selects at the end
   assign head_ahead = {head[DEPTH-2:0], head[DEPTH-1]};
-  assign slot_freed = gw_grant ? head : '0;
+  assign slot_freed = (gw_grant && !offer_lone) ? head : '0;
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      hit_first[k] = write && write_first_slot[k];
-      hit_second[k] = write && write_second_valid && write_second_slot[k];
+      hit_first[k] = write && !write_first_lone && write_first_slot[k];
+      hit_second[k] = write && write_second_valid && !write_second_lone && write_second_slot[k];
       new_first[k] = hit_first[k] && write_first_new;
       new_second[k] = hit_second[k] && write_second_new;
       slot_written[k] = hit_first[k] || hit_second[k];
@@ -363,8 +394,8 @@ module gather_buf #(
   always_comb begin
     for (int taken = 0; taken < 2; taken++) begin
       for (int k = 0; k < DEPTH; k++) begin
-        plan_first[k] = (taken == 1) && active && first_slot[k];
-        plan_second[k] = (taken == 1) && active && second_valid && second_slot[k];
+        plan_first[k] = (taken == 1) && active && !lone_first && first_slot[k];
+        plan_second[k] = (taken == 1) && active && second_valid && !lone_second && second_slot[k];
         plan_new_first[k] = plan_first[k] && need_first;
         plan_new_second[k] = plan_second[k] && need_second;
         plan_new[k] = plan_new_first[k] || plan_new_second[k];
@@ -493,7 +524,7 @@ module gather_buf #(
     else begin
       slot_used <= used_kept & ~slot_freed;
       slot_closed <= closed_kept & ~slot_freed;
-      head <= gw_grant ? head_ahead : head;
+      head <= (gw_grant && !offer_lone) ? head_ahead : head;
     end
   end
 
@@ -506,25 +537,65 @@ module gather_buf #(
       ahead_valid_q <= 1'b0;
     end
     else begin
-      granted <= gw_grant;
-      stay_valid_q <= stay_valid;
-      ahead_valid_q <= ahead_valid;
+      granted <= gw_grant && !offer_lone;
+      stay_valid_q <= stay_valid || lone_next;
+      ahead_valid_q <= ahead_valid || lone_next;
+      stay_lone_q <= !stay_valid && lone_next;
+      ahead_lone_q <= !ahead_valid && lone_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    stay_word_q <= stay_word;
-    stay_set_q <= stay_set;
-    stay_rmw_q <= stay_rmw;
-    ahead_word_q <= ahead_word;
-    ahead_set_q <= ahead_set;
-    ahead_rmw_q <= ahead_rmw;
+    stay_word_q <= stay_valid ? stay_word : lone_word_next;
+    stay_set_q <= stay_valid ? stay_set : lone_set_next;
+    stay_rmw_q <= stay_rmw || !stay_valid;
+    ahead_word_q <= ahead_valid ? ahead_word : lone_word_next;
+    ahead_set_q <= ahead_valid ? ahead_set : lone_set_next;
+    ahead_rmw_q <= ahead_rmw || !ahead_valid;
   end
 
   assign gw_valid = granted ? ahead_valid_q : stay_valid_q;
   assign gw_word = granted ? ahead_word_q : stay_word_q;
   assign gw_set = granted ? ahead_set_q : stay_set_q;
   assign gw_rmw = granted ? ahead_rmw_q : stay_rmw_q;
+  assign offer_lone = granted ? ahead_lone_q : stay_lone_q;
+
+  // Lone word: the single position at lane 31 where a jump lands alone in a bank word. It waits in a register of its
+  // own instead of a slot, offered whenever the ring offers no word, and it is always read, added and written.
+  assign lone_grant = gw_grant && offer_lone;
+  assign lone_take = reserve && (lone_first || (second_valid && lone_second));
+  assign lone_next = (lone_busy && !lone_grant) || lone_take;
+  assign lone_word_next = lone_take ? (lone_first ? first_word : second_word) : lone_word;
+  assign lone_set_next = lone_take ? acc_set : lone_set;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lone_busy <= 1'b0;
+      lone_granted <= 1'b0;
+    end
+    else begin
+      lone_busy <= lone_next;
+      lone_granted <= lone_grant;
+    end
+  end
+
+  // Its word and set are written with the beat and its LLR a cycle later, under a clock gate of their own
+  assign lone_write = write && (write_first_lone || (write_second_valid && write_second_lone));
+
+  clock_gate u_lone_gate (
+    .clk         (clk),
+    .enable      (lone_take || lone_write),
+    .test_enable (scan_en),
+    .gated_clk   (lone_clk)
+  );
+
+  always_ff @(posedge lone_clk) begin
+    lone_word <= lone_word_next;
+    lone_set <= lone_set_next;
+    if (lone_write) begin
+      lone_llr <= write_first_lone ? first_llr : second_llr;
+    end
+  end
 
   // Data of the word granted in the last cycle. Its slot was freed by the grant, and the earliest beat that can
   // reserve it again writes it a cycle later still.
@@ -536,6 +607,10 @@ module gather_buf #(
     for (int k = 0; k < DEPTH; k++) begin
       gw_data = gw_data | (head_back[k] ? slot_data[k] : '0);
       gw_mask = gw_mask | (head_back[k] ? slot_mask[k] : '0);
+    end
+    if (lone_granted) begin
+      gw_data[255:248] = lone_llr;
+      gw_mask = 32'h8000_0000;
     end
   end
 
@@ -553,6 +628,9 @@ module gather_buf #(
       end
       if (reserve) begin
         holds_set[acc_set] <= 1'b1;
+      end
+      if (lone_busy) begin
+        holds_set[lone_set] <= 1'b1;
       end
     end
   end
@@ -579,7 +657,9 @@ module gather_buf #(
 
   grant_needs_word: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1) gw_grant |-> gw_valid);
   granted_word_is_head: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
-                                          gw_grant |-> (|(head & used_kept & closed_kept)));
+                                          (gw_grant && !offer_lone) |-> (|(head & used_kept & closed_kept)));
+  lone_granted_busy: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1) lone_grant |-> lone_busy);
+  lone_taken_free: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1) lone_take |-> !lone_busy);
   new_slot_is_free: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1) (slot_new & slot_used) == '0);
   slots_add_up: assert property (@(posedge clk) disable iff (rst || checks_armed !== 1'b1)
                                  used_count + pending_count + (COUNT_BITS + 1)'(free) == (COUNT_BITS + 1)'(DEPTH));

@@ -137,6 +137,21 @@ module pusch_drm
   logic [STREAMS-1:0] gw_grant;
   logic [STREAMS-1:0] gw_urgent;
   logic [STREAMS-1:0] gw_soon;
+  logic [1:0]         gw_hold [STREAMS];
+  logic [1:0]         hint_hold [STREAMS];
+  logic [13:0]        near_index [2];
+  logic [1:0]         land_alone;
+  logic [STREAMS-1:0] lone_first;
+  logic [STREAMS-1:0] lone_second;
+  logic [STREAMS-1:0] lone_first_next;
+  logic [STREAMS-1:0] lone_second_next;
+  logic [STREAMS-1:0] close_soon;
+  logic [13:0]        near_step [2];
+  logic [1:0]         end1_near;
+  logic [1:0]         end2_near;
+  logic [15:0]        end_map [2][2];
+  logic [2:0]         after_map [2][2];
+  logic               hints_on;
 
   // Arbiter and crossbar
   logic [STREAMS-1:0] bank_grant [BANKS];
@@ -254,7 +269,9 @@ module pusch_drm
   );
 
   // Codeblock control
-  cb_ctrl u_cb_ctrl (
+  cb_ctrl #(
+    .DEPTH (GATHER_DEPTH)
+  ) u_cb_ctrl (
     .clk                (core_clk),
     .rst                (core_rst_q),
     .scan_en            (scan_en),
@@ -296,6 +313,14 @@ module pusch_drm
     .end1_same          (end1_same),
     .end1_second_close  (end1_second_close),
     .end_joined         (end_joined),
+    .land_alone         (land_alone),
+    .near_index         (near_index),
+    .near_step          (near_step),
+    .end1_near          (end1_near),
+    .end2_near          (end2_near),
+    .end_map            (end_map),
+    .after_map          (after_map),
+    .hints_on           (hints_on),
     .active             (active),
     .acc_set            (acc_set),
     .cb_repetition      (cb_repetition),
@@ -353,6 +378,13 @@ module pusch_drm
       .end1_same         (end1_same),
       .end1_second_close (end1_second_close),
       .end_joined        (end_joined),
+      .land_alone        (land_alone),
+      .near_index        (near_index),
+      .near_step         (near_step),
+      .end1_near         (end1_near),
+      .end2_near         (end2_near),
+      .end_map           (end_map),
+      .after_map         (after_map),
       .step              (take && active[s]),
       .first_word        (first_word[s]),
       .first_lane        (first_lane[s]),
@@ -362,8 +394,16 @@ module pusch_drm
       .second_close      (second_close[s]),
       .same_word_next    (same_word_next[s]),
       .same_word_after   (same_word_after[s]),
-      .gap               (word_gap[s])
+      .gap               (word_gap[s]),
+      .hint_hold         (hint_hold[s]),
+      .lone_first        (lone_first[s]),
+      .lone_second       (lone_second[s]),
+      .lone_first_next   (lone_first_next[s]),
+      .lone_second_next  (lone_second_next[s]),
+      .close_soon        (close_soon[s])
     );
+
+    assign gw_hold[s] = hints_on ? hint_hold[s] : 2'b00;
 
     gather_buf #(
       .DEPTH (GATHER_DEPTH)
@@ -383,6 +423,11 @@ module pusch_drm
       .same_word_next    (same_word_next[s]),
       .same_word_after   (same_word_after[s]),
       .gap               (word_gap[s]),
+      .lone_first        (lone_first[s]),
+      .lone_second       (lone_second[s]),
+      .lone_first_next   (lone_first_next[s]),
+      .lone_second_next  (lone_second_next[s]),
+      .close_soon        (close_soon[s]),
       .second_valid      (second_valid),
       .second_valid_next (second_valid_next),
       .last_beat         (last_beat),
@@ -414,6 +459,7 @@ module pusch_drm
     .gw_rmw     (gw_rmw),
     .gw_urgent  (gw_urgent),
     .gw_soon    (gw_soon),
+    .gw_hold    (gw_hold),
     .gw_grant   (gw_grant),
     .bank_grant (bank_grant),
     .bank_take  (bank_take),

@@ -7,6 +7,11 @@
 // prepares before the codeblock starts, so a step is one incrementer, two compares and a mux. Both a filler skip
 // and a wrap are jumps between runs. A jump closes the stream's word unless it lands in the same bank word, which
 // only a filler skip of under 31 positions can do, and then the word stays open with a gap in its lanes.
+//
+// Near a run end a few of the stream's words close within a beat or two of each other, and one of them may have to
+// leave in the very cycle in which it is first offered. cb_ctrl gives each run end the beat offsets of those cycles
+// (break_table_pkg), and we register, with the next state, which bank the arbiters should keep free of read-add-writes
+// for us in this cycle. It comes from flops, so it reaches the arbiters early.
 module stream_agen (
   input  logic        clk,
   input  logic        rst,
@@ -43,6 +48,17 @@ module stream_agen (
   // Runs whose jump lands in the bank word of their last position
   input  logic [1:0]  end_joined,
 
+  // Runs whose jump lands alone at lane 31 of a bank word
+  input  logic [1:0]  land_alone,
+
+  // Hints near each run end (cb_ctrl)
+  input  logic [13:0] near_index [2],
+  input  logic [13:0] near_step [2],
+  input  logic [1:0]  end1_near,
+  input  logic [1:0]  end2_near,
+  input  logic [15:0] end_map [2][2],
+  input  logic [2:0]  after_map [2][2],
+
   // Beat taken
   input  logic        step,
 
@@ -55,7 +71,19 @@ module stream_agen (
   output logic        second_close,
   output logic        same_word_next,
   output logic        same_word_after,
-  output logic        gap
+  output logic        gap,
+
+  // Banks to keep free of other streams' read-add-writes in this cycle
+  output logic [1:0]  hint_hold,
+
+  // The beat's first or second LLR is a jump's lone landing, now and after this cycle's update
+  output logic        lone_first,
+  output logic        lone_second,
+  output logic        lone_first_next,
+  output logic        lone_second_next,
+
+  // The open word closes within about four beats: its lane is 24 or more, or the run end is at most 7 positions on
+  output logic        close_soon
 );
 
   logic [13:0] index;
@@ -81,6 +109,22 @@ module stream_agen (
   logic        loading;
   logic        update;
   logic        gated_clk;
+  logic        after_valid;
+  logic [1:0]  after_offset;
+  logic        after_run;
+  logic        after_valid_next;
+  logic [1:0]  after_offset_next;
+  logic        after_run_next;
+  logic        end_near_next;
+  logic [3:0]  end_slot;
+  logic [1:0]  hint_next;
+  logic        landing;
+  logic        landing_next;
+  logic        landing_second;
+  logic        landing_second_next;
+  logic        near_update;
+  logic        near_clk;
+  logic [1:0]  hint;
 
   // Jump out of the current run into the same bank word
   assign joined = end_joined[run];
@@ -153,6 +197,66 @@ module stream_agen (
     end
   end
 
+  // Beat start t against the nearest run end, with the run end's position at 0: up to 7 positions before it, or 1 to
+  // 3 positions after it in the next run, counted from the jump
+  always_comb begin
+    after_valid_next = 1'b0;
+    after_offset_next = '0;
+    after_run_next = after_run;
+    if (loading) begin
+      after_valid_next = 1'b0;
+    end
+    else if (left_one || left_two) begin
+      after_valid_next = 1'b1;
+      after_offset_next = left_one ? 2'd2 : 2'd1;
+      after_run_next = run;
+    end
+    else if (after_valid && (after_offset == 2'd1)) begin
+      after_valid_next = 1'b1;
+      after_offset_next = 2'd3;
+    end
+  end
+
+  // The next beat start lies within 7 of its run's last position: after a load step the index is the start, after a
+  // step of two the index was at least 9 before the last, and a jump lands that near only in a short run, which the
+  // jump constants tell. The compares use registers only.
+  always_comb begin
+    if (loading) begin
+      end_near_next = (index >= near_index[run]);
+      end_slot = index[3:0];
+    end
+    else if (left_one) begin
+      end_near_next = end1_near[run];
+      end_slot = end1_index[run][3:0];
+    end
+    else if (left_two) begin
+      end_near_next = end2_near[run];
+      end_slot = end2_index[run][3:0];
+    end
+    else begin
+      end_near_next = (index >= near_step[run]);
+      end_slot = index[3:0] + 4'd2;
+    end
+  end
+
+  always_comb begin
+    hint_next = '0;
+    if (end_near_next) begin
+      hint_next = {end_map[run_next][1][end_slot], end_map[run_next][0][end_slot]};
+    end
+    if (after_valid_next) begin
+      hint_next = hint_next | {after_map[after_run_next][1][after_offset_next - 2'd1],
+                               after_map[after_run_next][0][after_offset_next - 2'd1]};
+    end
+  end
+
+  // A jump after the second LLR puts the next beat's first LLR at the next run's start
+  assign landing_next = !loading && !left_one && left_two && land_alone[run];
+
+  // A run end at the beat's first LLR puts its second LLR at the next run's start, kept in a flop so that it changes
+  // only with the state
+  assign landing_second_next = left_one_next && land_alone[run_next];
+
   // State registers
   assign update = step || loading;
 
@@ -184,6 +288,36 @@ module stream_agen (
     end
   end
 
+  // Hint and landing registers, clocked only near a run end and in the step that leaves it
+  assign near_update = update && (end_near_next || after_valid_next || landing_next || landing_second_next
+                                  || after_valid || (hint != 2'b00) || landing || landing_second);
+
+  clock_gate u_near_gate (
+    .clk         (clk),
+    .enable      (near_update || rst),
+    .test_enable (scan_en),
+    .gated_clk   (near_clk)
+  );
+
+  always_ff @(posedge near_clk) begin
+    if (rst) begin
+      after_valid <= 1'b0;
+      after_offset <= '0;
+      after_run <= 1'b0;
+      hint <= '0;
+      landing <= 1'b0;
+      landing_second <= 1'b0;
+    end
+    else begin
+      after_valid <= after_valid_next;
+      after_offset <= after_offset_next;
+      after_run <= after_run_next;
+      hint <= hint_next;
+      landing <= landing_next;
+      landing_second <= landing_second_next;
+    end
+  end
+
   // Plan of the next beat
   assign second_index = left_one ? end2_index[run] : (index + 14'd1);
   assign first_word = index[13:5];
@@ -202,5 +336,14 @@ module stream_agen (
   // The beat's first LLR continues its word after a jump inside it, or its second LLR does. The jump constants
   // are loaded with the first beat's flags, so a first beat never joins.
   assign gap = gap_first || (left_one && same);
+
+  assign hint_hold = hint;
+
+  assign close_soon = (index[4:0] >= 5'd24) || (index >= near_index[run]);
+
+  assign lone_first = landing;
+  assign lone_second = landing_second;
+  assign lone_first_next = update ? landing_next : landing;
+  assign lone_second_next = update ? landing_second_next : landing_second;
 
 endmodule
