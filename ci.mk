@@ -19,12 +19,15 @@ endef
 ci-function:
 	$(call ci_group,\
 	step model python3 -m model.selftest; \
+	step break-table $(MAKE) --no-print-directory break-table-check; \
+	step sweep-lists $(MAKE) --no-print-directory sweep-lists-check; \
 	step function signoff run signoff/$(DESIGN)_wide_1200mhz.toml -j $(CI_JOBS) --only $(CI_ONLY) \
 	    --out $(CI_OUT)/function; \
 	step grade-bench $(MAKE) --no-print-directory grade-bench; \
 	step grade-bench-delay $(MAKE) --no-print-directory grade-bench-delay; \
 	step norep-check $(MAKE) --no-print-directory norep-check; \
 	step rep-check $(MAKE) --no-print-directory rep-check; \
+	step norep-random $(MAKE) --no-print-directory norep-random; \
 	step function-1100mhz signoff run signoff/$(DESIGN)_wide.toml -j $(CI_JOBS) --only lock$(,)design$(,)bench \
 	    --out $(CI_OUT)/function-1100mhz; \
 	step macro-model $(MAKE) --no-print-directory macro-model-check; \

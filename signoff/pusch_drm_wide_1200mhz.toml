@@ -58,6 +58,17 @@ plusargs = ["+test=figures", "+test=core_reset +seed=1", "+test=fab_reset +seed=
             "+test=busy_dropped", "+test=busy_long", "+test=busy_desc", "+test=long_late",
             "+test=error_reset"]
 
+# The engine's rate on the listed codeblocks (make norep-check and make rep-check), held to 16 LLRs a cycle without
+# repetition and 6 under repetition by a wrapper around the design's own bench
+[[extra_bench]]
+top = "pusch_drm_rate_tb"
+files = ["tests/models/fakeram7_256x256.sv", "tb/models/fakeregfile_128x64.sv", "tb/pusch_drm_tb.sv",
+         "tests/bench/pusch_drm_rate_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sweep +sweep=tests/sweep/norep_check.list +rate_floor=16",
+            "+test=sweep +sweep=tests/sweep/rep_check.list +rate_floor=6"]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

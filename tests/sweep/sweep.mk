@@ -94,6 +94,28 @@ rep-check: $(SWEEP_DIR)/obj_dir/Vtb tests/sweep/rep_cases.txt tests/sweep/slowes
 	$(call sweep_check,rep_check,tests/sweep/rep_cases.txt tests/sweep/slowest.txt,6.00)
 .PHONY: norep-check rep-check
 
+# The rate bench of the sign-off configurations (tests/bench/pusch_drm_rate_tb.sv) reads the same lists without their
+# comments, which its sweep run cannot parse: sweep-lists writes tests/sweep/norep_check.list and rep_check.list from
+# the commented lists, and sweep-lists-check fails when the committed ones differ
+sweep_list = sed -e 's/\#.*//' -e '/^ *$$/d' $(1) > $(2)
+sweep-lists:
+	$(call sweep_list,tests/sweep/norep_cases.txt tests/sweep/norep_wrap.txt,tests/sweep/norep_check.list)
+	$(call sweep_list,tests/sweep/rep_cases.txt tests/sweep/slowest.txt,tests/sweep/rep_check.list)
+sweep-lists-check:
+	@mkdir -p $(SWEEP_DIR)/lists_check
+	$(call sweep_list,tests/sweep/norep_cases.txt tests/sweep/norep_wrap.txt,$(SWEEP_DIR)/lists_check/norep_check.list)
+	$(call sweep_list,tests/sweep/rep_cases.txt tests/sweep/slowest.txt,$(SWEEP_DIR)/lists_check/rep_check.list)
+	@diff -u tests/sweep/norep_check.list $(SWEEP_DIR)/lists_check/norep_check.list \
+	    && diff -u tests/sweep/rep_check.list $(SWEEP_DIR)/lists_check/rep_check.list \
+	    && echo "sweep lists: the rate bench's lists match the commented lists" \
+	    || { echo "FAIL sweep lists: run make sweep-lists"; exit 1; }
+.PHONY: sweep-lists sweep-lists-check
+
+# The listed misses without repetition, measured one after another; prints each rate and fails while any is below 16
+norep-misses: $(SWEEP_DIR)/obj_dir/Vtb tests/sweep/norep_misses.txt tests/sweep/check_rates.py
+	$(call sweep_check,norep_misses,tests/sweep/norep_misses.txt,16.00)
+.PHONY: norep-misses
+
 # Random long codeblocks without repetition, half of them with a filler span next to a bank-word boundary, measured
 # in SWEEP_JOBS parts; prints every codeblock below 16 LLRs a cycle and fails if there is one
 NOREP_RANDOM_COUNT ?= 1200
