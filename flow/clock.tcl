@@ -167,8 +167,9 @@ proc split_sinks {sinks count axis} {
     lappend groups $group
 }
 
-# Registers that one copy of a clock gate drives, with no buffer behind it
-set gate_load 32
+# Registers that one copy of a clock gate drives, with no buffer behind it. Copies of 40 rather than 32 take fewer
+# leaf buffers, which the engine's run-end holds and lone registers needed to stay under the power goal
+set gate_load 40
 set gate_cell ICGx4_ASAP7_75t_SL
 
 # A copy for more than 24 registers gets the next size up, which keeps its clock pins under the slew

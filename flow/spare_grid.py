@@ -44,6 +44,9 @@ class Floorplan:
                 self.macros.append((master, units(x, unit), units(y, unit)))
         self.blockages = [tuple(units(v, unit) for v in box) for box in re.findall(
             r"- PLACEMENT[^;]*?RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text)]
+        pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+        self.pins = [(name, units(x, unit), units(y, unit)) for name, x, y in re.findall(
+            r"- (\S+) \+ NET .*?\+ (?:FIXED|PLACED) \( (\S+) (\S+) \)", pins.group(1) if pins else "", re.S)]
 
 
 def lef_sizes(paths):
@@ -117,6 +120,13 @@ def targets(plan, sizes, core):
         count = math.ceil((y1 - strip_north) / (2 * along))
         for y in spread(strip_north, y1, count):
             found.append(((west + east) / 2, y, "core_clk"))
+
+    # The AHB-Lite pins run along the south edge east of the strip's west part, and the bus's staging registers sit
+    # beside them, beyond the reach of the west part's fab_clk groups: one fab_clk group at the middle of the pins
+    bus = [x for name, x, _ in plan.pins if name.startswith("ahb_")]
+    if not bus:
+        raise SystemExit("spare_grid: no AHB-Lite pins in the floorplan")
+    found.append(((min(bus) + max(bus)) / 2, y0 + (strip_north - y0) / 8, "fab_clk"))
     return found
 
 

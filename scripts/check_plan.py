@@ -13,7 +13,7 @@ sys.path.insert(0, __import__("os").path.dirname(__file__))
 import region_density  # noqa: E402
 
 # The plan
-UTILIZATION = 60.0            # percent at the floorplan: synthesized cells, taps and macros over release 3.1's core
+UTILIZATION = 61.0            # percent at the floorplan: synthesized cells, taps and macros over release 3.1's core
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 2.0                  # core width over height
 DIE_AREA = 35000.0            # most die area, um2
@@ -37,11 +37,9 @@ SPARE_MIX = {"flop": 2, "inv": 2, "buf": 1, "nand2": 1, "nor2": 1, "aoi22": 1, "
 SPARE_KINDS = [("SDFH", "flop"), ("INV", "inv"), ("BUF", "buf"), ("NAND2", "nand2"), ("NOR2", "nor2"),
                ("AOI22", "aoi22"), ("OAI22", "oai22"), ("XOR2", "xor2"), ("TIELO", "tie"), ("ICG", "icg")]
 
-# Known misses of the plan, each held to the figure it was recorded at. Layout wide-04 placed AHB-Lite staging
-# registers (up to 40.0 um) and some event synchronizer registers (up to 27.4 um) at the south edge, beyond the reach
-# of the fabric's spare groups in the west region.
-KNOWN_REACH_MISSES = {"fab_clk": (r"u_(ahb_regs|event_sync)\.", 40.1, "layout wide-04: AHB-Lite staging and event "
-                                  "synchronizer registers at the south edge, beyond the fabric's spare groups")}
+# Known misses of the plan, each held to the figure it was recorded at: none. A fab_clk spare group beside the
+# AHB-Lite pins reaches the bus's staging registers at the south edge.
+KNOWN_REACH_MISSES = {}
 
 
 class Def:
