@@ -73,3 +73,12 @@ pwr-03,2026-12-27,4c173de,up to 32 with ICGx5 above 24 and the ECO's hold margin
 pwr-04,2026-12-27,4c173de,the same with ICGx6p67DC above 24 (clock pin 50.3 ps),n/a,n/a,n/a,0,0,n/a,n/a
 pwr-05,2026-12-27,4c173de,gate copies of up to 30 with ICGx5 above 24 (power report 24.91 mW; clock pin 49.0 ps),n/a,n/a,n/a,0,0,n/a,n/a
 wide-04,2026-12-27,9d193aa,record run of make signoff with --record on the working build: SIGNOFF PASS at both grades (1.2 GHz figures; 909 ps setup +117.8; standard cells 23.92 and 22.01 mW),41.8,0.0,9.98,0,0,24068.5,72.86
+wide-05a,2026-12-28,0b72938,final layout with holds computed from the gather state and the next six beats in each cycle (working tree; plan check: utilization 61.10% and fab_clk reach 44.3 um),17.4,0.0,9.5,0,0,n/a,74.36
+wide-05b,2026-12-28,0b72938,final layout with holds from the registered run-end table and a fab_clk spare group at the bus pins (working tree; plan check: a descriptor queue register 26.9 um from its group),23.6,0.0,8.7,0,0,n/a,73.70
+wide-05c,2026-12-28,0b72938,final layout with the lone registers (working tree; power report 24.83 mW),15.9,0.0,6.6,0,0,n/a,74.16
+wide-05d,2026-12-28,0b72938,final layout with maps by index bits and short runs and the wider soon flag and the hint registers gated (working tree; power report 25.24 mW),14.5,0.0,9.3,0,0,n/a,74.88
+wide-05e,2026-12-28,0b72938,wide-05d with the hint registers on the address generator's gate (working tree; power report 25.21 mW),26.1,0.0,5.6,0,0,n/a,74.86
+pwr-06,2026-12-28,0b72938,wide-05e with gate copies of up to 36 registers (power report 24.80 mW; clock pin 46.7 ps at SS),15.3,0.0,9.4,0,0,24777.4,75.00
+pwr-07,2026-12-28,dc29308,wide-05d with gate copies of up to 36 registers (power report 24.65 mW; clock pin 45.3 ps at SS),14.6,0.0,8.9,0,0,24677.4,74.70
+sweep-05,2026-12-28,a021451,rep-sweep 7450 codeblocks slowest 9.65; rep-search 32567 codeblocks slowest 8.38 (the same on 0b72938); rep-preceding as before (7.23 for the three-lap case); norep-random 1200 none below 16,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+wide-05,2026-12-28,a021451,record run of make signoff with --record on the working build: SIGNOFF FAIL at 1.2 GHz on the mutant check alone (24 of 30) and SIGNOFF OPEN at 1.1 GHz (mutants 25 of 30 on the pending list; 909 ps setup +86.1; standard cells 24.32 and 22.38 mW),20.9,0.0,4.16,0,0,24631.2,74.56

@@ -141,35 +141,35 @@ pusch_drm_wide,bench_llr_rate_norep,16
 pusch_drm_wide,bench_llr_rate_norep_stream,14.84
 pusch_drm_wide,bench_llr_rate_rep_stream,12.71
 pusch_drm_wide,bench_llr_rate_rep_worst,10.88
-pusch_drm_wide,cell_area_um2,12231.7
-pusch_drm_wide,cell_power_mw,22.0067
+pusch_drm_wide,cell_area_um2,12794.4
+pusch_drm_wide,cell_power_mw,22.3757
 pusch_drm_wide,core_area_um2,33034.8
 pusch_drm_wide,die_area_um2,34719.1
-pusch_drm_wide,excepted_endpoints,28242
+pusch_drm_wide,excepted_endpoints,28986
 pusch_drm_wide,exceptions,9
-pusch_drm_wide,hold_slack_ns,0.009978
+pusch_drm_wide,hold_slack_ns,0.004163
 pusch_drm_wide,max_delays_ns,10.909
 pusch_drm_wide,period_ns,0.909
-pusch_drm_wide,power_mw,77.8752
-pusch_drm_wide,setup_slack_ns,0.117774
-pusch_drm_wide,synth_cells,53799
-pusch_drm_wide,timed_endpoints,70621
-pusch_drm_wide,wire_length_um,634883
+pusch_drm_wide,power_mw,78.3663
+pusch_drm_wide,setup_slack_ns,0.086058
+pusch_drm_wide,synth_cells,57586
+pusch_drm_wide,timed_endpoints,72527
+pusch_drm_wide,wire_length_um,698108
 pusch_drm_wide_1200mhz,bench_llr_rate_norep,16
 pusch_drm_wide_1200mhz,bench_llr_rate_norep_stream,14.84
 pusch_drm_wide_1200mhz,bench_llr_rate_rep_stream,12.71
 pusch_drm_wide_1200mhz,bench_llr_rate_rep_worst,10.88
-pusch_drm_wide_1200mhz,cell_area_um2,12231.7
-pusch_drm_wide_1200mhz,cell_power_mw,23.9221
+pusch_drm_wide_1200mhz,cell_area_um2,12794.4
+pusch_drm_wide_1200mhz,cell_power_mw,24.3232
 pusch_drm_wide_1200mhz,core_area_um2,33034.8
 pusch_drm_wide_1200mhz,die_area_um2,34719.1
-pusch_drm_wide_1200mhz,excepted_endpoints,28242
+pusch_drm_wide_1200mhz,excepted_endpoints,28986
 pusch_drm_wide_1200mhz,exceptions,9
-pusch_drm_wide_1200mhz,hold_slack_ns,0.009978
+pusch_drm_wide_1200mhz,hold_slack_ns,0.004163
 pusch_drm_wide_1200mhz,max_delays_ns,10.833
 pusch_drm_wide_1200mhz,period_ns,0.833
-pusch_drm_wide_1200mhz,power_mw,84.8281
-pusch_drm_wide_1200mhz,setup_slack_ns,0.041774
-pusch_drm_wide_1200mhz,synth_cells,53799
-pusch_drm_wide_1200mhz,timed_endpoints,70621
-pusch_drm_wide_1200mhz,wire_length_um,634883
+pusch_drm_wide_1200mhz,power_mw,85.362
+pusch_drm_wide_1200mhz,setup_slack_ns,0.020891
+pusch_drm_wide_1200mhz,synth_cells,57586
+pusch_drm_wide_1200mhz,timed_endpoints,72527
+pusch_drm_wide_1200mhz,wire_length_um,698108
