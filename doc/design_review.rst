@@ -1228,13 +1228,15 @@ through it, and recomputed the macro, map, channel and routing figures from the 
      - Without repetition a beat can still wait for a slot at depth 2, where a wrap leaves one position in a bank
        word after a word that closes at lane 31 (Zc = 384, Ncb = 12,641, E = 12,640, k0 = 3,072).
      - medium
-     - A word is now offered in the cycle after the beat that closes it, a grant frees its slot for a beat of the
-       same cycle, the arbiters serve the streams whose beats wait first, and a filler skip inside one bank word
-       keeps the word open. The 27 limited buffers and the listed codeblocks run at 16.00. Of 1,200 random long
-       codeblocks 9 still lose one cycle near their start (15.30 to 15.95 in the measured window), where a stream
-       would need a third slot or its bank is held by a read-add-write, and the section states it.
-     - ``make norep-check``, ``make norep-random`` (run sweep-04)
-     - open
+     - A word is offered in the cycle after the beat that closes it, a grant frees its slot for a beat of the same
+       cycle, the arbiters serve the streams whose beats wait first, and a filler skip inside one bank word keeps
+       the word open. Near a run end a stream holds the bank of a word that must leave in its first cycle, so that
+       no other stream's read-add-write blocks it one or three cycles before; a stream whose head word is needed
+       within four beats counts as soon; and a jump that lands alone at lane 31 goes to a register of its own
+       instead of a slot. The 69 listed codeblocks, the 1,200 random ones of ``make norep-random`` and 48,000 more
+       of seeds 1 to 16 run at 16.00 at both depths.
+     - ``make norep-check`` and ``make norep-random`` in CI, the sign-off's rate bench (run wide-05)
+     - closed
    * - N3
      - The copies beside ``llr_out_valid`` and for the reset pins could be merged away by synthesis, and the add
        stage had no budget for its 256-load selects.
@@ -1287,9 +1289,9 @@ specification and AMBA 3 AHB-Lite. The findings and their fixes, all in layout w
        k0 1,000, Ncb 4,481, Zc 384 gave 15.68, and a filler skip at Ncb 4,610 (385 + 16) gave 14.95. Of 1,200
        random long codeblocks 166 ran below 16.
      - high
-     - See N2. Both cases and the other listed ones give 16.00, and 9 of the 1,200 remain below 16.
-     - ``make norep-check`` in CI, ``make norep-random``
-     - open
+     - See N2. Both cases, the nine of the 1,200 and the other listed ones give 16.00, and so do all 1,200.
+     - ``make norep-check`` and ``make norep-random`` in CI
+     - closed
    * - P2
      - Under repetition an accepted short buffer ran below 6 (Ncb' = 136 in runs of 132 and 4, E 2,976, k0 37:
        5.61, and E 18,208, k0 107: 5.90), outside the locked alignment set.

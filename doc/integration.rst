@@ -15,19 +15,24 @@ the same order at every port, apart from an ERROR response that meets a fabric r
 row of two slices. Release 4.0 drops into release 3.1's slot. Its LEF abstract is release 3.1's file byte for byte, so
 the die of 261.36 x 132.84 um, the pins (names, sides, layers, order and positions), the supply straps and the parent's
 grid connection stay as they are. The clocks, the modes, the 16 scan chains and the port budgets are release 3.1's. The
-GDS, netlist, SPEF, Liberty and SDC views are new. The layout is built at 833 ps and signed off twice, against the
-limits of the 1.2 GHz grade (``core_clk`` at 833 ps) and against those of the 1.1 GHz grade (``core_clk`` at 909 ps), so
-both processors take the same views. Section Differences from release 3.1 lists every difference at the block's
-boundary.
+GDS, netlist, SPEF, Liberty and SDC views are new. The layout is built at 833 ps and checked by the sign-off twice,
+against the limits of the 1.2 GHz grade (``core_clk`` at 833 ps) and against those of the 1.1 GHz grade (``core_clk`` at
+909 ps), so both processors take the same views. Section Differences from release 3.1 lists every difference at the
+block's boundary.
 
-The figures of release 4.0 were read from the working build of its layout, wide-04 (final DEF sha256 f58a57ab). They
+The figures of release 4.0 were read from the working build of its layout, wide-05 (final DEF sha256 a4d4ed6f). They
 come from the views that ``make handoff`` wrote in ``build/flow/final``, the flow's final report and the project's own
-reports of the same layout (``make reports``), all written by the record run of ``make signoff`` on wide-04 (commit
-8e71768 holds its rows). Figures of release 3.1 come from its release run, release-3.1 (final DEF 7162b59a). The static
-drop and the power are in no view and come from the sign-off of each grade. On wide-04 ``make signoff`` gave SIGNOFF
-PASS at both grades (29 checks each), and its other parts passed too: the rebuild of release 3.1, the grade's
-testbench and its delayed build, the project's reports, the region and power reports, the transfer comparison and the
-pin comparison.
+reports of the same layout (``make reports``). Figures of release 3.1 come from its release run, release-3.1 (final DEF
+7162b59a). The static drop, the power and the sign-off's own figures are in no view and come from the sign-off of each
+grade, in the record run of ``make signoff`` on wide-05 (commit 1e186d4 holds its rows). On wide-05 ``make signoff``
+gave SIGNOFF FAIL at 1.2 GHz and SIGNOFF OPEN at 1.1 GHz. Each grade passed 28 checks, and the mutant check alone fell
+short. At 1.2 GHz it caught 24 of the 30 mutants drawn over all modules against the 26 needed (17 of 20 in control
+logic, which passed). Two codeblocks were added to the listed cases after that grade had run, and at 1.1 GHz the check
+caught 25 of 30. The check stands on the pending list (``signoff/pending``), so the 1.1 GHz grade ended OPEN, and a
+whole sign-off run now ends SIGNOFF OPEN rather than SIGNOFF PASS. The other parts of the run passed: the rebuild of
+release 3.1, the grade's testbench (42 of 42 runs) and its delayed build (14 of 14), the region and power reports, the
+transfer comparison and the pin comparison. The result of the project's reports (``make reports``) in that run was not
+read for these notes.
 
 Views
 =====
@@ -77,8 +82,8 @@ timing). The two functional SDC differ only in the period, the half-period budge
 the ``core_clk`` scan ports, and the ``set_max_delay`` of the crossings, which is one core period. Apart from the port
 delays and the macro names, every line of the two functional SDC views is release 3.1's. The ``shift`` view no longer
 holds ``scan_en`` at 1 and gives it input delays against both clocks instead (section Scan). The Liberty views carry
-no port budget and serve both grades. Their ``minimum_period`` of ``core_clk`` is 795.4 ps at SS and 480.1 ps at FF,
-below both periods, and that of ``fab_clk`` 1,431.5 ps and 718.5 ps.
+no port budget and serve both grades. Their ``minimum_period`` of ``core_clk`` is 819.1 ps at SS and 500.5 ps at FF,
+below both periods, and that of ``fab_clk`` 1,563.6 ps and 775.1 ps.
 
 ``make final-report`` writes the final report of the layout (``build/flow/reports/final/figures.txt``) and prints the
 trunk wire of both clocks on M6 and M7 from the final DEF. Times are in ps and loads in fF in the SDC and Liberty views,
@@ -113,7 +118,7 @@ has not been tried in a parent. Signals use M1 to M7 inside the block, and the a
 outline, so the parent routes no signal over the block.
 
 ``make pin-compare`` reads release 3.1's abstract, which ``make release31-rebuild`` rebuilds from commit af6e07b, and
-holds every pin of release 4.0's abstract to it by name, side, layer and order along each side. On wide-04 the
+holds every pin of release 4.0's abstract to it by name, side, layer and order along each side. On wide-05 the
 comparison passed with 402 pins (139 west, 121 south, 140 east and none north), and the abstracts of releases 3.0, 3.1
 and 4.0 are one file (sha256 552fce1a).
 
@@ -128,32 +133,32 @@ beside the AHB-Lite pins. The two clocks are asynchronous, and every crossing be
 The ``core_clk`` tree keeps release 3.1's plan with the new bank row: a trunk of placed buffers on M6 along the middle
 of the south strip, M7 branches in the two slice channels (x = 112.1 and 210.8 um), in two columns of the west region
 (x = 31.3 and 52.9 um) and in three columns of the strip that end at the banks' south edge (x = 82.5, 161.5 and 235.0
-um), and 39 taps on the branches with the tree builder's leaf level below them, BUFx4, BUFx6f and BUFx8 only. The clock
+um), and 41 taps on the branches with the tree builder's leaf level below them, BUFx4, BUFx6f and BUFx8 only. The clock
 pins of the four banks and the two FIFO macros each hang on a buffer of their own, fed from the branch ahead of the
 nearest tap. ``fab_clk`` has a short trunk from its pin to four taps. The clock script gives each tap the registers
 nearest its column and copies a clock gate at every tap that serves some of its registers, now with a gate's registers
-kept in pieces of at most 30 um and at most 32 registers a copy, and a copy of more than 24 registers is an ICGx5
-instead of an ICGx4. The final layout holds 574 gate copies outside the spare cells (release 3.1: 560) and 912 buffers
-of the tree builder (911). The 98 spare flip-flops are sinks of the register tree, 78 on ``core_clk`` and 20 on
+kept in pieces of at most 30 um and at most 40 registers a copy; the layout's copies are ICGx8DC cells (548) and
+one ICGx6p67DC. The final layout holds 549 gate copies outside the spare cells (release 3.1: 560) and 936 buffers
+of the tree builder (911). The 100 spare flip-flops are sinks of the register tree, 78 on ``core_clk`` and 22 on
 ``fab_clk``.
 
-.. table:: Clock trees at SS with aging and OCV, release 3.1 (run release-3.1) and release 4.0 (wide-04)
+.. table:: Clock trees at SS with aging and OCV, release 3.1 (run release-3.1) and release 4.0 (wide-05)
 
    ===================================  ============  ============  ============  ============  ============
    figure                               ``core_clk``  ``core_clk``  ``fab_clk``   ``fab_clk``   source
                                         release 3.1   release 4.0   release 3.1   release 4.0
    ===================================  ============  ============  ============  ============  ============
-   register and macro clock pins        11,196        12,203        1,059         1,060         clock report
-   insertion delay, limit 350 ps        325.7 ps      318.0 ps      155.3 ps      158.9 ps      clock report
-   skew, limit 80 ps                    28.7 ps       30.3 ps       13.8 ps       15.8 ps       clock report
-   latency skew                         76.7 ps       72.9 ps       40.2 ps       42.2 ps       final report
-   timer's setup skew                   99.9 ps       104.5 ps      125.5 ps      125.2 ps      clock report
-   mean arrival at the registers, SS    287.1 ps      280.5 ps      134.2 ps      136.7 ps      SDC header
-   reference register of the SDC views  260.7 to      254.1 to      120.1 to      124.4 to      SDC header
-                                        313.5 ps      307.0 ps      148.2 ps      149.0 ps
-   macro clock pins, early to late      252.0 to      242.5 to                                  final report
-                                        306.7 ps      294.4 ps
-   trunk wire on M6 and M7, limit 90%   92.0%         94.6%         95.1%         96.1%         clock report
+   register and macro clock pins        11,196        12,598        1,059         1,062         clock report
+   insertion delay, limit 350 ps        325.7 ps      318.2 ps      155.3 ps      167.1 ps      clock report
+   skew, limit 80 ps                    28.7 ps       31.0 ps       13.8 ps       14.2 ps       clock report
+   latency skew                         76.7 ps       73.3 ps       40.2 ps       41.8 ps       final report
+   timer's setup skew                   99.9 ps       103.7 ps      125.5 ps      126.2 ps      clock report
+   mean arrival at the registers, SS    287.1 ps      281.6 ps      134.2 ps      145.5 ps      SDC header
+   reference register of the SDC views  260.7 to      255.6 to      120.1 to      130.9 to      SDC header
+                                        313.5 ps      307.6 ps      148.2 ps      159.9 ps
+   macro clock pins, early to late      252.0 to      242.4 to                                  final report
+                                        306.7 ps      294.7 ps
+   trunk wire on M6 and M7, limit 90%   92.0%         92.3%         95.1%         97.3%         clock report
    ===================================  ============  ============  ============  ============  ============
 
 The insertion delay is the latest arrival of the rising edge at a register or macro clock pin, and the skew is the
@@ -163,28 +168,28 @@ skew sets the latest late arrival against the earliest early one, and ``report_c
 pairs, adds the setup uncertainty and takes back the common path. The mean arrival, which takes each register midway
 between its early and late arrival, is the one that the SDC views name in their header.
 
-The ``core_clk`` insertion fell by 7.7 ps and its skew rose by 1.6 ps, and the trunk share rose by 2.6 points with
-fewer nets above the leaves (276 against 311). The clock pins at SS reach at most 49.4 ps on ``core_clk`` and 36.7 ps
+The ``core_clk`` insertion fell by 7.5 ps and its skew rose by 2.3 ps, and the trunk share rose by 0.3 points with
+fewer nets above the leaves (292 against 311). The clock pins at SS reach at most 48.6 ps on ``core_clk`` and 38.1 ps
 on ``fab_clk`` (slew report), against the limit of 50 ps.
 
-.. table:: Trunk wire by layer (um), clock nets above the leaf nets, runs release-3.1 and wide-04
+.. table:: Trunk wire by layer (um), clock nets above the leaf nets, runs release-3.1 and wide-05
 
    ============  =======  =====  =====  =====  =====  ======  ======  ======
    clock         release  M2     M3     M4     M5     M6      M7      total
    ============  =======  =====  =====  =====  =====  ======  ======  ======
    ``core_clk``  3.1      98.9   108.7  44.4   57.4   1835.4  1721.2  3865.9
-   ``core_clk``  4.0      70.3   76.5   30.2   30.3   1939.6  1660.6  3807.6
+   ``core_clk``  4.0      99.3   98.7   48.1   48.1   1916.7  1623.4  3834.4
    ``fab_clk``   3.1      7.8    7.1    3.7    1.9    176.5   219.7   416.7
-   ``fab_clk``   4.0      8.5    6.9    3.7    3.9    240.6   327.5   591.0
+   ``fab_clk``   4.0      4.4    4.5    3.2    4.3    169.4   423.5   609.4
    ============  =======  =====  =====  =====  =====  ======  ======  ======
 
 The port budgets below count from the mean arrival at the block's registers, not from the clock pin. The parent must
 therefore balance its own clock tree against the block's insertion, so that its registers that exchange data with the
-block see the edge when the block's registers do. For ``core_clk`` that is about 281 ps after the edge at the pin at SS,
-6.6 ps earlier than in release 3.1, and for ``fab_clk`` about 137 ps, 2.5 ps later. The Liberty views give the tree as
-clock tree paths from the clock pin for the rising edge, 236.1 ps early to 308.8 ps late for ``core_clk`` and 109.4
-ps to 149.4 ps for ``fab_clk`` at SS with an ideal edge at the pin (release 3.1: 241.8 to 316.3 and 108.1 to 146.1
-ps), and 164.3 to 205.0 ps and 73.2 to 97.0 ps at FF (165.0 to 209.9 and 72.6 to 94.0 ps).
+block see the edge when the block's registers do. For ``core_clk`` that is about 282 ps after the edge at the pin at SS,
+5.5 ps earlier than in release 3.1, and for ``fab_clk`` about 146 ps, 11.3 ps later. The Liberty views give the tree as
+clock tree paths from the clock pin for the rising edge, 235.8 ps early to 308.8 ps late for ``core_clk`` and 118.3
+ps to 158.0 ps for ``fab_clk`` at SS with an ideal edge at the pin (release 3.1: 241.8 to 316.3 and 108.1 to 146.1
+ps), and 162.1 to 207.6 ps and 80.8 to 105.0 ps at FF (165.0 to 209.9 and 72.6 to 94.0 ps).
 
 Resets
 ======
@@ -241,31 +246,31 @@ other logic. The standard-cell figure is the whole less the macros, the figure t
 4.0 holds to 24.5 mW at 1.2 GHz and 22.5 mW at 1.1 GHz.
 
 .. table:: Power on the locked workload at TT by the sign-off of each grade, release 3.1 (run release-3.1) and
-   release 4.0 (record run on wide-04)
+   release 4.0 (record run on wide-05)
 
    ======================================  ==========  ==========  ==========  ==========
    figure                                  3.1         4.0         3.1         4.0
                                            1.2 GHz     1.2 GHz     1.1 GHz     1.1 GHz
    ======================================  ==========  ==========  ==========  ==========
-   whole block (``power_mw``)              96.87 mW    84.83 mW    88.92 mW    77.88 mW
-   macros (``macro_power_mw``)             74.22 mW    60.91 mW    68.11 mW    55.87 mW
-   standard cells, the difference          22.65 mW    23.92 mW    20.81 mW    22.01 mW
-   clock network (``clock_power_mw``)      10.96 mW    11.02 mW    10.07 mW    10.13 mW
-   flip-flops (``sequential_power_mw``)    5.34 mW     5.34 mW     4.91 mW     4.91 mW
-   other logic                             6.35 mW     7.56 mW     5.83 mW     6.96 mW
+   whole block (``power_mw``)              96.87 mW    85.36 mW    88.92 mW    78.37 mW
+   macros (``macro_power_mw``)             74.22 mW    61.04 mW    68.11 mW    55.99 mW
+   standard cells, the difference          22.65 mW    24.32 mW    20.81 mW    22.38 mW
+   clock network (``clock_power_mw``)      10.96 mW    11.05 mW    10.07 mW    10.16 mW
+   flip-flops (``sequential_power_mw``)    5.34 mW     5.43 mW     4.91 mW     5.00 mW
+   other logic                             6.35 mW     7.84 mW     5.83 mW     7.22 mW
    (``combinational_power_mw``)
-   leakage, within the figures above       1.45 mW     0.97 mW     1.45 mW     0.97 mW
+   leakage, within the figures above       1.45 mW     0.99 mW     1.45 mW     0.99 mW
    (``leakage_power_mw``)
    ======================================  ==========  ==========  ==========  ==========
 
-At 1.2 GHz the standard cells draw 23.92 mW, 1.27 mW more than in release 3.1 and 0.58 mW under the goal, and at 1.1 GHz
-22.01 mW, 1.20 mW more and 0.49 mW under the goal. The other logic draws 1.21 mW more at 1.2 GHz. The engine does
-the workload's repetition cases in fewer cycles, so the same work falls into less time. The clock network stays
-within 0.06 mW of release 3.1's with gate copies of up to 32 registers, and the flip-flops draw the same 5.34 mW, since
-a lane group's registers are clocked only while their stream passes them. The macro part fell by 13.3 mW because the
-charge that the typical-only views give at every macro clock edge is now counted for six macros instead of ten. The
-configured figures add up as before, 4 x 7.64 against 8 x 3.82 mW for the banks and 2 x 1.64 mW for the FIFO macros at
-1.2 GHz. The leakage within the whole is mostly the macros'.
+At 1.2 GHz the standard cells draw 24.32 mW, against 22.65 mW in release 3.1 and the goal of 24.5 mW, and at 1.1 GHz
+22.38 mW, against 20.81 mW and 22.5 mW. The other logic draws 7.84 mW at 1.2 GHz (release 3.1: 6.35 mW). The engine does
+the workload's repetition cases in fewer cycles, so the same work falls into less time. The clock network draws 11.05 mW
+with gate copies of up to 40 registers (release 3.1: 10.96 mW), and the flip-flops 5.43 mW (5.34 mW), since a lane
+group's registers are clocked only while their stream passes them. The macro part fell by 13.2 mW because the charge
+that the typical-only views give at every macro clock edge is now counted for six macros instead of ten. The configured
+figures add up as before, 4 x 7.64 against 8 x 3.82 mW for the banks and 2 x 1.64 mW for the FIFO macros at 1.2 GHz. The
+leakage within the whole is mostly the macros'.
 
 The macro figures rest on configured values, 7.64 mW for each bank and 1.64 mW for each FIFO macro at 1.2 GHz and 7.0
 and 1.5 mW at 1.1 GHz, plus the charge that the kit's typical-only macro views give at every macro clock edge. A bank's
@@ -282,23 +287,23 @@ block's figure, so it depends on the grade and shrinks at 1.2 GHz.
 .. table:: The block's static drop for each instance, VDD and VSS
 
    =======  ====================================  ====================================
-   grade    release 3.1 (release-3.1)             release 4.0 (wide-04)
+   grade    release 3.1 (release-3.1)             release 4.0 (wide-05)
    =======  ====================================  ====================================
-   1.2 GHz  1.74% (12.2 mV), 1.44% (10.1 mV)      1.78% (12.5 mV), 1.36% (9.5 mV)
-   1.1 GHz  1.60% (11.2 mV), 1.32% (9.2 mV)       1.64% (11.5 mV), 1.25% (8.7 mV)
+   1.2 GHz  1.74% (12.2 mV), 1.44% (10.1 mV)      1.74% (12.2 mV), 1.39% (9.8 mV)
+   1.1 GHz  1.60% (11.2 mV), 1.32% (9.2 mV)       1.60% (11.2 mV), 1.28% (8.9 mV)
    =======  ====================================  ====================================
 
-Release 4.0 leaves the parent at least 1.22% on either rail at 1.2 GHz and 1.36% at 1.1 GHz, 0.04 points less than
-release 3.1 on VDD, which is set by the upper FIFO macro's clock buffer chain at (22.14, 64.53) um as before. A parent
-built to release 3.1's split must take those 0.04 points from its own share. The drop along the block's own straps
-between the parent's feed points counts into the parent's share, because the block was judged with the whole strap
-held at the supply.
+Release 4.0 leaves the parent at least 1.26% on either rail at 1.2 GHz and 1.40% at 1.1 GHz, the same as release 3.1 on
+VDD to two decimals. At both grades the worst VDD drop lies in the clock buffer chain of the FIFO macro
+``u_llr_in_fifo.u_ram_high`` at (22.14, 64.53) um. A parent built to release 3.1's split must take any loss against it
+from its own share. The drop along the block's own straps between the parent's feed points counts into the parent's
+share, because the block was judged with the whole strap held at the supply.
 
 The parent's drop is measured from its bumps to every point of each instance's M9 straps, with all six instances drawing
-at once. The sign-off of the 1.2 GHz grade read 84.83 mW for the workload at 833 ps, and that of the 1.1 GHz grade 77.88
-mW at 909 ps, against 96.87 mW and 88.92 mW for release 3.1. The current of each instance is its power divided by 0.7
-V, about 121 mA at 1.2 GHz against 138 mA for release 3.1, and six instances draw six times that. The block's figures
-are estimates, since the SRAM powers are the stated ones and not the macros' own.
+at once. The sign-off of the 1.2 GHz grade read 85.36 mW for the workload at 833 ps, and that of the 1.1 GHz grade 78.37
+mW at 909 ps, against 96.87 mW and 88.92 mW for release 3.1. The current of each instance is its power divided by 0.7 V,
+about 122 mA at 1.2 GHz against 138 mA for release 3.1, and six instances draw six times that, about 732 mA. The block's
+figures are estimates, since the SRAM powers are the stated ones and not the macros' own.
 
 Port timing
 ===========
@@ -330,25 +335,25 @@ In ``func`` the constraints hold ``scan_en`` at 0 by case analysis, so its budge
 The constraints count each budget from a register near the mean arrival, which the parent cannot name. The SDC views
 therefore give every port delay as a number from the clock port, resolved against the final tree at SS with aging and
 OCV. An input delay adds that register's late arrival to its ``-max`` value and its early arrival to its ``-min`` value,
-so it times as the constraints do. An output delay subtracts them the other way round, less the credit that the
-block's timing takes back on the clock path that a port's launching register shares with the reference register. All
-three SDC views were resolved on the same tree against the same registers, ``u_stream_setup.ncb_eff[8]`` for
-``core_clk`` and ``u_ahb_regs.stage_filler_len[0]`` for ``fab_clk``.
+so it times as the constraints do. An output delay subtracts them the other way round, less the credit that the block's
+timing takes back on the clock path that a port's launching register shares with the reference register. All three SDC
+views were resolved on the same tree against the same registers, ``g_stream[1].u_gather.g_slot[1].g_group[2].data[55]``
+for ``core_clk`` and ``u_desc_queue.g_entry[2].entry[73]`` for ``fab_clk``.
 
-.. table:: Port delays resolved at SS with aging and OCV, wide-04, both grades
+.. table:: Port delays resolved at SS with aging and OCV, wide-05, both grades
 
    ============  ==================  ==============  ========  =======================  ==============
    clock         reference register  input -max      input     output -max              output
                  early, late                          -min                               -min
    ============  ==================  ==============  ========  =======================  ==============
-   ``core_clk``  254.1, 307.0 ps     budget + 307.0  254.1     budget - 254.1 - credit  credit - 307.0
-   ``fab_clk``   124.4, 149.0 ps     budget + 149.0  124.4     budget - 124.4 - credit  credit - 149.0
+   ``core_clk``  255.6, 307.6 ps     budget + 307.6  255.6     budget - 255.6 - credit  credit - 307.6
+   ``fab_clk``   130.9, 159.9 ps     budget + 159.9  130.9     budget - 130.9 - credit  credit - 159.9
    ============  ==================  ==============  ========  =======================  ==============
 
-For example, data into ``llr_in_data`` must arrive at most 672.0 ps and at least 254.1 ps after the ``core_clk`` edge at
-the block's pin in either grade, and ``llr_out_data`` carries an output ``-max`` of 185.7 ps (credit 15.1 ps).
-``core_rst_n`` gets an input ``-max`` of 723.5 ps at 833 ps and 761.5 ps at 909 ps. Against release 3.1 (reference
-register at 260.7 and 313.5 ps) the ``core_clk`` input delays moved 6.6 and 6.5 ps earlier. Release 3.1's SDC views must
+For example, data into ``llr_in_data`` must arrive at most 672.6 ps and at least 255.6 ps after the ``core_clk`` edge at
+the block's pin in either grade, and ``llr_out_data`` carries an output ``-max`` of 184.2 ps (credit 15.2 ps).
+``core_rst_n`` gets an input ``-max`` of 724.1 ps at 833 ps and 762.1 ps at 909 ps. Against release 3.1 (reference
+register at 260.7 and 313.5 ps) the ``core_clk`` input delays moved 5.1 and 5.9 ps earlier. Release 3.1's SDC views must
 therefore not be used with release 4.0.
 
 The credit is the share of the reference register's early and late spread that lies on the path common to it and a
@@ -358,7 +363,7 @@ looser than under the block's own constraints (design review, H1). ``make port-o
 layout at SS under the block's constraints and under each hand-off SDC, and fails where a hand-off SDC reads looser at
 any port.
 
-.. table:: How much stricter the hand-off SDC is than the block's constraints, by interface, wide-04 (release 3.1 in
+.. table:: How much stricter the hand-off SDC is than the block's constraints, by interface, wide-05 (release 3.1 in
    brackets)
 
    ==========  ============  ======================  =======  ======================  ======================
@@ -368,11 +373,11 @@ any port.
                              ``llr_in_ready``
    LLR output  ``core_clk``  ``llr_out_ready``,      0.0 ps   0.0 ps (29.1 to 41.0)   0.0 ps (29.1 to 41.0)
                              139 outputs
-   AHB-Lite    ``fab_clk``   43 inputs, 32 outputs   0.0 ps   0.0 to 10.3 ps          0.0 to 13.0 ps
+   AHB-Lite    ``fab_clk``   43 inputs, 32 outputs   0.0 ps   0.0 to 4.5 ps           0.0 to 10.8 ps
                                                               (9.8 to 14.4)           (9.8 to 14.4)
-   status      ``fab_clk``   ``sts_irq``,                     0.0 ps (9.9)            0.0 to 10.2 ps
+   status      ``fab_clk``   ``sts_irq``,                     0.0 ps (9.9)            0.0 to 4.5 ps
                              ``sts_busy``                                             (9.9 to 14.4)
-   scan        both          16 inputs, 16 outputs   0.0 ps   0.0 to 10.8 ps          0.0 to 10.8 ps
+   scan        both          16 inputs, 16 outputs   0.0 ps   0.0 to 14.3 ps          0.0 to 14.4 ps
                                                               (9.9 to 29.1)           (9.9 to 29.2)
    resets      own clock     ``core_rst_n``,         0.0 ps
                              ``fab_rst_n``
@@ -381,7 +386,7 @@ any port.
 The figures are the same with the 1.2 GHz and the 1.1 GHz SDC. With the ``shift`` SDC the decoder outputs read up to
 0.1 ps stricter in setup, and ``scan_en`` joins the scan inputs at 0.0 ps. ``make port-offset`` passed for all three.
 A parent that times the block's outputs with the SDC views gives up nothing against the block's own timing at the LLR
-outputs (0.1 ps in ``shift``), and at most 13.0 ps at the AHB-Lite outputs, 10.2 ps at the status outputs and 10.8 ps
+outputs (0.1 ps in ``shift``), and at most 10.8 ps at the AHB-Lite outputs, 4.5 ps at the status outputs and 14.4 ps
 at a scan output, on the safe side.
 
 The worst port slacks below come from sessions of one corner on the flow's extraction of the final layout, at SS with
@@ -389,32 +394,33 @@ each grade's written SDC (the hand-off sessions of ``make port-offset``) and, fo
 session of ``make view-check``. Hold does not depend on the period, and it came out the same at 833 and 909 ps. The
 outputs' hold at FF was not read for release 4.0. Release 3.1's figures are those of its integration notes.
 
-.. table:: Worst slack at the ports in ``func``, wide-04 (release 3.1 from run release-3.1)
+.. table:: Worst slack at the ports in ``func``, wide-05 (release 3.1 from run release-3.1)
 
    ===============================  ==========  ==========  ========  ========  ==============  ===========
    ports                            setup, SS   setup, SS   hold, SS  hold, FF  release 3.1     release 3.1
                                     at 833 ps   at 909 ps                       setup, SS, 833  hold, FF
    ===============================  ==========  ==========  ========  ========  ==============  ===========
-   ``llr_in_*`` inputs              86.3 ps     162.3 ps    52.7 ps   17.8 ps   97.3 ps         14.1 ps
-   ``llr_in_ready``                 160.0 ps    236.0 ps    184.4 ps            123.5 ps        82.3 ps
-   ``llr_out_*`` outputs            154.5 ps    230.5 ps    45.7 ps             99.1 ps         20.6 ps
-   ``llr_out_ready``                67.2 ps     143.2 ps    59.2 ps   31.5 ps   94.8 ps         24.2 ps
-   ``ahb_*`` inputs                 851.2 ps    851.2 ps    29.9 ps   12.9 ps   841.8 ps        11.3 ps
-   ``ahb_*``, ``sts_*`` outputs     298.3 ps    298.3 ps    155.9 ps            348.5 ps        77.1 ps
-   ``core_rst_n``                   89.3 ps     127.3 ps    62.3 ps   30.3 ps   81.4 ps         18.5 ps
-   ``fab_rst_n``                    1013.6 ps   1013.6 ps   37.7 ps   15.6 ps   1020.7 ps       18.8 ps
-   ``scan_in``                      99.1 ps     137.1 ps    52.1 ps   16.1 ps   100.3 ps        14.8 ps
-   ``scan_out``                     69.5 ps     107.5 ps    108.6 ps            47.8 ps         46.6 ps
+   ``llr_in_*`` inputs              89.3 ps     165.3 ps    43.6 ps   15.8 ps   97.3 ps         14.1 ps
+   ``llr_in_ready``                 155.4 ps    231.4 ps    168.5 ps            123.5 ps        82.3 ps
+   ``llr_out_*`` outputs            165.5 ps    241.5 ps    38.9 ps             99.1 ps         20.6 ps
+   ``llr_out_ready``                86.8 ps     162.8 ps    47.9 ps   21.1 ps   94.8 ps         24.2 ps
+   ``ahb_*`` inputs                 744.7 ps    744.7 ps    43.4 ps   17.0 ps   841.8 ps        11.3 ps
+   ``ahb_*``, ``sts_*`` outputs     389.0 ps    389.0 ps    119.7 ps            348.5 ps        77.1 ps
+   ``core_rst_n``                   54.0 ps     92.0 ps     39.0 ps   19.4 ps   81.4 ps         18.5 ps
+   ``fab_rst_n``                    1028.4 ps   1028.4 ps   22.8 ps   5.7 ps    1020.7 ps       18.8 ps
+   ``scan_in``                      82.3 ps     120.3 ps    51.8 ps   16.9 ps   100.3 ps        14.8 ps
+   ``scan_out``                     51.5 ps     89.5 ps     120.6 ps            47.8 ps         46.6 ps
    ===============================  ==========  ==========  ========  ========  ==============  ===========
 
 The decoder output's valid now comes from a register copy of its own, placed 4 um from its pin, so the LLR outputs
-gained 55.4 ps of setup against release 3.1. The bus and status outputs lost 50.2 ps (at ``ahb_hrdata[15]``),
-``llr_out_ready`` 27.6 ps and the LLR inputs 11.0 ps, and we did not trace those three. Every port keeps at least 67.2
-ps of setup at SS (at ``llr_out_ready``) and 12.9 ps of hold at FF at the inputs.
+gained 66.4 ps of setup against release 3.1. The ``ahb_*`` inputs lost 97.1 ps (at ``ahb_haddr[5]``), ``core_rst_n``
+27.4 ps, ``scan_in`` 18.0 ps, and ``llr_out_ready`` and the LLR inputs 8.0 ps each, and we did not trace those five.
+Every port keeps at least 51.5 ps of setup at SS (at ``scan_out[10]``) and 5.7 ps of hold at FF at the inputs (at
+``fab_rst_n``).
 
-The flow's final report of wide-04 gives +37.6 ps of setup at SS at 833 ps and +8.8 ps of hold at FF over the whole
-block, and its sign-off +41.8 ps at 833 ps, +117.8 ps at 909 ps and +9.98 ps of hold (release 3.1's sign-off +37.5
-ps, +113.5 ps and +10.46 ps). The flow times at 833 ps only.
+The flow's final report of wide-05 gives +13.9 ps of setup at SS at 833 ps and +1.5 ps of hold at FF over the whole
+block, and its sign-off +20.9 ps at 833 ps, +86.1 ps at 909 ps and +4.16 ps of hold (release 3.1's sign-off +37.5 ps,
++113.5 ps and +10.46 ps). The flow times at 833 ps only.
 
 The Liberty views carry the block's timing from its pins, with the derates of the constraints already in every arc (at
 SS the 5% OCV with 4% aging on top and 10% on the macros, at FF the 5% OCV). The parent must therefore time the block's
@@ -429,7 +435,7 @@ ps, and none starts looser than the block's own timing. The timing model that th
 pass an arc from one output pin of a cell to another, such as the kit's full adder from ``CON`` to ``SN``. The view
 script times the setup and hold of every input edge in its own session and raises each check table whose first entry,
 with ideal edges at the pin and at the clock port, is looser than that, by the difference. Every LLR input pin goes
-straight into a flip-flop, and on wide-04 the script raised no table at either corner.
+straight into a flip-flop, and on wide-05 the script raised no table at either corner.
 
 ``make view-check`` compares both views with the block port by port. It times each view as the only cell of a wrapper
 with the constraints' port delays, drivers and loads, each delay resolved to a number against the clock tree at that
@@ -440,24 +446,24 @@ fails where a view reads more than 0.1 ps better than the block, or where a figu
 better the view reads than the block, in slack at an input and in an earlier late arrival or a later early arrival at an
 output, so a positive gap is optimistic.
 
-.. table:: Largest gaps of the views against the block (``build/reports/views.txt``), runs release-3.1 and wide-04
+.. table:: Largest gaps of the views against the block (``build/reports/views.txt``), runs release-3.1 and wide-05
 
    ====  ============  ===============  ======================================  ======================================
-   view  figure        release 3.1      release 4.0, wide-04                    release 4.0, wide-04
+   view  figure        release 3.1      release 4.0, wide-05                    release 4.0, wide-05
                        most optimistic  most optimistic                         most pessimistic
    ====  ============  ===============  ======================================  ======================================
-   slow  input setup   -1.35 ps         -1.36 ps (``ahb_hwdata[19]`` rise)      -2.98 ps (``ahb_hwdata[14]`` fall)
-   slow  input hold    -0.71 ps         -0.33 ps (``ahb_hwdata[14]`` fall)      -1.72 ps (``ahb_hwdata[29]`` rise)
-   slow  output late   -0.29 ps         -0.24 ps (``ahb_hrdata[12]`` rise)      -0.61 ps (``ahb_hrdata[4]`` fall)
-   slow  output early  +0.01 ps         +0.01 ps (``llr_out_data[19]`` rise)    -0.21 ps (``scan_out[8]`` rise)
-   fast  input setup   -1.40 ps         -1.40 ps (``ahb_hwdata[21]`` rise)      -2.77 ps (``ahb_hwdata[14]`` fall)
-   fast  input hold    -0.85 ps         -0.44 ps (``ahb_hwdata[14]`` fall)      -1.65 ps (``ahb_hwdata[17]`` rise)
-   fast  output late   -0.20 ps         -0.21 ps (``scan_out[14]`` fall)        -0.52 ps (``ahb_hrdata[4]`` fall)
-   fast  output early  +0.04 ps         +0.04 ps (``ahb_hrdata[21]`` rise)      -0.11 ps (``llr_in_ready`` fall)
+   slow  input setup   -1.35 ps         -1.35 ps (``scan_in[3]`` rise)          -3.16 ps (``fab_rst_n`` fall)
+   slow  input hold    -0.71 ps         -0.20 ps (``fab_rst_n`` fall)           -1.74 ps (``scan_in[2]`` rise)
+   slow  output late   -0.29 ps         -0.29 ps (``ahb_hrdata[5]`` rise)       -0.57 ps (``ahb_hrdata[7]`` fall)
+   slow  output early  +0.01 ps         +0.01 ps (``llr_out_data[60]`` rise)    -0.21 ps (``ahb_hrdata[4]`` rise)
+   fast  input setup   -1.40 ps         -1.40 ps (``scan_in[13]`` rise)         -3.08 ps (``fab_rst_n`` fall)
+   fast  input hold    -0.85 ps         -0.22 ps (``fab_rst_n`` fall)           -1.65 ps (``scan_in[11]`` rise)
+   fast  output late   -0.20 ps         -0.22 ps (``llr_in_ready`` fall)        -0.48 ps (``ahb_hrdata[15]`` fall)
+   fast  output early  +0.04 ps         +0.05 ps (``llr_out_tag[4]`` rise)      -0.09 ps (``scan_out[9]`` rise)
    ====  ============  ===============  ======================================  ======================================
 
 The views pass the check at 400 input and 380 output edges at each corner. The eight ports without an arc in the views
-have no path in the block either. A parent gives up at most 3.0 ps of setup and 1.7 ps of hold at an input against the
+have no path in the block either. A parent gives up at most 3.2 ps of setup and 1.7 ps of hold at an input against the
 block's own timing. The check times the views in the ``func`` mode at 833 ps. It was not run at 909 ps, where the views
 are the same files.
 
@@ -476,18 +482,36 @@ proves each kept unit equal to the sources of commit af6e07b, both ways. ``ahb_r
 grade's testbench checks its ERROR response with the reset's first edge at every cycle around it (run ``error_reset``).
 ``make transfer-compare`` records the pushes and beats of every run of the locked testbench and the grade's testbench at
 833 and 909 ps on release 4.0, replays them into release 3.1's sources, and compares every word that the decoder output
-hands over, with the lanes whose sum depends on the order of the adds held to the model's bounds. On wide-04's ``make
-signoff`` all 66 runs were equal. Software and the parent's logic see a difference only in that ERROR response, and the
-interface description covers both releases.
+hands over, with the lanes whose sum depends on the order of the adds held to the model's bounds. On wide-05's ``make
+signoff`` 66 of 66 runs were equal, with 295,054 words compared. Software and the parent's logic see a difference only
+in that ERROR response, and the interface description covers both releases.
 
 Inside, the bank registers and some register names differ: the slices are ``u_slice0`` and ``u_slice1``, each with its
 banks ``u_bank0`` and ``u_bank1`` (``fakeram7_256x256``), a gather slot's data lies in lane groups
 (``g_stream[i].u_gather.g_slot[k].g_group[g].data``), the drain keeps a bank word's high half (``u_drain.high_q``) and a
 copy of the output valid for the pin (``u_drain.out_valid_pin_q``), and the top level keeps a copy of the fabric reset
 for the bus and status outputs (``fab_rst_pins_q``). The registers of ``gather_buf``, ``bank_arbiter``, ``stream_agen``
-and ``cb_ctrl`` changed with their RTL, so some of their names are new too. That matters only to a parent that probes
-the netlist or reads scan data by name. A parent that moves from release 2.1 or 2.0 takes the differences of the two
-sections below as well.
+and ``cb_ctrl`` changed with their RTL, so some of their names are new too. Among them are the registers of the bank
+holds near run ends and of the lone landings at lane 31, listed below. That matters only to a parent that probes the
+netlist or reads scan data by name.
+
+.. table:: Registers of the run-end holds and the lone landings
+
+   ================  ==========================  ===============================================================
+   unit              instance                    registers
+   ================  ==========================  ===============================================================
+   ``stream_agen``   ``g_stream[i].u_agen``      ``hint``, ``after_valid``, ``after_offset``, ``after_run``,
+                                                 ``landing`` and ``landing_second``, behind the clock gate
+                                                 ``u_near_gate``
+   ``gather_buf``    ``g_stream[i].u_gather``    ``lone_busy``, ``lone_granted``, ``lone_word``, ``lone_set``
+                                                 and ``lone_llr`` (the last three behind the clock gate
+                                                 ``u_lone_gate``), ``stay_lone_q``, ``ahead_lone_q``,
+                                                 ``write_first_lone`` and ``write_second_lone``
+   ``cb_ctrl``       ``u_cb_ctrl``               ``near_index``, ``near_step``, ``end_map``, ``after_map``,
+                                                 ``end1_near``, ``end2_near``, ``land_alone`` and ``hints_on``
+   ================  ==========================  ===============================================================
+
+A parent that moves from release 2.1 or 2.0 takes the differences of the two sections below as well.
 
 Ports and registers against release 2.1
 =======================================
@@ -601,26 +625,27 @@ it into every scan flip-flop's SE pin and every clock gate's test enable, setup 
 ``shift`` SDC carries both input delays, so the parent times it the same way. ``scan_en`` must change only in that
 window at the shift period, between shift and capture, and never at the functional clock rate.
 
-On wide-04 the tree has four levels (one BUFx16f, two BUFx12f, 32 BUFx8 and 512 BUFx4f), and it needed no delay
-buffer, because the enable's hold at FF read +173.9 ps at the clock repair. The sign-off timed all 13,829 enable pins
-(13,255 scan flip-flops and 574 clock gate copies) in ``shift``. Their worst setup slack is +5,970.5 ps at SS and
-+6,726.2 ps at FF, and their worst hold slack +332.2 ps at SS and +168.0 ps at FF. Resolved against the clock tree,
-the hand-off ``shift`` SDC has ``scan_en`` arrive at the pin from 254.1 ps to 2,807.0 ps after the ``core_clk`` edge
-and from 124.4 ps to 2,649.0 ps after the ``fab_clk`` edge. The tree's own earliest and latest arrivals were not
-reported.
+On wide-05 the tree has four levels (one BUFx16f, two BUFx12f, 32 BUFx8 and 512 BUFx4f), and it needed no delay buffer
+at the clock repair. The enable's hold at FF at that stage was not read for wide-05. The sign-off timed all 14,201
+enable pins (13,652 scan flip-flops and 549 clock gate copies) in ``shift``. Its report gives the worst slack of the
+mode over every endpoint and not the enable pins' own. In both grades every endpoint of ``shift``, and so every enable
+pin, keeps at least +4,631.6 ps of setup at SS and +4,782.2 ps at FF, and at least +23.9 ps of hold at SS and +4.2 ps at
+FF, the worst of these on paths from the reset pins. Resolved against the clock tree, the hand-off ``shift`` SDC has
+``scan_en`` arrive at the pin from 255.6 ps to 2,807.6 ps after the ``core_clk`` edge and from 130.9 ps to 2,659.9 ps
+after the ``fab_clk`` edge. The tree's own earliest and latest arrivals were not reported.
 
-.. table:: Scan chains, wide-04 (``make scan-sim``)
+.. table:: Scan chains, wide-05 (``make scan-sim``)
 
-   ===================  ============  ===========  =======
-   chains               clock         flops        inverts
-   ===================  ============  ===========  =======
-   0 to 12              ``core_clk``  871 each     yes
-   13                   ``core_clk``  872          no
-   14 and 15            ``fab_clk``   530 each     no
-   ===================  ============  ===========  =======
+   ================================  ============  ===========  =======
+   chains                            clock         flops        inverts
+   ================================  ============  ===========  =======
+   0 to 2, 4, 5, 7 to 9, 11 and 12   ``core_clk``  899 each     yes
+   3, 6, 10 and 13                   ``core_clk``  900 each     no
+   14 and 15                         ``fab_clk``   531 each     yes
+   ================================  ============  ===========  =======
 
-The chains hold 13,255 flops, 1,012 more than release 3.1's, most of them in the gather buffers' 32-lane slots, so
-every ``core_clk`` chain is 73 flops longer (release 3.1: 798 and 799 on ``core_clk``, 529 and 530 on ``fab_clk``). The
+The chains hold 13,652 flops, 1,409 more than release 3.1's, most of them in the gather buffers' 32-lane slots, so
+every ``core_clk`` chain is 101 flops longer (release 3.1: 798 and 799 on ``core_clk``, 529 and 530 on ``fab_clk``). The
 chains are stitched again by place, and registers have new names (section Ports and registers), so test patterns of
 release 3.1 do not fit release 4.0 and must be generated again from its netlist. A spare flip-flop captures 0 from its
 tied D in every capture cycle. A chain inverts its data when its length is odd, because it passes through inverting
@@ -631,21 +656,22 @@ inverts.
 Spare cells
 ===========
 
-Release 4.0 carries 564 spare cells in 49 groups, 1.05% of the 53,799 synthesized cells, placed again from the new
-floorplan with three groups in each channel (specification, section Release 4.0), so that a functional fix after the
-parent has frozen release 4.0's base layers can be made by rewiring metal alone. No spare is used. What a parent needs
-to know is short:
+Release 4.0 carries 575 spare cells in 50 groups, 1.00% of the 57,586 synthesized cells, placed again from the new
+floorplan with three groups in each channel and one ``fab_clk`` group beside the AHB-Lite pins (specification, section
+Release 4.0), so that a functional fix after the parent has frozen release 4.0's base layers can be made by rewiring
+metal alone. No spare is used. What a parent needs to know is short:
 
 * Every spare is named ``spare_gNN_<cell>`` (``spare_g07_nand2``, for example), and each group's tie net is
-  ``spare_gNN_low``. The final DEF holds every spare as FIXED, and the netlist holds all 564.
+  ``spare_gNN_low``. The final DEF holds every spare as FIXED, and the netlist holds all 575.
 * A group has two scan flip-flops, two inverters, a buffer, NAND2, NOR2, AOI22, OAI22, XOR2, a tie-low cell and, in
-  25 of the 49 groups, a clock gate. Logic spares have their inputs tied low and their outputs open, and the clock
-  gates are tied too. No row site lies more than 19.9 um from a group.
-* The 98 spare flip-flops are clocked like the registers around them (78 on ``core_clk``, 20 on ``fab_clk``), have D
+  25 of the 50 groups, a clock gate. Logic spares have their inputs tied low and their outputs open, and the clock
+  gates are tied too. The spare grid keeps every row site within 25 um of a group (specification, section
+  Release 3.0). The farthest site of wide-05 was not read for these notes.
+* The 100 spare flip-flops are clocked like the registers around them (78 on ``core_clk``, 22 on ``fab_clk``), have D
   tied low and sit in the scan chains of their clock (section Scan). They are clock tree sinks, so an ECO flop is
   already clocked and scannable.
 * The spares lie under the abstract's blockage and add nothing at the ports. Their inputs are tied, so of all of them
-  only the flip-flops' clock pins switch. The layout holds 90,626 cells, and cells, taps and macros fill 72.86% of the
+  only the flip-flops' clock pins switch. The layout holds 95,682 cells, and cells, taps and macros fill 74.56% of the
   core (release 3.1: 81,066 cells and 69.72%).
 
 A metal-only ECO on release 4.0 keeps the base layers, the outline, the pins and their order, and freezes the supply
@@ -690,8 +716,11 @@ release 3.0.
      - release 3.0's function
      - the same words in the same order at the decoder output and no latency moved (``make transfer-compare``,
        ``make release31-equiv``), a higher rate under repetition (10.88 against 7.75 LLRs a cycle on the locked
-       workload), and without repetition 16.00 on the listed classes, with 9 of 1,200 random long codeblocks one
-       cycle short near their start (specification, section Release 4.0, Measured throughput)
+       workload), and without repetition 16.00 on all 76 listed codeblocks of ``make norep-check``, on all 1,200
+       random long codeblocks of ``make norep-random`` and on 48,000 random codeblocks of seeds 1 to 16 at both
+       gather depths, with ten listed codeblocks still at 14.70 to 15.96, namely wraps into runs of two to five
+       positions, joined skips that land at lane 29 near a codeblock's start and run ends at lanes 3 and 30 near a
+       start (specification, section Release 4.0, Measured throughput)
    * - ERROR response whose first cycle is sampled at a fabric reset's first edge
      - second cycle dropped, the access answered again from its first ERROR cycle after the reset
      - completed by its second cycle in the next cycle, with no effect (interface description, section Fabric
@@ -699,60 +728,61 @@ release 3.0.
    * - register names
      - four bank slices, 16-lane gather slots
      - two bank slices, gather slot data in lane groups, new registers ``u_drain.high_q``,
-       ``u_drain.out_valid_pin_q`` and ``fab_rst_pins_q``, and new names where ``gather_buf``, ``bank_arbiter``,
+       ``u_drain.out_valid_pin_q`` and ``fab_rst_pins_q``, the registers of the run-end holds and the lone landings
+       in ``stream_agen``, ``gather_buf`` and ``cb_ctrl``, and new names where ``gather_buf``, ``bank_arbiter``,
        ``stream_agen`` and ``cb_ctrl`` changed (section Ports and registers)
    * - clock gates
      - 100 in synthesis, 560 in the final layout with their copies
-     - 147 in synthesis, 574 in the final layout with their copies, every one opened by ``scan_en``
+     - 163 in synthesis, 549 in the final layout with their copies, every one opened by ``scan_en``
    * - flip-flops and scan chains
      - 12,243 flops, 798 or 799 in each ``core_clk`` chain, 529 and 530 on ``fab_clk``
-     - 13,255 flops, 871 or 872 in each ``core_clk`` chain, 530 in each ``fab_clk`` chain, all stitched again
+     - 13,652 flops, 899 or 900 in each ``core_clk`` chain, 531 in each ``fab_clk`` chain, all stitched again
    * - clock insertion and skew at SS
      - ``core_clk`` 325.7 and 28.7 ps, ``fab_clk`` 155.3 and 13.8 ps
-     - ``core_clk`` 318.0 and 30.3 ps, ``fab_clk`` 158.9 and 15.8 ps
+     - ``core_clk`` 318.2 and 31.0 ps, ``fab_clk`` 167.1 and 14.2 ps
    * - mean arrival at the registers, the edge that the port budgets count from
      - ``core_clk`` 287.1 ps at SS, ``fab_clk`` 134.2 ps
-     - ``core_clk`` 280.5 ps at SS, ``fab_clk`` 136.7 ps
+     - ``core_clk`` 281.6 ps at SS, ``fab_clk`` 145.5 ps
    * - clock latency in the Liberty views (clock tree paths, rising edge)
      - ``core_clk`` 241.8 to 316.3 ps at SS, 165.0 to 209.9 ps at FF, ``fab_clk`` 108.1 to 146.1 ps at SS, 72.6 to
        94.0 ps at FF
-     - ``core_clk`` 236.1 to 308.8 ps at SS, 164.3 to 205.0 ps at FF, ``fab_clk`` 109.4 to 149.4 ps at SS, 73.2 to
-       97.0 ps at FF
+     - ``core_clk`` 235.8 to 308.8 ps at SS, 162.1 to 207.6 ps at FF, ``fab_clk`` 118.3 to 158.0 ps at SS, 80.8 to
+       105.0 ps at FF
    * - Liberty views
      - ``minimum_period`` of ``core_clk`` 800.3 ps (SS) and 482.3 ps (FF), of ``fab_clk`` 1,412.2 and 712.1 ps
-     - 795.4 and 480.1 ps, 1,431.5 and 718.5 ps, the same pins and arc counts, passing ``make view-check``
+     - 819.1 and 500.5 ps, 1,563.6 and 775.1 ps, the same pins and arc counts, passing ``make view-check``
    * - SDC views
      - port delays resolved against ``u_drain.skid_q[18]`` (260.7 and 313.5 ps) and
        ``u_desc_queue.g_entry[6].entry[8]`` (120.1 and 148.2 ps)
      - the same lines with the new macro name, ``scan_en`` free in ``shift`` with input delays against both
-       clocks, and delays resolved against ``u_stream_setup.ncb_eff[8]`` (254.1 and 307.0 ps) and
-       ``u_ahb_regs.stage_filler_len[0]`` (124.4 and 149.0 ps), each interface's outputs with its least shared-path
-       credit
+       clocks, and delays resolved against ``g_stream[1].u_gather.g_slot[1].g_group[2].data[55]`` (255.6 and 307.6
+       ps) and ``u_desc_queue.g_entry[2].entry[73]`` (130.9 and 159.9 ps), each interface's outputs with its least
+       shared-path credit
    * - port delays, for example
      - ``llr_in_data`` input ``-max`` 678.5 ps and ``-min`` 260.7 ps, ``llr_out_data`` output ``-max`` 194.3 ps,
        ``core_rst_n`` input ``-max`` 730.0 ps at 833 ps
-     - 672.0 ps and 254.1 ps, 185.7 ps, 723.5 ps
+     - 672.6 ps and 255.6 ps, 184.2 ps, 724.1 ps
    * - hand-off SDC against the block's constraints, largest loss at an output
      - 15.2 ps at ``llr_in_ready``, 41.0 ps at the decoder output, 14.4 ps at AHB-Lite and status, 29.2 ps at scan
-     - 0.0 ps, 0.0 ps (0.1 ps in ``shift``), 13.0 ps and 10.2 ps, 10.8 ps
+     - 0.0 ps, 0.0 ps (0.1 ps in ``shift``), 10.8 ps and 4.5 ps, 14.4 ps
    * - worst slack of the block (sign-off), setup at SS at 833 and 909 ps, hold at FF
      - +37.5 ps, +113.5 ps, +10.46 ps
-     - +41.8 ps, +117.8 ps, +9.98 ps
+     - +20.9 ps, +86.1 ps, +4.16 ps
    * - worst port slack at SS (833 ps), and hold at FF at an input
      - setup 47.8 ps (``scan_out[12]``), hold 11.3 ps (``ahb_hwdata[23]``)
-     - setup 67.2 ps (``llr_out_ready``), hold 12.9 ps (an ``ahb_*`` input)
+     - setup 51.5 ps (``scan_out[10]``), hold 5.7 ps (``fab_rst_n``)
    * - cells and utilization of the core
      - 81,066 cells, 69.72%
-     - 90,626 cells, 72.86%
+     - 95,682 cells, 74.56%
    * - spare cells
      - 587 in 51 groups, none used
-     - 564 in 49 groups at new places, none used
+     - 575 in 50 groups at new places, none used
    * - power on the workload, whole and standard cells
      - 96.87 and 22.65 mW at 833 ps, 88.92 and 20.81 mW at 909 ps
-     - 84.83 and 23.92 mW at 833 ps, 77.88 and 22.01 mW at 909 ps
+     - 85.36 and 24.32 mW at 833 ps, 78.37 and 22.38 mW at 909 ps
    * - static drop, VDD and VSS
      - 1.74% and 1.44% at 1.2 GHz, 1.60% and 1.32% at 1.1 GHz
-     - 1.78% and 1.36% at 1.2 GHz, 1.64% and 1.25% at 1.1 GHz
+     - 1.74% and 1.39% at 1.2 GHz, 1.60% and 1.28% at 1.1 GHz
 
 The Liberty views' port arcs were not compared with release 3.1's arc by arc. ``make view-check`` holds each view to
 the block's own timing at every port (section Port timing), and the port slacks above move by the amounts given there.
@@ -761,9 +791,9 @@ A parent that takes release 4.0 in place of release 3.1 keeps its slot, its pin 
 each of the six instances, and must check again:
 
 * its timing with the new Liberty and SDC views, and its clock tree balanced against the new arrivals, which moved by
-  6.6 ps or less at SS (section Clocks),
-* its share of the static drop against release 4.0's figures, 0.04 points less on VDD, and the supply current of six
-  instances, which fell,
+  11.3 ps or less at SS (section Clocks),
+* its share of the static drop against release 4.0's figures, the same as release 3.1's on VDD to two decimals and
+  lower on VSS, and the supply current of six instances, about 122 mA each at 1.2 GHz against 138 mA (section Power),
 * test patterns, generated again from release 4.0's netlist for the new chains and register names,
 * the window of ``scan_en`` in ``shift``, which the hand-off ``shift`` SDC now times (section Scan),
 * DRC and LVS with the new GDS, in which the macros are empty cells as before, the banks now named
@@ -851,7 +881,7 @@ therefore rest on that view or on stated figures, and are estimates:
 
 * setup and hold of every path into and out of the four banks and the two FIFO macros, at both corners, where the
   macros get 10% early and late (and 4% aging at SS) on their typical delays,
-* the macros' clock pins in the tree (242.5 ps early to 294.4 ps late at SS on wide-04) and their load on it,
+* the macros' clock pins in the tree (242.4 ps early to 294.7 ps late at SS on wide-05) and their load on it,
 * the ``minimum_period`` of both clocks in the Liberty views, which takes the internal paths through the macros too,
 * the macro part of the power, the whole power and the static drop, which take 7.64 mW per bank and 1.64 mW per FIFO
   macro at 1.2 GHz and 7.0 and 1.5 mW at 1.1 GHz, and the charge at each macro clock edge from the typical view. A
@@ -869,15 +899,15 @@ The same views serve all six instances, which take 6 x 34,719 = 208,314 um2 of d
 instances share nothing inside. Each has its own AHB-Lite select on the fabric bus, its own interrupt and busy outputs,
 its own LLR input from its pipeline's demapper and its own output to its decoder. Each takes ``core_clk`` at its own
 southwest corner and its own share of the parent's drop budget, and its reset pins act on that instance alone. Six
-instances draw about 509 mW at 1.2 GHz on the workload, against 581 mW with release 3.1 (section Power), and hold 36
+instances draw about 512 mW at 1.2 GHz on the workload, against 581 mW with release 3.1 (section Power), and hold 36
 SRAM instances against 60.
 
 Views read for these notes
 ==========================
 
-We read every view of wide-04 as ``make handoff`` wrote it in ``build/flow/final`` (final DEF sha256 f58a57ab, LEF
-552fce1a, slow Liberty 70b639c0, fast Liberty 9848de5c, netlist 2280c00d, GDS ccef75f0, both SPEF dca9e94d, SDC
-5e4edd21 at 1.2 GHz, 28ea0a7e at 1.1 GHz and fa821cd2 for ``shift``), the flow's final report, the project's own
+We read every view of wide-05 as ``make handoff`` wrote it in ``build/flow/final`` (final DEF sha256 a4d4ed6f, LEF
+552fce1a, slow Liberty 8521b8d6, fast Liberty bdb9620a, netlist 7249a683, GDS 6efd2fcc, both SPEF 4e7630ee, SDC
+3fd38c15 at 1.2 GHz, 67f1531a at 1.1 GHz and 6aecad6f for ``shift``), the flow's final report, the project's own
 reports of the same layout and the sign-off of both grades. Release 3.1's figures are those of its integration notes
 and its release run release-3.1 (final DEF 7162b59a, LEF 552fce1a), with its sign-off of both grades for the power and
 the drop.
@@ -896,14 +926,14 @@ the drop.
        constraints.
    * - LEF abstract
      - The abstracts of releases 3.1 and 4.0 byte for byte, and the pin comparison.
-     - The same file. The comparison passed with 402 pins, the same names, sides, layers and order.
+     - The same file, with 402 pins of the same names, sides, layers and order. The comparison passed.
    * - Liberty, SS and FF
      - The ``minimum_period`` and clock tree paths of both clocks, and the report of ``make view-check``.
      - The figures of sections Clocks and Port timing. The view check passed.
    * - trunk report
      - The clock report, the slew report in both modes at SS, FF and TT, and the threshold report.
-     - The figures of section Clocks. No clock or data pin is over its slew limit (worst 49.4 ps on a ``core_clk``
-       pin, 36.7 ps on a ``fab_clk`` pin and 71.2 ps on a data pin, all at SS), and SLVT cells are 12.0% of 90,626.
+     - The figures of section Clocks. No clock or data pin is over its slew limit (worst 48.6 ps on a ``core_clk``
+       pin, 38.1 ps on a ``fab_clk`` pin and 70.7 ps on a data pin, all at SS), and SLVT cells are 12.9% of 95,682.
    * - netlist, DEF, SPEF
      - The scan chains with ``make scan-sim``, the spare flip-flops' clocks in the final DEF, and both resets from X
        with ``make xreset-sim`` on the RTL and the netlist.
@@ -912,7 +942,8 @@ the drop.
    * - RTL
      - The source files against those of commit af6e07b.
      - Ten of the 19 files changed (the bank path, the drain, the address generators, codeblock control, the
-       package, ``ahb_regs`` and the top level), and the bank wrapper is new.
+       package, ``ahb_regs`` and the top level), and the bank wrapper and the hint table's package
+       (``break_table_pkg``) are new.
 
 The sign-off reports of both grades were read as ``make signoff`` wrote them, and none was run again.
 

@@ -1996,14 +1996,18 @@ Units
    ================  ===================================================================================
    ``stream_agen``   word and lane of each position from the new map (9-bit word, 5-bit lane), so the
                      tests for a word's last lanes look at lanes 29 to 31, and whether the beat after
-                     this one stays in one word, before ``take`` decides
-   ``cb_ctrl``       the per-run constants test the lanes of the run starts in five bits; sweep, set swap
-                     and drain start are unchanged
+                     this one stays in one word, before ``take`` decides; near a run end it registers
+                     the bank that the arbiters keep free for it, and it marks a jump's lone landing
+   ``cb_ctrl``       the per-run constants test the lanes of the run starts in five bits, and the load
+                     cycles look up each run end's hint maps (``break_table_pkg``) and whether its jump
+                     lands alone; sweep, set swap and drain start are unchanged
    ``gather_buf``    slots of 32 LLRs, GATHER_DEPTH 2, data clocked in lane groups; a closed word is
                      offered in the cycle after its beat, a grant frees its slot for a beat of the same
-                     cycle, and the urgent and soon flags go to the arbiters
+                     cycle, the urgent and soon flags go to the arbiters, and a register of its own holds
+                     a jump's lone landing at lane 31
    ``bank_arbiter``  one arbiter for each of the two banks, bank = bit 0 of the bank word, urgent streams
-                     first and soon ones next
+                     first and soon ones next; a bank that a stream holds grants a read-add-write only to
+                     an urgent stream
    ``word_xbar``     8 to 2, 256-bit words and 32-bit lane masks
    ``bank_slice``    two slices, each with bank k of set 0 and set 1 and a 32-lane read-add-write pipeline
    ``drain``         reads a bank word for every second output word and sends it as two 16-LLR words;
@@ -2059,15 +2063,44 @@ closes is offered in the next cycle, and a grant frees its slot for a beat taken
 word closed by the beat of cycle t can take a word of the beat of cycle t + 1 if the bank grants it then. The stream
 raises ``urgent`` while its beat waits for the grant and ``soon`` when the beat after the current one will (from the
 free count, the current beat's need and the next beat's words as the address generator sees them before ``take``),
-and the arbiter of the word's bank serves urgent streams first and soon ones next. A beat still waits where a stream
-would need a third slot, or where the bank cannot take the word in that cycle because it granted a read-add-write one
-or three cycles earlier (section Measured throughput).
+and the arbiter of the word's bank serves urgent streams first and soon ones next. Without repetition a stream is soon
+as well while its head word waits and its open word closes within about four beats (its lane is 24 or more, or the run
+end is at most seven positions on), because the beat after that needs the head's slot. So among streams whose words
+wait for one bank, those needed first go first.
 
-The unit-count synthesis (``make count-units``) gives 54,422 cells at depth 2 and 66,080 at depth 3, the six macros
+The early offer leaves a word that a waiting beat needs only the one cycle after the beat that closes it, and a bank
+cannot take it in that cycle if it granted a read-add-write in the cycle before (no read-add-write follows another)
+or three cycles before (that read-add-write's write takes the cycle). Near a run end a stream closes several words
+within a beat or two, and such a cycle is known in advance: it depends only on the lanes of the run's last position
+and of the next run's start and on the stream's beat phase against the run end. ``scripts/gen_break_table.py`` walks
+one stream past a run end with every other word granted at the earliest, one word a cycle in order, and finds for
+every pair of lane gaps (up to six, larger ones alike), join and phase the beats whose word must leave in its first
+cycle; it writes them to ``rtl/break_table_pkg.sv`` for both depths, and ``make break-table-check`` holds the file to
+the generator. In the load cycles ``cb_ctrl`` turns the table into maps for each run end: by the low four bits of a
+beat's first index up to seven positions before the run's last, and by the beat's offset up to three positions after
+the jump, the bank to hold. A stream whose next beat falls on such a beat registers the bank with its state, and the
+arbiter of a held bank grants a read-add-write only to an urgent stream in that cycle, since a read-add-write there
+would block the needed word one or three cycles later. Direct writes are never held, a hold lasts one cycle, and an
+urgent stream is never held, so no word waits for good.
+
+A jump that lands at lane 31 of a bank word outside the word of the run's last position makes that position a word of
+its own. With a word closing at lane 31 just before the run end and a run end at lane 0, a beat could otherwise need
+two new slots while two closed words wait, which two slots cannot take in one cycle. Each gather buffer therefore keeps
+one such landing in a register of its own instead of a slot (8 bits of LLR, the bank word and the set): the plan marks
+the beat's first or second LLR as a lone landing, the landing takes no slot, and the register's word is offered,
+always as a read-add-write with only lane 31 in its mask, whenever the ring offers none. A beat with a landing waits
+while the register is still full, which happens only if the word has not left since the previous run end. Under
+repetition neither the holds, the wider soon flag nor the lone register are used, and the arbiters keep the order
+described above.
+
+The unit-count synthesis (``make count-units``) gives 57,962 cells at depth 2 and 68,566 at depth 3, the six macros
 included, against 49,127 for release 2.0's RTL at depth 2 and 53,870 at depth 3 (section Cell count). At depth 2 the
-eight gather buffers take 2,989 cells each, the two slices 3,237 and 3,277 (each with its two macros), the crossbar
-3,511, the drain 3,102 and the arbiter 322. This lies 9% above the planned 50,000 instances. A third slot would add
-1,456 cells a stream and about 1,630 um2, which the strip's density budget cannot take (section Floorplan below).
+eight gather buffers take 3,136 cells each, the address generators about 540 each, the two slices 3,274 and 3,384
+(each with its two macros), the crossbar 3,505, the drain 3,095, ``cb_ctrl`` 3,408 and the arbiter 391. This lies 16%
+above the planned 50,000 instances. The holds, the wider soon flag and the lone register came to 3,540 of these cells
+(the RTL before them gave 54,422): about 180 an address generator, 150 a gather buffer and 780 in ``cb_ctrl``. A
+third slot of 32 LLRs would add 1,456 cells a stream and about 1,630 um2, which the strip's density budget cannot
+take (section Floorplan below).
 
 A slot opens with an empty lane mask, and only lanes inside the mask reach a bank, since the crossbar clears every lane
 outside it. A slot's data therefore needs no clearing when it opens. Each slot's 256 data bits are clocked in four
@@ -2106,8 +2139,8 @@ takes them in eight cycles, or 16 if every one is partial, and the streams' next
 cycles later. At depth 2 a stream fills its open word while its closed word waits, and the engine takes a beat a
 cycle (``llr_rate_norep`` of 16) as long as each closed word leaves before its stream needs the slot again. A wrap,
 a filler skip or a stream's start that leaves one or two positions in a bank word makes that need come within a beat
-or two, which section Gather buffers above meets with the early offer, the freeing grant and the urgent streams'
-priority.
+or two, which section Gather buffers above meets with the early offer, the freeing grant, the waiting streams'
+priority, the banks held near run ends and the lone register.
 
 Under repetition every word is read, added and written, and a bank takes one every second cycle. With all eight
 streams on one word a burst holds its bank for 16 cycles, and the next burst falls into the other bank 16 cycles
@@ -2154,31 +2187,45 @@ Measured throughput
 
 No case of the workload loads a bank beyond its capacity, so the bound is 16 everywhere, and the losses come from
 bursts and the gather depth. A filler span inside one bank word no longer splits a lap's word in two (the 2 + 22,
-132 + 28 and 16 + 8 cases). The workload run on the RTL of layout wide-04 gives ``llr_rate_norep`` 16.00,
+132 + 28 and 16 + 8 cases). The workload run on the RTL of layout wide-05 gives ``llr_rate_norep`` 16.00,
 ``llr_rate_rep_worst`` 10.88 (release 3.1: 7.75), ``llr_rate_norep_stream`` 14.84 and ``llr_rate_rep_stream``
 12.71. The locked goals of 16 and 6 are met.
 
-The sweep and the search ran from the push floor on the same RTL (run sweep-04). ``make rep-sweep`` measured 7,450
-codeblocks from Ncb' = 128, the slowest at 9.65 (Qm 8, E = 16,384, k0 = 141, Zc = 2, Ncb = 189, filler 29 + 61), and
-``make rep-search``, seeded by the sweep and by the listed slow cases, found 8.52 after 35,364 codeblocks (Qm 8,
-E = 17,152, k0 = 1, Zc = 15, Ncb = 227, filler 4 + 93, so Ncb' = 134). The search keeps 16 laps. Its 20 slowest
-geometries at 2 to 8 laps in quarter laps (1,380 codeblocks) gave 7.23 at three laps (E = 3,216), the slowest
-accepted codeblock found, 20% above the goal. ``make rep-preceding`` measured these, the sweep's slowest and the
-slowest four of the RTL before the early offer after 24 codeblocks each, drawn from the sweep's lists, and each gave
-the same rate after every one of them (7.23 for the three-lap case). The search is a heuristic, and a slower case
-may exist.
+The sweep and the search ran from the push floor on the RTL of layout wide-05 (run sweep-05). Under repetition none of
+the run-end holds, the wider soon flag and the lone register are used, so every codeblock runs exactly as on the RTL
+of layout wide-04. ``make rep-sweep`` measured 7,450 codeblocks from Ncb' = 128, the slowest at 9.65 (Qm 8,
+E = 16,384, k0 = 141, Zc = 2, Ncb = 189, filler 29 + 61), and ``make rep-search``, seeded by the sweep and by the
+listed slow cases, found 8.38 after 32,567 codeblocks (Qm 8, E = 17,152, k0 = 129, Zc = 15, Ncb = 291, filler
+132 + 157), which the RTL of layout wide-04 gives as well; its run of that layout had stopped at 8.52. The search
+keeps 16 laps. The 20 slowest geometries of that earlier search at 2 to 8 laps in quarter laps (1,380 codeblocks)
+gave 7.23 at three laps (E = 3,216), the slowest accepted codeblock found, 20% above the goal; that set was not run
+again. ``make rep-preceding`` measured the slowest listed codeblocks after 24 codeblocks each, drawn from the sweep's
+lists, and each gave the same rate after every one of them (7.23 for the three-lap case, as before). The search is a
+heuristic, and a slower case may exist.
 
-Without repetition ``make norep-check`` holds the listed codeblocks whose breaks leave one or two positions in a bank
-word, and the 27 limited buffers of ``make norep-wrap``, to 16.00, and every one of them measures 16.00. Of 1,200
-random long codeblocks without repetition (``make norep-random``, seed 1), half with a filler span next to a
-bank-word boundary, 9 measure below 16, the slowest 15.30. Each of the nine loses exactly one cycle, 5 to 17
-cycles after its codeblock starts, while every stream's first word is a partial read-add-write. In a short window of
-section Measured figures (21 beats for the slowest) one cycle costs 0.7 LLRs a cycle, and over a whole codeblock of
-152 beats 0.1. Either a stream would need a third slot, because a skip right after a word that closes at lane 31
-leaves a word of one or two positions while the closed word still waits, or the bank cannot take the urgent word in
-that cycle because it granted a read-add-write one or three cycles earlier. A third slot would remove the first
-kind, at the cost given in section Gather buffers above. This is a known shortfall against the 16 LLRs a cycle that
-the requirements ask for without repetition.
+Without repetition ``make norep-check`` holds 49 listed codeblocks and the 27 limited buffers of ``make norep-wrap``
+to 16.00, and every one of them measures 16.00. The list holds codeblocks whose breaks leave one or two positions in a
+bank word, codeblocks in which a word must leave in its first cycle while its bank granted another stream's
+read-add-write one or three cycles before, chains of such words, jumps that land alone at lane 31, codeblocks in which
+several streams' words wait for one bank at the start, and cases that a change of the new logic slows. ``make
+norep-random`` (1,200 random long codeblocks, seed 1, half of them with a filler span next to a bank-word boundary)
+measures 16.00 for each, and so did 48,000 such codeblocks of seeds 1 to 16 (3,000 each) at GATHER_DEPTH 2 and at
+GATHER_DEPTH 3. Both checks run in CI, and the sign-off's rate bench holds the listed codeblocks to 16 as well.
+
+Searches aimed at the rarer geometries still find codeblocks below 16, and ``make norep-misses`` keeps ten of them as
+listed misses (14.70 to 15.96 in the measured window):
+
+* a wrap into a run of two to five positions below the filler span, where a stream meets two run ends within a beat
+  or two, which the hint maps (one run end at a time) and two slots do not cover. 116 of 3,000 codeblocks with a run
+  of two to eight positions there and a stream a few positions before the wrap ran below 16.
+* a joined skip that lands at lane 29 or 30 near a codeblock's start, where two streams' words with a few cycles of slack
+  need one bank while the write slots of two earlier read-add-writes take the other cycles (2 of 3,000).
+* a run end with its last position at lane 3 and the next run's start at lane 30, met by a stream within the first
+  beats while the other streams' first words are read-added-written (7 of 3,000).
+
+A 5G NR codeblock never has the first kind, whose filler starts at K' - 2Zc, far from the buffer's start. The other
+two lose one cycle near a codeblock's start. At GATHER_DEPTH 3 all ten run at 16.00. This is a known shortfall
+against the 16 LLRs a cycle that the requirements ask for without repetition.
 
 Floorplan
 ---------
@@ -2219,10 +2266,11 @@ planned regions are the west region and the strip's west and middle parts. The f
 (wide-04a) put 62% of its 24 registers in the west region, and layout wide-04 puts 25% there and 75% in the strip's
 west part.
 
-At the floorplan the repaired RTL's cells, taps and macros take 60.3% of the core, which the plan check holds to 60%
-within a point (release 3.0 sized the core at 59%). Layout wide-04 placed AHB-Lite staging registers and some event
-synchronizer registers at the south edge, 13 of them beyond the 25 um reach of the fabric's spare groups in the west
-region, the farthest at 40.0 um. The plan check lists them as a known miss and fails if one lies farther.
+At the floorplan the RTL's cells, taps and macros take 61.85% of the core, which the plan check holds to 61% within a
+point (release 3.0 sized the core at 59%; the holds and the lone register add about 3,500 cells). The AHB-Lite staging
+registers sit beside the bus pins at the south edge, east of the strip's west part, beyond the reach of the west
+region's ``fab_clk`` spare groups, so one more ``fab_clk`` group sits at the middle of the bus pins (50 groups and 575
+spare cells in all). Every register now lies within 25 um of a spare group of its clock.
 
 The clock keeps release 3.1's plan: an M6 trunk along the south strip, M7 branch columns in both channels and in the
 south strip at about release 3.1's spacing, so that no register lies much farther from its tap than the 25.8 um of
@@ -2238,9 +2286,12 @@ they fit, so that a piece stays with one tap and one copy reaches it. Layout wid
 buffers, its farthest register lies 55.7 um from its tap, and insertion and skew stay within their limits (325.0 and
 28.0 ps). Its worst clock pin read 49.1 ps of 50 at SS, behind a copy that drove 32 registers, and layout wide-03
 limited a copy to 24 registers (696 copies, 977 leaf buffers, worst clock pin 45.3 ps) for 1.38 mW more. The repaired
-engine of layout wide-04 does the workload in fewer cycles and draws more power, so a copy again drives up to 32
-registers, and one of more than 24 is an ICGx5 instead of an ICGx4. Layout wide-04 has 599 gate cells with the copies, 912 leaf buffers, an insertion of 318.0 ps, a skew of 30.3 ps and a
-worst clock pin of 49.4 ps.
+engine of layout wide-04 does the workload in fewer cycles and draws more power, so a copy again drove up to 32
+registers, and the clock script asks for an ICGx5 instead of an ICGx4 for one of more than 24. The run-end holds and
+the lone registers of layout wide-05 add about 3,500 cells, and a copy now drives up to 40 registers, which takes fewer
+copies and leaf buffers. The clock stage's database of wide-05 holds the copies as 548 ICGx8DC and one ICGx6p67DC,
+so the cell that the script asks for is not the one that stays. Layout wide-05 has 574 gate cells with the copies, 936 leaf buffers, an insertion of 318.2 ps, a skew of
+31.0 ps and a worst clock pin of 48.6 ps.
 
 The power grid keeps release 3.1's straps, and its vertical straps cross the new banks' M4 rails. The IR analysis takes
 7.64 mW a bank at 1.2 GHz, against a drop limit of 3% a rail.
@@ -2267,13 +2318,21 @@ power report read 25.16 mW and the sign-off 24.94 mW at 1.2 GHz, over the goal. 
 narrower hold margin in the routed ECO (section Floorplan above, and the run record of wide-04) give 24.14 mW in the
 power report of layout wide-04, 6.89 mW of it in the leaf buffers and 2.17 mW in the gate cells.
 
+The run-end holds and the lone registers do not change the workload's cycles (159,813 core cycles against 159,807),
+but their cells and registers raised the power report to 25.21 mW with copies of 32 registers. The hint registers of
+each address generator sit behind a clock gate of their own, which opens only near a run end, and copies of up to 40
+registers take fewer leaf buffers. ``make power-report`` on layout wide-05 gives 24.56 mW, 6.93 mW of it in 936 leaf
+buffers and 2.11 mW in 574 gate cells (run record of wide-05).
+
 Layout and sign-off
 -------------------
 
 The first full layout (wide-01) met timing and every region's budget but missed the standard-cell goal at 1.2 GHz
 (section Power above). Layout wide-03 kept a gate's registers in pieces and limited a gate copy to 24 registers.
-Layout wide-04, the working build, carries the repaired RTL, the timed ``scan_en`` and copies of up to 32 registers.
-Its figures come from the record run of ``make signoff`` and are kept with the run records (run wide-04).
+Layout wide-04 carried the repaired RTL, the timed ``scan_en`` and copies of up to 32 registers. Layout wide-05, the
+working build, adds the run-end holds, the wider soon flag and the lone registers, a ``fab_clk`` spare group beside the
+bus pins and copies of up to 40 registers. Its figures come from the record run of ``make signoff`` and are kept with
+the run records (run wide-05).
 
 .. table:: Releases built and judged from the head
 

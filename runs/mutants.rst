@@ -681,3 +681,64 @@ kill every one. The cases are in ``tests/sweep/norep_cases.txt`` and ``tests/swe
      - ``stream_agen.sv:166``, ``gap_first`` stuck at 0
      - ``make norep-check`` and ``make rep-check``: ``full_is_mask`` fails
      - the two cases of mutant 20, and Qm 8, E 2,976, k0 38, Ncb 164, filler 132 + 28, Zc 15 under repetition
+
+Survivors of the run-end holds and lone registers
+--------------------------------------------------
+
+The mutant check of layout wide-05's RTL drew 30 mutants over all modules and 20 in control logic. Its first run,
+with the design's own bench and the grade's testbench, caught 22 of the 30. Most survivors lay on the new logic and
+change only the engine's rate, which neither bench judges, so the rate bench (``tests/bench/pusch_drm_rate_tb.sv``)
+now runs in both configurations: it wraps the design's own bench and fails a sweep run over
+``tests/sweep/norep_check.list`` whose codeblock falls below 16 LLRs a cycle, and one over ``rep_check.list`` below 6.
+Each survivor was then written into a copy of the RTL for its stream and run over the listed codeblocks, 6,000 random
+ones and targeted sets, and the codeblocks that the copy slows or breaks while the RTL runs them at 16.00 joined the
+list. The record run on wide-05 caught 24 of 30; the two cases for mutant 25 came after it.
+
+.. list-table:: Survivors of the mutant check on wide-05's RTL and the cases that answer them
+   :header-rows: 1
+   :widths: 6 34 40 20
+
+   * - mutant
+     - change
+     - answer
+     - case
+   * - 24
+     - ``gather_buf.sv:561``, ``stay_lone_q`` stuck at 0 in ``offer_lone`` (stream 2)
+     - the rate bench: a lone word's grant is taken for the ring's head, and the words after it go wrong
+     - the lone landings of ``norep_check.list``
+   * - 26
+     - ``gather_buf.sv:592``, ``lone_set`` inverted (stream 7)
+     - a lone word that waits in its register goes to the other set; the design's own bench reports the lost LLR
+     - Qm 8, E 3,496, k0 2,126, Ncb 4,038, filler 1,319 + 32, Zc 188
+   * - 22
+     - ``stream_agen.sv:334``, ``!joined`` stuck at 1 in ``second_close`` (stream 1)
+     - a joined skip closes its word at the run end, and the word's second part needs a slot early (15.16, 15.24)
+     - Qm 8, E 2,672, k0 7,447, Ncb 9,528, filler 7,793 + 28, Zc 377, and E 2,416, k0 653, Ncb 2,436, filler
+       989 + 12, Zc 107
+   * - 25
+     - ``stream_agen.sv:234``, bit 1 of ``end2_index`` inverted in the short run's slot after a filler skip
+       (stream 6)
+     - the hint after a skip into a run of two to eight positions reads the wrong map bit (15.90, 15.88 in the list)
+     - Qm 8, E 7,344, k0 3,203, Ncb 10,125, filler 8,713 + 1,407, Zc 202, and E 4,200, k0 8,484, Ncb 12,002,
+       filler 11,664 + 331, Zc 224
+   * - 12
+     - ``break_table_pkg.sv:34``, one label bit of entry g1 4, g2 2 inverted, in the after-jump map only
+     - none: the entry moves to g2 3, and neither entry holds a bank after the jump, so the map is unchanged; the
+       check's proof did not decide it
+     - none
+   * - 1, 19, 20
+     - ``gap`` inverted (stream 7), ``left_two`` stuck at 1 in ``gap_first_next`` (stream 3), ``stay_valid``
+       stuck at 0 in ``stay_rmw_q`` (stream 5)
+     - none found: each turns full words into read-add-writes, which write the same values at the rate that the
+       banks carry, and mutant 1 turns a gap word into a direct write, which writes zero only into filler lanes that
+       the drain replaces
+     - none
+   * - 18
+     - the FIFO macro's write clock inverted
+     - none found, as before
+     - none
+
+With the cases for mutant 25 the check catches 25 of 30 against the 26 it needs, so it stands on the pending list
+(``signoff/pending``) with that reason. In the RTL copies the cases for mutant 12 that the first search found
+(Qm 8, E 2,416, k0 2,415, Ncb 4,631, filler 2,738 + 474, Zc 25, and E 2,424, k0 1,726, Ncb 2,843, filler
+724 + 410, Zc 184) slowed a copy in which the entry moved in both maps; they stay in the list.
