@@ -1233,7 +1233,7 @@ through it, and recomputed the macro, map, channel and routing figures from the 
        the word open. Near a run end a stream holds the bank of a word that must leave in its first cycle, so that
        no other stream's read-add-write blocks it one or three cycles before; a stream whose head word is needed
        within four beats counts as soon; and a jump that lands alone at lane 31 goes to a register of its own
-       instead of a slot. The 69 listed codeblocks, the 1,200 random ones of ``make norep-random`` and 48,000 more
+       instead of a slot. The 78 listed codeblocks, the 1,200 random ones of ``make norep-random`` and 48,000 more
        of seeds 1 to 16 run at 16.00 at both depths.
      - ``make norep-check`` and ``make norep-random`` in CI, the sign-off's rate bench (run wide-05)
      - closed

@@ -716,7 +716,7 @@ release 3.0.
      - release 3.0's function
      - the same words in the same order at the decoder output and no latency moved (``make transfer-compare``,
        ``make release31-equiv``), a higher rate under repetition (10.88 against 7.75 LLRs a cycle on the locked
-       workload), and without repetition 16.00 on all 76 listed codeblocks of ``make norep-check``, on all 1,200
+       workload), and without repetition 16.00 on all 78 listed codeblocks of ``make norep-check``, on all 1,200
        random long codeblocks of ``make norep-random`` and on 48,000 random codeblocks of seeds 1 to 16 at both
        gather depths, with ten listed codeblocks still at 14.70 to 15.96, namely wraps into runs of two to five
        positions, joined skips that land at lane 29 near a codeblock's start and run ends at lanes 3 and 30 near a

@@ -2203,7 +2203,7 @@ again. ``make rep-preceding`` measured the slowest listed codeblocks after 24 co
 lists, and each gave the same rate after every one of them (7.23 for the three-lap case, as before). The search is a
 heuristic, and a slower case may exist.
 
-Without repetition ``make norep-check`` holds 49 listed codeblocks and the 27 limited buffers of ``make norep-wrap``
+Without repetition ``make norep-check`` holds 51 listed codeblocks and the 27 limited buffers of ``make norep-wrap``
 to 16.00, and every one of them measures 16.00. The list holds codeblocks whose breaks leave one or two positions in a
 bank word, codeblocks in which a word must leave in its first cycle while its bank granted another stream's
 read-add-write one or three cycles before, chains of such words, jumps that land alone at lane 31, codeblocks in which

@@ -85,7 +85,7 @@ by 0.03 mW with and without the hint registers' gate), so only the copy limit's 
    ============================================================  ======================  ======================
    the three reported cases (E 4,600, 11,424, 6,696)             15.90, 15.97, 15.95     16.00 each
    the nine of ``make norep-random`` (seed 1)                    15.30 to 15.95          16.00 each
-   ``make norep-check`` (76 codeblocks)                          28 of the first 69      none below 16
+   ``make norep-check`` (78 codeblocks)                          28 of the first 69      none below 16
                                                                  below 16
    ``make norep-random`` (1,200, seed 1)                         9 below 16              none below 16
    random codeblocks of seeds 1 to 8 (24,000)                    101 below 16            none below 16
