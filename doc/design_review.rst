@@ -1297,7 +1297,7 @@ specification and AMBA 3 AHB-Lite. The findings and their fixes, all in layout w
        5.61, and E 18,208, k0 107: 5.90), outside the locked alignment set.
      - high
      - The same gather and arbiter changes and the joined skip. The cases give 12.96 to 16.00, and the slowest
-       accepted codeblock found is 7.23 (section Release 4.0, Measured throughput).
+       accepted codeblock known is 6.25 (section Release 4.0, Measured throughput).
      - ``make rep-check`` in CI, locked workload, ``make rep-search``
      - closed
    * - P3

@@ -597,7 +597,7 @@ E = 17,032, k0 = 72, Zc = 31, Ncb = 131, filler 111 + 2, streams 65 positions ap
 
 The push rules therefore refuse Ncb' below 128 (and Ncb below 128). From there on a lap spans at least eight words,
 two in each bank, the slowest case found on release 3.1's RTL lay 40% above the goal, and the margin covers the effect
-of the preceding codeblock. On release 4.0's RTL the slowest accepted codeblock found lies 20% above it (section
+of the preceding codeblock. On release 4.0's RTL the slowest accepted codeblock known lies 4% above it (section
 Release 4.0, Measured throughput). The floor refuses no codeblock of the standard, whose least Ncb' is 320. The sweep runs again from the
 floor with ``make rep-sweep`` and fails if any codeblock falls below 6, and ``make rep-search`` repeats the search
 from its slowest cases. On the RTL of commit 34ac759 (run sweep-02) the sweep measured 12,506 codeblocks from
@@ -2198,8 +2198,10 @@ E = 16,384, k0 = 141, Zc = 2, Ncb = 189, filler 29 + 61), and ``make rep-search`
 listed slow cases, found 8.38 after 32,567 codeblocks (Qm 8, E = 17,152, k0 = 129, Zc = 15, Ncb = 291, filler
 132 + 157), which the RTL of layout wide-04 gives as well; its run of that layout had stopped at 8.52. The search
 keeps 16 laps. The 20 slowest geometries of that earlier search at 2 to 8 laps in quarter laps (1,380 codeblocks)
-gave 7.23 at three laps (E = 3,216), the slowest accepted codeblock found, 20% above the goal; that set was not run
-again. ``make rep-preceding`` measured the slowest listed codeblocks after 24 codeblocks each, drawn from the sweep's
+gave 7.23 at three laps (E = 3,216); that set was not run again. The slowest accepted codeblock known is slower:
+Qm 8, E = 3,264, k0 = 129, Ncb = 227, filler 132 + 91 (or 134 + 91), Zc = 63, with Ncb' = 136 in runs of 132 and 4
+positions and all eight streams on one word for three laps, gives 6.25 (73 beats in 187 cycles) in ``make rep-check``,
+4% above the goal; the workload's alignment set holds it. ``make rep-preceding`` measured the slowest listed codeblocks after 24 codeblocks each, drawn from the sweep's
 lists, and each gave the same rate after every one of them (7.23 for the three-lap case, as before). The search is a
 heuristic, and a slower case may exist.
 

@@ -186,6 +186,10 @@
     list.push_back(make_desc(0, 8, 2976, 37, 164, 132, 28, 15));
     list.push_back(make_desc(0, 8, 18208, 107, 228, 132, 92, 31));
 
+    // All eight streams on one word of Ncb' = 136 in runs of 132 and 4 positions at Zc = 63, three laps a stream
+    // (E/Qm = 3 Ncb'), the slowest accepted codeblock found on release 4.0 after the run-end holds
+    list.push_back(make_desc(0, 8, 3264, 129, 227, 132, 91, 63));
+
     // A short buffer's rate depends on the round-robin state that the codeblock before it leaves in the bank
     // arbiters, by up to a quarter for the short case of 2.5 laps. Each case of Ncb' below 140 therefore runs after
     // itself, after the case before it in the list and after four short codeblocks without repetition whose lengths

@@ -65,7 +65,7 @@ transfer comparison with release 3.1 and the pin comparison passed (runs/wide-05
 | the same on 1,200 random long codeblocks | 16 LLRs a cycle | 16.00 each | the same RTL | 9 below, slowest 15.30 | `make norep-random` |
 | the same on the listed misses of targeted searches | 16 LLRs a cycle | 10 below 16, 14.70 to 15.96 | the same RTL | | `make norep-misses` |
 | throughput under repetition, worst alignment set | >= 6 LLRs a cycle | 10.88 | 10.88 | 10.88 | bench run test=workload |
-| slowest accepted codeblock under repetition found | >= 6 LLRs a cycle | 7.23 | the same RTL | 7.23 | `make rep-search`, `make rep-check` |
+| slowest accepted codeblock under repetition known | >= 6 LLRs a cycle | 6.25 | the same RTL | 6.25 | `make rep-check` (sweep bench) |
 
 The figures of both grades come from the whole sign-off runs with `--record` on the working build (commit 1e186d4
 holds their rows in runs/signoff.csv); the clock, slew and threshold figures are the project's own reports on that
@@ -84,8 +84,11 @@ Liberty views carry no power.
   15.96 LLRs a cycle (`make norep-misses`): wraps into a run of two to five positions, which no 5G NR codeblock has,
   joined skips that land at lanes 29 and 30 and run ends at lanes 3 and 30 met near a codeblock's start (specification,
   section Release 4.0, Measured throughput). At GATHER_DEPTH 3 all ten run at 16.00.
-- Under repetition the slowest accepted codeblock found measures 7.23 LLRs a cycle (the search's slowest geometry at
-  three laps), 20% above the goal of 6. The search is a heuristic, and a slower case may exist.
+- Under repetition the slowest accepted codeblock known measures 6.25 LLRs a cycle in `make rep-check` (Qm 8, E 3,264,
+  k0 129, Ncb 227, filler 132 + 91 or 134 + 91, Zc 63: Ncb' = 136 in runs of 132 and 4 positions, all eight streams
+  on one word for three laps), 4% above the goal of 6; the locked workload holds it, and its workload figure under
+  repetition has not been measured since (the record runs above predate it). `make rep-search` had found no case
+  below 7.23; it is a heuristic, and a slower case may exist.
 - The standard cells stay under the power goals by 0.18 mW at 1.2 GHz and 0.12 mW at 1.1 GHz, with gate copies
   of up to 40 registers; the worst clock pin at SS reads 48.6 ps of the 50 ps limit, and the strip's east part holds
   69.0% of its rows against the budget of 70%.
