@@ -74,7 +74,8 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Parasitics: extracted from the routed wires, estimated from placement before routing
+# Parasitics: for routed wires the SPEF that scripts/extract_layout.tcl wrote from the same DEF,
+# estimated from placement before routing
 set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" || [$net getSigType] eq "CLOCK"} {
@@ -82,11 +83,11 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    set spef $reports/[string map {" " _} $session].spef
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-    set parasitics "extracted ($routed routed nets)"
+    if {![info exists ::env(LAYOUT_SPEF)] || ![file exists $::env(LAYOUT_SPEF)]} {
+        error "the layout has $routed routed nets and no extracted SPEF (LAYOUT_SPEF)"
+    }
+    read_spef $::env(LAYOUT_SPEF)
+    set parasitics "extracted by OpenROAD with the kit's via resistance ($routed routed nets)"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement (no routed wires)"

@@ -32,9 +32,17 @@ role_SS := slow
 role_FF := fast
 role_TT := typical
 define timing_session
-LAYOUT_DEF=$(4)/layout.def LAYOUT_NAME=$(LAYOUT) LAYOUT_SDC=constraints/$(DESIGN).$(2).sdc \
+LAYOUT_DEF=$(4)/layout.def LAYOUT_SPEF=$(4)/layout.spef LAYOUT_NAME=$(LAYOUT) LAYOUT_SDC=constraints/$(DESIGN).$(2).sdc \
     CORNER_LIBS="$(call corner_libs,$(3))" REPORTS=$(4) SIGNOFF_ROLE=$(role_$(3)) SIGNOFF_CORNER=$(3) SIGNOFF_MODE=$(2) \
     $(call layout,$(1)) > $(4)/$(2)_$(3).log 2>&1 || (tail -20 $(4)/$(2)_$(3).log; exit 1)
+endef
+
+# Parasitics of the layout's copy in folder $(1), by OpenROAD's extractor (scripts/extract_layout.tcl); a DEF without
+# routed wires gets none, and the sessions then estimate from placement
+define extract_copy
+@rm -f $(1)/layout.spef
+@EXTRACT_DEF=$(1)/layout.def EXTRACT_SPEF=$(1)/layout.spef openroad -exit -no_init -threads $(THREADS) \
+    scripts/extract_layout.tcl > $(1)/extract.log 2>&1 || (tail -20 $(1)/extract.log; exit 1)
 endef
 
 # Clock tree at SS in the functional mode
@@ -43,6 +51,7 @@ clock-report:
 	@test -f "$(LAYOUT)" || (echo "clock report: no layout to read"; exit 1)
 	@mkdir -p $(REPORTS)/clock
 	@cp $(LAYOUT) $(REPORTS)/clock/layout.def
+	$(call extract_copy,$(REPORTS)/clock)
 	@$(call timing_session,scripts/clock_report.tcl,func,SS,$(REPORTS)/clock)
 	@python3 scripts/clock_report.py $(REPORTS)/clock/clock_timing.txt --def $(REPORTS)/clock/layout.def \
 	    --tech-lef $(TECH_LEF) -o $(REPORTS)/clock.txt
@@ -54,6 +63,7 @@ slew-report:
 	@test -f "$(LAYOUT)" || (echo "slew report: no layout to read"; exit 1)
 	@mkdir -p $(REPORTS)/slew
 	@cp $(LAYOUT) $(REPORTS)/slew/layout.def
+	$(call extract_copy,$(REPORTS)/slew)
 	@$(foreach session,$(SLEW_SESSIONS),$(call timing_session,scripts/slew_report.tcl,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))),$(REPORTS)/slew);)
 	@python3 scripts/slew_report.py $(SLEW_SESSIONS:%=$(REPORTS)/slew/%.txt) -o $(REPORTS)/slew.txt
 
