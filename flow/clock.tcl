@@ -320,17 +320,25 @@ dict for {side branches} $halves {
 
     # M7 branches, each with taps along it at the weighted middle of its share of sinks.
     # A branch at least width runs too long for the slew limit, so the part above the
-    # bank row's south edge gets a repeater of its own there. The part below gets one
-    # at the feed, so that taps on both parts sit behind the same number of buffers.
+    # bank row's south edge gets a repeater of its own. The part below gets one at the
+    # feed, so that taps on both parts sit behind the same number of buffers. The north
+    # repeater stands at the middle of the span of its taps, so that its net reaches
+    # about half the column's height each way, and the macros' clock buffers at the top
+    # hang on a short arm of it.
     foreach item $branches {
         lassign $item branch x tall_column
         if {![info exists branch_sinks($branch)]} continue
-        set feed [add_buffer core_clk_branch_$branch $trunk_cell $x $trunk_y $half]
-        if {$tall_column} { set north [add_buffer core_clk_branch_${branch}_north $trunk_cell $x $strip_north $feed] }
-        set south [add_buffer core_clk_branch_${branch}_south $trunk_cell $x $trunk_y $feed]
         set count [expr {int(ceil([weight $branch_sinks($branch)] / double($tap_load)))}]
+        set groups [split_by_gate $branch_sinks($branch) $count]
+        set feed [add_buffer core_clk_branch_$branch $trunk_cell $x $trunk_y $half]
+        if {$tall_column} {
+            set north_ys [lmap group $groups { expr {[mean_of $group 2] >= $strip_north ? [mean_of $group 2] : [continue]} }]
+            set north_y [expr {[llength $north_ys] ? ([tcl::mathfunc::min {*}$north_ys] + [tcl::mathfunc::max {*}$north_ys]) / 2 : $strip_north}]
+            set north [add_buffer core_clk_branch_${branch}_north $trunk_cell $x $north_y $feed]
+        }
+        set south [add_buffer core_clk_branch_${branch}_south $trunk_cell $x $trunk_y $feed]
         set tap 0
-        foreach group [split_by_gate $branch_sinks($branch) $count] {
+        foreach group $groups {
             set y [mean_of $group 2]
             add_tap core_clk_tap_${branch}_$tap $x $y [expr {$y < $strip_north ? $south : $north}] $group
             incr tap
