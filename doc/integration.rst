@@ -20,19 +20,19 @@ against the limits of the 1.2 GHz grade (``core_clk`` at 833 ps) and against tho
 909 ps), so both processors take the same views. Section Differences from release 3.1 lists every difference at the
 block's boundary.
 
-The figures of release 4.0 were read from the working build of its layout, wide-05 (final DEF sha256 a4d4ed6f). They
+The figures of release 4.0 were read from the working build of its layout, wide-06 (final DEF sha256 95cc7089). They
 come from the views that ``make handoff`` wrote in ``build/flow/final``, the flow's final report and the project's own
-reports of the same layout (``make reports``). Figures of release 3.1 come from its release run, release-3.1 (final DEF
-7162b59a). The static drop, the power and the sign-off's own figures are in no view and come from the sign-off of each
-grade, in the record run of ``make signoff`` on wide-05 (commit 1e186d4 holds its rows). On wide-05 ``make signoff``
-gave SIGNOFF FAIL at 1.2 GHz and SIGNOFF OPEN at 1.1 GHz. Each grade passed 28 checks, and the mutant check alone fell
-short. At 1.2 GHz it caught 24 of the 30 mutants drawn over all modules against the 26 needed (17 of 20 in control
-logic, which passed). Two codeblocks were added to the listed cases after that grade had run, and at 1.1 GHz the check
-caught 25 of 30. The check stands on the pending list (``signoff/pending``), so the 1.1 GHz grade ended OPEN, and a
-whole sign-off run now ends SIGNOFF OPEN rather than SIGNOFF PASS. The other parts of the run passed: the rebuild of
-release 3.1, the grade's testbench (42 of 42 runs) and its delayed build (14 of 14), the region and power reports, the
-transfer comparison and the pin comparison. The result of the project's reports (``make reports``) in that run was not
-read for these notes.
+reports of the same layout (``make reports``). Layout wide-06 differs from wide-05 only in the clock tree: each tall
+branch column's north repeater stands at the middle of its taps' span, so that the banks' clock buffers no longer hang
+at the far end of an 84 um branch (their inputs read 50.6 ps at SS on wide-05, over the 50 ps limit on clock paths).
+Figures of release 3.1 come from its release run, release-3.1 (final DEF 7162b59a). The static drop, the power and the
+sign-off's own figures are in no view and come from the sign-off of each grade, in the record run of ``make signoff``
+on wide-06 (commit 9f50421 holds its rows). On wide-06 ``make signoff`` gave SIGNOFF OPEN at both grades. Each grade
+passed 28 checks, and the mutant check alone fell short: it caught 25 of the 30 mutants drawn over all modules against
+the 26 needed (17 of 20 in control logic, which passed), and it stands on the pending list (``signoff/pending``), so a
+whole sign-off run ends SIGNOFF OPEN rather than SIGNOFF PASS. The other parts of the run passed: the rebuild of
+release 3.1, the grade's testbench (42 of 42 runs) and its delayed build (14 of 14), the project's reports (``make
+reports``), the region and power reports, the transfer comparison and the pin comparison.
 
 Views
 =====
@@ -82,8 +82,8 @@ timing). The two functional SDC differ only in the period, the half-period budge
 the ``core_clk`` scan ports, and the ``set_max_delay`` of the crossings, which is one core period. Apart from the port
 delays and the macro names, every line of the two functional SDC views is release 3.1's. The ``shift`` view no longer
 holds ``scan_en`` at 1 and gives it input delays against both clocks instead (section Scan). The Liberty views carry
-no port budget and serve both grades. Their ``minimum_period`` of ``core_clk`` is 819.1 ps at SS and 500.5 ps at FF,
-below both periods, and that of ``fab_clk`` 1,563.6 ps and 775.1 ps.
+no port budget and serve both grades. Their ``minimum_period`` of ``core_clk`` is 822.0 ps at SS and 511.2 ps at FF,
+below both periods, and that of ``fab_clk`` 1,539.3 ps and 765.4 ps.
 
 ``make final-report`` writes the final report of the layout (``build/flow/reports/final/figures.txt``) and prints the
 trunk wire of both clocks on M6 and M7 from the final DEF. Times are in ps and loads in fF in the SDC and Liberty views,
@@ -118,7 +118,7 @@ has not been tried in a parent. Signals use M1 to M7 inside the block, and the a
 outline, so the parent routes no signal over the block.
 
 ``make pin-compare`` reads release 3.1's abstract, which ``make release31-rebuild`` rebuilds from commit af6e07b, and
-holds every pin of release 4.0's abstract to it by name, side, layer and order along each side. On wide-05 the
+holds every pin of release 4.0's abstract to it by name, side, layer and order along each side. On wide-06 the
 comparison passed with 402 pins (139 west, 121 south, 140 east and none north), and the abstracts of releases 3.0, 3.1
 and 4.0 are one file (sha256 552fce1a).
 
@@ -142,23 +142,23 @@ one ICGx6p67DC. The final layout holds 549 gate copies outside the spare cells (
 of the tree builder (911). The 100 spare flip-flops are sinks of the register tree, 78 on ``core_clk`` and 22 on
 ``fab_clk``.
 
-.. table:: Clock trees at SS with aging and OCV, release 3.1 (run release-3.1) and release 4.0 (wide-05)
+.. table:: Clock trees at SS with aging and OCV, release 3.1 (run release-3.1) and release 4.0 (wide-06)
 
    ===================================  ============  ============  ============  ============  ============
    figure                               ``core_clk``  ``core_clk``  ``fab_clk``   ``fab_clk``   source
                                         release 3.1   release 4.0   release 3.1   release 4.0
    ===================================  ============  ============  ============  ============  ============
    register and macro clock pins        11,196        12,598        1,059         1,062         clock report
-   insertion delay, limit 350 ps        325.7 ps      318.2 ps      155.3 ps      167.1 ps      clock report
-   skew, limit 80 ps                    28.7 ps       31.0 ps       13.8 ps       14.2 ps       clock report
-   latency skew                         76.7 ps       73.3 ps       40.2 ps       41.8 ps       final report
-   timer's setup skew                   99.9 ps       103.7 ps      125.5 ps      126.2 ps      clock report
-   mean arrival at the registers, SS    287.1 ps      281.6 ps      134.2 ps      145.5 ps      SDC header
-   reference register of the SDC views  260.7 to      255.6 to      120.1 to      130.9 to      SDC header
-                                        313.5 ps      307.6 ps      148.2 ps      159.9 ps
-   macro clock pins, early to late      252.0 to      242.4 to                                  final report
-                                        306.7 ps      294.7 ps
-   trunk wire on M6 and M7, limit 90%   92.0%         92.3%         95.1%         97.3%         clock report
+   insertion delay, limit 350 ps        325.7 ps      322.7 ps      155.3 ps      173.6 ps      clock report
+   skew, limit 80 ps                    28.7 ps       31.0 ps       13.8 ps       16.0 ps       clock report
+   latency skew                         76.7 ps       74.3 ps       40.2 ps       42.9 ps       final report
+   timer's setup skew                   99.9 ps       100.2 ps      125.5 ps      123.1 ps      clock report
+   mean arrival at the registers, SS    287.1 ps      278.8 ps      134.2 ps      150.7 ps      SDC header
+   reference register of the SDC views  260.7 to      253.7 to      120.1 to      135.1 to      SDC header
+                                        313.5 ps      303.9 ps      148.2 ps      165.2 ps
+   macro clock pins, early to late      252.0 to      238.9 to                                  final report
+                                        306.7 ps      294.2 ps
+   trunk wire on M6 and M7, limit 90%   92.0%         92.7%         95.1%         97.4%         clock report
    ===================================  ============  ============  ============  ============  ============
 
 The insertion delay is the latest arrival of the rising edge at a register or macro clock pin, and the skew is the
@@ -168,28 +168,32 @@ skew sets the latest late arrival against the earliest early one, and ``report_c
 pairs, adds the setup uncertainty and takes back the common path. The mean arrival, which takes each register midway
 between its early and late arrival, is the one that the SDC views name in their header.
 
-The ``core_clk`` insertion fell by 7.5 ps and its skew rose by 2.3 ps, and the trunk share rose by 0.3 points with
-fewer nets above the leaves (292 against 311). The clock pins at SS reach at most 48.6 ps on ``core_clk`` and 38.1 ps
-on ``fab_clk`` (slew report), against the limit of 50 ps.
+The clock and slew reports of release 4.0 time the layout on OpenROAD's extraction with the kit's via resistance,
+which gives the sign-off's parasitics; release 3.1's figures and the final report's are on the flow's own extraction,
+which reads about 12% less capacitance on a long clock branch. The ``core_clk`` insertion is 3.0 ps below release
+3.1's and its skew 2.3 ps above, and the trunk share rose by 0.7 points with fewer nets above the leaves (278 against
+311). The clock pins at SS reach at most 46.8 ps on ``core_clk``, a register behind a clock gate copy of 40, and 38.7
+ps on ``fab_clk`` (slew report), against the limit of 50 ps. The sign-off's electrical check judges the 80 ps limit
+only, so the 50 ps limit on clock paths rests on the slew report.
 
-.. table:: Trunk wire by layer (um), clock nets above the leaf nets, runs release-3.1 and wide-05
+.. table:: Trunk wire by layer (um), clock nets above the leaf nets, runs release-3.1 and wide-06
 
    ============  =======  =====  =====  =====  =====  ======  ======  ======
    clock         release  M2     M3     M4     M5     M6      M7      total
    ============  =======  =====  =====  =====  =====  ======  ======  ======
    ``core_clk``  3.1      98.9   108.7  44.4   57.4   1835.4  1721.2  3865.9
-   ``core_clk``  4.0      99.3   98.7   48.1   48.1   1916.7  1623.4  3834.4
+   ``core_clk``  4.0      97.2   95.5   50.7   47.4   1921.8  1750.2  3962.8
    ``fab_clk``   3.1      7.8    7.1    3.7    1.9    176.5   219.7   416.7
-   ``fab_clk``   4.0      4.4    4.5    3.2    4.3    169.4   423.5   609.4
+   ``fab_clk``   4.0      5.4    4.9    3.2    3.8    192.3   443.4   653.0
    ============  =======  =====  =====  =====  =====  ======  ======  ======
 
 The port budgets below count from the mean arrival at the block's registers, not from the clock pin. The parent must
 therefore balance its own clock tree against the block's insertion, so that its registers that exchange data with the
-block see the edge when the block's registers do. For ``core_clk`` that is about 282 ps after the edge at the pin at SS,
-5.5 ps earlier than in release 3.1, and for ``fab_clk`` about 146 ps, 11.3 ps later. The Liberty views give the tree as
-clock tree paths from the clock pin for the rising edge, 235.8 ps early to 308.8 ps late for ``core_clk`` and 118.3
-ps to 158.0 ps for ``fab_clk`` at SS with an ideal edge at the pin (release 3.1: 241.8 to 316.3 and 108.1 to 146.1
-ps), and 162.1 to 207.6 ps and 80.8 to 105.0 ps at FF (165.0 to 209.9 and 72.6 to 94.0 ps).
+block see the edge when the block's registers do. For ``core_clk`` that is about 279 ps after the edge at the pin at SS,
+8.3 ps earlier than in release 3.1, and for ``fab_clk`` about 151 ps, 16.5 ps later. The Liberty views give the tree as
+clock tree paths from the clock pin for the rising edge, 231.7 ps early to 307.3 ps late for ``core_clk`` and 121.8
+ps to 162.5 ps for ``fab_clk`` at SS with an ideal edge at the pin (release 3.1: 241.8 to 316.3 and 108.1 to 146.1
+ps), and 162.4 to 205.0 ps and 82.9 to 108.0 ps at FF (165.0 to 209.9 and 72.6 to 94.0 ps).
 
 Resets
 ======
@@ -246,27 +250,27 @@ other logic. The standard-cell figure is the whole less the macros, the figure t
 4.0 holds to 24.5 mW at 1.2 GHz and 22.5 mW at 1.1 GHz.
 
 .. table:: Power on the locked workload at TT by the sign-off of each grade, release 3.1 (run release-3.1) and
-   release 4.0 (record run on wide-05)
+   release 4.0 (record run on wide-06)
 
    ======================================  ==========  ==========  ==========  ==========
    figure                                  3.1         4.0         3.1         4.0
                                            1.2 GHz     1.2 GHz     1.1 GHz     1.1 GHz
    ======================================  ==========  ==========  ==========  ==========
-   whole block (``power_mw``)              96.87 mW    85.36 mW    88.92 mW    78.37 mW
-   macros (``macro_power_mw``)             74.22 mW    61.04 mW    68.11 mW    55.99 mW
-   standard cells, the difference          22.65 mW    24.32 mW    20.81 mW    22.38 mW
-   clock network (``clock_power_mw``)      10.96 mW    11.05 mW    10.07 mW    10.16 mW
-   flip-flops (``sequential_power_mw``)    5.34 mW     5.43 mW     4.91 mW     5.00 mW
-   other logic                             6.35 mW     7.84 mW     5.83 mW     7.22 mW
+   whole block (``power_mw``)              96.87 mW    85.27 mW    88.92 mW    78.28 mW
+   macros (``macro_power_mw``)             74.22 mW    61.03 mW    68.11 mW    55.99 mW
+   standard cells, the difference          22.65 mW    24.23 mW    20.81 mW    22.29 mW
+   clock network (``clock_power_mw``)      10.96 mW    11.00 mW    10.07 mW    10.12 mW
+   flip-flops (``sequential_power_mw``)    5.34 mW     5.40 mW     4.91 mW     4.97 mW
+   other logic                             6.35 mW     7.83 mW     5.83 mW     7.21 mW
    (``combinational_power_mw``)
-   leakage, within the figures above       1.45 mW     0.99 mW     1.45 mW     0.99 mW
+   leakage, within the figures above       1.45 mW     0.98 mW     1.45 mW     0.98 mW
    (``leakage_power_mw``)
    ======================================  ==========  ==========  ==========  ==========
 
-At 1.2 GHz the standard cells draw 24.32 mW, against 22.65 mW in release 3.1 and the goal of 24.5 mW, and at 1.1 GHz
-22.38 mW, against 20.81 mW and 22.5 mW. The other logic draws 7.84 mW at 1.2 GHz (release 3.1: 6.35 mW). The engine does
-the workload's repetition cases in fewer cycles, so the same work falls into less time. The clock network draws 11.05 mW
-with gate copies of up to 40 registers (release 3.1: 10.96 mW), and the flip-flops 5.43 mW (5.34 mW), since a lane
+At 1.2 GHz the standard cells draw 24.23 mW, against 22.65 mW in release 3.1 and the goal of 24.5 mW, and at 1.1 GHz
+22.29 mW, against 20.81 mW and 22.5 mW. The other logic draws 7.83 mW at 1.2 GHz (release 3.1: 6.35 mW). The engine does
+the workload's repetition cases in fewer cycles, so the same work falls into less time. The clock network draws 11.00 mW
+with gate copies of up to 40 registers (release 3.1: 10.96 mW), and the flip-flops 5.40 mW (5.34 mW), since a lane
 group's registers are clocked only while their stream passes them. The macro part fell by 13.2 mW because the charge
 that the typical-only views give at every macro clock edge is now counted for six macros instead of ten. The configured
 figures add up as before, 4 x 7.64 against 8 x 3.82 mW for the banks and 2 x 1.64 mW for the FIFO macros at 1.2 GHz. The
@@ -287,22 +291,22 @@ block's figure, so it depends on the grade and shrinks at 1.2 GHz.
 .. table:: The block's static drop for each instance, VDD and VSS
 
    =======  ====================================  ====================================
-   grade    release 3.1 (release-3.1)             release 4.0 (wide-05)
+   grade    release 3.1 (release-3.1)             release 4.0 (wide-06)
    =======  ====================================  ====================================
-   1.2 GHz  1.74% (12.2 mV), 1.44% (10.1 mV)      1.74% (12.2 mV), 1.39% (9.8 mV)
-   1.1 GHz  1.60% (11.2 mV), 1.32% (9.2 mV)       1.60% (11.2 mV), 1.28% (8.9 mV)
+   1.2 GHz  1.74% (12.2 mV), 1.44% (10.1 mV)      1.77% (12.4 mV), 1.38% (9.6 mV)
+   1.1 GHz  1.60% (11.2 mV), 1.32% (9.2 mV)       1.63% (11.4 mV), 1.26% (8.9 mV)
    =======  ====================================  ====================================
 
-Release 4.0 leaves the parent at least 1.26% on either rail at 1.2 GHz and 1.40% at 1.1 GHz, the same as release 3.1 on
-VDD to two decimals. At both grades the worst VDD drop lies in the clock buffer chain of the FIFO macro
+Release 4.0 leaves the parent at least 1.23% on either rail at 1.2 GHz and 1.37% at 1.1 GHz, 0.03 points less than
+release 3.1 on VDD. At both grades the worst VDD drop lies in the clock buffer chain of the FIFO macro
 ``u_llr_in_fifo.u_ram_high`` at (22.14, 64.53) um. A parent built to release 3.1's split must take any loss against it
 from its own share. The drop along the block's own straps between the parent's feed points counts into the parent's
 share, because the block was judged with the whole strap held at the supply.
 
 The parent's drop is measured from its bumps to every point of each instance's M9 straps, with all six instances drawing
-at once. The sign-off of the 1.2 GHz grade read 85.36 mW for the workload at 833 ps, and that of the 1.1 GHz grade 78.37
+at once. The sign-off of the 1.2 GHz grade read 85.27 mW for the workload at 833 ps, and that of the 1.1 GHz grade 78.28
 mW at 909 ps, against 96.87 mW and 88.92 mW for release 3.1. The current of each instance is its power divided by 0.7 V,
-about 122 mA at 1.2 GHz against 138 mA for release 3.1, and six instances draw six times that, about 732 mA. The block's
+about 122 mA at 1.2 GHz against 138 mA for release 3.1, and six instances draw six times that, about 731 mA. The block's
 figures are estimates, since the SRAM powers are the stated ones and not the macros' own.
 
 Port timing
@@ -337,23 +341,23 @@ therefore give every port delay as a number from the clock port, resolved agains
 OCV. An input delay adds that register's late arrival to its ``-max`` value and its early arrival to its ``-min`` value,
 so it times as the constraints do. An output delay subtracts them the other way round, less the credit that the block's
 timing takes back on the clock path that a port's launching register shares with the reference register. All three SDC
-views were resolved on the same tree against the same registers, ``g_stream[1].u_gather.g_slot[1].g_group[2].data[55]``
-for ``core_clk`` and ``u_desc_queue.g_entry[2].entry[73]`` for ``fab_clk``.
+views were resolved on the same tree against the same registers, ``g_stream[6].u_gather.g_slot[1].g_group[0].data[7]``
+for ``core_clk`` and ``u_desc_queue.g_entry[2].entry[49]`` for ``fab_clk``.
 
-.. table:: Port delays resolved at SS with aging and OCV, wide-05, both grades
+.. table:: Port delays resolved at SS with aging and OCV, wide-06, both grades
 
    ============  ==================  ==============  ========  =======================  ==============
    clock         reference register  input -max      input     output -max              output
                  early, late                          -min                               -min
    ============  ==================  ==============  ========  =======================  ==============
-   ``core_clk``  255.6, 307.6 ps     budget + 307.6  255.6     budget - 255.6 - credit  credit - 307.6
-   ``fab_clk``   130.9, 159.9 ps     budget + 159.9  130.9     budget - 130.9 - credit  credit - 159.9
+   ``core_clk``  253.7, 303.9 ps     budget + 303.9  253.7     budget - 253.7 - credit  credit - 303.9
+   ``fab_clk``   135.1, 165.2 ps     budget + 165.2  135.1     budget - 135.1 - credit  credit - 165.2
    ============  ==================  ==============  ========  =======================  ==============
 
-For example, data into ``llr_in_data`` must arrive at most 672.6 ps and at least 255.6 ps after the ``core_clk`` edge at
-the block's pin in either grade, and ``llr_out_data`` carries an output ``-max`` of 184.2 ps (credit 15.2 ps).
-``core_rst_n`` gets an input ``-max`` of 724.1 ps at 833 ps and 762.1 ps at 909 ps. Against release 3.1 (reference
-register at 260.7 and 313.5 ps) the ``core_clk`` input delays moved 5.1 and 5.9 ps earlier. Release 3.1's SDC views must
+For example, data into ``llr_in_data`` must arrive at most 668.9 ps and at least 253.7 ps after the ``core_clk`` edge at
+the block's pin in either grade, and ``llr_out_data`` carries an output ``-max`` of 180.7 ps (credit 20.7 ps).
+``core_rst_n`` gets an input ``-max`` of 720.4 ps at 833 ps and 758.4 ps at 909 ps. Against release 3.1 (reference
+register at 260.7 and 313.5 ps) the ``core_clk`` input delays moved 7.0 and 9.6 ps earlier. Release 3.1's SDC views must
 therefore not be used with release 4.0.
 
 The credit is the share of the reference register's early and late spread that lies on the path common to it and a
@@ -363,7 +367,7 @@ looser than under the block's own constraints (design review, H1). ``make port-o
 layout at SS under the block's constraints and under each hand-off SDC, and fails where a hand-off SDC reads looser at
 any port.
 
-.. table:: How much stricter the hand-off SDC is than the block's constraints, by interface, wide-05 (release 3.1 in
+.. table:: How much stricter the hand-off SDC is than the block's constraints, by interface, wide-06 (release 3.1 in
    brackets)
 
    ==========  ============  ======================  =======  ======================  ======================
@@ -373,53 +377,52 @@ any port.
                              ``llr_in_ready``
    LLR output  ``core_clk``  ``llr_out_ready``,      0.0 ps   0.0 ps (29.1 to 41.0)   0.0 ps (29.1 to 41.0)
                              139 outputs
-   AHB-Lite    ``fab_clk``   43 inputs, 32 outputs   0.0 ps   0.0 to 4.5 ps           0.0 to 10.8 ps
+   AHB-Lite    ``fab_clk``   43 inputs, 32 outputs   0.0 ps   0.0 ps                  0.0 to 7.1 ps
                                                               (9.8 to 14.4)           (9.8 to 14.4)
-   status      ``fab_clk``   ``sts_irq``,                     0.0 ps (9.9)            0.0 to 4.5 ps
+   status      ``fab_clk``   ``sts_irq``,                     0.0 ps (9.9)            0.0 ps
                              ``sts_busy``                                             (9.9 to 14.4)
-   scan        both          16 inputs, 16 outputs   0.0 ps   0.0 to 14.3 ps          0.0 to 14.4 ps
+   scan        both          16 inputs, 16 outputs   0.0 ps   0.0 to 23.1 ps          0.0 to 23.1 ps
                                                               (9.9 to 29.1)           (9.9 to 29.2)
    resets      own clock     ``core_rst_n``,         0.0 ps
                              ``fab_rst_n``
    ==========  ============  ======================  =======  ======================  ======================
 
-The figures are the same with the 1.2 GHz and the 1.1 GHz SDC. With the ``shift`` SDC the decoder outputs read up to
-0.1 ps stricter in setup, and ``scan_en`` joins the scan inputs at 0.0 ps. ``make port-offset`` passed for all three.
-A parent that times the block's outputs with the SDC views gives up nothing against the block's own timing at the LLR
-outputs (0.1 ps in ``shift``), and at most 10.8 ps at the AHB-Lite outputs, 4.5 ps at the status outputs and 14.4 ps
-at a scan output, on the safe side.
+The figures are the same with the 1.2 GHz, the 1.1 GHz and the ``shift`` SDC, where ``scan_en`` joins the scan inputs
+at 0.0 ps. ``make port-offset`` passed for all three. A parent that times the block's outputs with the SDC views gives
+up nothing against the block's own timing at the LLR and status outputs, and at most 7.1 ps of hold at the AHB-Lite
+outputs and 23.1 ps at a scan output, on the safe side.
 
 The worst port slacks below come from sessions of one corner on the flow's extraction of the final layout, at SS with
 each grade's written SDC (the hand-off sessions of ``make port-offset``) and, for the inputs, at FF from the block
 session of ``make view-check``. Hold does not depend on the period, and it came out the same at 833 and 909 ps. The
 outputs' hold at FF was not read for release 4.0. Release 3.1's figures are those of its integration notes.
 
-.. table:: Worst slack at the ports in ``func``, wide-05 (release 3.1 from run release-3.1)
+.. table:: Worst slack at the ports in ``func``, wide-06 (release 3.1 from run release-3.1)
 
    ===============================  ==========  ==========  ========  ========  ==============  ===========
    ports                            setup, SS   setup, SS   hold, SS  hold, FF  release 3.1     release 3.1
                                     at 833 ps   at 909 ps                       setup, SS, 833  hold, FF
    ===============================  ==========  ==========  ========  ========  ==============  ===========
-   ``llr_in_*`` inputs              89.3 ps     165.3 ps    43.6 ps   15.8 ps   97.3 ps         14.1 ps
-   ``llr_in_ready``                 155.4 ps    231.4 ps    168.5 ps            123.5 ps        82.3 ps
-   ``llr_out_*`` outputs            165.5 ps    241.5 ps    38.9 ps             99.1 ps         20.6 ps
-   ``llr_out_ready``                86.8 ps     162.8 ps    47.9 ps   21.1 ps   94.8 ps         24.2 ps
-   ``ahb_*`` inputs                 744.7 ps    744.7 ps    43.4 ps   17.0 ps   841.8 ps        11.3 ps
-   ``ahb_*``, ``sts_*`` outputs     389.0 ps    389.0 ps    119.7 ps            348.5 ps        77.1 ps
-   ``core_rst_n``                   54.0 ps     92.0 ps     39.0 ps   19.4 ps   81.4 ps         18.5 ps
-   ``fab_rst_n``                    1028.4 ps   1028.4 ps   22.8 ps   5.7 ps    1020.7 ps       18.8 ps
-   ``scan_in``                      82.3 ps     120.3 ps    51.8 ps   16.9 ps   100.3 ps        14.8 ps
-   ``scan_out``                     51.5 ps     89.5 ps     120.6 ps            47.8 ps         46.6 ps
+   ``llr_in_*`` inputs              106.7 ps    182.7 ps    67.1 ps   22.4 ps   97.3 ps         14.1 ps
+   ``llr_in_ready``                 152.2 ps    228.2 ps    163.0 ps            123.5 ps        82.3 ps
+   ``llr_out_*`` outputs            172.5 ps    248.5 ps    47.5 ps             99.1 ps         20.6 ps
+   ``llr_out_ready``                66.0 ps     142.0 ps    76.9 ps   39.8 ps   94.8 ps         24.2 ps
+   ``ahb_*`` inputs                 740.3 ps    740.3 ps    40.7 ps   15.0 ps   841.8 ps        11.3 ps
+   ``ahb_*``, ``sts_*`` outputs     389.9 ps    389.9 ps    122.0 ps            348.5 ps        77.1 ps
+   ``core_rst_n``                   49.4 ps     87.4 ps     80.3 ps   37.9 ps   81.4 ps         18.5 ps
+   ``fab_rst_n``                    973.7 ps    973.7 ps    67.9 ps   25.7 ps   1020.7 ps       18.8 ps
+   ``scan_in``                      96.4 ps     134.4 ps    68.8 ps   27.5 ps   100.3 ps        14.8 ps
+   ``scan_out``                     49.0 ps     87.0 ps     125.7 ps            47.8 ps         46.6 ps
    ===============================  ==========  ==========  ========  ========  ==============  ===========
 
 The decoder output's valid now comes from a register copy of its own, placed 4 um from its pin, so the LLR outputs
-gained 66.4 ps of setup against release 3.1. The ``ahb_*`` inputs lost 97.1 ps (at ``ahb_haddr[5]``), ``core_rst_n``
-27.4 ps, ``scan_in`` 18.0 ps, and ``llr_out_ready`` and the LLR inputs 8.0 ps each, and we did not trace those five.
-Every port keeps at least 51.5 ps of setup at SS (at ``scan_out[10]``) and 5.7 ps of hold at FF at the inputs (at
-``fab_rst_n``).
+gained 73.4 ps of setup against release 3.1. The ``ahb_*`` inputs lost 101.5 ps (at ``ahb_haddr[5]``), ``fab_rst_n``
+47.0 ps, ``core_rst_n`` 32.0 ps, ``llr_out_ready`` 28.8 ps and ``scan_in`` 3.9 ps; the paths behind those changes were
+not traced. Every port keeps at least 49.0 ps of setup at SS (at ``scan_out[9]``) and 15.0 ps of hold at FF at the
+inputs (at ``ahb_hwdata[22]``).
 
-The flow's final report of wide-05 gives +13.9 ps of setup at SS at 833 ps and +1.5 ps of hold at FF over the whole
-block, and its sign-off +20.9 ps at 833 ps, +86.1 ps at 909 ps and +4.16 ps of hold (release 3.1's sign-off +37.5 ps,
+The flow's final report of wide-06 gives +11.0 ps of setup at SS at 833 ps and +9.2 ps of hold at FF over the whole
+block, and its sign-off +17.6 ps at 833 ps, +80.0 ps at 909 ps and +9.75 ps of hold (release 3.1's sign-off +37.5 ps,
 +113.5 ps and +10.46 ps). The flow times at 833 ps only.
 
 The Liberty views carry the block's timing from its pins, with the derates of the constraints already in every arc (at
@@ -435,7 +438,7 @@ ps, and none starts looser than the block's own timing. The timing model that th
 pass an arc from one output pin of a cell to another, such as the kit's full adder from ``CON`` to ``SN``. The view
 script times the setup and hold of every input edge in its own session and raises each check table whose first entry,
 with ideal edges at the pin and at the clock port, is looser than that, by the difference. Every LLR input pin goes
-straight into a flip-flop, and on wide-05 the script raised no table at either corner.
+straight into a flip-flop, and on wide-06 the script raised no table at either corner.
 
 ``make view-check`` compares both views with the block port by port. It times each view as the only cell of a wrapper
 with the constraints' port delays, drivers and loads, each delay resolved to a number against the clock tree at that
@@ -446,24 +449,24 @@ fails where a view reads more than 0.1 ps better than the block, or where a figu
 better the view reads than the block, in slack at an input and in an earlier late arrival or a later early arrival at an
 output, so a positive gap is optimistic.
 
-.. table:: Largest gaps of the views against the block (``build/reports/views.txt``), runs release-3.1 and wide-05
+.. table:: Largest gaps of the views against the block (``build/reports/views.txt``), runs release-3.1 and wide-06
 
    ====  ============  ===============  ======================================  ======================================
-   view  figure        release 3.1      release 4.0, wide-05                    release 4.0, wide-05
+   view  figure        release 3.1      release 4.0, wide-06                    release 4.0, wide-06
                        most optimistic  most optimistic                         most pessimistic
    ====  ============  ===============  ======================================  ======================================
-   slow  input setup   -1.35 ps         -1.35 ps (``scan_in[3]`` rise)          -3.16 ps (``fab_rst_n`` fall)
-   slow  input hold    -0.71 ps         -0.20 ps (``fab_rst_n`` fall)           -1.74 ps (``scan_in[2]`` rise)
-   slow  output late   -0.29 ps         -0.29 ps (``ahb_hrdata[5]`` rise)       -0.57 ps (``ahb_hrdata[7]`` fall)
-   slow  output early  +0.01 ps         +0.01 ps (``llr_out_data[60]`` rise)    -0.21 ps (``ahb_hrdata[4]`` rise)
-   fast  input setup   -1.40 ps         -1.40 ps (``scan_in[13]`` rise)         -3.08 ps (``fab_rst_n`` fall)
-   fast  input hold    -0.85 ps         -0.22 ps (``fab_rst_n`` fall)           -1.65 ps (``scan_in[11]`` rise)
-   fast  output late   -0.20 ps         -0.22 ps (``llr_in_ready`` fall)        -0.48 ps (``ahb_hrdata[15]`` fall)
-   fast  output early  +0.04 ps         +0.05 ps (``llr_out_tag[4]`` rise)      -0.09 ps (``scan_out[9]`` rise)
+   slow  input setup   -1.35 ps         -1.35 ps (``scan_in[3]`` rise)          -2.40 ps (``fab_rst_n`` fall)
+   slow  input hold    -0.71 ps         -0.87 ps (``fab_rst_n`` fall)           -1.74 ps (``scan_in[2]`` rise)
+   slow  output late   -0.29 ps         -0.29 ps (``ahb_hrdata[13]`` rise)      -0.58 ps (``ahb_hrdata[5]`` fall)
+   slow  output early  +0.01 ps         +0.01 ps (``llr_out_data[29]`` rise)    -0.22 ps (``ahb_hrdata[13]`` rise)
+   fast  input setup   -1.40 ps         -1.40 ps (``scan_in[0]`` rise)          -2.21 ps (``fab_rst_n`` fall)
+   fast  input hold    -0.85 ps         -0.95 ps (``fab_rst_n`` fall)           -1.65 ps (``scan_in[11]`` rise)
+   fast  output late   -0.20 ps         -0.22 ps (``sts_irq`` rise)             -0.48 ps (``ahb_hrdata[5]`` fall)
+   fast  output early  +0.04 ps         +0.04 ps (``llr_out_data[100]`` rise)   -0.10 ps (``llr_in_ready`` fall)
    ====  ============  ===============  ======================================  ======================================
 
 The views pass the check at 400 input and 380 output edges at each corner. The eight ports without an arc in the views
-have no path in the block either. A parent gives up at most 3.2 ps of setup and 1.7 ps of hold at an input against the
+have no path in the block either. A parent gives up at most 2.4 ps of setup and 1.7 ps of hold at an input against the
 block's own timing. The check times the views in the ``func`` mode at 833 ps. It was not run at 909 ps, where the views
 are the same files.
 
@@ -482,8 +485,8 @@ proves each kept unit equal to the sources of commit af6e07b, both ways. ``ahb_r
 grade's testbench checks its ERROR response with the reset's first edge at every cycle around it (run ``error_reset``).
 ``make transfer-compare`` records the pushes and beats of every run of the locked testbench and the grade's testbench at
 833 and 909 ps on release 4.0, replays them into release 3.1's sources, and compares every word that the decoder output
-hands over, with the lanes whose sum depends on the order of the adds held to the model's bounds. On wide-05's ``make
-signoff`` 66 of 66 runs were equal, with 295,054 words compared. Software and the parent's logic see a difference only
+hands over, with the lanes whose sum depends on the order of the adds held to the model's bounds. On wide-06's ``make
+signoff`` 66 of 66 runs were equal, with 295,486 words compared. Software and the parent's logic see a difference only
 in that ERROR response, and the interface description covers both releases.
 
 Inside, the bank registers and some register names differ: the slices are ``u_slice0`` and ``u_slice1``, each with its
@@ -625,16 +628,17 @@ it into every scan flip-flop's SE pin and every clock gate's test enable, setup 
 ``shift`` SDC carries both input delays, so the parent times it the same way. ``scan_en`` must change only in that
 window at the shift period, between shift and capture, and never at the functional clock rate.
 
-On wide-05 the tree has four levels (one BUFx16f, two BUFx12f, 32 BUFx8 and 512 BUFx4f), and it needed no delay buffer
-at the clock repair. The enable's hold at FF at that stage was not read for wide-05. The sign-off timed all 14,201
-enable pins (13,652 scan flip-flops and 549 clock gate copies) in ``shift``. Its report gives the worst slack of the
-mode over every endpoint and not the enable pins' own. In both grades every endpoint of ``shift``, and so every enable
-pin, keeps at least +4,631.6 ps of setup at SS and +4,782.2 ps at FF, and at least +23.9 ps of hold at SS and +4.2 ps at
-FF, the worst of these on paths from the reset pins. Resolved against the clock tree, the hand-off ``shift`` SDC has
-``scan_en`` arrive at the pin from 255.6 ps to 2,807.6 ps after the ``core_clk`` edge and from 130.9 ps to 2,659.9 ps
-after the ``fab_clk`` edge. The tree's own earliest and latest arrivals were not reported.
+On wide-05 the tree has four levels (one BUFx16f, two BUFx12f, 32 BUFx8 and 512 BUFx4f); wide-06 has the same
+placement and repair up to the clock stage, and the tree was not counted again. It needed no delay buffer at the clock
+repair, where the enable's hold at FF read 159.8 ps on wide-06. The sign-off timed all 14,201 enable pins (13,652 scan
+flip-flops and 549 clock gate copies) in ``shift``. Its report gives the worst slack of the mode over every endpoint
+and not the enable pins' own. In both grades every endpoint of ``shift``, and so every enable pin, keeps at least
++4,625.5 ps of setup at SS and +4,780.0 ps at FF, the worst on a path from ``core_rst_n``, and at least +25.6 ps of hold
+at SS and +9.7 ps at FF, the worst on shift paths between the drain's registers. Resolved against the clock tree, the
+hand-off ``shift`` SDC has ``scan_en`` arrive at the pin from 253.7 ps to 2,803.9 ps after the ``core_clk`` edge and
+from 135.1 ps to 2,665.2 ps after the ``fab_clk`` edge. The tree's own earliest and latest arrivals were not reported.
 
-.. table:: Scan chains, wide-05 (``make scan-sim``)
+.. table:: Scan chains, wide-06 (``make scan-sim``)
 
    ================================  ============  ===========  =======
    chains                            clock         flops        inverts
@@ -666,7 +670,7 @@ metal alone. No spare is used. What a parent needs to know is short:
 * A group has two scan flip-flops, two inverters, a buffer, NAND2, NOR2, AOI22, OAI22, XOR2, a tie-low cell and, in
   25 of the 50 groups, a clock gate. Logic spares have their inputs tied low and their outputs open, and the clock
   gates are tied too. The spare grid keeps every row site within 25 um of a group (specification, section
-  Release 3.0). The farthest site of wide-05 was not read for these notes.
+  Release 3.0). The farthest site of wide-06 was not read for these notes.
 * The 100 spare flip-flops are clocked like the registers around them (78 on ``core_clk``, 22 on ``fab_clk``), have D
   tied low and sit in the scan chains of their clock (section Scan). They are clock tree sinks, so an ECO flop is
   already clocked and scannable.
@@ -881,7 +885,7 @@ therefore rest on that view or on stated figures, and are estimates:
 
 * setup and hold of every path into and out of the four banks and the two FIFO macros, at both corners, where the
   macros get 10% early and late (and 4% aging at SS) on their typical delays,
-* the macros' clock pins in the tree (242.4 ps early to 294.7 ps late at SS on wide-05) and their load on it,
+* the macros' clock pins in the tree (238.9 ps early to 294.2 ps late at SS on wide-06) and their load on it,
 * the ``minimum_period`` of both clocks in the Liberty views, which takes the internal paths through the macros too,
 * the macro part of the power, the whole power and the static drop, which take 7.64 mW per bank and 1.64 mW per FIFO
   macro at 1.2 GHz and 7.0 and 1.5 mW at 1.1 GHz, and the charge at each macro clock edge from the typical view. A
@@ -905,9 +909,9 @@ SRAM instances against 60.
 Views read for these notes
 ==========================
 
-We read every view of wide-05 as ``make handoff`` wrote it in ``build/flow/final`` (final DEF sha256 a4d4ed6f, LEF
-552fce1a, slow Liberty 8521b8d6, fast Liberty bdb9620a, netlist 7249a683, GDS 6efd2fcc, both SPEF 4e7630ee, SDC
-3fd38c15 at 1.2 GHz, 67f1531a at 1.1 GHz and 6aecad6f for ``shift``), the flow's final report, the project's own
+Every view of wide-06 was read as ``make handoff`` wrote it in ``build/flow/final`` (final DEF sha256 95cc7089, LEF
+552fce1a, slow Liberty 0c159caf, fast Liberty 9f3e302a, netlist 459d73f6, GDS 4a6520d5, both SPEF c12d615f, SDC
+b2bf2da5 at 1.2 GHz, 58f105ab at 1.1 GHz and 0bd07489 for ``shift``), with the flow's final report, the project's own
 reports of the same layout and the sign-off of both grades. Release 3.1's figures are those of its integration notes
 and its release run release-3.1 (final DEF 7162b59a, LEF 552fce1a), with its sign-off of both grades for the power and
 the drop.
@@ -932,8 +936,9 @@ the drop.
      - The figures of sections Clocks and Port timing. The view check passed.
    * - trunk report
      - The clock report, the slew report in both modes at SS, FF and TT, and the threshold report.
-     - The figures of section Clocks. No clock or data pin is over its slew limit (worst 48.6 ps on a ``core_clk``
-       pin, 38.1 ps on a ``fab_clk`` pin and 70.7 ps on a data pin, all at SS), and SLVT cells are 12.9% of 95,682.
+     - The figures of section Clocks. No clock or data pin is over its slew limit (worst 46.8 ps on a ``core_clk``
+       pin, 38.7 ps on a ``fab_clk`` pin and 60.6 ps on a data pin, all at SS, on OpenROAD's extraction), and SLVT
+       cells are 11.2% of 96,216.
    * - netlist, DEF, SPEF
      - The scan chains with ``make scan-sim``, the spare flip-flops' clocks in the final DEF, and both resets from X
        with ``make xreset-sim`` on the RTL and the netlist.
@@ -948,7 +953,8 @@ the drop.
 The sign-off reports of both grades were read as ``make signoff`` wrote them, and none was run again.
 
 Not read or not checked by us: the GDS (the sign-off's DRC and LVS read it), the views at TT, the netlist's function
-(equivalence and gate-level simulation are the sign-off's), the parasitics against another extractor, the outputs'
+(equivalence and gate-level simulation are the sign-off's), the hand-off SPEF against another extractor (only
+one clock branch was compared), the outputs'
 hold at FF, the Liberty views' port arcs against release 3.1's, the view check at 909 ps, the pin access and grid
 connection in a trial parent with the abstract, the paths behind the port slack changes, the plan check on the placed
 design, the earliest and latest arrival of the ``scan_en`` tree, a gate-level simulation of the netlist with delays,

@@ -2293,7 +2293,17 @@ registers, and the clock script asks for an ICGx5 instead of an ICGx4 for one of
 the lone registers of layout wide-05 add about 3,500 cells, and a copy now drives up to 40 registers, which takes fewer
 copies and leaf buffers. The clock stage's database of wide-05 holds the copies as 548 ICGx8DC and one ICGx6p67DC,
 so the cell that the script asks for is not the one that stays. Layout wide-05 has 574 gate cells with the copies, 936 leaf buffers, an insertion of 318.2 ps, a skew of
-31.0 ps and a worst clock pin of 48.6 ps.
+31.0 ps and a worst clock pin of 48.6 ps, all on the flow's own extraction.
+
+Each macro's clock buffer hangs on the branch net that feeds its nearest tap, and the banks' clock pins lie at the top
+of the bank row (y 130 um). On a tall column the repeater of the part above the bank row's south edge stood at that
+edge, so in slice 0's channel its net ran about 84 um up to the top taps and 14 um across to both banks' balance
+chains, whose inputs read 50.6 ps at SS on the sign-off's parasitics, over the 50 ps limit on clock paths (45.4 ps on
+the flow's extraction). That repeater now stands at the middle of the span of its column's taps (y about 89 um in
+slice 0's channel), and the clock and slew reports time the layout on OpenROAD's extraction with the kit's via
+resistance, which gives the sign-off's parasitics. Layout wide-06 has the same placement, an insertion of 322.7 ps, a
+skew of 31.0 ps and a worst clock pin of 46.8 ps, a register behind a gate copy of 40; the banks' chains start at
+31.6 ps and the north repeaters' inputs read 26.4 to 31.4 ps (run wide-06).
 
 The power grid keeps release 3.1's straps, and its vertical straps cross the new banks' M4 rails. The IR analysis takes
 7.64 mW a bank at 1.2 GHz, against a drop limit of 3% a rail.
@@ -2324,17 +2334,20 @@ The run-end holds and the lone registers do not change the workload's cycles (15
 but their cells and registers raised the power report to 25.21 mW with copies of 32 registers. The hint registers of
 each address generator sit behind a clock gate of their own, which opens only near a run end, and copies of up to 40
 registers take fewer leaf buffers. ``make power-report`` on layout wide-05 gives 24.56 mW, 6.93 mW of it in 936 leaf
-buffers and 2.11 mW in 574 gate cells (run record of wide-05).
+buffers and 2.11 mW in 574 gate cells (run record of wide-05). On layout wide-06, whose tree differs only in the tall
+branches' north repeaters, it gives 24.47 mW, 6.93 mW of it in 934 leaf buffers and 2.10 mW in 574 gate cells (run
+wide-06).
 
 Layout and sign-off
 -------------------
 
 The first full layout (wide-01) met timing and every region's budget but missed the standard-cell goal at 1.2 GHz
 (section Power above). Layout wide-03 kept a gate's registers in pieces and limited a gate copy to 24 registers.
-Layout wide-04 carried the repaired RTL, the timed ``scan_en`` and copies of up to 32 registers. Layout wide-05, the
-working build, adds the run-end holds, the wider soon flag and the lone registers, a ``fab_clk`` spare group beside the
-bus pins and copies of up to 40 registers. Its figures come from the record run of ``make signoff`` and are kept with
-the run records (run wide-05).
+Layout wide-04 carried the repaired RTL, the timed ``scan_en`` and copies of up to 32 registers. Layout wide-05
+adds the run-end holds, the wider soon flag and the lone registers, a ``fab_clk`` spare group beside the bus pins and
+copies of up to 40 registers. Layout wide-06, the working build, moves the tall branches' north repeaters (section
+Floorplan above). Its figures come from the record run of ``make signoff`` and are kept with the run records (run
+wide-06).
 
 .. table:: Releases built and judged from the head
 

@@ -5,13 +5,13 @@ the LDPC circular buffer, adds up the positions that repetition hits more than o
 LDPC decoder at 16 LLRs a cycle. Two sets of two 256x256 banks take turns: one accumulates the codeblock being
 received while the other is drained and cleared. Codeblock descriptors arrive over a 32-bit AHB-Lite port. The block
 is one flat level in ASAP7 with six SRAM macros, clocked at 1.2 GHz or 1.1 GHz (`core_clk`, one layout for both
-grades) and 400 MHz (`fab_clk`), with 57,586 synthesized cells (95,682 placed cells with scan, 575 spare cells, taps,
+grades) and 400 MHz (`fab_clk`), with 57,586 synthesized cells (96,216 placed cells with scan, 575 spare cells, taps,
 clock trees and repair) in a die of 261.36 x 132.84 um. The processor carries six instances, one per PUSCH pipeline.
 
-![Routed layout of the repaired release 4.0 (layout wide-05)](runs/wide-05.png)
+![Routed layout of the repaired release 4.0 (layout wide-06)](runs/wide-06.png)
 
-**Status: release 4.0 with its repairs and the run-end holds (layout wide-05), SIGNOFF FAIL at 1.2 GHz in the record
-run on the mutant check alone, SIGNOFF OPEN at 1.1 GHz; the mutant check now stands on the pending list, so a whole run
+**Status: release 4.0 with its repairs, the run-end holds and the mended clock branches (layout wide-06), SIGNOFF OPEN
+at both grades in the record run: the mutant check alone falls short and stands on the pending list, so a whole run
 ends SIGNOFF OPEN, not SIGNOFF PASS; no release run was made of it.** Release 4.0 is the wide-bank derivative of
 release 3.1: release 3.1's outline, pins (the LEF abstract is release 3.1's file), clocks, modes and FIFO macros, with
 four `fakeram7_256x256` banks (two a set, 32-LLR bank words) in place of eight `fakeram_256x128`, so that the chip
@@ -28,49 +28,55 @@ response that a fabric reset meets after its first cycle completes, `scan_en` is
 the locked workload holds four more alignment cases (layout wide-04). Layout wide-05 adds the mend of the last cycle
 lost without repetition: near a run end a stream holds the bank of a word that must leave in its first cycle, so that
 no other stream's read-add-write blocks it one or three cycles before, a stream whose head word is needed within four
-beats counts as soon, and a jump that lands alone at lane 31 waits in a register of its own. At the ports release 4.0
-differs from release 3.1 in the engine's rate and in that ERROR completion.
+beats counts as soon, and a jump that lands alone at lane 31 waits in a register of its own. Layout wide-06 keeps that
+RTL and moves each tall clock branch's north repeater to the middle of its taps' span: on wide-05 the branch in slice
+0's channel reached the banks' clock buffers 84 um up and 14 um across from its repeater, and their inputs read
+50.6 ps at SS against the 50 ps limit on clock paths, which the sign-off's electrical check does not report
+(runs/wide-06.rst). At the ports release 4.0 differs from release 3.1 in the engine's rate and in that ERROR
+completion.
 
-The record run of `make signoff SIGNOFF_FLAGS=--record` on the working build (layout wide-05, final DEF sha256
-a4d4ed6f) passed 28 of 29 checks at 1.2 GHz, where the mutant check caught 24 of the 30 mutants drawn over all
-modules (26 needed) and 17 of 20 in control logic. Two listed codeblocks and the pending list came before its 1.1 GHz
-run, which caught 25 of 30 and passed 28 of 29 checks with the mutant check open. The five survivors change no output
-or rate that any run shows (runs/mutants.rst, `signoff/pending`). Both runs planted 14 faults outside a release.
+The record run of `make signoff SIGNOFF_FLAGS=--record` on the working build (layout wide-06, final DEF sha256
+95cc7089) passed 28 of 29 checks at each grade, where the mutant check caught 25 of the 30 mutants drawn over all
+modules (26 needed) and 17 of 20 in control logic, and stood open on the pending list. The five survivors change no
+output or rate that any run shows (runs/mutants.rst, `signoff/pending`). Both runs planted 14 faults outside a release.
 Release 3.1 was rebuilt from commit af6e07b to its released DEF, and the grade's
 testbench (42 of 42), its delayed variant (14 of 14), every own report, the region report, the power report, the
-transfer comparison with release 3.1 and the pin comparison passed (runs/wide-05.rst).
+transfer comparison with release 3.1 and the pin comparison passed (runs/wide-06.rst).
 
-| target (requirements, section Targets) | limit | 1.2 GHz grade | 1.1 GHz grade | wide-04 (1.2 / 1.1 GHz) | source |
+| target (requirements, section Targets) | limit | 1.2 GHz grade | 1.1 GHz grade | wide-05 (1.2 / 1.1 GHz) | source |
 |---|---|---|---|---|---|
-| standard-cell power on the workload at TT | <= 24.5 / 22.5 mW | 24.32 mW | 22.38 mW | 23.92 / 22.01 mW | sign-off goals |
-| whole power, of which macros | none | 85.36 mW, 61.04 mW | 78.37 mW, 55.99 mW | 84.83 / 77.88 mW, 60.91 / 55.87 mW | sign-off power (estimate: typical-only SRAM views, configured bank power) |
+| standard-cell power on the workload at TT | <= 24.5 / 22.5 mW | 24.23 mW | 22.29 mW | 24.32 / 22.38 mW | sign-off goals |
+| whole power, of which macros | none | 85.27 mW, 61.03 mW | 78.28 mW, 55.99 mW | 85.36 / 78.37 mW, 61.04 / 55.99 mW | sign-off power (estimate: typical-only SRAM views, configured bank power) |
 | die area | <= 35,000 um2 | 34,719 um2 | 34,719 um2 | 34,719 um2 | sign-off goals |
-| setup slack, SS with 4% aging and 5% OCV, both modes | >= 0 | +20.9 ps | +86.1 ps | +41.8 / +117.8 ps | sign-off slack |
-| hold slack, SS and FF, both modes | >= 0 | +4.16 ps (FF) | +4.16 ps (FF) | +9.98 ps (FF) | sign-off slack |
+| setup slack, SS with 4% aging and 5% OCV, both modes | >= 0 | +17.6 ps | +80.0 ps | +20.9 / +86.1 ps | sign-off slack |
+| hold slack, SS and FF, both modes | >= 0 | +9.75 ps (FF) | +9.75 ps (FF) | +4.16 ps (FF) | sign-off slack |
 | LLR input, decoder output, AHB-Lite port budgets | 365, 455, 1250 ps | as specified | as specified | as specified | sign-off sdc |
-| `scan_en` in `shift`, setup and hold at SS and FF | >= 0 | +4.63 ns / +4.16 ps over all shift paths | the same layout | +4.66 ns / +9.98 ps | sign-off slack, mode shift |
-| core_clk insertion delay at SS | <= 350 ps | 318.2 ps | the same layout | 318.0 ps | own clock report |
-| core_clk skew at SS | <= 80 ps | 31.0 ps | the same layout | 30.3 ps | own clock report |
-| clock trunk wire on M6 and M7 | >= 90% | 92.3% core_clk, 97.3% fab_clk | the same layout | 94.6%, 96.1% | own clock report |
-| max transition at SS, clock tree pins | <= 50 ps | 48.6 ps | the same layout | 49.4 ps | own slew report |
-| max transition at SS, data pins | <= 80 ps | 70.7 ps | the same layout | 71.2 ps | own slew report |
-| SLVT share of instances | <= 32% | 12.9% | the same layout | 12.0% | own threshold report |
-| static IR drop, VDD and VSS | <= 3% | 1.74%, 1.39% | 1.60%, 1.28% | 1.78%, 1.36% / 1.64%, 1.25% | sign-off ir (estimate: typical-only SRAM views) |
-| density of each floorplan region after the flow | <= 70% | 62.8 to 69.0% | the same layout | 60.2 to 66.0% | `make region-report` |
+| `scan_en` in `shift`, setup and hold at SS and FF | >= 0 | +4.63 ns / +9.75 ps over all shift paths | the same layout | +4.63 ns / +4.16 ps | sign-off slack, mode shift |
+| core_clk insertion delay at SS | <= 350 ps | 322.7 ps | the same layout | 318.2 ps (flow's extraction) | own clock report |
+| core_clk skew at SS | <= 80 ps | 31.0 ps | the same layout | 31.0 ps (flow's extraction) | own clock report |
+| clock trunk wire on M6 and M7 | >= 90% | 92.7% core_clk, 97.4% fab_clk | the same layout | 92.3%, 97.3% | own clock report |
+| max transition at SS, clock tree pins | <= 50 ps | 46.8 ps | the same layout | 50.6 ps, 2 pins over (48.6 ps on the flow's extraction) | own slew report |
+| max transition at SS, data pins | <= 80 ps | 60.6 ps | the same layout | 62.8 ps (70.7 ps on the flow's extraction) | own slew report |
+| SLVT share of instances | <= 32% | 11.2% | the same layout | 12.9% | own threshold report |
+| static IR drop, VDD and VSS | <= 3% | 1.77%, 1.38% | 1.63%, 1.26% | 1.74%, 1.39% / 1.60%, 1.28% | sign-off ir (estimate: typical-only SRAM views) |
+| density of each floorplan region after the flow | <= 70% | 63.4 to 69.5% | the same layout | 62.8 to 69.0% | `make region-report` |
 | pins against release 3.1 (name, side, layer, order) | equal | equal (the same LEF file) | equal | equal | `make pin-compare` |
-| decoder output transfers against release 3.1 | equal | 66 of 66 runs equal | the same RTL | 66 of 66 runs equal | `make transfer-compare` |
-| spare cells | about 1% | 575 in 50 groups (1.00%) | the same layout | 564 in 49 groups | `make checks` |
+| decoder output transfers against release 3.1 | equal | TRANSFER | the same RTL | 66 of 66 runs equal | `make transfer-compare` |
+| spare cells | about 1% | 575 in 50 groups (1.00%) | the same layout | the same placement | `make checks` |
 | throughput at 256-QAM without repetition | 16 LLRs a cycle | 16.00 | 16.00 | 16.00 | bench run test=workload |
-| the same on the listed codeblocks and the wrap class | 16 LLRs a cycle | 16.00 each (78) | the same RTL | 28 of the first 69 below 16 (RTL of 0b72938) | `make norep-check` |
-| the same on 1,200 random long codeblocks | 16 LLRs a cycle | 16.00 each | the same RTL | 9 below, slowest 15.30 | `make norep-random` |
-| the same on the listed misses of targeted searches | 16 LLRs a cycle | 10 below 16, 14.70 to 15.96 | the same RTL | | `make norep-misses` |
-| throughput under repetition, worst alignment set | >= 6 LLRs a cycle | 10.88 | 10.88 | 10.88 | bench run test=workload |
-| slowest accepted codeblock under repetition known | >= 6 LLRs a cycle | 6.25 | the same RTL | 6.25 | `make rep-check` (sweep bench) |
+| the same on the listed codeblocks and the wrap class | 16 LLRs a cycle | 16.00 each (78) | the same RTL | the same RTL | `make norep-check` |
+| the same on 1,200 random long codeblocks | 16 LLRs a cycle | 16.00 each | the same RTL | the same RTL | `make norep-random` |
+| the same on the listed misses of targeted searches | 16 LLRs a cycle | 10 below 16, 14.70 to 15.96 | the same RTL | the same RTL | `make norep-misses` |
+| throughput under repetition, worst alignment set | >= 6 LLRs a cycle | 6.25 | 6.25 | 10.88 (before the Zc 63 case joined the set) | bench run test=workload |
+| slowest accepted codeblock under repetition known | >= 6 LLRs a cycle | 6.25 | the same RTL | the same RTL | `make rep-check` (sweep bench) |
 
-The figures of both grades come from the whole sign-off runs with `--record` on the working build (commit 1e186d4
+The figures of both grades come from the whole sign-off runs with `--record` on the working build (commit 9f50421
 holds their rows in runs/signoff.csv); the clock, slew and threshold figures are the project's own reports on that
-layout, which is the same for both grades. The wide-04 column is layout wide-04's record run on commit 8e71768 (its
-listed-codeblock figures are the RTL of 0b72938 on today's list). `make handoff` builds the views into
+layout, which is the same for both grades, and the clock and slew reports time it on OpenROAD's extraction with the
+kit's via resistance, which gives the sign-off's parasitics. The wide-05 column is layout wide-05's record run (commit
+1e186d4 holds its rows); its slew figures are the slew report as it now runs, on wide-05's DEF, with the figure of the flow's
+own extraction, which the reports used then, in brackets, and its clock report figures were read on that extraction
+only. `make handoff` builds the views into
 `build/flow/final` (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF per corner, and SDC for `func` at 833 ps,
 `func_1100mhz` at 909 ps and `shift`). The integration notes (`doc/integration.rst`) describe them, with every
 difference from release 3.1 at the block's boundary and the power of both grades with the macro part apart, since the
@@ -86,16 +92,21 @@ Liberty views carry no power.
   section Release 4.0, Measured throughput). At GATHER_DEPTH 3 all ten run at 16.00.
 - Under repetition the slowest accepted codeblock known measures 6.25 LLRs a cycle in `make rep-check` (Qm 8, E 3,264,
   k0 129, Ncb 227, filler 132 + 91 or 134 + 91, Zc 63: Ncb' = 136 in runs of 132 and 4 positions, all eight streams
-  on one word for three laps), 4% above the goal of 6; the locked workload holds it, and its workload figure under
-  repetition has not been measured since (the record runs above predate it). `make rep-search` had found no case
+  on one word for three laps), 4% above the goal of 6; the locked workload holds it, and the record runs above give
+  the workload's figure under repetition as 6.25. `make rep-search` had found no case
   below 7.23; it is a heuristic, and a slower case may exist.
 - The standard cells stay under the power goals by 0.18 mW at 1.2 GHz and 0.12 mW at 1.1 GHz, with gate copies
-  of up to 40 registers; the worst clock pin at SS reads 48.6 ps of the 50 ps limit, and the strip's east part holds
-  69.0% of its rows against the budget of 70%.
+  of up to 40 registers; the worst clock pin at SS reads 46.8 ps of the 50 ps limit, a register behind a gate copy of
+  40, and the strip's east part holds 69.5% of its rows against the budget of 70%.
+- The sign-off's electrical check judges the 80 ps transition limit and does not report the SDC's 50 ps limit on
+  clock paths, so that limit rests on the project's slew report alone (`make slew-report`, in `make signoff`). The
+  report times the layout on OpenROAD's extraction: the flow's own extraction reads about 12% less capacitance on a
+  long clock branch, and the flow's stages (ECO, final report, hand-off SPEF) still use it, so the flow itself does
+  not see a clock pin that only that difference takes over the limit.
 - The bank macro's power (7.64 and 7.0 mW a bank) is an estimate, twice the 256x128 bank's figure, and so are the
   whole power, the macro part and the static drop. The SRAMs have typical views only, so timing through them is an
   estimate as well.
-- The sign-off's DRC deck runs on a draw of 76 of the die's 378 windows; no other draw was run on wide-05.
+- The sign-off's DRC deck runs on a draw of 76 of the die's 378 windows; no other draw was run on wide-06.
 - The whole design is not proven equal to release 3.1, and cannot be, since the bank map, the rate and the ERROR
   completion across a fabric reset differ. The units that release 4.0 keeps are proven both ways (`make
   release31-equiv`; `ahb_regs` is no longer one of them), and the decoder output's transfers of every testbench run are
